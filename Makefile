@@ -1,0 +1,6 @@
+# Cochineal-DSCH build
+
+.PHONY: all
+all: signoff
+
+include mk/*.mk
