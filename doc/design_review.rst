@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written.
+The reviewers had no part in the plan and worked concrete cases through it.
+A second review of the plan added cases S1 to S6. Every finding below was
+fixed in the plan or the specification before the affected unit was
+written, and each names the test or run that covers it. Bench runs are the
+``+test=`` entries of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A fill held the single-port header macros for two cycles and
+       stalled the request pipeline, so a hit that met a fill reached the
+       queue 7 cycles after acceptance, and a request held in S2 could
+       compare against the fill's macro outputs and hit falsely.
+     - high
+     - S1 to S4 never stall and S2 registers its result in the cycle in
+       which the macro outputs are valid. Fills wait in a buffer and use
+       macro cycles of requests that need no lookup, or one-cycle bubbles
+       made by holding ``req_ready`` low.
+     - ``test=fills``: hits against fills at the highest rate, printing
+       ``hit_queue_cycles``, and a fill to another set while a hit is in
+       flight. RTL assertion on the skid-buffer wait.
+   * - R2
+     - A registered ``cmd_ready`` repeated a command when ready rose and
+       lost one when it fell.
+     - high
+     - ``cmd_ready`` drives the output FIFO pop and the command register
+       load enable directly, the one exception to the port rule.
+     - ``test=backpressure``: ``cmd_ready`` toggling every cycle and held
+       low, every command checked once and in order.
+   * - R3
+     - With one candidate per master refreshed two cycles late, a single
+       master was picked once in three cycles, so its one-burst groups
+       issued at a third of the rate.
+     - high
+     - Four interleaved subsets give each master up to four candidates,
+       and candidates picked in the last two cycles are skipped. Order is
+       kept only between groups that conflict.
+     - ``test=single``: one master with one-burst groups at one command
+       per cycle. ``test=ordering``: a conflicting write and read.
+   * - R4
+     - An aged row miss of one master starved while three other masters
+       streamed row hits, because the aged class was known only inside
+       each master's selection.
+     - medium
+     - Each candidate carries its aged bit, and the pick orders aged, row
+       hit, then weighted round robin.
+     - ``test=aged``: three row-hit streams and one aged miss, with a bound
+       on its wait.
+   * - R5
+     - A reset asserted with ``req_ready`` high let a transfer complete at
+       the edge at which the ingress reset, so the request was lost.
+     - high
+     - Resets are synchronized for assertion and release, ``req_ready``,
+       ``cmd_valid`` and ``rbo_valid`` are gated by the synchronized
+       reset, and valid-only inputs are dropped in reset.
+     - ``test=resets``: each reset asserted in every phase of a transfer,
+       and an access in the first cycle after release.
+   * - R6
+     - A zero budget filled the queue with requests that never issued, and
+       the credit-based ``req_ready`` then blocked the configuration packet
+       that would have raised it.
+     - medium
+     - Budgets reset to 4095 and weights to 1. A zero budget or weight is
+       allowed only for a master with no request queued.
+     - ``test=config``: traffic with no configuration after reset, and
+       configuration in mid-traffic.
+   * - R7
+     - With the ingress strip at the west edge, the south macro row ran
+       into the bus column at the centre of the core.
+     - high
+     - The macro rows start at the west core corners, with the ingress
+       registers in the band between them.
+     - Floorplan stage with the CI floorplan check of macro positions,
+       orientation and the bus column.
+   * - R8
+     - The registers of the plan exceed 8,000 flops on ``clk_sch``, more
+       than 16 chains of 500 hold, and the scan swap after the floorplan
+       adds about 3 points of utilization.
+     - low
+     - The chain count is ceil(flops / 500) per domain from the first
+       synthesis, and the core is sized with the scan flops' area.
+     - Flop count of the first synthesis, utilization after the swap, and
+       the shift simulation through every chain.
+   * - S1
+     - One wait index per entry cannot hold a write behind two older reads
+       (reads of columns 0 to 3 and 4 to 7, then a write of 0 to 7). The
+       tag flops also lacked the column and write bit needed to find
+       overlaps.
+     - high
+     - Entries keep column, span and write bit, and a count of older
+       conflicting entries, decremented at each conflicting pick.
+     - ``test=ordering``: the three-request case with the first read's
+       master out of headroom. Rumur model of the entry life cycle.
+   * - S2
+     - A request accepted after a header fill could still hit the old
+       header, because the fill waits while the request reads the macros,
+       and the tile was truncated.
+     - high
+     - A lookup of an address whose fill has been sampled and not yet
+       written predicts a miss. The specification states this order.
+     - ``test=fills``: a request right after a fill of its address.
+   * - S3
+     - Fills at one in two cycles took every cycle of the tag macro, so no
+       request was accepted while fills streamed.
+     - high
+     - Fills arrive at most once in four cycles (RTL assertion), so at
+       least two requests in four cycles are accepted with all-lookup
+       traffic.
+     - ``test=fills``: continuous lookups with fills at the highest rate.
+   * - S4
+     - After a reset of ``clk_sch`` alone, idle banks had no defined
+       readiness. Reset to not ready, no update ever came and the queue
+       hung.
+     - medium
+     - Every bank resets to ready with no open row, and the sequencer holds
+       off a command to a busy bank through ``cmd_ready``.
+     - ``test=resets``: traffic after a reset with no bank-state update.
+   * - S5
+     - Global round-robin allocation put all entries of one of two
+       alternating masters in two subsets, which gives at most two
+       commands in three cycles when only that master is eligible.
+     - medium
+     - Each master has its own subset pointer for allocation, skipping
+       full subsets.
+     - ``test=single``: two masters alternating one-burst requests with
+       one eligible.
+   * - S6
+     - A group that ran past column 31 had no defined addresses, and the
+       ordering check could miss a wrapped overlap.
+     - low
+     - Column plus uncompressed length must not exceed 32 (RTL assertion at
+       ingress), so groups never wrap.
+     - ``test=ordering``: groups that end exactly at column 31.

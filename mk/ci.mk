@@ -1,0 +1,17 @@
+# Continuous integration steps, in the order that .ci/run takes them
+
+CI_STEPS = ci-function ci-flow ci-early ci-floorplan
+
+.PHONY: ci ci-steps ci-function ci-early
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci: $(CI_STEPS)
+
+# Run the locked limits, design rules, testbench and mutants
+ci-function:
+	signoff run signoff/dsch.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+
+# Judge constraints and taps on the placed database
+ci-early: build/pnr/3_gplace.odb
+	signoff run signoff/dsch.toml --early build/pnr/3_gplace.odb --out build/signoff/ci-early

@@ -1,0 +1,159 @@
+// Candidate selection
+
+module dsch_candidate #(
+    parameter QUEUE_DEPTH = 128
+) (
+    input  wire                     clk,
+    input  wire                     rst,
+
+    input  wire [QUEUE_DEPTH-1:0]   entry_eligible,
+    input  wire [QUEUE_DEPTH-1:0]   entry_aged,
+    input  wire [QUEUE_DEPTH-1:0]   entry_row_hit,
+    input  wire [4*QUEUE_DEPTH-1:0] entry_master,
+    input  wire [4*QUEUE_DEPTH-1:0] entry_last_burst,
+
+    output reg  [63:0]              cand_valid,
+    output reg  [63:0]              cand_aged,
+    output reg  [63:0]              cand_row_hit,
+    output reg  [5*64-1:0]          cand_position,
+    output reg  [4*64-1:0]          cand_last_burst
+);
+
+    // C1: register the class of every entry
+    reg [QUEUE_DEPTH-1:0] class_aged;
+    reg [QUEUE_DEPTH-1:0] class_hit;
+    reg [QUEUE_DEPTH-1:0] class_other;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            class_aged  <= {QUEUE_DEPTH{1'b0}};
+            class_hit   <= {QUEUE_DEPTH{1'b0}};
+            class_other <= {QUEUE_DEPTH{1'b0}};
+        end else begin
+            class_aged  <= entry_eligible & entry_aged;
+            class_hit   <= entry_eligible & ~entry_aged & entry_row_hit;
+            class_other <= entry_eligible & ~entry_aged & ~entry_row_hit;
+        end
+    end
+
+    // Rotate the group priority
+    reg [1:0] rotation;
+
+    always @(posedge clk) begin
+        if (rst)
+            rotation <= 2'd0;
+        else
+            rotation <= rotation + 2'd1;
+    end
+
+    // Pad the entry vectors to 128
+    wire [127:0] padded_aged;
+    wire [127:0] padded_hit;
+    wire [127:0] padded_other;
+    wire [511:0] padded_master;
+    wire [511:0] padded_last_burst;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 128; entry = entry + 1) begin : g_pad
+            if (entry < QUEUE_DEPTH) begin : g_used
+                assign padded_aged[entry]                = class_aged[entry];
+                assign padded_hit[entry]                 = class_hit[entry];
+                assign padded_other[entry]               = class_other[entry];
+                assign padded_master[4*entry +: 4]       = entry_master[4*entry +: 4];
+                assign padded_last_burst[4*entry +: 4]   = entry_last_burst[4*entry +: 4];
+            end else begin : g_unused
+                assign padded_aged[entry]                = 1'b0;
+                assign padded_hit[entry]                 = 1'b0;
+                assign padded_other[entry]               = 1'b0;
+                assign padded_master[4*entry +: 4]       = 4'd0;
+                assign padded_last_burst[4*entry +: 4]   = 4'd0;
+            end
+        end
+    endgenerate
+
+    // C2: choose one entry for each master and subset
+    // Entry 4*p+s is position p of subset s. Positions form four groups of eight, and
+    // the group priority rotates while the lowest position wins inside a group.
+    genvar master;
+    genvar subset;
+    generate
+        for (master = 0; master < 16; master = master + 1) begin : g_master
+            for (subset = 0; subset < 4; subset = subset + 1) begin : g_subset
+                localparam SLOT = 4 * master + subset;
+
+                reg [31:0] aged;
+                reg [31:0] hit;
+                reg [31:0] other;
+                reg [31:0] request;
+                reg [31:0] lowest;
+                reg [3:0]  group_request;
+                reg [3:0]  group_grant;
+                reg [31:0] select;
+                reg [4:0]  position;
+                reg [3:0]  last_burst;
+                reg        own;
+                reg        taken;
+                integer    point;
+                integer    group;
+                integer    step;
+
+                always @* begin
+                    for (point = 0; point < 32; point = point + 1) begin
+                        own          = padded_master[4*(4*point + subset) +: 4] == master;
+                        aged[point]  = own & padded_aged[4*point + subset];
+                        hit[point]   = own & padded_hit[4*point + subset];
+                        other[point] = own & padded_other[4*point + subset];
+                    end
+
+                    if (|aged)
+                        request = aged;
+                    else if (|hit)
+                        request = hit;
+                    else
+                        request = other;
+
+                    for (group = 0; group < 4; group = group + 1) begin
+                        group_request[group] = |request[8*group +: 8];
+                        taken = 1'b0;
+                        for (point = 8 * group; point < 8 * group + 8; point = point + 1) begin
+                            lowest[point] = request[point] & ~taken;
+                            taken = taken | request[point];
+                        end
+                    end
+
+                    group_grant = 4'd0;
+                    for (step = 3; step >= 0; step = step - 1) begin
+                        if (group_request[rotation + step[1:0]])
+                            group_grant = 4'd1 << (rotation + step[1:0]);
+                    end
+
+                    for (point = 0; point < 32; point = point + 1)
+                        select[point] = lowest[point] & group_grant[point / 8];
+
+                    position   = 5'd0;
+                    last_burst = 4'd0;
+                    for (point = 0; point < 32; point = point + 1) begin
+                        position   = position | ({5{select[point]}} & point[4:0]);
+                        last_burst = last_burst | ({4{select[point]}} & padded_last_burst[4*(4*point + subset) +: 4]);
+                    end
+                end
+
+                always @(posedge clk) begin
+                    if (rst)
+                        cand_valid[SLOT] <= 1'b0;
+                    else
+                        cand_valid[SLOT] <= |request;
+                end
+
+                always @(posedge clk) begin
+                    cand_aged[SLOT]                <= |aged;
+                    cand_row_hit[SLOT]             <= ~|aged & |hit;
+                    cand_position[5*SLOT +: 5]     <= position;
+                    cand_last_burst[4*SLOT +: 4]   <= last_burst;
+                end
+            end
+        end
+    endgenerate
+
+endmodule

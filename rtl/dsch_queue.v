@@ -1,0 +1,344 @@
+// Scheduling queue
+
+module dsch_queue #(
+    parameter QUEUE_DEPTH = 128
+) (
+    input  wire                     clk,
+    input  wire                     rst,
+
+    input  wire                     early_valid,
+    input  wire                     early_write,
+    input  wire [3:0]               early_bank,
+    input  wire [17:0]              early_row,
+    input  wire [4:0]               early_column,
+    input  wire [4:0]               early_span,
+
+    input  wire                     alloc_valid,
+    input  wire                     alloc_write,
+    input  wire [3:0]               alloc_master,
+    input  wire [3:0]               alloc_bank,
+    input  wire [17:0]              alloc_row,
+    input  wire [4:0]               alloc_column,
+    input  wire [4:0]               alloc_span,
+    input  wire [4:0]               alloc_length,
+    output wire [6:0]               alloc_index,
+
+    input  wire                     bst_valid,
+    input  wire [47:0]              bst_data,
+
+    input  wire                     pick_valid,
+    input  wire [6:0]               pick_index,
+
+    input  wire                     credit_return,
+    input  wire [6:0]               credit_index,
+
+    output wire [QUEUE_DEPTH-1:0]   entry_eligible,
+    output wire [QUEUE_DEPTH-1:0]   entry_aged,
+    output wire [QUEUE_DEPTH-1:0]   entry_row_hit,
+    output wire [4*QUEUE_DEPTH-1:0] entry_master,
+    output wire [4*QUEUE_DEPTH-1:0] entry_last_burst
+);
+
+    localparam SUBSET_SIZE = QUEUE_DEPTH / 4;
+
+    integer position;
+    integer subset;
+    integer step;
+    integer slot;
+
+    function conflict;
+        input [3:0]  bank_a;
+        input [17:0] row_a;
+        input [4:0]  first_a;
+        input [4:0]  last_a;
+        input        write_a;
+        input [3:0]  bank_b;
+        input [17:0] row_b;
+        input [4:0]  first_b;
+        input [4:0]  last_b;
+        input        write_b;
+        begin
+            conflict = (bank_a == bank_b) && (row_a == row_b) && (first_a <= last_b) && (first_b <= last_a) && (write_a || write_b);
+        end
+    endfunction
+
+    // Register the bank-state port
+    reg        update_valid;
+    reg [3:0]  update_bank;
+    reg        update_open;
+    reg [17:0] update_row;
+    reg [15:0] update_ready;
+
+    always @(posedge clk) begin
+        if (rst)
+            update_valid <= 1'b0;
+        else
+            update_valid <= bst_valid;
+    end
+
+    always @(posedge clk) begin
+        if (bst_valid) begin
+            update_bank  <= bst_data[47:44];
+            update_open  <= bst_data[43];
+            update_row   <= bst_data[42:25];
+            update_ready <= bst_data[24:9];
+        end
+    end
+
+    // Shadow the open rows and the ready mask
+    reg [15:0]      bank_open;
+    reg [15:0]      bank_ready;
+    reg [18*16-1:0] bank_row;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            bank_open  <= 16'h0000;
+            bank_ready <= 16'hffff;
+        end else if (update_valid) begin
+            bank_open[update_bank] <= update_open;
+            bank_ready <= update_ready;
+        end
+    end
+
+    genvar shadow;
+    generate
+        for (shadow = 0; shadow < 16; shadow = shadow + 1) begin : g_bank
+            always @(posedge clk) begin
+                if (update_valid && update_bank == shadow)
+                    bank_row[18*shadow +: 18] <= update_row;
+            end
+        end
+    endgenerate
+
+    // Time the age ticks
+    reg [3:0] age_timer;
+
+    always @(posedge clk) begin
+        if (rst)
+            age_timer <= 4'd0;
+        else
+            age_timer <= age_timer + 4'd1;
+    end
+
+    wire age_tick = &age_timer;
+
+    // Find the lowest free position of each subset
+    reg [QUEUE_DEPTH-1:0] entry_free;
+    reg [4*5-1:0]         free_position;
+    reg [3:0]             subset_full;
+
+    always @* begin
+        for (subset = 0; subset < 4; subset = subset + 1) begin
+            subset_full[subset] = 1'b1;
+            free_position[5*subset +: 5] = 5'd0;
+            for (position = SUBSET_SIZE - 1; position >= 0; position = position - 1) begin
+                if (entry_free[4*position + subset]) begin
+                    subset_full[subset] = 1'b0;
+                    free_position[5*subset +: 5] = position[4:0];
+                end
+            end
+        end
+    end
+
+    // Choose the subset from the master's own pointer
+    reg  [2*16-1:0] subset_pointer;
+    wire [1:0]      start_subset = subset_pointer[2*alloc_master +: 2];
+    reg  [1:0]      alloc_subset;
+
+    always @* begin
+        alloc_subset = start_subset;
+        for (step = 3; step >= 0; step = step - 1) begin
+            if (!subset_full[start_subset + step[1:0]])
+                alloc_subset = start_subset + step[1:0];
+        end
+    end
+
+    assign alloc_index = {free_position[5*alloc_subset +: 5], alloc_subset};
+
+    always @(posedge clk) begin
+        if (rst)
+            subset_pointer <= {2*16{1'b0}};
+        else if (alloc_valid)
+            subset_pointer[2*alloc_master +: 2] <= alloc_subset + 2'd1;
+    end
+
+    // Decode the entry indices
+    wire [QUEUE_DEPTH-1:0] alloc_select;
+    wire [QUEUE_DEPTH-1:0] pick_select;
+    wire [QUEUE_DEPTH-1:0] credit_select;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : g_select
+            assign alloc_select[entry]  = alloc_valid && alloc_index == entry;
+            assign pick_select[entry]   = pick_valid && pick_index == entry;
+            assign credit_select[entry] = credit_return && credit_index == entry;
+        end
+    endgenerate
+
+    // Track the free entries
+    always @(posedge clk) begin
+        if (rst)
+            entry_free <= {QUEUE_DEPTH{1'b1}};
+        else
+            entry_free <= (entry_free & ~alloc_select) | credit_select;
+    end
+
+    // Compare the early fields with every queued entry
+    wire [4:0] early_last_column = early_column + early_span - 5'd1;
+    wire [4:0] alloc_last_column = alloc_column + alloc_span - 5'd1;
+
+    wire [QUEUE_DEPTH-1:0]   entry_write;
+    wire [4*QUEUE_DEPTH-1:0] entry_bank;
+    wire [18*QUEUE_DEPTH-1:0] entry_row;
+    wire [5*QUEUE_DEPTH-1:0] entry_first_column;
+    wire [5*QUEUE_DEPTH-1:0] entry_last_column;
+    wire [QUEUE_DEPTH-1:0]   early_conflict;
+
+    reg [QUEUE_DEPTH-1:0] older_conflict;
+    reg                   previous_conflict;
+
+    always @(posedge clk) begin
+        if (early_valid) begin
+            older_conflict    <= early_conflict;
+            previous_conflict <= alloc_valid && conflict(early_bank, early_row, early_column, early_last_column, early_write,
+                                                         alloc_bank, alloc_row, alloc_column, alloc_last_column, alloc_write);
+        end
+    end
+
+    // Count the conflicts that the new entry must wait for
+    // An entry picked in the allocation cycle is left out, because its release is applied
+    // only to entries that are already queued.
+    reg [7:0] alloc_wait;
+
+    always @* begin
+        alloc_wait = {7'd0, previous_conflict};
+        for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1)
+            alloc_wait = alloc_wait + {7'd0, older_conflict[slot] & ~pick_select[slot]};
+    end
+
+    // Look up the open row of the new entry's bank
+    wire alloc_bank_updated = update_valid && update_bank == alloc_bank;
+    wire alloc_row_hit = alloc_bank_updated ? update_open && update_row == alloc_row
+                                            : bank_open[alloc_bank] && bank_row[18*alloc_bank +: 18] == alloc_row;
+
+    // Fetch the fields of the picked entry
+    reg [3:0]  picked_bank;
+    reg [17:0] picked_row;
+    reg [4:0]  picked_first_column;
+    reg [4:0]  picked_last_column;
+    reg        picked_write;
+
+    always @* begin
+        picked_bank         = 4'd0;
+        picked_row          = 18'd0;
+        picked_first_column = 5'd0;
+        picked_last_column  = 5'd0;
+        picked_write        = 1'b0;
+        for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1) begin
+            picked_bank         = picked_bank | ({4{pick_select[slot]}} & entry_bank[4*slot +: 4]);
+            picked_row          = picked_row | ({18{pick_select[slot]}} & entry_row[18*slot +: 18]);
+            picked_first_column = picked_first_column | ({5{pick_select[slot]}} & entry_first_column[5*slot +: 5]);
+            picked_last_column  = picked_last_column | ({5{pick_select[slot]}} & entry_last_column[5*slot +: 5]);
+            picked_write        = picked_write | (pick_select[slot] & entry_write[slot]);
+        end
+    end
+
+    // Hold the tags of each entry
+    generate
+        for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : g_entry
+            reg        valid;
+            reg        write;
+            reg [3:0]  master;
+            reg [3:0]  bank;
+            reg [17:0] row;
+            reg [4:0]  first_column;
+            reg [4:0]  last_column;
+            reg [3:0]  last_burst;
+            reg [2:0]  age;
+            reg        row_hit;
+            reg [6:0]  wait_count;
+
+            wire allocate = alloc_select[entry];
+            wire queued   = valid && !pick_select[entry];
+            wire released = pick_valid && queued && conflict(picked_bank, picked_row, picked_first_column, picked_last_column, picked_write,
+                                                             bank, row, first_column, last_column, write);
+            wire refresh  = update_valid && update_bank == bank;
+
+            always @(posedge clk) begin
+                if (rst)
+                    valid <= 1'b0;
+                else if (allocate)
+                    valid <= 1'b1;
+                else if (pick_select[entry])
+                    valid <= 1'b0;
+            end
+
+            always @(posedge clk) begin
+                if (allocate) begin
+                    write        <= alloc_write;
+                    master       <= alloc_master;
+                    bank         <= alloc_bank;
+                    row          <= alloc_row;
+                    first_column <= alloc_column;
+                    last_column  <= alloc_last_column;
+                    last_burst   <= alloc_length[3:0] - 4'd1;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (allocate)
+                    age <= 3'd0;
+                else if (age_tick && age != 3'd7)
+                    age <= age + 3'd1;
+            end
+
+            always @(posedge clk) begin
+                if (allocate)
+                    row_hit <= alloc_row_hit;
+                else if (refresh)
+                    row_hit <= update_open && update_row == row;
+            end
+
+            always @(posedge clk) begin
+                if (allocate)
+                    wait_count <= alloc_wait[6:0];
+                else if (released)
+                    wait_count <= wait_count - 7'd1;
+            end
+
+            // Check the entry life cycle
+            always @(posedge clk) begin
+                if (!rst && released)
+                    assert (wait_count != 7'd0) else $error("dsch_queue: entry %0d released below zero", entry);
+                if (!rst && credit_select[entry])
+                    assert (!valid && !entry_free[entry]) else $error("dsch_queue: entry %0d returned twice", entry);
+                if (!rst && pick_select[entry])
+                    assert (valid && wait_count == 7'd0) else $error("dsch_queue: entry %0d picked while not a candidate", entry);
+            end
+
+            assign early_conflict[entry] = queued && conflict(early_bank, early_row, early_column, early_last_column, early_write,
+                                                              bank, row, first_column, last_column, write);
+
+            assign entry_write[entry]                 = write;
+            assign entry_bank[4*entry +: 4]           = bank;
+            assign entry_row[18*entry +: 18]          = row;
+            assign entry_first_column[5*entry +: 5]   = first_column;
+            assign entry_last_column[5*entry +: 5]    = last_column;
+            assign entry_master[4*entry +: 4]         = master;
+            assign entry_last_burst[4*entry +: 4]     = last_burst;
+            assign entry_eligible[entry]              = queued && wait_count == 7'd0 && bank_ready[bank];
+            assign entry_aged[entry]                  = age == 3'd7;
+            assign entry_row_hit[entry]               = row_hit;
+        end
+    endgenerate
+
+    // Check allocation against the credits
+    always @(posedge clk) begin
+        if (!rst && alloc_valid)
+            assert (!subset_full[alloc_subset]) else $error("dsch_queue: allocation with no free entry");
+        if (!rst && alloc_valid)
+            assert (alloc_length != 5'd0 && alloc_length <= 5'd16) else $error("dsch_queue: burst count %0d out of range", alloc_length);
+    end
+
+endmodule
