@@ -388,9 +388,10 @@ Scheduling
 
 Each master has a signed headroom counter. A master is eligible while its
 headroom is above zero. When a group is picked, its length is charged to its
-master's headroom before the next pick. On ``slk_valid`` every master's
-headroom reloads to its reported slack capped by its budget, less the length
-of a group of that master picked at the same edge. A group may be picked
+master's headroom before the next pick. A slack report sampled at edge T
+reloads every master's headroom at edge T+1 to its reported slack capped by
+its budget, less the length of a group of that master picked at edge T+1.
+Charges of groups picked up to edge T are replaced by the report. A group may be picked
 while its length exceeds the remaining headroom, so headroom can fall below
 zero by at most 15 bursts.
 
@@ -435,7 +436,7 @@ Where requests meet
        fill can evict the header of another address, which then misses.
    * - Header flush and lookup
      - Lookups accepted after the flush packet predict misses until the
-       cache is cleared, 256 cycles after the flush is accepted.
+       cache is cleared, at most 260 cycles after the flush is accepted.
    * - Header flush and fill
      - A fill sampled up to the edge at which the flush is accepted is
        either written and then cleared, or dropped. Fills sampled during
@@ -444,9 +445,9 @@ Where requests meet
      - A budget takes effect at the next slack report. A weight takes
        effect within two cycles. A zero budget or weight may be written
        only for a master with no request queued.
-   * - Slack report and a charge in the same cycle
+   * - Slack report and a charge
      - The headroom is the reported slack capped by the budget, less the
-       charge.
+       charge of a pick at the edge after the report is sampled.
    * - Entry freed and a new allocation
      - An entry returns to the free list only after its payload has been
        read for issue, so a new request never overwrites a queued payload.

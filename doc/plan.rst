@@ -1,0 +1,872 @@
+Cochineal-DSCH plan
+===================
+
+Cochineal-DSCH (top module ``dsch``) is the compression-aware DRAM scheduler
+of one LPDDR5X channel, and the chip carries one instance per channel. It
+takes requests and configuration packets from the controller front end,
+predicts how many bursts each compressed display or camera tile really
+needs, holds up to ``QUEUE_DEPTH`` requests in a shared queue, and sends one
+burst command per cycle to the command sequencer. The pick prefers aged
+groups and open-row hits, and every pick is charged to its master's
+headroom before the next one. The 272-bit read-return bus of the controller
+passes through the block on its own clock with a latency of two cycles.
+
+The block is closed flat as one level on ASAP7 at 900 MHz, with about
+50,000 placed cells and seven SRAM macros. The memory release that the
+block is built on has withdrawn ``fakeram_256x128``, so the header data sits
+in four ``fakeram_256x64`` macros. The setup step builds a run-time copy of
+the ASAP7 platform without any ``fakeram_256x128`` view, and every later step
+reads that copy, so a reference to the withdrawn macro stops the build.
+
+This plan describes how the block is built and sized. What you can see at
+the ports (signals, field layouts, ordering, resets and latencies) is
+specified in :doc:`interface`, which is binding wherever the two differ. The
+findings against the plan and their fixes are listed in :doc:`design_review`.
+Macro positions are given in :doc:`floorplan`.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 22 52
+
+   * - Name
+     - Kind
+     - Value
+     - Use
+   * - ``clk_sch``
+     - clock
+     - 1.111 ns (900 MHz)
+     - Every register except the read-return bus stages
+   * - ``clk_dp``
+     - clock
+     - 1.250 ns (800 MHz)
+     - The two read-return bus stages only. Asynchronous to ``clk_sch``
+   * - ``rst_sch_n``
+     - reset
+     - active low
+     - Two-flop synchronizer on ``clk_sch`` for assertion and release.
+       At least 8 ``clk_sch`` cycles long
+   * - ``rst_dp_n``
+     - reset
+     - active low
+     - Two-flop synchronizer on ``clk_dp`` for assertion and release.
+       At least 8 ``clk_dp`` cycles long
+   * - ``func``
+     - mode
+     - both clocks at their periods, ``scan_en`` = 0
+     - Functional operation, and the mode in which the port budgets apply
+   * - ``shift``
+     - mode
+     - both clocks at 10 ns, ``scan_en`` = 1
+     - Scan shift at 100 MHz
+
+No signal crosses between the two clock domains. The registers, resets and
+scan chains of each domain are separate, so the constraints set no clock
+groups, and a path that appears between the domains is timed and fails.
+
+Every register uses a synchronous reset from its own domain's synchronizer,
+because ASAP7 has no scan flop with an asynchronous reset. Only valid bits,
+pointers, counters, configuration and state are reset. Wide data registers
+(port data, stage data, payload staging, bus stages) have none. A domain is
+in reset from the first edge at which its synchronized reset is high.
+``req_ready``, ``cmd_valid`` and ``rbo_valid`` are their registers ANDed with
+the inverted synchronized reset, so no transfer completes at the edge at
+which the logic behind the port resets, and valid-only inputs are dropped
+while their domain is in reset. The effect of each reset alone, and the
+cycle in which each port comes out of reset, are specified in
+:doc:`interface`.
+
+Pipeline
+--------
+
+A request accepted at edge E0 passes the stages below. S1 to S4 never
+stall, so an accepted request reaches the queue a fixed number of edges
+later. A request that needs no lookup, and a miss, pass the same stages, so
+order and latency are the same for every request. Queue credits are taken
+at acceptance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Stage
+     - Edge
+     - Work
+   * - S0
+     - E0
+     - Port register. A request whose lookup cycle is taken by a header
+       fill moves to a one-entry skid register and waits one cycle.
+       ``req_ready`` comes from a register of occupancy and credits.
+   * - S1
+     - E1
+     - Decode, configuration writes, header set and tag. The tag macro and
+       the four header data macros are read at this edge.
+   * - S2
+     - E2
+     - Tag compare of both ways on the macro outputs, way select into a
+       128-bit header register.
+   * - S3
+     - E3
+     - Sum of the 16 sub-block sizes.
+   * - S4
+     - E4
+     - Burst count, and the conflicts of the request with every queued
+       entry. The free entry is chosen in the following cycle.
+   * - queue
+     - E5
+     - Entry tags, wait count and payload written. The entry is seen by
+       candidate selection from this edge.
+   * - C1, C2
+     - E6, E7
+     - Class registers of every entry, then one candidate per master and
+       subset.
+   * - P
+     - E8
+     - Select and charge.
+   * - I1 to I3
+     - E9 to E11
+     - Payload read, burst sequencer, output FIFO head. The first command
+       is taken at E12 when ``cmd_ready`` is high.
+
+The hit-to-queue latency counts edges from acceptance to the edge at which
+the entry is written. It is 5 edges, and 6 for a request that waited in the
+skid register, against the bound of 6. The latency from the queue write to
+the first command taken is 7 edges with an empty queue, an eligible master
+and a ready bank.
+
+Header cache and size predictor
+-------------------------------
+
+The cache holds 512 headers in two ways of 256 sets. Bits 7:0 of the header
+address select the set, and bits 23:8 are the tag. One ``fakeram7_256x34``
+word per set holds the valid bit and 16-bit tag of both ways (way 0 in bits
+16:0, way 1 in bits 33:17). Four ``fakeram_256x64`` macros hold the 128-bit
+headers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Contents
+   * - ``u_hd0``
+     - way 0, header bits 63:0
+   * - ``u_hd1``
+     - way 1, header bits 63:0
+   * - ``u_hd2``
+     - way 0, header bits 127:64
+   * - ``u_hd3``
+     - way 1, header bits 127:64
+
+A lookup reads all five macros at E1. In S2 both tags are compared with the
+request's tag, and the header of the matching way is registered at E2, in
+the cycle in which the macro outputs are valid. The size predictor adds the
+16 sub-block sizes (S3), rounds the sum up to bursts of 64
+bytes and limits it to between 1 and the uncompressed length (S4). A miss,
+and every request that is not a tile, takes the uncompressed length.
+
+Fills
+~~~~~
+
+A sampled fill waits in a one-entry fill register, then becomes the active
+fill. The active fill takes two macro cycles. In the first it reads its
+set's tag word. In the second, or any later cycle, it writes the merged tag
+word and the two data macros of its way. The way is the one whose tag
+matches, else an invalid way, else the way named by the set's bit in a
+256-bit victim register in flops. After a fill the victim bit names the
+other way.
+
+Fills share the macros with lookups by these rules:
+
+* A fill takes any cycle in which the head of S0 needs no lookup (no
+  request, or a request that is not a tile).
+* A fill may take the lookup cycle of a request that has not waited. That
+  request moves to the skid register and does its lookup in the next cycle.
+* A request in the skid register always gets the macros, so no request
+  waits twice.
+* Each load of the skid register holds ``req_ready`` low for the next
+  cycle, which makes the bubble in which the fill completes.
+
+A lookup of an address whose fill has been sampled and not yet written
+still reads the macros, but its compare is disabled at S1, so it predicts a
+miss. A request accepted after a fill therefore never uses the header that
+the fill replaces, and a lookup after the write sees the new header. Making
+the miss at S1 keeps the 24-bit address compare off the macro enable path.
+Assertions in the RTL check the fill spacing, that the fill register does
+not overrun, and that every fill is written within 12 cycles of being
+sampled.
+
+Fill rate and request rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The front end leaves at least three cycles without ``hfl_valid`` after each
+fill, so fills arrive at most once in four cycles. Each fill needs two macro
+cycles. When every request needs a lookup, each of those cycles costs one
+request slot, either as the stolen lookup cycle or as a bubble. At the
+highest fill rate the block then still accepts
+
+.. math::
+
+   \frac{4 - 2}{4} = 0.5 \text{ requests per cycle},
+
+that is, at least two requests in every four cycles. Each fill delays at
+most two accepted requests by one cycle each, which is the sixth edge of the
+hit-to-queue bound. Requests that need no lookup leave the macros free, and
+fills then cost no request cycles. Note that with all-lookup traffic at the
+highest fill rate, the sustained rate of one command per cycle needs groups
+of two bursts or more on average.
+
+Clearing
+~~~~~~~~
+
+After a reset of ``clk_sch``, and after a header-flush packet, a sweep
+writes every tag word to zero over 256 cycles and sets every victim bit to
+way 0. Requests are accepted meanwhile and predict misses. Fills sampled
+during the sweep, or at the edge that starts it, are dropped.
+
+Queue
+-----
+
+The queue has ``QUEUE_DEPTH`` entries (128 planned, 96 to 128 allowed, and a
+multiple of 4). The entry index addresses the payload macros, so the payload
+needs no pointer. The scheduling tags of every entry stay in flops, so every
+entry is examined in each cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Field
+     - Bits
+     - Use
+   * - ``valid``
+     - 1
+     - Set at allocation, cleared at the pick
+   * - ``write``
+     - 1
+     - Opcode bit 0, for the conflict rule
+   * - ``master``
+     - 4
+     - Requesting master
+   * - ``bank``, ``row``
+     - 4, 18
+     - DRAM address of the group
+   * - ``first_column``, ``last_column``
+     - 5, 5
+     - Column range over the uncompressed length
+   * - ``last_burst``
+     - 4
+     - Predicted length minus one
+   * - ``age``
+     - 3
+     - Advances every 16 cycles and saturates at 7 (aged)
+   * - ``row_hit``
+     - 1
+     - Row open in the bank's shadow
+   * - ``wait_count``
+     - 7
+     - Older conflicting entries not yet picked
+
+That is 53 flops per entry, or 6,784 at a depth of 128. The row-hit bit is
+set at allocation and refreshed on every bank-state update of the entry's
+bank, by comparing its row with the open row that the block shadows from
+``bst_``. A bank that is not ready in the shadow holds its entries out of
+candidate selection.
+
+Subsets and allocation
+~~~~~~~~~~~~~~~~~~~~~~
+
+The queue is split into four interleaved subsets by entry index (entry
+``4*p + s`` is position ``p`` of subset ``s``). Each master has its own
+two-bit subset pointer. A new request takes the lowest free position of the
+subset that its master's pointer names, skipping full subsets, and the
+pointer then moves past that subset. A master's entries therefore spread
+over all four subsets, which the select-and-charge loop needs (see below).
+
+An entry's valid bit clears at the pick, but its index returns to the free
+list only after its payload has been read for issue, so a new allocation
+never overwrites a payload that is still to be read. The ingress keeps a
+credit count of entries that are free and not yet claimed, and holds
+``req_ready`` low when one more request could not be taken, counting a
+packet that may be accepted at the coming edge. Because ``req_ready`` is set
+before the packet's opcode is known, a configuration packet is held off with
+requests while the queue is full.
+
+Ordering rule and the wait count
+--------------------------------
+
+Two groups conflict when they are to the same bank and row, their column
+ranges overlap, and at least one of them is a write. Conflicting groups
+issue in the order of acceptance. All other pairs may issue in any order.
+
+From the S3 register the new request is compared with every queued entry
+that is not being picked in that cycle, and with the request one stage ahead
+of it in S4, and S4 registers the result. At allocation the entry's
+``wait_count`` is loaded with the number of these conflicts, less any
+conflicting entry picked in the allocation cycle. Each later pick of a
+conflicting older entry decrements it. An entry becomes a candidate only at
+a count of zero. A count, rather than the index of one older entry, is
+needed because a write can conflict with several older reads (reads of
+columns 0 to 3 and 4 to 7, then a write of 0 to 7). Picks are issued in pick
+order and each group's commands are taken back to back, so every command of
+the older group is taken before any command of the newer one. RTL assertions
+check that no count is decremented below zero and that no entry is picked
+while it waits.
+
+Candidate selection
+-------------------
+
+Candidate selection takes two cycles and is the boundary between the queue
+and the select-and-charge loop.
+
+* C1 registers three class bits per entry from its eligibility (valid, not
+  being picked, a wait count of zero, its bank ready): aged, row hit, and
+  other.
+* C2, for each of the 16 masters and each of the 4 subsets, takes the
+  highest non-empty class among that master's 32 positions and picks one.
+  The positions form four groups of eight, the group priority rotates each
+  cycle, and the lowest position wins inside a group. It registers the
+  candidate's valid bit, aged bit, row-hit bit, position and last burst.
+
+Each master thus has up to four candidates, 64 in all. This costs about the
+same logic as one candidate over all entries, because the one-hot selection
+of each entry's fields is done once either way. The master and length of an
+entry do not change while it is queued, so C2 reads them from the tag flops
+directly. A bank-state update sampled at edge k reaches the shadow at k+1
+and the candidates at k+3, so picks at k+4 and later see it.
+
+Select and charge
+-----------------
+
+The pick runs in one cycle, and the next pick must see its charge. Each
+cycle the arbiter does the following:
+
+#. Each master offers one candidate among its slots that were not picked at
+   either of the last two edges. Aged slots come first, then row hits, then
+   the others, with a rotating slot priority. A master offers only while it
+   is eligible, that is, while its headroom is above zero.
+#. Among the offering masters the pick takes aged offers first, then row
+   hits, then all others, and chooses among them by weighted round robin.
+   One master holds the turn and keeps it for ``weight`` picks, then the
+   turn passes to the next master. A weight of zero passes the turn at once.
+#. The picked master's headroom is reduced by its candidate's length, and
+   the pick is registered for the queue and the issue stage.
+
+A pick is made only when the issue stage can take the group
+(``issue_ready``), which comes from registers of the issue stage and not
+from ``cmd_ready``.
+
+Why the loop closes in one cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop reads the 64 candidate registers beside it, and its state is the
+16 headroom counters with their eligible bits, the two recent-pick masks and
+the round-robin turn. Three choices keep the 16-to-1 arithmetic out of it.
+
+* Each master precomputes its next headroom both with and without a charge,
+  from its own offered length, in parallel with the pick. The grant only
+  selects one of the two for each master, so the loop holds no 16-to-1
+  length multiplexer and no subtraction after the grant.
+* Eligibility is a registered bit written with the headroom, so no compare
+  sits in front of the offer.
+* A pick registered at edge k leaves the class registers at k+1 and the
+  candidates at k+2, so the candidates are stale for the picks at k+1 and
+  k+2. The two-cycle skip (``recent_first`` and ``recent_second``) hides the
+  stale slot instead of waiting for it, so the loop does not pass through
+  candidate selection.
+
+A single master alone is picked in every cycle while it has candidates in
+three subsets, because each picked slot is skipped for two edges and the
+per-master subset pointer spreads its entries over all four. Groups of one
+burst from one master therefore still issue one command per cycle.
+
+Headroom
+~~~~~~~~
+
+Headroom is a signed 14-bit counter per master, reset to 4095. The slack
+report is registered at the port, and at the next edge every master's
+headroom reloads to its reported slack capped by its budget, less the charge
+of a pick at that edge. A group may be picked while its length exceeds the
+remaining headroom, so headroom falls at most 15 bursts below zero. A budget
+takes effect at the next slack report. A zero budget or weight may be
+written only for a master with no requests queued, because a zero budget
+would leave its entries holding queue credits that no pick returns.
+
+Issue
+-----
+
+The issue stage emits each group's bursts on consecutive cycles.
+
+* A hold register keeps a pick that cannot enter the payload read yet.
+* I1 reads both payload macros at the entry index.
+* I2 loads the burst sequencer from the payload and returns the entry to the
+  free list. The sequencer sets ``first`` and ``last``, increments the
+  column and the burst index, and pushes one command per cycle. The next
+  group loads as the last burst of the current one is pushed, so groups
+  follow without a gap.
+* I3 is a four-entry output FIFO (a head register and three stores). The
+  head register drives ``cmd_data`` and ``cmd_valid``.
+
+``cmd_ready`` drives the FIFO pop and the head register's load enable
+directly, because a registered ready would repeat or lose a command. It is
+the one input that is not registered at the boundary.
+
+Read-return bus
+---------------
+
+``rbi_`` is registered in a south stage near the south edge and again in a
+north stage near the north edge, which drives ``rbo_``. Each data register
+loads only on its valid bit, so each stage is clock-gated by that bit. A
+word sampled at one ``clk_dp`` edge is driven after the next edge and
+sampled by the receiver at the second edge. Both stages sit in a fenced
+column at the centre of the block, and the bus routes vertically on M5 and
+M7.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 16 28 16
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+     - IR power
+   * - ``u_tag``
+     - ``fakeram7_256x34``
+     - 8.93 x 42.0
+     - header tags, both ways
+     - 1.5 mW
+   * - ``u_hd0`` to ``u_hd3``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - header data
+     - 3 mW each
+   * - ``u_pl0``, ``u_pl1``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - payload, 1R1W, bits 63:0 and 127:64
+     - 2 mW each
+
+Each macro sits behind a wrapper module (``dsch_sram_256x34``,
+``dsch_sram_256x64``, ``dsch_regfile_128x64``). The project keeps its own
+simulation models of the three macro types, because the kit's models OR the
+write data or have other ports than the LEF. Every macro is a single-cycle
+read with 218 ps clock-to-output and 50 ps input setup in its Liberty. That
+Liberty is typical only, so the constraints derate its arcs by 10% and every
+timing figure through a macro is an estimate.
+
+Units and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 14 22
+
+   * - Module
+     - Function
+     - Planned cells
+     - Synthesized cells
+   * - ``dsch_ingress``
+     - port and skid registers, decode, configuration, credits
+     - 2,000
+     - to be measured at the first synthesis
+   * - ``dsch_hdr_cache``
+     - lookup, fills, sweep, victim bits, way select
+     - 3,500
+     - to be measured at the first synthesis
+   * - ``dsch_size_pred``
+     - sub-block sum and burst count
+     - 1,500
+     - to be measured at the first synthesis
+   * - ``dsch_queue``
+     - tag flops, free list, row hits, conflicts and wait counts, age
+     - 15,000
+     - to be measured at the first synthesis
+   * - ``dsch_candidate``
+     - per-master, per-subset candidate selection
+     - 16,000
+     - to be measured at the first synthesis
+   * - ``dsch_arbiter``
+     - headroom ledger, select and charge
+     - 2,500
+     - to be measured at the first synthesis
+   * - ``dsch_issue``
+     - payload read, burst sequencer, output FIFO
+     - 2,500
+     - to be measured at the first synthesis
+   * - ``dsch_readbus``
+     - two-stage bus pass-through
+     - 1,200
+     - to be measured at the first synthesis
+   * - wrappers
+     - SRAM wrappers, reset synchronizers
+     - 200
+     - to be measured at the first synthesis
+
+The plan comes to about 43,000 synthesized cells, and scan, clock tree,
+buffering and hold repair bring it near 50,000 placed. The locked ceiling is
+100,000 synthesized cells. ``QUEUE_DEPTH`` is set after the first synthesis
+to come nearest 50,000 placed cells, within 96 to 128. The issue rate does
+not depend on the depth, only the reorder window does.
+
+Scan and clock gating
+---------------------
+
+Clock gates are inferred in synthesis from register enables, for every
+group of at least 8 flops that shares one, and mapped to
+``ICGx1_ASAP7_75t_L``. Their test enable is tied low in synthesis and joined
+to ``scan_en`` when the chains are stitched. Per-entry tag writes, the
+pipeline stage registers and the bus stages have such enables.
+
+Synthesis maps the flops to ``DFFHQN`` cells, and ``DFFHQx4`` is excluded
+because it has no scan counterpart. After the floorplan an odb script swaps
+every flop to the ``SDFH*`` cell of the same drive. After global placement the
+flops are stitched into chains by location, each chain in one clock domain
+and at most 500 flops long. The ``clk_dp`` chains take the last indices of
+``scan_in`` and ``scan_out``. Both resets are held released during shift, and
+the synchronizer flops shift as part of their chains. A shift simulation
+runs through every chain.
+
+Clocking plan
+-------------
+
+Both clocks and both resets enter on the south edge. ``clk_dp`` and
+``rst_dp_n`` are placed just west of the bus column, and ``clk_sch`` and
+``rst_sch_n`` east of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Tree
+     - Sinks
+     - Notes
+   * - ``clk_sch``
+     - about 11,700 register bits in the current RTL, the clock gates, and
+       the clock pins of the seven macros (nine pins, since each payload
+       macro has a read and a write clock)
+     - Built from the south edge over the whole core except the bus column.
+       The macros' clock pins are detached before clock tree synthesis and
+       joined to the register tree after it.
+   * - ``clk_dp``
+     - about 550 register bits (two stages of 273 and the two synchronizer
+       flops)
+     - Confined to the bus column.
+
+The register count comes from an elaboration of the RTL with yosys (proc
+and opt, no mapping). The first synthesis gives the real count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``clk_sch``
+     - ``clk_dp``
+   * - Insertion delay
+     - to be measured after clock tree synthesis
+     - to be measured after clock tree synthesis
+   * - Skew
+     - to be measured after clock tree synthesis
+     - to be measured after clock tree synthesis
+   * - Clock gates
+     - to be measured at the first synthesis
+     - to be measured at the first synthesis
+
+Until the tree is built, the budgets below hold back 30 ps of every period
+for skew and for the 5% derate on the branches that launch and capture do
+not share. The measured figures replace that allowance.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 3:2, wider than tall, sized for 52%
+utilization of standard cells, taps and macros over the core at the
+floorplan, with scan flops counted at their own area. Requests flow from
+west to east, and the read-return bus crosses them at the centre.
+
+* The header macros stand in two rows in the west half, flush with the core
+  edges and mirrored (MY) so that their pins face east towards the way
+  select. ``u_tag``, ``u_hd0`` and ``u_hd1`` run along the south edge from
+  the west corner, and ``u_hd2`` and ``u_hd3`` along the north edge. Each has
+  a channel of 10 um east of it for pin access and hold buffers.
+* The ingress and fill registers sit in the band between the two rows at the
+  west edge, where the ``req_`` and ``hfl_`` pins are placed on M4 and M6.
+* A column 12 um wide at the centre is kept free of macros and fenced for the
+  bus stages.
+* The queue tags and candidate logic fill the middle on both sides of the
+  column. The arbiter and ledger sit east of centre near the ``slk_`` pins,
+  and the issue stage near the east edge.
+* ``u_pl0`` and ``u_pl1`` sit in the south-east and north-east corners, flush
+  with the core edges, pins facing west.
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1
+and M2 rails, straps on M5, M6 and M7, macro grids on M5 over the SRAMs, and
+a mesh on M8 and M9 whose straps are the block's supply pins.
+:doc:`floorplan` gives every position, and the CI floorplan check holds the
+placed design to it.
+
+Derived sizes and margins
+-------------------------
+
+Timing figures below use the slow corner (SS, 0.63 V, 100 C) with LVT cells.
+Cell figures come from the kit's Liberty at 20 ps input slew and a light
+load, and are estimates until the first synthesis gives real paths.
+
+Select-and-charge loop
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period of ``clk_sch``
+     - 1,111
+   * - Setup uncertainty
+     - -33
+   * - Clock allowance (skew and derate on unshared branches)
+     - -30
+   * - Setup of the capturing scan flop (``SDFHx1``)
+     - -25
+   * - Clock-to-output of the launching scan flop, 73 ps plus 5%
+     - -77
+   * - Left for logic and wire at the late derate
+     - 946
+   * - Left at nominal delays (divided by 1.05)
+     - 901
+
+Counted from the RTL, the longest branch runs from the recent-pick masks
+through the offer, the class filter, the round-robin grant and the turn
+update into the turn registers, about 28 levels of two-input logic. At about
+25 ps per level (``NAND2x1`` at the slow corner) that is about 700 ps, which
+leaves about 200 ps for wire and fanout. The loop is placed compactly east
+of centre for that reason. The charge branch (offered length, 14-bit add,
+sign and zero test) is shorter and settles before the grant.
+
+S1 and S2 macro paths
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - S1, into the macros (ps)
+     - S2, out of the macros (ps)
+   * - Period of ``clk_sch``
+     - 1,111
+     - 1,111
+   * - Setup uncertainty
+     - -33
+     - -33
+   * - Clock allowance
+     - -30
+     - -30
+   * - Setup at the end point (macro input, or ``SDFHx1``)
+     - -50
+     - -25
+   * - Launch (scan flop 73 ps plus 5%, or macro 218 ps plus 10%)
+     - -77
+     - -240
+   * - Left at the late derate
+     - 921
+     - 783
+   * - Left at nominal delays
+     - 877
+     - 746
+
+The S1 path runs from the port and skid registers through the
+fill-or-lookup choice to the address and enable pins of five macros in two
+rows. The S2 path is a 16-bit tag compare for each way, whose match gates
+that way's 128 data bits in an AND-OR select, and the wire from the north
+row to the header register in the band between the rows. Each needs well
+under half of what is left, so the lookup's fan-out to five macros does not
+set the clock.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets are the specification's and apply in mode ``func``, against the
+mean clock arrival at the port registers. What is left covers the wire
+between the pin and its register plus the register's setup or
+clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 12 16 40
+
+   * - Port
+     - Clock
+     - Delay (ps)
+     - Left (ps)
+     - First or last register
+   * - ``req_`` in
+     - ``clk_sch``
+     - 500
+     - 578
+     - port register, and the clock gate of its data
+   * - ``req_ready`` out
+     - ``clk_sch``
+     - 500
+     - 578
+     - ready register, ANDed with the reset
+   * - ``hfl_`` in
+     - ``clk_sch``
+     - 445
+     - 633
+     - fill register
+   * - ``cmd_ready`` in
+     - ``clk_sch``
+     - 555
+     - 523
+     - FIFO pop and head load, through logic
+   * - ``cmd_`` out
+     - ``clk_sch``
+     - 555
+     - 523
+     - FIFO head register
+   * - ``bst_`` in
+     - ``clk_sch``
+     - 555
+     - 523
+     - bank-state port register
+   * - ``slk_`` in
+     - ``clk_sch``
+     - 610
+     - 468
+     - slack port register
+   * - ``rbi_`` in
+     - ``clk_dp``
+     - 500
+     - 712
+     - south bus stage
+   * - ``rbo_`` out
+     - ``clk_dp``
+     - 500
+     - 712
+     - north bus stage
+
+``Left`` is the period less the delay and the setup uncertainty (33 ps on
+``clk_sch``, 38 ps on ``clk_dp``). ``cmd_ready`` is the tightest, because it
+reaches 96 head bits and the store pointers through logic. The scan ports
+carry the project's own budgets of 300 ps in mode ``func`` and 3 ns in mode
+``shift``.
+
+Outline
+~~~~~~~
+
+The estimate before synthesis is about 7,000 um2 of standard cells. The
+macros cover
+
+.. math::
+
+   4 \times 16.72 \times 42 + 8.93 \times 42 + 2 \times 8.36 \times 33.6
+   = 2{,}809 + 375 + 562 = 3{,}746 \text{ um}^2 .
+
+At 52% utilization the core is (7,000 + 3,746) / 0.52 = 20,665 um2, which at
+3:2 is about 176 by 118 um. Swapping to scan flops adds 0.073 um2 per flop
+(``SDFHx1`` against ``DFFHQNx1``), about 890 um2 for 12,200 flops, or about 4
+points of utilization. Sized with it, the core grows to about 183 by 122 um
+before taps. The floorplan stage computes the outline from the synthesized
+netlist, the scan flops' area and the measured taps, so the first synthesis
+gives the real figure, and the outline is fixed at RTL freeze. The trial
+netlist recorded in :doc:`floorplan` has about 11,500 um2 of cells and 12,100
+flops, well above the estimate, and puts the core at about 217 by 144 um.
+
+The south macro row spans 72.4 um with its channels (8.93 + 16.72 + 16.72 and
+three channels of 10 um), and it must end at least 8 um before the bus
+column, whose west edge lies 6 um west of the centre. The core must then be
+at least 2 x (72.4 + 8 + 6) = 173 um wide, which 52% reaches only with at
+least about 6,600 um2 of cells, scan flops and taps. A smaller synthesis
+result stops the floorplan stage, and the macro rows must then be rearranged
+before RTL freeze. The north row spans 53.4 um and has more room. The two
+42 um rows leave a band of about 34 um between them for the ingress and
+about 30 um of west edge for its 283 pins on M4 and M6.
+
+The column carries 273 vertical bus wires. Its 12 um hold 250 M5 and 187 M7
+tracks, less about 40 under the M5 and M7 straps, so the bus takes about two
+thirds of the vertical tracks in the column.
+
+Scan chains
+~~~~~~~~~~~
+
+The chain count is ceil(flops / 500) for each domain, from the first
+synthesis. The current RTL elaborates to about 11,700 register bits on
+``clk_sch`` and 548 on ``clk_dp``, which gives 24 chains on ``clk_sch`` and 2
+on ``clk_dp``. The RTL declares ``SCAN_CHAINS`` = 24 (22 and 2), enough for
+11,000 flops on ``clk_sch``, so it must be raised if synthesis keeps more.
+
+IR drop
+~~~~~~~
+
+The sign-off IR check runs at the typical corner (TT, 0.7 V), so the limit
+of 2.5% per rail is 17.5 mV on VDD and 17.5 mV on VSS, measured from the
+block's pins on M9. The macros add 4 x 3 + 2 x 2 + 1.5 = 17.5 mW, or 25 mA
+at 0.7 V. The cell power comes from the sustained workload on the final
+netlist and is to be measured. With a total current I, the grid resistance
+from the M9 pins to the worst point of each rail must stay below 17.5 mV / I.
+Note that the chip grid above the pins adds its own drop, which is not part
+of this budget.
+
+Hit latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - Figure
+     - Design value
+     - Bound
+   * - ``hit_queue_cycles`` (acceptance to entry write)
+     - 5, or 6 after a cycle in the skid register
+     - at most 6
+   * - Entry write to first command taken
+     - 7
+     - fixed by the specification
+   * - ``commands_per_cycle`` (sustained workload)
+     - 1.0 while a candidate exists and ``cmd_ready`` is high
+     - at least 1.0
+   * - ``bus_latency_cycles``
+     - 2
+     - exactly 2
+
+The testbench prints ``hit_queue_cycles``, ``commands_per_cycle`` and
+``bus_latency_cycles`` as FIGURE lines.
+
+The throughput holds while the block has a candidate, because a pick can be
+made in every cycle, the sequencer loads the next group as the last burst of
+the current one is pushed, and a single master is picked every cycle with
+candidates in three subsets. A credit returns to the ingress about 12
+edges after its request was accepted, so every allowed depth sustains one
+request per cycle, and the rest of the queue is reorder window.
+
+Verification
+------------
+
+The specification and the Python reference model in ``model/`` come before
+the RTL. The model gives, for each accepted request, its predicted length
+and its command sequence, and writes the vectors in ``tests/cases/`` for the
+directed runs. Two Rumur models check the entry life cycle and the
+candidate-to-pick pipeline at the smallest size at which requests collide,
+as described in :doc:`model_check`. The self-checking top-level testbench is
+written from :doc:`interface` and not from the RTL. Its runs are the
+sustained workload (which also gives the activity for power), a single
+master, header hits against fills, configuration, ordering, backpressure,
+aged groups, the bus, and the resets alone, together and at their minimum
+length. Each finding in :doc:`design_review` names the run that covers it.
+Sign-off uses the installed ``signoff`` command with the configuration in
+``signoff/``, and the project's own scripts are to cover the scan shift, the
+four-state reset simulation and the SLVT share.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. It freezes once the first synthesis has set
+``QUEUE_DEPTH``, the scan chain count and the outline, and the testbench
+passes every run. The outline then joins the locked targets.
