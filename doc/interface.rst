@@ -192,8 +192,8 @@ Clearing the cache sets every victim bit to way 0. Fills are written in the
 order in which they are sampled.
 
 A fill is written into the cache within 12 cycles after it is sampled. A
-tile request accepted after the edge at which a fill was sampled never uses
-the header that the fill replaces: until the fill is written, a lookup of
+tile request accepted at or after the edge at which a fill was sampled never
+uses the header that the fill replaces: until the fill is written, a lookup of
 the same address predicts a miss. A lookup accepted in any later cycle sees
 the new header. Fills sampled while the ``clk_sch`` domain is in reset, or
 while the cache is being cleared, are dropped.
@@ -242,7 +242,8 @@ Command port
    * - ``cmd_data[95:0]``
      - out
      - The command. Registered. Holds the last command offered while
-       ``cmd_valid`` is low.
+       ``cmd_valid`` is low, except from the first edge of a ``clk_sch``
+       reset until the first command after it.
 
 A command is taken at a rising edge of ``clk_sch`` at which ``cmd_valid``
 and ``cmd_ready`` are both high. ``cmd_ready`` acts in the same cycle, so the
@@ -376,7 +377,9 @@ Read-return bus
      - Registered, low while the ``clk_dp`` domain is in reset
    * - ``rbo_data[271:0]``
      - out
-     - Registered. Holds the last word while ``rbo_valid`` is low
+     - Registered. Holds the last word while ``rbo_valid`` is low,
+       except that the word loaded at the edge at which a ``clk_dp`` reset
+       takes effect may appear with ``rbo_valid`` low
 
 A word sampled on ``rbi_`` at a rising edge of ``clk_dp`` appears on
 ``rbo_`` after the next rising edge, so that the receiver samples it exactly
@@ -489,8 +492,9 @@ transfer completes at its ports: ``req_ready``, ``cmd_valid`` and
 ``rbo_valid`` are low from the first edge of the domain's reset, and
 valid-only inputs are dropped. ``req_ready`` rises at the second rising edge
 of ``clk_sch`` at which ``rst_sch_n`` is sampled high, and a request offered
-in that cycle is accepted. ``rbi_`` is sampled from the second rising edge of
-``clk_dp`` at which ``rst_dp_n`` is sampled high.
+in that cycle is accepted at the third. The first ``rbi_`` word passed is
+the one sampled at the third rising edge of ``clk_dp`` at which ``rst_dp_n``
+is sampled high.
 
 Latency
 -------

@@ -77,6 +77,7 @@ module dsch_hdr_cache (
   reg [33:0]  active_word;
   reg         active_way;
   reg [255:0] victim;
+  reg         victim_way;
   reg [7:0]   sweep_set;
 
   wire [7:0]  active_set = active_address[7:0];
@@ -86,10 +87,13 @@ module dsch_hdr_cache (
   wire        fill_write = fill_grant & (active_phase != PHASE_READ);
   wire        fill_move = waiting_valid & (~active_valid | fill_write);
 
-  // Fill port register
-  // Fills sampled during a clear, or at the edge that starts one, are dropped.
+  // Register the fill port
+  // Drop fills sampled during a clear, except at the edge of the last sweep
+  // write, which the fill's own macro cycles can only follow.
+  wire sweep_last = sweep_set == 8'd255;
+
   always @(posedge clk) begin
-    if (rst || flush || clearing)
+    if (rst || flush || (clearing && !sweep_last))
       waiting_valid <= 1'b0;
     else if (hfl_valid)
       waiting_valid <= 1'b1;
@@ -104,7 +108,7 @@ module dsch_hdr_cache (
     end
   end
 
-  // Active fill
+  // Step the active fill
   // A fill reads its set's tag word, then writes the merged tag word and
   // the two data macros of the chosen way. The write can take the cycle
   // right after the read, with the word merged from the macro output, or
@@ -134,7 +138,7 @@ module dsch_hdr_cache (
     end
   end
 
-  assign fill_request = active_valid;
+  assign fill_request = active_valid & ~flush;
 
   // Choose the fill way
   // The matching way comes first, then an invalid way, then the victim.
@@ -144,7 +148,6 @@ module dsch_hdr_cache (
   wire [15:0] way1_tag = tag_read_data[32:17];
   wire        fill_match0 = way0_valid & (way0_tag == active_tag);
   wire        fill_match1 = way1_valid & (way1_tag == active_tag);
-  wire        victim_way = victim[active_set];
   wire        merged_way = fill_match0 ? 1'b0 :
                            fill_match1 ? 1'b1 :
                            ~way0_valid ? 1'b0 :
@@ -163,22 +166,61 @@ module dsch_hdr_cache (
   wire        fill_way = merging ? merged_way : active_way;
   wire [33:0] fill_word = merging ? merged_word : active_word;
 
-  // Victim bits
+  // Update the victim bits
+  // Write the victim bit one edge after the fill's write, so that the 256
+  // victim flops load from registers and not from the way decision. The
+  // next fill reads the bit no earlier than that edge.
+  reg       victim_update;
+  reg [7:0] victim_set;
+  reg       victim_way_next;
+
+  always @(posedge clk) begin
+    if (rst)
+      victim_update <= 1'b0;
+    else
+      victim_update <= fill_write;
+  end
+
+  always @(posedge clk) begin
+    if (fill_write) begin
+      victim_set <= active_set;
+      victim_way_next <= ~fill_way;
+    end
+  end
+
   always @(posedge clk) begin
     if (rst || flush)
       victim <= 256'd0;
-    else if (fill_write)
-      victim[active_set] <= ~fill_way;
+    else if (victim_update)
+      victim[victim_set] <= victim_way_next;
+  end
+
+  // Register the active set's victim bit ahead of the merge
+  // The register is loaded in every cycle and bypasses an update landing at
+  // the same edge, so it holds the set's bit in the merge cycle.
+  always @(posedge clk) begin
+    if (victim_update && victim_set == active_set)
+      victim_way <= victim_way_next;
+    else
+      victim_way <= victim[active_set];
   end
 
   // Sweep the tag words
+  // A flush writes set 0 in its own cycle, in which no fill or lookup takes
+  // the macros, so the clear ends 256 cycles after the flush packet.
+  wire       sweeping = clearing | flush;
+  wire [7:0] sweep_address = flush ? 8'd0 : sweep_set;
+
   always @(posedge clk) begin
-    if (rst || flush) begin
+    if (rst) begin
       clearing <= 1'b1;
       sweep_set <= 8'd0;
+    end else if (flush) begin
+      clearing <= 1'b1;
+      sweep_set <= 8'd1;
     end else if (clearing) begin
       sweep_set <= sweep_set + 8'd1;
-      if (sweep_set == 8'd255)
+      if (sweep_last)
         clearing <= 1'b0;
     end
   end
@@ -192,10 +234,10 @@ module dsch_hdr_cache (
   wire       data_write0 = fill_write & ~fill_way;
   wire       data_write1 = fill_write & fill_way;
 
-  assign tag_enable = clearing | fill_grant | lookup_valid;
-  assign tag_write = clearing | fill_write;
-  assign tag_address = clearing ? sweep_set : access_set;
-  assign tag_write_data = clearing ? 34'd0 : fill_word;
+  assign tag_enable = sweeping | fill_grant | lookup_valid;
+  assign tag_write = sweeping | fill_write;
+  assign tag_address = sweeping ? sweep_address : access_set;
+  assign tag_write_data = sweeping ? 34'd0 : fill_word;
 
   assign hd0_enable = lookup_valid | data_write0;
   assign hd0_write = fill_write;
@@ -218,6 +260,8 @@ module dsch_hdr_cache (
   assign hd3_write_data = active_data[127:64];
 
   // Compare both ways and select the header
+  // Each way's match gates only that way's data, which halves the fanout
+  // of the select. A miss loads zeros, and both ways never match.
   wire look_match0 = tag_read_data[16] & (tag_read_data[15:0] == compare_tag);
   wire look_match1 = tag_read_data[33] & (tag_read_data[32:17] == compare_tag);
 
@@ -229,15 +273,12 @@ module dsch_hdr_cache (
   end
 
   always @(posedge clk) begin
-    if (compare_valid) begin
-      if (look_match1)
-        header_data <= {hd3_read_data, hd1_read_data};
-      else
-        header_data <= {hd2_read_data, hd0_read_data};
-    end
+    if (compare_valid)
+      header_data <= ({128{look_match0}} & {hd2_read_data, hd0_read_data}) |
+                     ({128{look_match1}} & {hd3_read_data, hd1_read_data});
   end
 
-  // Assertions
+  // Check the fill rules
   reg [2:0] fill_history;
   reg [3:0] waiting_age;
   reg [3:0] active_age;
@@ -268,7 +309,7 @@ module dsch_hdr_cache (
       if (hfl_valid)
         assert (fill_history == 3'd0)
           else $error("header fills less than four cycles apart");
-      if (hfl_valid && waiting_valid && !clearing && !flush)
+      if (hfl_valid && waiting_valid && !flush)
         assert (fill_move)
           else $error("header fill buffer overrun");
       // Ages count the edges since the fill was sampled, so a fill that is
@@ -279,8 +320,11 @@ module dsch_hdr_cache (
       if (active_valid)
         assert (active_age < 4'd12)
           else $error("header fill not written within 12 cycles");
-      assert (!(fill_grant && lookup_valid))
-        else $error("fill and lookup in one macro cycle");
+      assert (!(fill_grant && lookup_valid) && !(sweeping && (fill_grant || lookup_valid)))
+        else $error("two users of the header macros in one cycle");
+      if (compare_valid)
+        assert (!(look_match0 && look_match1))
+          else $error("header tag cached in both ways");
     end
   end
 

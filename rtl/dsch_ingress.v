@@ -26,7 +26,7 @@ module dsch_ingress #(
   output wire         fill_grant,
   output wire         lookup_valid,
   output wire [7:0]   lookup_set,
-  output wire         flush,
+  output reg          flush,
 
   // header cache, S1
   output reg          compare_valid,
@@ -49,9 +49,9 @@ module dsch_ingress #(
   reg [127:0] skid_data;
   reg         skid_pending;
 
-  // Port register
+  // Register the request port
   // The data register loads on every offered packet, because the port
-  // register is emptied at every edge and only port_valid qualifies it.
+  // register empties at every edge and only port_valid qualifies it.
   always @(posedge clk) begin
     if (rst)
       port_valid <= 1'b0;
@@ -67,7 +67,7 @@ module dsch_ingress #(
   assign req_ready = ready & ~rst;
   assign probe_address = port_data[89:66];
 
-  // Head of S0
+  // Select the head of S0
   // The skid register holds a request that waited, and it always leaves
   // in its next cycle, so it goes ahead of the port register.
   wire [127:0] head_data = skid_valid ? skid_data : port_data;
@@ -77,10 +77,12 @@ module dsch_ingress #(
   wire         head_tile = ~head_opcode[2] & head_opcode[1];
 
   // Share the header macros with fills
-  // A lookup is needed only by a tile request that can hit. A fill takes
-  // every other cycle, and takes a lookup's cycle only from a request
-  // that has not waited yet, which then waits in the skid register.
-  wire head_lookup = head_valid & head_tile & ~head_pending & ~clearing;
+  // A fill takes every cycle in which the head needs no lookup, and takes
+  // a lookup's cycle only from a request that has not waited yet, which
+  // then waits in the skid register. A request that matches a pending
+  // fill still reads the macros and is made a miss at S1, which keeps the
+  // address compare off the macro enable path.
+  wire head_lookup = head_valid & head_tile & ~clearing & ~flush;
   wire steal = fill_request & head_lookup & ~skid_valid;
   wire issue = head_valid & ~steal;
   wire skid_load = port_valid & (skid_valid | steal);
@@ -89,7 +91,7 @@ module dsch_ingress #(
   assign lookup_valid = issue & head_lookup;
   assign lookup_set = head_data[73:66];
 
-  // Skid register
+  // Hold a request that gave its cycle to a fill
   always @(posedge clk) begin
     if (rst)
       skid_valid <= 1'b0;
@@ -126,14 +128,14 @@ module dsch_ingress #(
       ready <= ~skid_load & (credits_next > {7'd0, ready});
   end
 
-  // S1 register
+  // Load the S1 register
   always @(posedge clk) begin
     if (rst) begin
       stage1_valid <= 1'b0;
       compare_valid <= 1'b0;
     end else begin
       stage1_valid <= issue & ~head_opcode[2];
-      compare_valid <= lookup_valid;
+      compare_valid <= lookup_valid & ~head_pending;
     end
   end
 
@@ -150,9 +152,18 @@ module dsch_ingress #(
   wire        budget_write = config_write & head_data[120];
   wire        weight_write = config_write & head_data[119];
 
-  assign flush = issue & (head_opcode == OPCODE_FLUSH);
+  // Register the flush
+  // The flush clears every victim bit and pending fill, so it comes from a
+  // register. Lookups are held off in the flush cycle, in which the sweep
+  // writes set 0.
+  always @(posedge clk) begin
+    if (rst)
+      flush <= 1'b0;
+    else
+      flush <= issue & (head_opcode == OPCODE_FLUSH);
+  end
 
-  // Configuration registers
+  // Write the configuration registers
   integer master;
 
   always @(posedge clk) begin
@@ -173,7 +184,7 @@ module dsch_ingress #(
     end
   end
 
-  // Assertions
+  // Check the request rules
   wire [5:0] port_end = {1'b0, port_data[98:94]} + {2'b00, port_data[93:90]} + 6'd1;
 
   always @(posedge clk) begin
@@ -181,8 +192,12 @@ module dsch_ingress #(
       if (port_request)
         assert (port_end <= 6'd32)
           else $error("request column plus length exceeds 32");
-      // A waiting request always leaves in its next cycle, and the port
-      // register empties at every edge, so no request waits twice.
+      // A request either leaves the port register or moves to the skid
+      // register, and a request in the skid register always leaves in its
+      // next cycle, so no request waits more than one cycle.
+      if (port_valid && !(issue && !skid_valid))
+        assert (skid_load)
+          else $error("request dropped from the port register");
       if (skid_valid)
         assert (issue)
           else $error("request waited more than one cycle in the skid register");

@@ -35,8 +35,9 @@ module dsch_readbus (
       north_valid <= south_valid;
   end
 
+  // Hold rbo_data in reset, since rbo_valid is already low there
   always @(posedge clk_dp) begin
-    if (south_valid)
+    if (south_valid && !rst)
       north_data <= south_data;
   end
 

@@ -10,7 +10,7 @@ module dsch_regfile_128x64 (
   output wire [63:0] read_data
 );
 
-  // Both ports run on one clock, and every write is a full word
+  // Clock both ports together and write full words
   fakeregfile_128x64 u_macro (
     .wclk      (clock),
     .wen_in    (write_enable),

@@ -44,7 +44,7 @@ module dsch_size_pred (
   reg [127:0] stage4_data;
   reg [4:0]   stage4_span;
 
-  // Valid bits
+  // Advance the valid bits
   always @(posedge clk) begin
     if (rst) begin
       stage2_valid <= 1'b0;
@@ -57,7 +57,7 @@ module dsch_size_pred (
     end
   end
 
-  // S2 register
+  // Load the S2 register
   always @(posedge clk) begin
     if (stage1_valid) begin
       stage2_data <= stage1_data;
@@ -65,32 +65,17 @@ module dsch_size_pred (
     end
   end
 
-  // Add the sub-block sizes in a balanced tree
-  wire [71:0] pair_sum;
-  wire [39:0] quad_sum;
-  wire [21:0] octet_sum;
-  wire [11:0] header_sum;
+  // Add the sub-block sizes
+  wire [11:0] header_sum = {4'd0, header_data[7:0]} + {4'd0, header_data[15:8]} +
+                           {4'd0, header_data[23:16]} + {4'd0, header_data[31:24]} +
+                           {4'd0, header_data[39:32]} + {4'd0, header_data[47:40]} +
+                           {4'd0, header_data[55:48]} + {4'd0, header_data[63:56]} +
+                           {4'd0, header_data[71:64]} + {4'd0, header_data[79:72]} +
+                           {4'd0, header_data[87:80]} + {4'd0, header_data[95:88]} +
+                           {4'd0, header_data[103:96]} + {4'd0, header_data[111:104]} +
+                           {4'd0, header_data[119:112]} + {4'd0, header_data[127:120]};
 
-  genvar index;
-
-  generate
-    for (index = 0; index < 8; index = index + 1) begin : pairs
-      assign pair_sum[9*index +: 9] = {1'b0, header_data[16*index +: 8]} +
-                                      {1'b0, header_data[16*index+8 +: 8]};
-    end
-    for (index = 0; index < 4; index = index + 1) begin : quads
-      assign quad_sum[10*index +: 10] = {1'b0, pair_sum[18*index +: 9]} +
-                                        {1'b0, pair_sum[18*index+9 +: 9]};
-    end
-    for (index = 0; index < 2; index = index + 1) begin : octets
-      assign octet_sum[11*index +: 11] = {1'b0, quad_sum[20*index +: 10]} +
-                                         {1'b0, quad_sum[20*index+10 +: 10]};
-    end
-  endgenerate
-
-  assign header_sum = {1'b0, octet_sum[10:0]} + {1'b0, octet_sum[21:11]};
-
-  // S3 register
+  // Load the S3 register
   always @(posedge clk) begin
     if (stage2_valid) begin
       stage3_data <= stage2_data;
@@ -112,7 +97,7 @@ module dsch_size_pred (
   wire [6:0] hit_bursts = (sum_bursts == 7'd0) ? 7'd1 : sum_bursts;
   wire [4:0] hit_length = (hit_bursts > {2'b00, stage3_span}) ? stage3_span : hit_bursts[4:0];
 
-  // S4 register
+  // Load the S4 register
   always @(posedge clk) begin
     if (early_valid) begin
       stage4_data <= stage3_data;
@@ -130,7 +115,7 @@ module dsch_size_pred (
   assign alloc_span = stage4_span;
   assign alloc_payload = stage4_data;
 
-  // Assertions
+  // Check the burst count
   always @(posedge clk) begin
     if (!rst && alloc_valid)
       assert (alloc_length != 5'd0 && alloc_length <= alloc_span)
