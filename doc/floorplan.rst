@@ -1,0 +1,328 @@
+Cochineal-DSCH floorplan
+========================
+
+The block is a flat rectangle of about 3:2, wider than tall, with the
+header-cache macros in two rows in the west half, the payload macros in the
+east corners and a column free of macros at the centre for the read-return
+bus. Requests enter on the west edge, cross the queue and candidate logic in
+the middle and leave as commands on the east edge. The bus runs from the
+south edge to the north edge through the column and crosses that flow at
+right angles.
+
+The floorplan is built by ``flow/floorplan.tcl`` and ``flow/pdn.tcl`` from the
+synthesized netlist (``make floorplan``). Every size, position and pin region
+below is computed in those scripts from the netlist, the LEF views and the
+settings in ``flow/settings.tcl``. Nothing is placed by hand. Objects are
+found by query: macros by master and wrapper instance name, the bus stages
+by the name pattern of ``dsch_readbus`` and by the clock gates that clock
+only them, and ports by name pattern.
+
+Outline
+-------
+
+The core is sized for 52% utilization after the scan swap, counting standard
+cells, tap cells and macros over the core. The script sums the LEF area of
+every cell in the netlist, adds the area that the swap of each ``DFFHQNx*``
+to the ``SDFHx*`` of the same drive will add, and adds the macros. It then
+builds the outline once, measures the tap cells that the platform's tap rule
+inserts, and builds it again with them included. The width is
+``sqrt(1.5 A)`` and the height ``W / 1.5``, snapped to the site width
+(0.054 um) and the row height (0.27 um). The die adds 2.16 um (8 rows) on
+every side for the pins.
+
+The figures of the trial netlist, as ``flow/floorplan.tcl`` prints them into
+``build/pnr/floorplan.log``, are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Flip-flops to swap
+     - 12,087
+   * - Standard cells
+     - 11,527.3 um2
+   * - Scan flop area added by the swap
+     - 881.1 um2
+   * - Macros
+     - 3,745.8 um2
+   * - Tap cells
+     - 111.3 um2
+   * - Core
+     - 216.594 x 144.450 um (31,287.0 um2, aspect 1.499)
+   * - Utilization after the swap
+     - 51.99%
+   * - Die
+     - 220.914 x 148.770 um
+
+The standard-cell area is about 65% above the estimate of the plan, so the
+core is larger than the 176 x 118 um that the plan gave. The outline is
+recomputed on every netlist until RTL freeze, and fixed then.
+
+Macros
+------
+
+Every macro is flush with the core edges that it touches, on the site and
+row grid, and fixed. Flush on the north edge means that the gap to the core
+edge is less than one row (0.12 um for the 42 um macros and 0.15 um for the
+33.6 um ones), because the macro heights are not whole rows. The macros'
+pins are all on the west edge in R0, so the header macros are mirrored (MY)
+to face their pins east, towards the way select. A channel of 10 um east of
+each header macro, and west of each payload macro, is left for pin access
+and hold buffers.
+
+The positions below are lower-left corners in die coordinates, printed by
+``scripts/floorplan_table.tcl`` (``make floorplan-report``) for the trial
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - x (um)
+     - y (um)
+     - Orientation
+     - Reason
+   * - ``u_tag.u_macro``
+     - ``fakeram7_256x34``
+     - 2.160
+     - 2.160
+     - MY
+     - First in the south row, at the west corner, next to the request pins
+       that address it.
+   * - ``u_hd0.u_macro``
+     - ``fakeram_256x64``
+     - 21.114
+     - 2.160
+     - MY
+     - South row, one channel east of ``u_tag``. Way 0, bits 63:0.
+   * - ``u_hd1.u_macro``
+     - ``fakeram_256x64``
+     - 47.844
+     - 2.160
+     - MY
+     - South row, one channel east of ``u_hd0``. Way 1, bits 63:0. With its
+       channel the row ends at 74.564 um, 29.9 um before the bus column.
+   * - ``u_hd2.u_macro``
+     - ``fakeram_256x64``
+     - 2.160
+     - 104.490
+     - MY
+     - North row at the west corner, above ``u_tag`` and ``u_hd0``. Way 0,
+       bits 127:64.
+   * - ``u_hd3.u_macro``
+     - ``fakeram_256x64``
+     - 28.890
+     - 104.490
+     - MY
+     - North row, one channel east of ``u_hd2``. Way 1, bits 127:64.
+   * - ``u_pl0.u_macro``
+     - ``fakeregfile_128x64``
+     - 210.384
+     - 2.160
+     - R0
+     - South-east corner, pins west towards the issue stage and the
+       command pins. Payload bits 63:0.
+   * - ``u_pl1.u_macro``
+     - ``fakeregfile_128x64``
+     - 210.384
+     - 112.860
+     - R0
+     - North-east corner, pins west. Payload bits 127:64.
+
+The two rows start at the west corners, so the ingress and fill registers
+sit in the band between them at the west edge (60.33 um tall here), and the
+south row ends well before the bus column.
+
+Keep-outs
+---------
+
+Each macro has a halo of 2 um. The tap step cuts the rows 2 um from every
+macro edge, so no cell can be placed in the halo. Each pin channel carries a
+soft placement blockage over the macro's height, so global placement leaves
+it free and the legalizer and repair can still use it for buffers. Every row
+segment, including the 5.94 um segments in the channels between macros, gets
+a tap cell at both ends from the platform's tap rule (``TAPCELL_ASAP7_75t_L``
+for LVT, at 25 um), so no row lacks a tap.
+
+Bus column
+----------
+
+A column 12.042 um wide (104.436 um to 116.478 um) at the centre of the core
+holds no macro. Both read-bus stages, their clock gates and the valid logic
+of ``dsch_readbus`` are fenced in it by an exclusive region, and every other
+cell is kept out. The ``rbi_`` pins are placed on the south edge under the
+column and the ``rbo_`` pins on the north edge over it, on M5 and M7, so the
+bus routes vertically on those layers.
+
+Global placement runs with the fence detached, because RePlAce diverges in a
+region this narrow (GPL-0307) and counts the soft blockages as fixed area
+inside it. The bus cells are moved into the column right after global
+placement and legalized there in the placement stage.
+
+Pins
+----
+
+Pins are placed by ``place_pins`` inside the regions below, on M4 and M6 on
+the west and east edges and on M5 and M7 on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Region
+   * - ``req_*``, ``hfl_*``
+     - west
+     - The band between the macro rows, 2 um clear of each row
+   * - ``cmd_*``, ``bst_*``
+     - east
+     - Between the payload macros, 2 um clear of each
+   * - ``slk_*``
+     - north
+     - From 2 um east of the bus column to 2 um west of ``u_pl1``
+   * - ``rbo_*``
+     - north
+     - Over the bus column
+   * - ``rbi_*``
+     - south
+     - Under the bus column
+   * - ``clk_dp``, ``rst_dp_n``
+     - south
+     - The 3 um just west of the bus column
+   * - ``clk_sch``, ``rst_sch_n``, ``scan_en``, ``scan_in*``, ``scan_out*``
+     - south
+     - From the bus column to one channel west of ``u_pl0``
+
+Power grid
+----------
+
+The grid is built by ``flow/pdn.tcl``. Every ``VDD`` and ``VSS`` pin of every
+cell and macro is connected by ``global_connect``. M8 and M9 carry only
+power, and their straps are the block's supply pins. Signals route on M2 to
+M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pair spacing (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 
+     - 0.54
+     - Rails on the rows
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+     - Straps, as the platform's grid
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - Straps, as the platform's grid
+   * - M7
+     - vertical
+     - 0.544
+     - 0.544
+     - 10.8
+     - Straps joining M6 to M8
+   * - M8
+     - horizontal
+     - 1.6
+     - 1.6
+     - 21.6
+     - Mesh and supply pins
+   * - M9
+     - vertical
+     - 1.6
+     - 1.6
+     - 21.6
+     - Mesh and supply pins
+   * - M5 over macros
+     - vertical
+     - 0.12
+     - 0.072
+     - 2.7
+     - Macro grid joined to the macros' M4 pins and to M6
+
+The vias from M6 to M7 are cut at a pitch of 0.078 um and those from M8 to M9
+at 0.114 um, because the default arrays of the grid generator break the
+deck's cut spacing there. The mesh pitch follows the figures known for this
+kit: a grid that ends on M6 dropped about 7% at a 50 um feed pitch, and a
+mesh up to M9 stayed under 2%. Here every M9 strap is a supply pin, every point of an M8
+strap lies within 10.8 um of an M9 strap, and no rail runs more than 2.7 um
+from an M5 strap. The static drop against the specification's 2.5%
+per rail has not been analysed yet.
+
+Scan chains
+-----------
+
+After the floorplan, ``flow/scan_swap.tcl`` replaces every ``DFFHQNx*`` by the
+``SDFHx*`` of the same drive under the same instance name, and joins its SE
+and the SE of every clock gate to ``scan_en``. ``SDFHx*`` has only QN, so
+each stage of a chain inverts.
+
+After global placement, ``flow/scan_stitch.tcl`` traces every flop's clock
+back through the clock gates to ``clk_sch`` or ``clk_dp``, orders each domain
+along horizontal bands 5.4 um tall, in alternating directions, and cuts the
+order into ``ceil(flops / 500)`` chains of equal length. The two flops of
+each reset synchronizer are found from the reset port and put first in the
+domain's first chain, so no chain ends on a synchronizer's first stage.
+``scan_in[i]`` drives the first SI, each QN drives the next SI, and the last QN
+drives ``scan_out[i]`` through a buffer placed beside the last flop, so that
+the route to the south edge does not load a functional net. The tie-low
+driver of ``scan_out[i]`` is removed. The ``clk_sch``
+chains come first in the port index and the ``clk_dp`` chains last. The chain
+list is written to ``build/pnr/scan_chains.txt`` (chain, domain, length,
+first and last flop) for the shift simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Flops
+     - Chains
+     - Length
+   * - ``clk_sch``
+     - 11,539
+     - 24
+     - 480 to 481
+   * - ``clk_dp``
+     - 548
+     - 2
+     - 274
+
+The design then needs 26 scan inputs and 26 scan outputs (``SCAN_CHAINS`` =
+26). The stitch stops when the port count differs from the chain count.
+
+Checks
+------
+
+The global placement stage (``make ci-flow``) stops when a macro lies outside
+the core, overlaps another or is off the manufacturing, site or row grid,
+when a supply pin is not on its net or ``check_power_grid`` fails on
+``VDD`` or ``VSS``, when a constraint matches nothing, and when
+``check_setup`` finds an unconstrained endpoint or an unclocked register.
+
+``make ci-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed
+database and the flow settings. It fails unless utilization is within a
+point of 52%, the aspect ratio is within 0.02 of 1.5, every macro stands in
+its planned position and orientation with its pins facing as stated, the bus
+column holds no macro and the south row ends at least 8 um before it, every
+bus stage cell lies in the fence, every port is on its edge and layers, each
+macro has its halo and channel blockage, every chain runs from
+``scan_in[i]`` to ``scan_out[i]`` (through its output buffer) within 500 flops and one clock domain
+without ending on a synchronizer's first stage, and no signal routing layer
+in the settings lies above M7. ``make test-floorplan-check`` runs it on the
+settings in ``tests/cases/floorplan_signal_m8.tcl``, which route signals on
+M8, and passes only when the check refuses them.
