@@ -395,8 +395,8 @@ master's headroom before the next pick. A slack report sampled at edge T
 reloads every master's headroom at edge T+1 to its reported slack capped by
 its budget, less the length of a group of that master picked at edge T+1.
 Charges of groups picked up to edge T are replaced by the report. A group may be picked
-while its length exceeds the remaining headroom, so headroom can fall below
-zero by at most 15 bursts.
+while its length exceeds the remaining headroom, and a report of zero slack
+can meet a pick, so headroom can fall below zero by at most 16 bursts.
 
 A queued group is a candidate while its master is eligible, its bank is
 ready and it waits for no older group. Among candidates the block prefers,

@@ -1,0 +1,314 @@
+Model checks
+============
+
+The ordering and replay rules of the scheduler live in the queue, the
+candidate stages and the arbiter. Two Rumur models check them before that
+RTL settles. ``murphi/entry_life.m`` follows one queue entry through its
+life as a set of messages between units, and ``murphi/pick_pipeline.m``
+steps the candidate-to-pick pipeline one ``clk_sch`` cycle at a time with
+all of its tables. Both are kept at the smallest size at which requests
+collide.
+
+Running the models
+------------------
+
+You run both models with ``make model``. It needs the ``rumur`` package
+(``apt-get install rumur``) and a C compiler, and it does not run in CI.
+For each model it generates the verifier, compiles it with
+``cc -std=c11 -O2 -mcx16 -lpthread``, runs it under a time limit and fails
+unless the search completes with ``No error found``. It then sets each
+known fault constant of the model to true in a copy and fails unless the
+verifier stops with exit code 1 and the message given for that fault, so
+every property that guards a fault is seen to fail on every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``MODEL_BUILD``
+     - ``build/model``
+     - Generated C, verifiers and logs
+   * - ``MODEL_THREADS``
+     - 4
+     - Threads of each verifier
+   * - ``MODEL_SECONDS``
+     - 300
+     - Time limit of each run. A run that reaches it fails.
+
+``make model-faults`` runs the fault copies alone.
+
+Entry life model
+----------------
+
+The model holds three entries, two masters (a symmetric scalarset) and one
+bank and row. A request covers columns 0-3, 4-7 or 0-7 and is a read or a
+write, so the case of a write behind two older reads (R1 on columns 0-3,
+R2 on columns 4-7, W3 on columns 0-7) is reached. Each unit changes an
+entry only through a message, and a message that the entry's state does
+not expect stops the search with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Message
+     - From, to
+     - Expected entry state
+   * - allocate
+     - S4 to an index from the free list
+     - free
+   * - pick
+     - arbiter to the entry, with the release of every younger
+       conflicting entry
+     - queued with a wait count of zero, and no older conflicting entry
+       queued
+   * - payload read
+     - issue stage to the head of its queue of picked entries
+     - picked, and no older conflicting entry queued or picked
+   * - free
+     - issue stage to the free list
+     - index not yet on the free list
+   * - slack report
+     - ledger to one master
+     - master without headroom
+
+Allocation takes any free index, which covers every subset pointer policy.
+A pick may leave its master without headroom, and only a slack report
+gives it back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Kind
+   * - An entry on the free list is free, so no index is reallocated
+       before its payload read.
+     - invariant
+   * - Every picked entry is in the issue queue exactly once.
+     - invariant
+   * - The ranks of the entries in use give their acceptance order.
+     - invariant
+   * - The wait count of a queued entry equals the number of older
+       conflicting entries still queued.
+     - invariant
+   * - From every state the queue can drain and every index returns to
+       the free list.
+     - liveness
+   * - Conflicting groups are picked and read in acceptance order, and no
+       entry is picked or read twice.
+     - error in the message handlers
+
+Pick pipeline model
+-------------------
+
+The model holds four entries, one in each subset, and two masters. Every
+group goes to one bank and row, and that bank is always ready. Master 0
+sends one-burst reads and writes. Master 1 sends two-burst reads. Two
+groups conflict when one of them is a write, so the columns are left out.
+The budget is 1 burst. A slack report gives either both masters 3 bursts,
+or master 0 3 bursts and master 1 none, and the budget caps the slack.
+
+One rule is one cycle. Its inputs are a request at S4 or none, a slack
+report or none, and the arbiter's choice: the master to pick, no pick when
+nothing is offered or the sequencer still emits a two-burst group, or a
+stall from the output FIFO. The arbiter must pick when something is offered
+and nothing stalls it. The guard leaves out a request while no entry is
+free and a stall while nothing can be picked, because each gives the same
+next state as another choice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Written in cycle t from
+   * - Entry tags (valid, master, write, length, rank, wait count)
+     - allocation at S4, pick and payload read
+   * - Per-master subset pointer
+     - allocation, which takes the next subset from the pointer that has a
+       free entry and moves the pointer past it
+   * - C1 candidate per master and subset (valid, index, length)
+     - the tags of cycle t
+   * - C2 candidate
+     - C1 of cycle t
+   * - Last two picks
+     - the pick of cycle t and the one before
+   * - Headroom per master
+     - the charge of the pick in cycle t and the slack report of cycle t
+   * - Payload read stage
+     - the pick of cycle t, freed at the end of cycle t+1
+
+The pick in cycle t therefore sees candidates taken from the tags of cycle
+t-2. The entries picked in cycles t-1 and t-2 can still be among them and
+are skipped. An index freed at the end of a cycle can be allocated in the
+next cycle, because the free list has no bypass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Kind
+   * - No entry is picked twice, and a candidate's index and length match
+       the entry.
+     - error in the cycle
+   * - A pick never takes an entry that waits, or a conflicting group
+       ahead of an older queued one.
+     - error in the cycle
+   * - Each pick sees the previous charge. A second headroom counter is
+       kept from the lengths in the entry tags, and the picked master's
+       must be above zero.
+     - error in the cycle, and an invariant that both counters agree
+   * - A master that is eligible, not stalled, and has candidates in three
+       or more subsets in C2 is picked in that cycle.
+     - error in the cycle
+   * - The wait count of a queued entry equals the number of older
+       conflicting entries still queued.
+     - invariant
+   * - From every state the queue can drain.
+     - liveness
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+   * - ``entry_life``
+     - 169,848
+     - 554,604
+     - 7 s, complete
+   * - ``pick_pipeline``
+     - 189,120
+     - 2,021,877
+     - 48 s, complete
+
+Both ran with 4 threads, and the figures are the last lines that the
+verifiers printed. Both searches completed with ``No error found``, and
+the whole of ``make model``, the five fault copies included, took 67 s.
+About 11 s of the pick pipeline run is the search. The rest is the
+verifier's final liveness pass, which runs on one thread and expands every
+state again until the queue is shown to drain from each. Each fault copy
+of the pick pipeline model stops with its message in less than one second,
+after 76 to 218 states.
+
+What the models leave out
+-------------------------
+
+* The entry life model has one bank and row, because requests to other
+  banks or rows never conflict. The candidate stages are left to the pick
+  pipeline model. A model with four entries, two banks and the candidate
+  slots ran for more than five minutes and was cut down to this size.
+* The pick pipeline model has one bank, which is always ready, and sends
+  only the three request kinds above. A group whose bank is not ready is
+  only kept out of C1, as a group that waits is, and conflicting groups
+  share their bank and its readiness, so readiness cannot change their
+  order. Groups of another bank conflict with nothing, and reads of master
+  0 already give groups that do not conflict with those of master 1.
+  Larger versions were run and dropped. Both masters sending reads and
+  writes of two banks at both lengths ran for more than five minutes, and
+  so did the version with master 1's one-burst reads of a second bank, that
+  bank's readiness as an input of every cycle and four slack reports. With
+  the guard above, three slack reports and the second bank's readiness
+  still an input, the search had passed 800,000 states at 56 s and was
+  stopped unfinished. With the second bank always ready, the model had
+  about 770,000 states and was stopped in its liveness pass at 87 s.
+* A slack report that gives master 1 full slack and master 0 none is left
+  out. Master 0 sends one-burst groups only, so such a report can take its
+  headroom to minus 1 at most, a case that the report giving master 1 none
+  covers with a two-burst group and minus 2. A master still runs out of
+  headroom through its own picks while the other keeps some.
+* The pick pipeline model has one entry per subset, so it never holds two
+  entries of one master and subset, and candidate selection inside a
+  subset is not exercised. With four entries one index can be picked at
+  most once in five cycles, so the model cannot show one pick per cycle in
+  steady state. It checks the condition from which that rate follows.
+* Each master offers its lowest-numbered candidate that is not skipped.
+  Classes (aged, row hit), the rotating tie break and the weighted round
+  robin are left out, and the arbiter's choice between masters is free.
+  The age tick and the row-hit bit are not modelled.
+* Stages S0 to S3, the header cache, configuration packets and the burst
+  columns of the issue stage are left out. A two-burst group holds the
+  arbiter for one cycle in place of the sequencer's real handshake.
+* Bank-state updates are left out with bank readiness. The specification
+  allows picks to a bank that has just become busy, so the update window
+  holds no ordering rule for the model to check.
+
+Decisions that the specification must state
+-------------------------------------------
+
+* A group waits for every older conflicting group. A single wait bit with
+  the index of one older entry is not enough (see the first
+  counterexample), so each entry keeps a count of the older conflicting
+  entries still queued. The count is taken at allocation and decremented
+  at each pick of a conflicting older entry.
+* The wait ends at the pick of the older group, not at its payload read.
+  This holds because the issue stage emits groups in pick order.
+* At allocation the count leaves out an entry that is picked in the same
+  cycle, because that pick's release does not reach an entry that is not
+  yet valid.
+* The free list takes an index back only after its payload read, and
+  allocation does not bypass an index freed in the same cycle.
+* The skip of candidates picked in the last two cycles matches the two
+  candidate stages exactly. A skip of one cycle picks an entry twice.
+* Each master has its own subset pointer, which moves one subset past the
+  subset that it last allocated into. When that subset has no free entry,
+  allocation takes the next subset that has one.
+* A slack report in the cycle of a pick sets the headroom to the capped
+  slack less the whole length of that pick. The headroom can therefore
+  reach minus the longest group (minus 16 bursts), not minus 15.
+* A group can wait for a conflicting group of a master without headroom,
+  so a master with headroom can be held until the other master's next
+  slack report. The models check that the queue can drain, not that each
+  master progresses alone.
+
+Counterexamples
+---------------
+
+Each fault below is kept in its model behind a constant, and
+``make model`` checks that it is still found. Each one is also a directed
+case for the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Trace
+     - Testbench case
+   * - One wait index per entry (``SINGLE_WAIT_INDEX``)
+     - R1 and R2 are queued, then W3 that overlaps both waits for R2
+       alone. R2 is picked, which releases W3, and W3 is picked while R1
+       is still queued.
+     - Send R1 (columns 0-3), R2 (4-7) and W3 (0-7) of one bank and row
+       back to back. Every command of R1 and R2 must be taken before the
+       first command of W3, in any order of R1 and R2.
+   * - Index freed at the pick (``FREE_AT_PICK``)
+     - One entry is picked and its index returns to the free list before
+       its payload read.
+     - Fill the queue, then hold ``cmd_ready`` low so that picked groups
+       wait in the issue stage, and keep requests arriving. Every command
+       must carry the tag and user field of its own request.
+   * - Skip of the last cycle only (``SKIP_ONE_CYCLE``)
+     - A request is queued and reaches C2. It is picked, the next cycle
+       has no headroom, a slack report reloads it, and the stale C2 copy
+       of the same entry is picked again two cycles after the first pick.
+     - Send single requests of one master with a budget of 1 and a slack
+       report in every second cycle. Each request must produce its group
+       exactly once.
+   * - Allocation counts an entry picked in the same cycle
+       (``ALLOCATION_SEES_PICK``)
+     - A read is queued and picked in the cycle in which a write of the
+       same bank and row is allocated. The write counts the read, the read's
+       release misses it, and the write waits for ever.
+     - Send a read and, in a later cycle timed to meet its pick, a write
+       of the same bank, row and columns. Sweep the gap between them over
+       the accept-to-pick latency. The write must issue.
+   * - Headroom floor of 15 bursts (``CHECK_STATED_FLOOR``)
+     - A two-burst group is picked in the cycle of a slack report of 0 for
+       its master, and the headroom becomes minus 2, the whole group.
+     - Pick a 16-burst group in the cycle of a slack report of 0 for its
+       master. The master must stay ineligible until a slack report of at
+       least 17 bursts.

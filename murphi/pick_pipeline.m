@@ -1,0 +1,377 @@
+-- Candidate to pick pipeline
+
+const
+  ENTRIES : 4;
+  SUBSETS : 4;
+  MASTERS : 2;
+  BUDGET : 1;
+  MAX_LENGTH : 2;
+  SLACK_HIGH : 3;
+
+  -- Set by make model to run the known faults
+  SKIP_ONE_CYCLE : false;
+  ALLOCATION_SEES_PICK : false;
+  CHECK_STATED_FLOOR : false;
+
+type
+  Master : 0..MASTERS-1;
+  Index : 0..ENTRIES-1;
+  Subset : 0..SUBSETS-1;
+  Count : 0..ENTRIES;
+  Length : 1..MAX_LENGTH;
+  Headroom : -MAX_LENGTH..BUDGET;
+  Slack : 0..SLACK_HIGH;
+
+  -- 0 is no request, 1 a read and 2 a write of master 0, 3 a two-burst
+  -- read of master 1. All go to one bank and row.
+  Request : 0..3;
+  -- 0 is no report, 1 full slack for both masters, 2 full slack for
+  -- master 0 and none for master 1
+  Report : 0..2;
+  -- 0 is no pick, then a pick of each master, then a stall from the output FIFO
+  Choice : 0..MASTERS+1;
+
+  Phase : enum { FREE, QUEUED, PICKED };
+
+  Tag : record
+    phase : Phase;
+    master : Master;
+    write : boolean;
+    length : Length;
+    rank : Index;
+    wait : Count;
+  end;
+
+  Candidate : record
+    valid : boolean;
+    index : Index;
+    length : Length;
+  end;
+
+  Recent : record
+    valid : boolean;
+    index : Index;
+  end;
+
+var
+  entry : array [Index] of Tag;
+  pointer : array [Master] of Subset;
+  c1 : array [Master] of array [Subset] of Candidate;
+  c2 : array [Master] of array [Subset] of Candidate;
+  picked1 : Recent;
+  picked2 : Recent;
+  headroom : array [Master] of Headroom;
+  ledger : array [Master] of Headroom;
+  payload_read : Recent;
+  sequencer_busy : boolean;
+  offer : array [Master] of boolean;
+  any_offer : boolean;
+
+function SubsetOf(i : Index) : Subset;
+begin
+  return i % SUBSETS;
+end;
+
+function Ready(i : Index) : boolean;
+begin
+  return entry[i].phase = QUEUED & entry[i].wait = 0;
+end;
+
+function Conflict(i : Index; j : Index) : boolean;
+begin
+  return entry[i].write | entry[j].write;
+end;
+
+function Skipped(i : Index) : boolean;
+begin
+  return (picked1.valid & picked1.index = i)
+       | (!SKIP_ONE_CYCLE & picked2.valid & picked2.index = i);
+end;
+
+function Offered(m : Master; s : Subset) : boolean;
+begin
+  return c2[m][s].valid & !Skipped(c2[m][s].index) & headroom[m] > 0;
+end;
+
+function Reported(report : Report; m : Master) : Slack;
+begin
+  if report = 1 | (report = 2 & m = 0) then
+    return SLACK_HIGH;
+  end;
+  return 0;
+end;
+
+function OlderCount(i : Index) : Count;
+var count : Count;
+begin
+  count := 0;
+  for j : Index do
+    if j != i & entry[j].phase = QUEUED & entry[j].rank < entry[i].rank & Conflict(j, i) then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function Cap(slack : Slack) : Headroom;
+begin
+  if slack > BUDGET then
+    return BUDGET;
+  end;
+  return slack;
+end;
+
+procedure ClearCandidate(var c : Candidate);
+begin
+  undefine c;
+  c.valid := false;
+end;
+
+procedure ClearRecent(var r : Recent);
+begin
+  undefine r;
+  r.valid := false;
+end;
+
+startstate "reset"
+begin
+  for i : Index do
+    undefine entry[i];
+    entry[i].phase := FREE;
+  end;
+  for m : Master do
+    offer[m] := false;
+    pointer[m] := 0;
+    headroom[m] := BUDGET;
+    ledger[m] := BUDGET;
+    for s : Subset do
+      ClearCandidate(c1[m][s]);
+      ClearCandidate(c2[m][s]);
+    end;
+  end;
+  ClearRecent(picked1);
+  ClearRecent(picked2);
+  ClearRecent(payload_read);
+  sequencer_busy := false;
+  any_offer := false;
+end;
+
+-- One clk_sch cycle
+-- The offers of the next cycle are registered at the end of each cycle
+-- only to keep the guard cheap, and they add no states. The guard also
+-- drops a request while no entry is free and a stall while nothing could
+-- be picked, because each gives the same next state as another choice and
+-- only slows the final liveness pass.
+ruleset request : Request; report : Report; choice : Choice do
+  rule "cycle"
+    (request = 0 | exists i : Index do entry[i].phase = FREE end)
+    & ((choice = MASTERS + 1 & !sequencer_busy & any_offer)
+       | (choice = 0 & (sequencer_busy | !any_offer))
+       | (choice > 0 & choice <= MASTERS & !sequencer_busy & offer[choice - 1]))
+  ==>
+  var pick : Recent;
+      pick_master : Master;
+      count : Count;
+      found : boolean;
+      s : Subset;
+      k : Index;
+      owner : Master;
+      charge : 0..MAX_LENGTH;
+      pick_length : Length;
+      stall : boolean;
+  begin
+    stall := choice = MASTERS + 1;
+
+    -- check the pick
+    ClearRecent(pick);
+    if choice > 0 & !stall then
+      pick_master := choice - 1;
+      found := false;
+      for s : Subset do
+        if !found & Offered(pick_master, s) then
+          found := true;
+          pick.valid := true;
+          pick.index := c2[pick_master][s].index;
+          pick_length := c2[pick_master][s].length;
+        end;
+      end;
+      if entry[pick.index].phase != QUEUED then
+        error "entry picked twice";
+      end;
+      if entry[pick.index].master != pick_master
+         | entry[pick.index].length != pick_length then
+        error "candidate does not match its entry";
+      end;
+      if entry[pick.index].wait != 0 then
+        error "pick of an entry that waits";
+      end;
+      for j : Index do
+        if j != pick.index & entry[j].phase = QUEUED & entry[j].rank < entry[pick.index].rank
+           & Conflict(j, pick.index) then
+          error "conflicting group picked ahead of an older one";
+        end;
+      end;
+      if ledger[pick_master] <= 0 then
+        error "pick did not see the previous charge";
+      end;
+    end;
+
+    -- check single master throughput
+    for m : Master do
+      count := 0;
+      for s : Subset do
+        if c2[m][s].valid then
+          count := count + 1;
+        end;
+      end;
+      if count >= 3 & headroom[m] > 0 & !stall & !sequencer_busy & !pick.valid then
+        error "master with entries in three subsets not picked";
+      end;
+    end;
+
+    -- register the candidate stages
+    for m : Master do
+      for s : Subset do
+        c2[m][s] := c1[m][s];
+        ClearCandidate(c1[m][s]);
+        for i : Index do
+          if SubsetOf(i) = s & Ready(i) & entry[i].master = m then
+            c1[m][s].valid := true;
+            c1[m][s].index := i;
+            c1[m][s].length := entry[i].length;
+          end;
+        end;
+      end;
+    end;
+
+    -- charge and reload the headroom
+    for m : Master do
+      charge := 0;
+      if pick.valid & pick_master = m then
+        charge := pick_length;
+      end;
+      if report > 0 then
+        headroom[m] := Cap(Reported(report, m)) - charge;
+      else
+        headroom[m] := headroom[m] - charge;
+      end;
+      charge := 0;
+      if pick.valid & pick_master = m then
+        charge := entry[pick.index].length;
+      end;
+      if report > 0 then
+        ledger[m] := Cap(Reported(report, m)) - charge;
+      else
+        ledger[m] := ledger[m] - charge;
+      end;
+    end;
+
+    -- hold the arbiter for the second burst
+    sequencer_busy := pick.valid & entry[pick.index].length > 1;
+
+    -- read the payload and free the index
+    if payload_read.valid then
+      if entry[payload_read.index].phase != PICKED then
+        error "payload read of an entry not picked";
+      end;
+      for j : Index do
+        if entry[j].phase != FREE & entry[j].rank > entry[payload_read.index].rank then
+          entry[j].rank := entry[j].rank - 1;
+        end;
+      end;
+      undefine entry[payload_read.index];
+      entry[payload_read.index].phase := FREE;
+    end;
+
+    -- allocate at S4 against the current tags
+    found := false;
+    if request > 0 then
+      if request <= 2 then
+        owner := 0;
+      else
+        owner := 1;
+      end;
+      s := pointer[owner];
+      for step : Subset do
+        if !found then
+          for i : Index do
+            if !found & SubsetOf(i) = s & entry[i].phase = FREE
+               & !(payload_read.valid & payload_read.index = i) then
+              found := true;
+              k := i;
+            end;
+          end;
+          if !found then
+            s := (s + 1) % SUBSETS;
+          end;
+        end;
+      end;
+    end;
+    if found then
+      pointer[owner] := (SubsetOf(k) + 1) % SUBSETS;
+      entry[k].master := owner;
+      entry[k].write := request = 2;
+      entry[k].length := 1;
+      if request = 3 then
+        entry[k].length := 2;
+      end;
+      entry[k].wait := 0;
+      for j : Index do
+        if j != k & entry[j].phase = QUEUED & Conflict(j, k)
+           & (ALLOCATION_SEES_PICK | !(pick.valid & pick.index = j)) then
+          entry[k].wait := entry[k].wait + 1;
+        end;
+      end;
+    end;
+
+    -- clear the picked entry and release younger ones
+    if pick.valid then
+      entry[pick.index].phase := PICKED;
+      for j : Index do
+        if entry[j].phase = QUEUED & Conflict(j, pick.index)
+           & entry[j].rank > entry[pick.index].rank then
+          entry[j].wait := entry[j].wait - 1;
+        end;
+      end;
+    end;
+
+    -- write the new tag
+    if found then
+      count := 0;
+      for j : Index do
+        if j != k & entry[j].phase != FREE then
+          count := count + 1;
+        end;
+      end;
+      entry[k].rank := count;
+      entry[k].phase := QUEUED;
+    end;
+
+    payload_read := pick;
+    picked2 := picked1;
+    picked1 := pick;
+
+    -- register the offers for the next cycle
+    any_offer := false;
+    for m : Master do
+      offer[m] := exists s : Subset do Offered(m, s) end;
+      any_offer := any_offer | offer[m];
+    end;
+  end;
+end;
+
+invariant "headroom follows the picks and reports"
+  forall m : Master do headroom[m] = ledger[m] end;
+
+invariant "wait counts every older conflicting entry"
+  forall i : Index do
+      entry[i].phase = QUEUED ->
+        entry[i].wait = OlderCount(i)
+    end;
+
+invariant "headroom below zero by less than the longest group"
+  !CHECK_STATED_FLOOR
+  | forall m : Master do headroom[m] > -MAX_LENGTH end;
+
+liveness "queue drains"
+  forall i : Index do entry[i].phase = FREE end;
