@@ -1,8 +1,8 @@
 // Cochineal-DSCH scheduler top
 
 module dsch #(
-    parameter QUEUE_DEPTH = 128,
-    parameter SCAN_CHAINS = 24
+    parameter QUEUE_DEPTH = 96,
+    parameter SCAN_CHAINS = 22
 ) (
     input  wire                   clk_sch,
     input  wire                   clk_dp,
@@ -324,6 +324,8 @@ module dsch #(
         .entry_row_hit    (entry_row_hit),
         .entry_master     (entry_master),
         .entry_last_burst (entry_last_burst),
+        .pick_valid       (pick_valid),
+        .pick_index       (pick_index),
         .cand_valid       (cand_valid),
         .cand_aged        (cand_aged),
         .cand_row_hit     (cand_row_hit),

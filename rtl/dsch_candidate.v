@@ -12,6 +12,9 @@ module dsch_candidate #(
     input  wire [4*QUEUE_DEPTH-1:0] entry_master,
     input  wire [4*QUEUE_DEPTH-1:0] entry_last_burst,
 
+    input  wire                     pick_valid,
+    input  wire [6:0]               pick_index,
+
     output reg  [63:0]              cand_valid,
     output reg  [63:0]              cand_aged,
     output reg  [63:0]              cand_row_hit,
@@ -46,6 +49,17 @@ module dsch_candidate #(
             rotation <= rotation + 2'd1;
     end
 
+    // Drop the entry picked at the last edge
+    // C1 saw it before the pick, so without this its slot would offer it again at the next edge.
+    wire [QUEUE_DEPTH-1:0] picked;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : g_picked
+            assign picked[entry] = pick_valid && pick_index == entry;
+        end
+    endgenerate
+
     // Pad the entry vectors to 128
     wire [127:0] padded_aged;
     wire [127:0] padded_hit;
@@ -53,13 +67,12 @@ module dsch_candidate #(
     wire [511:0] padded_master;
     wire [511:0] padded_last_burst;
 
-    genvar entry;
     generate
         for (entry = 0; entry < 128; entry = entry + 1) begin : g_pad
             if (entry < QUEUE_DEPTH) begin : g_used
-                assign padded_aged[entry]                = class_aged[entry];
-                assign padded_hit[entry]                 = class_hit[entry];
-                assign padded_other[entry]               = class_other[entry];
+                assign padded_aged[entry]                = class_aged[entry] & ~picked[entry];
+                assign padded_hit[entry]                 = class_hit[entry] & ~picked[entry];
+                assign padded_other[entry]               = class_other[entry] & ~picked[entry];
                 assign padded_master[4*entry +: 4]       = entry_master[4*entry +: 4];
                 assign padded_last_burst[4*entry +: 4]   = entry_last_burst[4*entry +: 4];
             end else begin : g_unused
@@ -84,12 +97,12 @@ module dsch_candidate #(
 
                 reg [31:0] aged;
                 reg [31:0] hit;
-                reg [31:0] other;
                 reg [31:0] request;
                 reg [31:0] lowest;
                 reg [3:0]  group_request;
                 reg [3:0]  group_grant;
-                reg [31:0] select;
+                reg [2:0]  group_position;
+                reg [3:0]  group_last_burst;
                 reg [4:0]  position;
                 reg [3:0]  last_burst;
                 reg        own;
@@ -103,15 +116,13 @@ module dsch_candidate #(
                         own          = padded_master[4*(4*point + subset) +: 4] == master;
                         aged[point]  = own & padded_aged[4*point + subset];
                         hit[point]   = own & padded_hit[4*point + subset];
-                        other[point] = own & padded_other[4*point + subset];
                     end
 
-                    if (|aged)
-                        request = aged;
-                    else if (|hit)
-                        request = hit;
-                    else
-                        request = other;
+                    for (point = 0; point < 32; point = point + 1) begin
+                        own            = padded_master[4*(4*point + subset) +: 4] == master;
+                        request[point] = own & (padded_aged[4*point + subset]
+                                       | (~|aged & (padded_hit[4*point + subset] | (~|hit & padded_other[4*point + subset]))));
+                    end
 
                     for (group = 0; group < 4; group = group + 1) begin
                         group_request[group] = |request[8*group +: 8];
@@ -128,14 +139,17 @@ module dsch_candidate #(
                             group_grant = 4'd1 << (rotation + step[1:0]);
                     end
 
-                    for (point = 0; point < 32; point = point + 1)
-                        select[point] = lowest[point] & group_grant[point / 8];
-
                     position   = 5'd0;
                     last_burst = 4'd0;
-                    for (point = 0; point < 32; point = point + 1) begin
-                        position   = position | ({5{select[point]}} & point[4:0]);
-                        last_burst = last_burst | ({4{select[point]}} & padded_last_burst[4*(4*point + subset) +: 4]);
+                    for (group = 0; group < 4; group = group + 1) begin
+                        group_position   = 3'd0;
+                        group_last_burst = 4'd0;
+                        for (point = 8 * group; point < 8 * group + 8; point = point + 1) begin
+                            group_position   = group_position | ({3{lowest[point]}} & point[2:0]);
+                            group_last_burst = group_last_burst | ({4{lowest[point]}} & padded_last_burst[4*(4*point + subset) +: 4]);
+                        end
+                        position   = position | ({5{group_grant[group]}} & {group[1:0], group_position});
+                        last_burst = last_burst | ({4{group_grant[group]}} & group_last_burst);
                     end
                 end
 

@@ -33,7 +33,9 @@ module dsch_issue (
     wire [6:0] waiting_index      = hold_valid ? hold_index : pick_index;
     wire [3:0] waiting_last_burst = hold_valid ? hold_last_burst : pick_last_burst;
 
-    // Stage control, all from registers except the FIFO pop
+    // Advance the stages
+    // FIFO space comes from the registered count and not from cmd_ready, so the input
+    // reaches only the head register and the pop.
     reg        read_valid;
     reg [6:0]  read_index;
     reg [3:0]  read_last_burst;
@@ -190,8 +192,18 @@ module dsch_issue (
         end
     end
 
+    // Show the last offered command while cmd_valid is low
+    // The head can load at the edge where the reset rises, and that command is never
+    // offered, so cmd_data comes from a copy of the head as it was last offered.
+    reg [95:0] offered;
+
+    always @(posedge clk) begin
+        if (cmd_valid)
+            offered <= head;
+    end
+
     assign cmd_valid = head_valid && !rst;
-    assign cmd_data  = head;
+    assign cmd_data  = cmd_valid ? head : offered;
 
     // Check the handshakes
     always @(posedge clk) begin

@@ -8,6 +8,7 @@ module dsch_queue #(
 
     input  wire                     early_valid,
     input  wire                     early_write,
+    input  wire [3:0]               early_master,
     input  wire [3:0]               early_bank,
     input  wire [17:0]              early_row,
     input  wire [4:0]               early_column,
@@ -21,7 +22,7 @@ module dsch_queue #(
     input  wire [4:0]               alloc_column,
     input  wire [4:0]               alloc_span,
     input  wire [4:0]               alloc_length,
-    output wire [6:0]               alloc_index,
+    output reg  [6:0]               alloc_index,
 
     input  wire                     bst_valid,
     input  wire [47:0]              bst_data,
@@ -41,11 +42,6 @@ module dsch_queue #(
 
     localparam SUBSET_SIZE = QUEUE_DEPTH / 4;
 
-    integer position;
-    integer subset;
-    integer step;
-    integer slot;
-
     function conflict;
         input [3:0]  bank_a;
         input [17:0] row_a;
@@ -58,7 +54,11 @@ module dsch_queue #(
         input [4:0]  last_b;
         input        write_b;
         begin
-            conflict = (bank_a == bank_b) && (row_a == row_b) && (first_a <= last_b) && (first_b <= last_a) && (write_a || write_b);
+            conflict = bank_a == bank_b
+                    && row_a == row_b
+                    && first_a <= last_b
+                    && first_b <= last_a
+                    && (write_a || write_b);
         end
     endfunction
 
@@ -122,46 +122,6 @@ module dsch_queue #(
 
     wire age_tick = &age_timer;
 
-    // Find the lowest free position of each subset
-    reg [QUEUE_DEPTH-1:0] entry_free;
-    reg [4*5-1:0]         free_position;
-    reg [3:0]             subset_full;
-
-    always @* begin
-        for (subset = 0; subset < 4; subset = subset + 1) begin
-            subset_full[subset] = 1'b1;
-            free_position[5*subset +: 5] = 5'd0;
-            for (position = SUBSET_SIZE - 1; position >= 0; position = position - 1) begin
-                if (entry_free[4*position + subset]) begin
-                    subset_full[subset] = 1'b0;
-                    free_position[5*subset +: 5] = position[4:0];
-                end
-            end
-        end
-    end
-
-    // Choose the subset from the master's own pointer
-    reg  [2*16-1:0] subset_pointer;
-    wire [1:0]      start_subset = subset_pointer[2*alloc_master +: 2];
-    reg  [1:0]      alloc_subset;
-
-    always @* begin
-        alloc_subset = start_subset;
-        for (step = 3; step >= 0; step = step - 1) begin
-            if (!subset_full[start_subset + step[1:0]])
-                alloc_subset = start_subset + step[1:0];
-        end
-    end
-
-    assign alloc_index = {free_position[5*alloc_subset +: 5], alloc_subset};
-
-    always @(posedge clk) begin
-        if (rst)
-            subset_pointer <= {2*16{1'b0}};
-        else if (alloc_valid)
-            subset_pointer[2*alloc_master +: 2] <= alloc_subset + 2'd1;
-    end
-
     // Decode the entry indices
     wire [QUEUE_DEPTH-1:0] alloc_select;
     wire [QUEUE_DEPTH-1:0] pick_select;
@@ -175,6 +135,57 @@ module dsch_queue #(
             assign credit_select[entry] = credit_return && credit_index == entry;
         end
     endgenerate
+
+    // Choose the entry one cycle ahead, from the early fields
+    // The entry of the request allocated now is taken out first. An entry returned in this
+    // cycle is left for later, which is safe because the ingress counted its credit too late
+    // for this request.
+    reg  [QUEUE_DEPTH-1:0] entry_free;
+    wire [QUEUE_DEPTH-1:0] free_after = entry_free & ~alloc_select;
+    reg  [4*5-1:0]         free_position;
+    reg  [3:0]             subset_full;
+
+    always @* begin : find_free
+        integer subset;
+        integer position;
+        for (subset = 0; subset < 4; subset = subset + 1) begin
+            subset_full[subset] = 1'b1;
+            free_position[5*subset +: 5] = 5'd0;
+            for (position = SUBSET_SIZE - 1; position >= 0; position = position - 1) begin
+                if (free_after[4*position + subset]) begin
+                    subset_full[subset] = 1'b0;
+                    free_position[5*subset +: 5] = position[4:0];
+                end
+            end
+        end
+    end
+
+    // Start at the master's own subset pointer, skipping full subsets
+    reg  [2*16-1:0] subset_pointer;
+    wire            same_master  = alloc_valid && alloc_master == early_master;
+    wire [1:0]      start_subset = same_master ? alloc_index[1:0] + 2'd1 : subset_pointer[2*early_master +: 2];
+    reg  [1:0]      next_subset;
+
+    always @* begin : choose_subset
+        integer step;
+        next_subset = start_subset;
+        for (step = 3; step >= 0; step = step - 1) begin
+            if (!subset_full[start_subset + step[1:0]])
+                next_subset = start_subset + step[1:0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (early_valid)
+            alloc_index <= {free_position[5*next_subset +: 5], next_subset};
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            subset_pointer <= {2*16{1'b0}};
+        else if (alloc_valid)
+            subset_pointer[2*alloc_master +: 2] <= alloc_index[1:0] + 2'd1;
+    end
 
     // Track the free entries
     always @(posedge clk) begin
@@ -198,6 +209,7 @@ module dsch_queue #(
     reg [QUEUE_DEPTH-1:0] older_conflict;
     reg                   previous_conflict;
 
+    // The request allocated in this cycle is not in the tags yet, so it is compared on its own.
     always @(posedge clk) begin
         if (early_valid) begin
             older_conflict    <= early_conflict;
@@ -207,14 +219,15 @@ module dsch_queue #(
     end
 
     // Count the conflicts that the new entry must wait for
-    // An entry picked in the allocation cycle is left out, because its release is applied
-    // only to entries that are already queued.
+    // An entry picked in the allocation cycle is left out, because its release goes only to
+    // entries that are already queued.
     reg [7:0] alloc_wait;
 
-    always @* begin
+    always @* begin : count_conflicts
+        integer index;
         alloc_wait = {7'd0, previous_conflict};
-        for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1)
-            alloc_wait = alloc_wait + {7'd0, older_conflict[slot] & ~pick_select[slot]};
+        for (index = 0; index < QUEUE_DEPTH; index = index + 1)
+            alloc_wait = alloc_wait + {7'd0, older_conflict[index] & ~pick_select[index]};
     end
 
     // Look up the open row of the new entry's bank
@@ -229,18 +242,19 @@ module dsch_queue #(
     reg [4:0]  picked_last_column;
     reg        picked_write;
 
-    always @* begin
+    always @* begin : fetch_picked
+        integer index;
         picked_bank         = 4'd0;
         picked_row          = 18'd0;
         picked_first_column = 5'd0;
         picked_last_column  = 5'd0;
         picked_write        = 1'b0;
-        for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1) begin
-            picked_bank         = picked_bank | ({4{pick_select[slot]}} & entry_bank[4*slot +: 4]);
-            picked_row          = picked_row | ({18{pick_select[slot]}} & entry_row[18*slot +: 18]);
-            picked_first_column = picked_first_column | ({5{pick_select[slot]}} & entry_first_column[5*slot +: 5]);
-            picked_last_column  = picked_last_column | ({5{pick_select[slot]}} & entry_last_column[5*slot +: 5]);
-            picked_write        = picked_write | (pick_select[slot] & entry_write[slot]);
+        for (index = 0; index < QUEUE_DEPTH; index = index + 1) begin
+            picked_bank         = picked_bank | ({4{pick_select[index]}} & entry_bank[4*index +: 4]);
+            picked_row          = picked_row | ({18{pick_select[index]}} & entry_row[18*index +: 18]);
+            picked_first_column = picked_first_column | ({5{pick_select[index]}} & entry_first_column[5*index +: 5]);
+            picked_last_column  = picked_last_column | ({5{pick_select[index]}} & entry_last_column[5*index +: 5]);
+            picked_write        = picked_write | (pick_select[index] & entry_write[index]);
         end
     end
 
@@ -259,11 +273,13 @@ module dsch_queue #(
             reg        row_hit;
             reg [6:0]  wait_count;
 
+            // The entry in the pick register clears at the next edge and is no longer queued.
             wire allocate = alloc_select[entry];
             wire queued   = valid && !pick_select[entry];
-            wire released = pick_valid && queued && conflict(picked_bank, picked_row, picked_first_column, picked_last_column, picked_write,
-                                                             bank, row, first_column, last_column, write);
             wire refresh  = update_valid && update_bank == bank;
+            wire released = pick_valid && queued
+                         && conflict(picked_bank, picked_row, picked_first_column, picked_last_column, picked_write,
+                                     bank, row, first_column, last_column, write);
 
             always @(posedge clk) begin
                 if (rst)
@@ -317,8 +333,9 @@ module dsch_queue #(
                     assert (valid && wait_count == 7'd0) else $error("dsch_queue: entry %0d picked while not a candidate", entry);
             end
 
-            assign early_conflict[entry] = queued && conflict(early_bank, early_row, early_column, early_last_column, early_write,
-                                                              bank, row, first_column, last_column, write);
+            assign early_conflict[entry] = queued
+                                        && conflict(early_bank, early_row, early_column, early_last_column, early_write,
+                                                    bank, row, first_column, last_column, write);
 
             assign entry_write[entry]                 = write;
             assign entry_bank[4*entry +: 4]           = bank;
@@ -335,8 +352,10 @@ module dsch_queue #(
 
     // Check allocation against the credits
     always @(posedge clk) begin
+        if (!rst && early_valid)
+            assert (!(&subset_full)) else $error("dsch_queue: request with no free entry");
         if (!rst && alloc_valid)
-            assert (!subset_full[alloc_subset]) else $error("dsch_queue: allocation with no free entry");
+            assert (|(alloc_select & entry_free)) else $error("dsch_queue: allocation of an entry in use");
         if (!rst && alloc_valid)
             assert (alloc_length != 5'd0 && alloc_length <= 5'd16) else $error("dsch_queue: burst count %0d out of range", alloc_length);
     end
