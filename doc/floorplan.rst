@@ -30,8 +30,8 @@ inserts, and builds it again with them included. The width is
 (0.054 um) and the row height (0.27 um). The die adds 2.16 um (8 rows) on
 every side for the pins.
 
-The figures of the trial netlist, as ``flow/floorplan.tcl`` prints them into
-``build/pnr/floorplan.log``, are these:
+The figures of the netlist at ``QUEUE_DEPTH`` = 96, as ``flow/floorplan.tcl``
+prints them into ``build/pnr/floorplan.log``, are these:
 
 .. list-table::
    :header-rows: 1
@@ -39,23 +39,23 @@ The figures of the trial netlist, as ``flow/floorplan.tcl`` prints them into
    * - Item
      - Value
    * - Flip-flops to swap
-     - 12,087
+     - 10,243
    * - Standard cells
-     - 11,527.3 um2
+     - 9,216.0 um2
    * - Scan flop area added by the swap
-     - 881.1 um2
+     - 746.7 um2
    * - Macros
      - 3,745.8 um2
    * - Tap cells
-     - 111.3 um2
+     - 97.1 um2
    * - Core
-     - 216.594 x 144.450 um (31,287.0 um2, aspect 1.499)
+     - 199.584 x 133.110 um (26,566.6 um2, aspect 1.499)
    * - Utilization after the swap
-     - 51.99%
+     - 51.97%
    * - Die
-     - 220.914 x 148.770 um
+     - 203.904 x 137.430 um
 
-The standard-cell area is about 65% above the estimate of the plan, so the
+The standard-cell area is about 30% above the estimate of the plan, so the
 core is larger than the 176 x 118 um that the plan gave. The outline is
 recomputed on every netlist until RTL freeze, and fixed then.
 
@@ -72,7 +72,7 @@ each header macro, and west of each payload macro, is left for pin access
 and hold buffers.
 
 The positions below are lower-left corners in die coordinates, printed by
-``scripts/floorplan_table.tcl`` (``make floorplan-report``) for the trial
+``scripts/floorplan_table.tcl`` (``make floorplan-report``) for the same
 netlist.
 
 .. list-table::
@@ -103,36 +103,36 @@ netlist.
      - 2.160
      - MY
      - South row, one channel east of ``u_hd0``. Way 1, bits 63:0. With its
-       channel the row ends at 74.564 um, 29.9 um before the bus column.
+       channel the row ends at 74.564 um, 21.3 um before the bus column.
    * - ``u_hd2.u_macro``
      - ``fakeram_256x64``
      - 2.160
-     - 104.490
+     - 93.150
      - MY
      - North row at the west corner, above ``u_tag`` and ``u_hd0``. Way 0,
        bits 127:64.
    * - ``u_hd3.u_macro``
      - ``fakeram_256x64``
      - 28.890
-     - 104.490
+     - 93.150
      - MY
      - North row, one channel east of ``u_hd2``. Way 1, bits 127:64.
    * - ``u_pl0.u_macro``
      - ``fakeregfile_128x64``
-     - 210.384
+     - 193.374
      - 2.160
      - R0
      - South-east corner, pins west towards the issue stage and the
        command pins. Payload bits 63:0.
    * - ``u_pl1.u_macro``
      - ``fakeregfile_128x64``
-     - 210.384
-     - 112.860
+     - 193.374
+     - 101.520
      - R0
      - North-east corner, pins west. Payload bits 127:64.
 
 The two rows start at the west corners, so the ingress and fill registers
-sit in the band between them at the west edge (60.33 um tall here), and the
+sit in the band between them at the west edge (48.99 um tall here), and the
 south row ends well before the bus column.
 
 Keep-outs
@@ -149,17 +149,50 @@ for LVT, at 25 um), so no row lacks a tap.
 Bus column
 ----------
 
-A column 12.042 um wide (104.436 um to 116.478 um) at the centre of the core
-holds no macro. Both read-bus stages, their clock gates and the valid logic
-of ``dsch_readbus`` are fenced in it by an exclusive region, and every other
-cell is kept out. The ``rbi_`` pins are placed on the south edge under the
-column and the ``rbo_`` pins on the north edge over it, on M5 and M7, so the
-bus routes vertically on those layers.
+A column 12.096 um wide (95.904 um to 108.000 um) at the centre of the core
+holds no macro. Both read-bus stages, their clock gates, the valid logic of
+``dsch_readbus`` and the inverters and buffers that connect only bus cells and
+bus ports are fenced in it by an exclusive region (820 cells at depth 96).
+The ``rbi_`` pins are placed on the south edge under the column and the
+``rbo_`` pins on the north edge over it, on M5 and M7, so the bus routes
+vertically on those layers.
 
-Global placement runs with the fence detached, because RePlAce diverges in a
-region this narrow (GPL-0307) and counts the soft blockages as fixed area
-inside it. The bus cells are moved into the column right after global
-placement and legalized there in the placement stage.
+The whole column stays exclusive, so the queue and candidate logic crosses it
+only in wires. The stage-to-stage wires run the full height of the column,
+and their repeaters need rows along it. The cost is the unused part of the
+column (about 1,400 um2, 5% of the core), which raises the density of the
+other logic by about three points.
+
+RePlAce diverges inside a fence this narrow (GPL-0307), so the bus stages are
+placed by ``flow/gplace.tcl`` before global placement. Flops are sorted into
+the south and north stage by register name, a clock gate goes with the flops
+that it clocks, and any other fenced cell with the cell that drives it. Each
+stage is ordered by the position of its bit's pin and laid out in columns
+from its own end of the fence, filling 70% of the row width:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Columns x rows
+     - Height (um)
+   * - South, next to the ``rbi_`` pins
+     - 546 (flops and the inverters after them)
+     - 5 x 55
+     - 14.85
+   * - North, next to the ``rbo_`` pins
+     - 274
+     - 6 x 46
+     - 12.42
+
+The bus cells are fixed during global placement, the fence is detached, and
+a hard placement blockage over the column keeps every other cell out. After
+global placement the blockage is removed, the fence restored and the bus
+cells released, so that the placement stage legalizes them inside the fence.
+Repair buffers join no group, so before each legalization the placement
+stage adds to the fence every buffer or inverter that connects only fenced
+cells and bus ports.
 
 Pins
 ----
@@ -294,16 +327,16 @@ first and last flop) for the shift simulation.
      - Chains
      - Length
    * - ``clk_sch``
-     - 11,539
-     - 24
-     - 480 to 481
+     - 9,695
+     - 20
+     - 484 to 485
    * - ``clk_dp``
      - 548
      - 2
      - 274
 
-The design then needs 26 scan inputs and 26 scan outputs (``SCAN_CHAINS`` =
-26). The stitch stops when the port count differs from the chain count.
+The design then needs 22 scan inputs and 22 scan outputs (``SCAN_CHAINS`` =
+22). The stitch stops when the port count differs from the chain count.
 
 Checks
 ------

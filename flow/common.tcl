@@ -40,6 +40,23 @@ proc read_slow_libs {} {
   }
 }
 
+# Read the slow and fast corners for repair after the clock tree. The macros
+# have a typical view only, which both corners take.
+proc read_corner_libs {} {
+  define_corners slow fast
+  source [platform_file liberty_suppressions.tcl]
+  foreach corner {slow fast} tag {SS FF} {
+    foreach vt $::vt_names {
+      foreach group {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty -corner $corner [platform_file lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
+      }
+    }
+    foreach macro $::macro_masters {
+      read_liberty -corner $corner [platform_file lib/NLDM/$macro.lib*]
+    }
+  }
+}
+
 proc um {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
@@ -62,4 +79,64 @@ proc read_constraints {} {
       error "constraint in $sdc matches nothing: $line"
     }
   }
+}
+
+# List the worst endpoints of each clock with their start and logic depth
+proc report_endpoints {stage} {
+  foreach clock {clk_sch clk_dp} {
+    puts "$stage: worst endpoints of $clock (slack ps, cells, start, end)"
+    foreach path [find_timing_paths -path_delay max -path_group $clock -group_path_count 15 -endpoint_path_count 1] {
+      set cells 0
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+          incr cells
+        }
+      }
+      puts [format "$stage:   %7.1f %3d %s %s" [get_property $path slack] [expr {$cells - 1}] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+
+# Summarize setup of each clock, hold, cells and area, and return the SLVT share
+proc report_summary {stage} {
+  puts "$stage: summary"
+  foreach clock {clk_sch clk_dp} {
+    set worst 0.0
+    set total 0.0
+    set count 0
+    foreach path [find_timing_paths -path_delay max -path_group $clock -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      set slack [get_property $path slack]
+      set worst [expr {min($worst, $slack)}]
+      set total [expr {$total + $slack}]
+      incr count
+    }
+    puts [format "$stage: %-8s WNS %8.1f ps  TNS %10.1f ps  failing endpoints %d" $clock $worst $total $count]
+  }
+  puts [format "$stage: hold WNS %.1f ps" [worst_slack -min]]
+  set block [ord::get_db_block]
+  set cells 0
+  set cell_area 0.0
+  set slvt 0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+      if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+      }
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[to_um [$core dx]] * [to_um [$core dy]]}]
+  set slvt_pct [expr {100.0 * $slvt / $cells}]
+  puts [format "$stage: cells %d (SLVT %.1f %%), cell area %.1f um2, utilization %.1f %%" \
+    $cells $slvt_pct $cell_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  return $slvt_pct
 }

@@ -251,6 +251,57 @@ foreach inst [$block getInsts] {
     lappend readbus_cells $inst
   }
 }
+# Add the inverters and buffers that join bus cells and bus ports only
+# The QN-only flops leave an inverter on every bit between the stages.
+proc bus_port {net} {
+  foreach bterm [$net getBTerms] {
+    if {[regexp {^rb[io]_} [$bterm getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc joins_bus_only {inst members} {
+  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0 && ![bus_port $net]} {
+      return 0
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst && ![dict exists $members [$other getInst]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set members [dict create]
+foreach inst $readbus_cells {
+  dict set members $inst 1
+}
+set added 1
+while {$added} {
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $members $inst] && [joins_bus_only $inst $members]} {
+      dict set members $inst 1
+      lappend readbus_cells $inst
+      incr added
+    }
+  }
+}
+
 set region [odb::dbRegion_create $block bus_column]
 $region setRegionType EXCLUSIVE
 odb::dbBox_create $region $column_x0 $core_y0 $column_x1 $core_y1

@@ -79,22 +79,179 @@ foreach net {VDD VSS} {
 }
 puts "flow_checks: supplies checked"
 
-# Place the cells with the bus fence detached.
-# RePlAce diverges in the narrow fence (GPL-0307) and counts the soft
-# blockages as fixed area inside it, so the bus cells are pulled into the
-# column afterwards and legalized there in the placement stage.
+# Sort the fenced cells into the two bus stages
+# A flop belongs to its stage by name. Any other cell goes with the flop or
+# port that drives it, and a clock gate with the flops that it clocks.
 set region [$block findRegion bus_column]
 set group [$block findGroup bus_column]
-$region removeGroup $group
-global_placement -density $place_density
-$region addGroup $group
 set fence [lindex [$region getBoundaries] 0]
-foreach inst [$group getInsts] {
-  set box [$inst getBBox]
-  set x [expr {min(max([$box xMin], [$fence xMin]), [$fence xMax] - [$box getDX])}]
-  $inst setLocation $x [$box yMin]
+set members [$group getInsts]
+set stage [dict create]
+foreach inst $members {
+  set name [$inst getName]
+  if {[regexp $bus_south_pattern $name]} {
+    dict set stage $inst south
+  } elseif {[regexp $bus_north_pattern $name]} {
+    dict set stage $inst north
+  }
 }
-puts "flow_checks: [llength [$group getInsts]] bus cells moved into the fence"
+
+proc driving_stage {inst} {
+  global stage
+  set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : ""}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {$pin eq "GCLK"} {
+      if {[[$iterm getMTerm] getName] ne "GCLK"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[dict exists $stage [$load getInst]]} {
+          return [dict get $stage [$load getInst]]
+        }
+      }
+    } elseif {[$iterm isInputSignal]} {
+      set net [$iterm getNet]
+      foreach bterm [$net getBTerms] {
+        if {[string match rbi_* [$bterm getName]]} {
+          return south
+        }
+      }
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [dict exists $stage [$other getInst]]} {
+          return [dict get $stage [$other getInst]]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set pending $members
+while {[llength $pending] > 0} {
+  set left {}
+  foreach inst $pending {
+    if {[dict exists $stage $inst]} {
+      continue
+    }
+    set found [driving_stage $inst]
+    if {$found eq ""} {
+      lappend left $inst
+    } else {
+      dict set stage $inst $found
+    }
+  }
+  if {[llength $left] == [llength $pending]} {
+    foreach inst $left {
+      dict set stage $inst south
+    }
+    break
+  }
+  set pending $left
+}
+
+# Key each cell by the bus pin of its bit, so that a stage keeps the pin order
+proc bus_bit {inst} {
+  global stage
+  if {[regexp {_data\\?\[(\d+)\\?\]} [$inst getName] -> bit]} {
+    return $bit
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [regexp {_data\\?\[(\d+)\\?\]} [[$other getInst] getName] -> bit]} {
+        return $bit
+      }
+    }
+  }
+  return -1
+}
+
+proc pin_x {name} {
+  set port [[ord::get_db_block] findBTerm $name]
+  if {$port eq "NULL" || [llength [$port getBPins]] == 0} {
+    return ""
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# Lay each stage out in columns from its end of the fence, at the stage density
+set fence_width [$fence getDX]
+set centre_x [expr {([$fence xMin] + [$fence xMax]) / 2}]
+foreach side {south north} {
+  set prefix [expr {$side eq "south" ? "rbi" : "rbo"}]
+  set slots [dict create]
+  set area 0
+  foreach inst $members {
+    if {[dict get $stage $inst] ne $side} {
+      continue
+    }
+    set bit [bus_bit $inst]
+    set x [expr {$bit < 0 ? "" : [pin_x "${prefix}_data\[$bit\]"]}]
+    if {$x eq ""} {
+      set x $centre_x
+    }
+    dict lappend slots [list $x $bit] $inst
+    incr area [[$inst getMaster] getWidth]
+  }
+  set keys [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $slots]]]
+  set slot_width [expr {double($area) / [llength $keys]}]
+  set columns [expr {max(1, int($fence_width * $bus_stage_density / $slot_width))}]
+  set per_column [expr {([llength $keys] + $columns - 1) / $columns}]
+  set column_pitch [expr {($fence_width / $columns / $site_width) * $site_width}]
+  set index 0
+  foreach key $keys {
+    set column [expr {$index / $per_column}]
+    set row_index [expr {$index % $per_column}]
+    set x [expr {[$fence xMin] + $column * $column_pitch}]
+    if {$side eq "south"} {
+      set y [expr {[$fence yMin] + $row_index * $row_height}]
+    } else {
+      set y [expr {[$fence yMax] - ($row_index + 1) * $row_height}]
+    }
+    foreach inst [dict get $slots $key] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      incr x [[$inst getMaster] getWidth]
+    }
+    incr index
+  }
+  puts [format "flow_checks: %s bus stage of %d cells in %d columns of %d rows, %.2f um tall" \
+    $side [llength [join [dict values $slots]]] $columns $per_column [to_um [expr {$per_column * $row_height}]]]
+}
+
+# Place the other cells with the column blocked
+# RePlAce diverges inside a fence this narrow (GPL-0307), so the bus cells
+# are fixed where the stage layout put them, the fence is detached, and a
+# hard blockage keeps every other cell out of the column.
+$region removeGroup $group
+set blockage [odb::dbBlockage_create $block [$fence xMin] [$fence yMin] [$fence xMax] [$fence yMax]]
+set_placement_padding -global -left $place_padding -right $place_padding
+set placement_options [list -density $place_density]
+if {$place_timing_driven} {
+  lappend placement_options -timing_driven
+}
+if {$place_routability_driven} {
+  lappend placement_options -routability_driven
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+# Hold scan_en low while placement weighs nets by slack, since its 300 ps
+# input delay into 10,000 SE pins would otherwise set the worst paths.
+set_case_analysis 0 [get_ports scan_en]
+global_placement {*}$placement_options
+unset_case_analysis [get_ports scan_en]
+odb::dbBlockage_destroy $blockage
+$region addGroup $group
+foreach inst $members {
+  $inst setPlacementStatus PLACED
+}
+puts "flow_checks: [llength $members] bus cells placed in the fence"
 report_design_area
 
 # Stitch the chains on the placed flops

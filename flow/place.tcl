@@ -11,21 +11,77 @@ set block [ord::get_db_block]
 # Keep repair to plain logic cells
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* TIE* DFFL* DHL* DLL*}]
 
+# Add repair buffers on bus nets to the bus fence
+# New cells join no group, so the legalizer would otherwise move every buffer
+# on the 272 stage-to-stage wires out of the column.
+proc bus_port {net} {
+  foreach bterm [$net getBTerms] {
+    if {[regexp {^rb[io]_} [$bterm getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc absorb_bus_repeaters {} {
+  set group [[ord::get_db_block] findGroup bus_column]
+  set added 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+          continue
+        }
+        if {[llength [$net getBTerms]] > 0 && ![bus_port $net]} {
+          set inside 0
+        }
+        foreach other [$net getITerms] {
+          if {[$other getInst] ne $inst && [[$other getInst] getGroup] ne $group} {
+            set inside 0
+          }
+        }
+      }
+      if {$inside} {
+        $group addInst $inst
+        incr added
+        set changed 1
+      }
+    }
+  }
+  puts "place: $added repair cells added to the bus fence"
+}
+
 # Repair slew, capacitance and fanout, scan_en included
 estimate_parasitics -placement
 repair_design -max_utilization $max_repair_utilization
+absorb_bus_repeaters
 
 # Hold scan_en low for setup repair. Sign-off times capture with scan_en at 0
 # and shift at 10 ns, so only the shift paths' hold, after the tree, needs it free.
 set_case_analysis 0 [get_ports scan_en]
 
-# Repair setup at SS
-repair_timing -setup -setup_margin $setup_slack_margin -max_utilization $max_repair_utilization -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-
+# Repair setup at SS on global placement
+repair_timing -setup -setup_margin $setup_slack_margin -max_utilization $max_repair_utilization
 puts "place: before legalization"
 report_worst_slack -max -digits 1
 
 # Legalize
+absorb_bus_repeaters
+detailed_placement
+estimate_parasitics -placement
+puts "place: after legalization"
+report_worst_slack -max -digits 1
+
+# Repair setup again on the legal positions
+repair_timing -setup -setup_margin $setup_slack_margin -max_utilization $max_repair_utilization
+absorb_bus_repeaters
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -38,40 +94,12 @@ foreach clock {clk_sch clk_dp} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Summarize timing, area and cells
-puts "place: summary"
-foreach clock {clk_sch clk_dp} {
-  set worst 0.0
-  set total 0.0
-  set count 0
-  foreach path [find_timing_paths -path_delay max -path_group $clock -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    set slack [get_property $path slack]
-    set worst [expr {min($worst, $slack)}]
-    set total [expr {$total + $slack}]
-    incr count
-  }
-  puts [format "place: %-8s WNS %8.1f ps  TNS %10.1f ps  failing endpoints %d" $clock $worst $total $count]
-}
-set cells 0
-set cell_area 0.0
-set slvt 0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    incr cells
-    set cell_area [expr {$cell_area + $area}]
-    if {[string match *_ASAP7_75t_SL [$master getName]]} {
-      incr slvt
-    }
-  }
-}
-set core [$block getCoreArea]
-set core_area [expr {[to_um [$core dx]] * [to_um [$core dy]]}]
-puts [format "place: cells %d (SLVT %.1f %%), cell area %.1f um2, utilization %.1f %%" \
-  $cells [expr {100.0 * $slvt / $cells}] $cell_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+report_endpoints place
+set slvt_pct [report_summary place]
 
 write_db $pnr_dir/4_place.odb
+
+# Hold the SLVT share to its limit
+if {$slvt_pct > $slvt_limit_pct} {
+  error [format "SLVT share %.1f %% is over the limit of %.0f %%" $slvt_pct $slvt_limit_pct]
+}

@@ -30,6 +30,9 @@ set macro_plan {
 
 # bus stages in the centre fence
 set readbus_pattern {^u_readbus[./]}
+set bus_south_pattern {[./]south_}
+set bus_north_pattern {[./](north_|rbo_)}
+set bus_stage_density 0.7
 
 # pins by edge
 set pin_layers_horizontal {M4 M6}
@@ -57,10 +60,25 @@ set cut_pitch_m8_m9 0.114
 set scan_chain_limit 500
 set scan_band_height 5.4
 
-# placement
+# global placement
 set place_density 0.62
+set place_padding 1
+set place_timing_driven 1
+set place_routability_driven 1
+set routing_adjustment 0.25
+
+# placement repair
 set setup_slack_margin 0
 set max_repair_utilization 80
+set slvt_limit_pct 35
+
+# clock tree
+set clock_wire_layer M5
+set clock_slew_limit 60
+set clock_buffers {BUFx12f BUFx8 BUFx6f BUFx4f}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set hold_slack_margin 10
 
 # routing
 set min_routing_layer M2

@@ -24,11 +24,12 @@ define pnr_stage
 	fi
 endef
 
-.PHONY: floorplan scan gplace place ci-flow ci-floorplan layout-picture floorplan-report
+.PHONY: floorplan scan gplace place cts ci-flow ci-floorplan layout-picture floorplan-report
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
 gplace: $(PNR_DIR)/3_gplace.odb
 place: $(PNR_DIR)/4_place.odb
+cts: $(PNR_DIR)/5_cts.odb
 
 # A stage reruns when the content of its scripts, settings, netlist or SDC
 # changes (through the stamps), or when the stage before it has rerun.
@@ -53,6 +54,11 @@ $(PNR_DIR)/4_place.odb: $(PNR_DIR)/3_gplace.odb \
 		$$(call content_stamp,$$(notdir $$(PNR_DIR))_place,$$(PNR_COMMON) $$(PNR_SDC) flow/place.tcl)
 	$(call pnr_stage,place,flow/place.tcl)
 	@sed -n '/^place: summary/,$$p' $(PNR_DIR)/place.log
+
+$(PNR_DIR)/5_cts.odb: $(PNR_DIR)/4_place.odb \
+		$$(call content_stamp,$$(notdir $$(PNR_DIR))_cts,$$(PNR_COMMON) $$(PNR_SDC) flow/cts.tcl)
+	$(call pnr_stage,cts,flow/cts.tcl)
+	@grep -E '^cts: (macro|.*insertion|.*WNS|hold|cells)' $(PNR_DIR)/cts.log
 
 # Flow through global placement, which stops on its own checks
 ci-flow: $(PNR_DIR)/3_gplace.odb

@@ -281,6 +281,7 @@ module dsch #(
         .rst              (rst_sch),
         .early_valid      (early_valid),
         .early_write      (early_write),
+        .early_master     (early_master),
         .early_bank       (early_bank),
         .early_row        (early_row),
         .early_column     (early_column),
