@@ -1,0 +1,77 @@
+# Reference model, testbench and four-state run
+
+BENCH_RUNS = workload single hits config ordering backpressure aged rowhits bus resets
+BENCH_WORK = build/h_bench
+BENCH_RTL = $(sort $(wildcard rtl/*.v))
+BENCH_MODELS = $(sort $(wildcard sim/*.v))
+BENCH_PERIOD = 1.111
+BENCH_THREADS = 4
+
+.PHONY: vectors vectors-check model-test bench xcheck xcheck-fault
+
+# Regenerate the vectors in tests/cases from the model
+vectors:
+	python3 model/dsch_model.py --vectors tests/cases
+
+# Compare the committed vectors with a fresh generation
+vectors-check:
+	rm -rf $(BENCH_WORK)/vectors
+	python3 model/dsch_model.py --vectors $(BENCH_WORK)/vectors
+	@for file in $(BENCH_WORK)/vectors/*.hex; do \
+		cmp -s $$file tests/cases/$$(basename $$file) || { echo "vectors-check: FAIL, $$(basename $$file) differs"; exit 1; }; \
+	done
+	@echo "vectors-check: PASS"
+
+model-test:
+	python3 model/dsch_model.py --self-test
+
+# Build the bench with Verilator and run every run, as the sign-off bench does
+$(BENCH_WORK)/verilator/Vdsch_tb: tb/dsch_tb.sv $(BENCH_RTL) $(BENCH_MODELS)
+	rm -rf $(BENCH_WORK)/verilator
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+		--top-module dsch_tb --Mdir $(BENCH_WORK)/verilator -o Vdsch_tb \
+		tb/dsch_tb.sv $(BENCH_RTL) $(BENCH_MODELS) > $(BENCH_WORK)/verilator.log 2>&1 \
+		|| { tail -20 $(BENCH_WORK)/verilator.log; exit 1; }
+
+bench: $(BENCH_WORK)/verilator/Vdsch_tb
+	@failed=""; \
+	for run in $(BENCH_RUNS); do \
+		start=$$(date +%s.%N); \
+		$(BENCH_WORK)/verilator/Vdsch_tb +verilator+quiet +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_WORK)/$$run.log 2>&1; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		verdict=$$(grep -v '^- ' $(BENCH_WORK)/$$run.log | tail -1); \
+		printf 'bench: %-13s %6.2f s  %s\n' $$run $$seconds "$$verdict"; \
+		grep '^FIGURE' $(BENCH_WORK)/$$run.log | sed 's/^/bench:               /'; \
+		[ "$$verdict" = "BENCH PASS" ] || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench: FAIL in$$failed (logs in $(BENCH_WORK))"; exit 1; fi; \
+	echo "bench: PASS"
+
+# Four-state run on Icarus: no control output is X or Z once each reset has acted
+XCHECK_RTL = $(BENCH_RTL)
+
+xcheck:
+	mkdir -p $(BENCH_WORK)
+	iverilog -g2012 -o $(BENCH_WORK)/xcheck.vvp -s dsch_xcheck_tb tb/dsch_xcheck_tb.v \
+		$(XCHECK_RTL) $(BENCH_MODELS)
+	vvp -n $(BENCH_WORK)/xcheck.vvp | tee $(BENCH_WORK)/xcheck.log
+	@grep '^XCHECK' $(BENCH_WORK)/xcheck.log | tail -1 | grep -q '^XCHECK PASS'
+
+# Apply a patch that removes one reset to a copy of the RTL, and expect the run to fail
+XCHECK_FAULT = tests/cases/xcheck_lost_reset.patch
+XCHECK_COPY = $(BENCH_WORK)/xcheck_fault
+
+xcheck-fault:
+	rm -rf $(XCHECK_COPY)
+	mkdir -p $(XCHECK_COPY)
+	cp -r rtl $(XCHECK_COPY)/rtl
+	patch -d $(XCHECK_COPY) -p1 < $(XCHECK_FAULT)
+	@if $(MAKE) --no-print-directory xcheck XCHECK_RTL="$$(echo $(XCHECK_COPY)/rtl/*.v)" \
+		BENCH_WORK=$(XCHECK_COPY) > $(XCHECK_COPY)/make.log 2>&1; then \
+		echo "xcheck-fault: FAIL, the run passed with a reset removed"; exit 1; \
+	fi
+	@if ! grep -q 'is X or Z' $(XCHECK_COPY)/xcheck.log; then \
+		echo "xcheck-fault: FAIL, the run stopped for another reason:"; tail -5 $(XCHECK_COPY)/make.log; exit 1; \
+	fi
+	@grep -m3 'ERROR\|^XCHECK' $(XCHECK_COPY)/xcheck.log
+	@echo "xcheck-fault: PASS, the run failed on the copy with a reset removed"
