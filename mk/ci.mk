@@ -1,6 +1,7 @@
 # Continuous integration steps, in the order that .ci/run takes them
 
-CI_STEPS = ci-function ci-flow ci-early ci-floorplan
+CI_STEPS = model-test vectors-check ci-function xcheck xcheck-fault test-withdrawn-macro \
+	ci-flow ci-floorplan test-floorplan-check ci-early
 
 .PHONY: ci ci-steps ci-function ci-early
 ci-steps:

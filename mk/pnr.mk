@@ -35,7 +35,7 @@ cts: $(PNR_DIR)/5_cts.odb
 # changes (through the stamps), or when the stage before it has rerun.
 .SECONDEXPANSION:
 
-$(PNR_DIR)/1_floorplan.odb: $$(call content_stamp,$$(notdir $$(PNR_DIR))_floorplan,$$(PNR_NETLIST) $$(PNR_COMMON) \
+$(PNR_DIR)/1_floorplan.odb: $(SYNTH_DONE) $$(call content_stamp,$$(notdir $$(PNR_DIR))_floorplan,$$(PNR_NETLIST) $$(PNR_COMMON) \
 		flow/floorplan.tcl flow/pdn.tcl) | $$(PNR_PLATFORM_READY)
 	$(call pnr_stage,floorplan,flow/floorplan.tcl)
 	@sed -n '/^Outline derivation/,/bus stage cells/p' $(PNR_DIR)/floorplan.log

@@ -779,10 +779,11 @@ def scenario_config(run):
 
     def ratio_test(first, second, low, high):
         run.drain()
+        # Count from the first group of the test, while both masters still have requests
+        run.mark(M_RATIO, first, 16 | low << 8 | high << 16)
         for index in range(20):
             run.plain(False, first, index % 8, rng.getrandbits(18), 0, 2)
             run.plain(False, second, 8 + index % 8, rng.getrandbits(18), 0, 2)
-        run.mark(M_RATIO, first, 16 | low << 8 | high << 16, gap=12)
         run.idle(200)
 
     # Compare picks at equal weights
