@@ -27,7 +27,7 @@ written, and each names the test or run that covers it. Bench runs are the
        which the macro outputs are valid. Fills wait in a buffer and use
        macro cycles of requests that need no lookup, or one-cycle bubbles
        made by holding ``req_ready`` low.
-     - ``test=fills``: hits against fills at the highest rate, printing
+     - ``test=hits``: hits against fills at the highest rate, printing
        ``hit_queue_cycles``, and a fill to another set while a hit is in
        flight. RTL assertion on the skid-buffer wait.
    * - R2
@@ -109,7 +109,7 @@ written, and each names the test or run that covers it. Bench runs are the
      - high
      - A lookup of an address whose fill has been sampled and not yet
        written predicts a miss. The specification states this order.
-     - ``test=fills``: a request right after a fill of its address.
+     - ``test=hits``: a request right after a fill of its address.
    * - S3
      - Fills at one in two cycles took every cycle of the tag macro, so no
        request was accepted while fills streamed.
@@ -117,7 +117,7 @@ written, and each names the test or run that covers it. Bench runs are the
      - Fills arrive at most once in four cycles (RTL assertion), so at
        least two requests in four cycles are accepted with all-lookup
        traffic.
-     - ``test=fills``: continuous lookups with fills at the highest rate.
+     - ``test=hits``: continuous lookups with fills at the highest rate.
    * - S4
      - After a reset of ``clk_sch`` alone, idle banks had no defined
        readiness. Reset to not ready, no update ever came and the queue

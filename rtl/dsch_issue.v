@@ -192,18 +192,11 @@ module dsch_issue (
         end
     end
 
-    // Show the last offered command while cmd_valid is low
-    // The head can load at the edge where the reset rises, and that command is never
-    // offered, so cmd_data comes from a copy of the head as it was last offered.
-    reg [95:0] offered;
-
-    always @(posedge clk) begin
-        if (cmd_valid)
-            offered <= head;
-    end
-
+    // Drive the port from the head register
+    // The head can still load at the edge where a reset takes effect, so
+    // cmd_data may change then with cmd_valid low, as the interface allows.
     assign cmd_valid = head_valid && !rst;
-    assign cmd_data  = cmd_valid ? head : offered;
+    assign cmd_data  = head;
 
     // Check the handshakes
     always @(posedge clk) begin

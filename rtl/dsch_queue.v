@@ -138,8 +138,7 @@ module dsch_queue #(
 
     // Choose the entry one cycle ahead, from the early fields
     // The entry of the request allocated now is taken out first. An entry returned in this
-    // cycle is left for later, which is safe because the ingress counted its credit too late
-    // for this request.
+    // cycle is not used yet, because its credit reached the ingress too late for this request.
     reg  [QUEUE_DEPTH-1:0] entry_free;
     wire [QUEUE_DEPTH-1:0] free_after = entry_free & ~alloc_select;
     reg  [4*5-1:0]         free_position;
@@ -195,39 +194,69 @@ module dsch_queue #(
             entry_free <= (entry_free & ~alloc_select) | credit_select;
     end
 
-    // Compare the early fields with every queued entry
+    // Find the last column of each request
     wire [4:0] early_last_column = early_column + early_span - 5'd1;
     wire [4:0] alloc_last_column = alloc_column + alloc_span - 5'd1;
 
-    wire [QUEUE_DEPTH-1:0]   entry_write;
-    wire [4*QUEUE_DEPTH-1:0] entry_bank;
+    // Gather the entry fields
+    wire [QUEUE_DEPTH-1:0]    entry_write;
+    wire [4*QUEUE_DEPTH-1:0]  entry_bank;
     wire [18*QUEUE_DEPTH-1:0] entry_row;
-    wire [5*QUEUE_DEPTH-1:0] entry_first_column;
-    wire [5*QUEUE_DEPTH-1:0] entry_last_column;
-    wire [QUEUE_DEPTH-1:0]   early_conflict;
+    wire [5*QUEUE_DEPTH-1:0]  entry_first_column;
+    wire [5*QUEUE_DEPTH-1:0]  entry_last_column;
+    wire [QUEUE_DEPTH-1:0]    early_conflict;
 
-    reg [QUEUE_DEPTH-1:0] older_conflict;
-    reg                   previous_conflict;
-
+    // Count the conflicts in groups of eight
     // The request allocated in this cycle is not in the tags yet, so it is compared on its own.
+    localparam GROUPS = (QUEUE_DEPTH + 7) / 8;
+
+    wire [8*GROUPS-1:0] padded_conflict;
+    reg  [QUEUE_DEPTH-1:0] older_conflict;
+    reg  [4*GROUPS-1:0] conflict_sum;
+    reg                 previous_conflict;
+
+    generate
+        for (entry = 0; entry < 8 * GROUPS; entry = entry + 1) begin : g_pad
+            if (entry < QUEUE_DEPTH) begin : g_used
+                assign padded_conflict[entry] = early_conflict[entry];
+            end else begin : g_unused
+                assign padded_conflict[entry] = 1'b0;
+            end
+        end
+    endgenerate
+
+    reg [4*GROUPS-1:0] group_sum;
+
+    always @* begin : count_groups
+        integer group;
+        integer member;
+        for (group = 0; group < GROUPS; group = group + 1) begin
+            group_sum[4*group +: 4] = 4'd0;
+            for (member = 0; member < 8; member = member + 1)
+                group_sum[4*group +: 4] = group_sum[4*group +: 4] + {3'd0, padded_conflict[8*group + member]};
+        end
+    end
+
     always @(posedge clk) begin
         if (early_valid) begin
             older_conflict    <= early_conflict;
+            conflict_sum      <= group_sum;
             previous_conflict <= alloc_valid && conflict(early_bank, early_row, early_column, early_last_column, early_write,
                                                          alloc_bank, alloc_row, alloc_column, alloc_last_column, alloc_write);
         end
     end
 
     // Count the conflicts that the new entry must wait for
-    // An entry picked in the allocation cycle is left out, because its release goes only to
-    // entries that are already queued.
+    // The entry in the pick register was counted one cycle ago, but its release goes only to
+    // entries that are already queued, so it is taken off again here.
+    wire picked_conflict = |(older_conflict & pick_select);
     reg [7:0] alloc_wait;
 
     always @* begin : count_conflicts
-        integer index;
-        alloc_wait = {7'd0, previous_conflict};
-        for (index = 0; index < QUEUE_DEPTH; index = index + 1)
-            alloc_wait = alloc_wait + {7'd0, older_conflict[index] & ~pick_select[index]};
+        integer group;
+        alloc_wait = {7'd0, previous_conflict} - {7'd0, picked_conflict};
+        for (group = 0; group < GROUPS; group = group + 1)
+            alloc_wait = alloc_wait + {4'd0, conflict_sum[4*group +: 4]};
     end
 
     // Look up the open row of the new entry's bank
