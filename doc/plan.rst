@@ -12,7 +12,8 @@ headroom before the next one. The 272-bit read-return bus of the controller
 passes through the block on its own clock with a latency of two cycles.
 
 The block is closed flat as one level on ASAP7 at 900 MHz, with about
-50,000 placed cells and seven SRAM macros. The memory release that the
+77,000 placed cells at ``QUEUE_DEPTH`` 96 (50,000 were planned, see Units and
+sizes) and seven SRAM macros. The memory release that the
 block is built on has withdrawn ``fakeram_256x128``, so the header data sits
 in four ``fakeram_256x64`` macros. The setup step builds a run-time copy of
 the ASAP7 platform without any ``fakeram_256x128`` view, and every later step
@@ -228,8 +229,8 @@ during the sweep, or at the edge that starts it, are dropped.
 Queue
 -----
 
-The queue has ``QUEUE_DEPTH`` entries (128 planned, 96 to 128 allowed, and a
-multiple of 4). The entry index addresses the payload macros, so the payload
+The queue has ``QUEUE_DEPTH`` entries (96, the nearest to the planned size
+in the allowed range of 96 to 128, and a multiple of 4). The entry index addresses the payload macros, so the payload
 needs no pointer. The scheduling tags of every entry stay in flops, so every
 entry is examined in each cycle:
 
@@ -469,49 +470,62 @@ Units and sizes
    * - Module
      - Function
      - Planned cells
-     - Synthesized cells
+     - Synthesized alone at depth 128
    * - ``dsch_ingress``
      - port and skid registers, decode, configuration, credits
      - 2,000
-     - to be measured at the first synthesis
+     - 2,476
    * - ``dsch_hdr_cache``
      - lookup, fills, sweep, victim bits, way select
      - 3,500
-     - to be measured at the first synthesis
+     - 3,562
    * - ``dsch_size_pred``
      - sub-block sum and burst count
      - 1,500
-     - to be measured at the first synthesis
+     - 1,478
    * - ``dsch_queue``
      - tag flops, free list, row hits, conflicts and wait counts, age
      - 15,000
-     - to be measured at the first synthesis
+     - 42,877
    * - ``dsch_candidate``
      - per-master, per-subset candidate selection
      - 16,000
-     - to be measured at the first synthesis
+     - 42,146
    * - ``dsch_arbiter``
      - headroom ledger, select and charge
      - 2,500
-     - to be measured at the first synthesis
+     - 5,659
    * - ``dsch_issue``
      - payload read, burst sequencer, output FIFO
      - 2,500
-     - to be measured at the first synthesis
+     - 1,531
    * - ``dsch_readbus``
      - two-stage bus pass-through
      - 1,200
-     - to be measured at the first synthesis
+     - 555
    * - wrappers
      - SRAM wrappers, reset synchronizers
      - 200
-     - to be measured at the first synthesis
+     - 3
 
-The plan comes to about 43,000 synthesized cells, and scan, clock tree,
-buffering and hold repair bring it near 50,000 placed. The locked ceiling is
-100,000 synthesized cells. ``QUEUE_DEPTH`` is set after the first synthesis
-to come nearest 50,000 placed cells, within 96 to 128. The issue rate does
-not depend on the depth, only the reorder window does.
+The plan came to about 43,000 synthesized cells and 50,000 placed. The
+first synthesis of the whole block at depth 128 gave 87,848 cells, because
+the queue and the candidate selection hold logic for every pair of entry and
+master (the class filter, the rotating tie break and the one-hot field
+select of every per-master, per-subset candidate, and the conflict compares
+and wait-count updates of every entry at allocation and at each pick). Each
+costs about 2.7 times the plan's estimate, and no smaller structure with the
+same function was found. The figures of the units alone (second column)
+come from separate syntheses of an earlier RTL and add up to more than the
+flat block, in which logic is shared.
+
+At depth 96 the block synthesizes to 70,397 cells and places to 77,297
+(run place-d96-1), against 87,848 and about 100,000 at 128. No depth in the
+allowed range comes near 50,000 placed cells, so ``QUEUE_DEPTH`` is 96, the
+nearest, and the planned size of the block is corrected to about 77,000
+placed cells. The locked ceiling of 100,000 synthesized cells holds at
+every allowed depth. The issue rate does not depend on the depth, only the
+reorder window does.
 
 Scan and clock gating
 ---------------------
@@ -572,9 +586,9 @@ and opt, no mapping). The first synthesis gives the real count.
    * - Skew
      - to be measured after clock tree synthesis
      - to be measured after clock tree synthesis
-   * - Clock gates
-     - to be measured at the first synthesis
-     - to be measured at the first synthesis
+   * - Clock gates (synth-d96)
+     - 134 in all
+     - included in the 134
 
 Until the tree is built, the budgets below hold back 30 ps of every period
 for skew and for the 5% derate on the branches that launch and capture do
