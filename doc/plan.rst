@@ -586,9 +586,9 @@ and opt, no mapping). The first synthesis gives the real count.
    * - Skew
      - to be measured after clock tree synthesis
      - to be measured after clock tree synthesis
-   * - Clock gates (synth-d96)
-     - 134 in all
-     - included in the 134
+   * - Clock gates (synth-d96, both clocks together)
+     - 134
+     - counted with ``clk_sch``
 
 Until the tree is built, the budgets below hold back 30 ps of every period
 for skew and for the 5% derate on the branches that launch and capture do
