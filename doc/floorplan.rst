@@ -161,7 +161,7 @@ The whole column stays exclusive, so the queue and candidate logic crosses it
 only in wires. The stage-to-stage wires run the full height of the column,
 and their repeaters need rows along it. The cost is the unused part of the
 column (about 1,400 um2, 5% of the core), which raises the density of the
-other logic by about three points.
+other logic by about two and a half points.
 
 RePlAce diverges inside a fence this narrow (GPL-0307), so the bus stages are
 placed by ``flow/gplace.tcl`` before global placement. Flops are sorted into
@@ -338,6 +338,50 @@ first and last flop) for the shift simulation.
 The design then needs 22 scan inputs and 22 scan outputs (``SCAN_CHAINS`` =
 22). The stitch stops when the port count differs from the chain count.
 
+Placement
+---------
+
+Global placement (``flow/gplace.tcl``) is timing-driven and
+routability-driven, at a target density of 0.62 with one site of padding on
+each side of every cell. It holds ``scan_en`` at 0, because the 300 ps input
+delay into 10,000 SE pins would otherwise set the worst paths that the
+timing-driven passes weigh. Those passes keep their repair buffers and
+resizing (about 3% of cell area), so utilization after global placement is
+above the floorplan's 52%.
+
+The placement stage (``flow/place.tcl``) repairs slew and capacitance, which
+buffers ``scan_en``, then repairs setup at the slow corner with ``scan_en``
+held at 0, legalizes, repairs setup again on the legal positions and
+legalizes once more. You can read the worst endpoints of each clock, with
+their start point and logic depth, and the summary below at the end of
+``build/pnr/place.log``. The figures below are those of run place-d96-1,
+printed by ``flow/place.tcl``, with ideal clocks and placement parasitics
+at the slow corner. The congestion figures come from a global route of
+that placement, run outside the flow on M2 to M7 with the platform's
+adjustment of 0.25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``clk_sch`` worst slack before legalization
+     - +0.1 ps
+   * - ``clk_sch`` worst slack after legalization
+     - -4.8 ps
+   * - ``clk_sch`` worst slack after the second repair
+     - +1.8 ps
+   * - ``clk_dp`` worst slack
+     - +465.4 ps
+   * - Largest legalization move
+     - 15.6 um
+   * - Cells (SLVT share)
+     - 77,297 (9.8%)
+   * - Utilization after placement
+     - 53.9%
+   * - Global-route overflow
+     - 0 on every layer, 37.8% of the resources used
+
 Checks
 ------
 
@@ -348,7 +392,8 @@ when a supply pin is not on its net or ``check_power_grid`` fails on
 ``check_setup`` finds an unconstrained endpoint or an unclocked register.
 
 ``make ci-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed
-database and the flow settings. It fails unless utilization is within a
+database and the flow settings. It fails unless utilization at the
+floorplan (read from ``2_scan.odb`` beside the placed database) is within a
 point of 52%, the aspect ratio is within 0.02 of 1.5, every macro stands in
 its planned position and orientation with its pins facing as stated, the bus
 column holds no macro and the south row ends at least 8 um before it, every

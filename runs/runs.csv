@@ -2,3 +2,7 @@ run,date,commit,stage,wns_sch_ps,tns_sch_ps,wns_dp_ps,hold_ps,overflow,drc,cells
 synth-d128,2026-12-24,2ba9ffa,synthesis,-77.4,-36800,,-14,,,87848,,QUEUE_DEPTH 128; ideal clocks and no wires; 11551 + 548 flops
 synth-d96,2026-12-24,a50b9c0,synthesis,,,,,,,70397,,QUEUE_DEPTH 96; 9695 + 548 flops; 22 scan chains
 place-d128-trial,2026-12-24,a50b9c0,detailed placement,-174.4,-106754,315.6,,,,94732,53.8,QUEUE_DEPTH 128; repair reached -60 ps; legalization lost 115 ps around the detached bus fence
+gplace-d96-a,2026-12-24,f0df1b9,global placement,,,,,,,,,failed with STA-0341 (script edited during the run); timing-driven passes saw -1166 ps from scan_en
+place-d96-1,2026-12-24,f0df1b9,detailed placement,1.8,0,465.4,-7.7,0,,77297,53.9,bus stages pre-placed and column blocked; timing-driven buffers kept; ci-floorplan failed at 53.28% utilization
+place-d96-2,2026-12-24,f0df1b9,detailed placement,-63.1,-5832,465.3,-10.4,,,75764,53.9,timing-driven buffers of global placement reverted; ci-floorplan passed; repair stopped short; settings of run 1 restored
+cts-d96-trial,2026-12-24,f0df1b9,clock tree,-5.2,-45.1,,4.7,,,90237,58.3,scratch run of flow/cts.tcl on the placement of place-d96-1; clk_dp met; insertion 302 to 432 ps on clk_sch and 189 to 231 ps on clk_dp

@@ -35,14 +35,23 @@ set site_width [[$row getSite] getWidth]
 set row_height [[$row getSite] getHeight]
 
 # Utilization and aspect ratio
+# Utilization is the floorplan's, read from the scan-swapped database beside
+# the placed one, because placement repair adds buffers after the core is sized.
+set floorplan_file [file join [file dirname $db_file] 2_scan.odb]
+if {![file exists $floorplan_file]} {
+  puts "check_floorplan: FAIL no floorplan database $floorplan_file"
+  exit 1
+}
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $floorplan_file
 set area 0.0
-foreach inst [$block getInsts] {
+foreach inst [[[$floorplan_db getChip] getBlock] getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $area / ([to_um [$core dx]] * [to_um [$core dy]])}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-puts [format "check_floorplan: utilization %.2f %%, core %.3f x %.3f um, aspect %.3f" \
+puts [format "check_floorplan: utilization %.2f %% at the floorplan, core %.3f x %.3f um, aspect %.3f" \
   $utilization [to_um [$core dx]] [to_um [$core dy]] $aspect]
 expect {abs($utilization - 100.0 * $target_utilization) <= 1.0} \
   [format "utilization %.2f %% is not within a point of %.0f %%" $utilization [expr {100.0 * $target_utilization}]]

@@ -1,0 +1,184 @@
+# Clock tree
+
+source [file join [file dirname [info script]] common.tcl]
+read_corner_libs
+read_db $pnr_dir/4_place.odb
+read_constraints
+source [platform_file setRC.tcl]
+
+set block [ord::get_db_block]
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* TIE* DFFL* DHL* DLL*}]
+
+# Trace a clock net back through buffers to its port
+proc tree_root {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+
+set clock_ports {}
+foreach clock [get_clocks *] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
+# Detach the macros' clock pins
+# The tree builder would put the SRAMs on a macro tree of their own and clock
+# them well before the flops, so they are hung on the register tree afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[tree_root $net] in $clock_ports} {
+      lappend macro_clocks [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $macro_clocks] macro clock pins detached"
+
+# Estimate clock wires on M5 and cap the clock slew
+set_wire_rc -clock -layer $clock_wire_layer
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
+
+# Build the tree
+# Non-default rules are left off, because repair_timing on a tree that has
+# them stops with ODB-0445.
+set clock_buffer [lindex $clock_buffers 0]_ASAP7_75t_[vt_tag [lindex $vt_names 0]]
+set buffer_list [lmap buffer $clock_buffers {string cat $buffer _ASAP7_75t_ [vt_tag [lindex $vt_names 0]]}]
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $buffer_list \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
+repair_clock_nets
+
+# Join each macro clock pin to the nearest leaf of its register tree
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr flops
+    }
+  }
+  if {$flops > 0} {
+    lappend leaves [list $inst $net [tree_root $net]]
+  }
+}
+foreach entry $macro_clocks {
+  lassign $entry iterm old_net
+  set root [tree_root $old_net]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf inst net leaf_root
+    if {$leaf_root ne $root} {
+      continue
+    }
+    lassign [$inst getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of the $root tree for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect $best
+  puts [format "cts: %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [to_um $best_distance]]
+}
+
+# Time the built tree with scan_en held low, as in the functional mode
+set ::clock_tree_built 1
+read_constraints
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+puts "cts: after the tree"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Report insertion delay and skew of each clock at its register pins
+set clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match SDFH* [$master getName]]} {
+    lappend clock_pins [get_pins "[$inst getName]/CLK"]
+  }
+}
+foreach entry $macro_clocks {
+  set iterm [lindex $entry 0]
+  lappend clock_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+foreach clock {clk_sch clk_dp} {
+  set arrivals {}
+  foreach pin $clock_pins {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq $clock} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "cts: %-8s %6d register pins, insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps" \
+    $clock [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean \
+    [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+
+# Repair setup, then hold with scan_en free so that shift paths get it too
+repair_timing -setup -setup_margin $setup_slack_margin -max_utilization $max_repair_utilization
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_slack_margin -max_utilization $max_repair_utilization
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+puts "cts: after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+report_endpoints cts
+set slvt_pct [report_summary cts]
+
+write_db $pnr_dir/5_cts.odb
+
+# Hold the SLVT share to its limit
+if {$slvt_pct > $slvt_limit_pct} {
+  error [format "SLVT share %.1f %% is over the limit of %.0f %%" $slvt_pct $slvt_limit_pct]
+}
