@@ -881,6 +881,9 @@ four-state reset simulation and the SLVT share.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. It freezes once the first synthesis has set
-``QUEUE_DEPTH``, the scan chain count and the outline, and the testbench
-passes every run. The outline then joins the locked targets.
+The RTL is frozen at commit 22bd719, with ``QUEUE_DEPTH`` = 96 and
+``SCAN_CHAINS`` = 22 (20 chains on ``clk_sch`` and 2 on ``clk_dp``). At that
+commit every testbench run passes and the mutant check passes. The outline
+that the 52% starting utilization gave for the netlist of that RTL is fixed
+from then on. An RTL change after the freeze needs a reason from a report, a
+review or a failing test, and is recorded with it in runs/.
