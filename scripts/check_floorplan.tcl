@@ -277,14 +277,34 @@ proc clock_port {net} {
   return ""
 }
 
-proc scan_loads {net} {
+# Follow a scan net through repair buffers and inverters to its SI pins and ports
+proc scan_reach {net} {
   set loads {}
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend loads [$iterm getInst]
+  set ports {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend ports {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend loads $inst
+      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
     }
   }
-  return $loads
+  return [list $loads $ports]
+}
+
+proc scan_loads {net} {
+  return [lindex [scan_reach $net] 0]
 }
 
 set flops_total 0
@@ -318,16 +338,7 @@ while {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
   set domains [lsort -unique $domains]
   set ends_at {}
   if {$net ne "NULL"} {
-    set ends_at [lmap bterm [$net getBTerms] {$bterm getName}]
-    foreach iterm [$net getITerms] {
-      set buffer [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$buffer getMaster] getName]]} {
-        set buffered [[$buffer findITerm Y] getNet]
-        if {$buffered ne "NULL"} {
-          lappend ends_at {*}[lmap bterm [$buffered getBTerms] {$bterm getName}]
-        }
-      }
-    }
+    set ends_at [lindex [scan_reach $net] 1]
   }
   expect {"scan_out\[$index\]" in $ends_at} "chain $index does not end at scan_out\[$index\]"
   expect {$length > 0 && $length <= $scan_chain_limit} "chain $index holds $length flops"
