@@ -55,6 +55,8 @@
       "tests/cases/bus.p.hex",
       "tests/cases/config.e.hex",
       "tests/cases/config.p.hex",
+      "tests/cases/entries.e.hex",
+      "tests/cases/entries.p.hex",
       "tests/cases/hits.e.hex",
       "tests/cases/hits.p.hex",
       "tests/cases/ordering.e.hex",
@@ -65,6 +67,8 @@
       "tests/cases/rowhits.p.hex",
       "tests/cases/single.e.hex",
       "tests/cases/single.p.hex",
+      "tests/cases/traces.e.hex",
+      "tests/cases/traces.p.hex",
       "tests/cases/workload.e.hex",
       "tests/cases/workload.p.hex"
     ],
@@ -79,7 +83,9 @@
       "+test=aged +seed=7 +dp_phase_ns=0.05",
       "+test=rowhits +seed=8 +dp_phase_ns=0.46",
       "+test=bus +seed=9 +dp_phase_ns=0.97",
-      "+test=resets +seed=10 +dp_phase_ns=0.71"
+      "+test=resets +seed=10 +dp_phase_ns=0.71",
+      "+test=traces +seed=11 +dp_phase_ns=0.19",
+      "+test=entries +seed=12 +dp_phase_ns=0.88"
     ],
     "timescale": "1ns/1ps"
   },

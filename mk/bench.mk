@@ -1,6 +1,5 @@
 # Reference model, testbench and four-state run
 
-BENCH_RUNS = workload single hits config ordering backpressure aged rowhits bus resets
 BENCH_WORK = build/h_bench
 BENCH_RTL = $(sort $(wildcard rtl/*.v))
 BENCH_MODELS = $(sort $(wildcard sim/*.v))
@@ -25,27 +24,34 @@ vectors-check:
 model-test:
 	python3 model/dsch_model.py --self-test
 
-# Build the bench with Verilator and run every run, as the sign-off bench does
+# Build the bench with Verilator
 $(BENCH_WORK)/verilator/Vdsch_tb: tb/dsch_tb.sv $(BENCH_RTL) $(BENCH_MODELS)
 	rm -rf $(BENCH_WORK)/verilator
+	mkdir -p $(BENCH_WORK)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
 		--top-module dsch_tb --Mdir $(BENCH_WORK)/verilator -o Vdsch_tb \
 		tb/dsch_tb.sv $(BENCH_RTL) $(BENCH_MODELS) > $(BENCH_WORK)/verilator.log 2>&1 \
 		|| { tail -20 $(BENCH_WORK)/verilator.log; exit 1; }
 
+# Run every run with the plusargs of design.json, as the sign-off bench does
+BENCH_PLUSARGS = python3 -c 'import json; [print(args) for args in json.load(open("design.json"))["bench"]["plusargs"]]'
+
 bench: $(BENCH_WORK)/verilator/Vdsch_tb
-	@failed=""; \
-	for run in $(BENCH_RUNS); do \
+	@$(BENCH_PLUSARGS) | { failed=""; total=0; \
+	while read -r plusargs; do \
+		run=$$(echo "$$plusargs" | sed 's/.*+test=\([^ ]*\).*/\1/'); \
 		start=$$(date +%s.%N); \
-		$(BENCH_WORK)/verilator/Vdsch_tb +verilator+quiet +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_WORK)/$$run.log 2>&1; \
+		$(BENCH_WORK)/verilator/Vdsch_tb +verilator+quiet $$plusargs +period_ns=$(BENCH_PERIOD) > $(BENCH_WORK)/$$run.log 2>&1; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		total=$$(echo "$$total + $$seconds" | bc); \
 		verdict=$$(grep -v '^- ' $(BENCH_WORK)/$$run.log | tail -1); \
-		printf 'bench: %-13s %6.2f s  %s\n' $$run $$seconds "$$verdict"; \
-		grep '^FIGURE' $(BENCH_WORK)/$$run.log | sed 's/^/bench:               /'; \
+		printf 'bench: %-15s %6.2f s  %s\n' $$run $$seconds "$$verdict"; \
+		grep '^FIGURE' $(BENCH_WORK)/$$run.log | sed 's/^/bench:                 /'; \
 		[ "$$verdict" = "BENCH PASS" ] || failed="$$failed $$run"; \
 	done; \
+	printf 'bench: %.1f s in all runs\n' $$total; \
 	if [ -n "$$failed" ]; then echo "bench: FAIL in$$failed (logs in $(BENCH_WORK))"; exit 1; fi; \
-	echo "bench: PASS"
+	echo "bench: PASS"; }
 
 # Four-state run on Icarus: no control output is X or Z once each reset has acted
 XCHECK_RTL = $(BENCH_RTL)

@@ -9,9 +9,9 @@ ci-steps:
 
 ci: $(CI_STEPS)
 
-# Run the locked limits, design rules, testbench and mutants
+# Run the locked limits, design rules, testbench, coverage and mutants
 ci-function:
-	signoff run signoff/dsch.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run signoff/dsch.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # Judge constraints and taps on the placed database
 ci-early: build/pnr/3_gplace.odb

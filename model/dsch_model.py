@@ -65,6 +65,7 @@ M_FULL_START = 8
 M_FULL_CHECK = 9
 M_PHASE = 10
 M_HITS_FIRST = 11
+M_DEADLINE = 12
 
 # cmd_ready and bus modes
 READY_HIGH = 0
@@ -121,12 +122,13 @@ def decode_request(word):
 
 
 def config_word(master, budget=None, weight=None, filler=0):
-    word = filler & ~((1 << 128) - (1 << 103))
+    # A field that is not written keeps its random filler, which the block must ignore
+    word = filler & ~((1 << 128) - (1 << 119))
     word |= field(OP_CONFIG, 125, 3) | field(master, 121, 4)
     if budget is not None:
-        word |= field(1, 120, 1) | field(budget, 107, 12)
+        word = word & ~field(0xFFF, 107, 12) | field(1, 120, 1) | field(budget, 107, 12)
     if weight is not None:
-        word |= field(1, 119, 1) | field(weight, 103, 4)
+        word = word & ~field(0xF, 103, 4) | field(1, 119, 1) | field(weight, 103, 4)
     return word
 
 
@@ -777,18 +779,21 @@ def scenario_config(run):
         random_request(run, addresses=addresses[:32])
     run.idle(150)
 
-    def ratio_test(first, second, low, high):
+    def ratio_test(first, second, low, high, nibble):
         run.drain()
-        # Count from the first group of the test, while both masters still have requests
+        # Count from the first group of the test, while both masters still have requests.
+        # Rows carry a fixed value in the bits of the weight field, so that a weight taken
+        # from a request instead of a configuration packet changes the ratio.
         run.mark(M_RATIO, first, 16 | low << 8 | high << 16)
         for index in range(20):
-            run.plain(False, first, index % 8, rng.getrandbits(18), 0, 2)
-            run.plain(False, second, 8 + index % 8, rng.getrandbits(18), 0, 2)
+            for master, bank in ((first, index % 8), (second, 8 + index % 8)):
+                row = rng.getrandbits(18) & ~(0xF << 4) | nibble << 4
+                run.plain(False, master, bank, row, 0, 2)
         run.idle(200)
 
     # Compare picks at equal weights
     run.phase(2, need_p=len(run.p))
-    ratio_test(2, 5, 6, 10)
+    ratio_test(2, 5, 6, 10, 12)
 
     # Configure in mid-traffic, then weights 3 and 1
     run.phase(3, need_p=len(run.p))
@@ -802,7 +807,25 @@ def scenario_config(run):
     run.config(2, weight=3)
     run.config(5, weight=1)
     run.idle(200)
-    ratio_test(2, 5, 10, 14)
+    ratio_test(2, 5, 10, 14, 1)
+
+    # Weights 1 and 4, after budget packets whose weight field is not written
+    run.config(2, weight=1)
+    run.config(5, weight=4)
+    for master in (2, 5, 9):
+        run.config(master, budget=BUDGET_FULL)
+    run.idle(20)
+    ratio_test(2, 5, 2, 5, 15)
+    run.config(5, weight=1)
+
+    # Give every master in turn a weight of 3 against 1
+    for master in range(16):
+        partner = (master + 1) % 16
+        run.config(master, weight=3)
+        run.config(partner, weight=1)
+        run.idle(4)
+        ratio_test(master, partner, 10, 14, 1)
+        run.config(master, weight=1)
 
     # Hold masters, then open a known headroom
     run.drain()
@@ -1211,6 +1234,197 @@ def scenario_resets(run):
     run.idle(100)
 
 
+def full_slack(closed=(), value=0):
+    report = [BUDGET_FULL] * 16
+    for master in closed:
+        report[master] = value
+    return report
+
+
+def scenario_traces(run):
+    rng = run.rng
+    run.bus(BUS_RANDOM, 96)
+    run.cmd_ready(READY_HIGH)
+    run.phase(1)
+
+    # Hold R1 or R2 while W3 waits for both of them
+    for number in range(6):
+        bank = number % 16
+        row = rng.getrandbits(18)
+        held = [[4], [5], []][number % 3]
+        run.drain()
+        run.sync(run.slack(full_slack(held)))
+        run.idle(4)
+        run.plain(False, 4, bank, row, 0, 4)
+        run.plain(False, 5, bank, row, 4, 4)
+        run.plain(True, 6, bank, row, 0, 8)
+        run.idle(80)
+        run.slack(full_slack())
+        run.idle(40)
+
+    # Keep the queue full while picked groups wait for cmd_ready
+    run.drain()
+    run.phase(2, need_p=len(run.p))
+    run.cmd_ready(READY_LOW)
+    run.mark(M_FULL_START, gap=2)
+    first = len(run.p)
+    for _ in range(320):
+        random_request(run)
+    run.mark(M_FULL_CHECK, 0, 64, gap=300, need_p=first + 1)
+    run.cmd_ready(READY_RANDOM, 20, gap=1, need_p=first + 1)
+    run.cmd_ready(READY_TOGGLE, gap=500)
+    run.cmd_ready(READY_HIGH, gap=200)
+    run.idle(200)
+
+    # Reload a budget of 1 in every second cycle, then in every cycle
+    for master, interval, length in ((6, 1, 1), (13, 1, 2), (6, 0, 1)):
+        run.drain()
+        run.phase(3, need_p=len(run.p))
+        run.config(master, budget=1)
+        run.idle(4)
+        start = len(run.p)
+        for index in range(40):
+            run.plain(index % 3 == 0, master, index % 16, rng.getrandbits(18),
+                      rng.randrange(0, 33 - length), length, gap=rng.randrange(2, 12))
+        for _ in range(480 // (interval + 1)):
+            run.slack(full_slack(), gap=interval, need_p=start)
+        run.config(master, budget=BUDGET_FULL)
+        run.slack(full_slack(), need_p=len(run.p))
+        run.idle(40)
+
+    # Meet the pick of a read with the allocation of a conflicting request
+    run.phase(4, need_p=len(run.p))
+    for gap in range(16):
+        for first_write, second_write, same_master in ((False, True, False), (False, True, True),
+                                                        (True, True, False), (True, False, True)):
+            bank = rng.randrange(16)
+            row = rng.getrandbits(18)
+            column = rng.randrange(0, 29)
+            run.drain()
+            run.idle(4)
+            run.plain(first_write, 1, bank, row, column, 4)
+            run.plain(second_write, 1 if same_master else 2, bank, row, column, 4, gap=gap)
+
+    # Pick a 16-burst group in the cycle of a zero slack report
+    for delay in range(18):
+        master = 9
+        run.drain()
+        run.phase(5, need_p=len(run.p))
+        run.sync(run.slack(full_slack()))
+        run.idle(4)
+        request = run.plain(False, master, delay % 16, rng.getrandbits(18), 0, 16)
+        run.slack(full_slack([master]), gap=delay, need_p=request + 1)
+        closed = run.mark(M_FORBID, master, 1, gap=40)
+        run.sync(closed)
+        run.plain(False, master, (delay + 5) % 16, rng.getrandbits(18), 4, 1)
+        for _ in range(3):
+            run.slack(full_slack([master]), gap=12)
+        run.idle(60)
+        run.sync(run.mark(M_ALLOW, master))
+        run.slack(full_slack([master], 17))
+        run.idle(60)
+        run.slack(full_slack(), need_p=len(run.p))
+        run.idle(4)
+
+
+# The entry sweeps are sized for a queue of 96 entries, so that each position of each
+# subset is used. A deeper queue still passes them but leaves its upper entries out.
+SWEPT_ENTRIES = 96
+SWEPT_POSITIONS = SWEPT_ENTRIES // 4
+
+
+def scenario_entries(run):
+    rng = run.rng
+    run.bus(BUS_RANDOM, 64)
+    run.cmd_ready(READY_HIGH)
+    run.phase(1)
+
+    # Charge 16-burst groups from every entry to every master
+    for master in range(16):
+        run.drain()
+        run.phase(10 + master, need_p=len(run.p))
+        run.sync(run.slack(full_slack([master])))
+        run.idle(4)
+        first = len(run.p)
+        for index in range(SWEPT_ENTRIES):
+            run.plain(index % 4 == 1, master, index % 16, rng.getrandbits(18), 0, 16)
+        for window in range(SWEPT_ENTRIES // 2):
+            run.mark(M_COUNT, master, need_p=first + 60, gap=10 if window == 0 else 0)
+            run.slack(full_slack([master], 32), need_p=first + 60)
+            run.mark(M_EXPECT, master, 32, gap=60, need_p=first + 60)
+        run.slack(full_slack(), need_p=len(run.p))
+
+    # Probe every master, subset and position beside young row hits of a held master.
+    # Held requests of a second master fill the positions below the level, and fresh row
+    # hits of the first take the level itself, so the probes take the position above.
+    # Hits age within about 100 cycles, so they are renewed for every probed master.
+    # Four probes of one master are sent back to back, which places one in each subset
+    # whatever the master's subset pointer holds. Each is the only candidate of its
+    # subset, so it must issue as fast as into an empty queue, with a few edges of margin.
+    run.drain()
+    run.phase(2, need_p=len(run.p))
+    filler, fresh = 14, 13
+    open_row = rng.getrandbits(18)
+    run.bank(5, open_row, gap=1)
+    for level in range(-1, SWEPT_POSITIONS - 1):
+        for master in range(16):
+            if master in (filler, fresh):
+                continue
+            run.sync(run.slack(full_slack([filler, fresh])))
+            run.idle(4)
+            for index in range(4 if level >= 0 else 0):
+                run.plain(False, fresh, 5, open_row, rng.randrange(0, 29), 4)
+            run.idle(6)
+            for hit in (False, True):
+                for index in range(4):
+                    row = open_row if hit else rng.getrandbits(18)
+                    run.plain(False, master, 5 if hit else 6 + master % 8, row, rng.randrange(0, 29), 1,
+                              flags=FLAG_BOUND, aux=16)
+                run.idle(18)
+            run.sync(run.slack(full_slack([filler])))
+            run.idle(24)
+        if 0 <= level < SWEPT_POSITIONS - 2:
+            for index in range(4):
+                run.plain(False, filler, 4, rng.getrandbits(18), rng.randrange(0, 29), 4)
+            run.idle(16)
+    run.slack(full_slack(), need_p=len(run.p))
+    run.idle(40)
+
+    # Age held row misses in every entry, then stream younger row hits past them
+    for held in (0, 5, 10, 15):
+        run.drain()
+        run.phase(3, need_p=len(run.p))
+        streams = [(held + 3) % 16, (held + 7) % 16]
+        hit_row = rng.getrandbits(18)
+        run.bank(2, hit_row, gap=1)
+        run.sync(run.slack(full_slack([held])))
+        run.idle(4)
+        first = len(run.p)
+        for index in range(SWEPT_ENTRIES):
+            run.plain(False, held, 1, rng.getrandbits(18), rng.randrange(0, 32), 1)
+        run.mark(M_DEADLINE, held, 400, gap=260, need_p=first + 60)
+        release = run.slack(full_slack(), need_p=first + 60)
+        run.sync(release)
+        for index in range(500):
+            run.plain(False, streams[index % 2], 2, hit_row, rng.randrange(0, 31), 2)
+        run.idle(40)
+
+    # Hold chains of writes to row 0 of bank 0 while nothing is picked
+    for pattern in range(2):
+        run.drain()
+        run.phase(4, need_p=len(run.p))
+        held = 11
+        run.sync(run.slack(full_slack([held])))
+        run.idle(4)
+        first = len(run.p)
+        for index in range(SWEPT_ENTRIES):
+            write = pattern == 0 or index % 3 != 2
+            run.plain(write, held, 0, 0, 4 * (index % 2) if pattern else 0, 4)
+        release = run.slack(full_slack(), gap=300, need_p=first + 60)
+        run.sync(release)
+        run.idle(40)
+
+
 SCENARIOS = {
     "workload": (scenario_workload, 11),
     "single": (scenario_single, 12),
@@ -1222,6 +1436,8 @@ SCENARIOS = {
     "rowhits": (scenario_rowhits, 20),
     "bus": (scenario_bus, 18),
     "resets": (scenario_resets, 19),
+    "traces": (scenario_traces, 21),
+    "entries": (scenario_entries, 22),
 }
 
 
@@ -1305,7 +1521,7 @@ def self_test():
 
     for name in SCENARIOS:
         run = build(name)
-        expect(len(run.p) < 16384 and len(run.e) < 4096, "run %s fits the bench arrays" % name)
+        expect(len(run.p) < 16384 and len(run.e) < 8192, "run %s fits the bench arrays" % name)
     return failures
 
 

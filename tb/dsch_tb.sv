@@ -4,7 +4,7 @@
 module dsch_tb;
 
   localparam int P_ITEMS = 16384;
-  localparam int E_ITEMS = 4096;
+  localparam int E_ITEMS = 8192;
   localparam int ARM_STARTS = 12;
   localparam int ARM_EDGES = 140;
   localparam logic [23:0] INJECT_ADDRESS = 24'hC0FFEE;
@@ -45,6 +45,7 @@ module dsch_tb;
   localparam int M_FULL_CHECK = 9;
   localparam int M_PHASE = 10;
   localparam int M_HITS_FIRST = 11;
+  localparam int M_DEADLINE = 12;
 
   localparam int ST_NONE = 0;
   localparam int ST_QUEUED = 1;
@@ -124,6 +125,7 @@ module dsch_tb;
   byte state [0:P_ITEMS-1];
   int accept_edge [0:P_ITEMS-1];
   bit counted [0:P_ITEMS-1];
+  int deadline [0:P_ITEMS-1];
   int tag_item [0:65535];
 
   // Clock and reset control
@@ -244,7 +246,10 @@ module dsch_tb;
   int errors;
   string first_error;
 
-  function automatic int unsigned next_random(inout int unsigned value);
+  // Step a xorshift generator
+  // Callers assign the result themselves, because an inout argument inside a nonblocking
+  // assignment was seen to leave the generator unchanged in one Verilator build.
+  function automatic int unsigned next_random(input int unsigned value);
     value ^= value << 13;
     value ^= value >> 17;
     value ^= value << 5;
@@ -383,7 +388,7 @@ module dsch_tb;
     dp_period_ns = 1.25;
     dp_phase_ns = 0.37;
     void'($value$plusargs("dp_phase_ns=%f", dp_phase_ns));
-    watchdog_cycles = 40000;
+    watchdog_cycles = 150000;
     trace_latency = $test$plusargs("trace_latency");
     trace_groups = $test$plusargs("trace_groups");
     max_errors = 10;
@@ -428,6 +433,7 @@ module dsch_tb;
       state[item] = ST_NONE;
       accept_edge[item] = 0;
       counted[item] = 0;
+      deadline[item] = 0;
     end
     for (int item = 0; item < E_ITEMS; item++) begin
       e_mem[item] = '0;
@@ -673,6 +679,11 @@ module dsch_tb;
         hits_first = arg2;
         hits_first_close = arg3 != 0;
       end
+      M_DEADLINE: begin
+        for (int item = oldest; item < P_ITEMS && item <= p_index; item++)
+          if (is_request(item) && state[item] == ST_QUEUED && int'(p_data(item)[124:121]) == arg2)
+            deadline[item] = cycle + int'(arg3);
+      end
       M_PHASE:
         $display("dsch_tb: cycle %0d, phase %0d, %0d requests taken, %0d commands", cycle, arg2,
                  accepted_requests, commands);
@@ -732,6 +743,8 @@ module dsch_tb;
     if ((p_flags(item) & FLAG_BOUND) && latency > p_aux(item))
       fail($sformatf("tag %0d waited %0d edges for its first command, bound %0d", request[65:50],
                      latency, p_aux(item)));
+    if (deadline[item] > 0 && cycle > deadline[item])
+      fail($sformatf("tag %0d started %0d edges after its deadline", request[65:50], cycle - deadline[item]));
 
     if (trace_groups)
       $display("dsch_tb: cycle %0d, group tag %0d master %0d bank %0d row %h column %0d, accepted at %0d",
@@ -1017,7 +1030,10 @@ module dsch_tb;
     case (ready_mode)
       1: cmd_ready <= !cmd_ready;
       2: cmd_ready <= 0;
-      3: cmd_ready <= (next_random(ready_random) % 256) < ready_probability;
+      3: begin
+        ready_random = next_random(ready_random);
+        cmd_ready <= (ready_random % 256) < ready_probability;
+      end
       default: cmd_ready <= 1;
     endcase
 
@@ -1341,11 +1357,15 @@ module dsch_tb;
       bus_words_in++;
 
     // Drive the next word
-    if (bus_mode == 1 || (bus_mode == 2 && (next_random(bus_random) % 256) < bus_density)) begin
+    if (bus_mode == 2)
+      bus_random = next_random(bus_random);
+    if (bus_mode == 1 || (bus_mode == 2 && (bus_random % 256) < bus_density)) begin
       logic [271:0] word;
       bus_tag = bus_tag + 1;
-      for (int part = 0; part < 8; part++)
-        word[32 * part +: 32] = next_random(bus_random);
+      for (int part = 0; part < 8; part++) begin
+        bus_random = next_random(bus_random);
+        word[32 * part +: 32] = bus_random;
+      end
       word[271:256] = bus_tag;
       rbi_valid <= 1;
       rbi_data <= word;
