@@ -1,6 +1,8 @@
 # Continuous integration steps, in the order that .ci/run takes them
+# Synthesis is a step of its own, so that the floorplan stamp, which make
+# computes when it starts, already sees the netlist and the stages run once.
 
-CI_STEPS = model-test vectors-check ci-function xcheck xcheck-fault test-withdrawn-macro \
+CI_STEPS = model-test vectors-check ci-function xcheck xcheck-fault test-withdrawn-macro synth \
 	ci-flow ci-floorplan test-floorplan-check ci-scan ci-early
 
 .PHONY: ci ci-steps ci-function ci-early
