@@ -7,3 +7,4 @@ place-d96-1,2026-12-24,f0df1b9,detailed placement,1.8,0,465.4,-7.7,0,,77297,53.9
 place-d96-2,2026-12-24,f0df1b9,detailed placement,-63.1,-5832,465.3,-10.4,,,75764,53.9,timing-driven buffers of global placement reverted; ci-floorplan passed; repair stopped short; settings of run 1 restored
 cts-d96-trial,2026-12-24,f0df1b9,clock tree,-5.2,-45.1,,4.7,,,90237,58.3,scratch run of flow/cts.tcl on the placement of place-d96-1; clk_dp met; insertion 302 to 432 ps on clk_sch and 189 to 231 ps on clk_dp
 place-d96-frozen,2026-12-24,8f92346,detailed placement,0.0,0,0.0,-9.7,,,79436,54.2,frozen RTL of 22bd719; setup met on both clocks (no failing endpoint); hold not repaired yet
+route-1,2026-12-24,0fd5b40,detailed route,,,,,0,0,77297,53.9,trial on the placed database without a clock tree (timing not valid); north macros off the M4 tracks moved by hand; clock-tree database reached global route at -154.6 ps setup and -49.4 ps hold and was stopped in repair

@@ -1,0 +1,138 @@
+# Global and detailed routing
+
+source [file join [file dirname [info script]] common.tcl]
+read_corner_libs
+read_db $pnr_dir/5_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_case_analysis 0 [get_ports scan_en]
+source [platform_file setRC.tcl]
+
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* TIE* DFFL* DHL* DLL*}]
+
+# Check that the macro pins lie on their routing tracks
+# A pin between tracks has no access point, and the router then stops with
+# DRT-0255 some ten minutes in, so the stage stops here instead.
+set block [ord::get_db_block]
+set off_track 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      lassign [$grid getGridPatternY 0] origin count step
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lassign [$grid getGridPatternX 0] origin count step
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    set offset [expr {($centre - $origin) % $step}]
+    if {$offset != 0} {
+      if {$off_track < 5} {
+        puts [format "route: %s/%s is %d nm off the %s tracks" [$inst getName] [$mterm getName] \
+          $offset [$layer getName]]
+      }
+      incr off_track
+    }
+  }
+}
+if {$off_track > 0} {
+  error "$off_track macro pins lie between routing tracks, so the macros must be placed on the track grid"
+}
+puts "route: every macro pin lies on its routing tracks"
+
+# Keep signals on M2 to M7 and clocks on M4 to M7
+set clock_bottom_layer M4
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $clock_bottom_layer-$max_routing_layer
+
+# Derate the lower layers more than the upper ones
+# Pin access crowds M2 and M3, so global routing is pushed to spend M4 to M7,
+# which the stock 0.25 on every layer leaves nearly empty.
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally
+# An overflow that is left after the extra iterations stops the stage.
+global_route -congestion_iterations 30 -congestion_report_file $pnr_dir/route_congestion.rpt -verbose
+
+# Report timing on the global routes
+estimate_parasitics -global_routing
+puts "route: at global route"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Repair setup and hold on the global routes
+# Hold is repaired with scan_en free, as after the tree, so that the shift
+# paths keep their margin too.
+repair_timing -setup -setup_margin $setup_slack_margin -max_utilization $max_repair_utilization
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_slack_margin -max_utilization $max_repair_utilization
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize the repair and route the nets that it changed
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $pnr_dir/route_congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+puts "route: after repair at global route"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Repair antennas on the global routes
+# The ASAP7 technology LEF has no antenna rules and the kit no diode cell, so
+# the repair, and its check of every global route, run only when a routing
+# layer carries a rule.
+set antenna_layers {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer hasDefaultAntennaRule]} {
+    lappend antenna_layers [$layer getName]
+  }
+}
+puts "route: antenna rules on [llength $antenna_layers] routing layers"
+if {[llength $antenna_layers] > 0} {
+  repair_antennas -iterations 5 -jumper_only
+  check_placement -verbose
+}
+
+# Route in detail
+set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+set_thread_count $route_threads
+detailed_route -output_drc $pnr_dir/route_drc.rpt -output_maze $pnr_dir/route_maze.log \
+  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+set_thread_count 4
+
+# Check antennas and connectivity on the routed wires
+set antenna_violations [check_antennas -report_file $pnr_dir/route_antennas.rpt]
+puts "route: $antenna_violations antenna violations after detailed routing"
+
+# Count the router's markers
+set markers 0
+set report [open $pnr_dir/route_drc.rpt]
+foreach line [split [read $report] \n] {
+  if {[string match "violation type:*" $line]} {
+    incr markers
+  }
+}
+close $report
+puts "route: $markers router violations"
+
+write_db $pnr_dir/6_route.odb
+
+# Stop on markers or antennas left by the router
+if {$markers > 0 || $antenna_violations > 0} {
+  error "detailed routing left $markers violations and $antenna_violations antenna violations"
+}
