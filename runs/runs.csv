@@ -8,3 +8,4 @@ place-d96-2,2026-12-24,f0df1b9,detailed placement,-63.1,-5832,465.3,-10.4,,,7576
 cts-d96-trial,2026-12-24,f0df1b9,clock tree,-5.2,-45.1,,4.7,,,90237,58.3,scratch run of flow/cts.tcl on the placement of place-d96-1; clk_dp met; insertion 302 to 432 ps on clk_sch and 189 to 231 ps on clk_dp
 place-d96-frozen,2026-12-24,8f92346,detailed placement,0.0,0,0.0,-9.7,,,79436,54.2,frozen RTL of 22bd719; setup met on both clocks (no failing endpoint); hold not repaired yet
 route-1,2026-12-24,0fd5b40,detailed route,,,,,0,0,77297,53.9,trial on the placed database without a clock tree (timing not valid); north macros off the M4 tracks moved by hand; clock-tree database reached global route at -154.6 ps setup and -49.4 ps hold and was stopped in repair
+cts-d96-frozen,2026-12-24,fe1a568,clock tree and repair,-7.8,-74.1,0.0,1.4,,,93380,58.8,clk_sch insertion 302 to 444 ps and skew 142 ps; clk_dp skew 23.5 ps; 23 setup endpoints failing

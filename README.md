@@ -15,25 +15,28 @@ two `fakeregfile_128x64`.
 
 ![Placed layout](doc/layout.png)
 
-The design is **not signed off**. The layout has been taken through detailed
-placement; the clock tree, routing, GDS and the full `signoff` run are open
-work (see Status).
+The design is **not signed off**. The frozen RTL (commit 22bd719) has been
+taken through placement and the clock tree; routing, GDS and the full
+`signoff` run are open work (see Status).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| `clk_sch` | 900 MHz (1.111 ns), setup uncertainty 33 ps | WNS 0.0 ps after detailed placement, SS, ideal clocks | place-d96-1, 79c12ca |
-| `clk_dp` | 800 MHz (1.25 ns), setup uncertainty 38 ps | WNS 0.0 ps after detailed placement | place-d96-1, 79c12ca |
-| Hold, 8 ps uncertainty, FF | positive | not judged yet (-7.7 ps at SS before hold repair) | place-d96-1 |
+| `clk_sch` | 900 MHz (1.111 ns), setup uncertainty 33 ps | no failing endpoint after detailed placement (SS, ideal clocks); -7.8 ps at 23 endpoints after the clock tree and repair (placement parasitics) | place-d96-frozen, cts-d96-frozen, fe1a568 |
+| `clk_dp` | 800 MHz (1.25 ns), setup uncertainty 38 ps | met after placement and after the clock tree | cts-d96-frozen |
+| Hold, 8 ps uncertainty | positive at FF | +1.4 ps after the clock tree (flow estimate, slow and fast libraries) | cts-d96-frozen |
+| Clock tree | skew at port registers, clock slew | `clk_sch` insertion 302 to 444 ps, skew 142 ps; `clk_dp` skew 23.5 ps | cts-d96-frozen |
 | Sustained issue rate | 1 command per cycle | `bench_commands_per_cycle` 1.0 | testbench workload run, a020426 |
 | Header hit to its queue | at most 6 cycles | `bench_hit_queue_cycles` 6 (5 without fills) | testbench hits run, a020426 |
 | Read-return bus latency | exactly 2 `clk_dp` cycles | `bench_bus_latency_cycles` 2 | testbench bus run, a020426 |
-| Cells placed | about 50,000 planned | 77,297 at `QUEUE_DEPTH` 96 (70,397 synthesized) | place-d96-1, synth-d96 |
-| SLVT share | at most 35% of cells | 9.8% after placement | place-d96-1 |
+| Cells placed | about 50,000 planned | 79,436 at `QUEUE_DEPTH` 96 after placement, 93,380 after the clock tree and hold repair (71,643 synthesized) | place-d96-frozen, cts-d96-frozen |
+| SLVT share | at most 35% of cells | 9.3% after placement, 8.7% after the clock tree | place-d96-frozen, cts-d96-frozen |
 | Utilization at the floorplan | 52%, outline about 3:2 | 52%, core about 1.5:1 | floorplan stage |
 | Static IR drop | 2.5% per rail | not analysed yet | |
-| DRC, LVS, antennas | no class beyond a stock block's | not run yet (no routed layout) | |
+| DRC, LVS, antennas | no class beyond a stock block's | not run (no routed layout of the frozen RTL; a trial without clock tree routed to 0 router violations) | route-1 |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff --only coverage, 23b9de6 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | signoff --only mutants, 23b9de6 |
 
 No depth between 96 and 128 comes near the planned 50,000 placed cells (see
 `runs/synth-first.rst`), so `QUEUE_DEPTH` is 96, the nearest, and the plan
@@ -88,13 +91,28 @@ when the content of its inputs changes.
 
 ## Status
 
+The RTL is frozen at commit 22bd719 (`QUEUE_DEPTH` 96, 22 scan chains).
+Closed: the specification, review table, Rumur models, reference model, RTL,
+testbench (coverage 100%, mutants caught in full), constraints, synthesis,
+floorplan, scan, placement and the clock-tree stage.
+
 Open, with the reason:
 
-- Clock tree, routing, GDS, hand-off views and the full `signoff` run have
-  not been made yet, so timing with parasitics, hold, clocks, IR drop, DRC
-  and LVS are not judged.
-- Coverage is not yet part of CI; it starts at RTL freeze, which has not
-  been declared.
-- The testbench's `config` run fails on the weighted round robin (a master
-  of weight 3 received fewer picks than one of weight 1); the run stays in
-  as a listed miss until the RTL is fixed.
+- Routing of the frozen RTL: the floorplan places the north macros
+  (`u_hd2`, `u_hd3`, `u_pl1`) up to 42 nm off the M4 tracks, and the routing
+  stage stops on its track check. A trial with the macros moved by hand
+  routed to 0 violations (runs/route-1.rst).
+- After global routing of the clock-tree database, setup reads -154.6 ps
+  and hold -49.4 ps before repair; the loss from the clock-tree estimate is
+  not diagnosed yet. The `clk_sch` skew of 142 ps comes from the gated
+  branches.
+- GDS, hand-off views (LEF, Liberty, SPEF, SDC copies), IR drop with real
+  feed points and the full `signoff` run in both modes, so there is no
+  signoff/pending list yet.
+- In signoff's mutant netlist a per-master subset pointer reads a part
+  select with a negative start index as 0, so the pointer does not advance
+  there; the bench sends its probes back to back so that the mutants are
+  still caught. This is a reading of the tool's netlist, not yet a `tool:`
+  row, since no check fails.
+- CI takes about 30 minutes, over the 20 minutes aimed at, mostly global
+  placement of about 80,000 cells.
