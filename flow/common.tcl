@@ -140,3 +140,43 @@ proc report_summary {stage} {
     $cells $slvt_pct $cell_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
   return $slvt_pct
 }
+
+# Count the macro signal pins whose centres lie between the tracks of their
+# layer, and print the first five with the stage name
+proc macro_pins_off_track {stage} {
+  set block [ord::get_db_block]
+  set off_track 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+      set grid [$block findTrackGrid $layer]
+      if {$grid eq "NULL"} {
+        error "no tracks on [$layer getName] for [$inst getName]/[$mterm getName]"
+      }
+      set box [$iterm getBBox]
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        lassign [$grid getGridPatternY 0] origin count step
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        lassign [$grid getGridPatternX 0] origin count step
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+      set offset [expr {($centre - $origin) % $step}]
+      if {$offset != 0} {
+        if {$off_track < 5} {
+          puts [format "%s: %s/%s is %d nm off the %s tracks" $stage [$inst getName] [$mterm getName] \
+            $offset [$layer getName]]
+        }
+        incr off_track
+      }
+    }
+  }
+  return $off_track
+}

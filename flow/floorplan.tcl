@@ -112,7 +112,7 @@ proc build_core {core_width core_height} {
     if {$edge in {south southeast}} {
       set y $core_y0
     } else {
-      set y [expr {$core_y0 + [snap_down [expr {$core_y1 - $height - $core_y0}] $row_height]}]
+      set y [expr {$core_y0 + [snap_down [expr {$core_y1 - $height - $core_y0}] [um $::macro_y_grid]]}]
     }
     $inst setPlacementStatus PLACED
     $inst setOrient $orient
@@ -184,6 +184,13 @@ puts [format "  die                       %10.3f x %.3f um" [to_um [$die dx]] [t
 
 # Tracks as the platform makes them
 source [platform_file openRoad/make_tracks.tcl]
+
+# Stop on a macro pin between routing tracks
+set off_track [macro_pins_off_track floorplan]
+if {$off_track > 0} {
+  error "$off_track macro pins lie between routing tracks"
+}
+puts "floorplan: every macro pin lies on its routing tracks"
 
 # Geometry used below
 set core [$block getCoreArea]

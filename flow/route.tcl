@@ -14,36 +14,7 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* TIE* DF
 # A pin between tracks has no access point, and the router then stops with
 # DRT-0255 some ten minutes in, so the stage stops here instead.
 set block [ord::get_db_block]
-set off_track 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
-    set grid [$block findTrackGrid $layer]
-    set box [$iterm getBBox]
-    if {[$layer getDirection] eq "HORIZONTAL"} {
-      lassign [$grid getGridPatternY 0] origin count step
-      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-    } else {
-      lassign [$grid getGridPatternX 0] origin count step
-      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-    }
-    set offset [expr {($centre - $origin) % $step}]
-    if {$offset != 0} {
-      if {$off_track < 5} {
-        puts [format "route: %s/%s is %d nm off the %s tracks" [$inst getName] [$mterm getName] \
-          $offset [$layer getName]]
-      }
-      incr off_track
-    }
-  }
-}
+set off_track [macro_pins_off_track route]
 if {$off_track > 0} {
   error "$off_track macro pins lie between routing tracks, so the macros must be placed on the track grid"
 }
@@ -57,14 +28,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 # Derate the lower layers more than the upper ones
 # Pin access crowds M2 and M3, so global routing is pushed to spend M4 to M7,
 # which the stock 0.25 on every layer leaves nearly empty.
-set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+set layer_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route globally
-# An overflow that is left after the extra iterations stops the stage.
-global_route -congestion_iterations 30 -congestion_report_file $pnr_dir/route_congestion.rpt -verbose
+# Route globally, the critical nets first and on low-resistance layers
+# Without priority, congestion detours doubled the length of some critical
+# two-pin nets and setup fell from -17 to -206 ps. An overflow that is left
+# after the extra iterations stops the stage.
+set route_options {-critical_nets_percentage 10 -resistance_aware}
+global_route -congestion_iterations 30 -congestion_report_file $pnr_dir/route_congestion.rpt -verbose {*}$route_options
 
 # Report timing on the global routes
 estimate_parasitics -global_routing
@@ -84,7 +58,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Legalize the repair and route the nets that it changed
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $pnr_dir/route_congestion_repair.rpt
+global_route -end_incremental {*}$route_options -congestion_report_file $pnr_dir/route_congestion_repair.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 puts "route: after repair at global route"

@@ -13,6 +13,11 @@ set aspect_ratio 1.5
 set die_margin 2.16
 set macro_channel 10.0
 set macro_halo 2.0
+# Macro y offsets from the core's lower edge are multiples of this grid, the
+# least common multiple of the row height (0.27 um) and the M4 track pitch
+# (0.048 um), so that every M4 pin that is on a track at the lower edge stays
+# on one in the north row.
+set macro_y_grid 2.16
 set bus_column_width 12.0
 set bus_column_clearance 8.0
 

@@ -100,7 +100,7 @@ foreach entry [lsort -index 4 -integer $macro_plan] {
   if {$edge in {south southeast}} {
     expect {[$box yMin] == [$core yMin]} "$wrapper is not flush with the south core edge"
   } else {
-    expect {[$core yMax] - [$box yMax] < $row_height} "$wrapper is not flush with the north core edge"
+    expect {[$core yMax] - [$box yMax] < [um $macro_y_grid]} "$wrapper is not flush with the north core edge"
   }
   if {$edge in {south north}} {
     set previous_end [dict get $row_end $edge]
