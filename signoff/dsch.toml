@@ -64,11 +64,11 @@ from = ["rst_sch_n", "rst_dp_n"]
 modes = ["func"]
 reason = "each reset is an outside pin, sampled by a two-flop synchronizer of its own domain for assertion and release"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_sch_n", "rst_dp_n"]
-modes = ["shift"]
-reason = "the tester holds both resets released during shift, and the synchronizer flops then shift as part of their chains"
+# Reserved inputs
+[[allow]]
+what = "unread_input"
+names = ["bst_data[0]", "bst_data[1]", "bst_data[2]", "bst_data[3]", "bst_data[4]", "bst_data[5]", "bst_data[6]", "bst_data[7]", "bst_data[8]"]
+reason = "bits 8 to 0 of the bank-state update are reserved and ignored by the specification"
 
 # Scan
 [[inserted]]
