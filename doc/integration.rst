@@ -227,21 +227,128 @@ rows and the drivers and loads are set in the block's sign-off configuration.
 Supply
 ------
 
-``VDD`` and ``VSS`` are pins on the block's top mesh. On M8 (horizontal) and
-M9 (vertical), each strap is 1.6 um wide, the ``VDD`` and ``VSS`` straps of a
-pair are 1.6 um apart, and the pairs repeat every 21.6 um, starting 4 um from
-the core edge. Connect the chip grid to the M9 straps, since the block's IR
-analysis feeds each net over its pins on their highest layer.
+``VDD`` and ``VSS`` enter the block only through its top mesh. On M8
+(horizontal) and M9 (vertical) each strap is 1.6 um wide, the ``VSS`` and
+``VDD`` straps of a pair are 1.6 um apart, and the pairs repeat every
+21.6 um, starting 4 um from the core edge with ``VSS``. The nine ``VDD`` and
+ten ``VSS`` straps on M9 run the full height of the core and are the block's
+supply pins. Below them, M7 straps of 0.544 um at a 10.8 um pitch, the M5 and
+M6 straps and the M1 and M2 rails carry the current to the cells, and M5
+straps over each memory join its M4 supply pins.
 
-The block holds static IR drop within 2.5% of the supply per rail on its own
-grid, from its M9 pins down to the cells and macros, at the typical corner
-(0.7 V, so 17.5 mV). The drop in the chip grid up to those pins adds to it
-and is not part of that budget. The analysis adds 3 mW for each
-``fakeram_256x64``, 2 mW for each ``fakeregfile_128x64`` and 1.5 mW for the
-``fakeram7_256x34``, 17.5 mW in all, to the cell power of the sustained
-workload. The cell power is to be measured. The feed points of the power
-grid are to be stated once the chip grid and its bump positions are fixed,
-and until then the block's IR drop is not judged.
+Bumps
+~~~~~
+
+The chip feeds the block from the flip-chip bump array directly above it.
+The block's IR analysis assumes bumps with 16 um pads at a pitch of 43.2 um
+in both directions, with ``VDD`` and ``VSS`` alternating along every row and
+column. The block draws about 1.4 W/mm2 (39 mW over 0.028 mm2), so it needs
+the finest bump pitch of the package. A pitch of 40 to 50 um is at the fine
+end of what flip-chip packages offer, with a pad of about 40% of the pitch. The pitch is twice
+the strap pitch, so every bump lies over a strap of its own net when you
+place the block with a bump column over its westmost M9 strap pair.
+
+The analysis uses these bumps:
+
+* Columns lie over every second M9 strap pair from the westmost, at x =
+  7.76, 50.96, 94.16, 137.36 and 180.56 um.
+* Rows lie over every second M8 strap pair, at y = 29.36, 72.56 and
+  115.76 um. A row whose pads would run past the ends of the M9 straps feeds
+  only part of a pad and is not counted, so the figures are conservative at
+  the south and north edges.
+* A bump is ``VDD`` where its column and row numbers (from 0 at the
+  south-west) add up to an even number, and ``VSS`` otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Row y (um)
+     - x = 7.76
+     - x = 50.96
+     - x = 94.16
+     - x = 137.36
+     - x = 180.56
+   * - 115.76
+     - ``VDD``
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
+     - ``VDD``
+   * - 72.56
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
+   * - 29.36
+     - ``VDD``
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
+     - ``VDD``
+
+Each bump joins the M9 strap of its own net under its pad, which lies
+1.6 um east of the pair centre for ``VDD`` and 1.6 um west of it for
+``VSS``. The sign-off configuration feeds every bump at ten points, 1.6 um
+apart along that strap, so that the points cover the pad's 16 um length.
+``scripts/power_sources.tcl`` finds the straps in the routed database and
+writes these points as the ``[power]`` table. It stops without writing when
+a net has no M8 or M9 straps or a bump lands on no strap of its net::
+
+    SOURCES_DB=<routed .odb> SOURCES_OUT=<table .toml> openroad -exit scripts/power_sources.tcl
+
+IR drop
+~~~~~~~
+
+The limit is 2.5% of the supply per rail, at the typical corner (0.7 V, so
+17.5 mV), from the bump pads down to the cells and macros. The drop in the
+package and in the bumps themselves is not part of it. The analysis adds
+3 mW for each ``fakeram_256x64``, 2 mW for each ``fakeregfile_128x64`` and
+1.5 mW for the ``fakeram7_256x34`` to the cell power of the sustained
+workload, and the memories' figures are estimates.
+
+The figures below come from the sign-off power and IR checks run on the
+routed trial database of the ``route-1`` run, which has no clock tree. Its
+power (39.2 mW, of which 21.2 mW in the memories) is therefore only
+indicative. The worst point of every run is the same clock gate, which
+drives its whole branch unbuffered in that database and draws 0.23 mW from
+one rail position, so the table also gives the worst drop more than 12 um
+from the unbuffered clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 21 21
+
+   * - Feed
+     - ``VDD``
+     - ``VSS``
+     - ``VDD`` away from the gates
+     - ``VSS`` away from the gates
+   * - every M9 strap over its full length
+     - 16.1 mV, 2.30%
+     - 16.3 mV, 2.33%
+     - 9.1 mV at ``u_pl0``
+     - 6.7 mV
+   * - bumps above, four columns from x = 29.36 um
+     - 27.1 mV, 3.87%
+     - 28.4 mV, 4.06%
+     - 26.7 mV at ``u_pl0``
+     - 20.5 mV at ``u_pl0``
+   * - bumps above, five columns from x = 7.76 um
+     - 21.6 mV, 3.08%
+     - 22.3 mV, 3.19%
+     - 13.2 mV at ``u_pl0``
+     - 20.1 mV at ``u_pl0``
+
+With the bump feed the block misses the limit. Apart from the unbuffered
+clock gate, the drop is worst at the south-east payload macro ``u_pl0``
+(2.3 mW), which has no ``VSS`` bump within 40 um. The lateral drop of the
+1.6 um straps between the bumps raises the mean drop from about 1.3 mV with
+the full-length feed to 6.4 mV on ``VDD`` and 7.1 mV on ``VSS`` with the
+bumps. Until the grid is changed and the drop is measured again on the
+database with its clock tree, the block's IR drop does not meet the
+specification's limit.
 
 Scan
 ----
