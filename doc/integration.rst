@@ -380,37 +380,38 @@ edge can still change until RTL freeze. In the RTL before stitching,
 Hand-off views
 --------------
 
-The Makefile is to build these views from a clean checkout. None of them is
-built yet.
+``make views`` writes the hand-off views of the routed block into
+``build/views/``, and ``make gds`` writes the GDS.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 56 26
+   :widths: 22 78
 
-   * - View
+   * - File
      - Contents
-     - Status
-   * - GDS
-     - the routed layout with the macros
-     - to be built
-   * - LEF
-     - outline, pins and obstructions of M1 to M7, supply pins on M8 and M9
-     - to be built
-   * - Liberty
-     - timing model of the ports in the sign-off corners
-     - to be built
-   * - Netlist
-     - the final Verilog netlist with scan chains and clock tree
-     - to be built
-   * - SPEF
+   * - ``build/pnr/final.gds``
+     - the routed layout, with the three memories as empty cells, since the kit has no layout for them
+   * - ``dsch.lef``
+     - the abstract, with the signal pins on M4 to M7 along the block edges and the supply pins ``VDD`` and ``VSS`` as the M8 and M9 straps
+   * - ``dsch.v``
+     - the routed netlist with scan chains and clock tree, without fill, tap or endcap cells
+   * - ``dsch_slow.lib``, ``dsch_fast.lib``
+     - timing models at SS and FF
+   * - ``dsch_slow.spef``, ``dsch_fast.spef``
      - parasitics of the routed block
-     - to be built
-   * - SDC
-     - constraints of the modes ``func`` and ``shift``
-     - to be built
+   * - ``dsch_func.sdc``, ``dsch_shift.sdc``
+     - the constraints of each mode, with the port budgets taken against the block's mean clock arrival
 
-The routed database, the macro placement with its reasons and the chain
-order are handed over with them.
+Each timing model is written in a session with only its own corner loaded,
+from the functional constraints without their driving cells, so you must
+give every input its driver in your own SDC. Both SPEF files come from the
+single extraction of the routed block, because the extraction rules of the
+kit have one process corner. ``bst_data[8:0]`` has no timing arcs, because
+the block ignores those bits. The view check of ``make views`` holds the LEF
+and both models to the block's 1,220 terminals and the fast model's
+clock-to-output below the slow one's. Note that the block does not meet its
+timing targets yet (see the README), so these views are those of run
+route-2 and will change.
 
 Rules for the front end
 -----------------------

@@ -9,3 +9,6 @@ cts-d96-trial,2026-12-24,f0df1b9,clock tree,-5.2,-45.1,,4.7,,,90237,58.3,scratch
 place-d96-frozen,2026-12-24,8f92346,detailed placement,0.0,0,0.0,-9.7,,,79436,54.2,frozen RTL of 22bd719; setup met on both clocks (no failing endpoint); hold not repaired yet
 route-1,2026-12-24,0fd5b40,detailed route,,,,,0,0,77297,53.9,trial on the placed database without a clock tree (timing not valid); north macros off the M4 tracks moved by hand; clock-tree database reached global route at -154.6 ps setup and -49.4 ps hold and was stopped in repair
 cts-d96-frozen,2026-12-24,fe1a568,clock tree and repair,-7.8,-74.1,0.0,1.4,,,93380,58.8,clk_sch insertion 302 to 444 ps and skew 142 ps; clk_dp skew 23.5 ps; 23 setup endpoints failing
+grt-diag,2026-12-24,deb603d,global route,-205.8,-88080,,-124.1,0,,,,scratch global route of the cts-d96-frozen database; ten overflow iterations detoured critical nets; critical nets first and lighter layer adjustments gave -24.0 ps and TNS -2939
+route-2,2026-12-24,e163de2,detailed route and extraction,-226.8,-146159,481.2,-12.1,0,0,92752,58.6,make gds of the frozen RTL; -21.1 ps at global route and -29.4 ps after repair; extracted wire resistance far above the flow's layer RC; hold -12.1 ps at FF
+full-1,2026-12-24,629988a,sign-off,-226.8,-146200,,-12.1,0,0,92752,58.6,signoff run in full on route-2: 24 passed; ir slack clocks electrical record failed; IR 3.14 % VDD and 4.32 % VSS; power 53.9 mW

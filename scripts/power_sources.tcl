@@ -109,12 +109,19 @@ foreach y $rows {
     set pad_right [expr {$x + $pad_size / 2.0}]
     set pad_bottom [expr {$y - $pad_size / 2.0}]
     set landed 0
+    set straps {}
     foreach shape [dict get $m9 $name] {
       lassign $shape x_low y_low x_high y_high
       if {$x_low < $pad_left || $x_high > $pad_right || $y_low > $pad_bottom || $y_high < $pad_bottom + $pad_size} {
         continue
       }
       set strap_x [expr {($x_low + $x_high) / 2.0}]
+
+      # Count a strap once, since its wire and its pin have the same shape
+      if {[format %.3f $strap_x] in $straps} {
+        continue
+      }
+      lappend straps [format %.3f $strap_x]
       for {set step 0} {($step + 1) * $point_size <= $pad_size + 1e-6} {incr step} {
         set point_y [expr {$pad_bottom + ($step + 0.5) * $point_size}]
         dict lappend points $name [format {["M9", %.2f, %.2f]} $strap_x $point_y]

@@ -1,6 +1,6 @@
 # Cochineal-DSCH sign-off
 
-include = "signoff/dsch.limits.toml"
+include = ["signoff/dsch.limits.toml", "signoff/dsch.power.toml"]
 design = "design.json"
 
 # The layout files are those of the own stages once routing is in place
@@ -76,9 +76,3 @@ hold = { scan_en = 0 }
 ports = ["scan_en", "scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops, stitched into chains and the clock gates' SE pins joined to scan_en after synthesis"
-
-# Power
-# The supply sources are given once the power grid and its bump positions
-# are fixed, so IR drop is not judged before then.
-[power]
-mode = "func"

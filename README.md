@@ -13,30 +13,40 @@ with the memory release that withdrew `fakeram_256x128`: the header data sits
 in four `fakeram_256x64`, the tags in one `fakeram7_256x34` and the payload in
 two `fakeregfile_128x64`.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
 The design is **not signed off**. The frozen RTL (commit 22bd719) has been
-taken through placement and the clock tree; routing, GDS and the full
-`signoff` run are open work (see Status).
+taken from the floorplan to a routed GDS with no router violation, and the
+full `signoff` run in both modes (full-1) ends SIGNOFF OPEN: setup of
+`clk_sch` at the slow corner, a few hold endpoints, slew and IR drop miss,
+and each miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
+Figures are from the sign-off run full-1 on the layout of run route-2
+(flow at commit e163de2, configuration at the commit that adds
+`signoff/pending`), unless the row names another run.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| `clk_sch` | 900 MHz (1.111 ns), setup uncertainty 33 ps | no failing endpoint after detailed placement (SS, ideal clocks); -7.8 ps at 23 endpoints after the clock tree and repair (placement parasitics) | place-d96-frozen, cts-d96-frozen, fe1a568 |
-| `clk_dp` | 800 MHz (1.25 ns), setup uncertainty 38 ps | met after placement and after the clock tree | cts-d96-frozen |
-| Hold, 8 ps uncertainty | positive at FF | +1.4 ps after the clock tree (flow estimate, slow and fast libraries) | cts-d96-frozen |
-| Clock tree | skew at port registers, clock slew | `clk_sch` insertion 302 to 444 ps, skew 142 ps; `clk_dp` skew 23.5 ps | cts-d96-frozen |
-| Sustained issue rate | 1 command per cycle | `bench_commands_per_cycle` 1.0 | testbench workload run, a020426 |
-| Header hit to its queue | at most 6 cycles | `bench_hit_queue_cycles` 6 (5 without fills) | testbench hits run, a020426 |
-| Read-return bus latency | exactly 2 `clk_dp` cycles | `bench_bus_latency_cycles` 2 | testbench bus run, a020426 |
-| Cells placed | about 50,000 planned | 79,436 at `QUEUE_DEPTH` 96 after placement, 93,380 after the clock tree and hold repair (71,643 synthesized) | place-d96-frozen, cts-d96-frozen |
-| SLVT share | at most 35% of cells | 9.3% after placement, 8.7% after the clock tree | place-d96-frozen, cts-d96-frozen |
-| Utilization at the floorplan | 52%, outline about 3:2 | 52%, core about 1.5:1 | floorplan stage |
-| Static IR drop | 2.5% per rail | not analysed yet | |
-| DRC, LVS, antennas | no class beyond a stock block's | not run (no routed layout of the frozen RTL; a trial without clock tree routed to 0 router violations) | route-1 |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff --only coverage, 23b9de6 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | signoff --only mutants, 23b9de6 |
+| `clk_sch` setup | 900 MHz (1.111 ns), setup uncertainty 33 ps | **-226.8 ps** at SS, 1,294 of 21,102 endpoints, TNS -146.2 ns (select-and-charge loop into the queue's wait counts); met at TT and FF | full-1 |
+| `clk_dp` setup | 800 MHz (1.25 ns), setup uncertainty 38 ps | met in every mode and corner (+481 ps at SS in the flow's extraction) | full-1, route-2 |
+| Hold, 8 ps uncertainty | not negative at any corner | **-12.1 ps** at FF (13 endpoints), -8.3 ps at TT (3), met at SS | full-1 |
+| Slew and capacitance | Liberty's limits | **351 pins** over the 320 ps slew limit at SS (worst 579 ps), one pin 0.7 fF over its capacitance limit | full-1 |
+| Clock tree | skew at port registers, clock slew | `clk_sch` insertion 310 to 420 ps, skew 110 ps; `clk_dp` 189 to 229 ps, skew 39 ps (flow estimate after the tree) | route-2 (clock-tree stage) |
+| Sustained issue rate | 1 command per cycle | `bench_commands_per_cycle` 1.0 | full-1 (bench) |
+| Header hit to its queue | at most 6 cycles | `bench_hit_queue_cycles` 6 | full-1 (bench) |
+| Read-return bus latency | exactly 2 `clk_dp` cycles | `bench_bus_latency_cycles` 2 | full-1 (bench) |
+| Cells | about 50,000 planned | 92,752 placed without fill at `QUEUE_DEPTH` 96 (71,643 synthesized) | route-2 |
+| SLVT share | at most 35% of cells | 8.3% | route-2 |
+| Utilization at the floorplan | 52%, outline about 3:2 | 52% at the floorplan, 58.6% routed without fill, core 200.394 x 133.650 um | route-2 |
+| Static IR drop | 2.5% per rail | **3.14% on `VDD`, 4.32% on `VSS`**, both at the east payload macros, fed at a 43.2 um bump array | full-1 |
+| DRC, LVS, antennas | no class beyond a stock block's | DRC passed (the flow's KLayout deck on 59 of 294 windows, markers of stock-block rules not judged); LVS passed; antennas not applicable (the kit has no antenna rules) | full-1 |
+| Routing | no marker, no open or short | passed; 0 markers from the flow's router after 10 iterations | full-1, route-2 |
+| Equivalence | final netlist equal to the synthesized one | passed (with `scan_en` at 0) | full-1 |
+| Coverage | 90% of lines and branches | passed | full-1 |
+| Mutants | 85% of 30, 70% of 20 in control | passed | full-1 |
+| Scan, four-state, SLVT, floorplan (own checks) | every chain shifts, no unknown control output after reset, SLVT at most 35%, outline | passed: 22 chains and 10,234 flops shifted on the routed netlist, four-state run (RTL) clean, SLVT 8.60% of 89,257 cells, 13,679 floorplan checks | `make own-checks` on route-2 |
 
 No depth between 96 and 128 comes near the planned 50,000 placed cells (see
 `runs/synth-first.rst`), so `QUEUE_DEPTH` is 96, the nearest, and the plan
@@ -49,11 +59,15 @@ make ci
 ```
 
 This runs the model self-test, the vector check, `signoff run
-signoff/dsch.toml --only lock,design,bench,mutants`, the four-state
-simulation and its seen failure, the withdrawn-macro test, the flow through
-global placement with its checks, the floorplan and scan check and its seen
-failure, and `signoff run --early` on the placed database. `.ci/run`
-installs what it needs and calls it.
+signoff/dsch.toml --only lock,design,bench,coverage,mutants`, the four-state
+simulation and its seen failure, the withdrawn-macro test, synthesis, the
+flow through global placement with its checks, the floorplan and scan check
+and its seen failure, the scan shift simulation and SLVT check on the placed
+database with their seen failures, and `signoff run --early` on the placed
+database. `.ci/run` installs what it needs and calls it. It took 26 minutes
+on a clean clone of commit eea8173. Routing and the full sign-off run are
+outside CI: `make signoff` rebuilds every result and runs both (about two and
+a quarter hours on this machine).
 
 ## Tools
 
@@ -70,11 +84,18 @@ through a run-time copy without the withdrawn macro (`make setup`).
 |---|---|
 | `make setup` | run-time copy of the ASAP7 platform without any `fakeram_256x128` view |
 | `make synth` | ORFS synthesis, flat, WC libraries, inferred clock gates |
-| `make floorplan scan gplace place` | own OpenROAD stages, each saving a database in `build/pnr` |
+| `make floorplan scan gplace place cts` | own OpenROAD stages, each saving a database in `build/pnr` |
+| `make route finish gds` | global and detailed routing, fill, extraction and `build/pnr/final.gds` |
+| `make views` | hand-off views in `build/views`: LEF, Liberty and SPEF per corner, SDC per mode, netlist |
+| `make signoff` | everything above, then `signoff run signoff/dsch.toml` and the own checks |
+| `make own-checks` | scan shift simulation, SLVT share, four-state simulation, floorplan check on the final database |
 | `make bench` | the testbench runs with Verilator outside `signoff` |
 | `make xcheck` | four-state Icarus run of the RTL |
 | `make model` | Rumur models (outside CI) |
 | `make layout-picture` | `build/pnr/layout.png` from the placed database |
+
+`signoff/dsch.power.toml`, the supply feed points, is generated by
+`scripts/power_sources.tcl` from the routed database.
 
 `build/` holds every result and is not committed. Every stage is redone
 when the content of its inputs changes.
@@ -93,26 +114,32 @@ when the content of its inputs changes.
 
 The RTL is frozen at commit 22bd719 (`QUEUE_DEPTH` 96, 22 scan chains).
 Closed: the specification, review table, Rumur models, reference model, RTL,
-testbench (coverage 100%, mutants caught in full), constraints, synthesis,
-floorplan, scan, placement and the clock-tree stage.
+testbench, constraints, synthesis, floorplan, scan, placement, the clock
+tree, routing, fill, GDS, hand-off views and the full sign-off run in both
+modes. The sign-off run passes 24 checks, among them equivalence, the RTL
+match, the gate-level bench, structure, crossings, DRC, LVS, routing, the
+grid and power.
 
-Open, with the reason:
+Open, each in `signoff/pending` with its figure and cause:
 
-- Routing of the frozen RTL: the floorplan places the north macros
-  (`u_hd2`, `u_hd3`, `u_pl1`) up to 42 nm off the M4 tracks, and the routing
-  stage stops on its track check. A trial with the macros moved by hand
-  routed to 0 violations (runs/route-1.rst).
-- After global routing of the clock-tree database, setup reads -154.6 ps
-  and hold -49.4 ps before repair; the loss from the clock-tree estimate is
-  not diagnosed yet. The `clk_sch` skew of 142 ps comes from the gated
-  branches.
-- GDS, hand-off views (LEF, Liberty, SPEF, SDC copies), IR drop with real
-  feed points and the full `signoff` run in both modes, so there is no
-  signoff/pending list yet.
+- Setup of `clk_sch` at SS (-226.8 ps), slew (351 pins) and one
+  capacitance pin. The flow's repair stages time wires with the platform's
+  layer RC, and the extracted resistance of long fanout nets is far higher
+  (runs/route-2.rst). The repair stages need resistances that agree with the
+  extraction. A timing ECO on the routed database (`flow/eco.tcl`) crashed
+  in `repair_timing` (signal 11) with buffer removal allowed, and ran without
+  finishing its first pass in the time of this session without it. It is not part of `make`.
+- Hold at TT and FF (-8.3 and -12.1 ps, 16 endpoints), on scan-in paths.
+- Clock slew at TT (114.8 ps against 60 ps at 206 clock pins).
+- 11 ports with no buffer between them and the logic.
+- IR drop of 3.14% (`VDD`) and 4.32% (`VSS`) at the east payload macros,
+  with a 43.2 um bump array (doc/integration.rst). Wider M8 and M9 straps
+  and a feed nearer the east edge are the proposed cure.
+- The SDC sets no clock-path slew limit, so there is no own clock-slew
+  script. The clock-tree stage builds to 60 ps at SS.
 - In signoff's mutant netlist a per-master subset pointer reads a part
   select with a negative start index as 0, so the pointer does not advance
-  there; the bench sends its probes back to back so that the mutants are
-  still caught. This is a reading of the tool's netlist, not yet a `tool:`
-  row, since no check fails.
-- CI takes about 30 minutes, over the 20 minutes aimed at, mostly global
+  there. The bench sends its probes back to back, so the mutants are still
+  caught. No check fails because of it, so it has no `tool:` row.
+- CI takes 26 minutes, over the 20 minutes aimed at, mostly global
   placement of about 80,000 cells.
