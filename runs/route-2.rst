@@ -167,7 +167,16 @@ before extraction saw these paths as failing. This is the cause to remove
 next: the repair stages need layer and via resistances that agree with the
 extraction (or a setup margin derived from the difference), so that
 placement, the clock tree and global routing repair the paths that the
-extraction finds. A timing ECO on the routed database (``flow/eco.tcl``,
-repair with the extracted parasitics, legalization of changed cells only,
-and an incremental route of the touched nets) was started on a scratch copy
-and had not finished when this record was written.
+extraction finds. A timing ECO on the routed database (``flow/eco.tcl``: repair with the
+extracted parasitics, legalization of changed cells only, and an
+incremental route of the touched nets) was tried on a scratch copy and did
+not get through. ``repair_timing`` crashed with signal 11 at its first move
+with buffer removal allowed. Without it, it stopped with RSZ-0074::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_arbiter.pick_index\[1\]$_DFF_P_/QN' and net '_009025_' at grid (121695, 86925): found route to 1 pins, expected 2
+
+since it rebuilds each net from the global routes, which detailed routing
+has left behind. A repair by Vt swaps alone (``-sequence VTSwapSpeed``),
+which keeps every footprint and needs no new wire, had printed no pass after
+15 minutes when the session ended. The ECO is therefore not a stage of
+``make``.

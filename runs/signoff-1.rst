@@ -68,3 +68,8 @@ of 8.60% and 13,679 floorplan checks.
 The files in ``runs/full-1/`` are excerpts of the run's reports, copied
 from ``build/signoff/full-1`` (worst paths per mode, verdict lines, DRC marker
 counts by rule) and from the routing log (congestion).
+
+Run full-2 repeated the whole run with ``--record`` and the pending list in
+place. It wrote the 18 recorded figures to ``runs/signoff.csv`` and ended::
+
+    SIGNOFF OPEN dsch (not signed off): 24 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -17,9 +17,10 @@ two `fakeregfile_128x64`.
 
 The design is **not signed off**. The frozen RTL (commit 22bd719) has been
 taken from the floorplan to a routed GDS with no router violation, and the
-full `signoff` run in both modes (full-1) ends SIGNOFF OPEN: setup of
-`clk_sch` at the slow corner, a few hold endpoints, slew and IR drop miss,
-and each miss stands in `signoff/pending` with its figure and cause.
+full `signoff` run in both modes ends SIGNOFF OPEN (run full-2, which also
+recorded `runs/signoff.csv`): setup of `clk_sch` at the slow corner, a few
+hold endpoints, slew, clock slew, port buffers and IR drop miss, and each
+miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -126,9 +127,12 @@ Open, each in `signoff/pending` with its figure and cause:
   capacitance pin. The flow's repair stages time wires with the platform's
   layer RC, and the extracted resistance of long fanout nets is far higher
   (runs/route-2.rst). The repair stages need resistances that agree with the
-  extraction. A timing ECO on the routed database (`flow/eco.tcl`) crashed
-  in `repair_timing` (signal 11) with buffer removal allowed, and ran without
-  finishing its first pass in the time of this session without it. It is not part of `make`.
+  extraction. A timing ECO on the routed database (`flow/eco.tcl`, not
+  part of `make`) did not get through: `repair_timing` crashed (signal 11)
+  with buffer removal allowed, and stopped with RSZ-0074 without it, since
+  it rebuilds nets from global routes that no longer match the routed
+  wires. A repair by Vt swaps alone, which needs no new wires, had printed
+  no pass after 15 minutes when the session ended.
 - Hold at TT and FF (-8.3 and -12.1 ps, 16 endpoints), on scan-in paths.
 - Clock slew at TT (114.8 ps against 60 ps at 206 clock pins).
 - 11 ports with no buffer between them and the logic.
