@@ -25,8 +25,8 @@ miss stands in `signoff/pending` with its figure and cause.
 ## Targets and results
 
 Figures are from the sign-off run full-1 on the layout of run route-2
-(flow at commit e163de2, configuration at the commit that adds
-`signoff/pending`), unless the row names another run.
+(flow at commit e163de2, sign-off configuration of commit 3d9410c), unless
+the row names another run. Run full-2 repeated it with the same figures.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -34,7 +34,10 @@ Figures are from the sign-off run full-1 on the layout of run route-2
 | `clk_dp` setup | 800 MHz (1.25 ns), setup uncertainty 38 ps | met in every mode and corner (+481 ps at SS in the flow's extraction) | full-1, route-2 |
 | Hold, 8 ps uncertainty | not negative at any corner | **-12.1 ps** at FF (13 endpoints), -8.3 ps at TT (3), met at SS | full-1 |
 | Slew and capacitance | Liberty's limits | **351 pins** over the 320 ps slew limit at SS (worst 579 ps), one pin 0.7 fF over its capacitance limit | full-1 |
-| Clock tree | skew at port registers, clock slew | `clk_sch` insertion 310 to 420 ps, skew 110 ps; `clk_dp` 189 to 229 ps, skew 39 ps (flow estimate after the tree) | route-2 (clock-tree stage) |
+| Clock slew | at most 60 ps at every clock pin (sign-off's clocks check) | **114.8 ps** at TT at 206 of 10,234 pins, met at SS and FF | full-1 |
+| Port buffers | a buffer between every port and the logic | **11 ports** without one (the valid signals among them) | full-1 |
+| Power | measured on the sustained workload | 53.9 mW at TT, memories at their stated powers | full-1 |
+| Clock tree | skew at port registers | `clk_sch` insertion 310 to 420 ps, skew 110 ps; `clk_dp` 189 to 229 ps, skew 39 ps (flow estimate after the tree) | route-2 (clock-tree stage) |
 | Sustained issue rate | 1 command per cycle | `bench_commands_per_cycle` 1.0 | full-1 (bench) |
 | Header hit to its queue | at most 6 cycles | `bench_hit_queue_cycles` 6 | full-1 (bench) |
 | Read-return bus latency | exactly 2 `clk_dp` cycles | `bench_bus_latency_cycles` 2 | full-1 (bench) |
