@@ -176,7 +176,11 @@ with buffer removal allowed. Without it, it stopped with RSZ-0074::
     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_arbiter.pick_index\[1\]$_DFF_P_/QN' and net '_009025_' at grid (121695, 86925): found route to 1 pins, expected 2
 
 since it rebuilds each net from the global routes, which detailed routing
-has left behind. A repair by Vt swaps alone (``-sequence VTSwapSpeed``),
-which keeps every footprint and needs no new wire, had printed no pass after
-15 minutes when the session ended. The ECO is therefore not a stage of
-``make``.
+has left behind. A repair by Vt swaps alone, which keeps every footprint
+and needs no new wire, stopped at once, because ``-sequence`` refused the
+move name that RSZ-0100 prints::
+
+    terminate called after throwing an instance of 'std::invalid_argument'
+      what():  Invalid move type: VTSwapSpeed
+
+The ECO is therefore not a stage of ``make``.

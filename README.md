@@ -134,8 +134,9 @@ Open, each in `signoff/pending` with its figure and cause:
   part of `make`) did not get through: `repair_timing` crashed (signal 11)
   with buffer removal allowed, and stopped with RSZ-0074 without it, since
   it rebuilds nets from global routes that no longer match the routed
-  wires. A repair by Vt swaps alone, which needs no new wires, had printed
-  no pass after 15 minutes when the session ended.
+  wires. A repair by Vt swaps alone, which needs no new wires, stopped at
+  once, because `-sequence` refused the move name `VTSwapSpeed` that
+  RSZ-0100 prints. The name that it accepts was not found yet.
 - Hold at TT and FF (-8.3 and -12.1 ps, 16 endpoints), on scan-in paths.
 - Clock slew at TT (114.8 ps against 60 ps at 206 clock pins).
 - 11 ports with no buffer between them and the logic.
