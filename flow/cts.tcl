@@ -8,6 +8,8 @@ set_flow_rc
 
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* TIE* DFFL* DHL* DLL*}]
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_repair_passes 4
 
 # Trace a clock net back through buffers to its port
 proc tree_root {net} {
@@ -261,6 +263,119 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
+# Delay the leaf clock nets that arrive early
+# The tree builder balances the branches behind the 134 clock gates against
+# the free ones coarsely, and the split buffers add a level to the leaves
+# that needed them: on the release placement, 289 registers behind gates
+# next to the root arrived at 354 to 406 ps, split leaves at up to 482 ps,
+# and clk_sch skew was 128 ps (runs/cts-2.rst). Each leaf buffer whose
+# latest register pin arrives more than $clock_balance_step ps before the
+# ${clock_balance_percentile}th percentile of the leaves of its clock gets a
+# buffer in front of its input, one a round. A leaf that clocks a macro is
+# left alone, since the memories need their 50 ps of hold from the registers
+# that feed them. On the same placement, six rounds took the skew to 83 ps,
+# setup from -117.1 to -106.3 ps and hold from -107.6 to -71.8 ps, with
+# 2,558 buffers; four rounds are kept, since the last two added 440 buffers
+# for little.
+set clock_balance_percentile 90
+set clock_balance_step 15
+set clock_balance_rounds 4
+proc leaf_drivers {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set out NULL
+    set in NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set out [$iterm getNet] }
+      if {[$iterm isInputSignal]} { set in $iterm }
+    }
+    if {$out eq "NULL" || $in eq "NULL"} {
+      continue
+    }
+    set regs {}
+    set macro 0
+    foreach load [$out getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set master [[$load getInst] getMaster]
+      if {[$master isBlock]} {
+        set macro 1
+      } elseif {[string match SDFH* [$master getName]]} {
+        lappend regs "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      }
+    }
+    if {[llength $regs] > 0} {
+      lappend leaves [list $inst $in $regs $macro]
+    }
+  }
+  return $leaves
+}
+
+proc balance_clock_leaves {buffer rounds} {
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set leaves {}
+    set arrivals [dict create]
+    foreach leaf [leaf_drivers] {
+      lassign $leaf inst in regs macro
+      set latest ""
+      set clock ""
+      foreach name $regs {
+        set pin [get_pins $name]
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} {
+          continue
+        }
+        set clock [get_name [lindex $clocks 0]]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$latest eq "" || $arrival > $latest} {
+          set latest $arrival
+        }
+      }
+      if {$latest eq ""} {
+        continue
+      }
+      lappend leaves [list $inst $in $clock $latest $macro]
+      dict lappend arrivals $clock $latest
+    }
+    set targets [dict create]
+    dict for {clock values} $arrivals {
+      set values [lsort -real $values]
+      dict set targets $clock [lindex $values [expr {int([llength $values] * $::clock_balance_percentile / 100)}]]
+    }
+    set inserted 0
+    foreach leaf $leaves {
+      lassign $leaf inst in clock latest macro
+      if {$macro || $latest >= [dict get $targets $clock] - $::clock_balance_step} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set pin [get_pins "[$inst getName]/[[$in getMTerm] getName]"]
+      insert_buffer -buffer_cell $buffer -load_pins $pin -location [list [to_um $x] [to_um $y]] \
+        -buffer_name clkbuf_balance_$added -net_name clknet_balance_$added
+      incr added
+      incr inserted
+    }
+    set text {}
+    dict for {clock target} $targets {
+      lappend text [format "%s %.1f ps" $clock $target]
+    }
+    puts "cts: balance round $round, targets [join $text {, }], $inserted leaves delayed"
+    if {$inserted == 0} {
+      break
+    }
+  }
+  puts "cts: $added balance buffers added"
+}
+
+balance_clock_leaves [lindex $clock_buffer_sizes 0]_ASAP7_75t_[vt_tag [lindex $vt_names 0]] $clock_balance_rounds
+
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
@@ -305,8 +420,16 @@ report_clock_slew cts $clock_pins
 # the Vt swaps of the critical paths (runs/cts-1.rst).
 repair_timing -setup -setup_margin $setup_slack_margin -max_utilization $max_repair_utilization \
   -repair_tns $repair_tns_percent -max_iterations 400
+# Hold is repaired with the kit's delay cells (HB1xp67 to HB4xp67), which the
+# cell list above bars with every xp cell. From the same tree, with BUFx2
+# alone the repair stood at -74.4 ps and -15.2 ns of TNS after 8,780
+# iterations; with the delay cells at -34.8 ps and -0.56 ns (runs/cts-2.rst).
+# Each pass visits every failing endpoint once; four passes bound the time.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_slack_margin -max_utilization $max_repair_utilization
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $hold_slack_margin -max_utilization $max_repair_utilization \
+  -max_passes $hold_repair_passes -verbose
+set_dont_use [get_lib_cells $hold_delay_cells]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring

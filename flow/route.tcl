@@ -10,6 +10,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_flow_rc
 
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* TIE* DFFL* DHL* DLL*}]
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Check that the macro pins lie on their routing tracks
 # A pin between tracks has no access point, and the router then stops with
@@ -107,8 +108,15 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length
 # the Vt swaps of the critical paths (runs/cts-1.rst).
 repair_timing -setup -setup_margin $setup_slack_margin -max_utilization $max_repair_utilization \
   -repair_tns $repair_tns_percent -max_iterations 400
+# As after the tree, hold takes the kit's delay cells. At global route each
+# inserted cell is routed again incrementally, and in release-1 the repair
+# of 4,973 endpoints with BUFx2 ran for over 50 minutes without a pass line;
+# two passes bound it here.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_slack_margin -max_utilization $max_repair_utilization
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $hold_slack_margin -max_utilization $max_repair_utilization \
+  -max_passes 2 -verbose
+set_dont_use [get_lib_cells $hold_delay_cells]
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize the repair and route the nets that it changed
