@@ -3,10 +3,14 @@
 # content_stamp NAME, FILES: build/stamps/NAME.sha256 is rewritten only when
 # the content of FILES changes, so a rule that depends on it reruns on content
 # and never on dates.
+# Each make writes its own temporary file, so that makes started side by side
+# (the CI lanes) never read each other's half-written stamp, and the rename
+# that replaces a stamp is atomic.
 content_stamp = $(shell mkdir -p "$$(readlink -f build)/stamps" && \
-	{ for file in $(2); do printf '%s ' "$$file"; sha256sum < "$$file" || echo missing; done; } > build/stamps/$(1).new 2>&1; \
-	cmp -s build/stamps/$(1).new build/stamps/$(1).sha256 || mv build/stamps/$(1).new build/stamps/$(1).sha256; \
-	rm -f build/stamps/$(1).new; echo build/stamps/$(1).sha256)
+	new=build/stamps/$(1).new.$$$$; \
+	{ for file in $(2); do printf '%s ' "$$file"; sha256sum < "$$file" || echo missing; done; } > $$new 2>&1; \
+	cmp -s $$new build/stamps/$(1).sha256 || mv $$new build/stamps/$(1).sha256; \
+	rm -f $$new; echo build/stamps/$(1).sha256)
 
 PLATFORM_SOURCE = $(FLOW_HOME)/platforms/asap7
 PLATFORM_COPY = $(CURDIR)/build/platform/asap7

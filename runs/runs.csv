@@ -21,3 +21,8 @@ release-1-cts,2026-12-24,b2a2061,clock tree and repair,-40.1,-15651,0.0,-73.6,,,
 release-1-grt,2026-12-25,85306a5,global route,-219.9,-113947,,-95.2,5,,,,two earlier invocations stopped with GRT-0116 (134 then 5 overflows); setup repair to -90.8 ps in about 30 minutes; stopped by the session's end (runs/release-1.rst)
 grt-adj-a,2026-12-25,85306a5,global route (scratch),-219.9,-113947,,-95.2,5,,,,release-1 clock-tree database; adjustments M2 0.4 M3 0.3 M4 0.2 M5-M7 0.1; 30 extra iterations; 1174929 um; 819 s (runs/release-1.rst)
 grt-adj-b,2026-12-25,85306a5,global route (scratch),-107.7,-50937,,-92.6,0,,,,release-1 clock-tree database; adjustments M2 0.3 M3 0.2 M4 0.1 M5-M7 0; 8 extra iterations; 1088165 um; 426 s; now in flow/settings.tcl (runs/release-1.rst)
+cts-2-bal,2026-12-25,d4567c8,clock tree (scratch),-106.3,,,-71.8,,,,,release-1 placement; six balance rounds (2558 buffers); clk_sch skew 128.2 -> 83.4 ps; memory clocks not split gave 107.7 ps slew at u_hd2 (runs/cts-2.rst)
+cts-2-hold,2026-12-25,d4567c8,hold repair (scratch),,,,-34.8,,,,,release-1 tree; with HB1xp67-HB4xp67 TNS -0.56 ns after 8760 iterations; BUFx2 only -74.4 ps and -15.2 ns (runs/cts-2.rst)
+release-2-place,2026-12-25,5124172,detailed placement,0.0,0,0.0,10.9,,,83347,55.6,make signoff in a clean clone; global placement 867 s at 8 threads; placement 206 s (runs/release-2.rst)
+release-2-cts,2026-12-25,5124172,clock tree and repair,-30.1,-4751,0.0,-6.7,,,99139,62.5,2307 balance buffers; clk_sch skew 83.4 ps; hold with delay cells; stage 3700 s (runs/release-2.rst)
+release-2-grt,2026-12-25,5124172,global route,-86.7,-26387,,-6.6,0,,,,no overflow; repair_design -157.7 ps (fanout buffers); setup repair -30.4 ps; after legalization and incremental route -51.6 ps and hold +11.7 ps (runs/release-2.rst)
