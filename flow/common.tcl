@@ -213,7 +213,10 @@ proc port_buffers {stage {fatal 0}} {
       continue
     }
     set inst [[lindex $iterms 0] getInst]
-    if {[llength $iterms] == 1 && [string match BUF* [[$inst getMaster] getName]]} {
+    # A hold repair may put one of the kit's delay cells (HB*) between the
+    # port and its buffer; the delay cell is then the port's buffer.
+    set master [[$inst getMaster] getName]
+    if {[llength $iterms] == 1 && ([string match BUF* $master] || [string match HB* $master])} {
       lappend buffers [$inst getName]
     } else {
       lappend unbuffered [$bterm getName]

@@ -29,10 +29,11 @@ full `signoff` run in both modes is run full-1 (run full-2 repeated it),
 on the layout of run route-2 from the flow of commit e163de2; it ended
 SIGNOFF OPEN, and each of its misses stands in `signoff/pending` with its
 figure and cause. The flow has changed since at every class of those
-misses (`runs/rc-1.rst`, `runs/cts-1.rst`, `runs/eco-1.rst`). Run
-release-1, `make signoff` in a clean clone with the current flow, reached
-detailed routing in this session and was stopped by the session's end;
-`runs/release-1.rst` gives its figures stage by stage.
+misses (`runs/rc-1.rst`, `runs/cts-1.rst`, `runs/cts-2.rst`,
+`runs/eco-1.rst`). Run release-2, `make signoff` started once in a clean
+clone of commit 5124172, was in detailed routing when this was committed
+(`runs/release-2.rst`); run release-1 of the flow before it was stopped by
+a session's end at global route (`runs/release-1.rst`).
 
 ## Targets and results
 
@@ -66,16 +67,20 @@ estimates and no sign-off.
 | Mutants | 85% of 30, 70% of 20 in control | passed | full-1 |
 | Scan, four-state, SLVT, floorplan (own checks) | every chain shifts, no unknown control output after reset, SLVT at most 35%, outline | passed: 22 chains and 10,234 flops shifted on the routed netlist, four-state run (RTL) clean, SLVT 8.60% of 89,257 cells, 13,679 floorplan checks | `make own-checks` on route-2 |
 
-Run release-1, the flow's own figures (SS, fitted layer RC, `scan_en` at 0
-for setup; `runs/release-1.rst`):
+Runs release-1 and release-2, the flow's own figures (SS, fitted layer RC,
+`scan_en` at 0 for setup; `runs/release-1.rst`, `runs/release-2.rst`). Both
+placed the same database; release-2 adds the leaf balance after the tree
+and hold repair with the kit's delay cells (`runs/cts-2.rst`).
 
 | Stage | Setup `clk_sch` | Hold | Clock tree | Cells, utilization |
 |---|---|---|---|---|
-| placement (commit f8eccb2) | 0.0 ps, none failing | +10.9 ps | ideal | 83,347, 55.6%, SLVT 9.1%, 1,207 port buffers |
-| clock tree, after repair (commit b2a2061) | -40.1 ps, 968 endpoints, TNS -15.7 ns | -73.6 ps | `clk_sch` 354.2 to 482.4 ps, skew 128.2 ps; `clk_dp` 237.3 to 271.7 ps, skew 34.4 ps; worst clock-pin slew 60.0 ps (estimate at SS) | 99,010, 60.9%, SLVT 11.2% |
-| global route, before repair (commit 85306a5) | -219.9 ps, TNS -113.9 ns | -95.2 ps | | 5 overflows behind the west request pins |
-| global route, after setup repair | -90.8 ps, 1,336 endpoints | hold repair running at landing | | |
-| global route, lighter layer adjustments (scratch, now in the flow) | -107.7 ps before repair, TNS -50.9 ns | -92.6 ps | | no overflow |
+| placement (both runs) | 0.0 ps, none failing | +10.9 ps | ideal | 83,347, 55.6%, SLVT 9.1%, 1,207 port buffers |
+| clock tree, after repair, release-1 (commit b2a2061) | -40.1 ps, 968 endpoints, TNS -15.7 ns | -73.6 ps | `clk_sch` 354.2 to 482.4 ps, skew 128.2 ps; worst clock-pin slew 60.0 ps (estimate at SS) | 99,010, 60.9%, SLVT 11.2% |
+| clock tree, after repair, release-2 (commit 5124172) | -30.1 ps, 478 endpoints, TNS -4.75 ns | -6.7 ps | `clk_sch` 398.9 to 482.4 ps, skew 83.4 ps; `clk_dp` 237.3 to 271.7 ps, skew 34.4 ps; worst clock-pin slew 60.0 ps (estimate at SS) | 99,139, 62.5%, SLVT 10.2% |
+| global route before repair, release-1 | -219.9 ps, TNS -113.9 ns | -95.2 ps | | 5 overflows |
+| global route before repair, release-2 | -86.7 ps, TNS -26.4 ns | -6.6 ps | | no overflow |
+| global route after repair, legalization and incremental routing, release-2 | -51.6 ps, TNS -14.7 ns | +11.7 ps | | no overflow |
+| detailed routing, release-2 | router violations 69,089, 35,290, 34,458, 19,545 after iterations 0 to 3 (about 15 minutes each, 21 GB) | | | |
 
 No depth between 96 and 128 comes near the planned 50,000 placed cells (see
 `runs/synth-first.rst`), so `QUEUE_DEPTH` is 96, the nearest, and the plan
@@ -93,9 +98,20 @@ simulation and its seen failure, the withdrawn-macro test, synthesis, the
 flow through global placement with its checks, the floorplan and scan check
 and its seen failure, the scan shift simulation and SLVT check on the placed
 database with their seen failures, and `signoff run --early` on the placed
-database. `.ci/run` installs what it needs and calls it, with an empty
-`HOME`. Each run passed all 12 steps on a clean clone, while other jobs ran
-beside it:
+database. `.ci/run` installs what it needs and calls `make ci`, with an
+empty `HOME`.
+
+`make ci` (`mk/ci.mk`, `scripts/ci_lanes.sh`) makes the platform copy
+first, then runs the function checks in one lane beside synthesis and the
+flow through global placement in another, and starts the scan and early
+sign-off checks together when the second lane ends; the four scan and SLVT
+checks run side by side. Every step runs even when another failed, each
+step's output is printed whole with its time, and the last line counts the
+passed and failed steps. The lane script was seen to count a step that does
+not exist as failed and to end with status 1.
+
+Each run passed all its steps on a clean clone, while other jobs ran beside
+it:
 
 | Commit | Time | Beside it |
 |---|---|---|
@@ -103,18 +119,20 @@ beside it:
 | b2a2061 | 1,538 s (25.6 min) | the release run, four to eight threads |
 | 22db69f | 1,696 s (28.3 min) | the release run's global-routing repair, four threads |
 | 7044c0a | 1,644 s (27.4 min) | the release run's global-routing hold repair, four threads |
+| 5de66f1 (lanes) | 1,194 s (19.9 min), 13 steps | run release-2's detailed routing, eight threads |
 
-In the last, synthesis took 271 s, the flow through global placement
-(`ci-flow`, about 80,000 cells, 8 threads as in the flow; 643 s on 4
-threads in run route-2 for global placement alone) 958 s, the scan and
-SLVT checks 216 s, the early sign-off run 99 s and the function checks
-100 s. The 20 minutes aimed at are not reached; no step was dropped, and
-none was measured on an idle machine in this session.
+In the last, synthesis took 244 s and the flow through global placement
+(`ci-flow`) 845 s, one after the other; beside them the function checks
+took 126 s, and after them the scan and SLVT checks 90 s (216 s one after
+the other) beside the early sign-off run (70 s). Global placement does not
+gain from more threads: on 12 threads it took 909 s with 216% of a core
+used, against 867 s on the flow's 8 in run release-2, so the flow keeps 8.
 
 Routing and the full sign-off run are outside CI: `make signoff` rebuilds
-every result and runs both. Run release-1 took 4 minutes for synthesis,
-14 for global placement, 3 for placement, 31 for the clock tree and over an
-hour for global routing with its repairs (`runs/release-1.rst`).
+every result and runs both. Run release-2 took 4 minutes for synthesis,
+14 for global placement, 3 for placement, 62 for the clock tree with its
+repairs, about 47 for global routing with its repairs, and about 15 for
+each detailed-routing iteration (`runs/release-2.rst`).
 
 ## Tools
 
@@ -189,21 +207,31 @@ current flow yet):
 - Setup of `clk_sch` at SS (-226.8 ps in full-1). The flow now times wires
   with the layer RC fitted to the extraction, and the ECO stage swaps Vt on
   the violating paths (-226.8 to -141.5 ps on the route-2 database,
-  `runs/eco-1.rst`). In run release-1, setup is -40.1 ps after the tree and
-  -219.9 ps at global route before repair, -90.8 ps after it: the global
-  routes of the pick broadcast and the queue's wait counts are long, and the
-  fitted RC still reads 115 ps less than the extraction on the route-2
-  database (`runs/rc-1.rst`). About 110 ps of the global-route loss were
-  congestion detours: with lighter layer adjustments, now in
-  `flow/settings.tcl`, a scratch global route of the same database left no
-  overflow and read -107.7 ps (`runs/release-1.rst`), not yet taken through
-  detailed routing. An RTL change at the pick (the issue's
-  proposals) has not been made.
-- Hold (-12.1 ps at FF in full-1). In run release-1 the tree's stage ends
-  at -73.6 ps and global route at -95.2 ps before its repair: the payload
-  memories need 50 ps of hold and are clocked 82 ps after their launching
-  registers, and scan inputs see the 128 ps skew of `clk_sch`
-  (`runs/cts-1.rst`).
+  `runs/eco-1.rst`). In run release-2 setup is -30.1 ps after the tree,
+  -86.7 ps at global route before repair and -51.6 ps after the repair and
+  the incremental route (release-1: -219.9 ps and -90.8 ps); the worst paths
+  still start at the arbiter's pick (`u_arbiter.pick_index`) and end in the
+  queue's wait counts and the candidates' last bursts. The fitted RC read
+  115 ps less than the extraction on the route-2 database (`runs/rc-1.rst`).
+  The route stage's `repair_design` put `BUFx2` fanout buffers on critical
+  nets at global route (-86.7 to -157.7 ps before the setup repair took it
+  to -30.4 ps). An RTL change at the pick (the issue's proposals) has not
+  been made; placed setup is 0.0 ps, so the issue's condition for it
+  (placed setup worse than -56 ps) is not met.
+- Hold (-12.1 ps at FF in full-1). Run release-2 ends the tree's stage at
+  -6.7 ps (release-1: -73.6 ps) and global route at +11.7 ps, with the
+  kit's delay cells for hold and the leaf balance (`runs/cts-2.rst`); not
+  yet judged by sign-off. Most of the 10,954 endpoints under the 25 ps
+  margin after the tree are scan inputs fed straight from the neighbour's
+  output; restitching the chains by clock leaf would remove that cause and
+  is not done.
+- Detailed routing of run release-2 converges slowly: 69,089 router
+  violations after the first iteration (route-2: 32,747) and 19,545 after
+  the fourth, spread over M2 to M6 (shorts, end-of-line keep-outs and cut
+  spacing). The lighter global-routing adjustments of commit 7044c0a
+  (no overflow, shorter global routes) and the higher utilization (62.5%
+  after the tree, against 58.6% routed in route-2) are the likely causes;
+  neither was judged on its own.
 - Slew (351 pins) and one capacitance pin in full-1; the route stage now
   repairs with the fitted RC, not yet judged by sign-off.
 - Clock-pin slew at TT (114.8 ps against 60 ps in full-1). The tree now
@@ -215,8 +243,10 @@ current flow yet):
 - IR drop (3.14% and 4.32% in full-1): the 7.2 um mesh read 1.34% and
   1.84% in trial w72-1 on the full-1 database; not yet judged by a full
   sign-off run.
-- Release 1.0 and its `make signoff` run from a clean checkout.
-- CI takes 23 to 26 minutes, over the 20 aimed at.
+- Release 1.0 and its `make signoff` run from a clean checkout: run
+  release-2 was in detailed routing when this was committed.
+- CI time: 19.9 minutes on the last clean clone, with detailed routing
+  beside it, just under the 20 aimed at; not measured on an idle machine.
 
 Weaknesses that no check fails on:
 
@@ -234,5 +264,12 @@ Weaknesses that no check fails on:
 - The repairs after the tree and at global route are bounded to 5% of the
   violating endpoints and 400 iterations (`runs/cts-1.rst`), for run time;
   at global route, the 400 iterations took about 30 minutes.
+- The flow's own port-buffer count takes only `BUF*` cells, so after the
+  hold repair puts a delay cell (`HB*`) between an input port and its
+  buffer it counts 400 of the 1,207 ports in run release-2; the delay cell
+  is a buffer by its Liberty function, and sign-off's port-buffer check
+  judges the layout. The count is to be widened to the delay cells.
+- The hold repair is bounded to four passes after the tree and two at
+  global route, and the leaf balance to four rounds (`runs/cts-2.rst`).
 - The SDC sets no clock-path slew limit, so there is no own clock-slew
   check; `scripts/clock_report.tcl` reports the final tree's slew.
