@@ -20,9 +20,12 @@ routing about 25 minutes ahead, by the stage scripts run one at a time, to
 see each stage before the run reached it. Its figures repeat the run's
 exactly where both reached a stage; only the run's are given below.
 
-The run was still in detailed routing when this record was committed, so
-it has no routed database, sign-off verdict or views yet; its figures so
-far follow, from the run's make output and stage logs.
+The run was stopped by hand at 07:41 in the eighth iteration of detailed
+routing, because the router's violations were falling by about 3% an
+iteration (19,545, 17,788, 16,735 and 16,273 after iterations 3 to 6, about
+11 minutes each) and could not reach zero within the session. It has no
+routed database, sign-off verdict or views; its figures follow, from the
+run's make output and stage logs.
 
 Stages
 ------
@@ -68,8 +71,8 @@ Stages
        -51.6 ps (TNS -14.7 ns) and +11.7 ps, no overflow
    * - detailed routing
      - about 15 minutes an iteration, 21.6 GB
-     - router violations 69,089, 35,290, 34,458 and 19,545 after
-       iterations 0 to 3
+     - router violations 69,089, 35,290, 34,458, 19,545, 17,788, 16,735
+       and 16,273 after iterations 0 to 6; stopped in iteration 7
 
 Detailed routing
 ----------------
@@ -77,7 +80,8 @@ Detailed routing
 The router's count after the first iteration is twice that of run route-2
 (32,747, which routed clean after 10 iterations in 44 minutes). The lead
 clone's router table after iteration 4 (17,788 violations) shows them
-spread over M2 to M6, not at a few pins:
+spread over M2 to M6, not at a few pins; the run's table after iteration
+6 (16,273) has the same shape:
 
 .. code-block:: text
 
@@ -93,5 +97,48 @@ global-routing adjustments of commit 7044c0a, which let global routing
 fill M2 to M4 to about half (no overflow, shorter routes, better setup),
 and the higher utilization (62.5% after the tree, 58.6% routed in route-2)
 from the leaf split, the balance buffers and the delay cells. Neither was
-judged on its own through detailed routing; a trial of each is the next
-step if the run does not converge.
+judged on its own through detailed routing before the run; the trials
+that followed are below.
+
+Trials after the run
+--------------------
+
+Two scratch routes, in folders of their own, to separate the two changes.
+Each was judged by the router's count after its first iteration, which in
+run route-2 was 32,747 and in run release-2 69,089.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Database
+     - Global-routing adjustments
+     - Repair at global route
+     - Router violations after iteration 0
+   * - B
+     - clock tree of run release-1 (no balance buffers, 99,010 cells,
+       60.9%)
+     - the flow's (M2 0.3, M3 0.2, M4 0.1, none above)
+     - none
+     - 61,355 (14,796 end-of-line keep-outs and 4,752 shorts on M2)
+   * - A
+     - clock tree of run release-2 (99,139 cells, 62.5%)
+     - release-1's (M2 0.4, M3 0.3, M4 0.2, M5 to M7 0.1)
+     - the flow's
+     - 54,533
+
+Trial B shows that the balance buffers and the delay cells are not what
+doubles the count: without them, and without the repair at global route,
+the first iteration still leaves 61,355. In trial A the heavier
+adjustments left no overflow on this database either (setup -105.7 ps at
+global route against -86.7 ps with the lighter ones; after repair and the
+incremental route -58.9 ps and hold +15.3 ps, against -51.6 ps and
++11.7 ps), and its first iteration left 54,533 violations, 21% fewer than
+the run's. Trial B's second iteration left 30,381 (the run's 35,290).
+
+Neither change alone brings the count near route-2's 32,747: the heavier
+adjustments take a fifth off, and the balance buffers, delay cells and
+repairs a little more. The rest lies in what the current flow places in
+the fixed outline (about 99,000 cells and 61% after the tree, against
+92,752 cells and 58.6% routed in route-2). Both trials were left running
+when this was committed; their later iterations are not recorded here.

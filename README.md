@@ -31,9 +31,10 @@ SIGNOFF OPEN, and each of its misses stands in `signoff/pending` with its
 figure and cause. The flow has changed since at every class of those
 misses (`runs/rc-1.rst`, `runs/cts-1.rst`, `runs/cts-2.rst`,
 `runs/eco-1.rst`). Run release-2, `make signoff` started once in a clean
-clone of commit 5124172, was in detailed routing when this was committed
-(`runs/release-2.rst`); run release-1 of the flow before it was stopped by
-a session's end at global route (`runs/release-1.rst`).
+clone of commit 5124172, was stopped by hand in detailed routing, whose
+violations fell by about 3% an iteration (`runs/release-2.rst`); run
+release-1 of the flow before it was stopped by a session's end at global
+route (`runs/release-1.rst`).
 
 ## Targets and results
 
@@ -80,7 +81,7 @@ and hold repair with the kit's delay cells (`runs/cts-2.rst`).
 | global route before repair, release-1 | -219.9 ps, TNS -113.9 ns | -95.2 ps | | 5 overflows |
 | global route before repair, release-2 | -86.7 ps, TNS -26.4 ns | -6.6 ps | | no overflow |
 | global route after repair, legalization and incremental routing, release-2 | -51.6 ps, TNS -14.7 ns | +11.7 ps | | no overflow |
-| detailed routing, release-2 | router violations 69,089, 35,290, 34,458, 19,545 after iterations 0 to 3 (about 15 minutes each, 21 GB) | | | |
+| detailed routing, release-2 | router violations 69,089, 35,290, 34,458, 19,545, 17,788, 16,735, 16,273 after iterations 0 to 6 (11 to 17 minutes each, 21.6 GB); stopped by hand, not converging | | | |
 
 No depth between 96 and 128 comes near the planned 50,000 placed cells (see
 `runs/synth-first.rst`), so `QUEUE_DEPTH` is 96, the nearest, and the plan
@@ -225,9 +226,9 @@ current flow yet):
   margin after the tree are scan inputs fed straight from the neighbour's
   output; restitching the chains by clock leaf would remove that cause and
   is not done.
-- Detailed routing of run release-2 converges slowly: 69,089 router
-  violations after the first iteration (route-2: 32,747) and 19,545 after
-  the fourth, spread over M2 to M6 (shorts, end-of-line keep-outs and cut
+- Detailed routing of run release-2 did not converge: 69,089 router
+  violations after the first iteration (route-2: 32,747) and 16,273 after
+  the seventh, spread over M2 to M6 (shorts, end-of-line keep-outs and cut
   spacing). The lighter global-routing adjustments of commit 7044c0a
   (no overflow, shorter global routes) and the higher utilization (62.5%
   after the tree, against 58.6% routed in route-2) are the likely causes;
@@ -244,7 +245,7 @@ current flow yet):
   1.84% in trial w72-1 on the full-1 database; not yet judged by a full
   sign-off run.
 - Release 1.0 and its `make signoff` run from a clean checkout: run
-  release-2 was in detailed routing when this was committed.
+  release-2 was stopped in detailed routing.
 - CI time: 19.9 minutes on the last clean clone, with detailed routing
   beside it, just under the 20 aimed at; not measured on an idle machine.
 
