@@ -229,10 +229,13 @@ current flow yet):
 - Detailed routing of run release-2 did not converge: 69,089 router
   violations after the first iteration (route-2: 32,747) and 16,273 after
   the seventh, spread over M2 to M6 (shorts, end-of-line keep-outs and cut
-  spacing). The lighter global-routing adjustments of commit 7044c0a
-  (no overflow, shorter global routes) and the higher utilization (62.5%
-  after the tree, against 58.6% routed in route-2) are the likely causes;
-  neither was judged on its own.
+  spacing), when it was stopped. Two trials split the causes
+  (`runs/release-2.rst`): release-1's heavier global-routing adjustments
+  left 54,533 after the first iteration, and the release-1 tree without
+  balance buffers, delay cells or repair 61,355. Neither brings the count
+  near route-2's; the rest lies in the density that the current flow puts
+  in the fixed outline (about 99,000 cells and 61% after the tree, against
+  92,752 cells and 58.6% routed in route-2).
 - Slew (351 pins) and one capacitance pin in full-1; the route stage now
   repairs with the fitted RC, not yet judged by sign-off.
 - Clock-pin slew at TT (114.8 ps against 60 ps in full-1). The tree now
