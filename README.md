@@ -268,11 +268,12 @@ Weaknesses that no check fails on:
 - The repairs after the tree and at global route are bounded to 5% of the
   violating endpoints and 400 iterations (`runs/cts-1.rst`), for run time;
   at global route, the 400 iterations took about 30 minutes.
-- The flow's own port-buffer count takes only `BUF*` cells, so after the
-  hold repair puts a delay cell (`HB*`) between an input port and its
-  buffer it counts 400 of the 1,207 ports in run release-2; the delay cell
-  is a buffer by its Liberty function, and sign-off's port-buffer check
-  judges the layout. The count is to be widened to the delay cells.
+- Run release-2 (commit 5124172) counted port buffers by `BUF*` cells
+  only, so after the hold repair put a delay cell (`HB*`) between an input
+  port and its buffer its stages reported 398 to 452 of the 1,207 ports.
+  Commit 302444a takes the delay cell, a buffer by its Liberty function, as
+  the port's buffer: 1,207 of 1,207 on the release-2 clock-tree database.
+  Sign-off's port-buffer check has not judged such a layout yet.
 - The hold repair is bounded to four passes after the tree and two at
   global route, and the leaf balance to four rounds (`runs/cts-2.rst`).
 - The SDC sets no clock-path slew limit, so there is no own clock-slew
