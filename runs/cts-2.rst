@@ -209,5 +209,6 @@ The stage's port-buffer count fell from 1,207 to 398: the hold repair puts
 a delay cell between an input port and its port buffer, and the flow's
 count (``port_buffers`` in ``flow/common.tcl``) takes only cells named
 ``BUF*`` as port buffers. The port then drives one ``HB`` delay cell, which
-is a buffer by its Liberty function; the count is to be widened to the
-delay cells, and sign-off's port-buffer check judges the layout.
+is a buffer by its Liberty function. Commit 302444a widens the count to
+the delay cells (1,207 of 1,207 on this database); sign-off's port-buffer
+check has not judged such a layout yet.
