@@ -201,9 +201,9 @@ route-2 layout in both modes (full-1). That run passed 24 checks, among them
 equivalence, the RTL match, the gate-level bench, structure, crossings, DRC,
 LVS, routing, the grid and power.
 
-Open, each in `signoff/pending` with the figure and cause of run full-1,
-and what the current flow has done about it (no sign-off run has judged the
-current flow yet):
+Open, with what the current flow has done about each (the sign-off misses
+stand in `signoff/pending` with the figure and cause of run full-1; no
+sign-off run has judged the current flow yet):
 
 - Setup of `clk_sch` at SS (-226.8 ps in full-1). The flow now times wires
   with the layer RC fitted to the extraction, and the ECO stage swaps Vt on
