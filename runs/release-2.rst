@@ -134,7 +134,9 @@ adjustments left no overflow on this database either (setup -105.7 ps at
 global route against -86.7 ps with the lighter ones; after repair and the
 incremental route -58.9 ps and hold +15.3 ps, against -51.6 ps and
 +11.7 ps), and its first iteration left 54,533 violations, 21% fewer than
-the run's. Trial B's second iteration left 30,381 (the run's 35,290).
+the run's. Later iterations, read while the trials ran on: trial A 24,205 after
+iteration 1 (the run's 35,290, route-2's 10,286); trial B 30,381 and 29,810
+after iterations 1 and 2 (the run's 35,290 and 34,458).
 
 Neither change alone brings the count near route-2's 32,747: the heavier
 adjustments take a fifth off, and the balance buffers, delay cells and

@@ -28,5 +28,5 @@ release-2-cts,2026-12-25,5124172,clock tree and repair,-30.1,-4751,0.0,-6.7,,,99
 release-2-grt,2026-12-25,5124172,global route,-86.7,-26387,,-6.6,0,,,,no overflow; repair_design -157.7 ps (fanout buffers); setup repair -30.4 ps; after legalization and incremental route -51.6 ps and hold +11.7 ps (runs/release-2.rst)
 release-2-drt,2026-12-25,5124172,detailed route (stopped),,,,,,16273,,,router violations 69089 35290 34458 19545 17788 16735 16273 after iterations 0 to 6; 11 to 17 min each; 21.6 GB peak; stopped by hand in iteration 7, not converging (runs/release-2.rst)
 ci-lanes,2026-12-25,5de66f1,CI,,,,,,,,,make ci in two lanes on a clean clone: 13 steps passed in 1194 s beside release-2 detailed routing (README)
-drt-trial-b,2026-12-25,5124172,detailed route (scratch),,,,,0,61355,,,release-1 clock-tree database; flow adjustments; no repair at global route; 61355 then 30381 router violations after iterations 0 and 1 (runs/release-2.rst)
-drt-trial-a,2026-12-25,5124172,detailed route (scratch),-58.9,-20441,,15.3,0,54533,,,release-2 clock-tree database; release-1 adjustments M2 0.4 M3 0.3 M4 0.2 M5-M7 0.1; global route -105.7 ps before repair; 54533 router violations after iteration 0 (runs/release-2.rst)
+drt-trial-b,2026-12-25,5124172,detailed route (scratch),,,,,0,61355,,,release-1 clock-tree database; flow adjustments; no repair at global route; 61355 30381 29810 router violations after iterations 0 to 2 (runs/release-2.rst)
+drt-trial-a,2026-12-25,5124172,detailed route (scratch),-58.9,-20441,,15.3,0,54533,,,release-2 clock-tree database; release-1 adjustments M2 0.4 M3 0.3 M4 0.2 M5-M7 0.1; global route -105.7 ps before repair; 54533 and 24205 router violations after iterations 0 and 1 (runs/release-2.rst)
