@@ -121,6 +121,7 @@ it:
 | 22db69f | 1,696 s (28.3 min) | the release run's global-routing repair, four threads |
 | 7044c0a | 1,644 s (27.4 min) | the release run's global-routing hold repair, four threads |
 | 5de66f1 (lanes) | 1,194 s (19.9 min), 13 steps | run release-2's detailed routing, eight threads |
+| 81a2a4c (lanes) | 1,620 s (27.0 min), 13 steps | two detailed-routing trials, eight and six threads |
 
 In the last, synthesis took 244 s and the flow through global placement
 (`ci-flow`) 845 s, one after the other; beside them the function checks
@@ -249,8 +250,9 @@ sign-off run has judged the current flow yet):
   sign-off run.
 - Release 1.0 and its `make signoff` run from a clean checkout: run
   release-2 was stopped in detailed routing.
-- CI time: 19.9 minutes on the last clean clone, with detailed routing
-  beside it, just under the 20 aimed at; not measured on an idle machine.
+- CI time: 19.9 minutes on a clean clone with one detailed route beside
+  it, 27.0 minutes with two; not measured on an idle machine, so the 20
+  minutes aimed at are not shown to be met.
 
 Weaknesses that no check fails on:
 
