@@ -144,3 +144,15 @@ repairs a little more. The rest lies in what the current flow places in
 the fixed outline (about 99,000 cells and 61% after the tree, against
 92,752 cells and 58.6% routed in route-2). Both trials were left running
 when this was committed; their later iterations are not recorded here.
+
+Excerpts and picture
+--------------------
+
+``runs/release-2/global-route.txt`` is the global router's final
+congestion table of the run, ``runs/release-2/drt-iteration6.txt`` the
+detailed router's violation table after its iteration 6, both copied from
+the run's ``route.log``. ``runs/release-2/cts.png`` is drawn by
+``scripts/layout_picture.py`` from the run's clock-tree database
+(``5_cts.odb``, through ``scripts/write_def.tcl``), with the colours of the
+README picture: the standard cells cover the core between the memories and
+the bus column almost without a gap.
