@@ -156,15 +156,25 @@ if {[llength $antenna_layers] > 0} {
 }
 
 # Route in detail
+# The router stops after 40 iterations, and the repair below reroutes the
+# nets of the markers left. In run release-3 the markers fell to one by
+# iteration 32 and stayed one to iteration 53; iterations 41 to 50 took
+# 24 minutes and changed nothing, and iteration 53 had not ended after more
+# than 30 minutes when the session stopped it (runs/release-3.rst).
 set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+set route_end_iteration 40
 set_thread_count $route_threads
 detailed_route -output_drc $pnr_dir/route_drc.rpt -output_maze $pnr_dir/route_maze.log \
-  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+  -droute_end_iter $route_end_iteration -drc_report_iter_step 5 -verbose 1
 set_thread_count 4
+
+# Save the routed database before the repair, so that a failed repair can
+# be taken up again from here
+write_db $pnr_dir/6_route_unrepaired.odb
 
 # Reroute the nets of any markers left, in two rounds at most
 source [file join [file dirname [info script]] route_repair.tcl]
-set drc_report [reroute_marker_nets $pnr_dir/route_drc.rpt 2 $route_threads]
+set drc_report [reroute_marker_nets $pnr_dir/route_drc.rpt 2 $route_threads $route_end_iteration]
 
 # Check antennas and connectivity on the routed wires
 set antenna_violations [check_antennas -report_file $pnr_dir/route_antennas.rpt]

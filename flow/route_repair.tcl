@@ -38,7 +38,7 @@ proc count_markers {report} {
   return $markers
 }
 
-proc reroute_marker_nets {report rounds threads} {
+proc reroute_marker_nets {report rounds threads end_iteration} {
   global pnr_dir
   set block [ord::get_db_block]
   set markers [count_markers $report]
@@ -60,7 +60,7 @@ proc reroute_marker_nets {report rounds threads} {
     puts "route: repair round $round, $markers markers, rerouting [llength $names] nets: [join $names {, }]"
     set report $pnr_dir/route_drc_repair$round.rpt
     set_thread_count $threads
-    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $report -droute_end_iter $end_iteration -verbose 1
     set_thread_count 4
     set markers [count_markers $report]
     puts "route: repair round $round left $markers markers"
