@@ -172,7 +172,9 @@ if {[llength $added] > 0} {
   global_route -end_incremental -congestion_report_file $pnr_dir/eco_congestion.rpt
   set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
   set_thread_count $route_threads
-  if {[catch {detailed_route -output_drc $pnr_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  # Bounded to 40 iterations like the route stage, whose run release-3 hung
+  # in its 53rd.
+  if {[catch {detailed_route -output_drc $pnr_dir/eco_drc.rpt -droute_end_iter 40 -verbose 1} message]} {
     puts "eco: WARNING the route of [llength $added] hold cells stopped ($message); 7_eco.odb keeps the Vt swap without them"
     exit 0
   }
