@@ -41,13 +41,14 @@ power-sources: $(PNR_DIR)/final.odb scripts/power_sources.tcl
 		|| { tail -5 $(PNR_DIR)/power_sources.log; exit 1; }
 	@grep '^power_sources:' $(PNR_DIR)/power_sources.log
 
-# Run the sign-off command on the results as they stand. SIGNOFF OPEN passes
-# here, since its misses are listed in signoff/pending.
+# Run the sign-off command on the results as they stand, and write its
+# figures to runs/signoff.csv. SIGNOFF OPEN passes here, since its misses are
+# listed in signoff/pending.
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_LOG))
-	@echo "signoff-run: signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT), log in $(SIGNOFF_LOG), started $$(date +%H:%M)"
+	@echo "signoff-run: signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT), log in $(SIGNOFF_LOG), started $$(date +%H:%M)"
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1 || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1 || status=$$?; \
 	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -1); \
 	echo "signoff-run: $${verdict:-no verdict} (exit $$status), finished $$(date +%H:%M)"; \
 	case "$$status $$verdict" in \
