@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
+source [file join $flow_dir hold_guard.tcl]
 
 set platform_dir $::env(PNR_PLATFORM_DIR)
 set pnr_dir $::env(PNR_DIR)

@@ -271,12 +271,16 @@ for {set round 1} {$round <= 4} {incr round} {
 # and clk_sch skew was 128 ps (runs/cts-2.rst). Each leaf buffer whose
 # latest register pin arrives more than $clock_balance_step ps before the
 # ${clock_balance_percentile}th percentile of the leaves of its clock gets a
-# buffer in front of its input, one a round. A leaf that clocks a macro is
-# left alone, since the memories need their 50 ps of hold from the registers
-# that feed them. On the same placement, six rounds took the skew to 83 ps,
-# setup from -117.1 to -106.3 ps and hold from -107.6 to -71.8 ps, with
-# 2,558 buffers; four rounds are kept, since the last two added 440 buffers
-# for little.
+# buffer in front of its input, one a round. A leaf that also clocks a
+# macro keeps the macro where it is, and its registers alone move behind the
+# new buffer, placed at their centre: the memories keep their early clock
+# and so their 50 ps of hold from the registers that feed them. Such leaves
+# were once left out, and in run release-3 the 14 queue wait-count
+# registers of one BUFx24 leaf that also clocks a memory arrived about 60 ps
+# before the rest, which the paths into them lost (runs/release-4.rst). On
+# the release placement, six rounds took the skew to 83 ps, setup from
+# -117.1 to -106.3 ps and hold from -107.6 to -71.8 ps, with 2,558 buffers;
+# four rounds are kept, since the last two added 440 buffers for little.
 set clock_balance_percentile 90
 set clock_balance_step 15
 set clock_balance_rounds 4
@@ -297,20 +301,20 @@ proc leaf_drivers {} {
       continue
     }
     set regs {}
-    set macro 0
+    set mixed 0
     foreach load [$out getITerms] {
       if {![$load isInputSignal]} {
         continue
       }
       set master [[$load getInst] getMaster]
       if {[$master isBlock]} {
-        set macro 1
+        set mixed 1
       } elseif {[string match SDFH* [$master getName]]} {
         lappend regs "[[$load getInst] getName]/[[$load getMTerm] getName]"
       }
     }
     if {[llength $regs] > 0} {
-      lappend leaves [list $inst $in $regs $macro]
+      lappend leaves [list $inst $in $regs $mixed]
     }
   }
   return $leaves
@@ -323,7 +327,7 @@ proc balance_clock_leaves {buffer rounds} {
     set leaves {}
     set arrivals [dict create]
     foreach leaf [leaf_drivers] {
-      lassign $leaf inst in regs macro
+      lassign $leaf inst in regs mixed
       set latest ""
       set clock ""
       foreach name $regs {
@@ -341,7 +345,7 @@ proc balance_clock_leaves {buffer rounds} {
       if {$latest eq ""} {
         continue
       }
-      lappend leaves [list $inst $in $clock $latest $macro]
+      lappend leaves [list $inst $in $clock $latest $mixed $regs]
       dict lappend arrivals $clock $latest
     }
     set targets [dict create]
@@ -350,14 +354,35 @@ proc balance_clock_leaves {buffer rounds} {
       dict set targets $clock [lindex $values [expr {int([llength $values] * $::clock_balance_percentile / 100)}]]
     }
     set inserted 0
+    set mixed_delayed 0
     foreach leaf $leaves {
-      lassign $leaf inst in clock latest macro
-      if {$macro || $latest >= [dict get $targets $clock] - $::clock_balance_step} {
+      lassign $leaf inst in clock latest mixed regs
+      if {$latest >= [dict get $targets $clock] - $::clock_balance_step} {
         continue
       }
-      lassign [$inst getLocation] x y
-      set pin [get_pins "[$inst getName]/[[$in getMTerm] getName]"]
-      insert_buffer -buffer_cell $buffer -load_pins $pin -location [list [to_um $x] [to_um $y]] \
+      if {$mixed} {
+        # Only the registers move behind the new buffer, at their centre
+        set sum_x 0
+        set sum_y 0
+        foreach name $regs {
+          lassign [[[ord::get_db_block] findInst [file dirname $name]] getLocation] reg_x reg_y
+          incr sum_x $reg_x
+          incr sum_y $reg_y
+        }
+        set x [expr {$sum_x / [llength $regs]}]
+        set y [expr {$sum_y / [llength $regs]}]
+        # get_pins takes the escaped names one at a time: given the whole
+        # list it matched none, and insert_buffer then added nothing
+        set pins {}
+        foreach name $regs {
+          lappend pins [get_pins $name]
+        }
+        incr mixed_delayed
+      } else {
+        lassign [$inst getLocation] x y
+        set pins [get_pins "[$inst getName]/[[$in getMTerm] getName]"]
+      }
+      insert_buffer -buffer_cell $buffer -load_pins $pins -location [list [to_um $x] [to_um $y]] \
         -buffer_name clkbuf_balance_$added -net_name clknet_balance_$added
       incr added
       incr inserted
@@ -366,7 +391,8 @@ proc balance_clock_leaves {buffer rounds} {
     dict for {clock target} $targets {
       lappend text [format "%s %.1f ps" $clock $target]
     }
-    puts "cts: balance round $round, targets [join $text {, }], $inserted leaves delayed"
+    puts "cts: balance round $round, targets [join $text {, }], $inserted leaves delayed,\
+      $mixed_delayed of them macro leaves by their registers alone"
     if {$inserted == 0} {
       break
     }
@@ -425,10 +451,12 @@ repair_timing -setup -setup_margin $setup_slack_margin -max_utilization $max_rep
 # alone the repair stood at -74.4 ps and -15.2 ns of TNS after 8,780
 # iterations; with the delay cells at -34.8 ps and -0.56 ns (runs/cts-2.rst).
 # Each pass visits every failing endpoint once; four passes bound the time.
+# Delay cells that land on setup-critical nets are moved further down their
+# paths (flow/hold_guard.tcl).
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_slack_margin -max_utilization $max_repair_utilization \
-  -max_passes $hold_repair_passes -verbose
+hold_repair_guarded $hold_slack_margin $setup_slack_margin $max_repair_utilization \
+  $hold_repair_passes $hold_guard_rounds
 set_dont_use [get_lib_cells $hold_delay_cells]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

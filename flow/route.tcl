@@ -112,10 +112,11 @@ repair_timing -setup -setup_margin $setup_slack_margin -max_utilization $max_rep
 # inserted cell is routed again incrementally, and in release-1 the repair
 # of 4,973 endpoints with BUFx2 ran for over 50 minutes without a pass line;
 # two passes bound it here.
+# Delay cells that land on setup-critical nets are moved further down their
+# paths (flow/hold_guard.tcl).
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_slack_margin -max_utilization $max_repair_utilization \
-  -max_passes 2 -verbose
+hold_repair_guarded $hold_slack_margin $setup_slack_margin $max_repair_utilization 2 $hold_guard_rounds
 set_dont_use [get_lib_cells $hold_delay_cells]
 set_case_analysis 0 [get_ports scan_en]
 

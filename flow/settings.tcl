@@ -122,6 +122,9 @@ set clock_leaf_span 30
 # did not converge (runs/release-3.rst). The ECO stage repairs what sign-off's
 # extraction still finds below 5 ps.
 set hold_slack_margin 10
+# Runs of the hold repair at most, each after taking out the delay cells of
+# the one before that landed on setup-critical nets (flow/hold_guard.tcl)
+set hold_guard_rounds 3
 
 # routing
 set min_routing_layer M2

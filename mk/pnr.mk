@@ -4,7 +4,7 @@ PNR_DIR = build/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= constraints/dsch_func.sdc
 PNR_PLATFORM_DIR ?= $(PLATFORM_COPY)
-PNR_COMMON = flow/common.tcl flow/settings.tcl flow/dsch_rc.tcl mk/pnr.mk
+PNR_COMMON = flow/common.tcl flow/settings.tcl flow/dsch_rc.tcl flow/hold_guard.tcl mk/pnr.mk
 PNR_PLATFORM_READY = $(if $(filter $(PLATFORM_COPY),$(PNR_PLATFORM_DIR)),build/platform/asap7.done)
 
 # Settings shared with the synthesis flow
