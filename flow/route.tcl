@@ -173,9 +173,9 @@ set_thread_count 4
 # be taken up again from here
 write_db $pnr_dir/6_route_unrepaired.odb
 
-# Reroute the nets of any markers left, in two rounds at most
+# Reroute the nets of any markers left, in three rounds at most
 source [file join [file dirname [info script]] route_repair.tcl]
-set drc_report [reroute_marker_nets $pnr_dir/route_drc.rpt 2 $route_threads $route_end_iteration]
+set drc_report [reroute_marker_nets $pnr_dir/route_drc.rpt 3 $route_threads $route_end_iteration]
 
 # Check antennas and connectivity on the routed wires
 set antenna_violations [check_antennas -report_file $pnr_dir/route_antennas.rpt]
@@ -185,9 +185,10 @@ puts "route: $antenna_violations antenna violations after detailed routing"
 set markers [count_markers $drc_report]
 puts "route: $markers router violations"
 
-write_db $pnr_dir/6_route.odb
-
-# Stop on markers or antennas left by the router
+# Stop on markers or antennas left by the router. The database is then
+# written under another name, so that make does not take the stage as done.
 if {$markers > 0 || $antenna_violations > 0} {
+  write_db $pnr_dir/6_route_markers.odb
   error "detailed routing left $markers violations and $antenna_violations antenna violations"
 }
+write_db $pnr_dir/6_route.odb
