@@ -30,6 +30,92 @@ iterations, saves ``6_route_unrepaired.odb``, and hands what is left to the
 repair rounds of ``flow/route_repair.tcl``; commit 2ec3d72 bounds the ECO
 stage's incremental route the same way.
 
+Detailed routing (release-4)
+----------------------------
+
+The route stage started at 15:28 in release-3's clone and repeated
+release-3's global routing (-119.4 ps before repair, -126.3 ps after) and
+its router exactly: 56,874, 22,499, 22,038, 5,838, 3,191, 2,057 markers
+after iterations 0 to 5, 109 after 14, 7 after 22, 2 after 27 and one from
+32 to 40. The router took 2 h 13 min (peak 19.6 GB at eight threads) and
+ended at 18:23; ``6_route_unrepaired.odb`` was saved.
+
+The last marker is a short of ``_043459_`` to ``VDD`` on M3, 3 nm by 34 nm
+at x 121.407 um, y 48.853 to 48.887 um: the net runs from ``_101865_/Y``
+(``AND4x1``, row at y 48.33 um) to ``_101866_/E`` (``AND5x1``, row at
+y 49.14 um), across the ``VDD`` rail at y 48.87 um exactly where an M5
+strap comes down to it through an M3 via pad (x 121.407 to 121.497 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Repair
+     - Result
+   * - route stage, round 1: the net's wires destroyed and routed again in
+       the same session (pin access of 3,784 pins, 40 iterations, 14 min)
+     - 2 markers, the same short twice
+   * - route stage, round 2: the same net again
+     - stopped by hand at 18:47 to save time, since it repeated round 1
+   * - by hand, from ``6_route_unrepaired.odb`` in a new session: the 179
+       signal nets of the cells within 2 um rerouted (commit f31b61a)
+     - stopped in the first iteration: ``[ERROR DRT-1231] Pin
+       u_queue.g_entry\[73\].row\[5\]$_DFF_P_/D does not have access
+       point``, a pin of none of the 179 nets
+   * - scratch, same database: ``_101865_`` moved 0.432 um east, clear of
+       the via stack, and its five nets rerouted
+     - the same DRT-1231 on the same pin
+   * - scratch: as above, with the net of that pin (``net16940``) rerouted
+       too (``runs/release-4/move_fix.tcl``)
+     - **no marker and no antenna violation** after three iterations,
+       12 min at six threads (19:30)
+
+Before that last result, ``make signoff`` had been continued at 19:12 from
+the database saved before the repair, copied to ``6_route.odb`` by hand
+with its one short (run release-4). Once the scratch repair was clean, a
+copy of the clone (run release-4b) took its database as ``6_route.odb``
+and ran ``make signoff`` from the ECO stage at 19:34. Both runs go on
+from a database that a step by hand produced, so neither is a release run;
+the route stage itself still stops on the marker. The flow does not yet
+move a cell to clear a marker, nor take up DRT-1231 in a new session.
+
+Timing ECO (release-4)
+----------------------
+
+The ECO stage (commit 2ec3d72) extracted the routed database and swapped
+cells of the failing setup paths to SLVT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Step
+     - SS setup
+     - TT, FF hold
+     - Endpoints failing setup at SS
+   * - routed, extracted
+     - -123.7 ps
+     - +0.5 ps, -4.3 ps
+     - 1,247
+   * - Vt swap, round 1
+     - -116.3 ps
+     - +0.5 ps, -4.3 ps
+     - 857
+   * - Vt swap, round 2 (4,329 cells to SLVT)
+     - **-105.6 ps**
+     - +0.5 ps, -4.3 ps
+     - 685
+
+The extracted setup (-123.7 ps) lies 2.6 ps from the flow's own estimate at
+the end of global routing (-126.3 ps). The stage then put delay cells in
+front of the 29 endpoints under its 5 ps hold margin and routed them
+incrementally: the router counted 5,246,149 violations at the end of its
+first iteration, printed ``Error: checkConnectivity break, net
+bst_data[36]`` and ended in a segmentation fault. ``7_eco.odb``, written
+after the swap and before the delay cells, stands; ``make signoff`` was
+started again by hand at 19:27 and went on from the finish stage. The
+29 hold endpoints are therefore not repaired in this layout.
+
 Setup at global route (grt-diag)
 --------------------------------
 
@@ -238,3 +324,83 @@ grt-diag showed. The worst path of grt-4 again runs from
 ``u_queue.g_entry[41].wait_count[5]`` (clock at 394.7 ps): the capture
 registers are still 56 ps early, on a leaf that these runs did not trace.
 Neither run went on to detailed routing or sign-off.
+
+Sign-off (release-4)
+--------------------
+
+After the ECO stage (19:12 to 19:26), the finish stage, the GDS, the views
+and the feed points ran in 8 minutes (19:27 to 19:35), the sign-off run
+took 1,710 s,
+and the own checks passed: 22 chains and 10,234 flops shifted on the final
+netlist, the four-state run clean, SLVT 18.27% of 91,032 cells, 13,679
+floorplan checks. The verdict (``runs/release-4/verdict.txt``):
+
+    SIGNOFF FAIL dsch (not signed off): 20 passed; failed: routing, ir,
+    drc, lvs, electrical; open: slack, clocks
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Class
+     - full-1 (route-2, older sign-off version)
+     - release-4 (signoff 1.6d)
+   * - setup, func, SS
+     - -226.8 ps, 1,294 endpoints, TNS -146.2 ns
+     - **-105.6 ps**, 685 endpoints, TNS -20.9 ns
+   * - hold
+     - -12.1 ps at FF (13), -8.3 ps at TT (3)
+     - -4.3 ps at FF (9), +0.5 ps at TT
+   * - slew, capacitance
+     - 351 pins, worst 579 ps; one capacitance pin
+     - 9 pins at SS, worst 343.4 ps; none
+   * - port buffers
+     - 11 ports
+     - passed
+   * - clock-pin slew at TT
+     - 114.8 ps at 206 pins
+     - 81.7 ps at 1 pin
+   * - static IR drop
+     - 3.14% VDD, 4.32% VSS
+     - passed, 1.34% and 1.83%
+   * - power at TT
+     - 53.9 mW
+     - 56.3 mW
+   * - routing
+     - passed (6 items)
+     - failed: 18 of 22 items, 51,505 rule markers and the one short
+   * - DRC
+     - passed (3 items)
+     - failed: 6 of 8 items, five rule classes and 10 M2 wires missing
+       from the GDS
+   * - LVS
+     - passed
+     - failed: the short and the missing wires
+
+The three pending rows with nothing under them in this run (capacitance,
+port buffers, IR drop) were removed and the rows of setup, hold, slew and
+clock slew rewritten from it; ``signoff/pending`` now holds its misses.
+``runs/signoff.csv`` holds its figures (``--record``, commit 2a91c6c).
+
+The routing check's rule classes and the DRC classes are new to this
+project: full-1's sign-off version judged neither. Where they come from
+(the router's rule set, the pin access on M1 and M2, the fill, or the GDS
+step that lost the 10 wires) has not been looked for; the first listed
+DRC markers cluster at x 118 to 126 um, y 43 to 47 um, but the counts show
+that they lie all over the core.
+
+The final database of release-4b (the moved cell, the same ECO crash)
+drew the picture of the README (``runs/release-4/final-4b.png``), and its
+clock report at the three corners is in
+``runs/release-4/clock-report-4b.txt``.
+
+Release-5
+---------
+
+``make signoff`` in a clean clone of commit 2ec3d72 started at 15:30. Its
+clock-tree stage differed from release-3's (93,946 cells against 93,949,
+setup -118.3 ps before the global-route repair against -119.4 ps), so the
+stages do not repeat exactly from run to run. It reached 13 markers in
+detailed routing and was stopped by hand at 19:12, together with its
+memory (19.5 GB beside release-4's 18.2 GB), to give release-4 and the
+repair trials the machine.

@@ -39,3 +39,11 @@ release-3c-grt,2026-12-25,06324ce,global route,-72.6,-17507,,-3.0,0,,,,after rep
 ci-acdad9b,2026-12-25,acdad9b,CI,,,,,,,,,make ci on a clean clone: 13 steps passed in 1506 s beside two make signoff runs (README)
 release-3-drt,2026-12-25,acdad9b,detailed route,,,,,,1,,,router violations 56874 22499 22038 5838 3191 2057 ... 109 (iter 14) ... 7 (iter 22) 2 (iter 27) and 1 from iteration 32 to 53 (a short of _043459_ to VDD on M3); stubborn-tile iterations 2.5 min each; still running at landing (runs/release-3.rst)
 ci-59e6a43,2026-12-25,59e6a43,CI,,,,,,,,,make ci on a clean clone at nice 19: 13 steps passed in 1184 s beside release-3 detailed routing (README)
+grt-diag,2026-12-25,acdad9b,global route (scratch),-126.3,-41965,,-5.6,0,,,,release-3 route stage to its global-route repair with slack read after each step: -78.6 after setup repair and -120.6 after the hold repair (delay cell on cmd_ready) (runs/release-4.rst)
+grt-guard,2026-12-25,a4965f3,global route (scratch),-79.2,-35468,,-5.6,0,,,,as grt-diag with the hold guard: one delay cell taken out (runs/release-4.rst)
+cts-4,2026-12-25,a4965f3,clock tree and repair (scratch),-26.4,-2171,,-25.1,,,93927,60.7,release-3 placement; memory leaves balanced by their registers; hold guard (runs/release-4.rst)
+grt-4,2026-12-25,a4965f3,global route (scratch),-36.4,-8681,,-3.0,0,,,,global route of cts-4 after repair (runs/release-4.rst)
+release-4-drt,2026-12-25,3e3a967,detailed route,,,,,,1,,,release-3 clock-tree database; the same markers as release-3 to iteration 40; the repair round left the short (runs/release-4.rst)
+release-4-eco,2026-12-25,2ec3d72,timing ECO,-105.6,,,-4.3,,,,,routed extracted -123.7; 4329 cells to SLVT; hold cells not added: ECO route crashed (runs/release-4.rst)
+release-4,2026-12-25,2a91c6c,sign-off,-105.6,-20870,,-4.3,,25593,91032,61.0,signoff 1.6d on release-4 with its one short: SIGNOFF FAIL; 20 passed; routing drc lvs electrical failed; IR 1.34 % and 1.83 %; power 56.3 mW (runs/release-4.rst)
+ci-a4965f3,2026-12-25,a4965f3,CI,,,,,,,,,make ci on a clean clone: 13 steps passed in 1315 s beside release-4 route repair and release-5 detailed routing (README)

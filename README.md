@@ -13,69 +13,73 @@ with the memory release that withdrew `fakeram_256x128`: the header data sits
 in four `fakeram_256x64`, the tags in one `fakeram7_256x34` and the payload in
 two `fakeregfile_128x64`.
 
-![Layout of run release-3 after the clock tree](doc/layout.png)
+![Layout of run release-4b, routed](doc/layout.png)
 
-The picture is drawn by `scripts/layout_picture.py` from the clock-tree
-database of run release-3 (`5_cts.odb`, flow of commit acdad9b), the latest
-saved database of the current flow: standard cells in light blue, the seven
-memories in dark grey with their pin channels hatched in yellow, the bus
-column's fence in red, the pins in green and the 7.2 um M8 and M9 supply
-mesh in grey. No routed database of the current flow existed when this
-was committed; `make final-picture` draws the same from the final
-database.
+The picture is drawn by `scripts/layout_picture.py` from the final database
+of run release-4b (routed, after the ECO stage's Vt swap and the fill):
+standard cells in light blue, the seven memories in dark grey with their
+pin channels hatched in yellow, the bus column's fence in red, the pins in
+green and the 7.2 um M8 and M9 supply mesh in grey. `make final-picture`
+draws the same from any final database.
 
-The design is **not signed off**, and release 1.0 is not made. The last
-full `signoff` run in both modes is run full-1 (run full-2 repeated it),
-on the layout of run route-2 from the flow of commit e163de2; it ended
-SIGNOFF OPEN, and each of its misses stands in `signoff/pending` with its
-figure and cause. The flow has changed since at every class of those
-misses (`runs/rc-1.rst`, `runs/cts-1.rst`, `runs/cts-2.rst`,
-`runs/eco-1.rst`). Run release-2, `make signoff` started once in a clean
-clone of commit 5124172, was stopped by hand in detailed routing, whose
-violations fell by about 3% an iteration (`runs/release-2.rst`). Their
-markers lay at three packed pin groups; run release-3 (commit acdad9b)
-spreads the west and `slk_` pins and repairs hold to 10 ps instead of
-25 ps, and its router went from 56,874 markers to one in 32 iterations,
-where it stayed to iteration 53 at landing (`runs/release-3.rst`). The
-route stage now reroutes the nets of such last markers (commit a371a8f);
-the release-3 clone was left to do the same and to go on to sign-off.
+The design is **not signed off**, and release 1.0 is not made. The latest
+full `signoff` runs (signoff 1.6d) are release-4 and release-4b
+(`runs/release-4.rst`), on the layout of release-3's placement and clock
+tree (commit acdad9b), routed by the route stage of commit 3e3a967 and
+finished by commit 2a91c6c. Neither is a `make signoff` run from a clean
+checkout: the stages up to the tree were release-3's, the router's last
+marker (a short to `VDD`) was left in release-4 and cleared by a cell
+moved by hand in release-4b, and the ECO stage crashed in its hold route,
+so both go on from its Vt-swapped database without the hold cells.
+Release-4 ended SIGNOFF FAIL: 20 checks passed; setup, hold and clock
+slew are open rows; the routing, DRC and LVS checks of this sign-off
+version fail on rule classes that the router does not see (below), and
+slew has 9 pins over. Each miss stands in `signoff/pending` with its
+figure and cause.
 
 ## Targets and results
 
-Figures are from the sign-off run full-1 on the layout of run route-2
-(flow at commit e163de2, sign-off configuration of commit 3d9410c), unless
-the row names another run. Run full-2 repeated it with the same figures.
-The second table gives the flow's own figures of run release-1, which are
-estimates and no sign-off.
+Figures are from the sign-off run of release-4 (signoff 1.6d; layout of
+commits acdad9b, 3e3a967 and 2ec3d72, sign-off configuration of commit
+2a91c6c; `runs/release-4.rst`), unless the row names another run. Run
+full-1 (the route-2 layout, an older sign-off version) is the one before.
+The second table gives the flow's own figures, which are estimates and no
+sign-off.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_sch` setup | 900 MHz (1.111 ns), setup uncertainty 33 ps | **-226.8 ps** at SS, 1,294 of 21,102 endpoints, TNS -146.2 ns (select-and-charge loop into the queue's wait counts); met at TT and FF | full-1 |
-| `clk_dp` setup | 800 MHz (1.25 ns), setup uncertainty 38 ps | met in every mode and corner (+481 ps at SS in the flow's extraction) | full-1, route-2 |
-| Hold, 8 ps uncertainty | not negative at any corner | **-12.1 ps** at FF (13 endpoints), -8.3 ps at TT (3), met at SS | full-1 |
-| Slew and capacitance | Liberty's limits | **351 pins** over the 320 ps slew limit at SS (worst 579 ps), one pin 0.7 fF over its capacitance limit | full-1 |
-| Clock slew | at most 60 ps at every clock pin (sign-off's clocks check) | **114.8 ps** at TT at 206 of 10,234 pins (sign-off measures at TT only) | full-1 |
-| Port buffers | a buffer between every port and the logic | **11 ports** without one (the valid signals among them) | full-1 |
-| Power | measured on the sustained workload | 53.9 mW at TT, memories at their stated powers | full-1 |
-| Clock tree | skew at port registers | `clk_sch` insertion 310 to 420 ps, skew 110 ps; `clk_dp` 189 to 229 ps, skew 39 ps (flow estimate after the tree) | route-2 (clock-tree stage) |
-| Sustained issue rate | 1 command per cycle | `bench_commands_per_cycle` 1.0 | full-1 (bench) |
-| Header hit to its queue | at most 6 cycles | `bench_hit_queue_cycles` 6 | full-1 (bench) |
-| Read-return bus latency | exactly 2 `clk_dp` cycles | `bench_bus_latency_cycles` 2 | full-1 (bench) |
-| Cells | about 50,000 planned | 92,752 placed without fill at `QUEUE_DEPTH` 96 (71,643 synthesized) | route-2 |
-| SLVT share | at most 35% of cells | 8.3% | route-2 |
-| Utilization at the floorplan | 52%, outline about 3:2 | 52% at the floorplan, 58.6% routed without fill, core 200.394 x 133.650 um | route-2 |
-| Static IR drop | 2.5% per rail | **3.14% on `VDD`, 4.32% on `VSS`**, both at the east payload macros, fed at a 43.2 um bump array | full-1 |
-| DRC, LVS, antennas | no class beyond a stock block's | DRC passed (the flow's KLayout deck on 59 of 294 windows, markers of stock-block rules not judged); LVS passed; antennas not applicable (the kit has no antenna rules) | full-1 |
-| Routing | no marker, no open or short | passed; 0 markers from the flow's router after 10 iterations | full-1, route-2 |
-| Equivalence | final netlist equal to the synthesized one | passed (with `scan_en` at 0) | full-1 |
-| Coverage | 90% of lines and branches | passed | full-1 |
-| Mutants | 85% of 30, 70% of 20 in control | passed | full-1 |
-| Scan, four-state, SLVT, floorplan (own checks) | every chain shifts, no unknown control output after reset, SLVT at most 35%, outline | passed: 22 chains and 10,234 flops shifted on the routed netlist, four-state run (RTL) clean, SLVT 8.60% of 89,257 cells, 13,679 floorplan checks | `make own-checks` on route-2 |
+| `clk_sch` setup | 900 MHz (1.111 ns), setup uncertainty 33 ps | **-105.6 ps** at SS, 685 of 21,102 endpoints, TNS -20.9 ns (the arbiter's pick into the queue's wait counts); +102.0 ps at TT, +188.7 ps at FF (full-1: -226.8 ps, 1,294 endpoints) | release-4 |
+| `clk_dp` setup | 800 MHz (1.25 ns), setup uncertainty 38 ps | met in every mode and corner | release-4 |
+| Hold, 8 ps uncertainty | not negative at any corner | **-4.3 ps** at FF, 9 endpoints (scan inputs fed from queue wait counts); +0.5 ps at TT, +5.3 ps at SS (full-1: -12.1 ps) | release-4 |
+| Slew and capacitance | Liberty's limits | **9 pins** over the 320 ps slew limit at SS (worst 343.4 ps), none at TT and FF; no capacitance miss (full-1: 351 pins, one capacitance pin) | release-4 |
+| Clock slew | at most 60 ps at every clock pin (sign-off's clocks check) | **81.7 ps** at TT at 1 of 10,234 pins, `u_size_pred.alloc_payload[98]` (full-1: 206 pins, 114.8 ps) | release-4 |
+| Port skew | sign-off's clocks check | 53.7 ps at SS against 55.6 ps for `clk_sch`, 22.0 ps against 62.5 ps for `clk_dp` | release-4 |
+| Port buffers | a buffer between every port and the logic | passed: no port meets logic without one (full-1: 11 ports) | release-4 |
+| Power | measured on the sustained workload | 56.3 mW at TT (macros 40.2 mW, clock 6.7 mW, leakage 1.2 mW) | release-4 |
+| Clock tree | insertion and skew at the register pins | `clk_sch` 362.2 to 508.8 ps at SS (skew 146.6 ps), 269.7 to 384.5 ps at TT; `clk_dp` 240.4 to 275.6 ps at SS (skew 35.2 ps); worst clock-pin slew 89.0 ps at SS, 81.7 ps at TT (`make clock-report`, extracted) | release-4b |
+| Sustained issue rate | 1 command per cycle | `bench_commands_per_cycle` 1.0 | release-4 (bench) |
+| Header hit to its queue | at most 6 cycles | `bench_hit_queue_cycles` 6 | release-4 (bench) |
+| Read-return bus latency | exactly 2 `clk_dp` cycles | `bench_bus_latency_cycles` 2 | release-4 (bench) |
+| Cells | about 50,000 planned | 91,032 placed without fill, 65,502 logic cells by sign-off's count, at `QUEUE_DEPTH` 96 (71,643 synthesized) | release-4 |
+| SLVT share | at most 35% of cells | 18.27% of 91,032 cells on the final database (own check), after the ECO swapped 4,329 cells | release-4 |
+| Utilization | 52% at the floorplan, outline about 3:2 | 61.0% routed without fill, core 200.394 x 133.650 um | release-4 |
+| Static IR drop | 2.5% per rail | passed: 1.34% on `VDD`, 1.83% on `VSS` (full-1: 3.14% and 4.32%) | release-4 |
+| Routing | no marker, no open or short | **fail**: the flow's router left one short (`_043459_` to `VDD` on M3), cleared by hand in release-4b; sign-off's routing check counts 51,505 rule markers (corner spacing on M2 to M7, minimum area on M2 to M6, end-of-line on M3 and M4), which the router's own check did not report | release-4 |
+| DRC | no class beyond a stock block's | **fail**: M2.S.2 3, M2.S.6 710, M3.S.6 3,094, V1.M2.EN.2 21,769, V1.S.3 17, classes that stock blocks do not have; 10 database wires on M2 missing from the GDS | release-4 |
+| LVS | layout equals netlist | **fail**: the one short (release-4 only) and the 10 missing M2 wires | release-4 |
+| Equivalence, RTL, gate-level bench, structure, crossings, grid, macros, corners | sign-off's checks | passed | release-4 |
+| Coverage | 90% of lines and branches | passed (100% and 100%) | release-4 |
+| Mutants | 85% of 30, 70% of 20 in control | passed (100% and 100%) | release-4 |
+| Scan, four-state, SLVT, floorplan (own checks) | every chain shifts, no unknown control output after reset, SLVT at most 35%, outline | passed: 22 chains and 10,234 flops shifted on the final netlist, four-state run (RTL) clean, SLVT 18.27%, 13,679 floorplan checks | release-4 (`make own-checks`) |
 
-Runs release-1 and release-2, the flow's own figures (SS, fitted layer RC,
-`scan_en` at 0 for setup; `runs/release-1.rst`, `runs/release-2.rst`). Both
+The flow's own figures (SS, fitted layer RC, `scan_en` at 0 for setup) of
+runs release-1 to release-4 and of the scratch runs cts-4 and grt-4
+(`runs/release-1.rst` to `runs/release-4.rst`). Release-1 and release-2
 placed the same database; release-2 adds the leaf balance after the tree
-and hold repair with the kit's delay cells (`runs/cts-2.rst`).
+and hold repair with the kit's delay cells (`runs/cts-2.rst`). Release-4
+routed release-3's tree. Cts-4 and grt-4 ran the clock-tree stage of
+commit a4965f3 (memory leaves balanced by their registers, hold guard) on
+release-3's placement, and its global route, and went no further.
 
 | Stage | Setup `clk_sch` | Hold | Clock tree | Cells, utilization |
 |---|---|---|---|---|
@@ -88,8 +92,12 @@ and hold repair with the kit's delay cells (`runs/cts-2.rst`).
 | detailed routing, release-2 | router violations 69,089, 35,290, 34,458, 19,545, 17,788, 16,735, 16,273 after iterations 0 to 6 (11 to 17 minutes each, 21.6 GB); stopped by hand, not converging | | | |
 | placement, release-3 (commit acdad9b, pins spread) | 0.0 ps, none failing | +10.3 ps | ideal | 82,261, 55.2%, SLVT 9.3%, 1,207 port buffers |
 | clock tree, after repair, release-3 (hold margin 10 ps) | -92.0 ps, 719 endpoints, TNS -12.0 ns (`cmd_ready` into `u_issue.cmd_data`) | -25.1 ps | `clk_sch` 359.2 to 486.8 ps, skew 127.5 ps, p1 to p99 396.2 to 469.0 ps | 93,949, 60.8%, SLVT 10.6% |
-| global route after repair, legalization and incremental routing, release-3 | -126.3 ps, TNS -42.0 ns (queue wait counts) | -5.6 ps | | no overflow |
+| global route after repair, legalization and incremental routing, release-3 | -126.3 ps, TNS -42.0 ns (`cmd_ready` into `u_issue.cmd_data`, behind a delay cell of the hold repair; -78.6 ps before that repair) | -5.6 ps | | no overflow |
 | detailed routing, release-3 | router violations 56,874, 22,499, 22,038, 5,838, 3,191 after iterations 0 to 4, 109 after 14, 1 from 32 to 53 (2.5 minutes an iteration and more at the end, 17.7 GB) | | | |
+| detailed routing, release-4 (commit 3e3a967, 40 iterations) | the same markers as release-3 to iteration 40 (2 h 13 min, 19.6 GB peak); the one short came back in the repair round | | | |
+| routed and extracted, ECO stage, release-4 | -123.7 ps, 1,247 endpoints; -105.6 ps, 685 endpoints after 4,329 cells to SLVT | -4.3 ps at FF; the 29 hold cells not added (the ECO route crashed) | | |
+| clock tree, after repair, cts-4 | -26.4 ps, 279 endpoints, TNS -2.2 ns (pick into the wait counts) | -25.1 ps | `clk_sch` 359.2 to 486.8 ps, skew 127.5 ps | 93,927, 60.7%, SLVT 10.6% |
+| global route after repair, legalization and incremental routing, grt-4 | -36.4 ps, TNS -8.7 ns | -3.0 ps | | no overflow |
 
 No depth between 96 and 128 comes near the planned 50,000 placed cells (see
 `runs/synth-first.rst`), so `QUEUE_DEPTH` is 96, the nearest, and the plan
@@ -132,6 +140,7 @@ it:
 | 81a2a4c (lanes) | 1,620 s (27.0 min), 13 steps | two detailed-routing trials, eight and six threads |
 | acdad9b (lanes) | 1,506 s (25.1 min), 13 steps | two `make signoff` runs in synthesis and global placement |
 | 59e6a43 (lanes) | 1,184 s (19.7 min), 13 steps | run release-3's last detailed-routing iterations, eight threads; CI at the lowest priority |
+| a4965f3 (lanes) | 1,315 s (21.9 min), 13 steps | release-4's route repair and release-5's detailed routing, eight threads each |
 
 In the last, synthesis took 244 s and the flow through global placement
 (`ci-flow`) 845 s, one after the other; beside them the function checks
@@ -206,73 +215,48 @@ The RTL is frozen at commit 22bd719 (`QUEUE_DEPTH` 96, 22 scan chains).
 Closed: the specification, review table, Rumur models, reference model, RTL,
 testbench, constraints, synthesis, the floorplan with the fixed outline,
 scan, placement with port buffers, the layer RC fitted to the extraction
-(`runs/rc-1.rst`), the 7.2 um supply mesh and its feed points, the timing
-ECO stage, the hand-off view scripts and the full sign-off run of the
-route-2 layout in both modes (full-1). That run passed 24 checks, among them
-equivalence, the RTL match, the gate-level bench, structure, crossings, DRC,
-LVS, routing, the grid and power.
+(`runs/rc-1.rst`; the routed extraction of release-4 read -123.7 ps against
+the flow's -126.3 ps at global route), the 7.2 um supply mesh and its feed
+points (IR passed in release-4), port buffers (passed in release-4), the
+hand-off view scripts, and the sign-off checks that release-4 passed:
+design, bench, coverage, size, structure, placement, grid, equivalence,
+crossings, mutants, gate-level simulation, macros, power, parasitics,
+corners, RTL, exceptions, constraints and SDC.
 
-Open, with what the current flow has done about each (the sign-off misses
-stand in `signoff/pending` with the figure and cause of run full-1; no
-sign-off run has judged the current flow yet):
+Open, each with its row in `signoff/pending` (figures of run release-4):
 
-- Setup of `clk_sch` at SS (-226.8 ps in full-1). Release-3 at global
-  route: -126.3 ps after the repair, the legalization and the incremental
-  route (-78.6 ps straight after the setup repair). After the tree its
-  worst paths are `cmd_ready` into the 96 `u_issue.cmd_data` registers:
-  the hold repair's delay cell sits at the port buffer's output ahead of
-  the fanout (113 ps), and `repair_design` chained three `BUFx2` fanout
-  buffers of 20 loads each (233 ps); the capture clock is 62 ps before the
-  mean arrival that the input delay counts from. The flow now times wires
-  with the layer RC fitted to the extraction, and the ECO stage swaps Vt on
-  the violating paths (-226.8 to -141.5 ps on the route-2 database,
-  `runs/eco-1.rst`). In run release-2 setup is -30.1 ps after the tree,
-  -86.7 ps at global route before repair and -51.6 ps after the repair and
-  the incremental route (release-1: -219.9 ps and -90.8 ps); the worst paths
-  still start at the arbiter's pick (`u_arbiter.pick_index`) and end in the
-  queue's wait counts and the candidates' last bursts. The fitted RC read
-  115 ps less than the extraction on the route-2 database (`runs/rc-1.rst`).
-  The route stage's `repair_design` put `BUFx2` fanout buffers on critical
-  nets at global route (-86.7 to -157.7 ps before the setup repair took it
-  to -30.4 ps). An RTL change at the pick (the issue's proposals) has not
-  been made; placed setup is 0.0 ps, so the issue's condition for it
-  (placed setup worse than -56 ps) is not met.
-- Hold (-12.1 ps at FF in full-1). Release-3 repairs hold to 10 ps above
-  the 8 ps uncertainty instead of 25 ps (5,895 endpoints under it after the
-  tree instead of 10,954); it ends the tree at -25.1 ps after the bounded
-  passes and global route at -5.6 ps. Run release-2 ends the tree's stage at
-  -6.7 ps (release-1: -73.6 ps) and global route at +11.7 ps, with the
-  kit's delay cells for hold and the leaf balance (`runs/cts-2.rst`); not
-  yet judged by sign-off. Most of the 10,954 endpoints under the 25 ps
-  margin after the tree are scan inputs fed straight from the neighbour's
-  output; restitching the chains by clock leaf would remove that cause and
-  is not done.
-- Detailed routing. Release-2's markers were 97% at three pin groups
-  packed by `place_pins` (the west pins in 9.6 um of a 44.7 um band, the
-  `slk_` pins in 5.5 um of 81.8 um) and at the south end of the bus column,
-  under port buffers and hold delay cells (`runs/release-3.rst`). With the
-  west and `slk_` pins spread and hold repaired to 10 ps, release-3's
-  router reached one marker (a short of `_043459_` to `VDD` on M3) after 32
-  iterations and held it to iteration 53, at landing. The route stage's
-  repair rounds (commit a371a8f) have not run yet; the stage stops on any
-  marker left.
-- Slew (351 pins) and one capacitance pin in full-1; the route stage now
-  repairs with the fitted RC, not yet judged by sign-off.
-- Clock-pin slew at TT (114.8 ps against 60 ps in full-1). The tree now
-  splits long leaf nets: the estimate at SS fell from 125.0 to 60.0 ps
-  (`runs/cts-1.rst`), not yet judged by sign-off.
-- Port buffers (11 ports in full-1): the placement stage buffers all 1,207
-  signal ports, and each later stage counts them; not yet judged by
-  sign-off.
-- IR drop (3.14% and 4.32% in full-1): the 7.2 um mesh read 1.34% and
-  1.84% in trial w72-1 on the full-1 database; not yet judged by a full
-  sign-off run.
-- Release 1.0 and its `make signoff` run from a clean checkout: run
-  release-2 was stopped in detailed routing; run release-3 routed to one
-  marker and has no sign-off verdict yet.
-- CI time: 19.9 and 19.7 minutes on a clean clone with one detailed route
-  beside it, 25.1 to 27.0 minutes with two other runs; not measured on an
-  idle machine.
+- Setup of `clk_sch` at SS: -105.6 ps at 685 endpoints. The worst path
+  runs from `u_arbiter.pick_index[6]` through 29 cells into
+  `u_queue.g_entry[71].wait_count[5]`, whose clock leaf also clocks a
+  memory and was left out of the balance, so it arrives about 56 ps before
+  the launch. Commit a4965f3 balances such leaves by their registers and
+  keeps the hold repair's delay cells off setup-critical nets; on
+  release-3's placement that took setup after the tree from -92.0 to
+  -26.4 ps and at global route from -126.3 to -36.4 ps (runs cts-4 and
+  grt-4), but that flow has not been routed or signed off. An RTL change at
+  the pick has not been made; placed setup is 0.0 ps, so the issue's
+  condition for it (placed setup worse than -56 ps) is not met.
+- Hold: -4.3 ps at FF at 9 scan inputs. The ECO stage's 29 hold cells were
+  not added: its incremental route in a new session counted 5.2 million
+  violations and crashed (segmentation fault after `checkConnectivity
+  break`), in release-4 and again in release-4b. Not yet understood.
+- Routing, DRC and LVS: sign-off 1.6d's routing check has 22 items (full-1's
+  had 6) and counts 51,505 rule markers, chiefly minimum area on M2
+  (20,918) and corner spacing on M3 (11,184), that the flow's router did not
+  report; its DRC finds five rule classes that stock blocks do not have
+  (V1.M2.EN.2 21,769, M3.S.6 3,094, M2.S.6 710, V1.S.3 17, M2.S.2 3), and
+  DRC and LVS find 10 database wires on M2 missing from the GDS. The cause
+  has not been looked for yet.
+- Routing convergence: the router leaves one short (`_043459_` to a `VDD`
+  via stack on M3) that rerouting the net does not clear; a new session's
+  router stops on DRT-1231 at an untouched pin. Moving the net's driver
+  0.432 um and rerouting its nets and that pin's net cleared it in scratch
+  (`runs/release-4/move_fix.tcl`); the flow does not do this yet.
+- Slew: 9 pins over 320 ps at SS (worst 343.4 ps); clock slew: 81.7 ps at
+  TT at one register pin. Not yet read.
+- Release 1.0 and its `make signoff` run from a clean checkout. Run
+  release-5 (clean clone of commit 2ec3d72) was stopped by hand in detailed
+  routing to give release-4 the machine.
 
 Weaknesses that no check fails on:
 
@@ -295,17 +279,27 @@ Weaknesses that no check fails on:
   port and its buffer its stages reported 398 to 452 of the 1,207 ports.
   Commit 302444a takes the delay cell, a buffer by its Liberty function, as
   the port's buffer: 1,207 of 1,207 on the release-2 clock-tree database.
-  Sign-off's port-buffer check has not judged such a layout yet.
+  Sign-off's port-buffer check passed on release-4's layout.
 - The hold repair is bounded to four passes after the tree and two at
   global route, and the leaf balance to four rounds (`runs/cts-2.rst`).
   Six rounds (run release-3c) lifted the whole tree (skew 147.8 ps): each
-  round aims at a later 90th percentile. The balance delays leaf buffers
-  only, so registers on an upper tree buffer or a leaf that also clocks a
-  memory stay early (356 and 377 ps in release-3, against a median of
-  443 ps; `runs/release-3/clock-arrivals.txt`).
+  round aims at a later 90th percentile. The balance delays leaf buffers,
+  and since commit a4965f3 the registers of leaves that also clock a
+  memory; registers on an upper tree buffer stay early (356 ps in
+  release-3, against a median of 443 ps;
+  `runs/release-3/clock-arrivals.txt`).
 - The hold margin of the flow's repairs is 10 ps, down from 25 ps, taken
-  to cut the delay cells that crowded the pin regions; sign-off has not
-  judged hold at that margin yet.
+  to cut the delay cells that crowded the pin regions. Sign-off found
+  -4.3 ps at FF at 9 endpoints on release-4's layout, whose ECO hold cells
+  were not added.
+- The hold guard (`flow/hold_guard.tcl`) takes out a delay cell only when
+  the path through it has negative setup slack; a cell that leaves a path
+  just above zero stays. In cts-4 and grt-4 it took out none.
+- Runs release-4 and release-4b were continued by hand past the route
+  stage's marker and the ECO stage's crash (`runs/release-4.rst`); their
+  figures are not those of an unattended `make signoff`.
+- `make signoff` records the figures of its sign-off run in
+  `runs/signoff.csv` (commit 2a91c6c); the file now holds release-4's.
 - Run release-3c showed that leaving the east pins packed does not cure
   the `cmd_ready` paths (-121.2 ps after the tree, against -92.0 ps spread),
   so the east pins stay spread as in release-3.
