@@ -113,6 +113,35 @@ the chip's clock sources must fit within these. Both clocks
 must run while their resets are asserted, because every register of the
 block resets synchronously.
 
+Insertion delay and skew at the register pins, measured by ``make
+clock-report`` on the extracted final database of run release-4b
+(``runs/release-4/clock-report-4b.txt``). This layout is not signed off;
+the figures will move with the flow's next tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_sch`` insertion (mean), skew
+     - ``clk_dp`` insertion (mean), skew
+     - Worst clock-pin slew, ``clk_sch``
+   * - SS
+     - 362.2 to 508.8 ps (437.4), 146.6 ps
+     - 240.4 to 275.6 ps (255.6), 35.2 ps
+     - 89.0 ps
+   * - TT
+     - 269.7 to 384.5 ps (322.9), 114.8 ps
+     - 174.3 to 203.5 ps (185.3), 29.2 ps
+     - 81.7 ps
+   * - FF
+     - 217.2 to 312.6 ps (257.4), 95.4 ps
+     - 137.4 to 162.8 ps (146.0), 25.3 ps
+     - 79.0 ps
+
+Sign-off's port skew on release-4's layout, at the registers that meet the
+ports, is 53.7 ps for ``clk_sch`` (limit 55.6 ps) and 22.0 ps for
+``clk_dp`` at SS. The port budgets count from the mean arrival.
+
 Resets
 ------
 
@@ -337,13 +366,18 @@ bump feed above, on the routed database of run full-1 (route-2 layout,
      - 9.4 mV, 1.34%
      - 12.9 mV, 1.84%
      - trial w72-1
+   * - 2.0 um at 7.2 um, full sign-off run (56.3 mW at TT)
+     - 9.4 mV, 1.34%, at ``u_pl0``
+     - 12.8 mV, 1.83%, at ``u_pl1``
+     - release-4
 
 The worst point of each row is a payload memory in an east corner, which
 lies 50 to 62 um from the nearest ``VSS`` bump, because the checkerboard
 puts ``VDD`` on all four corner bumps. The trials rebuilt only the mesh of
-the routed database and ran the power and IR checks alone, so the full
-sign-off run on a database built with the 7.2 um mesh, and its DRC, are
-still to come. The memories' powers are estimates.
+the routed database and ran the power and IR checks alone; run release-4
+is the full sign-off run of a layout built with the 7.2 um mesh, whose IR
+check passed (its DRC failed on classes not tied to the grid,
+``runs/release-4.rst``). The memories' powers are estimates.
 
 An earlier analysis of the trial database of run route-1, which had no
 clock tree, read 16.1 mV (2.30%) on ``VDD`` with every M9 strap fed over its
