@@ -376,7 +376,7 @@ lies 50 to 62 um from the nearest ``VSS`` bump, because the checkerboard
 puts ``VDD`` on all four corner bumps. The trials rebuilt only the mesh of
 the routed database and ran the power and IR checks alone; run release-4
 is the full sign-off run of a layout built with the 7.2 um mesh, whose IR
-check passed (its DRC failed on classes not tied to the grid,
+check passed (its DRC failed, for causes not yet found,
 ``runs/release-4.rst``). The memories' powers are estimates.
 
 An earlier analysis of the trial database of run route-1, which had no
