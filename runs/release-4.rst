@@ -404,3 +404,41 @@ stages do not repeat exactly from run to run. It reached 13 markers in
 detailed routing and was stopped by hand at 19:12, together with its
 memory (19.5 GB beside release-4's 18.2 GB), to give release-4 and the
 repair trials the machine.
+
+Sign-off (release-4b)
+---------------------
+
+Release-4b's sign-off run (20:00 to 20:29) ended as release-4's, SIGNOFF
+FAIL with 20 checks passed, the same setup, hold, slew and clock-slew
+figures, and without the short: its routing check failed 16 of 21 items
+(51,502 markers) and its LVS only on the 10 missing M2 wires. Its own
+checks passed.
+
+Where the rule markers come from
+--------------------------------
+
+Sign-off's routing check alone (``signoff run signoff/dsch.toml --only
+routing``, each with its own ``--out``, in a third copy of the clone with
+the database in question as ``final.odb``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Database
+     - Routing check
+   * - ``6_route_unrepaired.odb``, as the router left it
+     - 4 of 6 items passed: only the short of ``_043459_`` to ``VDD``
+   * - ``7_eco.odb``, after the ECO stage's extraction and Vt swap
+     - 4 of 22 items passed: the corner-spacing, minimum-area and
+       end-of-line markers of release-4, and the note "no wire has a patch:
+       extract_parasitics drops them, so write the database and the DEF
+       before it"
+
+The ECO stage extracts the routed database in the session that then
+writes ``7_eco.odb``, so the router's patches are lost there, and every
+later stage inherits the loss. Its crashed incremental route counted 5.2
+million violations on the same patch-less wires. The finish stage already
+writes its database and DEF before its own extraction. The ECO stage has
+not been changed yet; the DRC's rule classes have not been rerun on a
+layout that keeps the patches.

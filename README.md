@@ -32,9 +32,10 @@ marker (a short to `VDD`) was left in release-4 and cleared by a cell
 moved by hand in release-4b, and the ECO stage crashed in its hold route,
 so both go on from its Vt-swapped database without the hold cells.
 Release-4 ended SIGNOFF FAIL: 20 checks passed; setup, hold and clock
-slew are open rows; the routing, DRC and LVS checks of this sign-off
-version fail on rule classes that the router does not see (below), and
-slew has 9 pins over. Each miss stands in `signoff/pending` with its
+slew are open rows; the routing, DRC and LVS checks fail, the first two
+on markers that the ECO stage made by dropping the router's patches
+(below), and slew has 9 pins over. Release-4b ended the same, without the
+short. Each miss stands in `signoff/pending` with its
 figure and cause.
 
 ## Targets and results
@@ -64,7 +65,7 @@ sign-off.
 | SLVT share | at most 35% of cells | 18.27% of 91,032 cells on the final database (own check), after the ECO swapped 4,329 cells | release-4 |
 | Utilization | 52% at the floorplan, outline about 3:2 | 61.0% routed without fill, core 200.394 x 133.650 um | release-4 |
 | Static IR drop | 2.5% per rail | passed: 1.34% on `VDD`, 1.83% on `VSS` (full-1: 3.14% and 4.32%) | release-4 |
-| Routing | no marker, no open or short | **fail**: the flow's router left one short (`_043459_` to `VDD` on M3), cleared by hand in release-4b; sign-off's routing check counts 51,505 rule markers (corner spacing on M2 to M7, minimum area on M2 to M6, end-of-line on M3 and M4), which the router's own check did not report | release-4 |
+| Routing | no marker, no open or short | **fail**: the flow's router left one short (`_043459_` to `VDD` on M3), cleared by hand in release-4b; sign-off's routing check counts 51,505 rule markers (corner spacing on M2 to M7, minimum area on M2 to M6, end-of-line on M3 and M4), made by the ECO stage's extraction, which drops the router's patches; on the router's own database it finds only the short | release-4 |
 | DRC | no class beyond a stock block's | **fail**: M2.S.2 3, M2.S.6 710, M3.S.6 3,094, V1.M2.EN.2 21,769, V1.S.3 17, classes that stock blocks do not have; 10 database wires on M2 missing from the GDS | release-4 |
 | LVS | layout equals netlist | **fail**: the one short (release-4 only) and the 10 missing M2 wires | release-4 |
 | Equivalence, RTL, gate-level bench, structure, crossings, grid, macros, corners | sign-off's checks | passed | release-4 |
@@ -236,17 +237,22 @@ Open, each with its row in `signoff/pending` (figures of run release-4):
   grt-4), but that flow has not been routed or signed off. An RTL change at
   the pick has not been made; placed setup is 0.0 ps, so the issue's
   condition for it (placed setup worse than -56 ps) is not met.
+- Routing, DRC and LVS: sign-off 1.6d's routing check counts 51,505 rule
+  markers on release-4's final layout, chiefly minimum area on M2 (20,918)
+  and corner spacing on M3 (11,184). The cause is the ECO stage: it runs
+  `extract_parasitics`, which drops the router's patches, and then writes
+  `7_eco.odb`. The same check found only the one short on the router's own
+  database and all the markers on `7_eco.odb`, with the note that no wire
+  has a patch (`runs/release-4.rst`). The DRC's five rule classes that stock
+  blocks do not have (V1.M2.EN.2 21,769, M3.S.6 3,094, M2.S.6 710, V1.S.3
+  17, M2.S.2 3) are most likely the same; DRC and LVS also find 10 database
+  wires on M2 missing from the GDS, not yet traced. The ECO stage is not
+  yet changed.
 - Hold: -4.3 ps at FF at 9 scan inputs. The ECO stage's 29 hold cells were
-  not added: its incremental route in a new session counted 5.2 million
-  violations and crashed (segmentation fault after `checkConnectivity
-  break`), in release-4 and again in release-4b. Not yet understood.
-- Routing, DRC and LVS: sign-off 1.6d's routing check has 22 items (full-1's
-  had 6) and counts 51,505 rule markers, chiefly minimum area on M2
-  (20,918) and corner spacing on M3 (11,184), that the flow's router did not
-  report; its DRC finds five rule classes that stock blocks do not have
-  (V1.M2.EN.2 21,769, M3.S.6 3,094, M2.S.6 710, V1.S.3 17, M2.S.2 3), and
-  DRC and LVS find 10 database wires on M2 missing from the GDS. The cause
-  has not been looked for yet.
+  not added: its incremental route counted 5.2 million violations and
+  crashed (segmentation fault after `checkConnectivity break`), in
+  release-4 and again in release-4b, most likely on the same wires without
+  their patches.
 - Routing convergence: the router leaves one short (`_043459_` to a `VDD`
   via stack on M3) that rerouting the net does not clear; a new session's
   router stops on DRT-1231 at an untouched pin. Moving the net's driver
