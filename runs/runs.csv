@@ -47,3 +47,6 @@ release-4-drt,2026-12-25,3e3a967,detailed route,,,,,,1,,,release-3 clock-tree da
 release-4-eco,2026-12-25,2ec3d72,timing ECO,-105.6,,,-4.3,,,,,routed extracted -123.7; 4329 cells to SLVT; hold cells not added: ECO route crashed (runs/release-4.rst)
 release-4,2026-12-25,2a91c6c,sign-off,-105.6,-20870,,-4.3,,25593,91032,61.0,signoff 1.6d on release-4 with its one short: SIGNOFF FAIL; 20 passed; routing drc lvs electrical failed; IR 1.34 % and 1.83 %; power 56.3 mW (runs/release-4.rst)
 ci-a4965f3,2026-12-25,a4965f3,CI,,,,,,,,,make ci on a clean clone: 13 steps passed in 1315 s beside release-4 route repair and release-5 detailed routing (README)
+release-4b,2026-12-25,2a91c6c,sign-off,-105.6,-20870,,-4.3,,25594,91032,61.0,release-4 with the short cleared by a cell moved by hand (runs/release-4/move_fix.tcl): SIGNOFF FAIL; 20 passed; no short; routing 51502 rule markers (runs/release-4.rst)
+routing-only-route,2026-12-25,2a91c6c,sign-off routing check,,,,,,1,,,signoff --only routing on release-4's 6_route_unrepaired.odb: only the short (runs/release-4.rst)
+routing-only-eco,2026-12-25,2a91c6c,sign-off routing check,,,,,,51505,,,signoff --only routing on release-4's 7_eco.odb: all rule markers; no wire has a patch after the ECO's extraction (runs/release-4.rst)
