@@ -32,11 +32,14 @@ marker (a short to `VDD`) was left in release-4 and cleared by a cell
 moved by hand in release-4b, and the ECO stage crashed in its hold route,
 so both go on from its Vt-swapped database without the hold cells.
 Release-4 ended SIGNOFF FAIL: 20 checks passed; setup, hold and clock
-slew are open rows; the routing, DRC and LVS checks fail, the first two
-on markers that the ECO stage made by dropping the router's patches
-(below), and slew has 9 pins over. Release-4b ended the same, without the
-short. Each miss stands in `signoff/pending` with its
-figure and cause.
+slew are open rows; the routing, DRC and LVS checks fail, the routing
+check on markers that the ECO stage made by dropping the router's patches
+and the DRC most likely on the same (below); slew has 9 pins over.
+Release-4b ended the same, without the short. Each miss stands in
+`signoff/pending` with its figure and cause. The flow at the head of the
+repository differs from these runs in the clock-tree balance and the hold
+guard (commit a4965f3) and the route repair (commit f31b61a), which have
+not been run to the end.
 
 ## Targets and results
 
