@@ -10,12 +10,18 @@ set_case_analysis 0 [get_ports scan_en]
 set block [ord::get_db_block]
 
 # Time the routed wires with extracted parasitics
-# The extraction is the finish stage's and sign-off's: the same rules and
-# the database's own via resistance.
-proc extract_and_read {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file [platform_file rcx_patterns.rules]
-  write_spef $spef
+# The extraction runs on a written database in a session of its own
+# (flow/eco_extract.tcl), since extract_parasitics drops the router's
+# patches from the wires in memory, and this stage writes its database.
+proc extract_and_read {db spef} {
+  set ::env(ECO_EXTRACT_DB) $db
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  file delete -force $spef
+  exec openroad -no_init -exit -threads 4 [file join $::flow_dir eco_extract.tcl] \
+    > $::pnr_dir/eco_extract.log 2>@1
+  if {![file exists $spef]} {
+    error "the extraction of $db wrote no $spef, see $::pnr_dir/eco_extract.log"
+  }
   foreach corner $::timing_corners {
     read_spef -corner $corner $spef
   }
@@ -32,7 +38,7 @@ proc report_eco {label} {
   }
 }
 
-extract_and_read $pnr_dir/eco_routed.spef
+extract_and_read $pnr_dir/6_route.odb $pnr_dir/eco_routed.spef
 report_eco "routed, extracted"
 
 # Swap the cells of failing setup paths to SLVT
@@ -192,7 +198,8 @@ if {[llength $added] > 0} {
   if {$markers > 0} {
     error "the ECO route left $markers violations"
   }
-  extract_and_read $pnr_dir/eco_final.spef
+  write_db $pnr_dir/7_eco.odb
+  extract_and_read $pnr_dir/7_eco.odb $pnr_dir/eco_final.spef
 } else {
   global_route -end_incremental
   puts "eco: no hold cells needed"

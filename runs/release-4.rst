@@ -439,6 +439,13 @@ The ECO stage extracts the routed database in the session that then
 writes ``7_eco.odb``, so the router's patches are lost there, and every
 later stage inherits the loss. Its crashed incremental route counted 5.2
 million violations on the same patch-less wires. The finish stage already
-writes its database and DEF before its own extraction. The ECO stage has
-not been changed yet; the DRC's rule classes have not been rerun on a
-layout that keeps the patches.
+writes its database and DEF before its own extraction.
+
+The ECO stage now extracts written databases in a session of its own
+(``flow/eco_extract.tcl``) and writes ``7_eco.odb`` before it extracts
+the result. Run eco-5 tried it in scratch on release-4b's routed database
+(``runs/release-4/eco-5.txt``): the same Vt swap (4,328 cells, -105.6 ps),
+then the 29 hold cells routed with 0 violations after four iterations
+(the first counted 228 markers, not millions), and after the ECO setup
+-106.1 ps at SS and hold +14.6, +9.5 and +5.1 ps at SS, TT and FF. Neither
+sign-off's routing check nor its DRC has judged that database yet.

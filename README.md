@@ -145,6 +145,8 @@ it:
 | acdad9b (lanes) | 1,506 s (25.1 min), 13 steps | two `make signoff` runs in synthesis and global placement |
 | 59e6a43 (lanes) | 1,184 s (19.7 min), 13 steps | run release-3's last detailed-routing iterations, eight threads; CI at the lowest priority |
 | a4965f3 (lanes) | 1,315 s (21.9 min), 13 steps | release-4's route repair and release-5's detailed routing, eight threads each |
+| f9b3673 (lanes) | 1,356 s (22.6 min), 13 steps | release-4b's sign-off run and two sign-off routing checks |
+| ea0a4fb (lanes) | 1,143 s (19.1 min), 13 steps | the scratch ECO run eco-5, four to eight threads |
 
 In the last, synthesis took 244 s and the flow through global placement
 (`ci-flow`) 845 s, one after the other; beside them the function checks
@@ -249,13 +251,16 @@ Open, each with its row in `signoff/pending` (figures of run release-4):
   has a patch (`runs/release-4.rst`). The DRC's five rule classes that stock
   blocks do not have (V1.M2.EN.2 21,769, M3.S.6 3,094, M2.S.6 710, V1.S.3
   17, M2.S.2 3) are most likely the same; DRC and LVS also find 10 database
-  wires on M2 missing from the GDS, not yet traced. The ECO stage is not
-  yet changed.
+  wires on M2 missing from the GDS, not yet traced. The ECO stage now
+  extracts in a session of its own; in scratch (run eco-5) it then routed
+  its hold cells cleanly, but sign-off has not judged its database yet.
 - Hold: -4.3 ps at FF at 9 scan inputs. The ECO stage's 29 hold cells were
   not added: its incremental route counted 5.2 million violations and
   crashed (segmentation fault after `checkConnectivity break`), in
-  release-4 and again in release-4b, most likely on the same wires without
-  their patches.
+  release-4 and again in release-4b, on the same wires without their
+  patches. With the extraction moved out (run eco-5, scratch) the cells
+  were added and routed, and the flow's hold after the ECO is +5.1 ps at
+  FF; not yet judged by sign-off.
 - Routing convergence: the router leaves one short (`_043459_` to a `VDD`
   via stack on M3) that rerouting the net does not clear; a new session's
   router stops on DRT-1231 at an untouched pin. Moving the net's driver
