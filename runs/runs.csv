@@ -50,6 +50,6 @@ ci-a4965f3,2026-12-25,a4965f3,CI,,,,,,,,,make ci on a clean clone: 13 steps pass
 release-4b,2026-12-25,2a91c6c,sign-off,-105.6,-20870,,-4.3,,25594,91032,61.0,release-4 with the short cleared by a cell moved by hand (runs/release-4/move_fix.tcl): SIGNOFF FAIL; 20 passed; no short; routing 51502 rule markers (runs/release-4.rst)
 routing-only-route,2026-12-25,2a91c6c,sign-off routing check,,,,,,1,,,signoff --only routing on release-4's 6_route_unrepaired.odb: only the short (runs/release-4.rst)
 routing-only-eco,2026-12-25,2a91c6c,sign-off routing check,,,,,,51505,,,signoff --only routing on release-4's 7_eco.odb: all rule markers; no wire has a patch after the ECO's extraction (runs/release-4.rst)
-eco-5,2026-12-25,(this commit),timing ECO (scratch),-106.1,-21129,,5.1,,0,94556,61.0,ECO stage with extraction in its own session on release-4b's routed database: 29 hold cells routed with 0 violations (runs/release-4.rst)
+eco-5,2026-12-25,a6a5d3a,timing ECO (scratch),-106.1,-21129,,5.1,,0,94556,61.0,ECO stage with extraction in its own session on release-4b's routed database: 29 hold cells routed with 0 violations (runs/release-4.rst)
 ci-f9b3673,2026-12-25,f9b3673,CI,,,,,,,,,make ci on a clean clone: 13 steps passed in 1356 s beside release-4b sign-off (README)
 ci-ea0a4fb,2026-12-25,ea0a4fb,CI,,,,,,,,,make ci on a clean clone: 13 steps passed in 1143 s beside the scratch ECO run (README)
