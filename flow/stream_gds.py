@@ -41,6 +41,42 @@ top = layout.cell(args.top)
 if top is None:
     sys.exit(f"stream_gds: ERROR no cell {args.top} in {args.def_file}")
 
+# Split the routed paths into their segments
+# OpenROAD builds a wire's shapes segment by segment, each extended by half
+# its width at both ends unless the DEF gives an extension at that point.
+# KLayout reads a DEF path of three or more points as one GDS path, whose end
+# extension then cuts short a last segment that is shorter than the half
+# width: in run release-4, 10 M2 shapes of the database were missing from
+# the GDS (sign-off's gds/wires), each where a 3 nm end segment with
+# extension 0 continued a longer segment on the same line. Each path of
+# more than two points is replaced by its segments, with the path's own
+# extensions at its two ends and half the width at every inner point, which
+# gives the same square corners at bends.
+split_paths = 0
+split_segments = 0
+for index in layout.layer_indexes():
+    shapes = top.shapes(index)
+    long_paths = [shape for shape in shapes.each(kdb.Shapes.SPaths) if shape.path.num_points() > 2]
+    for shape in long_paths:
+        path = shape.path
+        points = list(path.each_point())
+        half = path.width // 2
+        if path.width % 2 or path.round:
+            sys.exit(f"stream_gds: ERROR path of odd width or with round ends on {layout.get_info(index)}: {path}")
+        last = len(points) - 2
+        for i in range(last + 1):
+            segment = kdb.Path([points[i], points[i + 1]], path.width,
+                               path.bgn_ext if i == 0 else half,
+                               path.end_ext if i == last else half, False)
+            if shape.prop_id:
+                shapes.insert(segment, shape.prop_id)
+            else:
+                shapes.insert(segment)
+            split_segments += 1
+        shapes.erase(shape)
+        split_paths += 1
+print(f"stream_gds: split {split_paths} routed paths of more than two points into {split_segments} segments")
+
 # Count the via cells that the DEF produced
 via_cells = [cell.name for cell in layout.each_cell() if cell.name.startswith("VIA_")]
 print(f"stream_gds: {len(via_cells)} via cells from the DEF and LEFs")
