@@ -97,6 +97,67 @@ for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
 }
 puts "eco: $swapped cells swapped to SLVT"
 
+# Swap the drivers of nets over the slew limit to SLVT
+# In run eco-5 the 9 pins over the 320 ps limit at SS were the sinks of one
+# net, net17718, 20 sinks over 61 um behind an LVT BUFx2 (fanout17740);
+# its SLVT twin took the worst of them from 343.4 to 314.4 ps on the same
+# parasitics (scratch, runs/eco-5.rst). A swap keeps the wires, as above.
+# The pins come from report_check_types, whose every line is read: a line
+# that is neither a header nor a violation stops the stage.
+proc slew_violators {corner} {
+  tee -quiet -variable text [list report_check_types -max_slew -violators -corner $corner]
+  return [slew_report_pins $text]
+}
+
+proc slew_report_pins {text} {
+  set pins {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*Slew*Slack" $line] ||
+        [regexp {^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      error "eco: unread line of the slew report: $line"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc swap_slew_drivers {corners} {
+  set block [ord::get_db_block]
+  set swapped {}
+  foreach corner $corners {
+    foreach name [slew_violators $corner] {
+      set pin [get_pins $name]
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [clock_cell $inst] || [$inst getName] in $swapped} {
+          continue
+        }
+        set twin [slvt_twin [[$inst getMaster] getName]]
+        if {$twin ne ""} {
+          replace_cell [get_cells [$inst getName]] $twin
+          lappend swapped [$inst getName]
+        }
+      }
+    }
+  }
+  return $swapped
+}
+
+set slew_swapped [swap_slew_drivers $timing_corners]
+set slew_left 0
+foreach corner $timing_corners {
+  incr slew_left [llength [slew_violators $corner]]
+}
+puts "eco: [llength $slew_swapped] drivers of nets over the slew limit swapped to SLVT\
+  ([join [lrange $slew_swapped 0 9] {, }]), $slew_left pins over the limit after"
+if {[llength $slew_swapped] > 0} {
+  report_eco "slew swap"
+}
+
 # Keep the swapped database in case the hold route below fails
 write_db $pnr_dir/7_eco.odb
 
