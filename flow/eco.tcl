@@ -233,19 +233,19 @@ if {[llength $added] > 0} {
       odb::dbWire_destroy $wire
     }
   }
-  # The router can stop with DRT-1231 on a pin next to a new cell (a pin
-  # without an access point). The swapped database written above then stands,
-  # and the stage says so.
+  # The router can stop with DRT-1231 on a pin without an access point; the
+  # nets of the pins that it names are then rerouted too, up to three times
+  # (flow/route_repair.tcl). Should it still stop, the swapped database
+  # written above stands, and the stage says so.
   global_route -end_incremental -congestion_report_file $pnr_dir/eco_congestion.rpt
   set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
-  set_thread_count $route_threads
   # Bounded to 40 iterations like the route stage, whose run release-3 hung
   # in its 53rd.
-  if {[catch {detailed_route -output_drc $pnr_dir/eco_drc.rpt -droute_end_iter 40 -verbose 1} message]} {
+  source [file join $flow_dir route_repair.tcl]
+  if {[catch {detailed_route_retry $pnr_dir/eco_drc.rpt $route_threads 40 $pnr_dir/eco_route.log} message]} {
     puts "eco: WARNING the route of [llength $added] hold cells stopped ($message); 7_eco.odb keeps the Vt swap without them"
     exit 0
   }
-  set_thread_count 4
 
   set markers 0
   set report [open $pnr_dir/eco_drc.rpt]

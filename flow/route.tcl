@@ -173,7 +173,9 @@ set_thread_count 4
 # be taken up again from here
 write_db $pnr_dir/6_route_unrepaired.odb
 
-# Reroute the nets of any markers left, in three rounds at most
+# Reroute the nets of any markers left: three rounds that reroute the nets
+# around them, then two that also move the cell nearest to each, each
+# router run taking up DRT-1231 (flow/route_repair.tcl)
 source [file join [file dirname [info script]] route_repair.tcl]
 set drc_report [reroute_marker_nets $pnr_dir/route_drc.rpt 3 $route_threads $route_end_iteration]
 

@@ -1,14 +1,15 @@
 # Reroute the nets that the detailed router's last markers name
 #
-# Sourced by the route stage when detailed routing ends with markers. The
-# router can settle on a few markers that its later iterations no longer
-# move: run release-3 held one short between a signal net and a VDD shape
-# on M3 from iteration 32 on (runs/release-3.rst). Each round
-# destroys the wires of the signal nets that the markers name, and from the
-# second round on those of the cells around the markers too, so that the
-# router lays them again on the routed design, and reads the markers again.
-# Markers that name only supply nets have no net to reroute and stop the
-# stage.
+# Sourced by the route stage when detailed routing ends with markers, and
+# by the ECO stage for its router run. The router can settle on a few
+# markers that its later iterations no longer move: run release-3 held one
+# short between a signal net and a VDD shape on M3 from iteration 32 on
+# (runs/release-3.rst). Each round destroys the wires of the signal nets
+# that the markers name, from the second round on those of the cells
+# around the markers too, and in the last rounds it moves a cell next to
+# each marker, so that the router lays them again on the routed design;
+# then it reads the markers again. Markers that name only supply nets have
+# no net to reroute and stop the stage.
 
 proc marker_signal_nets {report} {
   set names {}
@@ -86,46 +87,202 @@ proc nets_near_markers {boxes reach} {
   return $names
 }
 
-# Reroute the nets of the markers, in up to $rounds rounds. The first round
-# reroutes the nets that the markers name; each later round also reroutes
-# every signal net of the cells within 2 um more of a marker, so that the
-# router may take other tracks around it. In run release-4 the one marker
-# left, a short of _043459_ to a VDD via stack on M3 between its two pins,
-# came back when the net alone was rerouted (runs/release-4.rst). A repair
-# taken up by hand may start at a later round.
-proc reroute_marker_nets {report rounds threads end_iteration {first_round 1}} {
-  global pnr_dir
+# Destroy the wires of the named nets
+proc destroy_net_wires {names} {
   set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "route repair: net $name is not in the design"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# The instance with a pin of the given nets nearest to a marker box, other
+# than a macro or a fixed cell
+proc nearest_marker_instance {box names} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  lassign $box layer x0 y0 x1 y1
+  set cx [expr {($x0 + $x1) / 2.0 * $units}]
+  set cy [expr {($y0 + $y1) / 2.0 * $units}]
+  set best NULL
+  set best_distance 0
+  foreach name $names {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+        continue
+      }
+      set bbox [$iterm getBBox]
+      set dx [expr {max([$bbox xMin] - $cx, $cx - [$bbox xMax], 0)}]
+      set dy [expr {max([$bbox yMin] - $cy, $cy - [$bbox yMax], 0)}]
+      set distance [expr {hypot($dx, $dy)}]
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# Move the given instances by $sites placement sites, legalize them with
+# every other cell held, and return the names of their signal nets
+proc move_marker_instances {insts sites} {
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $insts} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $sites * $site_width}] $y
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set names {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    puts "route: moved [$inst getName] to [expr {$x / double([$block getDbUnitsPerMicron])}]\
+      [expr {$y / double([$block getDbUnitsPerMicron])}]"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getName] ni $names} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  return $names
+}
+
+# The signal nets of the pins named instance/terminal
+proc pin_nets {pins} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "route repair: pin $pin of no instance in the design"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "route repair: pin $pin is not connected"
+    }
+    set name [[$iterm getNet] getName]
+    if {$name ni $names} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# Route in detail on a routed design, taking up DRT-1231
+# A router run on a routed design can stop with DRT-1231, a pin without an
+# access point, on a net that it was not given: in run release-4 a new
+# session's router stopped so at u_queue.g_entry[73].row[5]/D. The wires of
+# the nets of the pins that the log names are then destroyed too, and the
+# router runs again in the same session, up to $tries times: in scratch
+# run rr-1 on release-4's routed database the second run routed the
+# round with no marker left (runs/scratch-6.rst). Any other error, or
+# DRT-1231 without a pin in the log, stops the stage.
+proc detailed_route_retry {report threads end_iteration log {tries 3}} {
+  for {set try 1} {1} {incr try} {
+    set_thread_count $threads
+    set code [catch {tee -file $log [list detailed_route -output_drc $report \
+      -droute_end_iter $end_iteration -verbose 1]} message]
+    set_thread_count 4
+    if {$code == 0} {
+      return
+    }
+    if {![string match "*DRT-1231*" $message] || $try >= $tries} {
+      error "detailed route stopped on try $try of $tries: $message"
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set pins {}
+    foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      if {$pin ni $pins} {
+        lappend pins $pin
+      }
+    }
+    if {[llength $pins] == 0} {
+      error "route repair: DRT-1231 without a pin in $log"
+    }
+    set names [pin_nets $pins]
+    puts "route: DRT-1231 on try $try at [join $pins {, }]; rerouting [join $names {, }] too"
+    destroy_net_wires $names
+  }
+}
+
+# Reroute the nets of the markers, in up to $rounds rounds, then up to
+# $move_rounds rounds that also move cells. The first round reroutes the
+# nets that the markers name; each later round also every signal net of the
+# cells within 2 um more of a marker, so that the router may take other
+# tracks around it. In run release-4 the one marker left, a short of
+# _043459_ to a VDD via stack on M3 between its two pins, came back when the
+# net alone was rerouted (runs/release-4.rst), and went with the second
+# round's 179 nets in scratch run rr-1. Each move round moves, for each
+# marker, the cell with the pin of its nets nearest to it by 8 sites, east
+# in the first such round and west in the second, and reroutes that cell's
+# nets with the rest: moving the short's driver 0.432 um (8 sites) east
+# cleared release-4's marker (runs/release-4/move_fix.tcl). A repair taken
+# up by hand may start at a later round.
+proc reroute_marker_nets {report rounds threads end_iteration {first_round 1} {move_rounds 2}} {
+  global pnr_dir
   set markers [count_markers $report]
-  for {set round $first_round} {$round <= $rounds && $markers > 0} {incr round} {
+  set last [expr {$rounds + $move_rounds}]
+  for {set round $first_round} {$round <= $last && $markers > 0} {incr round} {
     set names [marker_signal_nets $report]
     if {[llength $names] == 0} {
       error "route repair: $markers markers name no signal net"
     }
-    set reach [expr {2.0 * ($round - 1)}]
+    set boxes [marker_boxes $report]
+    set reach [expr {2.0 * (min($round, $rounds) - 1)}]
     if {$reach > 0} {
-      foreach name [nets_near_markers [marker_boxes $report] $reach] {
+      foreach name [nets_near_markers $boxes $reach] {
         if {$name ni $names} {
           lappend names $name
         }
       }
     }
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "route repair: marker net $name is not in the design"
+    if {$round > $rounds} {
+      set insts {}
+      foreach box $boxes {
+        set inst [nearest_marker_instance $box [marker_signal_nets $report]]
+        if {$inst ne "NULL" && $inst ni $insts} {
+          lappend insts $inst
+        }
       }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+      if {[llength $insts] == 0} {
+        error "route repair: no movable cell next to the $markers markers"
+      }
+      set sites [expr {($round - $rounds) % 2 ? 8 : -8}]
+      foreach name [move_marker_instances $insts $sites] {
+        if {$name ni $names} {
+          lappend names $name
+        }
       }
     }
+    destroy_net_wires $names
     puts "route: repair round $round, $markers markers, rerouting [llength $names] nets within\
       $reach um: [join [lrange $names 0 9] {, }][expr {[llength $names] > 10 ? " ..." : ""}]"
     set report $pnr_dir/route_drc_repair$round.rpt
-    set_thread_count $threads
-    detailed_route -output_drc $report -droute_end_iter $end_iteration -verbose 1
-    set_thread_count 4
+    detailed_route_retry $report $threads $end_iteration $pnr_dir/route_repair$round.log
     set markers [count_markers $report]
     puts "route: repair round $round left $markers markers"
   }

@@ -19,7 +19,7 @@ $(PNR_DIR)/6_route.odb: $(PNR_DIR)/5_cts.odb \
 $(PNR_DIR)/7_eco.odb: export ROUTE_THREADS := $(ROUTE_THREADS)
 
 $(PNR_DIR)/7_eco.odb: $(PNR_DIR)/6_route.odb \
-		$$(call content_stamp,$$(notdir $$(PNR_DIR))_eco,$$(PNR_COMMON) $$(PNR_SDC) flow/eco.tcl)
+		$$(call content_stamp,$$(notdir $$(PNR_DIR))_eco,$$(PNR_COMMON) $$(PNR_SDC) flow/eco.tcl flow/route_repair.tcl)
 	$(call pnr_stage,eco,flow/eco.tcl)
 	@grep '^eco:' $(PNR_DIR)/eco.log
 

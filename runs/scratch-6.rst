@@ -1,0 +1,52 @@
+Scratch trials of 2026-12-25, evening: route repair, slew swap, clock balance
+============================================================================
+
+Trials run on databases of earlier runs, beside run release-6, to fix the
+route stage's last marker, the slew pins and the clock-pin slew of run
+eco-5. None is a flow run; each names its database. Logs are excerpted in
+``runs/scratch-6/``.
+
+rr-1: retry after DRT-1231 within the router's session
+------------------------------------------------------
+
+``reroute_marker_nets`` with a retry after DRT-1231
+(``detailed_route_retry`` of ``flow/route_repair.tcl``), started at round
+2 on release-4's ``6_route_unrepaired.odb`` (the one short of
+``_043459_`` to ``VDD``), four threads. Round 2 destroyed the wires of 179
+nets within 2 um of the marker; the router stopped with ``[ERROR
+DRT-1231] Pin u_queue.g_entry\[73\].row\[5\]$_DFF_P_/D does not have
+access point``, as release-4's new-session trial had. The retry destroyed
+that pin's net, ``net16940``, and ran the router again in the same
+session: 0 markers, 0 antenna violations, database written
+(``runs/scratch-6/rr-1.txt``). Round 2 took 64 minutes in all at four
+threads (both router runs).
+
+A first reading of this trial took a stale exit-status file of an earlier
+launch for its result and concluded that the second router run had ended
+the process; a variant that ran each round in a session of its own (rr-2)
+was written on that reading, and was stopped in its second round once the
+log above showed the retry to work. Its first round, in a new session,
+also met DRT-1231 at the same pin and retried past it
+(``runs/scratch-6/rr-2.txt``). The flow keeps the retry within one
+session.
+
+move-1: the move rounds, without routing
+----------------------------------------
+
+The procedures of the move rounds on the same database, without routing
+(``runs/scratch-6/move-1.txt``): the cell with the marker net's pin
+nearest to the marker box is ``_101865_``, the driver that release-4b
+moved by hand; moved by 8 sites east and legalized with every other cell
+held, it lands at 121.5 um, 0.432 um east, as by hand, and its five nets
+are returned for rerouting. The pin of the DRT-1231 line parses to its net,
+``net16940``. The move rounds have not routed a marker yet.
+
+slew-1: the slew swap
+---------------------
+
+On eco-5's ``final.odb`` and ``final.spef`` (``runs/scratch-6`` holds no
+copy; ``runs/eco-5/slew-swap.txt`` has the lines): the 9 pins over the
+320 ps limit at SS are the sinks of ``net17718`` (20 sinks, 61 um of
+half-perimeter) behind the LVT BUFx2 ``fanout17740``. Its SLVT twin left
+no pin over the limit at SS, TT or FF (worst 314.4 ps). The ECO stage of
+commit 98ece4a makes that swap for every violating net's driver.
