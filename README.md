@@ -13,68 +13,66 @@ with the memory release that withdrew `fakeram_256x128`: the header data sits
 in four `fakeram_256x64`, the tags in one `fakeram7_256x34` and the payload in
 two `fakeregfile_128x64`.
 
-![Layout of run release-4b, routed](doc/layout.png)
+![Layout of run eco-5, routed](doc/layout.png)
 
 The picture is drawn by `scripts/layout_picture.py` from the final database
-of run release-4b (routed, after the ECO stage's Vt swap and the fill):
-standard cells in light blue, the seven memories in dark grey with their
-pin channels hatched in yellow, the bus column's fence in red, the pins in
-green and the 7.2 um M8 and M9 supply mesh in grey. `make final-picture`
-draws the same from any final database.
+of run eco-5 (release-4b's route after the ECO stage of commit a6a5d3a, and
+the fill): standard cells in light blue, the seven memories in dark grey
+with their pin channels hatched in yellow, the bus column's fence in red,
+the pins in green and the 7.2 um M8 and M9 supply mesh in grey. `make
+final-picture` draws the same from any final database.
 
 The design is **not signed off**, and release 1.0 is not made. The latest
-full `signoff` runs (signoff 1.6d) are release-4 and release-4b
-(`runs/release-4.rst`), on the layout of release-3's placement and clock
-tree (commit acdad9b), routed by the route stage of commit 3e3a967 and
-finished by commit 2a91c6c. Neither is a `make signoff` run from a clean
-checkout: the stages up to the tree were release-3's, the router's last
-marker (a short to `VDD`) was left in release-4 and cleared by a cell
-moved by hand in release-4b, and the ECO stage crashed in its hold route,
-so both go on from its Vt-swapped database without the hold cells.
-Release-4 ended SIGNOFF FAIL: 20 checks passed; setup, hold and clock
-slew are open rows; the routing, DRC and LVS checks fail, the routing
-check on markers that the ECO stage made by dropping the router's patches
-and the DRC most likely on the same (below); slew has 9 pins over.
-Release-4b ended the same, without the short. Each miss stands in
-`signoff/pending` with its figure and cause. The flow at the head of the
-repository differs from these runs in the clock-tree balance and the hold
-guard (commit a4965f3) and the route repair (commit f31b61a), which have
-not been run to the end.
+full `signoff` run (signoff 1.6d) is eco-5 (`runs/eco-5.rst`): release-4b's
+routed layout (release-3's placement and clock tree of commit acdad9b, the
+route stage of commit 3e3a967 and a cell moved by hand) after the ECO stage
+of commit a6a5d3a, finished and judged by `make signoff` of commit 2a91c6c.
+It is not a `make signoff` run from a clean checkout. It ended SIGNOFF
+FAIL with 23 checks passed: routing, DRC, LVS, hold, IR drop, power and
+every own check pass; the layout misses setup at SS by 106.1 ps, slew at
+SS at 9 pins and clock slew at TT at one pin, each a row in
+`signoff/pending` with its figure and cause; the other failed items ask
+for pending rows of 2a91c6c that nothing fails under any more, since
+removed. The flow at the head differs from eco-5's layout in the
+clock-tree balance and hold guard (commit a4965f3) and the route repair
+(each round in a session of its own, with cell moves), which a `make
+signoff` run from a clean checkout of commit c4bee48, release-6, started
+on 2026-12-25, is taking to the end (route repair of that commit).
 
 ## Targets and results
 
-Figures are from the sign-off run of release-4 (signoff 1.6d; layout of
-commits acdad9b, 3e3a967 and 2ec3d72, sign-off configuration of commit
-2a91c6c; `runs/release-4.rst`), unless the row names another run. Run
-full-1 (the route-2 layout, an older sign-off version) is the one before.
-The second table gives the flow's own figures, which are estimates and no
-sign-off.
+Figures are from the sign-off run of eco-5 (signoff 1.6d; layout of
+commits acdad9b, 3e3a967 and a6a5d3a, sign-off configuration of commit
+2a91c6c; `runs/eco-5.rst`), unless the row names another run. Release-4
+(`runs/release-4.rst`) is the one before, on the same placement and
+route. The second table gives the flow's own figures, which are estimates
+and no sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_sch` setup | 900 MHz (1.111 ns), setup uncertainty 33 ps | **-105.6 ps** at SS, 685 of 21,102 endpoints, TNS -20.9 ns (the arbiter's pick into the queue's wait counts); +102.0 ps at TT, +188.7 ps at FF (full-1: -226.8 ps, 1,294 endpoints) | release-4 |
-| `clk_dp` setup | 800 MHz (1.25 ns), setup uncertainty 38 ps | met in every mode and corner | release-4 |
-| Hold, 8 ps uncertainty | not negative at any corner | **-4.3 ps** at FF, 9 endpoints (scan inputs fed from queue wait counts); +0.5 ps at TT, +5.3 ps at SS (full-1: -12.1 ps) | release-4 |
-| Slew and capacitance | Liberty's limits | **9 pins** over the 320 ps slew limit at SS (worst 343.4 ps), none at TT and FF; no capacitance miss (full-1: 351 pins, one capacitance pin) | release-4 |
-| Clock slew | at most 60 ps at every clock pin (sign-off's clocks check) | **81.7 ps** at TT at 1 of 10,234 pins, `u_size_pred.alloc_payload[98]` (full-1: 206 pins, 114.8 ps) | release-4 |
-| Port skew | sign-off's clocks check | 53.7 ps at SS against 55.6 ps for `clk_sch`, 22.0 ps against 62.5 ps for `clk_dp` | release-4 |
-| Port buffers | a buffer between every port and the logic | passed: no port meets logic without one (full-1: 11 ports) | release-4 |
-| Power | measured on the sustained workload | 56.3 mW at TT (macros 40.2 mW, clock 6.7 mW, leakage 1.2 mW) | release-4 |
+| `clk_sch` setup | 900 MHz (1.111 ns), setup uncertainty 33 ps | **-106.1 ps** at SS, 686 of 21,102 endpoints, TNS -21.0 ns (the arbiter's pick into the queue's wait counts); +101.4 ps at TT, +188.7 ps at FF (release-4: -105.6 ps, 685 endpoints; full-1: -226.8 ps, 1,294 endpoints) | eco-5 |
+| `clk_dp` setup | 800 MHz (1.25 ns), setup uncertainty 38 ps | met in every mode and corner | eco-5 |
+| Hold, 8 ps uncertainty | not negative at any corner | passed: +5.1 ps at FF, +9.5 ps at TT, +14.6 ps at SS, after the ECO's 29 hold cells (release-4: -4.3 ps at FF, 9 endpoints; full-1: -12.1 ps) | eco-5 |
+| Slew and capacitance | Liberty's limits | **9 pins** over the 320 ps slew limit at SS (worst 343.4 ps at `_117065_/A`), none at TT and FF; no capacitance miss (full-1: 351 pins, one capacitance pin) | eco-5 |
+| Clock slew | at most 60 ps at every clock pin (sign-off's clocks check) | **81.7 ps** at TT at 1 of 10,234 pins, `u_size_pred.alloc_payload[98]` (full-1: 206 pins, 114.8 ps) | eco-5 |
+| Port skew | sign-off's clocks check | 53.7 ps at SS against 55.6 ps for `clk_sch`, 22.0 ps against 62.5 ps for `clk_dp` | eco-5 |
+| Port buffers | a buffer between every port and the logic | passed: no port meets logic without one (full-1: 11 ports) | eco-5 |
+| Power | measured on the sustained workload | 56.3 mW at TT (release-4: macros 40.2 mW, clock 6.7 mW, leakage 1.2 mW) | eco-5 |
 | Clock tree | insertion and skew at the register pins | `clk_sch` 362.2 to 508.8 ps at SS (skew 146.6 ps), 269.7 to 384.5 ps at TT; `clk_dp` 240.4 to 275.6 ps at SS (skew 35.2 ps); worst clock-pin slew 89.0 ps at SS, 81.7 ps at TT (`make clock-report`, extracted) | release-4b |
 | Sustained issue rate | 1 command per cycle | `bench_commands_per_cycle` 1.0 | release-4 (bench) |
 | Header hit to its queue | at most 6 cycles | `bench_hit_queue_cycles` 6 | release-4 (bench) |
 | Read-return bus latency | exactly 2 `clk_dp` cycles | `bench_bus_latency_cycles` 2 | release-4 (bench) |
 | Cells | about 50,000 planned | 91,032 placed without fill, 65,502 logic cells by sign-off's count, at `QUEUE_DEPTH` 96 (71,643 synthesized) | release-4 |
-| SLVT share | at most 35% of cells | 18.27% of 91,032 cells on the final database (own check), after the ECO swapped 4,329 cells | release-4 |
+| SLVT share | at most 35% of cells | 18.26% of 91,061 cells on the final database (own check), after the ECO swapped 4,328 cells | eco-5 |
 | Utilization | 52% at the floorplan, outline about 3:2 | 61.0% routed without fill, core 200.394 x 133.650 um | release-4 |
-| Static IR drop | 2.5% per rail | passed: 1.34% on `VDD`, 1.83% on `VSS` (full-1: 3.14% and 4.32%) | release-4 |
-| Routing | no marker, no open or short | **fail**: the flow's router left one short (`_043459_` to `VDD` on M3), cleared by hand in release-4b; sign-off's routing check counts 51,505 rule markers (corner spacing on M2 to M7, minimum area on M2 to M6, end-of-line on M3 and M4), made by the ECO stage's extraction, which drops the router's patches; on the router's own database it finds only the short | release-4 |
-| DRC | no class beyond a stock block's | **fail**: M2.S.2 3, M2.S.6 710, M3.S.6 3,094, V1.M2.EN.2 21,769, V1.S.3 17, classes that stock blocks do not have; 10 database wires on M2 missing from the GDS | release-4 |
-| LVS | layout equals netlist | **fail**: the one short (release-4 only) and the 10 missing M2 wires | release-4 |
-| Equivalence, RTL, gate-level bench, structure, crossings, grid, macros, corners | sign-off's checks | passed | release-4 |
-| Coverage | 90% of lines and branches | passed (100% and 100%) | release-4 |
-| Mutants | 85% of 30, 70% of 20 in control | passed (100% and 100%) | release-4 |
-| Scan, four-state, SLVT, floorplan (own checks) | every chain shifts, no unknown control output after reset, SLVT at most 35%, outline | passed: 22 chains and 10,234 flops shifted on the final netlist, four-state run (RTL) clean, SLVT 18.27%, 13,679 floorplan checks | release-4 (`make own-checks`) |
+| Static IR drop | 2.5% per rail | passed: 1.34% on `VDD`, 1.83% on `VSS` (full-1: 3.14% and 4.32%) | eco-5 |
+| Routing | no marker, no open or short | passed: 0 rule markers, 0 shorts, 0 of 91,811 signal nets open (release-4: 51,505 markers made by the old ECO stage's extraction, which dropped the router's patches, and one short) | eco-5 |
+| DRC | no class beyond a stock block's | passed: 258 rules, no marker; no database wire missing from the GDS (release-4: five rule classes and 10 M2 wires) | eco-5 |
+| LVS | layout equals netlist | passed: 0 shorts, 0 of 91,813 nets open (release-4: the short and the 10 M2 wires) | eco-5 |
+| Equivalence, RTL, gate-level bench, structure, crossings, grid, macros, corners | sign-off's checks | passed | eco-5 |
+| Coverage | 90% of lines and branches | passed (100% and 100%) | eco-5 |
+| Mutants | 85% of 30, 70% of 20 in control | passed (100% and 100%) | eco-5 |
+| Scan, four-state, SLVT, floorplan (own checks) | every chain shifts, no unknown control output after reset, SLVT at most 35%, outline | passed: 22 chains and 10,234 flops shifted on the final netlist, four-state run (RTL) clean, SLVT 18.26%, 13,679 floorplan checks | eco-5 (`make own-checks`) |
 
 The flow's own figures (SS, fitted layer RC, `scan_en` at 0 for setup) of
 runs release-1 to release-4 and of the scratch runs cts-4 and grt-4
@@ -222,16 +220,18 @@ Closed: the specification, review table, Rumur models, reference model, RTL,
 testbench, constraints, synthesis, the floorplan with the fixed outline,
 scan, placement with port buffers, the layer RC fitted to the extraction
 (`runs/rc-1.rst`; the routed extraction of release-4 read -123.7 ps against
-the flow's -126.3 ps at global route), the 7.2 um supply mesh and its feed
-points (IR passed in release-4), port buffers (passed in release-4), the
-hand-off view scripts, and the sign-off checks that release-4 passed:
-design, bench, coverage, size, structure, placement, grid, equivalence,
-crossings, mutants, gate-level simulation, macros, power, parasitics,
-corners, RTL, exceptions, constraints and SDC.
+the flow's -126.3 ps at global route, and the ECO stage's own figures
+equal sign-off's within 0.1 ps in eco-5), the 7.2 um supply mesh and its
+feed points (IR passed in release-4 and eco-5), port buffers, the ECO
+stage's hold cells, the hand-off view scripts, and the sign-off checks that
+eco-5 passed: design, bench, coverage, size, structure, placement, grid,
+equivalence, crossings, mutants, gate-level simulation, macros, LVS,
+parasitics, corners, power, DRC, IR, RTL, routing, exceptions, constraints
+and SDC, with hold and capacitance in the slack and electrical checks.
 
-Open, each with its row in `signoff/pending` (figures of run release-4):
+Open, each with its row in `signoff/pending` (figures of run eco-5):
 
-- Setup of `clk_sch` at SS: -105.6 ps at 685 endpoints. The worst path
+- Setup of `clk_sch` at SS: -106.1 ps at 686 endpoints. The worst path
   runs from `u_arbiter.pick_index[6]` through 29 cells into
   `u_queue.g_entry[71].wait_count[5]`, whose clock leaf also clocks a
   memory and was left out of the balance, so it arrives about 56 ps before
@@ -239,38 +239,26 @@ Open, each with its row in `signoff/pending` (figures of run release-4):
   keeps the hold repair's delay cells off setup-critical nets; on
   release-3's placement that took setup after the tree from -92.0 to
   -26.4 ps and at global route from -126.3 to -36.4 ps (runs cts-4 and
-  grt-4), but that flow has not been routed or signed off. An RTL change at
-  the pick has not been made; placed setup is 0.0 ps, so the issue's
-  condition for it (placed setup worse than -56 ps) is not met.
-- Routing, DRC and LVS: sign-off 1.6d's routing check counts 51,505 rule
-  markers on release-4's final layout, chiefly minimum area on M2 (20,918)
-  and corner spacing on M3 (11,184). The cause is the ECO stage: it runs
-  `extract_parasitics`, which drops the router's patches, and then writes
-  `7_eco.odb`. The same check found only the one short on the router's own
-  database and all the markers on `7_eco.odb`, with the note that no wire
-  has a patch (`runs/release-4.rst`). The DRC's five rule classes that stock
-  blocks do not have (V1.M2.EN.2 21,769, M3.S.6 3,094, M2.S.6 710, V1.S.3
-  17, M2.S.2 3) are most likely the same; DRC and LVS also find 10 database
-  wires on M2 missing from the GDS, not yet traced. The ECO stage now
-  extracts in a session of its own; in scratch (run eco-5) it then routed
-  its hold cells cleanly, but sign-off has not judged its database yet.
-- Hold: -4.3 ps at FF at 9 scan inputs. The ECO stage's 29 hold cells were
-  not added: its incremental route counted 5.2 million violations and
-  crashed (segmentation fault after `checkConnectivity break`), in
-  release-4 and again in release-4b, on the same wires without their
-  patches. With the extraction moved out (run eco-5, scratch) the cells
-  were added and routed, and the flow's hold after the ECO is +5.1 ps at
-  FF; not yet judged by sign-off.
-- Routing convergence: the router leaves one short (`_043459_` to a `VDD`
-  via stack on M3) that rerouting the net does not clear; a new session's
-  router stops on DRT-1231 at an untouched pin. Moving the net's driver
-  0.432 um and rerouting its nets and that pin's net cleared it in scratch
-  (`runs/release-4/move_fix.tcl`); the flow does not do this yet.
+  grt-4). Run release-6 (`make signoff` from a clean clone of commit
+  c4bee48) carries it to the end. An RTL change at the pick has not been
+  made; placed setup is 0.0 ps, so the issue's condition for it (placed
+  setup worse than -56 ps) is not met.
 - Slew: 9 pins over 320 ps at SS (worst 343.4 ps); clock slew: 81.7 ps at
   TT at one register pin. Not yet read.
-- Release 1.0 and its `make signoff` run from a clean checkout. Run
-  release-5 (clean clone of commit 2ec3d72) was stopped by hand in detailed
-  routing to give release-4 the machine.
+- Routing convergence: in release-4 the router left one short
+  (`_043459_` to a `VDD` via stack on M3) that rerouting the net did not
+  clear, and a new session's router stopped on DRT-1231 at an untouched
+  pin. The route stage's repair now reroutes, after DRT-1231, the nets of
+  the pins it names and runs the router again, and its last two rounds
+  move the cell nearest each marker by 8 sites, as the move that cleared
+  the short by hand (`runs/release-4/move_fix.tcl`). In scratch run rr-1
+  on release-4's saved database, the second round (179 nets within 2 um)
+  met DRT-1231, retried with that pin's net and left no marker; the moves
+  were tried without routing (`runs/scratch-6.rst`). The ECO stage's
+  router run takes up DRT-1231 the same way.
+- Release 1.0 and its `make signoff` run from a clean checkout: run
+  release-6, started 2026-12-25 21:40 from commit c4bee48, whose route
+  stage still has the older repair in one session.
 
 Weaknesses that no check fails on:
 
@@ -305,15 +293,20 @@ Weaknesses that no check fails on:
 - The hold margin of the flow's repairs is 10 ps, down from 25 ps, taken
   to cut the delay cells that crowded the pin regions. Sign-off found
   -4.3 ps at FF at 9 endpoints on release-4's layout, whose ECO hold cells
-  were not added.
+  were not added, and +5.1 ps on eco-5's, with them.
 - The hold guard (`flow/hold_guard.tcl`) takes out a delay cell only when
   the path through it has negative setup slack; a cell that leaves a path
   just above zero stays. In cts-4 and grt-4 it took out none.
-- Runs release-4 and release-4b were continued by hand past the route
-  stage's marker and the ECO stage's crash (`runs/release-4.rst`); their
-  figures are not those of an unattended `make signoff`.
+- Runs release-4, release-4b and eco-5 were continued by hand past the
+  route stage's marker and the ECO stage's crash (`runs/release-4.rst`,
+  `runs/eco-5.rst`); their figures are not those of an unattended `make
+  signoff`.
 - `make signoff` records the figures of its sign-off run in
-  `runs/signoff.csv` (commit 2a91c6c); the file now holds release-4's.
+  `runs/signoff.csv` (commit 2a91c6c); the file now holds eco-5's.
+- The GDS step splits DEF wires of three or more points into their
+  segments (commit 2f26984), after release-4b's GDS lost 10 M2 slivers
+  that way; eco-5's DEF had no such wire, so the split has been tried only
+  on a small DEF.
 - Run release-3c showed that leaving the east pins packed does not cure
   the `cmd_ready` paths (-121.2 ps after the tree, against -92.0 ps spread),
   so the east pins stay spread as in release-3.
