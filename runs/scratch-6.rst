@@ -50,3 +50,37 @@ copy; ``runs/eco-5/slew-swap.txt`` has the lines): the 9 pins over the
 half-perimeter) behind the LVT BUFx2 ``fanout17740``. Its SLVT twin left
 no pin over the limit at SS, TT or FF (worst 314.4 ps). The ECO stage of
 commit 98ece4a makes that swap for every violating net's driver.
+
+cts-7: registers of mixed clock nets delayed alone (not kept)
+--------------------------------------------------------------
+
+The clock-pin slew miss of eco-5 sits on a register that hangs on an upper
+net of the tree, ``clknet_1_0_0__068426_`` (a BUFx24 with 9 sinks over
+170 um of half-perimeter). The trial treated every clock buffer that
+drives registers beside anything else (tree buffers, clock gates, split
+buffers, memories) like the memory leaves of commit a4965f3, so that the
+balance delays its registers alone behind a new buffer at their centre,
+and upsized the balance buffers afterwards with the tree's own upsizing
+rule. It ran the clock-tree stage on release-6's placement
+(``4_place.odb``, four threads), against release-6's own stage of commit
+c4bee48 on the same database (``runs/scratch-6/cts-7.txt``):
+
+============================  ======================  ======================
+After the stage               release-6 (c4bee48)     cts-7
+============================  ======================  ======================
+leaves delayed alone, round 1 5                       153
+clk_sch insertion, skew       359.2 to 486.8, 127.5   367.4 to 480.7, 113.3
+clock pins over 40 ps (est.)  59                      36
+setup after the tree          -93.0 ps                -84.0 ps
+setup after repair            -26.4 ps, 279 endp.     -47.4 ps, 934 endp.
+TNS after repair              -2.2 ns                 -16.1 ns
+hold after repair             -25.1 ps                -7.9 ps
+============================  ======================  ======================
+
+The tree came out tighter, but the bounded setup repair ended 21 ps
+worse, with the worst path now into ``u_candidate.cand_position[42]``:
+delaying the registers of 153 mixed nets, most of them split leaves whose
+parents had been delayed whole before, moved the launch of other paths
+later. The change was not kept; the clock-pin slew row stays open with
+its cause. A narrower rule (only registers on nets that drive other tree
+buffers, not split leaves) has not been tried.
