@@ -376,8 +376,10 @@ lies 50 to 62 um from the nearest ``VSS`` bump, because the checkerboard
 puts ``VDD`` on all four corner bumps. The trials rebuilt only the mesh of
 the routed database and ran the power and IR checks alone; run release-4
 is the full sign-off run of a layout built with the 7.2 um mesh, whose IR
-check passed (its DRC failed, for causes not yet found,
-``runs/release-4.rst``). The memories' powers are estimates.
+check passed, and run eco-5 (the same layout after the ECO stage of
+commit a6a5d3a) read the same drop and passed DRC and LVS as well
+(``runs/release-4.rst``, ``runs/eco-5.rst``). The memories' powers are
+estimates.
 
 An earlier analysis of the trial database of run route-1, which had no
 clock tree, read 16.1 mV (2.30%) on ``VDD`` with every M9 strap fed over its
