@@ -84,3 +84,19 @@ parents had been delayed whole before, moved the launch of other paths
 later. The change was not kept; the clock-pin slew row stays open with
 its cause. A narrower rule (only registers on nets that drive other tree
 buffers, not split leaves) has not been tried.
+
+cts-8: only registers beside tree buffers delayed alone (not kept)
+------------------------------------------------------------------
+
+The same with the rule narrowed to nets whose other loads are tree
+buffers of the builder or a memory, so that split leaves are delayed whole
+as before (``runs/scratch-6/cts-8.txt``). Six leaves, the five memory
+leaves and one upper net, were delayed by their registers alone; the
+balance upsizing changed 45 buffers. After the tree: ``clk_sch`` 367.4 to
+480.7 ps (skew 113.3 ps), 7 clock pins over the 40 ps target (release-6:
+59), setup -92.4 ps (release-6: -93.0 ps). After repair: setup -43.5 ps at
+901 endpoints, TNS -14.9 ns, hold -11.8 ps, against release-6's -26.4 ps
+at 279 endpoints. The trees of cts-8 and release-6 differ in one upper
+net's registers and in the 45 upsized balance buffers, which shorten the
+delays of the leaves that the balance had delayed; which of the two cost
+the repair 17 ps has not been separated. Not kept.
