@@ -114,9 +114,10 @@ must run while their resets are asserted, because every register of the
 block resets synchronously.
 
 Insertion delay and skew at the register pins, measured by ``make
-clock-report`` on the extracted final database of run release-4b
-(``runs/release-4/clock-report-4b.txt``). This layout is not signed off;
-the figures will move with the flow's next tree.
+clock-report`` on the extracted final database of run release-6, the
+clean-checkout run of release 1.0, after its ``make signoff``
+(``runs/release-6/clock-report.txt``). This layout is not signed off (its
+setup at SS misses); the figures will move with the flow's next tree.
 
 .. list-table::
    :header-rows: 1
@@ -126,21 +127,22 @@ the figures will move with the flow's next tree.
      - ``clk_dp`` insertion (mean), skew
      - Worst clock-pin slew, ``clk_sch``
    * - SS
-     - 362.2 to 508.8 ps (437.4), 146.6 ps
-     - 240.4 to 275.6 ps (255.6), 35.2 ps
-     - 89.0 ps
+     - 357.6 to 493.4 ps (444.9), 135.8 ps
+     - 239.5 to 269.9 ps (246.4), 30.4 ps
+     - 61.9 ps
    * - TT
-     - 269.7 to 384.5 ps (322.9), 114.8 ps
-     - 174.3 to 203.5 ps (185.3), 29.2 ps
-     - 81.7 ps
+     - 262.1 to 360.5 ps (327.4), 98.4 ps
+     - 174.2 to 199.5 ps (178.3), 25.3 ps
+     - 52.0 ps
    * - FF
-     - 217.2 to 312.6 ps (257.4), 95.4 ps
-     - 137.4 to 162.8 ps (146.0), 25.3 ps
-     - 79.0 ps
+     - 208.5 to 288.7 ps (260.8), 80.2 ps
+     - 136.4 to 159.6 ps (140.4), 23.2 ps
+     - 48.0 ps
 
-Sign-off's port skew on release-4's layout, at the registers that meet the
-ports, is 53.7 ps for ``clk_sch`` (limit 55.6 ps) and 22.0 ps for
-``clk_dp`` at SS. The port budgets count from the mean arrival.
+Sign-off's port skew on release-6's layout, at the registers that meet the
+ports, is 53.2 ps for ``clk_sch`` (limit 55.6 ps) and 25.1 ps for
+``clk_dp`` at SS. The port budgets count from the mean arrival. Sign-off
+limits clock-pin slew to 60 ps at TT, which release-6 meets (52.0 ps).
 
 Resets
 ------
@@ -370,6 +372,10 @@ bump feed above, on the routed database of run full-1 (route-2 layout,
      - 9.4 mV, 1.34%, at ``u_pl0``
      - 12.8 mV, 1.83%, at ``u_pl1``
      - release-4
+   * - the same, ``make signoff`` from a clean checkout (56.3 mW at TT)
+     - 9.4 mV, 1.34%, at ``u_pl0``
+     - 12.8 mV, 1.83%, at ``u_pl1``
+     - release-6
 
 The worst point of each row is a payload memory in an east corner, which
 lies 50 to 62 um from the nearest ``VSS`` bump, because the checkerboard

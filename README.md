@@ -13,73 +13,71 @@ with the memory release that withdrew `fakeram_256x128`: the header data sits
 in four `fakeram_256x64`, the tags in one `fakeram7_256x34` and the payload in
 two `fakeregfile_128x64`.
 
-![Layout of run eco-5, routed](doc/layout.png)
+![Layout of run release-6, routed](doc/layout.png)
 
 The picture is drawn by `scripts/layout_picture.py` from the final database
-of run eco-5 (release-4b's route after the ECO stage of commit a6a5d3a, and
-the fill): standard cells in light blue, the seven memories in dark grey
-with their pin channels hatched in yellow, the bus column's fence in red,
-the pins in green and the 7.2 um M8 and M9 supply mesh in grey. `make
-final-picture` draws the same from any final database.
+of run release-6 (routed, after the ECO stage and the fill): standard cells
+in light blue, the seven memories in dark grey with their pin channels
+hatched in yellow, the bus column's fence in red, the pins in green and the
+7.2 um M8 and M9 supply mesh in grey. `make final-picture` draws the same
+from any final database.
 
-The design is **not signed off**, and release 1.0 is not made. The latest
-full `signoff` run (signoff 1.6d) is eco-5 (`runs/eco-5.rst`): release-4b's
-routed layout (release-3's placement and clock tree of commit acdad9b, the
-route stage of commit 3e3a967 and a cell moved by hand) after the ECO stage
-of commit a6a5d3a, finished and judged by `make signoff` of commit 2a91c6c.
-It is not a `make signoff` run from a clean checkout. It ended SIGNOFF
-FAIL with 23 checks passed: routing, DRC, LVS, hold, IR drop, power and
-every own check pass; the layout misses setup at SS by 106.1 ps, slew at
-SS at 9 pins and clock slew at TT at one pin, each a row in
-`signoff/pending` with its figure and cause; the other failed items ask
-for pending rows of 2a91c6c that nothing fails under any more, since
-removed. The flow at the head differs from eco-5's layout in the
-clock-tree balance and hold guard (commit a4965f3) and the route repair
-(each round in a session of its own, with cell moves), which a `make
-signoff` run from a clean checkout of commit c4bee48, release-6, started
-on 2026-12-25, is taking to the end (route repair of that commit).
+This is **release 1.0** (`doc/release.rst`). The design is **not signed
+off**. Run release-6 (`runs/release-6.rst`) is `make signoff` from a clean
+clone of commit c4bee48, in one invocation with no step by hand (4 h 03
+min); `signoff` 1.6d ended it SIGNOFF FAIL with 21 checks passed. The
+layout misses one item, setup of `clk_sch` at SS (-75.0 ps at 587
+endpoints), the one row left in `signoff/pending`; every other item of
+the layout passed, DRC, LVS, routing, hold, slew, clock slew and IR drop
+among them. The run's other failed items asked for the removal of pending
+rows of commit c4bee48 under which nothing failed any more; they are
+removed. The flow at the head differs from the run's commit in the route
+repair, the ECO stage's slew swap and DRT-1231 retry, and the GDS path
+split (commits 2f26984 to a887baa), none of which the run needed: its
+router ended with no marker, no net was over the slew limit, and its DEF
+had no wire of more than two points.
 
 ## Targets and results
 
-Figures are from the sign-off run of eco-5 (signoff 1.6d; layout of
-commits acdad9b, 3e3a967 and a6a5d3a, sign-off configuration of commit
-2a91c6c; `runs/eco-5.rst`), unless the row names another run. Release-4
-(`runs/release-4.rst`) is the one before, on the same placement and
-route. The second table gives the flow's own figures, which are estimates
-and no sign-off.
+Figures are from run release-6 (`make signoff` from a clean clone of
+commit c4bee48, signoff 1.6d; `runs/release-6.rst`), unless the row names
+another run. Eco-5 (`runs/eco-5.rst`, release-3's placement and tree) is
+the one before. The second table gives the flow's own figures, which are
+estimates and no sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_sch` setup | 900 MHz (1.111 ns), setup uncertainty 33 ps | **-106.1 ps** at SS, 686 of 21,102 endpoints, TNS -21.0 ns (the arbiter's pick into the queue's wait counts); +101.4 ps at TT, +188.7 ps at FF (release-4: -105.6 ps, 685 endpoints; full-1: -226.8 ps, 1,294 endpoints) | eco-5 |
-| `clk_dp` setup | 800 MHz (1.25 ns), setup uncertainty 38 ps | met in every mode and corner | eco-5 |
-| Hold, 8 ps uncertainty | not negative at any corner | passed: +5.1 ps at FF, +9.5 ps at TT, +14.6 ps at SS, after the ECO's 29 hold cells (release-4: -4.3 ps at FF, 9 endpoints; full-1: -12.1 ps) | eco-5 |
-| Slew and capacitance | Liberty's limits | **9 pins** over the 320 ps slew limit at SS (worst 343.4 ps at `_117065_/A`), none at TT and FF; no capacitance miss (full-1: 351 pins, one capacitance pin) | eco-5 |
-| Clock slew | at most 60 ps at every clock pin (sign-off's clocks check) | **81.7 ps** at TT at 1 of 10,234 pins, `u_size_pred.alloc_payload[98]` (full-1: 206 pins, 114.8 ps) | eco-5 |
-| Port skew | sign-off's clocks check | 53.7 ps at SS against 55.6 ps for `clk_sch`, 22.0 ps against 62.5 ps for `clk_dp` | eco-5 |
-| Port buffers | a buffer between every port and the logic | passed: no port meets logic without one (full-1: 11 ports) | eco-5 |
-| Power | measured on the sustained workload | 56.3 mW at TT (release-4: macros 40.2 mW, clock 6.7 mW, leakage 1.2 mW) | eco-5 |
-| Clock tree | insertion and skew at the register pins | `clk_sch` 362.2 to 508.8 ps at SS (skew 146.6 ps), 269.7 to 384.5 ps at TT; `clk_dp` 240.4 to 275.6 ps at SS (skew 35.2 ps); worst clock-pin slew 89.0 ps at SS, 81.7 ps at TT (`make clock-report`, extracted) | release-4b |
-| Sustained issue rate | 1 command per cycle | `bench_commands_per_cycle` 1.0 | release-4 (bench) |
-| Header hit to its queue | at most 6 cycles | `bench_hit_queue_cycles` 6 | release-4 (bench) |
-| Read-return bus latency | exactly 2 `clk_dp` cycles | `bench_bus_latency_cycles` 2 | release-4 (bench) |
-| Cells | about 50,000 planned | 91,032 placed without fill, 65,502 logic cells by sign-off's count, at `QUEUE_DEPTH` 96 (71,643 synthesized) | release-4 |
-| SLVT share | at most 35% of cells | 18.26% of 91,061 cells on the final database (own check), after the ECO swapped 4,328 cells | eco-5 |
-| Utilization | 52% at the floorplan, outline about 3:2 | 61.0% routed without fill, core 200.394 x 133.650 um | release-4 |
-| Static IR drop | 2.5% per rail | passed: 1.34% on `VDD`, 1.83% on `VSS` (full-1: 3.14% and 4.32%) | eco-5 |
-| Routing | no marker, no open or short | passed: 0 rule markers, 0 shorts, 0 of 91,811 signal nets open (release-4: 51,505 markers made by the old ECO stage's extraction, which dropped the router's patches, and one short) | eco-5 |
-| DRC | no class beyond a stock block's | passed: 258 rules, no marker; no database wire missing from the GDS (release-4: five rule classes and 10 M2 wires) | eco-5 |
-| LVS | layout equals netlist | passed: 0 shorts, 0 of 91,813 nets open (release-4: the short and the 10 M2 wires) | eco-5 |
-| Equivalence, RTL, gate-level bench, structure, crossings, grid, macros, corners | sign-off's checks | passed | eco-5 |
-| Coverage | 90% of lines and branches | passed (100% and 100%) | eco-5 |
-| Mutants | 85% of 30, 70% of 20 in control | passed (100% and 100%) | eco-5 |
-| Scan, four-state, SLVT, floorplan (own checks) | every chain shifts, no unknown control output after reset, SLVT at most 35%, outline | passed: 22 chains and 10,234 flops shifted on the final netlist, four-state run (RTL) clean, SLVT 18.26%, 13,679 floorplan checks | eco-5 (`make own-checks`) |
+| `clk_sch` setup | 900 MHz (1.111 ns), setup uncertainty 33 ps | **-75.0 ps** at SS, 587 of 21,102 endpoints, TNS -15.2 ns (the arbiter's pick into the queue's wait counts); +170.7 ps at TT, +234.3 ps at FF (eco-5: -106.1 ps, 686 endpoints; full-1: -226.8 ps, 1,294 endpoints) | release-6 |
+| `clk_dp` setup | 800 MHz (1.25 ns), setup uncertainty 38 ps | met in every mode and corner | release-6 |
+| Hold, 8 ps uncertainty | not negative at any corner | passed: +5.1 ps at FF, +9.6 ps at TT, +14.3 ps at SS (full-1: -12.1 ps) | release-6 |
+| Slew and capacitance | Liberty's limits | passed: worst slew 309.8 ps at SS against 320 ps, worst load 17.8 fF against 23.0 fF (eco-5: 9 slew pins; full-1: 351 pins, one capacitance pin) | release-6 |
+| Clock slew | at most 60 ps at every clock pin (sign-off's clocks check) | passed: 52.0 ps at TT, `u_size_pred.alloc_payload[98]` (eco-5: 81.7 ps at that pin; full-1: 206 pins, 114.8 ps) | release-6 |
+| Port skew | sign-off's clocks check | 53.2 ps at SS against 55.6 ps for `clk_sch`, 25.1 ps against 62.5 ps for `clk_dp` | release-6 |
+| Port buffers | a buffer between every port and the logic | passed: no port meets logic without one (full-1: 11 ports) | release-6 |
+| Power | measured on the sustained workload | 56.3 mW at TT (release-4: macros 40.2 mW, clock 6.7 mW, leakage 1.2 mW) | release-6 |
+| Clock tree | insertion and skew at the register pins | `clk_sch` 357.6 to 493.4 ps at SS (skew 135.8 ps), 262.1 to 360.5 ps at TT (98.4 ps); `clk_dp` 239.5 to 269.9 ps at SS (30.4 ps); worst clock-pin slew 61.9 ps at SS, 52.0 ps at TT (`make clock-report`, extracted) | release-6 |
+| Sustained issue rate | 1 command per cycle | `bench_commands_per_cycle` 1.0 | release-6 (bench) |
+| Header hit to its queue | at most 6 cycles | `bench_hit_queue_cycles` 6 | release-6 (bench) |
+| Read-return bus latency | exactly 2 `clk_dp` cycles | `bench_bus_latency_cycles` 2 | release-6 (bench) |
+| Cells | about 50,000 planned | 94,542 placed without fill (91,047 without taps and macros), 65,502 logic cells by sign-off's count, at `QUEUE_DEPTH` 96 (71,643 synthesized) | release-6 |
+| SLVT share | at most 35% of cells | 16.66% of 91,047 cells on the final database (own check), after the ECO swapped 3,497 cells | release-6 |
+| Utilization | 52% at the floorplan, outline about 3:2 | 61.0% routed without fill, core 200.394 x 133.650 um | release-6 |
+| Static IR drop | 2.5% per rail | passed: 1.34% on `VDD`, 1.83% on `VSS` (full-1: 3.14% and 4.32%) | release-6 |
+| Routing | no marker, no open or short | passed: 0 rule markers, 0 shorts, 0 of 91,797 signal nets open; the router ended with no marker after 28 iterations, no repair round needed (release-4: 51,505 markers and one short) | release-6 |
+| DRC | no class beyond a stock block's | passed: 258 rules, no class beyond a stock block's; no database wire missing from the GDS (release-4: five rule classes and 10 M2 wires) | release-6 |
+| LVS | layout equals netlist | passed: 0 shorts, 0 of 91,799 nets open | release-6 |
+| Equivalence, RTL, gate-level bench, structure, crossings, grid, macros, corners | sign-off's checks | passed | release-6 |
+| Coverage | 90% of lines and branches | passed (100% and 100%) | release-6 |
+| Mutants | 85% of 30, 70% of 20 in control | passed (100% and 100%) | release-6 |
+| Scan, four-state, SLVT, floorplan (own checks) | every chain shifts, no unknown control output after reset, SLVT at most 35%, outline | passed: 22 chains and 10,234 flops shifted on the final netlist, four-state run (RTL) clean, SLVT 16.66%, 13,679 floorplan checks | release-6 (`make own-checks`) |
 
 The flow's own figures (SS, fitted layer RC, `scan_en` at 0 for setup) of
 runs release-1 to release-4 and of the scratch runs cts-4 and grt-4
 (`runs/release-1.rst` to `runs/release-4.rst`). Release-1 and release-2
 placed the same database; release-2 adds the leaf balance after the tree
 and hold repair with the kit's delay cells (`runs/cts-2.rst`). Release-4
-routed release-3's tree. Cts-4 and grt-4 ran the clock-tree stage of
+routed release-3's tree. Release-6 is the clean-clone run of commit c4bee48
+(`runs/release-6.rst`). Cts-4 and grt-4 ran the clock-tree stage of
 commit a4965f3 (memory leaves balanced by their registers, hold guard) on
 release-3's placement, and its global route, and went no further.
 
@@ -100,6 +98,9 @@ release-3's placement, and its global route, and went no further.
 | routed and extracted, ECO stage, release-4 | -123.7 ps, 1,247 endpoints; -105.6 ps, 685 endpoints after 4,329 cells to SLVT | -4.3 ps at FF; the 29 hold cells not added (the ECO route crashed) | | |
 | clock tree, after repair, cts-4 | -26.4 ps, 279 endpoints, TNS -2.2 ns (pick into the wait counts) | -25.1 ps | `clk_sch` 359.2 to 486.8 ps, skew 127.5 ps | 93,927, 60.7%, SLVT 10.6% |
 | global route after repair, legalization and incremental routing, grt-4 | -36.4 ps, TNS -8.7 ns | -3.0 ps | | no overflow |
+| placement to global route, release-6 (clean clone of c4bee48) | the same as cts-4 and grt-4 to the last figure: -26.4 ps after the tree, -36.4 ps after repair at global route | -25.1 ps after the tree, -3.0 ps at global route | `clk_sch` 359.2 to 486.8 ps, skew 127.5 ps | 82,261 placed, 93,927 after the tree; no overflow |
+| detailed routing, release-6 | router markers 56,917, 23,071, 6,426 after iterations 0, 1 and 3, 76 after 14, 1 from 22 to 26, 0 after 27 (1 h 40 min, 21.0 GB peak); no repair round | | | |
+| routed and extracted, ECO stage, release-6 | -83.5 ps, 1,015 endpoints; -76.4 ps after 3,497 cells to SLVT; -75.0 ps, 587 endpoints after 21 hold cells | +5.1 ps at FF | | 94,542, 61.0% |
 
 No depth between 96 and 128 comes near the planned 50,000 placed cells (see
 `runs/synth-first.rst`), so `QUEUE_DEPTH` is 96, the nearest, and the plan
@@ -155,7 +156,12 @@ gain from more threads: on 12 threads it took 909 s with 216% of a core
 used, against 867 s on the flow's 8 in run release-2, so the flow keeps 8.
 
 Routing and the full sign-off run are outside CI: `make signoff` rebuilds
-every result and runs both. Run release-2 took 4 minutes for synthesis,
+every result and runs both. From a clean clone, run release-6 took 4 h 03
+min: 4 minutes to synthesis, 13 for global placement, 3 for placement, 35
+for the clock tree with its repairs, 136 for routing (100 of them in the
+router, 21.0 GB peak at eight threads), 23 for the ECO, about 12 for fill,
+GDS and views, 17 for the sign-off run and 2 for the own checks
+(`runs/release-6.rst`). Run release-2 took 4 minutes for synthesis,
 14 for global placement, 3 for placement, 62 for the clock tree with its
 repairs, about 47 for global routing with its repairs, and about 15 for
 each detailed-routing iteration (`runs/release-2.rst`).
@@ -211,6 +217,7 @@ block once per channel, four times, from the hand-off views
 - `doc/floorplan.rst`: outline, macro positions and reasons, pins, grid
 - `doc/integration.rst`: notes for chip integration
 - `doc/design_review.rst`: review findings and the tests that cover them
+- `doc/release.rst`: release 1.0, its run, verdict and open items
 - `doc/model_check.rst`: the Rumur models and what they found
 - `runs/`: the run table (`runs/runs.csv`) and the records of deciding runs
 
@@ -220,46 +227,35 @@ The RTL is frozen at commit 22bd719 (`QUEUE_DEPTH` 96, 22 scan chains).
 Closed: the specification, review table, Rumur models, reference model, RTL,
 testbench, constraints, synthesis, the floorplan with the fixed outline,
 scan, placement with port buffers, the layer RC fitted to the extraction
-(`runs/rc-1.rst`; the routed extraction of release-4 read -123.7 ps against
-the flow's -126.3 ps at global route, and the ECO stage's own figures
-equal sign-off's within 0.1 ps in eco-5), the 7.2 um supply mesh and its
-feed points (IR passed in release-4 and eco-5), port buffers, the ECO
-stage's hold cells, the hand-off view scripts, and the sign-off checks that
-eco-5 passed: design, bench, coverage, size, structure, placement, grid,
-equivalence, crossings, mutants, gate-level simulation, macros, LVS,
-parasitics, corners, power, DRC, IR, RTL, routing, exceptions, constraints
-and SDC, with hold and capacitance in the slack and electrical checks.
+(`runs/rc-1.rst`), the clock tree (clock-pin slew passed in release-6), the
+7.2 um supply mesh and its feed points, port buffers, routing (the router
+ended release-6 with no marker), the ECO stage and its hold cells, the
+hand-off views (`make views`, built and checked in release-6), and every
+sign-off item of the layout but setup: in release-6, design, bench,
+coverage, size, structure, placement, grid, equivalence, crossings,
+mutants, gate-level simulation, macros, LVS, parasitics, corners, power,
+DRC, IR, RTL, routing, exceptions, constraints and SDC passed, with hold,
+slew, capacitance, port buffers, clock slew and port skew.
 
-Open, each with its row in `signoff/pending` (figures of run eco-5):
+Open, with its row in `signoff/pending` (run release-6):
 
-- Setup of `clk_sch` at SS: -106.1 ps at 686 endpoints. The worst path
-  runs from `u_arbiter.pick_index[6]` through 29 cells into
-  `u_queue.g_entry[71].wait_count[5]`, whose clock leaf also clocks a
-  memory and was left out of the balance, so it arrives about 56 ps before
-  the launch. Commit a4965f3 balances such leaves by their registers and
-  keeps the hold repair's delay cells off setup-critical nets; on
-  release-3's placement that took setup after the tree from -92.0 to
-  -26.4 ps and at global route from -126.3 to -36.4 ps (runs cts-4 and
-  grt-4). Run release-6 (`make signoff` from a clean clone of commit
-  c4bee48) carries it to the end. An RTL change at the pick has not been
-  made; placed setup is 0.0 ps, so the issue's condition for it (placed
-  setup worse than -56 ps) is not met.
-- Slew: 9 pins over 320 ps at SS (worst 343.4 ps); clock slew: 81.7 ps at
-  TT at one register pin. Not yet read.
-- Routing convergence: in release-4 the router left one short
-  (`_043459_` to a `VDD` via stack on M3) that rerouting the net did not
-  clear, and a new session's router stopped on DRT-1231 at an untouched
-  pin. The route stage's repair now reroutes, after DRT-1231, the nets of
-  the pins it names and runs the router again, and its last two rounds
-  move the cell nearest each marker by 8 sites, as the move that cleared
-  the short by hand (`runs/release-4/move_fix.tcl`). In scratch run rr-1
-  on release-4's saved database, the second round (179 nets within 2 um)
-  met DRT-1231, retried with that pin's net and left no marker; the moves
-  were tried without routing (`runs/scratch-6.rst`). The ECO stage's
-  router run takes up DRT-1231 the same way.
-- Release 1.0 and its `make signoff` run from a clean checkout: run
-  release-6, started 2026-12-25 21:40 from commit c4bee48, whose route
-  stage still has the older repair in one session.
+- Setup of `clk_sch` at SS: -75.0 ps at 587 endpoints, TNS -15.2 ns.
+  Every failing path starts at `u_arbiter.pick_index`; 511 end in queue
+  wait counts and 76 in the candidate's position and burst registers. With
+  ideal clocks the worst data path alone, about 30 cells all SLVT already,
+  misses by 21.3 ps, and the capture clock arrives 56 ps before the
+  launch's (`runs/release-6/worst-path.txt`). The tree and the ECO cannot
+  close the data path; the RTL change at the pick described in issue 8
+  (the entry's conflict computed a cycle ahead, or the pick registered per
+  queue region and charged a cycle later) has not been made. Two trials
+  of a tighter clock balance (cts-7, cts-8) tightened the tree but ended
+  17 to 21 ps worse after the bounded repair, and were not kept
+  (`runs/scratch-6.rst`). The flow's global-route estimate (-36.4 ps after
+  repair) read 47 ps better than the routed extraction here; not yet
+  traced.
+- Release-6's DRC file holds markers of the classes that stock blocks
+  have (`runs/release-6/drc-classes.txt`), which sign-off's DRC check
+  accepts.
 
 Weaknesses that no check fails on:
 
@@ -303,11 +299,19 @@ Weaknesses that no check fails on:
   `runs/eco-5.rst`); their figures are not those of an unattended `make
   signoff`.
 - `make signoff` records the figures of its sign-off run in
-  `runs/signoff.csv` (commit 2a91c6c); the file now holds eco-5's.
+  `runs/signoff.csv` (commit 2a91c6c); the file now holds release-6's.
 - The GDS step splits DEF wires of three or more points into their
   segments (commit 2f26984), after release-4b's GDS lost 10 M2 slivers
-  that way; eco-5's DEF had no such wire, so the split has been tried only
-  on a small DEF.
+  that way; the DEFs of eco-5 and release-6 had no such wire, so the split
+  has been tried only on a small DEF.
+- The route repair's move rounds and DRT-1231 retry and the ECO stage's
+  slew swap came after release-6's commit and have not run in a `make
+  signoff`; release-6 needed none of them. Each was tried in scratch
+  (`runs/scratch-6.rst`, `runs/eco-5/slew-swap.txt`), the move rounds
+  without routing.
+- Runs repeat at the pinned thread counts: release-6 repeated the scratch
+  runs cts-4 and grt-4 to the last figure from a clean clone. Repeats at
+  other thread counts have not been compared.
 - Run release-3c showed that leaving the east pins packed does not cure
   the `cmd_ready` paths (-121.2 ps after the tree, against -92.0 ps spread),
   so the east pins stay spread as in release-3.
