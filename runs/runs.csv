@@ -56,3 +56,4 @@ ci-ea0a4fb,2026-12-25,ea0a4fb,CI,,,,,,,,,make ci on a clean clone: 13 steps pass
 eco-5-signoff,2026-12-25,2a91c6c,sign-off,-106.1,-20960,,5.1,,0,94556,61.0,make signoff from the finish stage on eco-5's 7_eco.odb in release-4b's clone: SIGNOFF FAIL; routing DRC LVS hold IR pass; setup 686 endpoints; slew 9 pins; clock slew 1 pin (runs/eco-5.rst)
 ci-7c9b280,2026-12-25,7c9b280,CI,,,,,,,,,make ci on a clean clone with an empty HOME: 13 steps passed in 1389 s beside release-6's detailed routing (README)
 release-6,2026-12-26,c4bee48,make signoff (clean clone),-75.0,-15230,,5.1,0,0,94542,61.0,first make signoff from a clean clone in one invocation (4 h 03 min): SIGNOFF FAIL; the layout misses setup only (587 endpoints); route clean after 28 router iterations with no repair; other failed items are pending rows to remove (runs/release-6.rst)
+ci-4180654,2026-12-26,4180654,CI,,,,,,,,,make ci on a clean clone with an empty HOME: 13 steps passed in 1131 s, release 1.0 commit (README)

@@ -147,6 +147,7 @@ it:
 | f9b3673 (lanes) | 1,356 s (22.6 min), 13 steps | release-4b's sign-off run and two sign-off routing checks |
 | ea0a4fb (lanes) | 1,143 s (19.1 min), 13 steps | the scratch ECO run eco-5, four to eight threads |
 | 7c9b280 (lanes) | 1,389 s (23.2 min), 13 steps | release-6's detailed routing, eight threads |
+| 4180654 (lanes) | 1,131 s (18.9 min), 13 steps | nothing else; the release 1.0 commit |
 
 In the last, synthesis took 244 s and the flow through global placement
 (`ci-flow`) 845 s, one after the other; beside them the function checks
