@@ -83,7 +83,18 @@ Read in scratch on the ECO's database and parasitics at SS
 
 The flow's global-route estimate after repair (-36.4 ps) read 47 ps better
 than the routed extraction (-83.5 ps) here, where release-4's read within
-3 ps; which nets of this path the estimate missed has not been read.
+3 ps. On the worst path itself, timed in one scratch session on the route
+stage's database, first on a fresh global route with the flow's layer RC
+and then with the ECO's extraction of the same database
+(``runs/release-6/gr-vs-extracted.txt``), the slack reads -22.3 ps
+against -81.9 ps: the data path is 55 ps longer extracted, the launch
+clock 7.6 ps earlier and the capture clock 11.6 ps earlier. Two stages
+hold 35 ps of the data path's difference, each the wire of a long
+broadcast net to the path's sink: ``net16678`` (driver ``wire16700``, 6
+sinks over 85.6 um) +18.7 ps and ``net16528`` (driver ``wire16550``, 6
+sinks over 66.2 um) +16.5 ps. The layer RC fitted in run rc-1 thus
+underestimates these long nets of the pick broadcast; their routed layers
+have not been read.
 
 What it changes
 ---------------

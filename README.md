@@ -252,8 +252,10 @@ Open, with its row in `signoff/pending` (run release-6):
   of a tighter clock balance (cts-7, cts-8) tightened the tree but ended
   17 to 21 ps worse after the bounded repair, and were not kept
   (`runs/scratch-6.rst`). The flow's global-route estimate (-36.4 ps after
-  repair) read 47 ps better than the routed extraction here; not yet
-  traced.
+  repair) read 47 ps better than the routed extraction here; on the worst
+  path, 35 ps of the gap are the wires of two long broadcast nets of the
+  pick (66 and 86 um, 6 sinks each), which the fitted layer RC
+  underestimates (`runs/release-6/gr-vs-extracted.txt`).
 - Release-6's DRC file holds markers of the classes that stock blocks
   have (`runs/release-6/drc-classes.txt`), which sign-off's DRC check
   accepts.
