@@ -268,6 +268,8 @@ module dsch #(
     wire                     pick_valid;
     wire [6:0]               pick_index;
     wire [3:0]               pick_last_burst;
+    wire [63:0]              pick_slot;
+    wire [31:0]              pick_position;
     wire [QUEUE_DEPTH-1:0]   entry_eligible;
     wire [QUEUE_DEPTH-1:0]   entry_aged;
     wire [QUEUE_DEPTH-1:0]   entry_row_hit;
@@ -325,8 +327,8 @@ module dsch #(
         .entry_row_hit    (entry_row_hit),
         .entry_master     (entry_master),
         .entry_last_burst (entry_last_burst),
-        .pick_valid       (pick_valid),
-        .pick_index       (pick_index),
+        .pick_slot        (pick_slot),
+        .pick_position    (pick_position),
         .cand_valid       (cand_valid),
         .cand_aged        (cand_aged),
         .cand_row_hit     (cand_row_hit),
@@ -352,7 +354,9 @@ module dsch #(
         .issue_ready     (issue_ready),
         .pick_valid      (pick_valid),
         .pick_index      (pick_index),
-        .pick_last_burst (pick_last_burst)
+        .pick_last_burst (pick_last_burst),
+        .pick_slot       (pick_slot),
+        .pick_position   (pick_position)
     );
 
     // Payload macros and issue

@@ -20,7 +20,9 @@ module dsch_arbiter (
 
     output reg            pick_valid,
     output reg  [6:0]     pick_index,
-    output reg  [3:0]     pick_last_burst
+    output reg  [3:0]     pick_last_burst,
+    output wire [63:0]    pick_slot,
+    output reg  [31:0]    pick_position
 );
 
     // Register the slack port
@@ -221,11 +223,23 @@ module dsch_arbiter (
             pick_valid <= fire;
     end
 
+    // The index and length load at every edge, because every user qualifies them with
+    // pick_valid. A load enable here would put them behind a clock gate, whose branch
+    // the tree clocks later than the queue and candidate registers that they drive.
     always @(posedge clk) begin
-        if (fire) begin
-            pick_index      <= winner_index;
-            pick_last_burst <= winner_last_burst;
-        end
+        pick_index      <= winner_index;
+        pick_last_burst <= winner_last_burst;
     end
+
+    // Decode the picked position for candidate selection
+    // With the picked slot (recent), it names the picked entry without a 7-bit
+    // compare per entry in the candidate stage.
+    always @(posedge clk) begin : decode_position
+        integer position;
+        for (position = 0; position < 32; position = position + 1)
+            pick_position[position] <= winner_index[6:2] == position[4:0];
+    end
+
+    assign pick_slot = recent;
 
 endmodule

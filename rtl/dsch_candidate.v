@@ -12,8 +12,8 @@ module dsch_candidate #(
     input  wire [4*QUEUE_DEPTH-1:0] entry_master,
     input  wire [4*QUEUE_DEPTH-1:0] entry_last_burst,
 
-    input  wire                     pick_valid,
-    input  wire [6:0]               pick_index,
+    input  wire [63:0]              pick_slot,
+    input  wire [31:0]              pick_position,
 
     output reg  [63:0]              cand_valid,
     output reg  [63:0]              cand_aged,
@@ -49,17 +49,6 @@ module dsch_candidate #(
             rotation <= rotation + 2'd1;
     end
 
-    // Drop the entry picked at the last edge
-    // C1 saw it before the pick, so without this its slot would offer it again at the next edge.
-    wire [QUEUE_DEPTH-1:0] picked;
-
-    genvar entry;
-    generate
-        for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : g_picked
-            assign picked[entry] = pick_valid && pick_index == entry;
-        end
-    endgenerate
-
     // Pad the entry vectors to 128
     wire [127:0] padded_aged;
     wire [127:0] padded_hit;
@@ -67,12 +56,13 @@ module dsch_candidate #(
     wire [511:0] padded_master;
     wire [511:0] padded_last_burst;
 
+    genvar entry;
     generate
         for (entry = 0; entry < 128; entry = entry + 1) begin : g_pad
             if (entry < QUEUE_DEPTH) begin : g_used
-                assign padded_aged[entry]                = class_aged[entry] & ~picked[entry];
-                assign padded_hit[entry]                 = class_hit[entry] & ~picked[entry];
-                assign padded_other[entry]               = class_other[entry] & ~picked[entry];
+                assign padded_aged[entry]                = class_aged[entry];
+                assign padded_hit[entry]                 = class_hit[entry];
+                assign padded_other[entry]               = class_other[entry];
                 assign padded_master[4*entry +: 4]       = entry_master[4*entry +: 4];
                 assign padded_last_burst[4*entry +: 4]   = entry_last_burst[4*entry +: 4];
             end else begin : g_unused
@@ -95,6 +85,7 @@ module dsch_candidate #(
             for (subset = 0; subset < 4; subset = subset + 1) begin : g_subset
                 localparam SLOT = 4 * master + subset;
 
+                reg [31:0] drop;
                 reg [31:0] aged;
                 reg [31:0] hit;
                 reg [31:0] request;
@@ -112,14 +103,21 @@ module dsch_candidate #(
                 integer    step;
 
                 always @* begin
+                    // Drop the entry picked at the last edge
+                    // C1 saw it before the pick, so without this its slot would offer it again at
+                    // the next edge. Only this slot can hold it: the picked slot names its master
+                    // and subset, and the decoded position names the entry within the subset.
+                    for (point = 0; point < 32; point = point + 1)
+                        drop[point] = pick_slot[SLOT] & pick_position[point];
+
                     for (point = 0; point < 32; point = point + 1) begin
-                        own          = padded_master[4*(4*point + subset) +: 4] == master;
+                        own          = padded_master[4*(4*point + subset) +: 4] == master && !drop[point];
                         aged[point]  = own & padded_aged[4*point + subset];
                         hit[point]   = own & padded_hit[4*point + subset];
                     end
 
                     for (point = 0; point < 32; point = point + 1) begin
-                        own            = padded_master[4*(4*point + subset) +: 4] == master;
+                        own            = padded_master[4*(4*point + subset) +: 4] == master && !drop[point];
                         request[point] = own & (padded_aged[4*point + subset]
                                        | (~|aged & (padded_hit[4*point + subset] | (~|hit & padded_other[4*point + subset]))));
                     end

@@ -211,7 +211,6 @@ module dsch_queue #(
     localparam GROUPS = (QUEUE_DEPTH + 7) / 8;
 
     wire [8*GROUPS-1:0] padded_conflict;
-    reg  [QUEUE_DEPTH-1:0] older_conflict;
     reg  [4*GROUPS-1:0] conflict_sum;
     reg                 previous_conflict;
 
@@ -239,7 +238,6 @@ module dsch_queue #(
 
     always @(posedge clk) begin
         if (early_valid) begin
-            older_conflict    <= early_conflict;
             conflict_sum      <= group_sum;
             previous_conflict <= alloc_valid && conflict(early_bank, early_row, early_column, early_last_column, early_write,
                                                          alloc_bank, alloc_row, alloc_column, alloc_last_column, alloc_write);
@@ -247,14 +245,14 @@ module dsch_queue #(
     end
 
     // Count the conflicts that the new entry must wait for
-    // The entry in the pick register was counted one cycle ago, but its release goes only to
-    // entries that are already queued, so it is taken off again here.
-    wire picked_conflict = |(older_conflict & pick_select);
+    // The entry in the pick register was counted one cycle ago. Its release reaches the
+    // entries one edge after the pick (see the release register below), when the new entry
+    // is already valid, so the new entry keeps that count and takes the release.
     reg [7:0] alloc_wait;
 
     always @* begin : count_conflicts
         integer group;
-        alloc_wait = {7'd0, previous_conflict} - {7'd0, picked_conflict};
+        alloc_wait = {7'd0, previous_conflict};
         for (group = 0; group < GROUPS; group = group + 1)
             alloc_wait = alloc_wait + {4'd0, conflict_sum[4*group +: 4]};
     end
@@ -287,6 +285,34 @@ module dsch_queue #(
         end
     end
 
+    // Register the release of the picked entry
+    // The picked entry's fields go to every entry one cycle after the pick, so the wide
+    // select of the picked entry and the compare in every entry take a cycle each. An entry
+    // that waits for the picked one becomes eligible one edge later than at the pick itself.
+    // The release goes to the entries valid in the cycle after the pick: the picked entry
+    // is no longer valid then, and an entry allocated at that edge has counted it.
+    reg        release_valid;
+    reg [3:0]  release_bank;
+    reg [17:0] release_row;
+    reg [4:0]  release_first_column;
+    reg [4:0]  release_last_column;
+    reg        release_write;
+
+    always @(posedge clk) begin
+        if (rst)
+            release_valid <= 1'b0;
+        else
+            release_valid <= pick_valid;
+    end
+
+    always @(posedge clk) begin
+        release_bank         <= picked_bank;
+        release_row          <= picked_row;
+        release_first_column <= picked_first_column;
+        release_last_column  <= picked_last_column;
+        release_write        <= picked_write;
+    end
+
     // Hold the tags of each entry
     generate
         for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : g_entry
@@ -306,8 +332,8 @@ module dsch_queue #(
             wire allocate = alloc_select[entry];
             wire queued   = valid && !pick_select[entry];
             wire refresh  = update_valid && update_bank == bank;
-            wire released = pick_valid && queued
-                         && conflict(picked_bank, picked_row, picked_first_column, picked_last_column, picked_write,
+            wire released = release_valid && valid
+                         && conflict(release_bank, release_row, release_first_column, release_last_column, release_write,
                                      bank, row, first_column, last_column, write);
 
             always @(posedge clk) begin
