@@ -59,10 +59,14 @@ not expect stops the search with an error.
      - S4 to an index from the free list
      - free
    * - pick
-     - arbiter to the entry, with the release of every younger
-       conflicting entry
+     - arbiter to the entry
      - queued with a wait count of zero, and no older conflicting entry
        queued
+   * - release
+     - release register to every queued entry that conflicts with the
+       picked one
+     - released entry picked, and every conflicting queued entry with a
+       wait count above zero
    * - payload read
      - issue stage to the head of its queue of picked entries
      - picked, and no older conflicting entry queued or picked
@@ -74,8 +78,11 @@ not expect stops the search with an error.
      - master without headroom
 
 Allocation takes any free index, which covers every subset pointer policy.
-A pick may leave its master without headroom, and only a slack report
-gives it back.
+It counts the older conflicting entries that are queued and the picked
+entries whose release has not been delivered, because that release will
+still reach the new entry. The release carries no age, and it reaches
+every queued entry that conflicts, as in the queue. A pick may leave its
+master without headroom, and only a slack report gives it back.
 
 .. list-table::
    :header-rows: 1
@@ -90,13 +97,15 @@ gives it back.
    * - The ranks of the entries in use give their acceptance order.
      - invariant
    * - The wait count of a queued entry equals the number of older
-       conflicting entries still queued.
+       conflicting entries that are still queued or whose release has not
+       been delivered.
      - invariant
    * - From every state the queue can drain and every index returns to
        the free list.
      - liveness
-   * - Conflicting groups are picked and read in acceptance order, and no
-       entry is picked or read twice.
+   * - Conflicting groups are picked and read in acceptance order, no
+       entry is picked or read twice, and no release reaches an entry
+       with a wait count of zero.
      - error in the message handlers
 
 Pick pipeline model
@@ -123,7 +132,7 @@ next state as another choice.
    * - Table
      - Written in cycle t from
    * - Entry tags (valid, master, write, length, rank, wait count)
-     - allocation at S4, pick and payload read
+     - allocation at S4, pick, release and payload read
    * - Per-master subset pointer
      - allocation, which takes the next subset from the pointer that has a
        free entry and moves the pointer past it
@@ -132,16 +141,35 @@ next state as another choice.
    * - C2 candidate
      - C1 of cycle t
    * - Last two picks
-     - the pick of cycle t and the one before
+     - the pick of cycle t and the one before. The last pick is the pick
+       register (``pick_valid``, ``pick_index``).
+   * - Release register (valid, write)
+     - the entry in the pick register in cycle t, that is, the pick of
+       cycle t-1. The picked entry's rank is kept with it for the
+       invariant only.
    * - Headroom per master
      - the charge of the pick in cycle t and the slack report of cycle t
    * - Payload read stage
      - the pick of cycle t, freed at the end of cycle t+1
 
 The pick in cycle t therefore sees candidates taken from the tags of cycle
-t-2. The entries picked in cycles t-1 and t-2 can still be among them and
-are skipped. An index freed at the end of a cycle can be allocated in the
-next cycle, because the free list has no bypass.
+t-2. The entries picked in cycles t-1 and t-2 can still be among them. The
+arbiter skips the slot picked in cycle t-1 (``pick_slot``), and C2 drops
+the entry picked in cycle t-2 from its slot (``pick_slot`` and
+``pick_position``). With one entry per subset both come down to skipping
+the index, which the model does. An index freed at the end of a cycle can
+be allocated in the next cycle, because the free list has no bypass.
+
+A pick in cycle t is in the pick register in cycle t+1, where its entry is
+no longer queued, and in the release register in cycle t+2. The release is
+applied at the end of cycle t+2 to every entry valid in that cycle, that
+is, every queued entry and the one in the pick register, with no age
+compare. Allocation in cycle t counts every conflicting entry valid in
+cycle t. These are the queued entries, the one picked in cycle t among
+them, and the entry in the pick register. The releases of both picks reach
+the new entry, which is valid from cycle t+1. The entry picked in cycle
+t-2 is in the release register in cycle t. It is not counted, and its
+release is applied before the new entry is valid.
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +189,13 @@ next cycle, because the free list has no bypass.
    * - A master that is eligible, not stalled, and has candidates in three
        or more subsets in C2 is picked in that cycle.
      - error in the cycle
+   * - A release never reaches an entry with a wait count of zero, which
+       is the queue's own assertion.
+     - error in the cycle
    * - The wait count of a queued entry equals the number of older
-       conflicting entries still queued.
+       conflicting entries whose release has not reached it. These are the
+       entries still queued, the entry in the pick register and the entry
+       in the release register.
      - invariant
    * - From every state the queue can drain.
      - liveness
@@ -178,22 +211,24 @@ Results
      - Rules fired
      - Time
    * - ``entry_life``
-     - 169,848
-     - 554,604
-     - 7 s, complete
+     - 538,296
+     - 1,829,580
+     - 10 s, complete
    * - ``pick_pipeline``
-     - 189,120
-     - 2,021,877
-     - 48 s, complete
+     - 287,864
+     - 3,011,391
+     - 73 s, complete
 
-Both ran with 4 threads, and the figures are the last lines that the
-verifiers printed. Both searches completed with ``No error found``, and
-the whole of ``make model``, the five fault copies included, took 67 s.
-About 11 s of the pick pipeline run is the search. The rest is the
-verifier's final liveness pass, which runs on one thread and expands every
-state again until the queue is shown to drain from each. Each fault copy
-of the pick pipeline model stops with its message in less than one second,
-after 76 to 218 states.
+The figures come from ``make model`` at commit 9ea7c7a, plus this change,
+with 4 threads, and are the last lines that the verifiers printed. Both
+searches completed with ``No error found``, and the whole of
+``make model``, the six fault copies included, took 102 s. About 14 s of
+the pick pipeline run is the search. The rest is the verifier's final
+liveness pass, which runs on one thread and expands every state again
+until the queue is shown to drain from each. Each fault copy stops with
+its message in less than one second, after 126 to 282 states for the pick
+pipeline model and 786 and 19,325 states for the entry life model. These
+counts change from run to run with the order of the threads.
 
 What the models leave out
 -------------------------
@@ -202,6 +237,10 @@ What the models leave out
   banks or rows never conflict. The candidate stages are left to the pick
   pipeline model. A model with four entries, two banks and the candidate
   slots ran for more than five minutes and was cut down to this size.
+* The entry life model delivers the release of a picked entry before its
+  payload read. The queue can read the payload first, but the payload read
+  changes no wait count, and the index returns to the free list only after
+  the release.
 * The pick pipeline model has one bank, which is always ready, and sends
   only the three request kinds above. A group whose bank is not ready is
   only kept out of C1, as a group that waits is, and conflicting groups
@@ -243,17 +282,26 @@ Decisions that the specification must state
 * A group waits for every older conflicting group. A single wait bit with
   the index of one older entry is not enough (see the first
   counterexample), so each entry keeps a count of the older conflicting
-  entries still queued. The count is taken at allocation and decremented
-  at each pick of a conflicting older entry.
-* The wait ends at the pick of the older group, not at its payload read.
-  This holds because the issue stage emits groups in pick order.
-* At allocation the count leaves out an entry that is picked in the same
-  cycle, because that pick's release does not reach an entry that is not
-  yet valid.
+  entries not yet released. The count is taken at allocation and
+  decremented at each release of a conflicting older entry.
+* The wait ends when the release of the older group is applied, two edges
+  after its pick is registered, not at its payload read. This holds
+  because the issue stage emits groups in pick order.
+* The release goes to every valid entry that conflicts, with no age
+  compare. Every older conflicting entry has been picked and cleared by
+  then, so only younger entries match.
+* At allocation the count includes the entry in the pick register, because
+  its release comes one cycle later and reaches the new entry. Taking it
+  off the count leaves the count one short (see the fourth
+  counterexample). The entry picked in the early-compare cycle is left
+  out, because its release reaches only the entries valid before the new
+  one.
 * The free list takes an index back only after its payload read, and
   allocation does not bypass an index freed in the same cycle.
 * The skip of candidates picked in the last two cycles matches the two
-  candidate stages exactly. A skip of one cycle picks an entry twice.
+  candidate stages exactly. The arbiter skips the slot of the last pick,
+  and C2 drops the pick before it. Without that drop an entry is picked
+  twice.
 * Each master has its own subset pointer, which moves one subset past the
   subset that it last allocated into. When that subset has no free entry,
   allocation takes the next subset that has one.
@@ -298,14 +346,26 @@ case for the top-level testbench.
      - Send single requests of one master with a budget of 1 and a slack
        report in every second cycle. Each request must produce its group
        exactly once.
-   * - Allocation counts an entry picked in the same cycle
-       (``ALLOCATION_SEES_PICK``)
-     - A read is queued and picked in the cycle in which a write of the
-       same bank and row is allocated. The write counts the read, the read's
-       release misses it, and the write waits for ever.
-     - Send a read and, in a later cycle timed to meet its pick, a write
-       of the same bank, row and columns. Sweep the gap between them over
-       the accept-to-pick latency. The write must issue.
+   * - Allocation leaves out the entry in the pick register
+       (``ALLOCATION_SKIPS_PICK``)
+     - A read is queued and picked. In the next cycle, while the read is in
+       the pick register, a write of the same bank and row is allocated
+       and does not count it. The read's release reaches the write one
+       cycle later, so the write's count is one below the entries that it
+       waits for. With no other older read the count falls below zero at
+       the release, and behind a second read the write can be picked
+       before that read.
+     - Send one or two reads and, in a later cycle timed to meet the pick
+       of the last one, a write of the same bank, row and columns. Sweep
+       the gap over the accept-to-pick latency. The write must issue, and
+       only after every command of the reads.
+   * - Release without the release register (``RELEASE_AT_PICK``)
+     - Three reads are queued and the first is picked. In the next cycle a
+       write of the same bank and row is allocated and counts all three.
+       The first read's release is applied at the end of that cycle to the
+       entries queued then, which do not yet include the write, and the
+       write waits for ever.
+     - The same sweep as for the previous fault. The write must issue.
    * - Headroom floor of 15 bursts (``CHECK_STATED_FLOOR``)
      - A two-burst group is picked in the cycle of a slack report of 0 for
        its master, and the headroom becomes minus 2, the whole group.

@@ -304,10 +304,16 @@ issue in the order of acceptance. All other pairs may issue in any order.
 From the S3 register the new request is compared with every queued entry
 that is not being picked in that cycle, and with the request one stage ahead
 of it in S4, and S4 registers the result. At allocation the entry's
-``wait_count`` is loaded with the number of these conflicts, less any
-conflicting entry picked in the allocation cycle. Each later pick of a
-conflicting older entry decrements it. An entry becomes a candidate only at
-a count of zero. A count, rather than the index of one older entry, is
+``wait_count`` is loaded with the number of these conflicts. Each later pick
+of a conflicting older entry decrements it, one cycle after the pick: the
+picked entry's bank, row, columns and write bit are registered in a release
+register at the edge after the pick, and every valid entry compares its own
+tags with that register and decrements its count at the following edge. An
+entry picked in the allocation cycle is therefore counted, and its release
+reaches the new entry, which is valid by then. The release register keeps
+the 96-way select of the picked entry's fields and the compare in every
+entry in separate cycles, because together they did not fit one period. An
+entry becomes a candidate only at a count of zero. A count, rather than the index of one older entry, is
 needed because a write can conflict with several older reads (reads of
 columns 0 to 3 and 4 to 7, then a write of 0 to 7). Picks are issued in pick
 order and each group's commands are taken back to back, so every command of
@@ -344,7 +350,7 @@ The pick runs in one cycle, and the next pick must see its charge. Each
 cycle the arbiter does the following:
 
 #. Each master offers one candidate among its slots that were not picked at
-   either of the last two edges. Aged slots come first, then row hits, then
+   the last edge. Aged slots come first, then row hits, then
    the others, with a rotating slot priority. A master offers only while it
    is eligible, that is, while its headroom is above zero.
 #. Among the offering masters the pick takes aged offers first, then row
@@ -371,15 +377,18 @@ the round-robin turn. Three choices keep the 16-to-1 arithmetic out of it.
   length multiplexer and no subtraction after the grant.
 * Eligibility is a registered bit written with the headroom, so no compare
   sits in front of the offer.
-* A pick registered at edge k leaves the class registers at k+1 and the
-  candidates at k+2, so the candidates are stale for the picks at k+1 and
-  k+2. The two-cycle skip (``recent_first`` and ``recent_second``) hides the
-  stale slot instead of waiting for it, so the loop does not pass through
-  candidate selection.
+* A pick registered at edge k leaves the class registers at k+1, so the
+  candidates registered at k, and the class registers that C2 reads in the
+  cycle after k, still hold the picked entry. The arbiter skips the slot
+  picked at the last edge (``pick_slot``), and C2 drops the picked entry from
+  that slot, named by ``pick_slot`` and the one-hot ``pick_position`` that
+  the arbiter registers with the pick. The candidates registered at k+1 are
+  then fresh, and the loop does not pass through candidate selection.
 
 A single master alone is picked in every cycle while it has candidates in
-three subsets, because each picked slot is skipped for two edges and the
-per-master subset pointer spreads its entries over all four. Groups of one
+three subsets, because each picked slot is skipped for one edge only and the
+per-master subset pointer spreads its entries over all four. The pick
+pipeline model checks this bound. Groups of one
 burst from one master therefore still issue one command per cycle.
 
 Headroom

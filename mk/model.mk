@@ -10,7 +10,8 @@ MODEL_FAULTS_entry_life := \
   FREE_AT_PICK:free_index_is_not_in_use
 MODEL_FAULTS_pick_pipeline := \
   SKIP_ONE_CYCLE:entry_picked_twice \
-  ALLOCATION_SEES_PICK:wait_counts_every_older_conflicting_entry \
+  ALLOCATION_SKIPS_PICK:wait_counts_every_older_conflicting_entry_not_yet_released \
+  RELEASE_AT_PICK:wait_counts_every_older_conflicting_entry_not_yet_released \
   CHECK_STATED_FLOOR:headroom_below_zero_by_less_than_the_longest_group
 
 MODELS := entry_life pick_pipeline

@@ -31,6 +31,7 @@ var
   entry : array [Index] of Tag;
   free_list : array [Index] of boolean;
   free_message : array [Index] of boolean;
+  release_message : array [Index] of boolean;
   fifo : array [Index] of Index;
   fifo_count : Count;
   eligible : array [Master] of boolean;
@@ -54,12 +55,18 @@ begin
        & Conflict(i, j);
 end;
 
+function Unreleased(j : Index; i : Index) : boolean;
+begin
+  return OlderConflict(j, i)
+       | (release_message[j] & entry[j].rank < entry[i].rank & Conflict(i, j));
+end;
+
 function OlderCount(i : Index) : Count;
 var count : Count;
 begin
   count := 0;
   for j : Index do
-    if OlderConflict(j, i) then
+    if Unreleased(j, i) then
       count := count + 1;
     end;
   end;
@@ -90,6 +97,7 @@ begin
     ClearEntry(i);
     free_list[i] := true;
     free_message[i] := false;
+    release_message[i] := false;
     undefine fifo[i];
   end;
   for m : Master do
@@ -119,10 +127,12 @@ ruleset m : Master; span : Span; write : boolean; k : Index do
     entry[k].write := write;
 
     -- count older conflicting entries
+    -- A picked entry whose release is still on its way is counted, because
+    -- that release will reach the new entry.
     entry[k].wait := 0;
     youngest := ENTRIES;
     for j : Index do
-      if OlderConflict(j, k) then
+      if Unreleased(j, k) then
         entry[k].wait := entry[k].wait + 1;
         if youngest = ENTRIES then
           youngest := j;
@@ -157,21 +167,8 @@ ruleset m : Master; i : Index; exhausted : boolean do
       end;
     end;
 
-    -- release younger conflicting entries
-    for j : Index do
-      if j != i & entry[j].phase = QUEUED & Conflict(i, j) & entry[j].rank > entry[i].rank then
-        if SINGLE_WAIT_INDEX then
-          if entry[j].wait = 1 & entry[j].waitfor = i then
-            entry[j].wait := 0;
-            undefine entry[j].waitfor;
-          end;
-        else
-          entry[j].wait := entry[j].wait - 1;
-        end;
-      end;
-    end;
-
     entry[i].phase := PICKED;
+    release_message[i] := true;
     fifo[fifo_count] := i;
     fifo_count := fifo_count + 1;
     if FREE_AT_PICK then
@@ -183,9 +180,42 @@ ruleset m : Master; i : Index; exhausted : boolean do
   end;
 end;
 
+-- Release the entries that wait for a picked one
+-- Every queued entry that conflicts is released, with no age compare, as
+-- in the queue.
+ruleset i : Index do
+  rule "release"
+    release_message[i]
+  ==>
+  begin
+    if entry[i].phase != PICKED then
+      error "release of an entry not picked";
+    end;
+    for j : Index do
+      if j != i & entry[j].phase = QUEUED & Conflict(i, j) then
+        if SINGLE_WAIT_INDEX then
+          if entry[j].wait = 1 & entry[j].waitfor = i then
+            entry[j].wait := 0;
+            undefine entry[j].waitfor;
+          end;
+        else
+          if entry[j].wait = 0 then
+            error "release of an entry that does not wait";
+          end;
+          entry[j].wait := entry[j].wait - 1;
+        end;
+      end;
+    end;
+    release_message[i] := false;
+  end;
+end;
+
 -- Read the payload for issue
+-- The release goes first. In the queue the payload read can come first,
+-- but it changes no wait count, and the index returns to the free list
+-- only after the release.
 rule "payload read"
-  fifo_count > 0
+  fifo_count > 0 & !release_message[fifo[0]]
 ==>
 var i : Index;
 begin
@@ -273,7 +303,7 @@ invariant "ranks give the acceptance order"
          end)
   end;
 
-invariant "wait counts every older conflicting entry"
+invariant "wait counts every older conflicting entry not yet released"
   SINGLE_WAIT_INDEX
   | forall i : Index do
       entry[i].phase = QUEUED ->

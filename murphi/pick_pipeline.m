@@ -10,7 +10,8 @@ const
 
   -- Set by make model to run the known faults
   SKIP_ONE_CYCLE : false;
-  ALLOCATION_SEES_PICK : false;
+  ALLOCATION_SKIPS_PICK : false;
+  RELEASE_AT_PICK : false;
   CHECK_STATED_FLOOR : false;
 
 type
@@ -53,6 +54,15 @@ type
     index : Index;
   end;
 
+  -- The rank is kept for the invariant only. It is the picked entry's rank
+  -- before its payload read closed the ranks, so an entry still in use is
+  -- younger exactly when its rank is at least this one.
+  Release : record
+    valid : boolean;
+    write : boolean;
+    rank : Index;
+  end;
+
 var
   entry : array [Index] of Tag;
   pointer : array [Master] of Subset;
@@ -60,6 +70,7 @@ var
   c2 : array [Master] of array [Subset] of Candidate;
   picked1 : Recent;
   picked2 : Recent;
+  release : Release;
   headroom : array [Master] of Headroom;
   ledger : array [Master] of Headroom;
   payload_read : Recent;
@@ -101,14 +112,17 @@ begin
   return 0;
 end;
 
-function OlderCount(i : Index) : Count;
+function Unreleased(i : Index) : Count;
 var count : Count;
 begin
   count := 0;
   for j : Index do
-    if j != i & entry[j].phase = QUEUED & entry[j].rank < entry[i].rank & Conflict(j, i) then
+    if j != i & entry[j].phase != FREE & entry[j].rank < entry[i].rank & Conflict(j, i) then
       count := count + 1;
     end;
+  end;
+  if release.valid & release.rank <= entry[i].rank & (release.write | entry[i].write) then
+    count := count + 1;
   end;
   return count;
 end;
@@ -133,6 +147,20 @@ begin
   r.valid := false;
 end;
 
+procedure ClearRelease(var r : Release);
+begin
+  undefine r;
+  r.valid := false;
+end;
+
+procedure Decrement(j : Index);
+begin
+  if entry[j].wait = 0 then
+    error "release of an entry that does not wait";
+  end;
+  entry[j].wait := entry[j].wait - 1;
+end;
+
 startstate "reset"
 begin
   for i : Index do
@@ -151,6 +179,7 @@ begin
   end;
   ClearRecent(picked1);
   ClearRecent(picked2);
+  ClearRelease(release);
   ClearRecent(payload_read);
   sequencer_busy := false;
   any_offer := false;
@@ -269,21 +298,31 @@ ruleset request : Request; report : Report; choice : Choice do
     -- hold the arbiter for the second burst
     sequencer_busy := pick.valid & entry[pick.index].length > 1;
 
-    -- read the payload and free the index
-    if payload_read.valid then
-      if entry[payload_read.index].phase != PICKED then
-        error "payload read of an entry not picked";
-      end;
-      for j : Index do
-        if entry[j].phase != FREE & entry[j].rank > entry[payload_read.index].rank then
-          entry[j].rank := entry[j].rank - 1;
+    -- apply the release register
+    -- Every valid entry that conflicts is decremented, with no age compare,
+    -- as in the queue. Valid entries are the queued ones and the one in the
+    -- pick register.
+    if RELEASE_AT_PICK then
+      if picked1.valid then
+        for j : Index do
+          if entry[j].phase = QUEUED & Conflict(j, picked1.index) then
+            Decrement(j);
+          end;
         end;
       end;
-      undefine entry[payload_read.index];
-      entry[payload_read.index].phase := FREE;
+    elsif release.valid then
+      for j : Index do
+        if entry[j].phase != FREE & (entry[j].write | release.write) then
+          Decrement(j);
+        end;
+      end;
     end;
 
-    -- allocate at S4 against the current tags
+    -- allocate at S4
+    -- The count covers every entry valid in this cycle, which is every entry
+    -- queued in the early-compare cycle plus the previous allocation. The
+    -- entry in the pick register is among them, and its release reaches the
+    -- new entry next cycle.
     found := false;
     if request > 0 then
       if request <= 2 then
@@ -295,8 +334,7 @@ ruleset request : Request; report : Report; choice : Choice do
       for step : Subset do
         if !found then
           for i : Index do
-            if !found & SubsetOf(i) = s & entry[i].phase = FREE
-               & !(payload_read.valid & payload_read.index = i) then
+            if !found & SubsetOf(i) = s & entry[i].phase = FREE then
               found := true;
               k := i;
             end;
@@ -317,22 +355,39 @@ ruleset request : Request; report : Report; choice : Choice do
       end;
       entry[k].wait := 0;
       for j : Index do
-        if j != k & entry[j].phase = QUEUED & Conflict(j, k)
-           & (ALLOCATION_SEES_PICK | !(pick.valid & pick.index = j)) then
+        if j != k & entry[j].phase != FREE & Conflict(j, k)
+           & !(ALLOCATION_SKIPS_PICK & entry[j].phase = PICKED) then
           entry[k].wait := entry[k].wait + 1;
         end;
       end;
     end;
 
-    -- clear the picked entry and release younger ones
-    if pick.valid then
-      entry[pick.index].phase := PICKED;
+    -- load the release register
+    if picked1.valid & !RELEASE_AT_PICK then
+      release.valid := true;
+      release.write := entry[picked1.index].write;
+      release.rank := entry[picked1.index].rank;
+    else
+      ClearRelease(release);
+    end;
+
+    -- read the payload and free the index
+    if payload_read.valid then
+      if entry[payload_read.index].phase != PICKED then
+        error "payload read of an entry not picked";
+      end;
       for j : Index do
-        if entry[j].phase = QUEUED & Conflict(j, pick.index)
-           & entry[j].rank > entry[pick.index].rank then
-          entry[j].wait := entry[j].wait - 1;
+        if entry[j].phase != FREE & entry[j].rank > entry[payload_read.index].rank then
+          entry[j].rank := entry[j].rank - 1;
         end;
       end;
+      undefine entry[payload_read.index];
+      entry[payload_read.index].phase := FREE;
+    end;
+
+    -- clear the picked entry
+    if pick.valid then
+      entry[pick.index].phase := PICKED;
     end;
 
     -- write the new tag
@@ -363,10 +418,10 @@ end;
 invariant "headroom follows the picks and reports"
   forall m : Master do headroom[m] = ledger[m] end;
 
-invariant "wait counts every older conflicting entry"
+invariant "wait counts every older conflicting entry not yet released"
   forall i : Index do
       entry[i].phase = QUEUED ->
-        entry[i].wait = OlderCount(i)
+        entry[i].wait = Unreleased(i)
     end;
 
 invariant "headroom below zero by less than the longest group"
