@@ -1040,6 +1040,12 @@ def scenario_ordering(run):
     run.idle(200)
 
 
+# The entry sweeps are sized for a queue of 96 entries, so that each position of each
+# subset is used. A deeper queue still passes them but leaves its upper entries out.
+SWEPT_ENTRIES = 96
+SWEPT_POSITIONS = SWEPT_ENTRIES // 4
+
+
 def scenario_backpressure(run):
     rng = run.rng
     run.bus(BUS_RANDOM, 128)
@@ -1084,6 +1090,16 @@ def scenario_backpressure(run):
     run.idle(300)
 
 
+# Aged probes against row hit streams
+# The released probes take the port one burst per cycle ahead of every younger row hit,
+# so the last one starts 55 edges after the first. The other 33 edges of the bound cover
+# the report reaching the ledger, the pick pipeline and stream groups picked earlier.
+AGE_EDGES = 128
+PROBED_MASTERS = 14
+STREAM_REQUESTS = 90
+RELEASE_BOUND = 4 * PROBED_MASTERS + 32
+
+
 def scenario_aged(run):
     rng = run.rng
     run.bus(BUS_RANDOM, 64)
@@ -1111,6 +1127,48 @@ def scenario_aged(run):
             run.idle(1)
     run.idle(400)
 
+    # Age row misses of 14 held masters, then release them against row hit streams
+    # Four probes of one master sent back to back take the next free position in every
+    # subset, so the masters stack up one position each. Turning the order over 16 turns
+    # puts every master at each of the 14 positions, and fillers of bank 3, held out by
+    # its ready bit, lift the second sweep to the upper positions.
+    for base in (0, SWEPT_POSITIONS - PROBED_MASTERS):
+        for turn in range(16):
+            order = [(turn + index) % 16 for index in range(16)]
+            probed = order[:PROBED_MASTERS]
+            streams = order[PROBED_MASTERS:]
+            run.drain()
+            run.phase(2 if base == 0 else 3, need_p=len(run.p))
+            run.sync(run.slack(full_slack(probed)))
+            run.idle(4)
+
+            # Fill the lower positions of every subset
+            if base:
+                run.sync(run.bank(3, None, ready=0xFFFF & ~(1 << 3)))
+                run.idle(4)
+                for index in range(4 * base):
+                    run.plain(False, streams[0], 3, rng.getrandbits(18), rng.randrange(0, 32), 1)
+
+            # Queue the probes and let them age
+            for position, master in enumerate(probed):
+                for index in range(4):
+                    run.plain(False, master, 4 + (4 * position + index) % 12, rng.getrandbits(18),
+                              rng.randrange(0, 32), 1)
+            aged_by = run.idle(AGE_EDGES + 16)
+
+            # Release the probes behind a head start of the streams
+            # Markers run one per edge after the report, so each one is shortened by its
+            # place to give every probe the same deadline.
+            run.slack(full_slack(), gap=24, need_p=aged_by + 1)
+            for index, master in enumerate(probed):
+                run.mark(M_DEADLINE, master, RELEASE_BOUND - 1 - index, need_p=aged_by + 1)
+            for index in range(STREAM_REQUESTS):
+                bank = index % 2
+                run.plain(False, streams[bank], bank, hit_rows[bank], rng.randrange(0, 29), 4,
+                          gap=2)
+            if base:
+                run.bank(3, None, need_p=len(run.p))
+            run.idle(40)
 
 
 def scenario_rowhits(run):
@@ -1325,12 +1383,6 @@ def scenario_traces(run):
         run.idle(60)
         run.slack(full_slack(), need_p=len(run.p))
         run.idle(4)
-
-
-# The entry sweeps are sized for a queue of 96 entries, so that each position of each
-# subset is used. A deeper queue still passes them but leaves its upper entries out.
-SWEPT_ENTRIES = 96
-SWEPT_POSITIONS = SWEPT_ENTRIES // 4
 
 
 def scenario_entries(run):
