@@ -142,3 +142,74 @@ written, and each names the test or run that covers it. Bench runs are the
      - Column plus uncompressed length must not exceed 32 (RTL assertion at
        ingress), so groups never wrap.
      - ``test=ordering``: groups that end exactly at column 31.
+
+Review of the release register
+------------------------------
+
+The pick was split into two cycles to close setup of ``clk_sch`` (commit
+9ea7c7a). The picked entry's fields go to a release register, and the
+entries compare and decrement one cycle after the pick. The allocation no
+longer takes off the pick of its own cycle. ``pick_index`` and
+``pick_last_burst`` load at every edge, and the candidate stage drops the
+picked entry by the picked slot and a registered one-hot of its position.
+One reviewer with no part in the change got only the requirements, the plan
+and the change. The reviewer worked the cases by hand and ran the queue,
+candidate and arbiter in a scratch harness outside the project, against a
+reference wait count per entry and against the RTL before the change. No
+functional fault was found. Picks were identical to the old RTL at depths
+96 and 128, a single master's one-burst groups issued at 1.0 per cycle, and
+wait counts reached 127 and 95 without wrapping. A chain of dependent
+groups now issues one group every 5 cycles instead of 4. No requirement
+bounds that rate, because such groups are serial under the ordering rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - ``recent`` is state of the select-and-charge loop and launches its
+       deepest path. Exported as ``pick_slot``, it also drives 32 gates
+       of each slot's drop in the candidate stage, 2,048 loads in all.
+       A copy of the register would be merged by synthesis.
+     - medium (timing risk)
+     - None in the RTL. The placer and repair buffer the fanout. If the
+       loop loses its slack, drive the drop from a one-hot of the picked
+       master and subset instead, registers that cannot merge with
+       ``recent``.
+     - Run release-7's worst paths, including those that start at
+       ``u_arbiter.recent`` (``runs/release-7.rst``).
+   * - P2
+     - The change alters the pipeline that the Rumur model steps. With
+       the old subtraction kept beside the new release, an entry
+       allocated in the cycle of a conflicting older pick counts one wait
+       too few, the "released below zero" assertion fires and the queue
+       locks.
+     - low
+     - The pick pipeline and entry life models carry the release register
+       and the new count (commit 0f12090).
+     - ``make model``: faults ``ALLOCATION_SKIPS_PICK`` and
+       ``RELEASE_AT_PICK`` found by the wait-count invariant.
+       ``test=ordering``: a pick of a read met by the allocation of a
+       conflicting request.
+   * - O1
+     - ``pick_index`` and ``pick_last_burst`` now change in every cycle.
+       If the issue stage read them after the pick cycle, the later
+       bursts of a group would carry another entry's payload and its
+       credit would return the wrong index.
+     - high if it fails
+     - The issue stage was read. Its hold register loads them only with
+       ``pick_valid``, and the payload read and the read register take
+       them only in a cycle with ``pick_valid`` and no held pick.
+     - Every bench run compares each command's payload and length. A
+       bench that forces both outputs to random values while
+       ``pick_valid`` is low, which the reviewer proposed, was not
+       written, because the bench drives only the ports.
+
+The reviewer did not read the issue stage, the bench or the models, and
+checked no timing with the kit's libraries. Outside the change, the last
+column is computed in 5 bits, which case S6 covers.
