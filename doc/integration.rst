@@ -114,10 +114,9 @@ must run while their resets are asserted, because every register of the
 block resets synchronously.
 
 Insertion delay and skew at the register pins, measured by ``make
-clock-report`` on the extracted final database of run release-6, the
-clean-checkout run of release 1.0, after its ``make signoff``
-(``runs/release-6/clock-report.txt``). This layout is not signed off (its
-setup at SS misses); the figures will move with the flow's next tree.
+clock-report`` on the extracted final database of run release-7, the
+clean-checkout run of release 1.1, after its ``make signoff``
+(``runs/release-7/clock-report.txt``). This layout is signed off.
 
 .. list-table::
    :header-rows: 1
@@ -127,22 +126,22 @@ setup at SS misses); the figures will move with the flow's next tree.
      - ``clk_dp`` insertion (mean), skew
      - Worst clock-pin slew, ``clk_sch``
    * - SS
-     - 357.6 to 493.4 ps (444.9), 135.8 ps
-     - 239.5 to 269.9 ps (246.4), 30.4 ps
-     - 61.9 ps
+     - 363.3 to 440.8 ps (411.7), 77.5 ps
+     - 237.1 to 265.9 ps (247.2), 28.8 ps
+     - 53.3 ps
    * - TT
-     - 262.1 to 360.5 ps (327.4), 98.4 ps
-     - 174.2 to 199.5 ps (178.3), 25.3 ps
-     - 52.0 ps
+     - 270.6 to 329.8 ps (303.3), 59.2 ps
+     - 172.3 to 196.4 ps (179.3), 24.2 ps
+     - 40.5 ps
    * - FF
-     - 208.5 to 288.7 ps (260.8), 80.2 ps
-     - 136.4 to 159.6 ps (140.4), 23.2 ps
-     - 48.0 ps
+     - 217.8 to 266.9 ps (241.4), 49.0 ps
+     - 136.0 to 157.2 ps (141.5), 21.1 ps
+     - 40.3 ps
 
-Sign-off's port skew on release-6's layout, at the registers that meet the
-ports, is 53.2 ps for ``clk_sch`` (limit 55.6 ps) and 25.1 ps for
+Sign-off's port skew on release-7's layout, at the registers that meet the
+ports, is 22.8 ps for ``clk_sch`` (limit 55.6 ps) and 20.6 ps for
 ``clk_dp`` at SS. The port budgets count from the mean arrival. Sign-off
-limits clock-pin slew to 60 ps at TT, which release-6 meets (52.0 ps).
+limits clock-pin slew to 60 ps at TT, which release-7 meets (40.5 ps).
 
 Resets
 ------
@@ -376,6 +375,10 @@ bump feed above, on the routed database of run full-1 (route-2 layout,
      - 9.4 mV, 1.34%, at ``u_pl0``
      - 12.8 mV, 1.83%, at ``u_pl1``
      - release-6
+   * - the same, the layout of the release register (55.6 mW at TT)
+     - 9.4 mV, 1.34%, at ``u_pl0``
+     - 12.8 mV, 1.83%, at ``u_pl0``
+     - release-7
 
 The worst point of each row is a payload memory in an east corner, which
 lies 50 to 62 um from the nearest ``VSS`` bump, because the checkerboard

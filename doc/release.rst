@@ -1,5 +1,89 @@
-Cochineal-DSCH release 1.0
+Cochineal-DSCH release 1.1
 ==========================
+
+Release 1.1 hands the routed block to chip integration **signed off**: the
+sign-off command ended run release-7 with ``SIGNOFF PASS``, and the own
+checks passed.
+
+The release
+-----------
+
+.. list-table::
+   :widths: 30 70
+
+   * - Release commit
+     - the commit on branch ``main`` that adds this section; the RTL,
+       flow and constraints that built the layout are those of commit
+       9ea7c7a, and the commits after it change no input of the layout
+       (listed below)
+   * - RTL
+     - commit 9ea7c7a, ``QUEUE_DEPTH`` 96, 22 scan chains: the pick's
+       release register of issue 8 section 2
+   * - Run
+     - release-7: ``make signoff`` in a clean clone of commit 9ea7c7a,
+       with no ``build/`` at the start, in one invocation with no step by
+       hand, from 03:01 to 05:39 on 2026-12-26 (2 h 38 min), on this
+       machine (15 cores, 47 GB); its only failed item was the pending
+       row of the setup miss it closed. After commit 373df63 removed the
+       row, ``make signoff`` ran again in the same clone (05:40 to 05:59);
+       make rebuilt nothing of the layout. Record: ``runs/release-7.rst``
+   * - Sign-off tool
+     - ``signoff`` 1.6d, ``signoff run signoff/dsch.toml --record``
+   * - Verdict
+     - ``SIGNOFF PASS dsch: 27 passed; not applicable: lock, frozen,
+       antenna, rebuilt, levels, faults, record``
+   * - Own checks
+     - passed: scan shift (22 chains, 10,196 flops on the final netlist),
+       SLVT share (7.80 %), four-state simulation, floorplan (13,641
+       checks)
+   * - ``signoff run --release``
+     - ``SIGNOFF PASS dsch: 28 passed; not applicable: lock, frozen,
+       antenna, rebuilt, levels, faults``, with the release bars and the
+       recorded figures compared (``signoff run signoff/dsch.toml
+       --release`` in the same clone at commit 373df63, 05:59 to 06:14)
+   * - Lock
+     - not applicable in the clone, whose parent holds no limits;
+       ``signoff lock`` in the working checkout: 0 of 1 locked files
+       missing or changed
+
+Margins and weak points
+-----------------------
+
+Setup of ``clk_sch`` at SS passes by 5.8 ps after the ECO's Vt swap of 459
+cells. The global-route estimate read -2.7 ps and the routed extraction
+-47.1 ps before the swap, so a change of placement or tree can lose the
+margin. The worst path runs from the loop register ``recent`` through the
+candidate stage's drop of the picked entry, the review's finding P1
+(``doc/design_review.rst``). Hold at FF passes by 5.1 ps, the ECO's hold
+margin. The clock-pin slew (40.5 ps against 60), port skew (22.8 ps
+against 55.6) and IR drop (1.83 % against 2.5) keep wider margins.
+
+Changes after the layout's commit
+---------------------------------
+
+* 0f12090: the Rumur models carry the release register.
+* f7f0e96: the bench's aged run sweeps every master's aged miss over the
+  queue positions; sign-off's bench and mutants in the second run used it.
+* Review of the release register in ``doc/design_review.rst``.
+* 373df63: ``signoff/pending`` removed.
+* Records and documents: ``runs/release-7.rst``, README,
+  ``doc/integration.rst``, ``runs/signoff.csv``, ``runs/runs.csv``.
+
+What chip integration takes
+---------------------------
+
+``make views`` in a clean checkout rebuilds the views from the final
+database, as release-7 did: the LEF abstract, Liberty and SPEF at SS, TT
+and FF (each corner written in an OpenROAD session of its own, without
+the SDC's driving cells), the SDC of each mode, the routed netlist with
+scan, and the routed database and GDS in ``build/pnr``; the views check
+passed. ``doc/integration.rst`` gives the ports, clocks (with release-7's
+insertion and skew), resets, budgets, scan chains, supply, feed model, IR
+drop and power.
+
+Release 1.0
+===========
+
 
 Release 1.0 hands the routed block to chip integration with its one
 sign-off miss listed. It is **not signed off**: the sign-off command ended

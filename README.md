@@ -13,63 +13,61 @@ with the memory release that withdrew `fakeram_256x128`: the header data sits
 in four `fakeram_256x64`, the tags in one `fakeram7_256x34` and the payload in
 two `fakeregfile_128x64`.
 
-![Layout of run release-6, routed](doc/layout.png)
+![Layout of run release-7, routed](doc/layout.png)
 
 The picture is drawn by `scripts/layout_picture.py` from the final database
-of run release-6 (routed, after the ECO stage and the fill): standard cells
+of run release-7 (routed, after the ECO stage and the fill): standard cells
 in light blue, the seven memories in dark grey with their pin channels
 hatched in yellow, the bus column's fence in red, the pins in green and the
 7.2 um M8 and M9 supply mesh in grey. `make final-picture` draws the same
 from any final database.
 
-This is **release 1.0** (`doc/release.rst`). The design is **not signed
-off**. Run release-6 (`runs/release-6.rst`) is `make signoff` from a clean
-clone of commit c4bee48, in one invocation with no step by hand (4 h 03
-min); `signoff` 1.6d ended it SIGNOFF FAIL with 21 checks passed. The
-layout misses one item, setup of `clk_sch` at SS (-75.0 ps at 587
-endpoints), the one row left in `signoff/pending`; every other item of
-the layout passed, DRC, LVS, routing, hold, slew, clock slew and IR drop
-among them. The run's other failed items asked for the removal of pending
-rows of commit c4bee48 under which nothing failed any more; they are
-removed. The flow at the head differs from the run's commit in the route
-repair, the ECO stage's slew swap and DRT-1231 retry, and the GDS path
-split (commits 2f26984 to a887baa), none of which the run needed: its
-router ended with no marker, no net was over the slew limit, and its DEF
-had no wire of more than two points.
+This is **release 1.1** (`doc/release.rst`), and the design is **signed
+off**. Run release-7 (`runs/release-7.rst`) is `make signoff` from a clean
+clone of commit 9ea7c7a, in one invocation with no step by hand (2 h 38
+min). Its one failed item was the pending row of the setup miss that the
+run closed, which sign-off asks to remove. Commit 373df63 removed it, and
+`make signoff` ran again in the same clone, rebuilding nothing of the
+layout: `signoff` 1.6d gave SIGNOFF PASS with 27 checks passed, and the
+own checks passed. Commit 9ea7c7a is the RTL change at the pick (issue 8
+section 2): the picked entry's release is registered and reaches the queue
+entries one cycle later, which took setup at SS from -75.0 ps (release-6)
+to +5.8 ps. That margin is small, and the worst path now starts at the
+arbiter's loop register (`doc/release.rst`, margins and weak points).
 
 ## Targets and results
 
-Figures are from run release-6 (`make signoff` from a clean clone of
-commit c4bee48, signoff 1.6d; `runs/release-6.rst`), unless the row names
-another run. Eco-5 (`runs/eco-5.rst`, release-3's placement and tree) is
-the one before. The second table gives the flow's own figures, which are
-estimates and no sign-off.
+Figures are from run release-7 (`make signoff` from a clean clone of
+commit 9ea7c7a, then again at commit 373df63 on the same build, signoff
+1.6d; `runs/release-7.rst`), unless the row names another run. Release-6
+(`runs/release-6.rst`, commit c4bee48) is the one before. The second table
+gives the flow's own figures, which are estimates and no sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_sch` setup | 900 MHz (1.111 ns), setup uncertainty 33 ps | **-75.0 ps** at SS, 587 of 21,102 endpoints, TNS -15.2 ns (the arbiter's pick into the queue's wait counts); +170.7 ps at TT, +234.3 ps at FF (eco-5: -106.1 ps, 686 endpoints; full-1: -226.8 ps, 1,294 endpoints) | release-6 |
-| `clk_dp` setup | 800 MHz (1.25 ns), setup uncertainty 38 ps | met in every mode and corner | release-6 |
-| Hold, 8 ps uncertainty | not negative at any corner | passed: +5.1 ps at FF, +9.6 ps at TT, +14.3 ps at SS (full-1: -12.1 ps) | release-6 |
-| Slew and capacitance | Liberty's limits | passed: worst slew 309.8 ps at SS against 320 ps, worst load 17.8 fF against 23.0 fF (eco-5: 9 slew pins; full-1: 351 pins, one capacitance pin) | release-6 |
-| Clock slew | at most 60 ps at every clock pin (sign-off's clocks check) | passed: 52.0 ps at TT, `u_size_pred.alloc_payload[98]` (eco-5: 81.7 ps at that pin; full-1: 206 pins, 114.8 ps) | release-6 |
-| Port skew | sign-off's clocks check | 53.2 ps at SS against 55.6 ps for `clk_sch`, 25.1 ps against 62.5 ps for `clk_dp` | release-6 |
-| Port buffers | a buffer between every port and the logic | passed: no port meets logic without one (full-1: 11 ports) | release-6 |
-| Power | measured on the sustained workload | 56.3 mW at TT (release-4: macros 40.2 mW, clock 6.7 mW, leakage 1.2 mW) | release-6 |
-| Clock tree | insertion and skew at the register pins | `clk_sch` 357.6 to 493.4 ps at SS (skew 135.8 ps), 262.1 to 360.5 ps at TT (98.4 ps); `clk_dp` 239.5 to 269.9 ps at SS (30.4 ps); worst clock-pin slew 61.9 ps at SS, 52.0 ps at TT (`make clock-report`, extracted) | release-6 |
-| Sustained issue rate | 1 command per cycle | `bench_commands_per_cycle` 1.0 | release-6 (bench) |
-| Header hit to its queue | at most 6 cycles | `bench_hit_queue_cycles` 6 | release-6 (bench) |
-| Read-return bus latency | exactly 2 `clk_dp` cycles | `bench_bus_latency_cycles` 2 | release-6 (bench) |
-| Cells | about 50,000 planned | 94,542 placed without fill (91,047 without taps and macros), 65,502 logic cells by sign-off's count, at `QUEUE_DEPTH` 96 (71,643 synthesized) | release-6 |
-| SLVT share | at most 35% of cells | 16.66% of 91,047 cells on the final database (own check), after the ECO swapped 3,497 cells | release-6 |
-| Utilization | 52% at the floorplan, outline about 3:2 | 61.0% routed without fill, core 200.394 x 133.650 um | release-6 |
-| Static IR drop | 2.5% per rail | passed: 1.34% on `VDD`, 1.83% on `VSS` (full-1: 3.14% and 4.32%) | release-6 |
-| Routing | no marker, no open or short | passed: 0 rule markers, 0 shorts, 0 of 91,797 signal nets open; the router ended with no marker after 28 iterations, no repair round needed (release-4: 51,505 markers and one short) | release-6 |
-| DRC | no class beyond a stock block's | passed: 258 rules, no class beyond a stock block's; no database wire missing from the GDS (release-4: five rule classes and 10 M2 wires) | release-6 |
-| LVS | layout equals netlist | passed: 0 shorts, 0 of 91,799 nets open | release-6 |
-| Equivalence, RTL, gate-level bench, structure, crossings, grid, macros, corners | sign-off's checks | passed | release-6 |
-| Coverage | 90% of lines and branches | passed (100% and 100%) | release-6 |
-| Mutants | 85% of 30, 70% of 20 in control | passed (100% and 100%) | release-6 |
-| Scan, four-state, SLVT, floorplan (own checks) | every chain shifts, no unknown control output after reset, SLVT at most 35%, outline | passed: 22 chains and 10,234 flops shifted on the final netlist, four-state run (RTL) clean, SLVT 16.66%, 13,679 floorplan checks | release-6 (`make own-checks`) |
+| `clk_sch` setup | 900 MHz (1.111 ns), setup uncertainty 33 ps | passed: **+5.8 ps** at SS, none failing; +164.2 ps at TT, +229.7 ps at FF (release-6: -75.0 ps at 587 endpoints; full-1: -226.8 ps, 1,294 endpoints) | release-7 |
+| `clk_dp` setup | 800 MHz (1.25 ns), setup uncertainty 38 ps | passed in every mode and corner (+400.2 ps at SS, flow's figure) | release-7 |
+| Hold, 8 ps uncertainty | not negative at any corner | passed: +5.1 ps at FF, +10.3 ps at TT, +13.0 ps at SS (full-1: -12.1 ps) | release-7 |
+| Slew and capacitance | Liberty's limits | passed: worst slew 310.8 ps at SS against 320 ps, worst load 16.9 fF against 23.0 fF (full-1: 351 pins, one capacitance pin) | release-7 |
+| Clock slew | at most 60 ps at every clock pin (sign-off's clocks check) | passed: 40.5 ps at TT, `u_size_pred.alloc_payload[120]` (release-6: 52.0 ps; full-1: 206 pins, 114.8 ps) | release-7 |
+| Port skew | sign-off's clocks check | passed: 22.8 ps at SS against 55.6 ps for `clk_sch`, 20.6 ps against 62.5 ps for `clk_dp` (release-6: 53.2 ps for `clk_sch`) | release-7 |
+| Port buffers | a buffer between every port and the logic | passed: no port meets logic without one (full-1: 11 ports) | release-7 |
+| Power | measured on the sustained workload | 55.6 mW at TT: macros 40.2 mW, clock 6.3 mW, leakage 1.1 mW | release-7 |
+| Clock tree | insertion and skew at the register pins | `clk_sch` 363.3 to 440.8 ps at SS (skew 77.5 ps), 270.6 to 329.8 ps at TT (59.2 ps); `clk_dp` 237.1 to 265.9 ps at SS (28.8 ps); worst clock-pin slew 53.3 ps at SS, 40.5 ps at TT (`make clock-report`, extracted; release-6: skew 135.8 ps at SS) | release-7 |
+| Sustained issue rate | 1 command per cycle | `bench_commands_per_cycle` 1.0 | release-7 (bench) |
+| Header hit to its queue | at most 6 cycles | `bench_hit_queue_cycles` 6 | release-7 (bench) |
+| Read-return bus latency | exactly 2 `clk_dp` cycles | `bench_bus_latency_cycles` 2 | release-7 (bench) |
+| Cells | about 50,000 planned | 89,885 placed without fill (86,390 without taps and macros), 66,021 logic cells by sign-off's count, at `QUEUE_DEPTH` 96 (72,176 synthesized) | release-7 |
+| SLVT share | at most 35% of cells | 7.80% of 86,390 cells on the final database (own check), after the ECO swapped 459 cells and 3 slew drivers (release-6: 16.66%) | release-7 |
+| Utilization | 52% at the floorplan, outline about 3:2 | 59.3% routed without fill, core 200.394 x 133.650 um | release-7 |
+| Static IR drop | 2.5% per rail | passed: 1.34% on `VDD`, 1.83% on `VSS` (full-1: 3.14% and 4.32%) | release-7 |
+| Routing | no marker, no open or short | passed: 0 rule markers, 0 shorts, 0 of 87,157 signal nets open; the router ended with no marker after 15 iterations (54 min), no repair round needed | release-7 |
+| DRC | no class beyond a stock block's | passed: 258 rules, no class beyond a stock block's; no database wire missing from the GDS | release-7 |
+| LVS | layout equals netlist | passed: 0 shorts, 0 of 87,159 nets open | release-7 |
+| Equivalence, RTL, gate-level bench, structure, crossings, grid, macros, corners | sign-off's checks | passed | release-7 |
+| Coverage | 90% of lines and branches | passed (100% and 100%) | release-7 |
+| Mutants | 85% of 30, 70% of 20 in control | passed (100% and 100%, no survivor) | release-7 (second sign-off run, with the aged sweep of f7f0e96) |
+| Scan, four-state, SLVT, floorplan (own checks) | every chain shifts, no unknown control output after reset, SLVT at most 35%, outline | passed: 22 chains and 10,196 flops shifted on the final netlist, four-state run (RTL) clean, SLVT 7.80%, 13,641 floorplan checks | release-7 (`make own-checks`) |
 
 The flow's own figures (SS, fitted layer RC, `scan_en` at 0 for setup) of
 runs release-1 to release-4 and of the scratch runs cts-4 and grt-4
@@ -101,6 +99,11 @@ release-3's placement, and its global route, and went no further.
 | placement to global route, release-6 (clean clone of c4bee48) | the same as cts-4 and grt-4 to the last figure: -26.4 ps after the tree, -36.4 ps after repair at global route | -25.1 ps after the tree, -3.0 ps at global route | `clk_sch` 359.2 to 486.8 ps, skew 127.5 ps | 82,261 placed, 93,927 after the tree; no overflow |
 | detailed routing, release-6 | router markers 56,917, 23,071, 6,426 after iterations 0, 1 and 3, 76 after 14, 1 from 22 to 26, 0 after 27 (1 h 40 min, 21.0 GB peak); no repair round | | | |
 | routed and extracted, ECO stage, release-6 | -83.5 ps, 1,015 endpoints; -76.4 ps after 3,497 cells to SLVT; -75.0 ps, 587 endpoints after 21 hold cells | +5.1 ps at FF | | 94,542, 61.0% |
+| placement, release-7 (clean clone of 9ea7c7a, the release register) | 0.0 ps, none failing | +7.3 ps | ideal | 78,181, 53.8%, SLVT 7.5% |
+| clock tree, after repair, release-7 | -40.6 ps after the tree; met after repair | -3.5 ps | `clk_sch` 373.5 to 468.0 ps, skew 94.5 ps (estimate at SS) | 89,327, 59.1%, SLVT 7.0% |
+| global route, release-7 | -40.3 ps before repair; -2.7 ps, TNS -15 ps after | -0.2 ps | | no overflow |
+| detailed routing, release-7 | router markers 44,712, 14,858, 2,423 after iterations 0, 1 and 3, 92 after 10, 0 after 14 (54 min, 19.3 GB peak); no repair round | | | |
+| routed and extracted, ECO stage, release-7 | -47.1 ps, 75 endpoints; +5.8 ps after 459 cells to SLVT; +5.8 ps after 13 hold cells | +5.1 ps at FF | | 89,885, 59.3% |
 
 No depth between 96 and 128 comes near the planned 50,000 placed cells (see
 `runs/synth-first.rst`), so `QUEUE_DEPTH` is 96, the nearest, and the plan
@@ -148,8 +151,9 @@ it:
 | ea0a4fb (lanes) | 1,143 s (19.1 min), 13 steps | the scratch ECO run eco-5, four to eight threads |
 | 7c9b280 (lanes) | 1,389 s (23.2 min), 13 steps | release-6's detailed routing, eight threads |
 | 4180654 (lanes) | 1,131 s (18.9 min), 13 steps | nothing else; the release 1.0 commit |
+| f7f0e96 (lanes) | 1,197 s (20.0 min), 13 steps | release-7's global routing and first detailed-routing iterations, four to eight threads |
 
-In the last, synthesis took 244 s and the flow through global placement
+In the run of 4180654, synthesis took 244 s and the flow through global placement
 (`ci-flow`) 845 s, one after the other; beside them the function checks
 took 126 s, and after them the scan and SLVT checks 90 s (216 s one after
 the other) beside the early sign-off run (70 s). Global placement does not
@@ -157,11 +161,13 @@ gain from more threads: on 12 threads it took 909 s with 216% of a core
 used, against 867 s on the flow's 8 in run release-2, so the flow keeps 8.
 
 Routing and the full sign-off run are outside CI: `make signoff` rebuilds
-every result and runs both. From a clean clone, run release-6 took 4 h 03
-min: 4 minutes to synthesis, 13 for global placement, 3 for placement, 35
-for the clock tree with its repairs, 136 for routing (100 of them in the
-router, 21.0 GB peak at eight threads), 23 for the ECO, about 12 for fill,
-GDS and views, 17 for the sign-off run and 2 for the own checks
+every result and runs both. From a clean clone, run release-7 took 2 h 38
+min: 4 minutes to synthesis, 13 for global placement, 1 for placement, 19
+for the clock tree with its repairs, 72 for routing (54 of them in the
+router, 19.3 GB peak at eight threads), 21 for the ECO, about 12 for fill,
+GDS and views, 17 for the sign-off run and 3 for the own checks
+(`runs/release-7.rst`). Run release-6, the RTL before the release
+register, took 4 h 03 min, 136 minutes of it in routing
 (`runs/release-6.rst`). Run release-2 took 4 minutes for synthesis,
 14 for global placement, 3 for placement, 62 for the clock tree with its
 repairs, about 47 for global routing with its repairs, and about 15 for
@@ -218,47 +224,38 @@ block once per channel, four times, from the hand-off views
 - `doc/floorplan.rst`: outline, macro positions and reasons, pins, grid
 - `doc/integration.rst`: notes for chip integration
 - `doc/design_review.rst`: review findings and the tests that cover them
-- `doc/release.rst`: release 1.0, its run, verdict and open items
+- `doc/release.rst`: release 1.1 (signed off) and release 1.0, their runs, verdicts and margins
 - `doc/model_check.rst`: the Rumur models and what they found
 - `runs/`: the run table (`runs/runs.csv`) and the records of deciding runs
 
 ## Status
 
-The RTL is frozen at commit 22bd719 (`QUEUE_DEPTH` 96, 22 scan chains).
-Closed: the specification, review table, Rumur models, reference model, RTL,
+The RTL is that of commit 9ea7c7a (`QUEUE_DEPTH` 96, 22 scan chains): the
+RTL frozen at commit 22bd719 with the pick's release register, reviewed
+in `doc/design_review.rst` (review of the release register). Closed: the
+specification, review table, Rumur models, reference model, RTL,
 testbench, constraints, synthesis, the floorplan with the fixed outline,
 scan, placement with port buffers, the layer RC fitted to the extraction
-(`runs/rc-1.rst`), the clock tree (clock-pin slew passed in release-6), the
-7.2 um supply mesh and its feed points, port buffers, routing (the router
-ended release-6 with no marker), the ECO stage and its hold cells, the
-hand-off views (`make views`, built and checked in release-6), and every
-sign-off item of the layout but setup: in release-6, design, bench,
-coverage, size, structure, placement, grid, equivalence, crossings,
-mutants, gate-level simulation, macros, LVS, parasitics, corners, power,
-DRC, IR, RTL, routing, exceptions, constraints and SDC passed, with hold,
-slew, capacitance, port buffers, clock slew and port skew.
+(`runs/rc-1.rst`), the clock tree, the 7.2 um supply mesh and its feed
+points, port buffers, routing, the ECO stage and its hold cells, the
+hand-off views (`make views`, built and checked in release-7), and every
+sign-off item: run release-7 ended SIGNOFF PASS (27 checks passed, none
+pending; `signoff/pending` is removed), and the own checks passed.
 
-Open, with its row in `signoff/pending` (run release-6):
+The margins that are small, and what can move them:
 
-- Setup of `clk_sch` at SS: -75.0 ps at 587 endpoints, TNS -15.2 ns.
-  Every failing path starts at `u_arbiter.pick_index`; 511 end in queue
-  wait counts and 76 in the candidate's position and burst registers. With
-  ideal clocks the worst data path alone, about 30 cells all SLVT already,
-  misses by 21.3 ps, and the capture clock arrives 56 ps before the
-  launch's (`runs/release-6/worst-path.txt`). The tree and the ECO cannot
-  close the data path; the RTL change at the pick described in issue 8
-  (the entry's conflict computed a cycle ahead, or the pick registered per
-  queue region and charged a cycle later) has not been made. Two trials
-  of a tighter clock balance (cts-7, cts-8) tightened the tree but ended
-  17 to 21 ps worse after the bounded repair, and were not kept
-  (`runs/scratch-6.rst`). The flow's global-route estimate (-36.4 ps after
-  repair) read 47 ps better than the routed extraction here; on the worst
-  path, 35 ps of the gap are the wires of two long broadcast nets of the
-  pick (66 and 86 um, 6 sinks each), which the fitted layer RC
-  underestimates (`runs/release-6/gr-vs-extracted.txt`).
-- Release-6's DRC file holds markers of the classes that stock blocks
-  have (`runs/release-6/drc-classes.txt`), which sign-off's DRC check
-  accepts.
+- Setup of `clk_sch` at SS passes by 5.8 ps, after the ECO swapped 459
+  cells to SLVT. The worst path starts at the arbiter's loop register
+  `recent` (`pick_slot` in the netlist) and ends in the candidate stage's
+  position registers through the drop of the picked entry, the review's
+  finding P1 (`runs/release-7/worst-path.txt`). The flow's global-route
+  estimate after repair (-2.7 ps) read 44 ps better than the routed
+  extraction before the ECO (-47.1 ps), as in release-6 (47 ps); the
+  long pick broadcast nets that held 35 ps of that gap in release-6 are
+  gone, and the cause of the rest has not been read.
+- Hold at FF passes by 5.1 ps, the ECO's hold margin.
+- Release-7's DRC file holds markers of the classes that stock blocks
+  have, which sign-off's DRC check accepts.
 
 Weaknesses that no check fails on:
 
@@ -302,14 +299,14 @@ Weaknesses that no check fails on:
   `runs/eco-5.rst`); their figures are not those of an unattended `make
   signoff`.
 - `make signoff` records the figures of its sign-off run in
-  `runs/signoff.csv` (commit 2a91c6c); the file now holds release-6's.
+  `runs/signoff.csv` (commit 2a91c6c); the file now holds release-7's.
 - The GDS step splits DEF wires of three or more points into their
   segments (commit 2f26984), after release-4b's GDS lost 10 M2 slivers
-  that way; the DEFs of eco-5 and release-6 had no such wire, so the split
-  has been tried only on a small DEF.
-- The route repair's move rounds and DRT-1231 retry and the ECO stage's
-  slew swap came after release-6's commit and have not run in a `make
-  signoff`; release-6 needed none of them. Each was tried in scratch
+  that way; the DEFs of eco-5, release-6 and release-7 had no such wire,
+  so the split has been tried only on a small DEF.
+- The route repair's move rounds and DRT-1231 retry have not run in a
+  `make signoff`; release-6 and release-7 needed none of them. The ECO
+  stage's slew swap ran in release-7 (3 drivers, 0 pins over after). Each was tried in scratch
   (`runs/scratch-6.rst`, `runs/eco-5/slew-swap.txt`), the move rounds
   without routing.
 - Runs repeat at the pinned thread counts: release-6 repeated the scratch
