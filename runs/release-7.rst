@@ -119,3 +119,5 @@ Notes
 * Setup at SS passes by 5.8 ps, so a change of placement or tree can lose
   it. The next margin, if needed, is the drop's fanout of ``recent``
   (review finding P1).
+* The message of commit 9ea7c7a counts 13 bench runs. The bench has 12
+  (``make bench``), and all 12 passed there.
