@@ -59,3 +59,4 @@ release-6,2026-12-26,c4bee48,make signoff (clean clone),-75.0,-15230,,5.1,0,0,94
 ci-4180654,2026-12-26,4180654,CI,,,,,,,,,make ci on a clean clone with an empty HOME: 13 steps passed in 1131 s, release 1.0 commit (README)
 ci-f7f0e96,2026-12-26,f7f0e96,CI,,,,,,,,,make ci on a clean clone with an empty HOME: 13 steps passed in 1197 s beside release-7's routing (README)
 release-7,2026-12-26,9ea7c7a,make signoff (clean clone),5.8,0,,5.1,0,0,89885,59.3,make signoff from a clean clone of the release-register RTL (2 h 38 min): only the stale setup pending row failed; after its removal (373df63) make signoff in the same clone rebuilt nothing and gave SIGNOFF PASS (27 passed); router 0 markers after 15 iterations (runs/release-7.rst)
+ci-5e8a890,2026-12-26,5e8a890,CI,,,,,,,,,make ci on a clean clone with an empty HOME: 13 steps passed in 1257 s, release 1.1 records (README)

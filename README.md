@@ -28,8 +28,9 @@ clone of commit 9ea7c7a, in one invocation with no step by hand (2 h 38
 min). Its one failed item was the pending row of the setup miss that the
 run closed, which sign-off asks to remove. Commit 373df63 removed it, and
 `make signoff` ran again in the same clone, rebuilding nothing of the
-layout: `signoff` 1.6d gave SIGNOFF PASS with 27 checks passed, and the
-own checks passed. Commit 9ea7c7a is the RTL change at the pick (issue 8
+layout: `signoff` 1.6d gave SIGNOFF PASS with 27 checks passed, the own
+checks passed, and `signoff run --release` gave SIGNOFF PASS with 28
+passed. Commit 9ea7c7a is the RTL change at the pick (issue 8
 section 2): the picked entry's release is registered and reaches the queue
 entries one cycle later, which took setup at SS from -75.0 ps (release-6)
 to +5.8 ps. That margin is small, and the worst path now starts at the
@@ -152,6 +153,7 @@ it:
 | 7c9b280 (lanes) | 1,389 s (23.2 min), 13 steps | release-6's detailed routing, eight threads |
 | 4180654 (lanes) | 1,131 s (18.9 min), 13 steps | nothing else; the release 1.0 commit |
 | f7f0e96 (lanes) | 1,197 s (20.0 min), 13 steps | release-7's global routing and first detailed-routing iterations, four to eight threads |
+| 5e8a890 (lanes) | 1,257 s (21.0 min), 13 steps | nothing else; release 1.1's records |
 
 In the run of 4180654, synthesis took 244 s and the flow through global placement
 (`ci-flow`) 845 s, one after the other; beside them the function checks
@@ -256,6 +258,11 @@ The margins that are small, and what can move them:
 - Hold at FF passes by 5.1 ps, the ECO's hold margin.
 - Release-7's DRC file holds markers of the classes that stock blocks
   have, which sign-off's DRC check accepts.
+- The signed-off verdict comes from the second `make signoff` in
+  release-7's clone, at commit 373df63, which changes no input of the
+  layout. No `make signoff` of a clean clone of the landing commit has run
+  yet; at the pinned thread counts it should repeat release-7 exactly, as
+  release-6 repeated cts-4 and grt-4.
 
 Weaknesses that no check fails on:
 
