@@ -277,9 +277,9 @@ M7.
    * - M5
      - vertical
      - 0.12
-     - 0.072
+     - 0.096
      - 5.4
-     - Straps, as the platform's grid
+     - Straps; each via stack from M2 centred on an M3 track
    * - M6
      - horizontal
      - 0.288
@@ -310,6 +310,15 @@ M7.
      - 0.072
      - 2.7
      - Macro grid joined to the macros' M4 pins and to M6
+
+The M5 straps stand 0.096 um apart, at an offset of 0.297 um, so that
+the M3 landing of every via stack from the M2 rails to M5 (0.09 um wide)
+is centred on an M3 track, and the second track on either side keeps the
+0.018 um spacing. At the platform's 0.072 um and 0.3 um, the ``VSS``
+landings stood 3 nm off their track and the ``VDD`` landings 15 nm, so
+that a wire on the next free track came 15 nm or 3 nm from the landing. The
+router's last markers in runs release-3, release-4 and release-8 were all
+on M3 against such a via stack.
 
 The vias from M6 to M7 are cut at a pitch of 0.078 um and those from M8 to M9
 at 0.114 um, because the default arrays of the grid generator break the

@@ -16,6 +16,42 @@
 # hold again, so the repair has to fix those endpoints further down their
 # own paths. The repair runs $rounds times at most; the cells of the last
 # run stay, and the don't-touch marks are cleared at the end.
+#
+# A closed net's own loads that miss hold but have setup room, such as a
+# scan input on a setup-critical register's output, would then have no
+# place left for a delay cell: in run release-8 u_queue.alloc_index[6] fed
+# the scan input of u_queue.g_entry[77].row_hit (setup slack 907 ps) and
+# setup-critical logic; its net was closed after the first round, and that
+# scan input stayed at -11.3 ps of hold after the tree and -18.8 ps at
+# global route. Before a net is closed, each such load gets a buffer of its
+# own (hold_split_loads), whose output net stays open to the repair.
+
+# Give each load pin of the net that misses hold by the margin, and whose
+# setup slack is at least $hold_split_setup_room ps over the setup margin
+# (room for the buffer and the delay cells that the repair adds behind it),
+# a buffer of its own; return the number of buffers
+proc hold_split_loads {net hold_margin setup_margin} {
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $hold] && $hold < $hold_margin
+        && (![string is double -strict $setup] || $setup >= $setup_margin + $::hold_split_setup_room)} {
+      lappend loads $pin
+    }
+  }
+  foreach pin $loads {
+    set index [incr ::hold_split_index]
+    insert_buffer -buffer_cell $::hold_split_cell -load_pins $pin \
+      -buffer_name hold_split_$index -net_name hold_split_net_$index
+    puts "hold guard: [get_full_name $pin] (hold [format %.1f [get_property $pin slack_min]] ps)\
+      split off [get_full_name $net] by hold_split_$index"
+  }
+  return [llength $loads]
+}
+set hold_split_index 0
+set hold_split_cell BUFx2_ASAP7_75t_L
+set hold_split_setup_room 100
 
 proc hold_new_instances {before} {
   set added {}
@@ -120,14 +156,17 @@ proc hold_repair_guarded {hold_margin setup_margin max_utilization max_passes ro
     }
     remove_buffers {*}$critical
     set names {}
+    set split 0
     foreach driver $drivers {
       set net [hold_driver_net $driver]
+      incr split [hold_split_loads $net $hold_margin $setup_margin]
       set_dont_touch $net
       lappend guarded $net
       lappend names [get_full_name $net]
     }
     puts "hold guard: took out [llength $critical] cells and closed [llength $names] nets to\
-      the repair: [join [lrange $names 0 9] {, }][expr {[llength $names] > 10 ? " ..." : ""}]"
+      the repair: [join [lrange $names 0 9] {, }][expr {[llength $names] > 10 ? " ..." : ""}];\
+      $split loads split off them"
   }
   foreach net $guarded {
     unset_dont_touch $net

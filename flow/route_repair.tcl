@@ -241,7 +241,11 @@ proc detailed_route_retry {report threads end_iteration log {tries 3}} {
 # in the first such round and west in the second, and reroutes that cell's
 # nets with the rest: moving the short's driver 0.432 um (8 sites) east
 # cleared release-4's marker (runs/release-4/move_fix.tcl). A repair taken
-# up by hand may start at a later round.
+# up by hand may start at a later round. A reroute round that leaves the
+# same markers at the same places goes straight on to the move rounds: in
+# run release-8 the first round laid net8679 again beside the same VSS via
+# stack on M3, and the second round's 193 nets took 28 minutes without
+# ending (runs/release-8.rst).
 proc reroute_marker_nets {report rounds threads end_iteration {first_round 1} {move_rounds 2}} {
   global pnr_dir
   set markers [count_markers $report]
@@ -285,6 +289,10 @@ proc reroute_marker_nets {report rounds threads end_iteration {first_round 1} {m
     detailed_route_retry $report $threads $end_iteration $pnr_dir/route_repair$round.log
     set markers [count_markers $report]
     puts "route: repair round $round left $markers markers"
+    if {$round < $rounds && $markers > 0 && [lsort -unique [marker_boxes $report]] eq [lsort -unique $boxes]} {
+      puts "route: repair round $round left the markers where they were; the move rounds follow"
+      set round $rounds
+    }
   }
   return $report
 }

@@ -58,7 +58,12 @@ set pins_south {clk_sch rst_sch_n scan_en scan_in* scan_out*}
 
 # power grid
 set rail_width 0.018
-set m5_strap {0.12 0.072 5.4 0.300}
+# The M5 pair spacing and offset centre the M3 landing of each via stack
+# from the M2 rails on an M3 track (0.009 + k * 0.036 um): at 0.072 and
+# 0.300 the landings stood 3 and 15 nm off their tracks, and the router's
+# last markers in runs release-3, release-4 and release-8 lay on M3 beside
+# them (floorplan document, section Power grid).
+set m5_strap {0.12 0.096 5.4 0.297}
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.544 10.8 2.0}
 # M8 allows 2 um at most, and straps of 1 um and wider need 1 um spacing.
