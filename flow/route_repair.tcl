@@ -134,6 +134,12 @@ proc nearest_marker_instance {box names} {
 
 # Move the given instances by $sites placement sites, legalize them with
 # every other cell held, and return the names of their signal nets
+# A fixed stand-in of each instance's master holds its old place while the
+# placer legalizes: in scratch run rr-9 on release-8's routed database,
+# where the cells around u_readbus.south_data[44] stand close, the placer
+# put the cell back where it stood, and the move round changed nothing; a
+# placement blockage there did not keep it out either. A cell that still
+# does not move stops the stage.
 proc move_marker_instances {insts sites} {
   set block [ord::get_db_block]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -144,17 +150,31 @@ proc move_marker_instances {insts sites} {
       lappend held $inst
     }
   }
+  set stand_ins {}
+  set old {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
+    set stand_in [odb::dbInst_create $block [$inst getMaster] route_repair_stand_in_[llength $stand_ins]]
+    $stand_in setOrient [$inst getOrient]
+    $stand_in setLocation $x $y
+    $stand_in setPlacementStatus FIRM
+    lappend stand_ins $stand_in
+    lappend old [list $x $y]
     $inst setLocation [expr {$x + $sites * $site_width}] $y
   }
   detailed_placement
+  foreach stand_in $stand_ins {
+    odb::dbInst_destroy $stand_in
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
   set names {}
-  foreach inst $insts {
+  foreach inst $insts place $old {
+    if {[$inst getLocation] eq $place} {
+      error "route repair: [$inst getName] stayed at its place"
+    }
     lassign [$inst getLocation] x y
     puts "route: moved [$inst getName] to [expr {$x / double([$block getDbUnitsPerMicron])}]\
       [expr {$y / double([$block getDbUnitsPerMicron])}]"
