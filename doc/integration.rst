@@ -113,10 +113,11 @@ the chip's clock sources must fit within these. Both clocks
 must run while their resets are asserted, because every register of the
 block resets synchronously.
 
-Insertion delay and skew at the register pins, measured by ``make
-clock-report`` on the extracted final database of run release-7, the
-clean-checkout run of release 1.1, after its ``make signoff``
-(``runs/release-7/clock-report.txt``). This layout is signed off.
+Insertion delay and skew at the register and memory clock pins, measured
+by ``make clock-report`` on the extracted final database of run release-9,
+the clean-checkout run of release 1.2, after its ``make signoff``
+(``runs/release-9/clock-report.txt``). Release 1.2's sign-off verdict is
+``SIGNOFF OPEN``, with only its clock power goal open (``doc/release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -126,22 +127,30 @@ clean-checkout run of release 1.1, after its ``make signoff``
      - ``clk_dp`` insertion (mean), skew
      - Worst clock-pin slew, ``clk_sch``
    * - SS
-     - 363.3 to 440.8 ps (411.7), 77.5 ps
-     - 237.1 to 265.9 ps (247.2), 28.8 ps
-     - 53.3 ps
+     - 392.8 to 497.3 ps (438.0), 104.5 ps
+     - 233.7 to 275.0 ps (238.4), 41.4 ps
+     - 72.7 ps
    * - TT
-     - 270.6 to 329.8 ps (303.3), 59.2 ps
-     - 172.3 to 196.4 ps (179.3), 24.2 ps
-     - 40.5 ps
+     - 297.0 to 363.1 ps (322.2), 66.1 ps
+     - 169.5 to 204.4 ps (173.7), 34.8 ps
+     - 51.4 ps
    * - FF
-     - 217.8 to 266.9 ps (241.4), 49.0 ps
-     - 136.0 to 157.2 ps (141.5), 21.1 ps
-     - 40.3 ps
+     - 239.2 to 289.9 ps (257.0), 50.7 ps
+     - 134.1 to 164.3 ps (138.2), 30.2 ps
+     - 40.9 ps
 
-Sign-off's port skew on release-7's layout, at the registers that meet the
-ports, is 22.8 ps for ``clk_sch`` (limit 55.6 ps) and 20.6 ps for
-``clk_dp`` at SS. The port budgets count from the mean arrival. Sign-off
-limits clock-pin slew to 60 ps at TT, which release-7 meets (40.5 ps).
+The worst clock-pin slew of the table counts the memories' clock pins; the
+tree stage of the same run named ``u_hd3.u_macro/clk`` as its worst pin.
+Sign-off's clock-slew check, over the 10,196 register clock pins, reads
+32.1 ps at TT (limit 60 ps). Release 1.1 (run release-7) had ``clk_sch`` at
+363.3 to 440.8 ps (mean 411.7) with 77.5 ps of skew at SS: release 1.2's
+tree is later and wider, because most registers now sit behind a clock
+gate and the gates' branches are delayed behind the gates.
+
+Sign-off's port skew on release-9's layout, at the registers that meet the
+ports, is 28.4 ps for ``clk_sch`` (limit 55.6 ps) and 37.9 ps for
+``clk_dp`` (limit 62.5 ps) at SS. The port budgets count from the mean
+arrival.
 
 Resets
 ------
@@ -379,6 +388,10 @@ bump feed above, on the routed database of run full-1 (route-2 layout,
      - 9.4 mV, 1.34%, at ``u_pl0``
      - 12.8 mV, 1.83%, at ``u_pl0``
      - release-7
+   * - the same, release 1.2's layout (53.4 mW at TT)
+     - 9.4 mV, 1.34%, at ``u_pl0``
+     - 12.8 mV, 1.83%, at ``u_pl0``
+     - release-9
 
 The worst point of each row is a payload memory in an east corner, which
 lies 50 to 62 um from the nearest ``VSS`` bump, because the checkerboard
@@ -457,11 +470,11 @@ only, which every corner takes, so the arcs through them are estimates at
 SS and FF. ``bst_data[8:0]`` has no timing arcs, because
 the block ignores those bits. The view check of ``make views`` holds the LEF
 and both models to the block's 1,220 terminals, checks the arcs of all three models, and holds
-the fast model's clock-to-output below the slow one's. The block does not meet its
-timing targets yet (see the README). The last views were written from the
-database of run route-2; the flow has changed since, and run release-1,
-which is to give the views of release 1.0, had not reached its final
-database when this was written.
+the fast model's clock-to-output below the slow one's. The views of release
+1.2 were written and checked by the ``make views`` step of run release-9's
+``make signoff``, from its final database; there the slow model's
+clock-to-output of ``cmd_data[0]`` at the smallest load is 516.3 ps and the
+fast one's 298.6 ps (``runs/release-9/route.txt``).
 
 Rules for the front end
 -----------------------

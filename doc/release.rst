@@ -1,14 +1,190 @@
-Cochineal-DSCH release 1.1
+Cochineal-DSCH release 1.2
 ==========================
+
+Release 1.2 hands the routed block to chip integration with 0.86 mW less
+clock power and 2.23 mW less power in all than release 1.1, and with
+release 1.1's setup and hold margins kept. Every sign-off check passes but
+one goal of the release: clock power is 5.45 mW against the goal of
+4.7 mW. That goal stands on the pending list after the three attempts that
+``runs/cts-8.rst`` records, so the sign-off verdict is ``SIGNOFF OPEN``, not
+``SIGNOFF PASS``, and ``signoff run --release`` was not run. Release 1.1
+(below) stays the release that the sign-off command signed off in full.
+
+The release
+-----------
+
+.. list-table::
+   :widths: 30 70
+
+   * - Release commit
+     - the commit on branch ``main`` that adds this section; the RTL, flow
+       and constraints that built the layout are those of commit eb96c7b,
+       and the commits after it are listed below
+   * - RTL
+     - commit 9ea7c7a, as release 1.1 (``QUEUE_DEPTH`` 96, 22 scan chains)
+   * - Run
+     - release-9: ``make signoff`` in a clean clone of commit eb96c7b, with
+       no ``build/`` at the start, in one invocation with no step by hand,
+       from 15:43 to 18:25 on 2026-12-26 (2 h 42 min), on this machine (15
+       cores, 47 GB); its only failed item was the pending row of the
+       ``power_mw`` goal, which the layout met. After commit 3997149 removed
+       that row, ``make signoff`` ran again in the same clone (18:30 to
+       18:50); make rebuilt nothing of the layout. Record:
+       ``runs/release-9.rst``
+   * - Sign-off tool
+     - ``signoff`` 1.6d, ``signoff run signoff/dsch.toml --record``
+   * - Verdict
+     - ``SIGNOFF OPEN dsch (not signed off): 26 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``; the one open item is ``clock_power_mw`` 5.4484 mW (at most 4.7), on the pending list
+   * - Own checks
+     - passed: scan shift (22 chains, 10,196 flops on the final netlist),
+       SLVT share (6.52 %), four-state simulation, floorplan (13,641
+       checks)
+   * - ``signoff run --release``
+     - not run, because the clock power goal is open
+   * - Lock
+     - not applicable in the clone, whose parent holds no limits
+
+Release 1.2 beside release 1.1
+------------------------------
+
+Power is sign-off's, at TT on the sustained workload. Clock cells are
+counted by ``make clock-power`` on each run's sign-off power table,
+insertion and skew by ``make clock-report`` on the extracted final
+database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (release-9)
+     - Release 1.1 (release-7)
+   * - Power
+     - 53.37 mW (goal 54.0: met)
+     - 55.60 mW
+   * - of it memories, clock, flops, logic, leakage
+     - 40.23, 5.45, 3.86, 3.83, 1.09 mW
+     - 40.2, 6.31, 5.20, 3.86, 1.10 mW
+   * - Clock power
+     - 5.45 mW (goal 4.7: open)
+     - 6.31 mW
+   * - Tree builder's buffers
+     - 1,793 cells, 3.632 mW
+     - 1,101 cells, 3.584 mW
+   * - Leaf balance buffers
+     - 2,464 cells, 0.712 mW
+     - 2,641 cells, 1.690 mW
+   * - Tree builder's delay buffers
+     - 55 cells, 0.519 mW
+     - 65 cells, 0.543 mW
+   * - Leaf split buffers
+     - 1,195 cells, 0.320 mW
+     - 1,194 cells, 0.320 mW
+   * - Clock gates
+     - 361 cells, 0.140 mW
+     - 133 cells, 0.057 mW
+   * - Tree builder's dummy loads
+     - 724 cells, 0.125 mW
+     - 476 cells, 0.114 mW
+   * - Free flops of ``clk_sch``
+     - 2,108 of 9,648
+     - 3,393 of 9,648
+   * - ``clk_sch`` insertion at SS
+     - 392.8 to 497.3 ps (mean 438.0)
+     - 363.3 to 440.8 ps (mean 411.7)
+   * - ``clk_sch`` skew at SS, TT
+     - 104.5 ps, 66.1 ps
+     - 77.5 ps, 59.2 ps
+   * - ``clk_sch`` setup at SS
+     - +8.0 ps (92 cells swapped to SLVT by the ECO)
+     - +5.8 ps (459 cells swapped)
+   * - Hold at FF
+     - +5.8 ps
+     - +5.1 ps
+   * - SLVT share
+     - 6.52 % of 86,522 cells
+     - 7.80 % of 86,390 cells
+
+Margins and weak points of release 1.2
+--------------------------------------
+
+Setup of ``clk_sch`` at SS passes by 8.0 ps, the ECO's margin, after a
+swap of 92 cells. The routed extraction read -27.4 ps before it, close to
+the global-route estimate (-27.1 ps) now that the estimate takes the
+platform's M2 and M3 capacitance (``runs/gap-8.rst``). The worst path runs
+from ``u_size_pred.stage3_data[94]`` to ``u_queue.conflict_sum[2]``. Hold at
+FF passes by 5.8 ps, on the input ``cmd_ready``. The worst data slew at SS
+is 317.1 ps against 320, 3 ps from the limit (release 1.1: 310.8 ps).
+
+The clock tree is later and wider than release 1.1's: ``clk_sch`` skew is
+104.5 ps at SS against 77.5. Port skew stays in its budget (28.4 ps
+against 55.6 for ``clk_sch``, 37.9 against 62.5 for ``clk_dp``), and the
+views carry the new insertion.
+
+What limits the clock goal
+--------------------------
+
+The three attempts (more registers gated in synthesis, balance by
+branch, the gates' branches delayed behind the gates) took clock power
+from 6.31 to 5.45 mW and flop power from 5.20 to 3.86 mW. What is left on
+the free branch of ``clk_sch`` is the trunk that clocks every unit
+(1.94 mW), the candidate stage's 1,058 flops with their 0.47 mW of leaf
+buffers, and the arbiter's 343 free flops. The candidate's and the
+arbiter's headroom registers have no enable in the RTL: they load a new
+value in every cycle, so neither synthesis nor the tree can gate them.
+Gating them needs enables in the RTL, with its review, models, bench and
+mutants; that change was not made, and its saving was not estimated
+(``runs/release-9.rst``).
+
+Changes after the layout's commit
+---------------------------------
+
+* 3997149: ``signoff/pending`` without the met ``power_mw`` row, and the
+  ``clock_power_mw`` row with release-9's figure.
+* 18fc6b9: the route repair's move rounds hold a moved cell's old place
+  with a stand-in (``runs/scratch-9.rst``). Release-9's router ended with
+  no marker, so it ran no repair round, and the change touches no step
+  that the run took; a clean checkout of a later commit reruns the route
+  stage, since its inputs' content changed, and should give the same
+  layout at the pinned thread counts. No such run is recorded.
+* Records and documents: ``runs/release-9.rst``, ``runs/scratch-9.rst``,
+  README, this document, ``doc/integration.rst``, ``runs/signoff.csv``,
+  ``runs/runs.csv``.
+
+What chip integration takes
+---------------------------
+
+``make views`` in a clean checkout rebuilds the views from the final
+database, as release-9 did: the LEF abstract, Liberty and SPEF at SS, TT
+and FF (each corner written in an OpenROAD session of its own, without
+the SDC's driving cells), the SDC of each mode, the routed netlist with
+scan, and the routed database and GDS in ``build/pnr``; the views check
+passed. ``doc/integration.rst`` gives release-9's insertion and skew,
+which are later and wider than release 1.1's, and its IR drop.
+
+Rebuilding the releases
+-----------------------
+
+You rebuild release 1.2 by ``make signoff`` in a clean checkout of commit
+3997149, with the locked limit files in place: that is release-9's
+commit eb96c7b with the pending row removed, and it should repeat
+release-9 at the pinned thread counts.
+
+You rebuild release 1.1 by ``make signoff`` in a clean checkout of commit
+b8dd7fb, its landing commit, with the locked limit files in place. The
+commits from a064851 on change the flow, so a later checkout builds
+another layout. A ``make signoff`` of a clean checkout of b8dd7fb with the
+lock beside it repeated release-7 to the last figure (``SIGNOFF PASS``, 28
+passed with the lock, setup +5.761 ps at SS, hold +5.092 ps at FF,
+55.603 mW, 2 h 34 min, ``runs/signoff.csv`` unchanged); its log is not
+in ``runs/``.
+
+Release 1.1
+===========
 
 Release 1.1 hands the routed block to chip integration **signed off**: the
 sign-off command ended run release-7 with ``SIGNOFF PASS``, and the own
 checks passed.
-
-Release 1.2, which recovers clock power, is not made yet. Its flow changes
-are in commit f8db11d, and its run release-8 stopped in the route stage
-(``runs/release-8.rst``). Until it is made, release 1.1 is the release to
-take.
 
 The release
 -----------
@@ -73,16 +249,6 @@ Changes after the layout's commit
 * 373df63: ``signoff/pending`` removed.
 * Records and documents: ``runs/release-7.rst``, README,
   ``doc/integration.rst``, ``runs/signoff.csv``, ``runs/runs.csv``.
-
-Rebuilding release 1.1
-----------------------
-
-You rebuild release 1.1 by ``make signoff`` in a clean checkout of commit
-b8dd7fb, its landing commit, with the locked limit files in place. The
-commits from a064851 on change the flow, so a later checkout builds another
-layout. At the pinned thread counts the run should repeat release-7, as
-release-6 repeated cts-4 and grt-4. No such run of b8dd7fb is recorded in
-``runs/``.
 
 What chip integration takes
 ---------------------------

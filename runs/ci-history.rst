@@ -65,6 +65,9 @@ jobs that ran beside it.
    * - de7ae00 (lanes)
      - 1,244 s (20.7 min), 14 steps
      - release-8's second marker repair round, eight threads
+   * - eb96c7b (lanes)
+     - 1,338 s (22.3 min), 14 steps
+     - release-9's global and detailed route, four to eight threads
 
 
 In the run of 4180654, synthesis took 244 s and the flow through global

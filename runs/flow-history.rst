@@ -2,7 +2,7 @@ Flow figures by stage of the release runs
 =========================================
 
 The table gives the flow's own figures (SS, fitted layer RC, ``scan_en`` at 0
-for setup) of runs release-1 to release-4, release-6 and release-7 and of the
+for setup) of runs release-1 to release-4, release-6, release-7 and release-9 and of the
 scratch runs cts-4 and grt-4 (``runs/release-1.rst`` to
 ``runs/release-7.rst``). They are estimates and no sign-off. Release-1 and
 release-2 placed the same database; release-2 adds the leaf balance after the
@@ -136,9 +136,41 @@ release-3's placement, and its global route, and went no further.
      - +5.1 ps at FF
      -
      - 89,885, 59.3%
+   * - placement, release-9 (clean clone of eb96c7b, release 1.2)
+     - 0.0 ps, none failing
+     - +7.4 ps
+     - ideal
+     - 76,742, 53.5%, SLVT 6.9%
+   * - clock tree, after repair, release-9
+     - -1.3 ps, 4 endpoints
+     - -20.3 ps
+     - ``clk_sch`` 410.9 to 489.2 ps, skew 78.3 ps (estimate at SS)
+     - 89,260, 59.7%, SLVT 6.2%
+   * - global route, release-9
+     - -65.0 ps before repair; -27.1 ps, TNS -318 ps after
+     - -20.3 ps before, -6.1 ps after
+     -
+     - no overflow
+   * - detailed routing, release-9
+     - router markers 44,453, 13,796, 2,031 after iterations 0, 1 and 3, 45 after 10, 0 after 14 (52 min, 18.3 GB peak); no repair round
+     -
+     -
+     -
+   * - routed and extracted, ECO stage, release-9
+     - -27.4 ps, 7 endpoints; +8.0 ps after 92 cells to SLVT; +8.0 ps after 43 hold cells
+     - -6.7 ps at FF before, +8.0 ps at FF after
+     -
+     - 90,017, 60.0%, SLVT 6.3%
 
 Run times of make signoff
 -------------------------
+
+From a clean clone, run release-9 (release 1.2) took 2 h 42 min: about 3
+minutes to synthesis, 15 for global placement, 1 for placement, 23 for the
+clock tree with its repairs, 71 for routing (52 of them in the router, 18.3
+GB peak at eight threads), 20 for the ECO, about 3 for fill and GDS, 4 for
+the views, 22 for the sign-off run and the own checks
+(``runs/release-9.rst``).
 
 From a clean clone, run release-7 took 2 h 38 min: 4 minutes to synthesis, 13
 for global placement, 1 for placement, 19 for the clock tree with its repairs,

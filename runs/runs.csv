@@ -68,3 +68,6 @@ cts-16,2026-12-26,f8db11d,clock tree (scratch),0.0,0,,2.2,,,88518,59.2,att-2 net
 ci-f8db11d,2026-12-26,f8db11d,CI,,,,,,,,,make ci on a clean clone with an empty HOME: 14 steps passed in 1129 s beside release-8's synthesis and placement (runs/ci-history.rst)
 release-8,2026-12-26,f8db11d,make signoff (clean clone),-6.5,-52.4,,-18.9,0,1,89712,59.9,stopped in the route stage's marker repair to land the session: global route -52.4 ps before and -6.5 ps after repair with the platform M2 and M3 capacitance; detailed route left 1 M3 spacing marker to a VSS via stack in the bus column; no sign-off (runs/release-8.rst)
 ci-de7ae00,2026-12-26,de7ae00,CI,,,,,,,,,make ci on a clean clone with an empty HOME: 14 steps passed in 1244 s beside release-8's route repair (runs/ci-history.rst)
+ci-eb96c7b,2026-12-26,eb96c7b,CI,,,,,,,,,make ci on a clean clone with an empty HOME: 14 steps passed in 1338 s beside release-9's routing (runs/ci-history.rst)
+release-9,2026-12-26,eb96c7b,make signoff (clean clone),8.0,0,,5.8,0,0,90017,60.0,release 1.2: SIGNOFF FAIL on the stale power_mw pending row only (power 53.37 mW; clock 5.45 mW against the 4.7 goal); the router ended with no marker; ECO 92 cells to SLVT and 43 hold cells (runs/release-9.rst)
+release-9b,2026-12-26,3997149,sign-off step (same clone),8.0,0,,5.8,,0,90017,60.0,make signoff again after the power_mw row was removed; nothing of the layout rebuilt: SIGNOFF OPEN with 26 passed and the clock_power_mw goal open; own checks passed (runs/release-9.rst)

@@ -1,5 +1,5 @@
 Scratch trials of 2026-12-26, afternoon: via landings, hold guard, marker repair
-===============================================================================
+================================================================================
 
 Trials run on databases of run release-8 (``runs/release-8.rst``), before
 and beside run release-9, to take away the causes that stopped release-8

@@ -16,53 +16,54 @@ across levels, and sign-off times the flat routed block directly. The chip
 instantiates the block once per channel, four times, from the hand-off views
 (`doc/integration.rst`).
 
-![Layout of run release-7, routed](doc/layout.png)
+![Layout of run release-9, routed](doc/layout.png)
 
 The picture is drawn by `scripts/layout_picture.py` from the final database
-of run release-7 (routed, after the ECO stage and the fill): standard cells
+of run release-9 (routed, after the ECO stage and the fill): standard cells
 in light blue, the seven memories in dark grey with their pin channels
 hatched in yellow, the bus column's fence in red, the pins in green and the
 7.2 um M8 and M9 supply mesh in grey. `make final-picture` draws the same
 from any final database.
 
-This is **release 1.1** (`doc/release.rst`), and the design is **signed
-off** by run release-7 (see Status). Release 1.2, which recovers clock
-power, is not made yet: its flow changes are in commit f8db11d, and its run
-release-8 stopped in the route stage (`runs/release-8.rst`).
+This is **release 1.2** (`doc/release.rst`), built by run release-9, a
+clean-clone `make signoff` of commit eb96c7b. Every sign-off check passes,
+but its clock power goal stays open: 5.45 mW against 4.7 mW. The verdict is
+therefore `SIGNOFF OPEN`, not `SIGNOFF PASS`. Release 1.1 (run release-7) is
+the last release that sign-off passed in full (see Status).
 
 ## Targets and results
 
-Figures are from run release-7 (`make signoff` from a clean clone of
-commit 9ea7c7a, then again at commit 373df63 on the same build, signoff
-1.6d; `runs/release-7.rst`), unless the row names another run. Release-6
-(`runs/release-6.rst`, commit c4bee48) is the one before.
+Figures are from run release-9 (`make signoff` from a clean clone of commit
+eb96c7b, signoff 1.6d; `runs/release-9.rst`), unless the row names another
+run. Release 1.1's figures (run release-7, `runs/release-7.rst`) stand in
+brackets where they differ.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_sch` setup | 900 MHz (1.111 ns), setup uncertainty 33 ps | passed: **+5.8 ps** at SS, none failing; +164.2 ps at TT, +229.7 ps at FF (release-6: -75.0 ps at 587 endpoints; full-1: -226.8 ps, 1,294 endpoints) | release-7 |
-| `clk_dp` setup | 800 MHz (1.25 ns), setup uncertainty 38 ps | passed in every mode and corner (+400.2 ps at SS, flow's figure) | release-7 |
-| Hold, 8 ps uncertainty | not negative at any corner | passed: +5.1 ps at FF, +10.3 ps at TT, +13.0 ps at SS (full-1: -12.1 ps) | release-7 |
-| Slew and capacitance | Liberty's limits | passed: worst slew 310.8 ps at SS against 320 ps, worst load 16.9 fF against 23.0 fF (full-1: 351 pins, one capacitance pin) | release-7 |
-| Clock slew | at most 60 ps at every clock pin (sign-off's clocks check) | passed: 40.5 ps at TT, `u_size_pred.alloc_payload[120]` (release-6: 52.0 ps; full-1: 206 pins, 114.8 ps) | release-7 |
-| Port skew | sign-off's clocks check | passed: 22.8 ps at SS against 55.6 ps for `clk_sch`, 20.6 ps against 62.5 ps for `clk_dp` (release-6: 53.2 ps for `clk_sch`) | release-7 |
-| Port buffers | a buffer between every port and the logic | passed: no port meets logic without one (full-1: 11 ports) | release-7 |
-| Power | at most 54.0 mW at TT on the sustained workload (release 1.2 goal) | open: 55.6 mW at TT: macros 40.2 mW, clock 6.3 mW, flops 5.2 mW, logic 3.9 mW, leakage 1.1 mW | release-7 |
-| Clock power | at most 4.7 mW at TT, 25% below release 1.1 (release 1.2 goal) | open: 6.31 mW, of which 5.14 mW on the free branch of `clk_sch` (`runs/power-8.rst`); the release 1.2 tree is estimated at 4.84 mW on that branch at the tree stage, against 5.24 mW for release-7's by the same estimate (`runs/cts-8.rst`) | release-7 |
-| Clock tree | insertion and skew at the register pins | `clk_sch` 363.3 to 440.8 ps at SS (skew 77.5 ps), 270.6 to 329.8 ps at TT (59.2 ps); `clk_dp` 237.1 to 265.9 ps at SS (28.8 ps); worst clock-pin slew 53.3 ps at SS, 40.5 ps at TT (`make clock-report`, extracted; release-6: skew 135.8 ps at SS) | release-7 |
-| Sustained issue rate | 1 command per cycle | `bench_commands_per_cycle` 1.0 | release-7 (bench) |
-| Header hit to its queue | at most 6 cycles | `bench_hit_queue_cycles` 6 | release-7 (bench) |
-| Read-return bus latency | exactly 2 `clk_dp` cycles | `bench_bus_latency_cycles` 2 | release-7 (bench) |
-| Cells | about 50,000 planned | 89,885 placed without fill (86,390 without taps and macros), 66,021 logic cells by sign-off's count, at `QUEUE_DEPTH` 96 (72,176 synthesized) | release-7 |
-| SLVT share | at most 35% of cells | 7.80% of 86,390 cells on the final database (own check), after the ECO swapped 459 cells and 3 slew drivers (release-6: 16.66%) | release-7 |
-| Utilization | 52% at the floorplan, outline about 3:2 | 59.3% routed without fill, core 200.394 x 133.650 um | release-7 |
-| Static IR drop | 2.5% per rail | passed: 1.34% on `VDD`, 1.83% on `VSS` (full-1: 3.14% and 4.32%) | release-7 |
-| Routing | no marker, no open or short | passed: 0 rule markers, 0 shorts, 0 of 87,157 signal nets open; the router ended with no marker after 15 iterations (54 min), no repair round needed | release-7 |
-| DRC | no class beyond a stock block's | passed: 258 rules, no class beyond a stock block's; no database wire missing from the GDS | release-7 |
-| LVS | layout equals netlist | passed: 0 shorts, 0 of 87,159 nets open | release-7 |
-| Equivalence, RTL, gate-level bench, structure, crossings, grid, macros, corners | sign-off's checks | passed | release-7 |
-| Coverage | 90% of lines and branches | passed (100% and 100%) | release-7 |
-| Mutants | 85% of 30, 70% of 20 in control | passed (100% and 100%, no survivor) | release-7 (second sign-off run, with the aged sweep of f7f0e96) |
-| Scan, four-state, SLVT, floorplan (own checks) | every chain shifts, no unknown control output after reset, SLVT at most 35%, outline | passed: 22 chains and 10,196 flops shifted on the final netlist, four-state run (RTL) clean, SLVT 7.80%, 13,641 floorplan checks | release-7 (`make own-checks`) |
+| `clk_sch` setup | 900 MHz (1.111 ns), setup uncertainty 33 ps; release 1.2 keeps at least +5.8 ps | passed: **+8.0 ps** at SS, none failing; +173.8 ps at TT, +249.1 ps at FF (release 1.1: +5.8 ps at SS) | release-9 |
+| `clk_dp` setup | 800 MHz (1.25 ns), setup uncertainty 38 ps | passed in every mode and corner | release-9 |
+| Hold, 8 ps uncertainty | not negative at any corner; release 1.2 keeps at least +5.1 ps at FF | passed: **+5.8 ps** at FF, +9.7 ps at TT, +12.6 ps at SS (release 1.1: +5.1 ps at FF) | release-9 |
+| Slew and capacitance | Liberty's limits | passed: worst slew 317.1 ps at SS against 320 ps, worst load 16.3 fF against 23.0 fF (release 1.1: 310.8 ps) | release-9 |
+| Clock slew | at most 60 ps at every clock pin (sign-off's clocks check) | passed: 32.1 ps at TT (release 1.1: 40.5 ps) | release-9 |
+| Port skew | sign-off's clocks check | passed: 28.4 ps at SS against 55.6 ps for `clk_sch`, 37.9 ps against 62.5 ps for `clk_dp` (release 1.1: 22.8 and 20.6 ps) | release-9 |
+| Port buffers | a buffer between every port and the logic | passed: no port meets logic without one | release-9 |
+| Power | at most 54.0 mW at TT on the sustained workload (release 1.2 goal) | passed: **53.37 mW**: macros 40.23 mW, clock 5.45 mW, flops 3.86 mW, logic 3.83 mW, leakage 1.09 mW (release 1.1: 55.60 mW) | release-9 |
+| Clock power | at most 4.7 mW at TT, 25% below release 1.1 (release 1.2 goal) | **open**: 5.45 mW, 13.6% below release 1.1's 6.31 mW, after three recorded attempts; the free branch of `clk_sch` draws 4.39 mW of it (`runs/release-9.rst`) | release-9 |
+| Clock tree | insertion and skew at the register pins | `clk_sch` 392.8 to 497.3 ps at SS (skew 104.5 ps), 297.0 to 363.1 ps at TT (66.1 ps); `clk_dp` 233.7 to 275.0 ps at SS (41.4 ps); 6,592 clock cells, 361 clock gates (`make clock-report`, `make clock-power`; release 1.1: `clk_sch` 363.3 to 440.8 ps, skew 77.5 ps, 5,610 clock cells) | release-9 |
+| Sustained issue rate | 1 command per cycle | `bench_commands_per_cycle` 1.0 | release-9 (bench) |
+| Header hit to its queue | at most 6 cycles | `bench_hit_queue_cycles` 6 | release-9 (bench) |
+| Read-return bus latency | exactly 2 `clk_dp` cycles | `bench_bus_latency_cycles` 2 | release-9 (bench) |
+| Cells | about 50,000 planned | 86,522 placed by sign-off's count (without taps and macros), 64,490 logic cells, at `QUEUE_DEPTH` 96 (70,545 synthesized) | release-9 |
+| SLVT share | at most 35% of cells | 6.52% of 86,522 cells on the final database (own check), after the ECO swapped 92 cells (release 1.1: 7.80%) | release-9 |
+| Utilization | 52% at the floorplan, outline about 3:2 | 60.0% routed without fill, core 200.394 x 133.650 um | release-9 |
+| Static IR drop | 2.5% per rail | passed: 1.34% on `VDD`, 1.83% on `VSS` | release-9 |
+| Routing | no marker, no open or short | passed: 0 rule markers, 0 shorts, 0 of 87,041 signal nets open; the router ended with no marker after 15 iterations (51 min), no repair round needed | release-9 |
+| DRC | no class beyond a stock block's | passed: 258 rules, no class beyond a stock block's; no database wire missing from the GDS | release-9 |
+| LVS | layout equals netlist | passed: 0 shorts, 0 of 87,043 nets open | release-9 |
+| Equivalence, RTL, gate-level bench, structure, crossings, grid, macros, corners | sign-off's checks | passed; the RTL check (RTL against the netlist, with `scan_en` at 0) passed on release 1.2's netlist, whose synchronous resets are folded into the register enables | release-9 |
+| Coverage | 90% of lines and branches | passed (100% and 100%) | release-9 |
+| Mutants | 85% of 30, 70% of 20 in control | passed (100% and 100%, no survivor) | release-9 |
+| Scan, four-state, SLVT, floorplan (own checks) | every chain shifts, no unknown control output after reset, SLVT at most 35%, outline | passed: 22 chains and 10,196 flops shifted on the final netlist, four-state run (RTL) clean, SLVT 6.52%, 13,641 floorplan checks | release-9 (`make own-checks`) |
 
 No depth between 96 and 128 comes near the planned 50,000 placed cells (see
 `runs/synth-first.rst`), so `QUEUE_DEPTH` is 96, the nearest, and the plan
@@ -96,14 +97,13 @@ step's output is printed whole with its time, and the last line counts the
 passed and failed steps. The lane script was seen to count a step that does
 not exist as failed and to end with status 1.
 
-The last run, of commit de7ae00, passed its 14 steps on a clean clone in
-1,244 s (20.7 min) beside release-8's route repair. The commit after it
-changes records only. Earlier runs, with their times
-and the jobs beside them, are in `runs/ci-history.rst`.
+The last run, of commit eb96c7b, passed its 14 steps on a clean clone in
+1,338 s (22.3 min) beside release-9's routing. Earlier runs, with their times and the jobs beside them, are in
+`runs/ci-history.rst`.
 
 Routing and the full sign-off run are outside CI. `make signoff` rebuilds
-every result and runs both, which took 2 h 38 min from a clean clone in run
-release-7. The stage times of that run and of earlier ones are in
+every result and runs both, which took 2 h 42 min from a clean clone in run
+release-9. The stage times of that run and of earlier ones are in
 `runs/flow-history.rst`.
 
 ## Tools
@@ -150,7 +150,7 @@ when the content of its inputs changes.
 - `doc/floorplan.rst`: outline, macro positions and reasons, pins, grid
 - `doc/integration.rst`: notes for chip integration
 - `doc/design_review.rst`: review findings and the tests that cover them
-- `doc/release.rst`: release 1.1 (signed off) and release 1.0, their runs, verdicts and margins
+- `doc/release.rst`: releases 1.2, 1.1 (signed off) and 1.0, their runs, verdicts and margins, and how each is rebuilt
 - `doc/model_check.rst`: the Rumur models and what they found
 - `runs/`: the run table (`runs/runs.csv`) and the records of deciding runs
 - `runs/flow-history.rst`, `runs/ci-history.rst`: the flow's figures by stage of the release runs, and the CI runs with their times
@@ -159,123 +159,50 @@ when the content of its inputs changes.
 
 The RTL is that of commit 9ea7c7a (`QUEUE_DEPTH` 96, 22 scan chains): the
 RTL frozen at commit 22bd719 with the pick's release register, reviewed in
-`doc/design_review.rst` (review of the release register). The picked
-entry's release is registered and reaches the queue entries one cycle later,
-which took setup at SS from -75.0 ps (release-6) to +5.8 ps.
+`doc/design_review.rst` (review of the release register). Releases 1.1 and
+1.2 share it.
 
-Run release-7 (`runs/release-7.rst`) is `make signoff` from a clean clone
-of commit 9ea7c7a, in one invocation with no step by hand (2 h 38 min). Its
-one failed item was the pending row of the setup miss that the run closed,
-which sign-off asks to remove. Commit 373df63 removed it, and `make
-signoff` ran again in the same clone, rebuilding nothing of the layout.
-`signoff` 1.6d gave SIGNOFF PASS with 27 checks passed, the own checks
-passed, and `signoff run --release` gave SIGNOFF PASS with 28 passed. The
-figures of this README are that run's, built from commit 9ea7c7a, unless a
-row names another run.
+Release 1.2 recovers clock power with release 1.1's margins kept. Its flow
+gates more registers in synthesis (361 clock gates, 2,108 free flops on
+`clk_sch` against 3,393), balances the tree by branch and delays the gates'
+branches behind the gates (`runs/cts-8.rst`), upsizes the pick's loop
+registers, takes the platform's M2 and M3 capacitance for the global-route
+estimate (`runs/gap-8.rst`), raises the ECO's margins to 8 ps, centres the
+supply via stacks' M3 landings on their tracks, and keeps scan loads open
+to the hold repair (`runs/scratch-9.rst`). Run release-9
+(`runs/release-9.rst`) is `make signoff` from a clean clone of commit
+eb96c7b, in one invocation with no step by hand (2 h 42 min). Its one
+failed item was the pending row of the power goal, which it met. Commit
+3997149 removed that row, and `make signoff` ran again in the same clone,
+rebuilding nothing of the layout: `signoff` 1.6d gave `SIGNOFF OPEN` with 26
+checks passed and the goals check open on its one pending item, clock
+power; the own checks passed. The figures of this README
+are that run's, built from commit eb96c7b, unless a row names another run.
+
+Release 1.1 (run release-7, commit 9ea7c7a, `doc/release.rst`) passed
+sign-off in full (`SIGNOFF PASS`, and `signoff run --release`).
 
 Closed: the specification, review table, Rumur models, reference model,
 RTL, testbench, constraints, synthesis, the floorplan with the fixed
 outline, scan, placement with port buffers, the layer RC fitted to the
 extraction (`runs/rc-1.rst`), the clock tree, the 7.2 um supply mesh and
 its feed points, port buffers, routing, the ECO stage and its hold cells,
-the hand-off views (`make views`, built and checked in release-7), and every
-sign-off item. Nothing is pending, and `signoff/pending` is removed.
+the hand-off views (`make views`, built and checked in release-9), every
+sign-off check, and the power goal of release 1.2 (53.37 mW against 54.0).
 
-Release 1.2 is open. Commit f8db11d
-gates more registers in synthesis (361 clock gates, 2,108 free flops on
-`clk_sch` against 3,393), upsizes the pick's loop registers, delays the
-gates' branches behind their gates in the tree stage, corrects the
-global-route estimate's M2 and M3 capacitance (`runs/gap-8.rst`) and raises
-the ECO's margins to 8 ps. The power split of release 1.1 is in
-`runs/power-8.rst` (`make clock-power`), and the trials at the tree stage in
-`runs/cts-8.rst`. Run release-8, `make signoff` from a clean clone of
-f8db11d, reached the route stage's marker repair with one M3 spacing marker
-between a bus-column flop's pin and a `VSS` via stack, and was stopped to
-land this session (`runs/release-8.rst`). `signoff/pending` lists the two
-power goals with release 1.1's figures. The estimate at the tree stage
-puts the whole block near 53.8 mW and its clock near 5.9 mW, so the clock
-goal is expected to stay open without an RTL change that gates the
-candidate registers and headroom counters, which the RTL loads in every
-cycle.
+Open: the clock power goal of release 1.2, 5.45 mW against 4.7 mW, listed
+in `signoff/pending`. Three recorded attempts took clock power from 6.31 to
+5.45 mW. What is left on the free branch of `clk_sch` is its trunk
+(1.94 mW), the candidate stage's 1,058 flops and the arbiter's 343. The
+RTL loads those registers in every cycle and gives them no enable, so
+neither synthesis nor the tree can gate them. Gating them needs an RTL
+change with its review, models, bench and mutants; it was not made and its
+saving was not estimated.
 
-Still open in release 1.1 are the small margins below
-(`doc/release.rst`, margins and weak points):
-
-- Setup of `clk_sch` at SS passes by 5.8 ps, after the ECO swapped 459
-  cells to SLVT. The worst path runs from the arbiter's loop register
-  `recent` (`pick_slot` in the netlist) through the drop of the picked
-  entry into the candidate stage's position registers, the review's finding
-  P1 (`runs/release-7/worst-path.txt`). The flow's global-route estimate
-  after repair (-2.7 ps) read 44 ps better than the routed extraction
-  before the ECO (-47.1 ps). Run gap-8 read the cause: the fitted M2 and
-  M3 capacitance is low on the critical paths' nets, while detours and via
-  resistance add nothing (`runs/gap-8.rst`). The correction is in the flow
-  since commit a064851 and has not been through a finished run.
-- Hold at FF passes by 5.1 ps, the ECO's hold margin.
-- Release-7's DRC file holds markers of the classes that stock blocks
-  have, which sign-off's DRC check accepts.
-- The verdict comes from the second `make signoff` in release-7's clone, at
-  commit 373df63, which changes no input of the layout. No `make signoff`
-  of a clean clone of release 1.1's landing commit b8dd7fb is recorded in
-  `runs/`. At the pinned thread counts it should repeat release-7 exactly,
-  as release-6 repeated cts-4 and grt-4.
-
-Weaknesses that no check fails on:
-
-- In signoff's mutant netlist a per-master subset pointer reads a part
-  select with a negative start index as 0 and does not advance there. The
-  bench's back-to-back probes still catch the mutants, so no check fails
-  and there is no `tool:` row.
-- `flow/bus_fence.tcl` and `flow/place.tcl` hold the same procedure that
-  moves bus repair cells into the bus fence. The placement stage keeps its
-  own copy, which let run release-1 go on after placement, until it next
-  changes.
-- Detailed routing may start with up to 20 overflows of global routing (5
-  in run release-1, behind the west request pins). The router's violation
-  check at the end of the route stage still stops it.
-- The repairs after the tree and at global route are bounded to 5% of the
-  violating endpoints and 400 iterations for run time (about 30 minutes at
-  global route, `runs/cts-1.rst`).
-- Since commit 302444a a hold delay cell (`HB*`) between an input port and
-  its buffer counts as the port's buffer, which it is by its Liberty
-  function (1,207 of 1,207 ports on the release-2 clock-tree database).
-  Run release-2 (commit 5124172) counted `BUF*` cells only and reported 398
-  to 452. Sign-off's port-buffer check passed on release-4's layout.
-- The hold repair is bounded to four passes after the tree and two at
-  global route (`runs/cts-2.rst`). The clock balance runs ten rounds, and
-  each round aims at a later 90th percentile (428 to 442 ps over the eight
-  rounds of cts-11), so the rounds lift the whole tree. Since release 1.2
-  it delays whole branches, behind their clock gates where a branch holds
-  only gates (`runs/cts-8.rst`). It still delays the registers of a cell
-  that also clocks a memory by their own buffer, and a branch with a late
-  leaf is never delayed as a whole.
-- The flow's repairs keep a hold margin of 10 ps, down from 25 ps, to cut
-  the delay cells that crowded the pin regions. Sign-off found -4.3 ps at
-  FF at 9 endpoints on release-4's layout, without its ECO hold cells, and
-  +5.1 ps on eco-5's, with them.
-- The hold guard (`flow/hold_guard.tcl`) takes out a delay cell only when
-  the path through it has negative setup slack, so a cell that leaves a
-  path just above zero stays. In cts-4 and grt-4 it took out none.
-- Runs release-4, release-4b and eco-5 were continued by hand past the
-  route stage's marker and the ECO stage's crash (`runs/release-4.rst`,
-  `runs/eco-5.rst`), so their figures are not those of an unattended `make
-  signoff`.
-- `make signoff` records its sign-off figures in `runs/signoff.csv` since
-  commit 2a91c6c. The file now holds release-7's.
-- The GDS step splits DEF wires of three or more points into segments
-  (commit 2f26984), after release-4b's GDS lost 10 M2 slivers that way.
-  The DEFs of eco-5, release-6 and release-7 had no such wire, so the split
-  has been tried only on a small DEF.
-- The route repair's move rounds and DRT-1231 retry have not run in a
-  `make signoff`, because release-6 and release-7 needed none of them. The
-  ECO stage's slew swap ran in release-7 (3 drivers, 0 pins over after).
-  Each was tried in scratch (`runs/scratch-6.rst`,
-  `runs/eco-5/slew-swap.txt`), the move rounds without routing.
-- Runs repeat at the pinned thread counts. Release-6 repeated the scratch
-  runs cts-4 and grt-4 to the last figure from a clean clone, and repeats at
-  other thread counts have not been compared.
-- Run release-3c showed that packed east pins do not cure the `cmd_ready`
-  paths (-121.2 ps after the tree, against -92.0 ps spread), so the east
-  pins stay spread as in release-3.
-- The SDC sets no clock-path slew limit, so there is no own clock-slew
-  check. `scripts/clock_report.tcl` reports the final tree's slew.
+Weak points: setup at SS passes by the ECO's 8 ps margin; the worst data
+slew at SS is 317.1 ps against 320; the `clk_sch` tree is later and wider
+than release 1.1's (skew 104.5 ps at SS against 77.5). The route stage's
+move round was changed after the release commit (commit 18fc6b9), so a
+clean checkout of a later commit reruns the route stage; release-9 ran no
+repair round, so the change touches no step that it took, but no run of a
+later commit is recorded.
