@@ -128,12 +128,15 @@ The three attempts (more registers gated in synthesis, balance by
 branch, the gates' branches delayed behind the gates) took clock power
 from 6.31 to 5.45 mW and flop power from 5.20 to 3.86 mW. What is left on
 the free branch of ``clk_sch`` is the trunk that clocks every unit
-(1.94 mW), the candidate stage's 1,058 flops with their 0.47 mW of leaf
-buffers, and the arbiter's 343 free flops. The candidate's and the
-arbiter's headroom registers have no enable in the RTL: they load a new
-value in every cycle, so neither synthesis nor the tree can gate them.
-Gating them needs enables in the RTL, with its review, models, bench and
-mutants; that change was not made, and its saving was not estimated
+(1.94 mW) and 2,108 flops, of which 2,075 change in under 10% of cycles.
+They are the candidate's registers and the arbiter's headroom, which the
+RTL loads in every cycle with no enable, and registers whose every bit has
+an enable of its own (the header cache's 256 victim bits, the queue's
+per-entry flags), whose gated groups would hold one flop each, under the
+floor of three. Neither synthesis nor the tree can gate them as the RTL
+stands. Gating them needs RTL changes (enables on the candidate and the
+headroom, enables shared among bits), each with its review, models, bench
+and mutants; none was made, and their saving was not estimated
 (``runs/release-9.rst``).
 
 Changes after the layout's commit
@@ -149,7 +152,9 @@ Changes after the layout's commit
   layout at the pinned thread counts. No such run is recorded.
 * Records and documents: ``runs/release-9.rst``, ``runs/scratch-9.rst``,
   README, this document, ``doc/integration.rst``, ``runs/signoff.csv``,
-  ``runs/runs.csv``.
+  ``runs/runs.csv``, and the reason of the ``clock_power_mw`` row in
+  ``signoff/pending``, reworded after the second sign-off run to name the
+  two kinds of free flops (that run read 3997149's wording).
 
 What chip integration takes
 ---------------------------

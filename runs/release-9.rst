@@ -166,9 +166,18 @@ and 7,540 flops (0.849 mW), clocked in 5.2% of cycles.
 
 Of the free flops, 1,058 are the candidate stage's (all of it: 1.205 mW of
 flops, 0.469 mW of clock cells), 375 the queue entries', 343 the
-arbiter's and 317 the header pipeline's. The candidate's registers and
-the arbiter's headroom registers have no enable in the RTL: they load a
-new value in every cycle, so neither synthesis nor the tree can gate them.
+arbiter's and 317 the header pipeline's. 2,075 of the 2,108 change in
+under 10% of cycles (2.39 mW of flop power). They are of two kinds:
+
+* registers that the RTL loads in every cycle, with no enable: the
+  candidate's position, burst, class and flag registers (their bits change
+  in 0.1 to 2.3% of cycles) and the arbiter's 224 headroom bits (0.11%);
+* registers whose every bit has an enable of its own, so that each gated
+  group would hold one flop, under the floor of three: the header cache's
+  256 victim bits (0.01%), and the queue's per-entry ``valid``,
+  ``row_hit`` and ``entry_free`` flags (96 each, about 0.2%).
+
+Neither synthesis nor the tree can gate either kind as the RTL stands.
 The trunk that clocks every unit ("shared", 262 cells) draws 1.943 mW.
 
 What limits the clock goal
@@ -183,13 +192,15 @@ clock and 1.34 mW of flops. The leaf balance buffers fell from 1.69 to
 361 gates and builds a tree below each.
 
 What is left on the free branch is the candidate stage (0.47 mW of
-clock cells), the arbiter, and the trunk. Gating the candidate's
-1,058 flops needs enables in the RTL, which the RTL does not have: the
-stage recomputes its picks from the queue in every cycle. Enables that
-load a register only when its new value differs cost a comparison per
-register group, and their saving has not been estimated. That RTL change
-needs a review, the Rumur models, the bench and the mutants, and was not
-made.
+clock cells), the arbiter, the one-bit enable groups, and the trunk.
+Gating the candidate's 1,058 flops and the headroom needs enables in the
+RTL: the stage recomputes its picks from the queue in every cycle.
+Enables that load a register only when its new value differs cost a
+comparison per register group. Gating the one-bit groups needs the RTL to
+share an enable among bits, for example a victim word of several sets
+written together. Neither saving has been estimated, and neither RTL
+change was made: each needs a review, the Rumur models, the bench and the
+mutants.
 
 Records
 -------

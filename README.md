@@ -193,11 +193,12 @@ sign-off check, and the power goal of release 1.2 (53.37 mW against 54.0).
 Open: the clock power goal of release 1.2, 5.45 mW against 4.7 mW, listed
 in `signoff/pending`. Three recorded attempts took clock power from 6.31 to
 5.45 mW. What is left on the free branch of `clk_sch` is its trunk
-(1.94 mW), the candidate stage's 1,058 flops and the arbiter's 343. The
-RTL loads those registers in every cycle and gives them no enable, so
-neither synthesis nor the tree can gate them. Gating them needs an RTL
-change with its review, models, bench and mutants; it was not made and its
-saving was not estimated.
+(1.94 mW) and 2,108 flops, 2,075 of which change in under 10% of cycles:
+the candidate's registers and the arbiter's headroom, which the RTL loads
+in every cycle with no enable, and one-bit enable groups such as the
+header cache's 256 victim bits, under the gating floor of three flops.
+Gating them needs RTL changes with their review, models, bench and
+mutants; none was made and their saving was not estimated.
 
 Weak points: setup at SS passes by the ECO's 8 ps margin; the worst data
 slew at SS is 317.1 ps against 320; the `clk_sch` tree is later and wider
