@@ -115,6 +115,10 @@ platform's M2 and M3 capacitance (``runs/gap-8.rst``). The worst path runs
 from ``u_size_pred.stage3_data[94]`` to ``u_queue.conflict_sum[2]``. Hold at
 FF passes by 5.8 ps, on the input ``cmd_ready``. The worst data slew at SS
 is 317.1 ps against 320, 3 ps from the limit (release 1.1: 310.8 ps).
+After the tree, hold stood at -20.3 ps with placement parasitics: the
+tree stage's hold repair ended its four passes at -13.1 ps, and the hold
+guard runs another round only when it took a cell out. The global-route
+repair (-6.1 ps) and the ECO's 43 hold cells closed it.
 
 The clock tree is later and wider than release 1.1's: ``clk_sch`` skew is
 104.5 ps at SS against 77.5. Port skew stays in its budget (28.4 ps

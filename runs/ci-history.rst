@@ -68,6 +68,9 @@ jobs that ran beside it.
    * - eb96c7b (lanes)
      - 1,338 s (22.3 min), 14 steps
      - release-9's global and detailed route, four to eight threads
+   * - 92712bf (lanes)
+     - 1,061 s (17.7 min), 14 steps
+     - the route stage of a rebuild of release-9 at this commit, four to eight threads
 
 
 In the run of 4180654, synthesis took 244 s and the flow through global

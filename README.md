@@ -97,8 +97,9 @@ step's output is printed whole with its time, and the last line counts the
 passed and failed steps. The lane script was seen to count a step that does
 not exist as failed and to end with status 1.
 
-The last run, of commit eb96c7b, passed its 14 steps on a clean clone in
-1,338 s (22.3 min) beside release-9's routing. Earlier runs, with their times and the jobs beside them, are in
+The last run, of commit 92712bf, passed its 14 steps on a clean clone in
+1,061 s (17.7 min). The commits after it change records and documents only.
+Earlier runs, with their times and the jobs beside them, are in
 `runs/ci-history.rst`.
 
 Routing and the full sign-off run are outside CI. `make signoff` rebuilds
