@@ -30,7 +30,12 @@ The release
        ``power_mw`` goal, which the layout met. After commit 3997149 removed
        that row, ``make signoff`` ran again in the same clone (18:30 to
        18:50); make rebuilt nothing of the layout. Record:
-       ``runs/release-9.rst``
+       ``runs/release-9.rst``. Rebuilt by release-10: ``make signoff`` in
+       a clean clone of commit 145a77b, in one invocation with no step by
+       hand, from 20:02 to 22:28 on 2026-12-26 (2 h 26 min), on a new
+       machine of the same kind; it rebuilt every stage, gave the verdict
+       below in that one invocation and repeated every figure. Record:
+       ``runs/release-10.rst``
    * - Sign-off tool
      - ``signoff`` 1.6d, ``signoff run signoff/dsch.toml --record``
    * - Verdict
@@ -38,7 +43,7 @@ The release
    * - Own checks
      - passed: scan shift (22 chains, 10,196 flops on the final netlist),
        SLVT share (6.52 %), four-state simulation, floorplan (13,641
-       checks)
+       checks), in release-9 and in release-10
    * - ``signoff run --release``
      - not run, because the clock power goal is open
    * - Lock
@@ -140,8 +145,19 @@ per-entry flags), whose gated groups would hold one flop each, under the
 floor of three. Neither synthesis nor the tree can gate them as the RTL
 stands. Gating them needs RTL changes (enables on the candidate and the
 headroom, enables shared among bits), each with its review, models, bench
-and mutants; none was made, and their saving was not estimated
-(``runs/release-9.rst``).
+and mutants; none was made (``runs/release-9.rst``).
+
+Run release-10's split (``runs/release-10.rst``) gives the estimate that
+release-9's record did not make. Of the free branch's 4.39 mW, 2.16 mW are
+leaf buffers whose sinks are only free flops: 1.05 mW clock the
+candidate's registers, 0.36 mW the queue's flags, 0.23 mW the victim bits
+and 0.19 mW the headroom. Enables on the candidate's registers, clocked in
+a share r of cycles, would save about 1.05 mW times (1 - r): 0.86 mW at
+the header pipeline's 18%, which alone would bring clock power to about
+4.59 mW. That is an upper bound: it leaves out the delay chains that the
+tree builder put in front of new short gated branches in attempt att-1,
+the enable's rate is not known without the RTL change, and the candidate
+lies on the pick's loop, whose setup margin is 8 ps.
 
 Changes after the layout's commit
 ---------------------------------
@@ -151,9 +167,14 @@ Changes after the layout's commit
 * 18fc6b9: the route repair's move rounds hold a moved cell's old place
   with a stand-in (``runs/scratch-9.rst``). Release-9's router ended with
   no marker, so it ran no repair round, and the change touches no step
-  that the run took; a clean checkout of a later commit reruns the route
-  stage, since its inputs' content changed, and should give the same
-  layout at the pinned thread counts. No such run is recorded.
+  that the run took. Release-10, a clean checkout of commit 145a77b,
+  reran the route stage, since its inputs' content changed, and gave the
+  same layout: the same markers in each router iteration, no repair
+  round, and the same figures. The move rounds have still not run in a
+  release.
+* 145a77b and after: records and documents (``runs/release-10.rst``, CI
+  records), and the free leaf buffers' table in ``scripts/clock_power.py``,
+  which ``make clock-power`` prints and no layout step reads.
 * Records and documents: ``runs/release-9.rst``, ``runs/scratch-9.rst``,
   README, this document, ``doc/integration.rst``, ``runs/signoff.csv``,
   ``runs/runs.csv``, and the reason of the ``clock_power_mw`` row in
@@ -175,9 +196,9 @@ Rebuilding the releases
 -----------------------
 
 You rebuild release 1.2 by ``make signoff`` in a clean checkout of commit
-3997149, with the locked limit files in place: that is release-9's
-commit eb96c7b with the pending row removed, and it should repeat
-release-9 at the pinned thread counts.
+145a77b, with the locked limit files in place, as release-10 did: it
+repeated release-9's figures and gave ``SIGNOFF OPEN`` in one invocation.
+A checkout of a later commit on the same flow should give the same.
 
 You rebuild release 1.1 by ``make signoff`` in a clean checkout of commit
 b8dd7fb, its landing commit, with the locked limit files in place. The

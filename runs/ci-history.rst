@@ -71,6 +71,9 @@ jobs that ran beside it.
    * - 92712bf (lanes)
      - 1,061 s (17.7 min), 14 steps
      - the route stage of a rebuild of release-9 at this commit, four to eight threads
+   * - 145a77b (lanes)
+     - 1,060 s (17.7 min), 14 steps, on a new machine of the same kind
+     - release-10's synthesis and placement, four to eight threads
 
 
 In the run of 4180654, synthesis took 244 s and the flow through global

@@ -165,6 +165,13 @@ release-3's placement, and its global route, and went no further.
 Run times of make signoff
 -------------------------
 
+From a clean clone of commit 145a77b, run release-10 (release 1.2 rebuilt)
+took 2 h 26 min: about 3 minutes to synthesis, 12.5 for global placement,
+1 for placement, 21 for the clock tree, 65 for routing, 18.5 for the ECO,
+3 for fill and GDS, 4.5 for the views, 16 for the sign-off run and 2 for
+the own checks. Its flow figures at every stage equal release-9's below
+(``runs/release-10.rst``).
+
 From a clean clone, run release-9 (release 1.2) took 2 h 42 min: about 3
 minutes to synthesis, 15 for global placement, 1 for placement, 23 for the
 clock tree with its repairs, 71 for routing (52 of them in the router, 18.3

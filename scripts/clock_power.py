@@ -226,13 +226,18 @@ def main():
         mine = [row for row in cells if row["unit"] == unit]
         registers = [row for row in flops if row["unit"] == unit]
         free = [row for row in registers if row["branch"] == "free"]
+        free_cells = [row for row in mine if row["branch"] == "free"]
         cell_mw = sum(power[row["instance"]][3] for row in mine)
+        free_mw = sum(power[row["instance"]][3] for row in free_cells)
         flop_mw = sum(power[row["instance"]][3] for row in registers)
-        lines.append([unit, len(mine), f"{cell_mw:.3f}", len(registers), len(free), f"{flop_mw:.3f}"])
-        figures["units"][unit] = {"clock_cells": len(mine), "clock_mw": cell_mw, "flops": len(registers),
-                                  "free_flops": len(free), "flops_mw": flop_mw}
+        lines.append([unit, len(mine), f"{cell_mw:.3f}", len(free_cells), f"{free_mw:.3f}", len(registers),
+                      len(free), f"{flop_mw:.3f}"])
+        figures["units"][unit] = {"clock_cells": len(mine), "clock_mw": cell_mw, "free_clock_cells": len(free_cells),
+                                  "free_clock_mw": free_mw, "flops": len(registers), "free_flops": len(free),
+                                  "flops_mw": flop_mw}
     table("Clock and flop power by unit (mW); shared cells clock several units",
-          ["unit", "clock cells", "cells mW", "flops", "on free branches", "flops mW"], lines)
+          ["unit", "clock cells", "cells mW", "on free branches", "free cells mW", "flops", "on free branches",
+           "flops mW"], lines)
 
     # Each clock gate
     lines = []
@@ -255,6 +260,47 @@ def main():
                                   "clocked_pct": 100 * clocked, "branch_mw": subtree[name], "flops_mw": flop_mw}
     table("Clock gates: enable high, cycles clocked, power of the branch below and of its flops (mW)",
           ["gate", "clock", "unit", "flops", "register", "enable %", "clocked %", "branch mW", "flops mW"], lines)
+
+    # Free leaf buffers: buffers of a free branch whose sinks are only free
+    # flops, which a gate in front of those flops would take off the free
+    # branch. A buffer's power is shared out among registers by sink count.
+    sinks = {}
+
+    def free_sinks(name):
+        if name in sinks:
+            return sinks[name]
+        row = by_name[name]
+        if row["role"] == "flop":
+            found = collections.Counter([register_of(name)])
+        elif row["role"] in ("gate", "macro"):
+            found = collections.Counter(["(gate or macro)"])
+        else:
+            found = collections.Counter()
+            for child in children[name]:
+                found += free_sinks(child)
+        sinks[name] = found
+        return found
+
+    leaf_mw = collections.defaultdict(float)
+    leaf_cells = collections.Counter()
+    for row in cells:
+        if row["role"] != "buffer" or row["branch"] != "free":
+            continue
+        below = free_sinks(row["instance"])
+        if not below or "(gate or macro)" in below:
+            continue
+        count = sum(below.values())
+        leaf_cells[row["clock"]] += 1
+        for register, number in below.items():
+            leaf_mw[(row["clock"], register)] += power[row["instance"]][3] * number / count
+    lines = [[register, clock, f"{value:.3f}"]
+             for (clock, register), value in sorted(leaf_mw.items(), key=lambda item: -item[1])]
+    table("Free leaf buffers (sinks only free flops), by the register they clock (mW, shared by sink count)",
+          ["register", "clock", "leaf mW"], lines)
+    for clock in sorted(roots):
+        total = sum(value for (owner, _), value in leaf_mw.items() if owner == clock)
+        print(f"{clock}: {leaf_cells[clock]} free leaf buffers, {total:.3f} mW")
+    figures["free_leaf"] = {f"{clock}/{register}": value for (clock, register), value in leaf_mw.items()}
 
     # Free registers that hold their value
     groups = collections.defaultdict(list)

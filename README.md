@@ -26,7 +26,9 @@ hatched in yellow, the bus column's fence in red, the pins in green and the
 from any final database.
 
 This is **release 1.2** (`doc/release.rst`), built by run release-9, a
-clean-clone `make signoff` of commit eb96c7b. Every sign-off check passes,
+clean-clone `make signoff` of commit eb96c7b, and rebuilt by run
+release-10, a clean-clone `make signoff` of commit 145a77b in one
+invocation, which repeated every figure. Every sign-off check passes,
 but its clock power goal stays open: 5.45 mW against 4.7 mW. The verdict is
 therefore `SIGNOFF OPEN`, not `SIGNOFF PASS`. Release 1.1 (run release-7) is
 the last release that sign-off passed in full (see Status).
@@ -35,7 +37,9 @@ the last release that sign-off passed in full (see Status).
 
 Figures are from run release-9 (`make signoff` from a clean clone of commit
 eb96c7b, signoff 1.6d; `runs/release-9.rst`), unless the row names another
-run. Release 1.1's figures (run release-7, `runs/release-7.rst`) stand in
+run; run release-10 (`make signoff` from a clean clone of commit 145a77b;
+`runs/release-10.rst`) gave the same sign-off figures, clock report and
+layout picture. Release 1.1's figures (run release-7, `runs/release-7.rst`) stand in
 brackets where they differ.
 
 | Target | Specification | Measured | Run |
@@ -48,7 +52,7 @@ brackets where they differ.
 | Port skew | sign-off's clocks check | passed: 28.4 ps at SS against 55.6 ps for `clk_sch`, 37.9 ps against 62.5 ps for `clk_dp` (release 1.1: 22.8 and 20.6 ps) | release-9 |
 | Port buffers | a buffer between every port and the logic | passed: no port meets logic without one | release-9 |
 | Power | at most 54.0 mW at TT on the sustained workload (release 1.2 goal) | passed: **53.37 mW**: macros 40.23 mW, clock 5.45 mW, flops 3.86 mW, logic 3.83 mW, leakage 1.09 mW (release 1.1: 55.60 mW) | release-9 |
-| Clock power | at most 4.7 mW at TT, 25% below release 1.1 (release 1.2 goal) | **open**: 5.45 mW, 13.6% below release 1.1's 6.31 mW, after three recorded attempts; the free branch of `clk_sch` draws 4.39 mW of it (`runs/release-9.rst`) | release-9 |
+| Clock power | at most 4.7 mW at TT, 25% below release 1.1 (release 1.2 goal) | **open**: 5.45 mW, 13.6% below release 1.1's 6.31 mW, after three recorded attempts; the free branch of `clk_sch` draws 4.39 mW of it (`runs/release-9.rst`), 2.16 mW of which are leaf buffers of free flops, 1.05 mW the candidate's (`runs/release-10.rst`) | release-9, release-10 |
 | Clock tree | insertion and skew at the register pins | `clk_sch` 392.8 to 497.3 ps at SS (skew 104.5 ps), 297.0 to 363.1 ps at TT (66.1 ps); `clk_dp` 233.7 to 275.0 ps at SS (41.4 ps); 6,592 clock cells, 361 clock gates (`make clock-report`, `make clock-power`; release 1.1: `clk_sch` 363.3 to 440.8 ps, skew 77.5 ps, 5,610 clock cells) | release-9 |
 | Sustained issue rate | 1 command per cycle | `bench_commands_per_cycle` 1.0 | release-9 (bench) |
 | Header hit to its queue | at most 6 cycles | `bench_hit_queue_cycles` 6 | release-9 (bench) |
@@ -97,14 +101,14 @@ step's output is printed whole with its time, and the last line counts the
 passed and failed steps. The lane script was seen to count a step that does
 not exist as failed and to end with status 1.
 
-The last run, of commit 92712bf, passed its 14 steps on a clean clone in
-1,061 s (17.7 min). The commits after it change records and documents only.
+The run of commit 145a77b passed its 14 steps on a clean clone in
+1,060 s (17.7 min) on the present machine, beside run release-10.
 Earlier runs, with their times and the jobs beside them, are in
 `runs/ci-history.rst`.
 
 Routing and the full sign-off run are outside CI. `make signoff` rebuilds
-every result and runs both, which took 2 h 42 min from a clean clone in run
-release-9. The stage times of that run and of earlier ones are in
+every result and runs both, which took 2 h 26 min from a clean clone in run
+release-10 (2 h 42 min in run release-9). The stage times of that run and of earlier ones are in
 `runs/flow-history.rst`.
 
 ## Tools
@@ -135,7 +139,7 @@ macro (`make setup`).
 | `make model` | Rumur models (outside CI) |
 | `make floorplan-report` | the macro table of `doc/floorplan.rst` from the database |
 | `make clock-report` | insertion delay, skew and clock-pin slew of the final tree at SS, TT and FF |
-| `make clock-power` | clock and flop power of the last sign-off run by cell kind, branch, unit and clock gate, with each gate's enable activity and a picture of the gated groups |
+| `make clock-power` | clock and flop power of the last sign-off run by cell kind, branch, unit and clock gate, with each gate's enable activity, the free leaf buffers by the register they clock, and a picture of the gated groups |
 | `make final-picture`, `make unit-picture` | the layout picture of the final database, and the placed registers by unit |
 
 `signoff/dsch.power.toml` and `flow/dsch_rc.tcl` are generated files,
@@ -177,8 +181,12 @@ failed item was the pending row of the power goal, which it met. Commit
 3997149 removed that row, and `make signoff` ran again in the same clone,
 rebuilding nothing of the layout: `signoff` 1.6d gave `SIGNOFF OPEN` with 26
 checks passed and the goals check open on its one pending item, clock
-power; the own checks passed. The figures of this README
-are that run's, built from commit eb96c7b, unless a row names another run.
+power; the own checks passed. Run release-10 (`runs/release-10.rst`) is
+`make signoff` from a clean clone of commit 145a77b, in one invocation with
+no step by hand (2 h 26 min): it rebuilt every stage and gave `SIGNOFF OPEN`
+with the same 26 checks passed, the same open item and the same figures,
+the router's markers by iteration, clock report and layout picture included.
+The figures of this README are release-9's unless a row names another run.
 
 Release 1.1 (run release-7, commit 9ea7c7a, `doc/release.rst`) passed
 sign-off in full (`SIGNOFF PASS`, and `signoff run --release`).
@@ -199,12 +207,15 @@ the candidate's registers and the arbiter's headroom, which the RTL loads
 in every cycle with no enable, and one-bit enable groups such as the
 header cache's 256 victim bits, under the gating floor of three flops.
 Gating them needs RTL changes with their review, models, bench and
-mutants; none was made and their saving was not estimated.
+mutants; none was made. Run release-10's split estimates that the leaf
+buffers of the candidate's free flops draw 1.05 mW, so that enables on the
+candidate clocked in 18% of cycles would save about 0.86 mW, enough for the
+goal if the tree adds no delay chains in front of the new gates; the
+enable's rate and its cost on the pick's loop are not known without the
+change (`runs/release-10.rst`).
 
 Weak points: setup at SS passes by the ECO's 8 ps margin; the worst data
 slew at SS is 317.1 ps against 320; the `clk_sch` tree is later and wider
 than release 1.1's (skew 104.5 ps at SS against 77.5). The route stage's
-move round was changed after the release commit (commit 18fc6b9), so a
-clean checkout of a later commit reruns the route stage; release-9 ran no
-repair round, so the change touches no step that it took, but no run of a
-later commit is recorded.
+move round (commit 18fc6b9) has not run in a release: release-10's router
+ended with no marker, as release-9's did, so no repair round ran.
