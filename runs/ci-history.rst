@@ -74,6 +74,9 @@ jobs that ran beside it.
    * - 145a77b (lanes)
      - 1,060 s (17.7 min), 14 steps, on a new machine of the same kind
      - release-10's synthesis and placement, four to eight threads
+   * - 6ea8be1 (lanes)
+     - 1,041 s (17.4 min), 14 steps
+     - none
 
 
 In the run of 4180654, synthesis took 244 s and the flow through global

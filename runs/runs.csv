@@ -74,3 +74,4 @@ release-9b,2026-12-26,3997149,sign-off step (same clone),8.0,0,,5.8,,0,90017,60.
 ci-92712bf,2026-12-26,92712bf,CI,,,,,,,,,make ci on a clean clone with an empty HOME: 14 steps passed in 1061 s beside the route stage of a rebuild of release-9 (runs/ci-history.rst)
 ci-145a77b,2026-12-26,145a77b,CI,,,,,,,,,make ci on a clean clone with an empty HOME on a new machine: 14 steps passed in 1060 s beside release-10's synthesis and placement (runs/ci-history.rst)
 release-10,2026-12-26,145a77b,make signoff (clean clone),8.0,0,,5.8,0,0,90017,60.0,release 1.2 rebuilt in one invocation: SIGNOFF OPEN with 26 passed and the clock_power_mw goal open (5.45 mW); every figure equal to release-9's; own checks passed (runs/release-10.rst)
+ci-6ea8be1,2026-12-26,6ea8be1,CI,,,,,,,,,make ci on a clean clone with an empty HOME: 14 steps passed in 1041 s with nothing beside it (runs/ci-history.rst)

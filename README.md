@@ -101,8 +101,8 @@ step's output is printed whole with its time, and the last line counts the
 passed and failed steps. The lane script was seen to count a step that does
 not exist as failed and to end with status 1.
 
-The run of commit 145a77b passed its 14 steps on a clean clone in
-1,060 s (17.7 min) on the present machine, beside run release-10.
+The last run, of commit 6ea8be1, passed its 14 steps on a clean clone in
+1,041 s (17.4 min). The commits after it change records and documents only.
 Earlier runs, with their times and the jobs beside them, are in
 `runs/ci-history.rst`.
 
