@@ -7,7 +7,8 @@ RTL settles. ``murphi/entry_life.m`` follows one queue entry through its
 life as a set of messages between units, and ``murphi/pick_pipeline.m``
 steps the candidate-to-pick pipeline one ``clk_sch`` cycle at a time with
 all of its tables. Both are kept at the smallest size at which requests
-collide.
+collide. The pick pipeline model also carries the load enables of the
+candidate slots and the headroom counters.
 
 Running the models
 ------------------
@@ -137,28 +138,45 @@ next state as another choice.
      - allocation, which takes the next subset from the pointer that has a
        free entry and moves the pointer past it
    * - C1 candidate per master and subset (valid, index, length)
-     - the tags of cycle t
+     - the tags of cycle t, only when they differ from C1
+   * - Dirty flag per master and subset
+     - whether C1 changed at the end of cycle t
    * - C2 candidate
-     - C1 of cycle t
-   * - Last two picks
-     - the pick of cycle t and the one before. The last pick is the pick
-       register (``pick_valid``, ``pick_index``).
+     - C1 of cycle t less the entry picked in cycle t-1, only when the dirty
+       flag is set or the slot was picked in cycle t-1
+   * - Last pick
+     - the pick of cycle t. It is the pick register (``pick_valid``,
+       ``pick_index``).
    * - Release register (valid, write)
      - the entry in the pick register in cycle t, that is, the pick of
        cycle t-1. The picked entry's rank is kept with it for the
        invariant only.
    * - Headroom per master
-     - the charge of the pick in cycle t and the slack report of cycle t
+     - the charge of the pick in cycle t and the slack report of cycle t,
+       only when there is one of them
    * - Payload read stage
      - the pick of cycle t, freed at the end of cycle t+1
 
 The pick in cycle t therefore sees candidates taken from the tags of cycle
-t-2. The entries picked in cycles t-1 and t-2 can still be among them. The
-arbiter skips the slot picked in cycle t-1 (``pick_slot``), and C2 drops
-the entry picked in cycle t-2 from its slot (``pick_slot`` and
-``pick_position``). With one entry per subset both come down to skipping
-the index, which the model does. An index freed at the end of a cycle can
-be allocated in the next cycle, because the free list has no bypass.
+t-2. The entry picked in cycle t-1 can still be among them, and the arbiter
+skips its slot (``pick_slot``). The entry picked in cycle t-2 was dropped
+when C2 loaded, as the RTL drops it with ``pick_slot`` and
+``pick_position``. With one entry per subset the skip comes down to the
+index. An index freed at the end of a cycle can be allocated in the next
+cycle, because the free list has no bypass.
+
+The model's C1 stands for the class registers and its C2 for the
+candidate slot registers of the RTL. A slot can choose only the entry of
+its subset, so C1 is kept per master and subset rather than per entry, and
+the choice inside a slot is made when C1 loads. C1 loads only when its
+value changes, which is the RTL's class compare, and the change sets the
+slot's dirty flag for the next cycle. C2 loads on that flag or on the pick
+of its slot in the last cycle, and otherwise holds. The third term of the
+RTL's slot enable, ``multi_group``, has no counterpart, because a slot
+sees one entry and the model has no rotating group priority. The headroom
+loads only on a slack report or a charge of its master. The second
+headroom counter below is written in every cycle, so comparing the two
+checks that enable.
 
 A pick in cycle t is in the pick register in cycle t+1, where its entry is
 no longer queued, and in the release register in cycle t+2. The release is
@@ -183,9 +201,12 @@ release is applied before the new entry is valid.
        ahead of an older queued one.
      - error in the cycle
    * - Each pick sees the previous charge. A second headroom counter is
-       kept from the lengths in the entry tags, and the picked master's
-       must be above zero.
+       kept from the lengths in the entry tags and written in every cycle,
+       and the picked master's must be above zero.
      - error in the cycle, and an invariant that both counters agree
+   * - A candidate slot that does not load holds the value that it would
+       have loaded, as the RTL asserts.
+     - error in the cycle
    * - A master that is eligible, not stalled, and has candidates in three
        or more subsets in C2 is picked in that cycle.
      - error in the cycle
@@ -213,22 +234,30 @@ Results
    * - ``entry_life``
      - 538,296
      - 1,829,580
-     - 10 s, complete
+     - 11 s, complete
    * - ``pick_pipeline``
-     - 287,864
-     - 3,011,391
-     - 73 s, complete
+     - 287,865
+     - 3,011,403
+     - 103 s, complete
 
-The figures come from ``make model`` at commit 9ea7c7a, plus this change,
-with 4 threads, and are the last lines that the verifiers printed. Both
+The figures come from a ``make model`` run at commit 83b0541, plus the
+load-enable change of the RTL and of the pick pipeline model, with 4
+threads. They are the last lines that the verifiers printed. Both
 searches completed with ``No error found``, and the whole of
-``make model``, the six fault copies included, took 102 s. About 14 s of
-the pick pipeline run is the search. The rest is the verifier's final
-liveness pass, which runs on one thread and expands every state again
-until the queue is shown to drain from each. Each fault copy stops with
-its message in less than one second, after 126 to 282 states for the pick
-pipeline model and 786 and 19,325 states for the entry life model. These
-counts change from run to run with the order of the threads.
+``make model``, the seven fault copies included, took 139 s. About 20 s of the pick pipeline
+run is the search. The rest is the verifier's final liveness pass, which
+runs on one thread and expands every state again until the queue is shown
+to drain from each. Each fault copy stops with its message in less than
+one second, after 107 to 315 states for the pick pipeline model and 1,126
+and 21,517 states for the entry life model. These counts change from run
+to run with the order of the threads.
+
+Before the load enables, the same run gave 287,864 states and 3,011,391
+rules for the pick pipeline model in 83 s. The one added state is the
+state after reset, in which every dirty flag is set as in the RTL, so it
+no longer equals the idle state. The 12 added rules are the cycles that
+leave it (four requests times three slack reports). The run takes about
+20 s longer, mostly in the liveness pass.
 
 What the models leave out
 -------------------------
@@ -268,7 +297,11 @@ What the models leave out
 * Each master offers its lowest-numbered candidate that is not skipped.
   Classes (aged, row hit), the rotating tie break and the weighted round
   robin are left out, and the arbiter's choice between masters is free.
-  The age tick and the row-hit bit are not modelled.
+  The age tick and the row-hit bit are not modelled. The ``multi_group``
+  term of the slot enable, which covers the rotating group priority, is
+  therefore left out too.
+* The entry life model follows messages, not cycles, so it carries no
+  register enables. Its units change an entry only at the messages above.
 * Stages S0 to S3, the header cache, configuration packets and the burst
   columns of the issue stage are left out. A two-burst group holds the
   arbiter for one cycle in place of the sequencer's real handshake.
@@ -302,6 +335,9 @@ Decisions that the specification must state
   candidate stages exactly. The arbiter skips the slot of the last pick,
   and C2 drops the pick before it. Without that drop an entry is picked
   twice.
+* A candidate slot must load at the edge after its pick, so that the drop
+  takes effect. The dirty flag covers the pick one edge too late, because
+  the class registers lose the picked entry only at that edge.
 * Each master has its own subset pointer, which moves one subset past the
   subset that it last allocated into. When that subset has no free entry,
   allocation takes the next subset that has one.
@@ -341,8 +377,9 @@ case for the top-level testbench.
        must carry the tag and user field of its own request.
    * - Skip of the last cycle only (``SKIP_ONE_CYCLE``)
      - A request is queued and reaches C2. It is picked, the next cycle
-       has no headroom, a slack report reloads it, and the stale C2 copy
-       of the same entry is picked again two cycles after the first pick.
+       has no headroom, a slack report reloads it, and C2, which did not
+       drop the entry, offers it again. It is picked a second time two
+       cycles after the first pick.
      - Send single requests of one master with a budget of 1 and a slack
        report in every second cycle. Each request must produce its group
        exactly once.
@@ -372,3 +409,13 @@ case for the top-level testbench.
      - Pick a 16-burst group in the cycle of a slack report of 0 for its
        master. The master must stay ineligible until a slack report of at
        least 17 bursts.
+   * - Candidate slot loads on its dirty flag only (``SLOT_IGNORES_PICK``)
+     - A read of master 0 reaches C2 and is picked. In the next cycle the
+       dirty flag is clear, because C1 still holds the entry, so the slot
+       does not load and keeps the entry that the drop removes. The model
+       stops there with the missed update. With that check taken out, a
+       slack report restores the headroom and the same entry is picked
+       again two cycles after the first pick.
+     - The same case as for the skip fault. The slot's missed-update
+       assertion must not fire, and each request must produce its group
+       exactly once.

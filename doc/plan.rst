@@ -559,6 +559,83 @@ and at most 500 flops long. The ``clk_dp`` chains take the last indices of
 the synchronizer flops shift as part of their chains. A shift simulation
 runs through every chain.
 
+Register enables
+~~~~~~~~~~~~~~~~
+
+Release 1.3 adds load enables to the registers that release 1.2 loaded in
+every cycle or gave one enable per bit, because ``runs/release-10.rst``
+found 2.16 mW of the clock power in the leaf buffers of such free flops.
+Each enable is taken from the events that change its register, and each
+group shares one enable, so that the gating floor of three flops is met and
+synthesis infers one clock gate per group. Where a group's flops have
+different events, each flop is written as logic of its own event and its
+held value, not as a select of the held value, because synthesis turns such
+a select into one enable per flop. The rates are the share of ``clk_sch``
+cycles out of reset in which a group loads, from ``make enable-rates`` on
+the sustained workload (the ``workload`` run, 3,873 cycles) and, in
+brackets, the range over the other eleven bench runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 33 12 14 24
+
+   * - Group
+     - Enable: the events that change it
+     - Flops per gate
+     - Rate
+     - Against the pick's loop (finding P1)
+   * - Class registers of one entry (C1)
+     - Reset, or the entry's class changes. The class changes on five
+       events spread over the queue (allocation, pick, the last release of
+       its wait, its bank's ready bit, its age and its row-hit flag), so
+       this one enable is the compare of the three next class bits with the
+       held ones, which rises only when this entry's class changes.
+     - 3 (96 gates)
+     - 0.57% (0.09 to 1.06%)
+     - Off the loop. The compare sits after ``entry_eligible``, which the
+       pick reaches through the queue's registered pick; release 1.2's
+       class registers had 67.1 ps of setup slack at SS.
+   * - One candidate slot (C2): valid, aged, row hit, position, last burst
+       and ``multi_group``
+     - Reset; ``dirty``, a flop set at the edge at which the class
+       registers of an entry of this master and subset load (or by reset);
+       the slot was picked at the last edge (``pick_slot``, the drop); or
+       the slot had requests in more than one group of positions when it
+       last loaded (``multi_group``), since the rotating group priority then
+       changes its choice. Masters and last bursts change only at
+       allocation, when the entry's class registers are zero, so they need
+       no term.
+     - 13 (64 gates)
+     - 13.9% (0.7 to 17.5%), of which 13.0% (0 to 16.9%) from
+       ``multi_group``
+     - Off the loop: the enable is an OR of four registers. ``dirty`` is a
+       free flop per slot that loads the OR of its entries' class compares.
+   * - Headroom and eligible bit of one master
+     - Reset, a reload (``slack_valid``), or a charge of this master.
+       Otherwise the ungated registers would load the held values.
+     - 15 (16 gates)
+     - 2.1% (0.4 to 6.4%)
+     - On the loop's end: the charge is the grant. Release 1.2's headroom
+       had 62.3 ps of setup slack at SS, and the enable has one OR after
+       the grant, against the select that the data path has.
+   * - Queue flags of one entry: ``valid``, ``row_hit``, ``entry_free``
+     - Reset, allocation, pick, a bank-state update of its bank, or its
+       credit return. Each flag loads its held value on the other events.
+     - 3 (96 gates)
+     - 1.25% (0.11 to 1.25%)
+     - The pick decode of the registered ``pick_index`` feeds it, as it
+       fed ``valid`` before.
+   * - Eight victim bits of the header cache
+     - Reset, a flush, or a victim update whose set lies in the group.
+     - 8 (32 gates)
+     - 0.11% (0 to 0.38%)
+     - Off the loop; registers only.
+
+Not done: a finer rotation term, which would load a slot only when the
+rotation moves its grant (the held group requests at the last rotation),
+would halve the ``multi_group`` loads at the cost of three more gated flops
+per slot; the estimate in ``runs/release-11.rst`` gives its worth.
+
 Clocking plan
 -------------
 

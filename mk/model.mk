@@ -12,7 +12,8 @@ MODEL_FAULTS_pick_pipeline := \
   SKIP_ONE_CYCLE:entry_picked_twice \
   ALLOCATION_SKIPS_PICK:wait_counts_every_older_conflicting_entry_not_yet_released \
   RELEASE_AT_PICK:wait_counts_every_older_conflicting_entry_not_yet_released \
-  CHECK_STATED_FLOOR:headroom_below_zero_by_less_than_the_longest_group
+  CHECK_STATED_FLOOR:headroom_below_zero_by_less_than_the_longest_group \
+  SLOT_IGNORES_PICK:candidate_slot_missed_an_update
 
 MODELS := entry_life pick_pipeline
 

@@ -96,3 +96,14 @@ test-floorplan-check: $(PNR_DIR)/3_gplace.odb
 	@grep -q "signal routing reaches M8" $(PNR_DIR)/test-floorplan-check.log || \
 		{ tail -5 $(PNR_DIR)/test-floorplan-check.log; echo "test-floorplan-check: FAIL, stopped for another reason"; exit 1; }
 	@echo "test-floorplan-check: PASS, the check refused signals on M8"
+
+# Free-branch clock power of the tree stage's database, at TT on placement parasitics
+.PHONY: tree-estimate
+tree-estimate: $(PNR_DIR)/5_cts.odb scripts/clock_tree.tcl scripts/tree_estimate.tcl
+	CLOCK_TREE_DB=$(PNR_DIR)/5_cts.odb CLOCK_TREE_TABLE=$(PNR_DIR)/cts_tree.tsv \
+		openroad -no_init -exit scripts/clock_tree.tcl > $(PNR_DIR)/tree-estimate.log 2>&1 \
+		|| { tail -5 $(PNR_DIR)/tree-estimate.log; exit 1; }
+	$(PNR_ENV) ESTIMATE_DB=$(PNR_DIR)/5_cts.odb ESTIMATE_TABLE=$(PNR_DIR)/cts_tree.tsv \
+		openroad -no_init -exit -threads 4 scripts/tree_estimate.tcl >> $(PNR_DIR)/tree-estimate.log 2>&1 \
+		|| { tail -5 $(PNR_DIR)/tree-estimate.log; exit 1; }
+	@grep '^tree_estimate:' $(PNR_DIR)/tree-estimate.log

@@ -13,6 +13,7 @@ const
   ALLOCATION_SKIPS_PICK : false;
   RELEASE_AT_PICK : false;
   CHECK_STATED_FLOOR : false;
+  SLOT_IGNORES_PICK : false;
 
 type
   Master : 0..MASTERS-1;
@@ -68,8 +69,8 @@ var
   pointer : array [Master] of Subset;
   c1 : array [Master] of array [Subset] of Candidate;
   c2 : array [Master] of array [Subset] of Candidate;
+  dirty : array [Master] of array [Subset] of boolean;
   picked1 : Recent;
-  picked2 : Recent;
   release : Release;
   headroom : array [Master] of Headroom;
   ledger : array [Master] of Headroom;
@@ -95,8 +96,25 @@ end;
 
 function Skipped(i : Index) : boolean;
 begin
-  return (picked1.valid & picked1.index = i)
-       | (!SKIP_ONE_CYCLE & picked2.valid & picked2.index = i);
+  return picked1.valid & picked1.index = i;
+end;
+
+-- The picked entry keeps its tags until its payload read, which comes
+-- after the candidate stages in the cycle.
+function PickedSlot(m : Master; s : Subset) : boolean;
+begin
+  return picked1.valid & SubsetOf(picked1.index) = s & entry[picked1.index].master = m;
+end;
+
+function Same(a : Candidate; b : Candidate) : boolean;
+begin
+  if a.valid != b.valid then
+    return false;
+  end;
+  if !a.valid then
+    return true;
+  end;
+  return a.index = b.index & a.length = b.length;
 end;
 
 function Offered(m : Master; s : Subset) : boolean;
@@ -175,10 +193,10 @@ begin
     for s : Subset do
       ClearCandidate(c1[m][s]);
       ClearCandidate(c2[m][s]);
+      dirty[m][s] := true;
     end;
   end;
   ClearRecent(picked1);
-  ClearRecent(picked2);
   ClearRelease(release);
   ClearRecent(payload_read);
   sequencer_busy := false;
@@ -208,6 +226,7 @@ ruleset request : Request; report : Report; choice : Choice do
       charge : 0..MAX_LENGTH;
       pick_length : Length;
       stall : boolean;
+      next : Candidate;
   begin
     stall := choice = MASTERS + 1;
 
@@ -259,21 +278,47 @@ ruleset request : Request; report : Report; choice : Choice do
     end;
 
     -- register the candidate stages
+    -- C1 stands for the class registers and C2 for the candidate slots. A
+    -- slot can choose only the entry of its subset, so C1 is kept per slot,
+    -- and it changes exactly when the RTL sets the slot's dirty flop.
     for m : Master do
       for s : Subset do
-        c2[m][s] := c1[m][s];
-        ClearCandidate(c1[m][s]);
+        -- drop the entry picked at the last edge
+        next := c1[m][s];
+        if !SKIP_ONE_CYCLE & PickedSlot(m, s) & next.valid & next.index = picked1.index then
+          ClearCandidate(next);
+        end;
+
+        -- load the slot
+        -- The RTL's third term, multi_group, has no counterpart here, because
+        -- a slot sees one entry and the model has no rotating group priority.
+        -- A slot that holds must hold what it would have loaded, as the RTL
+        -- asserts.
+        if dirty[m][s] | (PickedSlot(m, s) & !SLOT_IGNORES_PICK) then
+          c2[m][s] := next;
+        elsif !Same(next, c2[m][s]) then
+          error "candidate slot missed an update";
+        end;
+
+        -- load the class on a change
+        ClearCandidate(next);
         for i : Index do
           if SubsetOf(i) = s & Ready(i) & entry[i].master = m then
-            c1[m][s].valid := true;
-            c1[m][s].index := i;
-            c1[m][s].length := entry[i].length;
+            next.valid := true;
+            next.index := i;
+            next.length := entry[i].length;
           end;
+        end;
+        dirty[m][s] := !Same(next, c1[m][s]);
+        if dirty[m][s] then
+          c1[m][s] := next;
         end;
       end;
     end;
 
     -- charge and reload the headroom
+    -- The headroom loads only at a reload or a charge. The ledger is written
+    -- in every cycle, so the first invariant checks that enable.
     for m : Master do
       charge := 0;
       if pick.valid & pick_master = m then
@@ -281,9 +326,11 @@ ruleset request : Request; report : Report; choice : Choice do
       end;
       if report > 0 then
         headroom[m] := Cap(Reported(report, m)) - charge;
-      else
+      elsif pick.valid & pick_master = m then
         headroom[m] := headroom[m] - charge;
       end;
+
+      -- keep the ledger ungated
       charge := 0;
       if pick.valid & pick_master = m then
         charge := entry[pick.index].length;
@@ -403,7 +450,6 @@ ruleset request : Request; report : Report; choice : Choice do
     end;
 
     payload_read := pick;
-    picked2 := picked1;
     picked1 := pick;
 
     -- register the offers for the next cycle

@@ -158,20 +158,33 @@ module dsch_arbiter (
     end
 
     // Update the headroom of every master
+    // A master's headroom and eligible bit load only at a reload (slack_valid), at a
+    // charge of that master, or at reset. Otherwise base is the held headroom and
+    // base_eligible the held eligible bit, so the ungated registers would load the
+    // values that they hold.
     wire [15:0] charge = {16{fire}} & grant;
+    wire [15:0] headroom_load = {16{rst | slack_valid}} | charge;
 
-    always @(posedge clk) begin : update_headroom
-        integer index;
-        if (rst) begin
-            headroom <= {16{14'd4095}};
-            eligible <= 16'hffff;
-        end else begin
-            for (index = 0; index < 16; index = index + 1) begin
-                headroom[14*index +: 14] <= charge[index] ? charged[14*index +: 14] : base[14*index +: 14];
-                eligible[index]          <= charge[index] ? charged_eligible[index] : base_eligible[index];
+    genvar account;
+    generate
+        for (account = 0; account < 16; account = account + 1) begin : g_headroom
+            always @(posedge clk) begin
+                if (headroom_load[account]) begin
+                    headroom[14*account +: 14] <= rst ? 14'd4095
+                                                : charge[account] ? charged[14*account +: 14] : base[14*account +: 14];
+                    eligible[account]          <= rst || (charge[account] ? charged_eligible[account] : base_eligible[account]);
+                end
+            end
+
+            // Check that the headroom never misses an update
+            always @(posedge clk) begin
+                if (!rst && !headroom_load[account])
+                    assert (base[14*account +: 14] == headroom[14*account +: 14]
+                            && base_eligible[account] == eligible[account])
+                        else $error("dsch_arbiter: headroom %0d missed an update", account);
             end
         end
-    end
+    endgenerate
 
     // Pass the turn once the winner has used its weight
     wire [15:0] turn_next = (grant & ~pass) | {grant[14:0] & pass[14:0], grant[15] & pass[15]};

@@ -23,21 +23,31 @@ module dsch_candidate #(
 );
 
     // C1: register the class of every entry
+    // An entry's class registers load only when its class changes, or at reset. The
+    // compare sits in front of the clock gate, not on the loop: the class inputs come
+    // from the queue, and the pick reaches them through the queue's registered pick.
     reg [QUEUE_DEPTH-1:0] class_aged;
     reg [QUEUE_DEPTH-1:0] class_hit;
     reg [QUEUE_DEPTH-1:0] class_other;
 
-    always @(posedge clk) begin
-        if (rst) begin
-            class_aged  <= {QUEUE_DEPTH{1'b0}};
-            class_hit   <= {QUEUE_DEPTH{1'b0}};
-            class_other <= {QUEUE_DEPTH{1'b0}};
-        end else begin
-            class_aged  <= entry_eligible & entry_aged;
-            class_hit   <= entry_eligible & ~entry_aged & entry_row_hit;
-            class_other <= entry_eligible & ~entry_aged & ~entry_row_hit;
+    wire [QUEUE_DEPTH-1:0] next_aged  = entry_eligible & entry_aged;
+    wire [QUEUE_DEPTH-1:0] next_hit   = entry_eligible & ~entry_aged & entry_row_hit;
+    wire [QUEUE_DEPTH-1:0] next_other = entry_eligible & ~entry_aged & ~entry_row_hit;
+    wire [QUEUE_DEPTH-1:0] class_change = (next_aged ^ class_aged) | (next_hit ^ class_hit)
+                                        | (next_other ^ class_other);
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : g_class
+            always @(posedge clk) begin
+                if (rst || class_change[entry]) begin
+                    class_aged[entry]  <= !rst && next_aged[entry];
+                    class_hit[entry]   <= !rst && next_hit[entry];
+                    class_other[entry] <= !rst && next_other[entry];
+                end
+            end
         end
-    end
+    endgenerate
 
     // Rotate the group priority
     reg [1:0] rotation;
@@ -55,8 +65,8 @@ module dsch_candidate #(
     wire [127:0] padded_other;
     wire [511:0] padded_master;
     wire [511:0] padded_last_burst;
+    wire [127:0] padded_change;
 
-    genvar entry;
     generate
         for (entry = 0; entry < 128; entry = entry + 1) begin : g_pad
             if (entry < QUEUE_DEPTH) begin : g_used
@@ -65,12 +75,14 @@ module dsch_candidate #(
                 assign padded_other[entry]               = class_other[entry];
                 assign padded_master[4*entry +: 4]       = entry_master[4*entry +: 4];
                 assign padded_last_burst[4*entry +: 4]   = entry_last_burst[4*entry +: 4];
+                assign padded_change[entry]              = class_change[entry];
             end else begin : g_unused
                 assign padded_aged[entry]                = 1'b0;
                 assign padded_hit[entry]                 = 1'b0;
                 assign padded_other[entry]               = 1'b0;
                 assign padded_master[4*entry +: 4]       = 4'd0;
                 assign padded_last_burst[4*entry +: 4]   = 4'd0;
+                assign padded_change[entry]              = 1'b0;
             end
         end
     endgenerate
@@ -96,6 +108,7 @@ module dsch_candidate #(
                 reg [3:0]  group_last_burst;
                 reg [4:0]  position;
                 reg [3:0]  last_burst;
+                reg [31:0] changed;
                 reg        own;
                 reg        taken;
                 integer    point;
@@ -109,6 +122,11 @@ module dsch_candidate #(
                     // and subset, and the decoded position names the entry within the subset.
                     for (point = 0; point < 32; point = point + 1)
                         drop[point] = pick_slot[SLOT] & pick_position[point];
+
+                    // The class registers of an entry of this slot load at the next edge
+                    for (point = 0; point < 32; point = point + 1)
+                        changed[point] = padded_change[4*point + subset]
+                                       && padded_master[4*(4*point + subset) +: 4] == master;
 
                     for (point = 0; point < 32; point = point + 1) begin
                         own          = padded_master[4*(4*point + subset) +: 4] == master && !drop[point];
@@ -151,18 +169,42 @@ module dsch_candidate #(
                     end
                 end
 
+                // Load the slot only when its inputs may have changed
+                // The slot's result is a function of its entries' class registers, masters
+                // and last bursts, of the drop and of the rotation. The class registers of an
+                // entry of this master change only at the edges that set dirty. Masters and
+                // last bursts change only at allocation, when the entry's class registers are
+                // zero, so they need no term. The drop is the picked slot itself. The rotation
+                // matters only while the slot has requests in more than one group
+                // (multi_group, registered with the slot). Reset loads the slot, and dirty is
+                // set by reset, so the slot loads again at the first edge after reset.
+                reg  dirty;
+                reg  multi_group;
+                wire slot_load = rst || dirty || pick_slot[SLOT] || multi_group;
+
                 always @(posedge clk) begin
-                    if (rst)
-                        cand_valid[SLOT] <= 1'b0;
-                    else
-                        cand_valid[SLOT] <= |request;
+                    dirty <= rst || |changed;
                 end
 
                 always @(posedge clk) begin
-                    cand_aged[SLOT]                <= |aged;
-                    cand_row_hit[SLOT]             <= ~|aged & |hit;
-                    cand_position[5*SLOT +: 5]     <= position;
-                    cand_last_burst[4*SLOT +: 4]   <= last_burst;
+                    if (slot_load) begin
+                        cand_valid[SLOT]             <= !rst && |request;
+                        cand_aged[SLOT]              <= |aged;
+                        cand_row_hit[SLOT]           <= ~|aged & |hit;
+                        cand_position[5*SLOT +: 5]   <= position;
+                        cand_last_burst[4*SLOT +: 4] <= last_burst;
+                        multi_group                  <= (group_request & (group_request - 4'd1)) != 4'd0;
+                    end
+                end
+
+                // Check that a slot never misses an update: whenever it does not load,
+                // the value that the ungated register would have loaded equals the held one.
+                always @(posedge clk) begin
+                    if (!rst && !slot_load)
+                        assert ({|request, |aged, ~|aged & |hit, position, last_burst}
+                                == {cand_valid[SLOT], cand_aged[SLOT], cand_row_hit[SLOT],
+                                    cand_position[5*SLOT +: 5], cand_last_burst[4*SLOT +: 4]})
+                            else $error("dsch_candidate: slot %0d missed an update", SLOT);
                 end
             end
         end

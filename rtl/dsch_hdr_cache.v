@@ -188,12 +188,34 @@ module dsch_hdr_cache (
     end
   end
 
-  always @(posedge clk) begin
-    if (rst || flush)
-      victim <= 256'd0;
-    else if (victim_update)
-      victim[victim_set] <= victim_way_next;
-  end
+  // The victim bits load in groups of eight sets, so that one clock gate serves
+  // each group: a group loads at reset, at a flush and when the update's set
+  // lies in it, and its other seven bits then load the values that they hold.
+  // The bit select is written as logic, not as a select of the held value,
+  // because synthesis would turn such a select into one enable for each bit.
+  wire victim_clear = rst || flush;
+
+  genvar victim_group;
+  generate
+    for (victim_group = 0; victim_group < 32; victim_group = victim_group + 1) begin : g_victim
+      wire       group_load = victim_clear || (victim_update && victim_set[7:3] == victim_group);
+      wire [7:0] written    = victim_update ? 8'd1 << victim_set[2:0] : 8'd0;
+
+      always @(posedge clk) begin
+        if (group_load)
+          victim[8*victim_group +: 8] <= {8{!victim_clear}}
+                                       & ((victim[8*victim_group +: 8] & ~written)
+                                          | ({8{victim_way_next}} & written));
+      end
+
+      // Check that the group never misses an update
+      always @(posedge clk) begin
+        if (!group_load)
+          assert (!(victim_update && victim_set[7:3] == victim_group)) else
+            $error("dsch_hdr_cache: victim group %0d missed an update", victim_group);
+      end
+    end
+  endgenerate
 
   // Register the active set's victim bit ahead of the merge
   // The register is loaded in every cycle and bypasses an update landing at

@@ -187,12 +187,7 @@ module dsch_queue #(
     end
 
     // Track the free entries
-    always @(posedge clk) begin
-        if (rst)
-            entry_free <= {QUEUE_DEPTH{1'b1}};
-        else
-            entry_free <= (entry_free & ~alloc_select) | credit_select;
-    end
+    // Each entry's free bit loads with its valid and row-hit flags (see the entry tags).
 
     // Find the last column of each request
     wire [4:0] early_last_column = early_column + early_span - 5'd1;
@@ -336,13 +331,21 @@ module dsch_queue #(
                          && conflict(release_bank, release_row, release_first_column, release_last_column, release_write,
                                      bank, row, first_column, last_column, write);
 
+            // The three flags of an entry share one load enable, so that one clock gate
+            // serves them: reset, allocation, pick, bank-state update and credit return.
+            // A flag whose own event is absent loads the value that it holds. The flags
+            // are written as logic, not as selects of their held values, because
+            // synthesis would turn such selects into one enable for each flag.
+            wire flag_load = rst || allocate || pick_select[entry] || refresh || credit_select[entry];
+
             always @(posedge clk) begin
-                if (rst)
-                    valid <= 1'b0;
-                else if (allocate)
-                    valid <= 1'b1;
-                else if (pick_select[entry])
-                    valid <= 1'b0;
+                if (flag_load) begin
+                    valid             <= !rst && (allocate || (valid && !pick_select[entry]));
+                    row_hit           <= (allocate && alloc_row_hit)
+                                      || (!allocate && refresh && update_open && update_row == row)
+                                      || (!allocate && !refresh && row_hit);
+                    entry_free[entry] <= rst || (entry_free[entry] && !allocate) || credit_select[entry];
+                end
             end
 
             always @(posedge clk) begin
@@ -362,13 +365,6 @@ module dsch_queue #(
                     age <= 3'd0;
                 else if (age_tick && age != 3'd7)
                     age <= age + 3'd1;
-            end
-
-            always @(posedge clk) begin
-                if (allocate)
-                    row_hit <= alloc_row_hit;
-                else if (refresh)
-                    row_hit <= update_open && update_row == row;
             end
 
             always @(posedge clk) begin
