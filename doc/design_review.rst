@@ -213,3 +213,100 @@ bounds that rate, because such groups are serial under the ordering rule.
 The reviewer did not read the issue stage, the bench or the models, and
 checked no timing with the kit's libraries. Outside the change, the last
 column is computed in 5 bits, which case S6 covers.
+
+Review of the register enables
+------------------------------
+
+Release 1.3 adds load enables to the candidate's class registers and slots,
+the headroom, the queue flags and the victim bits, so that synthesis gates
+their clocks (plan, section Register enables). One reviewer with no part in
+the change got only the requirements, the plan and the change. The
+reviewer worked each case by hand, cycle by cycle: a stale candidate after
+allocation, pick, the last release of a wait, a bank's ready bit, aging and
+a row-hit refresh, the reallocation of a just-freed entry, the drop and the
+cycle after it, the rotation with requests in one group and in several, a
+charge and a reload of one master in the same cycle, the cycle after resets
+of one and two cycles, scan shift with the new gates, and the queue flags
+and victim groups under coinciding events. The reviewer also ran the queue,
+candidate and arbiter, and separately the header cache, in lockstep with
+release 1.2's RTL in a scratch harness outside the project: 4.8 million
+cycles with resets of 1 to 10 cycles and 2 million cycles of the header
+cache, with no mismatch, and 3,000 cycles in four-state simulation. No case
+was found in which an enable stays low when release 1.2 would have loaded
+another value. The reviewer did not run synthesis, STA, a netlist
+simulation, the scan shift or the project's bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The class enable and ``dirty`` extend the path from the registered
+       pick through ``entry_eligible``, which had 67.1 ps of setup slack
+       at SS in release 1.2: the enable adds a compare and meets the clock
+       gate's earlier clock pin, and ``dirty`` adds the master match and an
+       OR of up to 32 terms. Counted at 25 ps per level, ``dirty`` would
+       miss setup by 100 to 180 ps.
+     - medium (timing)
+     - None in the RTL unless the layout misses it. Then register a
+       per-entry flag of the class load and form the OR on the slot's
+       enable path, or leave the pick out of ``dirty``, since
+       ``pick_slot`` already loads the picked slot. Both variants passed
+       the reviewer's lockstep run.
+     - STA of the tree stage and the sign-off run on the ``dirty`` D pins
+       and the clock gates' enable pins (``runs/enables-1.rst``).
+   * - E2
+     - The loop's launch registers (the candidate slots, ``headroom`` and
+       ``eligible``) now sit behind clock gates, whose branches the tree
+       clocks later unless the balance evens them, and the headroom
+       enable, one OR after the grant, is checked against the gate's
+       earlier clock pin.
+     - medium (timing)
+     - The tree's balance delays early branches behind their gates to the
+       same target as the free registers. If the loop fails, keep
+       ``cand_valid`` and ``eligible`` ungated.
+     - STA of the tree stage and the sign-off run, worst paths of the loop
+       (``runs/enables-1.rst``).
+   * - E3
+     - After a scan shift with no reset, a slot can hold a shifted-in
+       candidate of an invalid entry until the arbiter picks it, and its
+       credit return then names an entry that was never allocated.
+       Release 1.2 reloaded the slots at the first edge.
+     - medium
+     - Both resets must be applied for their minimum length after every
+       scan shift before functional use. The integration notes say so.
+     - Integration notes, section Resets. The scan shift simulation checks
+       the shift only, not a functional start after it.
+   * - E4
+     - The headroom and victim assertions hold by construction, so they
+       cannot catch a missing enable term. Only the slot assertion is a
+       real check.
+     - low
+     - The register proof against release 1.2 (``make enable-proof``)
+       covers the headroom, the queue flags, the victim bits and the
+       class registers.
+     - ``make enable-proof`` and ``make test-enable-proof``.
+   * - E5
+     - The queue flags' enable fires on bank-state updates of a free
+       entry's stale bank, and is X in four-state simulation before the
+       entry's first allocation, since ``bank`` has no reset.
+     - low
+     - Kept, because qualifying ``refresh`` with ``valid`` would let a
+       free entry's row-hit flag differ from release 1.2's, which the
+       register proof compares. The flag is reloaded at allocation, and
+       the four-state run stays clean.
+     - ``make xcheck``, ``make enable-check`` (queue flags loaded in
+       1.25% of cycles on the sustained workload).
+   * - E6
+     - The plan's text counted five class events and listed six, did not
+       give the chain of rules that keeps an entry's class registers at
+       zero while its master changes, and left the new flops and gates out
+       of the counts.
+     - low
+     - Plan corrected (section Register enables).
+     - This review.

@@ -187,6 +187,11 @@ The constraints bound each reset pin to 500 ps from the pin to the first
 flop of its synchronizer and do not check hold on it, so you can drive
 the resets from any asynchronous source.
 
+Apply both resets for their minimum length after every scan shift and
+before functional use. From release 1.3 the candidate registers load only
+when their inputs change, so a value shifted into them is not replaced at
+the first functional edge as it was before (design review, finding E3).
+
 Port timing
 -----------
 

@@ -571,7 +571,7 @@ synthesis infers one clock gate per group. Where a group's flops have
 different events, each flop is written as logic of its own event and its
 held value, not as a select of the held value, because synthesis turns such
 a select into one enable per flop. The rates are the share of ``clk_sch``
-cycles out of reset in which a group loads, from ``make enable-rates`` on
+cycles out of reset in which a group loads, from ``make enable-check`` on
 the sustained workload (the ``workload`` run, 3,873 cycles) and, in
 brackets, the range over the other eleven bench runs.
 
@@ -585,7 +585,7 @@ brackets, the range over the other eleven bench runs.
      - Rate
      - Against the pick's loop (finding P1)
    * - Class registers of one entry (C1)
-     - Reset, or the entry's class changes. The class changes on five
+     - Reset, or the entry's class changes. The class changes on six
        events spread over the queue (allocation, pick, the last release of
        its wait, its bank's ready bit, its age and its row-hit flag), so
        this one enable is the compare of the three next class bits with the
@@ -604,7 +604,11 @@ brackets, the range over the other eleven bench runs.
        last loaded (``multi_group``), since the rotating group priority then
        changes its choice. Masters and last bursts change only at
        allocation, when the entry's class registers are zero, so they need
-       no term.
+       no term. That rests on three rules, each asserted in the queue: an
+       entry is allocated only while ``entry_free`` is set, ``entry_free``
+       is set only by reset or by the credit return of an entry whose
+       ``valid`` is clear, and the class registers follow eligibility one
+       edge later.
      - 13 (64 gates)
      - 13.9% (0.7 to 17.5%), of which 13.0% (0 to 16.9%) from
        ``multi_group``
@@ -631,10 +635,18 @@ brackets, the range over the other eleven bench runs.
      - 0.11% (0 to 0.38%)
      - Off the loop; registers only.
 
+The change adds 128 flops (``dirty`` and ``multi_group`` of each slot) and
+304 clock gates, 665 in all, each with its test enable joined to
+``scan_en``. Since the candidate slots now hold their value, a value
+shifted into them stays until their inputs change, so both resets must
+follow a scan shift before functional use (design review, finding E3).
+The enable paths that the table places off the loop, and the loop's launch
+from gated registers, are judged by STA after the tree (findings E1, E2).
+
 Not done: a finer rotation term, which would load a slot only when the
 rotation moves its grant (the held group requests at the last rotation),
 would halve the ``multi_group`` loads at the cost of three more gated flops
-per slot; the estimate in ``runs/release-11.rst`` gives its worth.
+per slot; ``runs/enables-1.rst`` gives the estimate of its worth.
 
 Clocking plan
 -------------
@@ -678,7 +690,7 @@ and opt, no mapping). The first synthesis gives the real count.
      - to be measured after clock tree synthesis
      - to be measured after clock tree synthesis
    * - Clock gates (both clocks together)
-     - 133 in release 1.1 (run release-7), 361 in release 1.2
+     - 133 in release 1.1 (run release-7), 361 in release 1.2, 665 from the RTL of release 1.3 (synthesis)
      - counted with ``clk_sch``
 
 Until the tree is built, the budgets below hold back 30 ps of every period

@@ -89,12 +89,14 @@ configure_cts_characterization -max_slew $clock_slew_target
 
 # Build the tree
 # Non-default rules are left off, because repair_timing on a tree that has
-# them stops with ODB-0445.
+# them stops with ODB-0445. The tree builder's dummy loads are left off too:
+# release-10's tree had 724 of them on the free clock, and the balance below
+# evens the branches.
 set clock_buffer [lindex $clock_buffers 0]_ASAP7_75t_[vt_tag [lindex $vt_names 0]]
 set buffer_list [lmap buffer $clock_buffers {string cat $buffer _ASAP7_75t_ [vt_tag [lindex $vt_names 0]]}]
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $buffer_list \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
+  -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none -dont_use_dummy_load
 repair_clock_nets
 
 # Take out the tree builder's delay buffers in front of the clock gates
@@ -102,7 +104,11 @@ repair_clock_nets
 # in front of the gates, on the free clock. In release-7 they drew 0.5 mW,
 # and twice that once the flow gated more registers (runs/cts-8.rst). The
 # balance below delays those branches behind their gates instead, where they
-# are clocked only while the gate is enabled.
+# are clocked only while the gate is enabled. A chain is taken out wherever
+# every sink below it, through the tree's own buffers, is a clock gate: with
+# the enables of release 1.3 most of the tree serves gates alone, and the
+# chains left in its upper levels drew 0.81 mW on the free clock
+# (runs/enables-1.rst).
 proc gates_only_below {net} {
   set gates 0
   foreach iterm [$net getITerms] {
@@ -115,7 +121,7 @@ proc gates_only_below {net} {
       incr gates
     } elseif {[regexp {^(BUF|INV|CKINV)} $master] && [string match clkload* [$inst getName]]} {
       continue
-    } elseif {[string match delaybuf_* [$inst getName]]} {
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master] && [regexp {^(delaybuf|clkbuf)_} [$inst getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
           set below [gates_only_below [$output getNet]]
@@ -451,10 +457,15 @@ proc balance_clock_branches {buffer rounds} {
         dict lappend arrivals $clock $latest
       }
     }
-    set targets [dict create]
-    dict for {clock values} $arrivals {
-      set values [lsort -real $values]
-      dict set targets $clock [lindex $values [expr {int([llength $values] * $::clock_balance_percentile / 100)}]]
+    # Fix the targets in the first round. Each round's buffers raise the
+    # percentile, and in release-10 the targets rose from 436.6 to 449.3 ps
+    # while round 10 still delayed 76 branches.
+    if {$round == 1} {
+      set targets [dict create]
+      dict for {clock values} $arrivals {
+        set values [lsort -real $values]
+        dict set targets $clock [lindex $values [expr {int([llength $values] * $::clock_balance_percentile / 100)}]]
+      }
     }
     dict for {node entry} $latest_of {
       lassign $entry clock latest
@@ -539,6 +550,107 @@ proc balance_clock_branches {buffer rounds} {
   }
   puts "cts: $added balance buffers added"
 }
+
+# Trim the delay chains left in front of free registers
+# With the chains in front of the gates taken out, the gates' branches come
+# earlier, and the chain that the tree builder put in front of its tree of
+# free registers and memories then leaves them late: in trial C of
+# runs/enables-1.rst their median arrival was 441 ps against 385 ps for the
+# gated registers, and setup from them failed by 28 ps. A chain buffer is
+# taken out while the median register below it would still arrive no
+# earlier than the balance target. The balance below then delays the
+# branches that come out early.
+proc registers_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins "[$inst getName]/CLK"
+    } elseif {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[registers_below [$output getNet]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc trim_register_chains {} {
+  set block [ord::get_db_block]
+  set trimmed 0
+  for {set step 0} {$step < 20} {incr step} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach inst [$block getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set pin [get_pins "[$inst getName]/CLK"]
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "clk_sch"} {
+          lappend arrivals [get_property $pin arrival_max_rise]
+        }
+      }
+    }
+    set arrivals [lsort -real $arrivals]
+    set target [lindex $arrivals [expr {int([llength $arrivals] * $::clock_balance_percentile / 100)}]]
+    set removed ""
+    foreach inst [$block getInsts] {
+      if {![string match delaybuf_* [$inst getName]]} {
+        continue
+      }
+      set input NULL
+      set output NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set input $iterm }
+        if {[$iterm isOutputSignal]} { set output $iterm }
+      }
+      if {$input eq "NULL" || $output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set pins [registers_below [$output getNet]]
+      if {[llength $pins] == 0} {
+        continue
+      }
+      set name [$inst getName]
+      set delay [expr {[pin_arrival $name/[[$output getMTerm] getName]] - [pin_arrival $name/[[$input getMTerm] getName]]}]
+      set below [lsort -real [lmap pin $pins {pin_arrival $pin}]]
+      set median [lindex $below [expr {[llength $below] / 2}]]
+      if {$median - $delay < $target} {
+        continue
+      }
+      set net [$input getNet]
+      set old [$output getNet]
+      foreach load [$old getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $old
+      set removed $name
+      puts [format "cts: %s taken out, %.1f ps, median register below at %.1f ps, target %.1f ps" \
+        $name $delay $median $target]
+      incr trimmed
+      break
+    }
+    if {$removed eq ""} {
+      break
+    }
+  }
+  puts "cts: $trimmed delay buffers in front of free registers taken out"
+}
+
+trim_register_chains
 
 balance_clock_branches [lindex $clock_buffer_sizes 0]_ASAP7_75t_[vt_tag [lindex $vt_names 0]] $clock_balance_rounds
 

@@ -114,12 +114,31 @@ proc hold_driver_net {driver} {
   return [get_nets -of_objects [get_ports $name]]
 }
 
+# Repeat the hold repair until hold clears the margin, a pass adds no cell,
+# or $max_passes passes have run
+# One call of repair_timing -hold counts its -max_passes in endpoint visits,
+# so with thousands of failing endpoints it makes a single pass: the tree
+# stage of release-10 ended at -20.3 ps at FF, and one more call on that
+# database took hold to +6.4 ps with 275 cells and no setup change.
+proc hold_repair_passes {hold_margin max_utilization max_passes} {
+  for {set pass 1} {$pass <= $max_passes} {incr pass} {
+    set cells [llength [[ord::get_db_block] getInsts]]
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
+      -max_passes $max_passes -verbose
+    set added [expr {[llength [[ord::get_db_block] getInsts]] - $cells}]
+    set worst [sta::worst_slack -min]
+    puts [format "hold guard: pass %d, %d cells added, worst hold %.1f ps" $pass $added $worst]
+    if {$added == 0 || $worst >= $hold_margin} {
+      break
+    }
+  }
+}
+
 proc hold_repair_guarded {hold_margin setup_margin max_utilization max_passes rounds} {
   set guarded {}
   for {set round 1} {$round <= $rounds} {incr round} {
     set before [hold_instance_names]
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
-      -max_passes $max_passes -verbose
+    hold_repair_passes $hold_margin $max_utilization $max_passes
     set added [hold_new_instances $before]
     set critical {}
     set drivers {}

@@ -66,10 +66,16 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 port_buffers place 1
 
 # Repair slew, capacitance and fanout, scan_en included
+# The fanout repair chains buffers of the weakest allowed size, one per
+# $max_fanout loads, and never resizes them. With BUFx2 allowed, 1,522 of
+# release-9's 1,543 fanout buffers were BUFx2, and two of them, each with
+# 20 loads and 150 to 164 ps of slew, set its worst path.
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
+set_dont_use [get_lib_cells $repair_barred_buffers]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length \
   -max_utilization $max_repair_utilization
+unset_dont_use [get_lib_cells $repair_barred_buffers]
 absorb_bus_repeaters
 
 # Hold scan_en low for setup repair. Sign-off times capture with scan_en at 0

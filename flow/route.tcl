@@ -101,9 +101,12 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # Repair slew, capacitance and fanout on the global routes
+# The weakest buffer is barred, as in placement (flow/place.tcl).
 set_max_fanout $max_fanout [current_design]
+set_dont_use [get_lib_cells $repair_barred_buffers]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length \
   -max_utilization $max_repair_utilization
+unset_dont_use [get_lib_cells $repair_barred_buffers]
 
 # Repair setup and hold on the global routes
 # Hold is repaired with scan_en free, as after the tree, so that the shift

@@ -95,6 +95,7 @@ set cap_margin 10
 # Long and wide nets are split, because their extracted delay runs furthest
 # above the estimates (runs/rc-1.rst).
 set max_fanout 20
+set repair_barred_buffers {BUFx2_ASAP7_75t_*}
 set max_wire_length 100
 set setup_slack_margin 0
 set max_repair_utilization 80
@@ -116,7 +117,11 @@ set clock_slew_target 40
 set clock_buffers {BUFx12f BUFx8 BUFx6f BUFx4f}
 set clock_buffer_sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
 set clock_cluster_size 20
-set clock_cluster_diameter 30
+# Clusters of 15 um were meant to keep leaves within the span below, since
+# at 30 um release-10's leaves needed 1,195 split buffers. They did not: the
+# trials of runs/enables-1.rst split 438 leaves with 1,283 buffers at 15 um
+# and 445 with 1,290 at 30 um. The release kept the value of its trials.
+set clock_cluster_diameter 15
 # Largest half perimeter of a leaf clock net's register pins, in um
 set clock_leaf_span 30
 # Hold is repaired to 10 ps above the constraints' own 8 ps of hold

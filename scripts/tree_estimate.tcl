@@ -41,6 +41,12 @@ foreach role {buffer gate flop macro} {
   set count($role) 0
   set power($role) 0.0
 }
+set kinds {clkbuf_balance_ "balance buffers" clkbuf_split_ "split buffers" delaybuf_ "delay buffers" \
+  clkload "dummy loads" "" "tree builder's buffers"}
+foreach {prefix kind} $kinds {
+  set kind_count($kind) 0
+  set kind_power($kind) 0.0
+}
 while {[gets $table line] >= 0} {
   lassign [split $line \t] name master role clock gate
   if {$clock ne "clk_sch"} {
@@ -60,11 +66,21 @@ while {[gets $table line] >= 0} {
   if {$role in {buffer gate}} {
     set total [expr {$total + $cell_power}]
   }
+  if {$role eq "buffer"} {
+    foreach {prefix kind} $kinds {
+      if {[string match ${prefix}* $name]} {
+        incr kind_count($kind)
+        set kind_power($kind) [expr {$kind_power($kind) + $cell_power}]
+        break
+      }
+    }
+  }
 }
 close $table
-foreach role {buffer gate} {
-  puts [format "tree_estimate: free %-6s %6d cells %8.3f mW" $role $count($role) [expr {$power($role) * 1e3}]]
+foreach {prefix kind} $kinds {
+  puts [format "tree_estimate: free %-22s %6d cells %8.3f mW" $kind $kind_count($kind) [expr {$kind_power($kind) * 1e3}]]
 }
+puts [format "tree_estimate: free %-22s %6d cells %8.3f mW" "clock gates" $count(gate) [expr {$power(gate) * 1e3}]]
 puts [format "tree_estimate: free flops %d, free macros %d, cells behind gates %d" \
   $count(flop) $count(macro) $gated_cells]
 puts [format "tree_estimate: free clock cells of clk_sch %.3f mW" [expr {$total * 1e3}]]

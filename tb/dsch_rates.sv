@@ -1,14 +1,9 @@
-// Load-enable rates of the gated registers on the bench's runs
-//
-// Wraps the locked bench unchanged and counts, in every clk_sch cycle out of
-// reset, how many register groups load: each candidate slot (and why), each
-// entry's class registers, each master's headroom, each entry's queue flags
-// and each group of eight victim bits. The rates print at the end of the run
-// as RATE lines; make enable-rates runs it with every run's plusargs.
+// Load-enable rates of the gated registers
 `timescale 1ns/1ps
 
 module dsch_rates;
 
+  // Wrap the locked bench unchanged
   dsch_tb bench ();
 
   // QUEUE_DEPTH of rtl/dsch.v, which make enable-check passes with -GDEPTH

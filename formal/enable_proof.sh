@@ -1,0 +1,130 @@
+#!/bin/sh
+# Register enable proof
+
+# Read the release commit, the RTL folder, the work folder and the units
+release=$1
+rtl=$2
+work=$3
+shift 3
+root=$(pwd)
+depth=$(sed -n 's/^ *parameter QUEUE_DEPTH = \([0-9]*\),.*/\1/p' "$rtl/dsch.v")
+failed=""
+
+fail() {
+    echo "enable-proof: FAIL, $*"
+    exit 1
+}
+
+[ -n "$depth" ] || fail "QUEUE_DEPTH not found in $rtl/dsch.v"
+git cat-file -e "$release^{commit}" 2>/dev/null || fail "release commit $release not found"
+mkdir -p "$work"
+
+# Extract release 1.2's module as gold and copy the current one as gate
+prepare() {
+    unit=$1
+    module=$2
+    rm -rf "$work/$unit"
+    mkdir -p "$work/$unit"
+    git show "$release:rtl/$module.v" > "$work/$unit/gold.v" \
+        || fail "rtl/$module.v not found at $release"
+    cp "$rtl/$module.v" "$work/$unit/gate.v" || fail "$rtl/$module.v not found"
+}
+
+# Run one equivalence and check that every named partition was proven
+# A partition that is not proven fails the unit, whatever its cause.
+equivalence() {
+    unit=$1
+    module=$2
+    shift 2
+    prepare "$unit" "$module"
+    sed "s/@QUEUE_DEPTH@/$depth/g" "$root/formal/$module.eqy" > "$work/$unit/$module.eqy"
+    echo "enable-proof: $unit: $module, release $release against $rtl, QUEUE_DEPTH $depth"
+    start=$(date +%s)
+    (cd "$work/$unit" && eqy -f -j 4 "$module.eqy" > eqy.log 2>&1)
+    status=$?
+    seconds=$(($(date +%s) - start))
+    partitions="$work/$unit/$module/strategies"
+    proven=$(grep -l '^PASS' "$partitions"/*/next_state/status 2>/dev/null | wc -l)
+    total=$(ls -d "$partitions"/*/ 2>/dev/null | wc -l)
+    echo "enable-proof: $unit: $proven of $total partitions proven in $seconds s, eqy exit $status"
+
+    missing=0
+    for partition in "$@"; do
+        if ! grep -q '^PASS' "$partitions/$partition/next_state/status" 2>/dev/null; then
+            missing=$((missing + 1))
+        fi
+    done
+    echo "enable-proof: $unit: $(($# - missing)) of $# gated registers proven"
+
+    # Show the first counterexamples
+    shown=0
+    for file in "$partitions"/*/next_state/status; do
+        [ -f "$file" ] || continue
+        grep -q '^PASS' "$file" && continue
+        partition=$(basename "$(dirname "$(dirname "$file")")")
+        echo "enable-proof: $unit: not proven: $partition ($(cat "$file"))"
+        shown=$((shown + 1))
+        if [ $shown -le 3 ]; then
+            trace="$partitions/$partition/next_state/trace.vcd"
+            [ -f "$trace" ] && echo "enable-proof: $unit:   counterexample $trace"
+            awk '/Dumping SAT model/ { exit } { print }' "$partitions/$partition/next_state/run.log" \
+                | grep -E '^ +[0-9]+ +\\__po_.*__(gold|gate) ' | sed "s/  */ /g; s/^/enable-proof: $unit:   /" | cut -c1-160
+        fi
+    done
+
+    if [ $status -ne 0 ] || [ $missing -ne 0 ] || [ "$total" -eq 0 ]; then
+        failed="$failed $unit"
+    fi
+}
+
+# Run the candidate slot proof on a reduced queue
+slots() {
+    prepare slots dsch_candidate
+    sed 's/^module dsch_candidate /module dsch_candidate_release /' "$work/slots/gold.v" > "$work/slots/release.v"
+    cp "$work/slots/gate.v" "$work/slots/current.v"
+    cp "$root/formal/candidate_slots.sv" "$root/formal/candidate_slots.sby" "$work/slots/"
+    slot_depth=$(sed -n 's/.*-G QUEUE_DEPTH=\([0-9]*\).*/\1/p' "$root/formal/candidate_slots.sby")
+    echo "enable-proof: slots: cand_* of release $release against $rtl by k-induction, QUEUE_DEPTH $slot_depth"
+    start=$(date +%s)
+    (cd "$work/slots" && sby -f candidate_slots.sby > sby.log 2>&1)
+    seconds=$(($(date +%s) - start))
+    result=$(awk '{ print $1 }' "$work/slots/candidate_slots/status" 2>/dev/null)
+    grep -E 'summary: (engine|counterexample|  failed)' "$work/slots/sby.log" | sed 's/^.*summary: /enable-proof: slots:   /'
+    echo "enable-proof: slots: $result in $seconds s"
+    case $result in
+        PASS*) ;;
+        *) failed="$failed slots" ;;
+    esac
+}
+
+for unit in "$@"; do
+    case $unit in
+        queue)
+            registers="dsch_queue.entry_free"
+            entry=0
+            while [ $entry -lt "$depth" ]; do
+                registers="$registers dsch_queue.g_entry.$entry.valid dsch_queue.g_entry.$entry.row_hit"
+                entry=$((entry + 1))
+            done
+            equivalence queue dsch_queue $registers
+            ;;
+        victim)
+            equivalence victim dsch_hdr_cache dsch_hdr_cache.victim
+            ;;
+        headroom)
+            equivalence headroom dsch_arbiter dsch_arbiter.headroom dsch_arbiter.eligible
+            ;;
+        class)
+            equivalence class dsch_candidate dsch_candidate.class_aged dsch_candidate.class_hit dsch_candidate.class_other
+            ;;
+        slots)
+            slots
+            ;;
+        *)
+            fail "unknown unit $unit"
+            ;;
+    esac
+done
+
+[ -z "$failed" ] || fail "not proven in$failed"
+echo "enable-proof: PASS, $* proven against release $release, QUEUE_DEPTH $depth"

@@ -1,0 +1,64 @@
+# Register enable proof
+
+PROOF_WORK = build/formal
+PROOF_RELEASE = 145a77b
+PROOF_UNITS = queue victim headroom class slots
+
+.PHONY: enable-proof test-enable-proof
+
+# Prove every gated register against release 1.2
+enable-proof:
+	@formal/enable_proof.sh $(PROOF_RELEASE) rtl $(PROOF_WORK)/enable $(PROOF_UNITS)
+
+# Drop the bank-state update from the queue flags' enable in a copy
+# Only the row_hit proofs may fail, and each with a counterexample.
+PROOF_FAULT = tests/cases/enable_proof_lost_refresh.patch
+PROOF_COPY = $(PROOF_WORK)/fault
+
+test-enable-proof:
+	rm -rf $(PROOF_COPY)
+	mkdir -p $(PROOF_COPY)
+	cp -r rtl $(PROOF_COPY)/rtl
+	patch -s -d $(PROOF_COPY) -p1 < $(PROOF_FAULT)
+	@{ formal/enable_proof.sh $(PROOF_RELEASE) $(PROOF_COPY)/rtl $(PROOF_COPY)/work queue; echo $$? > $(PROOF_COPY)/status; } \
+		| tee $(PROOF_COPY)/proof.log
+	@test "$$(cat $(PROOF_COPY)/status)" != 0 \
+		|| { echo "test-enable-proof: FAIL, the proof passed without the bank-state update in the enable"; exit 1; }
+	@failures=$$(sed -n 's/^enable-proof: queue: not proven: \([^ ]*\).*/\1/p' $(PROOF_COPY)/proof.log); \
+	test -n "$$failures" \
+		|| { echo "test-enable-proof: FAIL, the proof stopped before any register failed"; exit 1; }; \
+	others=$$(echo "$$failures" | grep -v '^dsch_queue\.g_entry\.[0-9]*\.row_hit$$'); \
+	test -z "$$others" \
+		|| { echo "test-enable-proof: FAIL, other registers failed:" $$others; exit 1; }; \
+	counts=$$(sed -n 's/^enable-proof: queue: \([0-9]*\) of \([0-9]*\) gated registers proven$$/\1 \2/p' $(PROOF_COPY)/proof.log); \
+	test $$(($${counts% *} + $$(echo "$$failures" | wc -l))) = "$${counts#* }" \
+		|| { echo "test-enable-proof: FAIL, proven and failed registers do not add up ($$counts)"; exit 1; }; \
+	for partition in $$failures; do \
+		test -s $(PROOF_COPY)/work/queue/dsch_queue/strategies/$$partition/next_state/trace.vcd \
+			|| { echo "test-enable-proof: FAIL, no counterexample for $$partition"; exit 1; }; \
+	done; \
+	echo "test-enable-proof: PASS, row_hit failed with a counterexample in $$(echo "$$failures" | wc -l) entries, every other register was proven"
+
+# Two survivors of sign-off's mutant check that the bench missed must fail
+# the queue's proof at row_hit
+PROOF_SURVIVORS = tests/cases/enable_row_hit_kept.patch tests/cases/enable_row_hit_never_loads.patch
+
+test-enable-proof: test-enable-proof-survivors
+.PHONY: test-enable-proof-survivors
+test-enable-proof-survivors:
+	@failed=""; \
+	for fault in $(PROOF_SURVIVORS); do \
+		name=$$(basename $$fault .patch); \
+		copy=$(PROOF_WORK)/$$name; \
+		rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/rtl; \
+		if ! patch -s -d $$copy -p1 < $$fault; then failed="$$failed $$name(patch)"; continue; fi; \
+		if formal/enable_proof.sh $(PROOF_RELEASE) $$copy/rtl $$copy/work queue > $$copy/proof.log 2>&1; then \
+			echo "test-enable-proof: $$name passed the proof"; failed="$$failed $$name"; continue; \
+		fi; \
+		if ! grep -q '^enable-proof: queue: not proven: .*row_hit' $$copy/proof.log; then \
+			tail -5 $$copy/proof.log; echo "test-enable-proof: $$name stopped for another reason"; failed="$$failed $$name"; continue; \
+		fi; \
+		echo "test-enable-proof: $$name refused: $$(grep -m1 '^enable-proof: queue: not proven' $$copy/proof.log)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "test-enable-proof: FAIL, not refused:$$failed"; exit 1; fi; \
+	echo "test-enable-proof: PASS, both survivors refused at row_hit"

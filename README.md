@@ -84,7 +84,10 @@ make ci
 
 This runs the model self-test, the vector check, `signoff run
 signoff/dsch.toml --only lock,design,bench,coverage,mutants`, the four-state
-simulation and its seen failure, the withdrawn-macro test, the clock power
+simulation and its seen failure, the bench with its assertions on and the
+load rates of the gated registers (`make enable-check`) with its seen
+failures, the proof of the gated registers against release 1.2 (`make
+enable-proof`) with its seen failures, the withdrawn-macro test, the clock power
 split's seen failure (`make test-clock-power`), synthesis, the
 flow through global placement with its checks, the floorplan and scan check
 and its seen failure, the scan shift simulation and SLVT check on the placed
@@ -137,6 +140,9 @@ macro (`make setup`).
 | `make bench` | the testbench runs with Verilator outside `signoff` |
 | `make xcheck` | four-state Icarus run of the RTL |
 | `make model` | Rumur models (outside CI) |
+| `make enable-check` | the bench with assertions on, wrapped by `tb/dsch_rates.sv`: no gated register misses an update, and the load rate of each group of gated registers |
+| `make enable-proof` | the gated registers against release 1.2's RTL (commit 145a77b, read with `git show`): EQY next-state proofs of the queue flags, victim bits, headroom and class registers, and an SBY induction proof of the candidate slots at a depth of 36, under assumptions on the queue and the reset that it does not prove |
+| `make tree-estimate` | free-branch clock power of the tree stage's database, at TT on placement parasitics |
 | `make floorplan-report` | the macro table of `doc/floorplan.rst` from the database |
 | `make clock-report` | insertion delay, skew and clock-pin slew of the final tree at SS, TT and FF |
 | `make clock-power` | clock and flop power of the last sign-off run by cell kind, branch, unit and clock gate, with each gate's enable activity, the free leaf buffers by the register they clock, and a picture of the gated groups |
