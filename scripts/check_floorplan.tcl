@@ -53,8 +53,33 @@ set utilization [expr {100.0 * $area / ([to_um [$core dx]] * [to_um [$core dy]])
 set aspect [expr {double([$core dx]) / [$core dy]}]
 puts [format "check_floorplan: utilization %.2f %% at the floorplan, core %.3f x %.3f um, aspect %.3f" \
   $utilization [to_um [$core dx]] [to_um [$core dy]] $aspect]
-expect {abs($utilization - 100.0 * $target_utilization) <= 1.0} \
-  [format "utilization %.2f %% is not within a point of %.0f %%" $utilization [expr {100.0 * $target_utilization}]]
+
+# Take a listed utilization miss as open, not failed
+# The outline is fixed at RTL freeze, so a netlist that grows after an RTL
+# change raises the utilization at the floorplan. Such a miss stands in
+# signoff/pending under the own key floorplan-utilization, with its figure
+# and reason, and a listed row under which the check passes fails it.
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+set utilization_listed 0
+if {[file exists $pending_file]} {
+  set stream [open $pending_file]
+  foreach line [split [read $stream] \n] {
+    if {[lindex $line 0] eq "floorplan-utilization"} {
+      set utilization_listed 1
+    }
+  }
+  close $stream
+}
+set utilization_met [expr {abs($utilization - 100.0 * $target_utilization) <= 1.0}]
+if {$utilization_met || !$utilization_listed} {
+  expect {$utilization_met} \
+    [format "utilization %.2f %% is not within a point of %.0f %%" $utilization [expr {100.0 * $target_utilization}]]
+} else {
+  puts [format "check_floorplan: OPEN utilization %.2f %% is not within a point of %.0f %%, listed in %s" \
+    $utilization [expr {100.0 * $target_utilization}] $pending_file]
+}
+expect {!($utilization_met && $utilization_listed)} \
+  "utilization is met, but floorplan-utilization is still listed in $pending_file"
 expect {abs($aspect - $aspect_ratio) <= 0.02} [format "aspect ratio %.3f is not %.2f" $aspect $aspect_ratio]
 
 # Macros in their plan positions, facing as planned
@@ -392,9 +417,14 @@ foreach layer $routing_limits {
 }
 puts "check_floorplan: routing layers [lsort -unique $routing_limits]"
 
-puts "check_floorplan: $checks checks, $failures failed"
+set open [expr {!$utilization_met && $utilization_listed}]
+puts "check_floorplan: $checks checks, $failures failed, $open open"
 if {$failures > 0} {
   puts "check_floorplan: FAIL"
   exit 1
 }
-puts "check_floorplan: PASS"
+if {$open > 0} {
+  puts "check_floorplan: OPEN, every failed item is listed in $pending_file"
+} else {
+  puts "check_floorplan: PASS"
+}
