@@ -258,8 +258,10 @@ simulation, the scan shift or the project's bench.
        enable path, or leave the pick out of ``dirty``, since
        ``pick_slot`` already loads the picked slot. Both variants passed
        the reviewer's lockstep run.
-     - STA of the tree stage and the sign-off run on the ``dirty`` D pins
-       and the clock gates' enable pins (``runs/enables-1.rst``).
+     - STA of the tree stage and the sign-off run. With ideal clocks after
+       placement (trial A) the ``dirty`` D pins had +14.5 ps and the gates'
+       enable pins +11.2 ps; after the tree and its repair (trial E) no
+       endpoint of ``clk_sch`` was under +1.6 ps (``runs/enables-1.rst``).
    * - E2
      - The loop's launch registers (the candidate slots, ``headroom`` and
        ``eligible``) now sit behind clock gates, whose branches the tree
@@ -270,8 +272,10 @@ simulation, the scan shift or the project's bench.
      - The tree's balance delays early branches behind their gates to the
        same target as the free registers. If the loop fails, keep
        ``cand_valid`` and ``eligible`` ungated.
-     - STA of the tree stage and the sign-off run, worst paths of the loop
-       (``runs/enables-1.rst``).
+     - STA of the tree stage and the sign-off run. After the tree of trial E
+       the worst path of ``clk_sch`` is on the loop's drop
+       (``u_arbiter.pick_position[19]`` to a candidate slot, +1.6 ps after
+       the repair, ``runs/enables-1.rst``).
    * - E3
      - After a scan shift with no reset, a slot can hold a shifted-in
        candidate of an invalid entry until the arbiter picks it, and its

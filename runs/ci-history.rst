@@ -77,6 +77,15 @@ jobs that ran beside it.
    * - 6ea8be1 (lanes)
      - 1,041 s (17.4 min), 14 steps
      - none
+   * - 83b0541 (lanes)
+     - 1,095 s (18.3 min), 14 steps
+     - none
+   * - f1766c5 (lanes)
+     - 1,445 s (24.1 min), 18 steps; ci-floorplan failed (utilization 53.31% at the floorplan, runs/enables-1.rst), 17 passed
+     - trial E's tree stage and the first start of release-11, four to eight threads
+   * - 5cbc434 (lanes)
+     - 1,364 s (22.7 min), 18 steps, at the lowest priority (``nice -n 19``)
+     - release-11's synthesis, placement and clock tree, four to eight threads
 
 
 In the run of 4180654, synthesis took 244 s and the flow through global

@@ -39,7 +39,7 @@ C      B, and chains out wherever only gates lie       -205.4/-133.7 -28.2/+3.4 
        below
 D      C, and chain in front of the free registers     stopped
        trimmed by its earliest register
-E      C, and that chain trimmed by its median         see below
+E      C, and that chain trimmed by its median         -175.0/-90.3  +1.6/+2.2     107.7  368.5-476.2  3,103    93,510  3.835
        register
 =====  ==============================================  ============  ============  =====  ===========  =======  ======  ========
 
@@ -86,7 +86,50 @@ from free to gated registers:
 Trial D trimmed that chain while its earliest register stayed above the
 balance target, which took out nothing, since the free registers' own tree
 spans 94 ps; it was stopped at the first balance round. Trial E trims by the
-median register.
+median register, which took out three of the eleven buffers:
+
+::
+
+    cts: delaybuf_218_clk_sch taken out, 28.8 ps, median register below at 444.1 ps, target 395.6 ps
+    cts: delaybuf_219_clk_sch taken out, 29.3 ps, median register below at 428.9 ps, target 394.7 ps
+    cts: delaybuf_221_clk_sch taken out, 18.4 ps, median register below at 413.5 ps, target 393.8 ps
+
+The balance then converged in eight rounds (release-10 still delayed 76
+branches in its tenth), and after the repair setup was +1.6 ps at SS
+(``u_arbiter.pick_position[19]`` to ``u_candidate.cand_position[260]``)
+and hold +2.2 ps at FF, against -1.3 and -20.3 ps at the same stage of
+release-10. The hold repair reached its margin in two passes (-20.8 ps after
+the first, +10.0 ps after the second). The estimate reads 3.835 mW, 0.74 mW
+below release-10's tree. ``runs/enables-1/gated.png`` draws the gated
+groups of trial E (``scripts/gated_picture.py``): each new group lies
+together, the class and flag groups of an entry beside its tags, and the
+slot groups near the arbiter.
+
+What the estimate says of sign-off
+----------------------------------
+
+Sign-off counts the clock power of every clock cell at the workload's
+activity. In release-10 it gave 4.389 mW for the free branch of ``clk_sch``
+(0.14 mW of it in 361 gates, 0.39 uW each), 0.751 mW for its gated
+branches and 0.308 mW for ``clk_dp``, while the estimate of its tree read
+4.307 mW for the free buffers. Scaled the same way, trial E's free buffers
+(3.144 mW) come to about 3.10 mW and its 663 gates to about 0.26 mW. The
+gated branches gain the candidate slots at 14% of cycles (about 0.1 mW),
+and the balance buffers that now sit behind busy gates rather than in front
+of all of them (0.1 to 0.2 mW). The sum, about 4.6 to 4.7 mW, is too close
+to the goal of 4.7 mW to call, so the goal's row stays in
+``signoff/pending`` for the release run: if the layout meets it, that run
+fails on the row alone, which then comes out.
+
+Utilization
+-----------
+
+The new netlist has 374.6 um2 more cells (9,677.4 against 9,302.8 um2),
+and the outline is fixed at RTL freeze, so the utilization at the
+floorplan is 53.31% against 52% within a point. CI's floorplan check
+failed on it in the CI run of commit f1766c5 (17 steps passed, one failed).
+The miss is listed in ``signoff/pending`` under the own key
+``floorplan-utilization``, and the check reports a listed miss as open.
 
 Closure reading
 ---------------

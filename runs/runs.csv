@@ -75,8 +75,12 @@ ci-92712bf,2026-12-26,92712bf,CI,,,,,,,,,make ci on a clean clone with an empty 
 ci-145a77b,2026-12-26,145a77b,CI,,,,,,,,,make ci on a clean clone with an empty HOME on a new machine: 14 steps passed in 1060 s beside release-10's synthesis and placement (runs/ci-history.rst)
 release-10,2026-12-26,145a77b,make signoff (clean clone),8.0,0,,5.8,0,0,90017,60.0,release 1.2 rebuilt in one invocation: SIGNOFF OPEN with 26 passed and the clock_power_mw goal open (5.45 mW); every figure equal to release-9's; own checks passed (runs/release-10.rst)
 ci-6ea8be1,2026-12-26,6ea8be1,CI,,,,,,,,,make ci on a clean clone with an empty HOME: 14 steps passed in 1041 s with nothing beside it (runs/ci-history.rst)
+ci-83b0541,2026-12-26,83b0541,CI,,,,,,,,,make ci on a clean clone with an empty HOME: 14 steps passed in 1095 s with nothing beside it (runs/ci-history.rst)
 synth-ee9c569,2026-12-26,ee9c569,synthesis,,,,,,,74126,,register enables of release 1.3: 665 clock gates (361 before) and 10324 flops (runs/enables-1.rst)
 enables-1a,2026-12-27,ee9c569,clock tree,-2.2,-19.9,0.0,0.8,,,94969,62.4,new netlist on release 1.2's flow; skew 83.2 ps; free-branch estimate 4.512 mW (runs/enables-1.rst)
 enables-1b,2026-12-27,ee9c569,clock tree,0.0,0.0,0.0,1.2,,,91800,61.0,fanout repair without BUFx2; fixed balance targets; no dummy loads; hold pass by pass; skew 84.3 ps; estimate 4.406 mW (runs/enables-1.rst)
 enables-1c,2026-12-27,ee9c569,clock tree,-28.2,-378.7,0.0,3.4,,,94001,61.9,B and delay chains out wherever only gates lie below; skew 152.1 ps; estimate 3.815 mW (runs/enables-1.rst)
 enables-1d,2026-12-27,ee9c569,clock tree,,,,,,,,,C and the free registers' chain trimmed by its earliest register: none taken out; stopped (runs/enables-1.rst)
+enables-1e,2026-12-27,f1766c5,clock tree,0.0,0.0,0.0,2.2,,,93510,61.7,C and the free registers' chain trimmed by its median register (3 of 11 buffers); skew 107.7 ps; setup +1.6 ps; estimate 3.835 mW (runs/enables-1.rst)
+ci-f1766c5,2026-12-27,f1766c5,CI,,,,,,,,,make ci on a clean clone with an empty HOME: 17 passed and 1 failed (ci-floorplan: utilization 53.31% at the floorplan) in 1445 s beside the first start of release-11 (runs/ci-history.rst)
+ci-5cbc434,2026-12-27,5cbc434,CI,,,,,,,,,make ci on a clean clone with an empty HOME at the lowest priority: 18 steps passed in 1364 s beside release-11 (runs/ci-history.rst)

@@ -104,8 +104,9 @@ step's output is printed whole with its time, and the last line counts the
 passed and failed steps. The lane script was seen to count a step that does
 not exist as failed and to end with status 1.
 
-The last run, of commit 6ea8be1, passed its 14 steps on a clean clone in
-1,041 s (17.4 min). The commits after it change records and documents only.
+The last run, of commit 5cbc434, passed its 18 steps on a clean clone in
+1,364 s (22.7 min), at the lowest priority beside release-11's synthesis
+and placement. The commits after it change records and documents only.
 Earlier runs, with their times and the jobs beside them, are in
 `runs/ci-history.rst`.
 
