@@ -169,10 +169,29 @@ when the content of its inputs changes.
 
 ## Status
 
-The RTL is that of commit 9ea7c7a (`QUEUE_DEPTH` 96, 22 scan chains): the
-RTL frozen at commit 22bd719 with the pick's release register, reviewed in
-`doc/design_review.rst` (review of the release register). Releases 1.1 and
-1.2 share it.
+The head of `main` carries release 1.3's RTL and flow, which no release
+has signed off yet. Commit ee9c569 gives the registers that release 1.2
+loaded in every cycle, or with an enable per bit, load enables shared by
+groups of at least three flops (plan, section Register enables): 665 clock
+gates against 361. The change was reviewed (`doc/design_review.rst`,
+findings E1 to E6), is checked by RTL assertions over every bench run
+(`make enable-check`) and by proofs against release 1.2's RTL (`make
+enable-proof`), and the pick pipeline model carries it (`make model`). The
+flow of commit f1766c5 bars BUFx2 from the fanout repair, fixes the
+balance targets, leaves out dummy loads, repairs hold pass by pass, and
+takes the tree builder's delay chains out above every subtree of gates.
+Judged at the tree stage (`runs/enables-1.rst`), the free branch of
+`clk_sch` came to an estimated 3.84 mW against 4.58 mW on release 1.2's
+tree, with setup +1.6 ps and hold +2.2 ps after the tree. The new netlist
+raises the utilization at the floorplan to 53.31% in the fixed outline,
+which `signoff/pending` lists. Run release-11 (`runs/release-11.rst`),
+`make signoff` from a clean clone of commit 5cbc434, is release 1.3's run;
+`runs/release-11.rst` gives the stages and figures that it has reached.
+
+The RTL of releases 1.1 and 1.2 is that of commit 9ea7c7a (`QUEUE_DEPTH`
+96, 22 scan chains): the RTL frozen at commit 22bd719 with the pick's
+release register, reviewed in `doc/design_review.rst` (review of the
+release register).
 
 Release 1.2 recovers clock power with release 1.1's margins kept. Its flow
 gates more registers in synthesis (361 clock gates, 2,108 free flops on
@@ -206,23 +225,30 @@ its feed points, port buffers, routing, the ECO stage and its hold cells,
 the hand-off views (`make views`, built and checked in release-9), every
 sign-off check, and the power goal of release 1.2 (53.37 mW against 54.0).
 
-Open: the clock power goal of release 1.2, 5.45 mW against 4.7 mW, listed
-in `signoff/pending`. Three recorded attempts took clock power from 6.31 to
-5.45 mW. What is left on the free branch of `clk_sch` is its trunk
-(1.94 mW) and 2,108 flops, 2,075 of which change in under 10% of cycles:
-the candidate's registers and the arbiter's headroom, which the RTL loads
-in every cycle with no enable, and one-bit enable groups such as the
-header cache's 256 victim bits, under the gating floor of three flops.
-Gating them needs RTL changes with their review, models, bench and
-mutants; none was made. Run release-10's split estimates that the leaf
-buffers of the candidate's free flops draw 1.05 mW, so that enables on the
-candidate clocked in 18% of cycles would save about 0.86 mW, enough for the
-goal if the tree adds no delay chains in front of the new gates; the
-enable's rate and its cost on the pick's loop are not known without the
-change (`runs/release-10.rst`).
+Open: release 1.3's run (above). The utilization at the floorplan, 53.31%
+against 52% within a point since the register enables, listed in
+`signoff/pending` under the own key `floorplan-utilization`. The clock
+power goal, 5.45 mW against 4.7 mW in release 1.2, listed in
+`signoff/pending`; release 1.3's enables answer the cause below, and its
+run decides the figure. In release 1.2, three recorded attempts took clock
+power from 6.31 to 5.45 mW, and what was left on the free branch of
+`clk_sch` was its trunk (1.94 mW) and 2,108 flops, 2,075 of which change
+in under 10% of cycles, which the RTL of release 1.2 loaded in every cycle
+or gave an enable per bit (`runs/release-10.rst`). Release 1.3's RTL
+leaves 332 free flops on `clk_sch`.
 
 Weak points: setup at SS passes by the ECO's 8 ps margin; the worst data
 slew at SS is 317.1 ps against 320; the `clk_sch` tree is later and wider
 than release 1.1's (skew 104.5 ps at SS against 77.5). The route stage's
 move round (commit 18fc6b9) has not run in a release: release-10's router
 ended with no marker, as release-9's did, so no repair round ran.
+
+Weak points of release 1.3's RTL: sign-off's mutant check (CI of
+5cbc434) passes but draws five survivors in the enable logic; four fail
+`make enable-check` or `make enable-proof`, which `make test-enable-check`
+and `make test-enable-proof` show with their patches in `tests/cases`, and
+the fifth (`dirty` stuck at 1) loads the slots in every cycle, as release
+1.2 did, which no test of function can tell. The candidate slots are
+proven against release 1.2 only at a depth of 36, under assumptions on
+the queue and the reset. Both resets must follow a scan shift (design
+review, finding E3).
