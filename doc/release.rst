@@ -1,6 +1,13 @@
 Cochineal-DSCH release 1.2
 ==========================
 
+Release 1.3 is not made yet. Its run, release-11 (``make signoff`` in a
+clean clone of commit 5cbc434 with the lock beside it), ended with
+``SIGNOFF FAIL``: 26 checks passed, the lock check failed on the own
+``floorplan-utilization`` row, and clock power came to 4.7004 mW against
+the goal of 4.7 mW (``runs/release-11.rst``). Release 1.2 below stays the
+current release.
+
 Release 1.2 hands the routed block to chip integration with 0.86 mW less
 clock power and 2.23 mW less power in all than release 1.1, and with
 release 1.1's setup and hold margins kept. Every sign-off check passes but

@@ -84,3 +84,4 @@ enables-1d,2026-12-27,ee9c569,clock tree,,,,,,,,,C and the free registers' chain
 enables-1e,2026-12-27,f1766c5,clock tree,0.0,0.0,0.0,2.2,,,93510,61.7,C and the free registers' chain trimmed by its median register (3 of 11 buffers); skew 107.7 ps; setup +1.6 ps; estimate 3.835 mW (runs/enables-1.rst)
 ci-f1766c5,2026-12-27,f1766c5,CI,,,,,,,,,make ci on a clean clone with an empty HOME: 17 passed and 1 failed (ci-floorplan: utilization 53.31% at the floorplan) in 1445 s beside the first start of release-11 (runs/ci-history.rst)
 ci-5cbc434,2026-12-27,5cbc434,CI,,,,,,,,,make ci on a clean clone with an empty HOME at the lowest priority: 18 steps passed in 1364 s beside release-11 (runs/ci-history.rst)
+release-11,2026-12-27,5cbc434,make signoff (clean clone),9.0,0,,8.1,0,0,90435,61.9,release 1.3 run with the lock beside: SIGNOFF FAIL with 26 passed; lock failed on the own floorplan-utilization row; clock_power_mw 4.7004 mW open (goal 4.7); power 50.87 mW (runs/release-11.rst)

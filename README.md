@@ -186,7 +186,12 @@ tree, with setup +1.6 ps and hold +2.2 ps after the tree. The new netlist
 raises the utilization at the floorplan to 53.31% in the fixed outline,
 which `signoff/pending` lists. Run release-11 (`runs/release-11.rst`),
 `make signoff` from a clean clone of commit 5cbc434, is release 1.3's run;
-`runs/release-11.rst` gives the stages and figures that it has reached.
+it ended with `SIGNOFF FAIL`: 26 checks passed, the lock check failed on
+the own `floorplan-utilization` row, which the locked pending list does not
+hold, and the clock power goal stayed open at 4.7004 mW against 4.7 (power
+50.87 mW, setup +9.0 ps at SS, hold +8.1 ps at FF, worst data slew 294.6
+ps). Release 1.3 is therefore not made, and release 1.2 stays the current
+release.
 
 The RTL of releases 1.1 and 1.2 is that of commit 9ea7c7a (`QUEUE_DEPTH`
 96, 22 scan chains): the RTL frozen at commit 22bd719 with the pick's
