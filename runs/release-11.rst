@@ -102,6 +102,25 @@ free flops over the whole core (the tree builder's buffers, 3.84 mW), and
 the busy gates' branches. The 64 ``dirty`` flops, free and spread with
 the slots, are a fifth of the free flops.
 
+The own checks passed, with the utilization open as listed: scan shift
+(22 chains, 10,324 flops on the final netlist), SLVT share (6,411 of
+90,435 cells, 7.09%), four-state simulation, floorplan (13,769 checks, 0
+failed, 1 open). ``make signoff`` ended at 05:36 (3 h 29 min) with ``signoff:
+FAIL in the sign-off command``. ``make clock-report`` after it, in the same
+clone, at the register and memory clock pins on the extracted final
+database:
+
+::
+
+    clock_report: slow    clk_sch   9785 pins, insertion 351.2 to 452.8 ps (mean 379.7), skew 101.6 ps, worst pin slew 47.9 ps
+    clock_report: typical clk_sch   9785 pins, insertion 260.7 to 337.9 ps (mean 279.5), skew 77.1 ps, worst pin slew 34.5 ps
+    clock_report: fast    clk_sch   9785 pins, insertion 209.9 to 274.2 ps (mean 223.7), skew 64.3 ps, worst pin slew 28.9 ps
+    clock_report: slow    clk_dp     548 pins, insertion 232.7 to 265.2 ps (mean 245.0), skew 32.5 ps, worst pin slew 27.6 ps
+
+Against release 1.2 (392.8 to 497.3 ps, skew 104.5 ps at SS) the tree is
+earlier by about 40 ps, since the delay chains above the gates are gone,
+and no wider.
+
 The scratch global route of trial E's tree, run to read its worst paths,
 ended at -1.0 ps and +3.7 ps after the repair. Its worst setup paths run
 from ``u_ingress.skid_valid`` to ``u_ingress.cfg_weight`` through a chain
