@@ -139,8 +139,9 @@ next state as another choice.
        free entry and moves the pointer past it
    * - C1 candidate per master and subset (valid, index, length)
      - the tags of cycle t, only when they differ from C1
-   * - Dirty flag per master and subset
-     - whether C1 changed at the end of cycle t
+   * - Dirty flag per subset
+     - whether C1 of either master changed in this subset at the end of
+       cycle t
    * - C2 candidate
      - C1 of cycle t less the entry picked in cycle t-1, only when the dirty
        flag is set or the slot was picked in cycle t-1
@@ -170,10 +171,13 @@ candidate slot registers of the RTL. A slot can choose only the entry of
 its subset, so C1 is kept per master and subset rather than per entry, and
 the choice inside a slot is made when C1 loads. C1 loads only when its
 value changes, which is the RTL's class compare, and the change sets the
-slot's dirty flag for the next cycle. C2 loads on that flag or on the pick
-of its slot in the last cycle, and otherwise holds. The third term of the
-RTL's slot enable, ``multi_group``, has no counterpart, because a slot
-sees one entry and the model has no rotating group priority. The headroom
+dirty flag of the subset for the next cycle. The RTL keeps one flag for
+each subset and quarter of the masters, and both of the model's masters lie
+in one quarter, so the model keeps one for each subset. C2 loads on that
+flag or on the pick of its slot in the last cycle, and otherwise holds. The
+third term of the RTL's slot enable, the rotation, has no counterpart,
+because a slot sees one entry and the model has no rotating group
+priority. The headroom
 loads only on a slack report or a charge of its master. The second
 headroom counter below is written in every cycle, so comparing the two
 checks that enable.
@@ -236,15 +240,16 @@ Results
      - 1,829,580
      - 11 s, complete
    * - ``pick_pipeline``
-     - 287,865
-     - 3,011,403
-     - 103 s, complete
+     - 275,982
+     - 2,790,903
+     - 102 s, complete
 
-The figures come from a ``make model`` run at commit 83b0541, plus the
-load-enable change of the RTL and of the pick pipeline model, with 4
-threads. They are the last lines that the verifiers printed. Both
-searches completed with ``No error found``, and the whole of
-``make model``, the seven fault copies included, took 139 s. About 20 s of the pick pipeline
+The figures come from a ``make model`` run on the dirty flags for each
+subset of release 1.3 (the change after commit 083335d), with 4 threads.
+They are the last lines that the verifiers printed. Both searches completed
+with ``No error found``. The run before it, with a dirty flag for each
+master and subset, gave 287,865 states and 3,011,403 rules in 103 s, and
+the whole of ``make model``, the seven fault copies included, took 139 s. About 20 s of the pick pipeline
 run is the search. The rest is the verifier's final liveness pass, which
 runs on one thread and expands every state again until the queue is shown
 to drain from each. Each fault copy stops with its message in less than
@@ -297,9 +302,9 @@ What the models leave out
 * Each master offers its lowest-numbered candidate that is not skipped.
   Classes (aged, row hit), the rotating tie break and the weighted round
   robin are left out, and the arbiter's choice between masters is free.
-  The age tick and the row-hit bit are not modelled. The ``multi_group``
-  term of the slot enable, which covers the rotating group priority, is
-  therefore left out too.
+  The age tick and the row-hit bit are not modelled. The rotation term of
+  the slot enable, which covers the rotating group priority, is therefore
+  left out too.
 * The entry life model follows messages, not cycles, so it carries no
   register enables. Its units change an entry only at the messages above.
 * Stages S0 to S3, the header cache, configuration packets and the burst

@@ -597,23 +597,30 @@ brackets, the range over the other eleven bench runs.
        class registers had 67.1 ps of setup slack at SS.
    * - One candidate slot (C2): valid, aged, row hit, position, last burst
        and ``multi_group``
-     - Reset; ``dirty``, a flop set at the edge at which the class
-       registers of an entry of this master and subset load (or by reset);
-       the slot was picked at the last edge (``pick_slot``, the drop); or
-       the slot had requests in more than one group of positions when it
-       last loaded (``multi_group``), since the rotating group priority then
-       changes its choice. Masters and last bursts change only at
-       allocation, when the entry's class registers are zero, so they need
-       no term. That rests on three rules, each asserted in the queue: an
-       entry is allocated only while ``entry_free`` is set, ``entry_free``
-       is set only by reset or by the credit return of an entry whose
-       ``valid`` is clear, and the class registers follow eligibility one
-       edge later.
+     - Reset; ``dirty``, one of 16 flops, one for each subset and quarter
+       of the masters (``master[3:2]``), set at the edge at which the class
+       registers of an entry of this subset and of a master of this quarter
+       load (or by reset); the slot was picked at the last edge
+       (``pick_slot``, the drop); or the rotation moves the slot's grant.
+       The rotating group priority changes a slot's choice only while the
+       slot has requests in more than one group of positions
+       (``multi_group``, held with the slot), and then only when the
+       rotation steps past the group that the slot holds: the held group
+       is the grant at the last rotation value, so the term is
+       ``multi_group`` and the held group equal to ``rotation - 1``.
+       Masters and last bursts change only at allocation, when the entry's
+       class registers are zero, so they need no term. That rests on three
+       rules, each asserted in the queue: an entry is allocated only while
+       ``entry_free`` is set, ``entry_free`` is set only by reset or by the
+       credit return of an entry whose ``valid`` is clear, and the class
+       registers follow eligibility one edge later.
      - 13 (64 gates)
-     - 13.9% (0.7 to 17.5%), of which 13.0% (0 to 16.9%) from
-       ``multi_group``
-     - Off the loop: the enable is an OR of four registers. ``dirty`` is a
-       free flop per slot that loads the OR of its entries' class compares.
+     - 10.5% (1.3 to 11.3%), of which 7.2% (0 to 9.3%) from the
+       rotation and 3.3% (0.5 to 5.6%) from ``dirty``
+     - Off the loop: the enable is an OR of three registers and a two-bit
+       compare of the held group with ``rotation``. ``dirty`` is a free
+       flop for each subset and quarter that loads the OR of the class
+       compares of its entries.
    * - Headroom and eligible bit of one master
      - Reset, a reload (``slack_valid``), or a charge of this master.
        Otherwise the ungated registers would load the held values.
@@ -635,18 +642,23 @@ brackets, the range over the other eleven bench runs.
      - 0.11% (0 to 0.38%)
      - Off the loop; registers only.
 
-The change adds 128 flops (``dirty`` and ``multi_group`` of each slot) and
-304 clock gates, 665 in all, each with its test enable joined to
-``scan_en``. Since the candidate slots now hold their value, a value
-shifted into them stays until their inputs change, so both resets must
-follow a scan shift before functional use (design review, finding E3).
+The change adds 80 flops (``multi_group`` of each slot and the 16
+``dirty`` flags) and 304 clock gates, 665 in all, each with its test enable
+joined to ``scan_en``. Since the candidate slots now hold their value, a
+value shifted into them stays until their inputs change, so both resets
+must follow a scan shift before functional use (design review, finding E3).
 The enable paths that the table places off the loop, and the loop's launch
 from gated registers, are judged by STA after the tree (findings E1, E2).
 
-Not done: a finer rotation term, which would load a slot only when the
-rotation moves its grant (the held group requests at the last rotation),
-would halve the ``multi_group`` loads at the cost of three more gated flops
-per slot; ``runs/enables-1.rst`` gives the estimate of its worth.
+The first build of release 1.3 gave each slot its own ``dirty`` flop and
+loaded a slot in every cycle while ``multi_group`` was set (13.9% of slot
+loads on the sustained workload). The master compare of each slot and the
+64 free-running flops put the utilization at the floorplan at 53.31%,
+outside the specification's 52% within a point, and its clock tree missed
+the clock power goal by 0.35 uW (``runs/release-11.rst``). The flags for
+each quarter of the masters and the rotation term replaced them, for
+120.6 um2 less synthesized area and 48 fewer free flops
+(``runs/enables-2.rst``).
 
 Clocking plan
 -------------

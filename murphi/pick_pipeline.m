@@ -69,7 +69,7 @@ var
   pointer : array [Master] of Subset;
   c1 : array [Master] of array [Subset] of Candidate;
   c2 : array [Master] of array [Subset] of Candidate;
-  dirty : array [Master] of array [Subset] of boolean;
+  dirty : array [Subset] of boolean;
   picked1 : Recent;
   release : Release;
   headroom : array [Master] of Headroom;
@@ -193,8 +193,10 @@ begin
     for s : Subset do
       ClearCandidate(c1[m][s]);
       ClearCandidate(c2[m][s]);
-      dirty[m][s] := true;
     end;
+  end;
+  for s : Subset do
+    dirty[s] := true;
   end;
   ClearRecent(picked1);
   ClearRelease(release);
@@ -227,6 +229,7 @@ ruleset request : Request; report : Report; choice : Choice do
       pick_length : Length;
       stall : boolean;
       next : Candidate;
+      changed : array [Subset] of boolean;
   begin
     stall := choice = MASTERS + 1;
 
@@ -280,7 +283,12 @@ ruleset request : Request; report : Report; choice : Choice do
     -- register the candidate stages
     -- C1 stands for the class registers and C2 for the candidate slots. A
     -- slot can choose only the entry of its subset, so C1 is kept per slot,
-    -- and it changes exactly when the RTL sets the slot's dirty flop.
+    -- and it changes only at edges at which the RTL sets the dirty flag of
+    -- the slot's subset and quarter of masters. Both masters of the model lie
+    -- in one quarter, so the flag is kept for each subset.
+    for s : Subset do
+      changed[s] := false;
+    end;
     for m : Master do
       for s : Subset do
         -- drop the entry picked at the last edge
@@ -290,11 +298,11 @@ ruleset request : Request; report : Report; choice : Choice do
         end;
 
         -- load the slot
-        -- The RTL's third term, multi_group, has no counterpart here, because
+        -- The RTL's third term, the rotation, has no counterpart here, because
         -- a slot sees one entry and the model has no rotating group priority.
         -- A slot that holds must hold what it would have loaded, as the RTL
         -- asserts.
-        if dirty[m][s] | (PickedSlot(m, s) & !SLOT_IGNORES_PICK) then
+        if dirty[s] | (PickedSlot(m, s) & !SLOT_IGNORES_PICK) then
           c2[m][s] := next;
         elsif !Same(next, c2[m][s]) then
           error "candidate slot missed an update";
@@ -309,11 +317,14 @@ ruleset request : Request; report : Report; choice : Choice do
             next.length := entry[i].length;
           end;
         end;
-        dirty[m][s] := !Same(next, c1[m][s]);
-        if dirty[m][s] then
+        if !Same(next, c1[m][s]) then
+          changed[s] := true;
           c1[m][s] := next;
         end;
       end;
+    end;
+    for s : Subset do
+      dirty[s] := changed[s];
     end;
 
     -- charge and reload the headroom

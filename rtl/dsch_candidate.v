@@ -59,6 +59,8 @@ module dsch_candidate #(
             rotation <= rotation + 2'd1;
     end
 
+    wire [1:0] last_rotation = rotation - 2'd1;
+
     // Pad the entry vectors to 128
     wire [127:0] padded_aged;
     wire [127:0] padded_hit;
@@ -87,11 +89,38 @@ module dsch_candidate #(
         end
     endgenerate
 
+    // Flag each subset and quarter of masters whose class registers load
+    // One flag serves the four slots of a quarter (master[3:2]) in a subset, so a
+    // slot also loads when an entry of another master of its quarter changes class.
+    // A flag for each slot cost 48 more free-running flops and a master compare for
+    // each slot, for fewer slot loads.
+    reg [15:0] quarter_dirty;
+
+    genvar subset;
+    genvar quarter;
+    generate
+        for (subset = 0; subset < 4; subset = subset + 1) begin : g_dirty
+            for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : g_quarter
+                reg [31:0] changed;
+                integer    point;
+
+                always @* begin
+                    for (point = 0; point < 32; point = point + 1)
+                        changed[point] = padded_change[4*point + subset]
+                                       && padded_master[4*(4*point + subset) + 2 +: 2] == quarter;
+                end
+
+                always @(posedge clk) begin
+                    quarter_dirty[4*subset + quarter] <= rst || |changed;
+                end
+            end
+        end
+    endgenerate
+
     // C2: choose one entry for each master and subset
     // Entry 4*p+s is position p of subset s. Positions form four groups of eight, and
     // the group priority rotates while the lowest position wins inside a group.
     genvar master;
-    genvar subset;
     generate
         for (master = 0; master < 16; master = master + 1) begin : g_master
             for (subset = 0; subset < 4; subset = subset + 1) begin : g_subset
@@ -108,7 +137,6 @@ module dsch_candidate #(
                 reg [3:0]  group_last_burst;
                 reg [4:0]  position;
                 reg [3:0]  last_burst;
-                reg [31:0] changed;
                 reg        own;
                 reg        taken;
                 integer    point;
@@ -122,11 +150,6 @@ module dsch_candidate #(
                     // and subset, and the decoded position names the entry within the subset.
                     for (point = 0; point < 32; point = point + 1)
                         drop[point] = pick_slot[SLOT] & pick_position[point];
-
-                    // The class registers of an entry of this slot load at the next edge
-                    for (point = 0; point < 32; point = point + 1)
-                        changed[point] = padded_change[4*point + subset]
-                                       && padded_master[4*(4*point + subset) +: 4] == master;
 
                     for (point = 0; point < 32; point = point + 1) begin
                         own          = padded_master[4*(4*point + subset) +: 4] == master && !drop[point];
@@ -172,19 +195,19 @@ module dsch_candidate #(
                 // Load the slot only when its inputs may have changed
                 // The slot's result is a function of its entries' class registers, masters
                 // and last bursts, of the drop and of the rotation. The class registers of an
-                // entry of this master change only at the edges that set dirty. Masters and
-                // last bursts change only at allocation, when the entry's class registers are
-                // zero, so they need no term. The drop is the picked slot itself. The rotation
-                // matters only while the slot has requests in more than one group
-                // (multi_group, registered with the slot). Reset loads the slot, and dirty is
-                // set by reset, so the slot loads again at the first edge after reset.
-                reg  dirty;
+                // entry of this master change only at the edges that set its quarter's dirty
+                // flag. Masters and last bursts change only at allocation, when the entry's
+                // class registers are zero, so they need no term. The drop is the picked slot
+                // itself. The rotation matters only while the slot has requests in more than
+                // one group (multi_group, registered with the slot), and then it moves the
+                // grant only past the group that the slot holds: the held group is the grant
+                // at the last rotation, so the slot loads when that group equals last_rotation.
+                // Reset loads the slot, and sets every dirty flag, so the slot loads again at
+                // the first edge after reset, when the rotation has not stepped.
                 reg  multi_group;
-                wire slot_load = rst || dirty || pick_slot[SLOT] || multi_group;
-
-                always @(posedge clk) begin
-                    dirty <= rst || |changed;
-                end
+                wire dirty = quarter_dirty[4*subset + master/4];
+                wire rotation_moves = multi_group && cand_position[5*SLOT + 3 +: 2] == last_rotation;
+                wire slot_load = rst || dirty || pick_slot[SLOT] || rotation_moves;
 
                 always @(posedge clk) begin
                     if (slot_load) begin

@@ -28,7 +28,7 @@ module dsch_rates;
       for (s = 0; s < 4; s = s + 1) begin : g_s
         assign slot_load[4*i+s]      = bench.dut.u_candidate.g_master[i].g_subset[s].slot_load;
         assign slot_dirty_now[4*i+s] = bench.dut.u_candidate.g_master[i].g_subset[s].dirty;
-        assign slot_multi_now[4*i+s] = bench.dut.u_candidate.g_master[i].g_subset[s].multi_group;
+        assign slot_multi_now[4*i+s] = bench.dut.u_candidate.g_master[i].g_subset[s].rotation_moves;
       end
     end
     for (i = 0; i < DEPTH; i = i + 1) begin : g_e
@@ -75,7 +75,7 @@ module dsch_rates;
     foreach (slot_count[k]) if (slot_count[k] > smax) smax = slot_count[k];
     foreach (master_count[k]) if (master_count[k] > hmax) hmax = master_count[k];
     $display("RATE cycles %0d", cycles);
-    $display("RATE candidate_slot %.3f %% (dirty %.3f, picked %.3f, several groups %.3f; busiest slot %.3f %%)",
+    $display("RATE candidate_slot %.3f %% (dirty %.3f, picked %.3f, rotation %.3f; busiest slot %.3f %%)",
              pct(slot_loads, 64), pct(slot_dirty, 64), pct(slot_pick, 64), pct(slot_multi, 64), pct(smax, 1));
     $display("RATE candidate_class %.3f %%", pct(class_loads, DEPTH));
     $display("RATE headroom %.3f %% (busiest master %.3f %%)", pct(headroom_loads, 16), pct(hmax, 1));
