@@ -314,3 +314,52 @@ simulation, the scan shift or the project's bench.
      - low
      - Plan corrected (section Register enables).
      - This review.
+
+Review of the dirty flags and the rotation term
+-----------------------------------------------
+
+After run release-11, the candidate slots' per-slot ``dirty`` flops gave
+way to one flag for each subset and quarter of the masters, and the
+rotation term of the slot enable was narrowed to the cycles in which the
+rotation moves the held grant (plan, section Register enables). One
+reviewer with no part in the change got the requirements, the plan and the
+change. The reviewer ran release 1.2's candidate unit and the changed one
+in lockstep at 128 entries in a scratch harness outside the project: 60
+seeds, 1.8 million cycles with random resets of 1 to 7 cycles, random
+start states and 1 to 16 active masters, of which 2.41 million slot cycles
+held with ``multi_group`` set, with no mismatch. The harness failed within
+10 cycles on the rotation compared one step late. The reviewer also ran
+``make enable-check``, ``make xcheck`` with a monitor of the new enable
+terms (no unknown after reset), and the slot proof, and worked by hand
+resets of one and more cycles, the drop and the cycle after it, a class
+change while the slot holds, ``multi_group`` changing and the rotation
+wrapping from group 3 to 0. No functional fault was found. The reviewer did
+not run synthesis, STA, the scan shift simulation or the EQY proofs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E7
+     - The slot proof runs at 36 entries, where a slot holds group 0 or 1
+       only. A copy that compares the held group with the low bit of the
+       last rotation never reloads a slot that holds group 2 or 3 on the
+       rotation, and passed the proof, while the bench at 96 entries
+       failed it in 11 of 12 runs.
+     - low
+     - The README and ``make enable-proof``'s description say that the
+       slot proof covers groups 0 and 1 only. The copy is a fault case of
+       ``make test-enable-check``.
+     - ``make enable-check``, ``make test-enable-check``
+       (``tests/cases/enable_rotation_low_groups.patch``).
+   * - E8
+     - The new term loads ``cand_position[4:3]`` of each slot, which
+       launches the select-and-charge loop, with a two-bit compare.
+     - low (timing)
+     - None in the RTL unless the layout misses setup on the loop.
+     - STA of the sign-off run (``runs/enables-2.rst``).

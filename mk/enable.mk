@@ -46,7 +46,7 @@ enable-check:
 # Apply each patch to a copy of the RTL, and expect the check to fail with a
 # missed update. The last two were surviving mutants of sign-off's mutant check.
 ENABLE_FAULTS = tests/cases/enable_missed_rotation.patch tests/cases/enable_rotation_late.patch \
-	tests/cases/enable_wrong_quarter.patch \
+	tests/cases/enable_rotation_low_groups.patch tests/cases/enable_wrong_quarter.patch \
 	tests/cases/enable_two_groups_missed.patch tests/cases/enable_picked_still_queued.patch
 ENABLE_COPY = build/h_enable_fault
 

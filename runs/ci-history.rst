@@ -86,6 +86,12 @@ jobs that ran beside it.
    * - 5cbc434 (lanes)
      - 1,364 s (22.7 min), 18 steps, at the lowest priority (``nice -n 19``)
      - release-11's synthesis, placement and clock tree, four to eight threads
+   * - 083335d (lanes), the landing's own CI
+     - 1,796 s (29.9 min), 18 steps; ci-function and ci-early failed on the lock check (``1 pending rows are not on the locked list: floorplan-utilization``), 16 passed
+     - not known
+   * - ff5b27f (lanes)
+     - 1,611 s (26.9 min), 18 steps, at ``nice -n 10``; utilization 52.85% at the floorplan, lock passed
+     - release-12's synthesis, placement and global placement, four to eight threads, and a review's lockstep simulation, four threads
 
 
 In the run of 4180654, synthesis took 244 s and the flow through global

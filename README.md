@@ -142,7 +142,7 @@ macro (`make setup`).
 | `make xcheck` | four-state Icarus run of the RTL |
 | `make model` | Rumur models (outside CI) |
 | `make enable-check` | the bench with assertions on, wrapped by `tb/dsch_rates.sv`: no gated register misses an update, and the load rate of each group of gated registers |
-| `make enable-proof` | the gated registers against release 1.2's RTL (commit 145a77b, read with `git show`): EQY next-state proofs of the queue flags, victim bits, headroom and class registers, and an SBY induction proof of the candidate slots at a depth of 36, under assumptions on the queue and the reset that it does not prove |
+| `make enable-proof` | the gated registers against release 1.2's RTL (commit 145a77b, read with `git show`): EQY next-state proofs of the queue flags, victim bits, headroom and class registers, and an SBY induction proof of the candidate slots at a depth of 36, where a slot holds group 0 or 1 of its positions only, under assumptions on the queue and the reset that it does not prove |
 | `make tree-estimate` | free-branch clock power of the tree stage's database, at TT on placement parasitics |
 | `make floorplan-report` | the macro table of `doc/floorplan.rst` from the database |
 | `make clock-report` | insertion delay, skew and clock-pin slew of the final tree at SS, TT and FF |
