@@ -85,3 +85,6 @@ enables-1e,2026-12-27,f1766c5,clock tree,0.0,0.0,0.0,2.2,,,93510,61.7,C and the 
 ci-f1766c5,2026-12-27,f1766c5,CI,,,,,,,,,make ci on a clean clone with an empty HOME: 17 passed and 1 failed (ci-floorplan: utilization 53.31% at the floorplan) in 1445 s beside the first start of release-11 (runs/ci-history.rst)
 ci-5cbc434,2026-12-27,5cbc434,CI,,,,,,,,,make ci on a clean clone with an empty HOME at the lowest priority: 18 steps passed in 1364 s beside release-11 (runs/ci-history.rst)
 release-11,2026-12-27,5cbc434,make signoff (clean clone),9.0,0,,8.1,0,0,90435,61.9,release 1.3 run with the lock beside: SIGNOFF FAIL with 26 passed; lock failed on the own floorplan-utilization row; clock_power_mw 4.7004 mW open (goal 4.7); power 50.87 mW (runs/release-11.rst)
+ci-083335d,2026-12-27,083335d,CI,,,,,,,,,the landing's own make ci: 16 passed and 2 failed (ci-function and ci-early: lock refused the own floorplan-utilization row) in 1796 s (runs/ci-history.rst)
+enables-2,2026-12-27,ff5b27f,synthesis,,,,,,,72761,,dirty flag for each subset and quarter of masters and the rotation term: 120.6 um2 less synthesized area and 48 fewer free flops; slot load rate 10.5% against 13.9% on the sustained workload (runs/enables-2.rst)
+ci-ff5b27f,2026-12-27,ff5b27f,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 18 steps passed in 1611 s; utilization 52.85% at the floorplan (runs/ci-history.rst)
