@@ -1,12 +1,15 @@
 Cochineal-DSCH release 1.2
 ==========================
 
-Release 1.3 is not made yet. Its run, release-11 (``make signoff`` in a
-clean clone of commit 5cbc434 with the lock beside it), ended with
+Release 1.3 is not made yet. Its first run, release-11 (``make signoff``
+in a clean clone of commit 5cbc434 with the lock beside it), ended with
 ``SIGNOFF FAIL``: 26 checks passed, the lock check failed on the own
 ``floorplan-utilization`` row, and clock power came to 4.7004 mW against
-the goal of 4.7 mW (``runs/release-11.rst``). Release 1.2 below stays the
-current release.
+the goal of 4.7 mW (``runs/release-11.rst``). Commit ff5b27f brought the
+utilization at the floorplan back to 52.85% (``runs/enables-2.rst``), and
+its run, release-12, had not finished detailed routing when it was last
+recorded (``runs/release-12.rst``). Release 1.2 below stays the current
+release.
 
 Release 1.2 hands the routed block to chip integration with 0.86 mW less
 clock power and 2.23 mW less power in all than release 1.1, and with

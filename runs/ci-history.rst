@@ -92,6 +92,9 @@ jobs that ran beside it.
    * - ff5b27f (lanes)
      - 1,611 s (26.9 min), 18 steps, at ``nice -n 10``; utilization 52.85% at the floorplan, lock passed
      - release-12's synthesis, placement and global placement, four to eight threads, and a review's lockstep simulation, four threads
+   * - feff50a (lanes)
+     - 1,528 s (25.5 min), 18 steps, at ``nice -n 10``
+     - release-12's detailed routing, one to eight threads
 
 
 In the run of 4180654, synthesis took 244 s and the flow through global

@@ -104,9 +104,11 @@ step's output is printed whole with its time, and the last line counts the
 passed and failed steps. The lane script was seen to count a step that does
 not exist as failed and to end with status 1.
 
-The last run, of commit 5cbc434, passed its 18 steps on a clean clone in
-1,364 s (22.7 min), at the lowest priority beside release-11's synthesis
-and placement. The commits after it change records and documents only.
+The last run, of commit ff5b27f, passed its 18 steps on a clean clone with
+the lock beside it in 1,611 s (26.9 min), at a low priority beside
+release-12's synthesis and placement. The commits after it change records,
+documents and the fault list of `make test-enable-check`, which passed with
+the new fault case on its own.
 Earlier runs, with their times and the jobs beside them, are in
 `runs/ci-history.rst`.
 
@@ -179,19 +181,32 @@ findings E1 to E6), is checked by RTL assertions over every bench run
 enable-proof`), and the pick pipeline model carries it (`make model`). The
 flow of commit f1766c5 bars BUFx2 from the fanout repair, fixes the
 balance targets, leaves out dummy loads, repairs hold pass by pass, and
-takes the tree builder's delay chains out above every subtree of gates.
-Judged at the tree stage (`runs/enables-1.rst`), the free branch of
-`clk_sch` came to an estimated 3.84 mW against 4.58 mW on release 1.2's
-tree, with setup +1.6 ps and hold +2.2 ps after the tree. The new netlist
-raises the utilization at the floorplan to 53.31% in the fixed outline,
-which `signoff/pending` lists. Run release-11 (`runs/release-11.rst`),
-`make signoff` from a clean clone of commit 5cbc434, is release 1.3's run;
-it ended with `SIGNOFF FAIL`: 26 checks passed, the lock check failed on
-the own `floorplan-utilization` row, which the locked pending list does not
-hold, and the clock power goal stayed open at 4.7004 mW against 4.7 (power
-50.87 mW, setup +9.0 ps at SS, hold +8.1 ps at FF, worst data slew 294.6
-ps). Release 1.3 is therefore not made, and release 1.2 stays the current
-release.
+takes the tree builder's delay chains out above every subtree of gates
+(`runs/enables-1.rst`).
+
+Release 1.3's first run, release-11 (`runs/release-11.rst`, commit
+5cbc434), ended with `SIGNOFF FAIL`: the lock check refused the own
+`floorplan-utilization` row (utilization 53.31% at the floorplan against
+52% within a point), and clock power came to 4.7004 mW against the goal
+of 4.7. CI of its records' commit failed on the same lock check. Commit
+ff5b27f answers both (`runs/enables-2.rst`, review findings E7 and E8):
+the candidate slots keep one `dirty` flag for each subset and quarter of
+the masters instead of one for each slot, and load on the rotation only
+when it moves the held grant. That takes 120.6 um2 of synthesized area and
+48 free flops out, brings the utilization at the floorplan to 52.85%, and
+cuts the slot load rate on the sustained workload from 13.9% to 10.5%.
+`signoff/pending` is empty. CI of ff5b27f passed its 18 steps with the
+lock beside the clone.
+
+Release 1.3's second run, release-12 (`runs/release-12.rst`), is `make
+signoff` from a clean clone of commit ff5b27f with the lock beside it. It
+passed the floorplan (52.85%), placement and the tree stage, whose
+free-branch estimate is 3.733 mW against 3.835 mW for release-11's flow,
+and global route had no overflow. Its detailed routing converged slowly, on
+one pocket of queue cells at x 100 to 140 um, y 40 to 60 um (245 markers
+after iteration 15), and the run had not reached the ECO stage when this
+commit was made. Release-12 has no sign-off verdict, release 1.3 is
+therefore not made, and release 1.2 stays the current release.
 
 The RTL of releases 1.1 and 1.2 is that of commit 9ea7c7a (`QUEUE_DEPTH`
 96, 22 scan chains): the RTL frozen at commit 22bd719 with the pick's
@@ -230,17 +245,14 @@ its feed points, port buffers, routing, the ECO stage and its hold cells,
 the hand-off views (`make views`, built and checked in release-9), every
 sign-off check, and the power goal of release 1.2 (53.37 mW against 54.0).
 
-Open: release 1.3's run (above). The utilization at the floorplan, 53.31%
-against 52% within a point since the register enables, listed in
-`signoff/pending` under the own key `floorplan-utilization`. The clock
-power goal, 5.45 mW against 4.7 mW in release 1.2, listed in
-`signoff/pending`; release 1.3's enables answer the cause below, and its
-run decides the figure. In release 1.2, three recorded attempts took clock
-power from 6.31 to 5.45 mW, and what was left on the free branch of
-`clk_sch` was its trunk (1.94 mW) and 2,108 flops, 2,075 of which change
-in under 10% of cycles, which the RTL of release 1.2 loaded in every cycle
-or gave an enable per bit (`runs/release-10.rst`). Release 1.3's RTL
-leaves 332 free flops on `clk_sch`.
+Open: release 1.3's run (above), which decides the clock power goal: 5.45
+mW against 4.7 mW in release 1.2, and 4.7004 mW in release-11. In release
+1.2, three recorded attempts took clock power from 6.31 to 5.45 mW, and
+what was left on the free branch of `clk_sch` was its trunk (1.94 mW) and
+2,108 flops, 2,075 of which change in under 10% of cycles, which the RTL of
+release 1.2 loaded in every cycle or gave an enable per bit
+(`runs/release-10.rst`). Release 1.3's RTL leaves 284 free flops on
+`clk_sch`.
 
 Weak points: setup at SS passes by the ECO's 8 ps margin; the worst data
 slew at SS is 317.1 ps against 320; the `clk_sch` tree is later and wider
@@ -249,11 +261,11 @@ move round (commit 18fc6b9) has not run in a release: release-10's router
 ended with no marker, as release-9's did, so no repair round ran.
 
 Weak points of release 1.3's RTL: sign-off's mutant check (CI of
-5cbc434) passes but draws five survivors in the enable logic; four fail
-`make enable-check` or `make enable-proof`, which `make test-enable-check`
-and `make test-enable-proof` show with their patches in `tests/cases`, and
-the fifth (`dirty` stuck at 1) loads the slots in every cycle, as release
-1.2 did, which no test of function can tell. The candidate slots are
-proven against release 1.2 only at a depth of 36, under assumptions on
-the queue and the reset. Both resets must follow a scan shift (design
-review, finding E3).
+ff5b27f) passes but draws four survivors in the enable logic, each of which
+fails `make enable-check` or `make enable-proof`, as `make
+test-enable-check` and `make test-enable-proof` show with their patches in
+`tests/cases`. The candidate slots are proven against release 1.2 only at
+a depth of 36, where a slot holds group 0 or 1 of its positions, under
+assumptions on the queue and the reset; a fault that only groups 2 and 3
+show is left to the bench (design review, finding E7). Both resets must
+follow a scan shift (design review, finding E3).
