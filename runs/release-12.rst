@@ -42,9 +42,10 @@ global route                       no overflow; -63.2 ps and -6.5 ps before the
                                    +6.5 after)
 route (running at the landing)     router markers 50,919, 19,733, 19,411, 5,126,
                                    3,052, 2,450, 1,725, 1,535, 1,233, 930, 676,
-                                   521, 382, 302, 263 and 245 after iterations 0
-                                   to 15 (release-11: 89 after iteration 10, 0
-                                   after 16); iteration 16 running at 11:00
+                                   521, 382, 302, 263, 245 and 226 after
+                                   iterations 0 to 16 (release-11: 89 after
+                                   iteration 10, 0 after 16); iteration 17
+                                   running at 11:05
 ECO, finish, sign-off              not reached at the landing
 =================================  ===============================================
 
@@ -55,8 +56,9 @@ Detailed routing
 ----------------
 
 Detailed routing started at about 08:20 and converged far more slowly than
-release-11's: its iterations from the eleventh on took 8 to 16 minutes
-each while the markers fell by 5 to 25% an iteration. The router's
+release-11's: its iterations from the eleventh on took 8 to 32 minutes
+each while the markers fell by 5 to 25% an iteration (iteration 16, 10:33
+to 11:05, took them from 245 to 226). The router's
 report of iteration 15 (``route_drc.rpt-15.rpt``, mapped by
 ``scripts/drc_map.py``) puts 242 of its 245 markers in one pocket, x 100
 to 140 um and y 40 to 60 um:

@@ -88,5 +88,5 @@ release-11,2026-12-27,5cbc434,make signoff (clean clone),9.0,0,,8.1,0,0,90435,61
 ci-083335d,2026-12-27,083335d,CI,,,,,,,,,the landing's own make ci: 16 passed and 2 failed (ci-function and ci-early: lock refused the own floorplan-utilization row) in 1796 s (runs/ci-history.rst)
 enables-2,2026-12-27,ff5b27f,synthesis,,,,,,,72761,,dirty flag for each subset and quarter of masters and the rotation term: 120.6 um2 less synthesized area and 48 fewer free flops; slot load rate 10.5% against 13.9% on the sustained workload (runs/enables-2.rst)
 ci-ff5b27f,2026-12-27,ff5b27f,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 18 steps passed in 1611 s; utilization 52.85% at the floorplan (runs/ci-history.rst)
-release-12,2026-12-27,ff5b27f,detailed route (running),,,,,0,,92113,61.3,release 1.3 second run with the lock beside: floorplan 52.85%; tree setup 0.0 ps and hold +0.2 ps; free-branch estimate 3.733 mW; global route without overflow (-11.2 ps and +3.6 ps after repair); router markers 245 after iteration 15 in one pocket at x 100-140 um and y 40-60 um; no verdict yet (runs/release-12.rst)
+release-12,2026-12-27,ff5b27f,detailed route (running),,,,,0,,92113,61.3,release 1.3 second run with the lock beside: floorplan 52.85%; tree setup 0.0 ps and hold +0.2 ps; free-branch estimate 3.733 mW; global route without overflow (-11.2 ps and +3.6 ps after repair); router markers 226 after iteration 16 (245 after 15) in one pocket at x 100-140 um and y 40-60 um; no verdict yet (runs/release-12.rst)
 ci-feff50a,2026-12-27,feff50a,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 18 steps passed in 1528 s (runs/ci-history.rst)

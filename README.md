@@ -203,8 +203,8 @@ signoff` from a clean clone of commit ff5b27f with the lock beside it. It
 passed the floorplan (52.85%), placement and the tree stage, whose
 free-branch estimate is 3.733 mW against 3.835 mW for release-11's flow,
 and global route had no overflow. Its detailed routing converged slowly, on
-one pocket of queue cells at x 100 to 140 um, y 40 to 60 um (245 markers
-after iteration 15), and the run had not reached the ECO stage when this
+one pocket of queue cells at x 100 to 140 um, y 40 to 60 um (226 markers
+after iteration 16), and the run had not reached the ECO stage when this
 commit was made. Release-12 has no sign-off verdict, release 1.3 is
 therefore not made, and release 1.2 stays the current release.
 
