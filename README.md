@@ -189,7 +189,8 @@ Release 1.3's first run, release-11 (`runs/release-11.rst`, commit
 `floorplan-utilization` row (utilization 53.31% at the floorplan against
 52% within a point), and clock power came to 4.7004 mW against the goal
 of 4.7. CI of its records' commit failed on the same lock check. Commit
-ff5b27f answers both (`runs/enables-2.rst`, review findings E7 and E8):
+ff5b27f answers the first and aims at the second (`runs/enables-2.rst`,
+review findings E7 and E8):
 the candidate slots keep one `dirty` flag for each subset and quarter of
 the masters instead of one for each slot, and load on the rotation only
 when it moves the held grant. That takes 120.6 um2 of synthesized area and
