@@ -142,10 +142,20 @@ set max_routing_layer M7
 # Global-routing derating per layer. On the clock-tree database of run
 # release-1, {M2 0.4 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1} left 5 overflows
 # after 30 extra iterations (819 s), 1,174,929 um of wire and -219.9 ps of
-# setup; these lighter values left none after 8 (426 s), 1,088,165 um and
-# -107.7 ps, with 35.5% of the resources used (runs/release-1.rst). Not yet
-# taken through detailed routing.
-set routing_layer_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.0 M6 0.0 M7 0.0}
+# setup; {M2 0.3 M3 0.2 M4 0.1} and none above left none after 8 (426 s),
+# 1,088,165 um and -107.7 ps (runs/release-1.rst), and were kept from then
+# on. On the tree database of run release-12 they filled M2 to 52.9%
+# and M4 to 46.6% but M6 to 29.2% and M7 to 7.4%, and the detailed router
+# then kept 242 of its 245 markers of iteration 15 on M2 and M4, the
+# horizontal layers, in one band east of the bus column (x 108 to 136 um,
+# y 44 to 60 um) that long horizontal nets cross; it fell by only 5 to 25%
+# an iteration, at 8 to 32 minutes each (runs/release-12.rst). M2 carries
+# the cells' pin access, and on M4 the end-of-line keep-out of every short
+# segment and via landing takes room that a track count does not show, so
+# both are derated further here: on the same database M6 then took 39.5%,
+# M4 51.8% and M2 55.9% of their smaller capacity, with no overflow after
+# global routing and 2% more wire (run route-3, runs/route-3.rst).
+set routing_layer_adjustments {M2 0.4 M3 0.2 M4 0.3 M5 0.0 M6 0.0 M7 0.0}
 
 # timing ECO on the routed database
 # The margins cover the small difference between this extraction, read at

@@ -1,0 +1,71 @@
+Route-3: the router's pocket of run release-12, read and derated
+=================================================================
+
+Run release-12 (``runs/release-12.rst``) reached detailed routing and then
+converged slowly: 226 markers after iteration 16, iterations of 8 to 32
+minutes, 242 of the 245 markers of iteration 15 in one pocket east of the
+bus column. The session ended the run before it finished. This record
+reads the pocket on the tree-stage database of that run and tries two
+changes of the route stage alone, each on a copy of that database.
+
+Reading
+-------
+
+Scripts run by hand with ``openroad`` on ``build/pnr/5_cts.odb`` of run
+release-12 and of run release-11 (they are not in the repository):
+
+- Markers by 4 um bin (iteration 15 report): all in x 108 to 136 um, y 44
+  to 60 um, densest around x 124, y 48; by layer, 115 on M2, 80 on M4,
+  16 on M3, 18 on V3 and V4, the rest above. M2 and M4 are the horizontal
+  layers below M6.
+- Wire demand by 4 um bin, RUDY (each signal and clock net's wire length
+  spread evenly over its pins' bounding box): the pocket's bins average
+  1,200 against a core median of 465 and a 99th percentile of 1,319; the
+  35 bins of the top 2% form one horizontal band at y 44 to 56 um from x 88
+  to 144 um, with a few bins in the bus column's south end and at x 132 to
+  144, y 20 to 28. Release-11's database has the same band, a little
+  weaker (pocket mean 1,111) and ending further west; its own slowest
+  markers at iteration 10 (41 of 89) lay in it too.
+- Pins by bin: the pocket averages 286 signal pins per 16 um2 against a
+  core median of 258 and 99th percentile of 344. Pin density is not what
+  sets it apart.
+- Nets across the pocket's centre (x 116 to 132, y 44 to 56): 1,338 with a
+  bounding box over 15 um, most of them flat and wide (e.g. 84 to 151 um
+  by 10 um). Traced back through buffers and inverters, their drivers are
+  logic, most often MAJx2 (189 nets), OR2, AND5, NAND2 and AND4 cells: the
+  queue's sums and selections, cut into chains by the placement repair
+  (``netN`` nets of its buffers).
+- Clock cells: 359 in the pocket, fewer per bin than the densest clock
+  bins of the core (100 to 160 per 10 um bin), and release-11 has as many.
+
+So the pocket is a band that long horizontal nets cross. Global routing
+filled M2 and M4 there to the derated capacity, while M6 held 29.2% and M7
+7.4% of theirs over the core, and the detailed router could not realize
+the horizontal tracks that global routing counted.
+
+Trials
+------
+
+Each trial runs ``flow/route.tcl`` of commit ff5b27f, changed as the table
+says, on a copy of release-12's tree database, at eight router threads.
+
+=====  =====================================================  ===========
+Trial  Change                                                  State
+=====  =====================================================  ===========
+R1     layer derating M2 0.4 (was 0.3) and M4 0.3 (was 0.1)    see below
+R2     release's derating, and M2 0.5 and M4 0.4 in the 35     see below
+       bins of 4 um whose RUDY is in the top 2%
+=====  =====================================================  ===========
+
+Global routing (both with no overflow left):
+
+=========  =========  =========  =========  =========  ============  ===================
+Database   M2 usage   M4 usage   M6 usage   M7 usage   Wire, um      setup / hold, ps
+=========  =========  =========  =========  =========  ============  ===================
+release-12  52.9%     46.6%      29.2%      7.4%       1,027,197     -63.2 / -6.5
+R1          55.9%     51.8%      39.5%      9.2%       1,047,896     -68.6 / -11.6
+R2          52.4%     45.9%      31.5%      8.9%       1,045,708     -75.6 / -6.3
+=========  =========  =========  =========  =========  ============  ===================
+
+Usage is of each layer's derated capacity; setup and hold are the flow's
+worst slack at SS and FF before the repair at global route.
