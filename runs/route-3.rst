@@ -69,3 +69,42 @@ R2          52.4%     45.9%      31.5%      8.9%       1,045,708     -75.6 / -6.
 
 Usage is of each layer's derated capacity; setup and hold are the flow's
 worst slack at SS and FF before the repair at global route.
+
+After the repair at global route, the flow's worst slack was -20.8 ps of
+setup and -9.2 ps of hold in R1, -37.8 and -1.4 ps in R2, against -11.2
+and +3.6 ps in release-12; the ECO stage repairs on the routed
+extraction.
+
+Detailed routing
+----------------
+
+Markers after each router iteration (``Number of violations`` of the
+route log):
+
+==========  ========================================================================
+Database    Iterations 0, 1, 2, ...
+==========  ========================================================================
+release-12  50,919, 19,733, 19,411, 5,126, 3,052, 2,450, 1,725, 1,535, 1,233, 930,
+            676, 521, 382, 302, 263, 245, 226; stopped in iteration 17 by the
+            session's end, after about 2 h 45 min
+R1          45,706, 12,510, 11,250, 1,301, 490, 323, 197, 121, 98, 59, 36, 17, 4,
+            3, 3, 1, 0; done after iteration 16 in 1 h 9 min, with 891,836 um
+            of wire and 1,224,968 vias, no repair round
+R2          53,653, 19,312; stopped by hand in iteration 2
+==========  ========================================================================
+
+R1 ran beside R2, the tree stage of run release-13 and CI, on more
+threads than the machine's 15 cores for most of its first iterations.
+Its report of iteration 5 still puts most markers in the same pocket
+(130 in x 120 to 130, y 40 to 50 um, 87 in x 110 to 120, y 50 to 60 um,
+of 323), but they are gone by iteration 16. R2 was stopped once R1 had
+fewer markers after every iteration, and since its timing at global route
+was worse; it was not taken further.
+
+Result
+------
+
+Commit ca1400a takes R1's derating into ``flow/settings.tcl``. The value
+changes global routing in the route stage and in the ECO stage's
+incremental routes; no stage before routing reads it. Run release-13 is
+``make signoff`` of that commit in a clean clone.
