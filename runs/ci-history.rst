@@ -95,6 +95,9 @@ jobs that ran beside it.
    * - feff50a (lanes)
      - 1,528 s (25.5 min), 18 steps, at ``nice -n 10``
      - release-12's detailed routing, one to eight threads
+   * - ca1400a (lanes)
+     - 1,782 s (29.7 min), 18 steps, at ``nice -n 10``
+     - release-13's tree stage (four threads) and trial R1's detailed routing (eight threads)
 
 
 In the run of 4180654, synthesis took 244 s and the flow through global

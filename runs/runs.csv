@@ -90,3 +90,5 @@ enables-2,2026-12-27,ff5b27f,synthesis,,,,,,,72761,,dirty flag for each subset a
 ci-ff5b27f,2026-12-27,ff5b27f,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 18 steps passed in 1611 s; utilization 52.85% at the floorplan (runs/ci-history.rst)
 release-12,2026-12-27,ff5b27f,detailed route (running),,,,,0,,92113,61.3,release 1.3 second run with the lock beside: floorplan 52.85%; tree setup 0.0 ps and hold +0.2 ps; free-branch estimate 3.733 mW; global route without overflow (-11.2 ps and +3.6 ps after repair); router markers 226 after iteration 16 (245 after 15) in one pocket at x 100-140 um and y 40-60 um; no verdict yet (runs/release-12.rst)
 ci-feff50a,2026-12-27,feff50a,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 18 steps passed in 1528 s (runs/ci-history.rst)
+ci-ca1400a,2026-12-27,ca1400a,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 18 steps passed in 1782 s (runs/ci-history.rst)
+route-3-R1,2026-12-27,ff5b27f,detailed route,,,,,0,0,,,trial R1 on release-12's tree database: global derating M2 0.4 and M4 0.3; global route without overflow (-20.8 ps and -9.2 ps after repair); router markers 0 after iteration 16 in 1 h 9 min (runs/route-3.rst)
