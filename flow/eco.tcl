@@ -161,57 +161,146 @@ if {[llength $slew_swapped] > 0} {
 # Keep the swapped database in case the hold route below fails
 write_db $pnr_dir/7_eco.odb
 
-# Buffer the endpoints that still miss hold
-# A delay cell goes in front of each failing data pin. New cells are placed
-# with the rest locked, and only their nets are routed again.
-# Hold is checked with scan_en free, as in the repair stages, so that the
-# shift paths are covered too.
-unset_case_analysis [get_ports scan_en]
-set hold_pins {}
-foreach corner $timing_corners {
-  foreach path [find_timing_paths -scenes $corner -path_delay min -group_path_count 1000 \
-      -endpoint_path_count 1 -slack_max $eco_hold_margin] {
-    set pin [get_property $path endpoint]
-    if {![get_property $pin is_port] && [get_full_name $pin] ni $hold_pins} {
-      lappend hold_pins [get_full_name $pin]
+# Delay the endpoints that still miss hold
+# In rounds: each round puts a chain of delay cells in front of every data
+# pin under the hold margin, places the new cells with the rest locked,
+# routes only their nets again and extracts the whole block anew. Hold is
+# checked with scan_en free, as in the repair stages, so that the shift
+# paths are covered too.
+#
+# One BUFx2 an endpoint, as this stage first put in, gives some 12 ps at
+# FF. In trial R1 of runs/route-3.rst the routed extraction read -41.0 ps
+# of hold at FF on the bank_open registers, whose leaf clock buffer sits
+# behind a 229 um trunk net, and 131 such cells left -31.1 ps. Each chain
+# is therefore sized to the endpoint's own miss: the cells come from the
+# kit's delay cells, each with its delay at FF and SS estimated from the
+# Liberty tables (10 ps input slew, 0.72 fF load), the smallest that covers
+# what is left at FF first, while the SS estimates of the chain stay inside
+# the endpoint's setup slack less the ECO's setup margin. After each cell
+# the endpoint is timed again, with the new nets unextracted, and the chain
+# ends once the endpoint meets the hold margin at every corner.
+set eco_hold_cells {
+  HB1xp67_ASAP7_75t_L 12.5 22.1
+  HB2xp67_ASAP7_75t_L 18.2 32.3
+  HB3xp67_ASAP7_75t_L 24.5 43.6
+  HB4xp67_ASAP7_75t_L 31.6 56.1
+}
+set eco_hold_chain_max 4
+set eco_hold_rounds 2
+
+proc endpoint_slack {name delay} {
+  set worst ""
+  foreach corner $::timing_corners {
+    set path [lindex [find_timing_paths -scenes $corner -path_delay $delay -to [get_pins $name]] 0]
+    if {$path eq ""} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
     }
   }
+  return $worst
 }
-puts "eco: [llength $hold_pins] endpoints under the hold margin of $eco_hold_margin ps"
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-foreach {layer adjustment} $routing_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-# insert_buffer appends a number to the names it is given, so the new cells
-# are found by comparison with the cells before.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
-set index 0
-foreach name $hold_pins {
-  insert_buffer -buffer_cell $eco_hold_cell -load_pins [get_pins $name] \
-    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-  incr index
-}
-set added {}
-set touched [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    continue
-  }
-  lappend added $inst
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
+proc hold_pins_under {margin} {
+  set pins {}
+  foreach corner $::timing_corners {
+    foreach path [find_timing_paths -scenes $corner -path_delay min -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_property $path endpoint]
+      if {![get_property $pin is_port] && [get_full_name $pin] ni $pins} {
+        lappend pins [get_full_name $pin]
+      }
     }
   }
+  return $pins
 }
 
-if {[llength $added] > 0} {
+# Choose the next delay cell of an endpoint's chain, or none when the chain
+# would take the setup slack under the margin
+proc next_hold_cell {need setup_room} {
+  set choice ""
+  foreach {cell fast slow} $::eco_hold_cells {
+    if {$slow > $setup_room} {
+      break
+    }
+    set choice $cell
+    if {$fast >= $need} {
+      break
+    }
+  }
+  return $choice
+}
+
+proc eco_hold_round {round} {
+  global block eco_hold_margin eco_setup_margin eco_hold_chain_max pnr_dir flow_dir
+  global min_routing_layer max_routing_layer routing_layer_adjustments
+  set hold_pins [hold_pins_under $eco_hold_margin]
+  puts "eco: round $round, [llength $hold_pins] endpoints under the hold margin of $eco_hold_margin ps"
+  if {[llength $hold_pins] == 0} {
+    return 0
+  }
+
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  foreach {layer adjustment} $routing_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  # insert_buffer appends a number to the names it is given, so the new
+  # cells are found by comparison with the cells before.
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  set index 0
+  set short 0
+  set stopped 0
+  foreach name $hold_pins {
+    set cells 0
+    while {1} {
+      set hold [endpoint_slack $name min]
+      set setup [endpoint_slack $name max]
+      if {$hold eq "" || $hold >= $eco_hold_margin} {
+        break
+      }
+      if {$cells >= $eco_hold_chain_max} {
+        incr short
+        break
+      }
+      set cell [next_hold_cell [expr {$eco_hold_margin - $hold}] [expr {$setup - $eco_setup_margin}]]
+      if {$cell eq ""} {
+        incr stopped
+        break
+      }
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+        -buffer_name eco_hold_${round}_$index -net_name eco_hold_net_${round}_$index
+      incr index
+      incr cells
+    }
+  }
+  puts "eco: round $round, $index delay cells; $short endpoints still under the margin after\
+    $eco_hold_chain_max cells, $stopped held back by their setup slack"
+
+  set added {}
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    lappend added $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  if {[llength $added] == 0} {
+    global_route -end_incremental
+    return 0
+  }
+
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
       $inst setPlacementStatus LOCKED
@@ -235,15 +324,16 @@ if {[llength $added] > 0} {
   }
   # The router can stop with DRT-1231 on a pin without an access point; the
   # nets of the pins that it names are then rerouted too, up to three times
-  # (flow/route_repair.tcl). Should it still stop, the swapped database
-  # written above stands, and the stage says so.
+  # (flow/route_repair.tcl). Should it still stop, the database of the
+  # round before stands, and the stage says so.
   global_route -end_incremental -congestion_report_file $pnr_dir/eco_congestion.rpt
   set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
   # Bounded to 40 iterations like the route stage, whose run release-3 hung
   # in its 53rd.
   source [file join $flow_dir route_repair.tcl]
   if {[catch {detailed_route_retry $pnr_dir/eco_drc.rpt $route_threads 40 $pnr_dir/eco_route.log} message]} {
-    puts "eco: WARNING the route of [llength $added] hold cells stopped ($message); 7_eco.odb keeps the Vt swap without them"
+    puts "eco: WARNING the route of round $round's [llength $added] delay cells stopped ($message);\
+      7_eco.odb keeps the database before them"
     exit 0
   }
 
@@ -255,16 +345,27 @@ if {[llength $added] > 0} {
     }
   }
   close $report
-  puts "eco: [llength $added] hold cells added, $markers router violations"
+  puts "eco: round $round, [llength $added] delay cells added, $markers router violations"
   if {$markers > 0} {
     error "the ECO route left $markers violations"
   }
   write_db $pnr_dir/7_eco.odb
   extract_and_read $pnr_dir/7_eco.odb $pnr_dir/eco_final.spef
-} else {
-  global_route -end_incremental
-  puts "eco: no hold cells needed"
+  report_eco "hold round $round"
+  return [llength $added]
 }
+
+unset_case_analysis [get_ports scan_en]
+set eco_hold_masters [lmap {cell fast slow} $eco_hold_cells {set cell}]
+unset_dont_use [get_lib_cells $eco_hold_masters]
+for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
+  if {[eco_hold_round $round] == 0} {
+    break
+  }
+}
+set left [llength [hold_pins_under $eco_hold_margin]]
+puts "eco: $left endpoints under the hold margin of $eco_hold_margin ps after the hold rounds"
+set_dont_use [get_lib_cells $eco_hold_masters]
 set_case_analysis 0 [get_ports scan_en]
 
 report_eco "after the ECO"

@@ -166,4 +166,3 @@ set eco_vt_rounds 2
 set eco_vt_paths 3000
 set eco_setup_margin 8
 set eco_hold_margin 8
-set eco_hold_cell BUFx2_ASAP7_75t_L
