@@ -158,6 +158,69 @@ if {[llength $slew_swapped] > 0} {
   report_eco "slew swap"
 }
 
+# Upsize the drivers of nets still over the slew limit
+# In trial R1 of runs/route-3.rst, 9 pins at SS stayed over the 320 ps
+# limit after the swap (up to 349.9 ps), the loads of two nets of 12 and 13
+# fanout buffers whose global routes had grown longer around the derated
+# band: an SLVT INVx1 and an SLVT BUFx3. A driver still over the limit
+# takes the next larger drive of its own function and Vt, up to three steps,
+# each judged on the same extracted wires. A larger cell changes the
+# footprint, so these cells are placed again and their nets routed again
+# with the first round of hold cells below.
+proc larger_master {master} {
+  if {![regexp {^([A-Za-z0-9]+?)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $master -> base size suffix]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[regexp {^([A-Za-z0-9]+?)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} [$candidate getName] -> other other_size other_suffix] &&
+          $other eq $base && $other_suffix eq $suffix && $other_size > $size &&
+          ($best eq "" || $other_size < $best_size)} {
+        set best [$candidate getName]
+        set best_size $other_size
+      }
+    }
+  }
+  return $best
+}
+
+set eco_resized {}
+for {set step 1} {$step <= 3} {incr step} {
+  set changed {}
+  foreach corner $timing_corners {
+    foreach name [slew_violators $corner] {
+      foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [clock_cell $inst] || [$inst getName] in $changed} {
+          continue
+        }
+        set bigger [larger_master [[$inst getMaster] getName]]
+        if {$bigger ne ""} {
+          replace_cell [get_cells [$inst getName]] $bigger
+          lappend changed [$inst getName]
+          if {[$inst getName] ni $eco_resized} {
+            lappend eco_resized [$inst getName]
+          }
+        }
+      }
+    }
+  }
+  if {[llength $changed] == 0} {
+    break
+  }
+}
+set slew_left 0
+foreach corner $timing_corners {
+  incr slew_left [llength [slew_violators $corner]]
+}
+puts "eco: [llength $eco_resized] drivers of nets over the slew limit upsized\
+  ([join [lrange $eco_resized 0 9] {, }]), $slew_left pins over the limit after"
+if {[llength $eco_resized] > 0} {
+  report_eco "slew upsizing"
+}
+
 # Keep the swapped database in case the hold route below fails
 write_db $pnr_dir/7_eco.odb
 
@@ -238,7 +301,11 @@ proc eco_hold_round {round} {
   global min_routing_layer max_routing_layer routing_layer_adjustments
   set hold_pins [hold_pins_under $eco_hold_margin]
   puts "eco: round $round, [llength $hold_pins] endpoints under the hold margin of $eco_hold_margin ps"
-  if {[llength $hold_pins] == 0} {
+  # The cells that the slew step upsized are placed and routed with the
+  # first round
+  set resized $::eco_resized
+  set ::eco_resized {}
+  if {[llength $hold_pins] == 0 && [llength $resized] == 0} {
     return 0
   }
 
@@ -284,6 +351,9 @@ proc eco_hold_round {round} {
 
   set added {}
   set touched [dict create]
+  foreach name $resized {
+    dict unset before $name
+  }
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} {
       continue
@@ -345,7 +415,8 @@ proc eco_hold_round {round} {
     }
   }
   close $report
-  puts "eco: round $round, [llength $added] delay cells added, $markers router violations"
+  puts "eco: round $round, [expr {[llength $added] - [llength $resized]}] delay cells added and\
+    [llength $resized] upsized cells placed, $markers router violations"
   if {$markers > 0} {
     error "the ECO route left $markers violations"
   }
