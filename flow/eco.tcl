@@ -224,6 +224,261 @@ if {[llength $eco_resized] > 0} {
 # Keep the swapped database in case the hold route below fails
 write_db $pnr_dir/7_eco.odb
 
+# Move late or early port registers to a leaf nearer the ports' mean
+# Sign-off holds every register on a port path within 5% of the period of
+# the mean clock arrival of such registers, at every corner. In trial R1 of
+# runs/route-3.rst the reset synchronizer of clk_sch stood 59.3 ps after
+# that mean at SS (limit 55.6): its leaf buffer hangs at the far end of a
+# 229 um trunk net, and the tree stage's estimate already had it there
+# (411.9 ps at SS against 411.6 ps extracted). A port register further than
+# the limit less a margin from the mean is moved to another leaf clock net
+# of the same gate (the nearest clock gate up its tree, or none) whose
+# registers arrive nearest the mean, within a reach of the register; the
+# two leaf nets are routed again with the first hold round.
+set port_skew_share 0.05
+set port_skew_margin 15
+set port_leaf_reach {30 60 90}
+
+proc clock_gate_key {pin} {
+  # The nearest clock gate up the tree from a register's clock pin
+  set net [$pin getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return root
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      return root
+    }
+    set net [$input getNet]
+  }
+  return root
+}
+
+proc register_clock_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc move_port_registers {} {
+  global block port_skew_share port_skew_margin port_leaf_reach
+  set dbu [$block getDbUnitsPerMicron]
+  set moved_nets {}
+  set clock_ports {}
+  foreach clock [get_clocks *] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  # Registers on port paths: through logic from an input to a register's
+  # D pin, or from a register to an output, walked on the netlist. Ports
+  # under case analysis (scan_en) and the scan pins are left out, as the
+  # functional mode leaves them.
+  set registers [dict create]
+  set seen [dict create]
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports ||
+        [$bterm getName] eq "scan_en" || [string match scan_* [$bterm getName]]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend queue [list forward $net]
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      lappend queue [list backward $net]
+    }
+  }
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item way net
+    if {[dict exists $seen "$way [$net getName]"]} {
+      continue
+    }
+    dict set seen "$way [$net getName]" 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      set sequential [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]
+      if {$way eq "forward" && [$iterm isInputSignal]} {
+        if {$sequential} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            dict set registers [$inst getName] 1
+          }
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [list forward [$out getNet]]
+          }
+        }
+      } elseif {$way eq "backward" && [$iterm isOutputSignal]} {
+        if {$sequential} {
+          dict set registers [$inst getName] 1
+          continue
+        }
+        foreach in [$inst getITerms] {
+          if {[$in isInputSignal] && [$in getNet] ne "NULL" && [[$in getNet] getSigType] eq "SIGNAL"} {
+            lappend queue [list backward [$in getNet]]
+          }
+        }
+      }
+    }
+  }
+  foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    set limit [expr {$port_skew_share * [get_property $clock period]}]
+    set rows {}
+    foreach reg [dict keys $registers] {
+      set inst [$block findInst $reg]
+      if {$inst eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set ck [register_clock_pin $inst]
+      if {$ck eq ""} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/CLK]
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $name} {
+        continue
+      }
+      lappend rows [list $inst $ck [get_property $pin arrival_max_rise]]
+    }
+    if {[llength $rows] == 0} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap row $rows {lindex $row 2}]] / [llength $rows]}]
+    set worst 0.0
+    foreach row $rows {
+      set worst [expr {max($worst, abs([lindex $row 2] - $mean))}]
+    }
+    puts [format "eco: %s, %d port registers, mean arrival %.1f ps, worst %.1f ps from it (limit %.1f)" \
+      $name [llength $rows] $mean $worst $limit]
+    foreach row $rows {
+      lassign $row inst ck arrival
+      if {abs($arrival - $mean) <= $limit - $port_skew_margin} {
+        continue
+      }
+      # Candidate leaves: clock nets that drive register clock pins of the
+      # same gate within reach
+      set key [clock_gate_key $ck]
+      lassign [$ck getAvgXY] ok x y
+      set best ""
+      set best_gap [expr {abs($arrival - $mean)}]
+      # The reach widens in steps until a leaf qualifies
+      foreach reach $port_leaf_reach {
+      if {$best ne "" && $best_gap <= $limit - $port_skew_margin} {
+        break
+      }
+      foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || $net eq [$ck getNet]} {
+          continue
+        }
+        set sinks {}
+        set near 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+          }
+          if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set sinks {}
+            break
+          }
+          lappend sinks $iterm
+          lassign [$iterm getAvgXY] ok2 x2 y2
+          if {abs($x2 - $x) + abs($y2 - $y) <= $reach * $dbu} {
+            set near 1
+          }
+        }
+        if {$driver eq "" || [llength $sinks] == 0 || !$near || [clock_gate_key [lindex $sinks 0]] ne $key} {
+          continue
+        }
+        set sum 0.0
+        foreach sink $sinks {
+          set sum [expr {$sum + [get_property [get_pins [[$sink getInst] getName]/CLK] arrival_max_rise]}]
+        }
+        set gap [expr {abs($sum / [llength $sinks] - $mean)}]
+        if {$gap < $best_gap} {
+          set best $net
+          set best_gap $gap
+        }
+      }
+      }
+      if {$best eq "" || $best_gap > $limit - $port_skew_margin} {
+        puts [format "eco: %s stays %.1f ps from the mean: no leaf of its gate within %d um arrives nearer" \
+          [$inst getName] [expr {$arrival - $mean}] [lindex $port_leaf_reach end]]
+        continue
+      }
+      set old [$ck getNet]
+      $ck disconnect
+      $ck connect $best
+      foreach net [list $old $best] {
+        if {$net ni $moved_nets} {
+          lappend moved_nets $net
+        }
+      }
+      puts [format "eco: %s moved from %s to %s, %.1f ps from the mean before, its new leaf's registers %.1f, within %d um" \
+        [$inst getName] [$old getName] [$best getName] [expr {$arrival - $mean}] $best_gap $reach]
+    }
+  }
+  # A leaf buffer left without a register is taken out, and the net that
+  # fed it is routed again instead
+  set kept {}
+  foreach net $moved_nets {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || [llength [$net getBTerms]] > 0} {
+      lappend kept $net
+      continue
+    }
+    set feed ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set feed [$iterm getNet]
+      }
+    }
+    puts "eco: [$driver getName] drives no register after the moves and is taken out"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$feed ne "" && $feed ni $kept && $feed ni $moved_nets} {
+      lappend kept $feed
+    }
+  }
+  return $kept
+}
+
 # Delay the endpoints that still miss hold
 # In rounds: each round puts a chain of delay cells in front of every data
 # pin under the hold margin, places the new cells with the rest locked,
@@ -305,7 +560,7 @@ proc eco_hold_round {round} {
   # first round
   set resized $::eco_resized
   set ::eco_resized {}
-  if {[llength $hold_pins] == 0 && [llength $resized] == 0} {
+  if {[llength $hold_pins] == 0 && [llength $resized] == 0 && $round > 1} {
     return 0
   }
 
@@ -314,6 +569,12 @@ proc eco_hold_round {round} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
+  # The port registers are moved in the first round, so that their clock
+  # nets are routed with its cells
+  set clock_nets {}
+  if {$round == 1} {
+    set clock_nets [move_port_registers]
+  }
   # insert_buffer appends a number to the names it is given, so the new
   # cells are found by comparison with the cells before.
   set before [dict create]
@@ -366,7 +627,10 @@ proc eco_hold_round {round} {
       }
     }
   }
-  if {[llength $added] == 0} {
+  foreach net $clock_nets {
+    dict set touched [$net getName] $net
+  }
+  if {[llength $added] == 0 && [llength $clock_nets] == 0} {
     global_route -end_incremental
     return 0
   }
@@ -415,15 +679,15 @@ proc eco_hold_round {round} {
     }
   }
   close $report
-  puts "eco: round $round, [expr {[llength $added] - [llength $resized]}] delay cells added and\
-    [llength $resized] upsized cells placed, $markers router violations"
+  puts "eco: round $round, [expr {[llength $added] - [llength $resized]}] delay cells added,\
+    [llength $resized] upsized cells placed and [llength $clock_nets] clock nets changed, $markers router violations"
   if {$markers > 0} {
     error "the ECO route left $markers violations"
   }
   write_db $pnr_dir/7_eco.odb
   extract_and_read $pnr_dir/7_eco.odb $pnr_dir/eco_final.spef
   report_eco "hold round $round"
-  return [llength $added]
+  return [expr {[llength $added] + [llength $clock_nets]}]
 }
 
 unset_case_analysis [get_ports scan_en]
