@@ -480,7 +480,7 @@ proc move_port_registers {} {
 }
 
 # Delay the endpoints that still miss hold
-# In rounds: each round puts a chain of delay cells in front of every data
+# In rounds (at most three): each round puts a chain of delay cells in front of every data
 # pin under the hold margin, places the new cells with the rest locked,
 # routes only their nets again and extracts the whole block anew. Hold is
 # checked with scan_en free, as in the repair stages, so that the shift
@@ -504,7 +504,9 @@ set eco_hold_cells {
   HB4xp67_ASAP7_75t_L 31.6 56.1
 }
 set eco_hold_chain_max 4
-set eco_hold_rounds 2
+# In trial R1, a second round of 10 cells left one endpoint at +4.0 ps at FF
+# under the 8 ps margin, so a third round may run.
+set eco_hold_rounds 3
 
 proc endpoint_slack {name delay} {
   set worst ""

@@ -161,8 +161,12 @@ set routing_layer_adjustments {M2 0.4 M3 0.2 M4 0.3 M5 0.0 M6 0.0 M7 0.0}
 # The margins cover the small difference between this extraction, read at
 # every corner in one session, and sign-off's, one corner at a time. At 5 ps
 # each, release-7 signed off at +5.8 ps of setup and +5.1 ps of hold; they
-# are raised so that a release keeps at least those.
+# are raised so that a release keeps at least those. In trial R1 of
+# runs/route-3.rst the ECO session read +9.3 ps of setup at SS where
+# sign-off, one corner at a time, read +5.2 ps on the same path
+# (u_queue.release_row[5]), so the setup margin is raised to 12 ps for
+# release 1.2's +8.0 ps.
 set eco_vt_rounds 2
 set eco_vt_paths 3000
-set eco_setup_margin 8
+set eco_setup_margin 12
 set eco_hold_margin 8

@@ -108,3 +108,80 @@ Commit ca1400a takes R1's derating into ``flow/settings.tcl``. The value
 changes global routing in the route stage and in the ECO stage's
 incremental routes; no stage before routing reads it. Run release-13 is
 ``make signoff`` of that commit in a clean clone.
+
+ECO, finish and sign-off of R1
+------------------------------
+
+R1's routed database was taken on by ``make signoff`` in its copy (the
+stamps of the stages before the ECO refreshed by hand, so that make did
+not rerun them; no lock beside it). This is a trial, not a release run.
+
+ECO stage of commit ca1400a (Vt swap, slew swap, one BUFx2 in front of
+each endpoint under the 8 ps hold margin):
+
+::
+
+    eco: routed, extracted      fast    setup WNS   243.9 ps (0 endpoints), hold WNS  -41.0 ps
+    eco: 455 cells swapped to SLVT
+    eco: 2 drivers of nets over the slew limit swapped to SLVT (fanout11978, _099387_), 11 pins over the limit after
+    eco: 131 endpoints under the hold margin of 8 ps
+    eco: 131 hold cells added, 0 router violations
+    eco: after the ECO          slow    setup WNS     5.2 ps (0 endpoints), hold WNS  -11.9 ps
+    eco: after the ECO          fast    setup WNS   243.8 ps (0 endpoints), hold WNS  -31.1 ps
+
+Sign-off (``signoff run signoff/dsch.toml --record``, signoff 1.6d):
+``SIGNOFF FAIL dsch (not signed off): 24 passed; failed: slack, clocks,
+electrical``. The failed items:
+
+::
+
+    fail hold/func/FF: -0.031055 ns (at least 0), u_queue.update_open$_DFF_P_/QN to u_queue.bank_open[14]$_SDFFCE_PN0P_/D; 23 of 21715 endpoints miss
+    fail port_skew/func/SS/clk_sch: 0.05927 ns (at most 0.05555), u_rst_sch.synchronized_n$_DFF_P_/CLK at 0.4116, mean 0.3523; 2 of 659 port registers over
+    fail slew/func/SS: 9 pins over; worst fanout11955/A 0.3499 ns (at most 0.32), fanout11940/A 0.3468 ns (at most 0.32)
+
+(and the same at the other corners and in the shift mode). Every other
+check passed, goals among them: clock power 4.583 mW against the goal of
+4.7 mW, power 50.86 mW against 54.0, 89,515 placed cells, clock skew
+125.1 ps, clock slew 45.8 ps at TT, no router or deck marker.
+
+Reading of the three misses:
+
+- Hold. All the misses under -10 ps at FF are registers behind
+  ``clkbuf_leaf_28_clk_sch_regs`` (12 + 9 + 4 + 2 + 1 endpoints, worst
+  -31.1 ps), one behind a balance buffer (-12.4 ps). Leaf 28 is fed by
+  ``clknet_2_2_0_clk_sch_regs``, a BUFx24 at x 145, y 49 um (in the
+  derated band) driving nine leaf and split buffers spread over 82 by
+  67 um; its route is 229 um long, 142 um on M6 and 72 um on M7, and the
+  leaf buffer's stage reads 83.9 ps at FF, most of it wire. The capture
+  clock of ``u_queue.bank_open[14]`` arrives at 302.7 ps at FF against
+  189.4 ps at its launch register. One BUFx2 (about 12 ps at FF) an
+  endpoint could not cover such misses.
+- Port skew. The two reset synchronizer registers of ``clk_sch`` hang on
+  ``clkbuf_leaf_31_clk_sch_regs``, at the far end of the same trunk net.
+  The tree stage's own estimate (placement parasitics, flow RC) already
+  put ``u_rst_sch.synchronized_n`` at 411.9 ps at SS, where sign-off's
+  extraction reads 411.6 ps: the tree, not the route, placed them late.
+  Release 1.2's tree had them within its budget; the enables' tree of
+  release-12 (the same since) does not.
+- Slew. The 9 pins over the limit at SS are loads of one net of 13
+  fanout buffers behind ``fanout11978`` (BUFx3), already swapped to SLVT.
+
+What was changed in the ECO stage (commits c8c1dfb, 985398b and
+3f1fac0):
+
+- Hold: rounds (at most three, commit 3f1fac0 and after; two before) of delay-cell chains, each sized to its
+  endpoint's miss from the Liberty delays of the kit's HB1 to HB4 cells
+  and held within the endpoint's setup slack, each round placed, routed
+  and extracted before the next.
+- Slew: a driver still over the limit after the SLVT swap takes the next
+  larger drive of its function and Vt, up to three steps, and is placed
+  and routed with the first hold round.
+- Port skew: a port register further from its clock's mean arrival than
+  5% of the period less 15 ps moves to a leaf net of the same clock gate
+  whose registers arrive nearest the mean, within 30, 60 or 90 um; a leaf
+  buffer left without registers is taken out and its feeding net routed
+  again. On R1's final database, the step moved 13 registers (the two
+  reset synchronizer registers within 60 and 90 um) and took the worst
+  port register from 68.0 to 29.2 ps from the mean, by the ECO session's
+  arrivals (its own set of 623 port registers, late arrivals with the
+  SDC's derates; sign-off counts 659), before routing.
