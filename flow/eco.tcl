@@ -446,15 +446,18 @@ proc move_port_registers {} {
         [$inst getName] [$old getName] [$best getName] [expr {$arrival - $mean}] $best_gap $reach]
     }
   }
-  # A leaf buffer left without a register is taken out, and the net that
-  # fed it is routed again instead
+  # A leaf buffer left without a register stays where it is, as a dummy
+  # load of its trunk net like those of the tree builder, with its output
+  # unconnected: taking it out reroutes the trunk net, which in a trial on
+  # R1 moved the arrivals under clknet_2_2_0_clk_sch_regs by up to 34 ps
+  # and left -45.9 ps of hold at FF after the round (runs/route-3.rst).
   set kept {}
   foreach net $moved_nets {
     set driver ""
     set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+        set driver $iterm
       } else {
         incr loads
       }
@@ -463,18 +466,9 @@ proc move_port_registers {} {
       lappend kept $net
       continue
     }
-    set feed ""
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set feed [$iterm getNet]
-      }
-    }
-    puts "eco: [$driver getName] drives no register after the moves and is taken out"
-    odb::dbInst_destroy $driver
+    puts "eco: [[$driver getInst] getName] drives no register after the moves and stays as a dummy load"
+    $driver disconnect
     odb::dbNet_destroy $net
-    if {$feed ne "" && $feed ni $kept && $feed ni $moved_nets} {
-      lappend kept $feed
-    }
   }
   return $kept
 }
