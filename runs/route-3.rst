@@ -59,13 +59,13 @@ R2     release's derating, and M2 0.5 and M4 0.4 in the 35     see below
 
 Global routing (both with no overflow left):
 
-=========  =========  =========  =========  =========  ============  ===================
-Database   M2 usage   M4 usage   M6 usage   M7 usage   Wire, um      setup / hold, ps
-=========  =========  =========  =========  =========  ============  ===================
-release-12  52.9%     46.6%      29.2%      7.4%       1,027,197     -63.2 / -6.5
-R1          55.9%     51.8%      39.5%      9.2%       1,047,896     -68.6 / -11.6
-R2          52.4%     45.9%      31.5%      8.9%       1,045,708     -75.6 / -6.3
-=========  =========  =========  =========  =========  ============  ===================
+==========  ========  ========  ========  ========  =========  ================
+Database    M2 usage  M4 usage  M6 usage  M7 usage  Wire, um   setup/hold, ps
+==========  ========  ========  ========  ========  =========  ================
+release-12  52.9%     46.6%     29.2%     7.4%      1,027,197  -63.2 / -6.5
+R1          55.9%     51.8%     39.5%     9.2%      1,047,896  -68.6 / -11.6
+R2          52.4%     45.9%     31.5%     8.9%      1,045,708  -75.6 / -6.3
+==========  ========  ========  ========  ========  =========  ================
 
 Usage is of each layer's derated capacity; setup and hold are the flow's
 worst slack at SS and FF before the repair at global route.
@@ -100,6 +100,14 @@ Its report of iteration 5 still puts most markers in the same pocket
 of 323), but they are gone by iteration 16. R2 was stopped once R1 had
 fewer markers after every iteration, and since its timing at global route
 was worse; it was not taken further.
+
+Files: ``runs/route-3/markers.txt`` holds the marker maps of release-12's
+iteration 15 and R1's iterations 5 and 10 (``scripts/drc_map.py``), and
+``runs/route-3/layout.png`` the layout of R1's final database, after the
+ECO stage of commit ca1400a and the fill (``scripts/layout_picture.py``,
+as ``make final-picture``).
+
+.. image:: route-3/layout.png
 
 Result
 ------
@@ -169,7 +177,7 @@ Reading of the three misses:
 What was changed in the ECO stage (commits c8c1dfb, 985398b and
 3f1fac0):
 
-- Hold: rounds (at most three, commit 3f1fac0 and after; two before) of delay-cell chains, each sized to its
+- Hold: rounds (at most two; three from commit 41cc157 on) of delay-cell chains, each sized to its
   endpoint's miss from the Liberty delays of the kit's HB1 to HB4 cells
   and held within the endpoint's setup slack, each round placed, routed
   and extracted before the next.
@@ -185,3 +193,46 @@ What was changed in the ECO stage (commits c8c1dfb, 985398b and
   port register from 68.0 to 29.2 ps from the mean, by the ECO session's
   arrivals (its own set of 623 port registers, late arrivals with the
   SDC's derates; sign-off counts 659), before routing.
+
+Trials of the changed ECO stage on R1's routed database
+-------------------------------------------------------
+
+Each trial runs ``flow/eco.tcl`` of the commit named on a copy of R1's
+``6_route.odb``, at eight router threads; the figures are the ECO
+session's own (every corner loaded, scan_en free during the hold
+rounds), except where a single-corner session is named.
+
+``R1S``, commit 985398b (hold chains in two rounds, slew upsizing):
+
+::
+
+    eco: 1 drivers of nets over the slew limit upsized (fanout11978), 0 pins over the limit after
+    eco: round 1, 131 endpoints under the hold margin of 8 ps
+    eco: round 1, 169 delay cells; 0 endpoints still under the margin after 4 cells, 2 held back by their setup slack
+    eco: hold round 1           fast    setup WNS   243.8 ps (0 endpoints), hold WNS  -12.2 ps
+    eco: round 2, 11 endpoints under the hold margin of 8 ps
+    eco: round 2, 10 delay cells added and 0 upsized cells placed, 0 router violations
+    eco: after the ECO          slow    setup WNS     5.1 ps (0 endpoints), hold WNS   12.4 ps
+    eco: after the ECO          fast    setup WNS   243.8 ps (0 endpoints), hold WNS    4.0 ps
+
+The hold rounds report setup at SS of -38.4 ps with scan_en free; with
+scan_en held at 0, as after the rounds and in sign-off's functional mode,
+it is +5.1 ps. A single-corner session at SS on the database and
+extraction after round 1 read +5.18 ps (``u_queue.release_row[5]``), and
+one at FF read -12.23 ps of hold, on the scan input of
+``u_queue.g_entry[87].first_column[3]``, with every other endpoint at
++2.0 ps or more. R1S did not move port registers, so its reset
+synchronizer stays 59.3 ps from the mean; it was not taken to sign-off.
+
+``R1P``, commit 3f1fac0 (R1S and the port register moves, with a leaf
+left empty taken out and its trunk net routed again): the moves took the
+two reset synchronizer registers and 11 others to leaves nearer the mean
+and took out three emptied leaf and split buffers, which routed
+``clknet_2_2_0_clk_sch_regs`` again. After round 1 the FF hold was
+-45.9 ps in the ECO session, and a single-corner session at FF read
+-45.88 ps on the same scan input as in R1S, with the required time of its
+endpoints about 34 ps later than in R1S: the rerouted trunk net had made
+its subtree later. R1P was stopped in round 2. Commit 0eafce1 therefore
+leaves an emptied leaf buffer in place as a dummy load with its output
+open, as the tree builder's own dummy loads of releases 1.1 and 1.2 were,
+so that no trunk net is routed again.

@@ -92,3 +92,10 @@ release-12,2026-12-27,ff5b27f,detailed route (running),,,,,0,,92113,61.3,release
 ci-feff50a,2026-12-27,feff50a,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 18 steps passed in 1528 s (runs/ci-history.rst)
 ci-ca1400a,2026-12-27,ca1400a,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 18 steps passed in 1782 s (runs/ci-history.rst)
 route-3-R1,2026-12-27,ff5b27f,detailed route,,,,,0,0,,,trial R1 on release-12's tree database: global derating M2 0.4 and M4 0.3; global route without overflow (-20.8 ps and -9.2 ps after repair); router markers 0 after iteration 16 in 1 h 9 min (runs/route-3.rst)
+route-3-R1-signoff,2026-12-27,ca1400a,signoff (trial),5.2,0,,-31.1,0,0,89515,61.7,trial R1's routed database through the ECO stage of ca1400a and signoff 1.6d in its copy without lock: SIGNOFF FAIL (24 passed; slack: hold -31.1 ps at FF; clocks: port skew 59.3 ps against 55.6 at SS; electrical: 9 pins over 320 ps at SS); clock power 4.583 mW; power 50.86 mW (runs/route-3.rst)
+route-3-R1S,2026-12-27,985398b,ECO (trial),5.1,,,4.0,,0,93058,61.7,ECO of 985398b on R1's routed database: slew upsizing of one driver leaves no pin over the limit; hold rounds of 169 and 10 delay cells take FF hold from -41.0 to +4.0 ps (ECO session); port registers not moved (runs/route-3.rst)
+route-3-R1P,2026-12-27,3f1fac0,ECO (trial),,,,-45.9,,,,,ECO of 3f1fac0 on R1's routed database: the port register moves took out three emptied leaf buffers and rerouted their trunk net; FF hold -45.9 ps after round 1; stopped in round 2 (runs/route-3.rst)
+release-13,2026-12-27,ca1400a,detailed route (stopped),,,,,0,,92113,61.3,clean clone with the lock beside: repeated trial R1 to detailed route iteration 0 (45706 markers); stopped by hand at 14:08 since R1's ECO and sign-off showed hold and slew and port skew failing (runs/release-13.rst)
+release-14,2026-12-27,985398b,tree (stopped),,,,,,,,,clean clone with the lock beside; started as c8c1dfb at 14:08 and again as 985398b at 14:21; stopped at 15:07 for the port register moves (runs/release-13.rst)
+release-15,2026-12-27,3f1fac0,global placement (stopped),,,,,,,,,clean clone with the lock beside; stopped at 15:21 for the ECO's setup margin and third hold round (runs/release-13.rst)
+release-16,2026-12-27,41cc157,tree (stopped),,,,,,,,,clean clone with the lock beside; stopped at 15:50 for the dummy-load change of the port register moves (runs/release-13.rst)

@@ -201,13 +201,33 @@ lock beside the clone.
 
 Release 1.3's second run, release-12 (`runs/release-12.rst`), is `make
 signoff` from a clean clone of commit ff5b27f with the lock beside it. It
-passed the floorplan (52.85%), placement and the tree stage, whose
-free-branch estimate is 3.733 mW against 3.835 mW for release-11's flow,
-and global route had no overflow. Its detailed routing converged slowly, on
-one pocket of queue cells at x 100 to 140 um, y 40 to 60 um (226 markers
-after iteration 16), and the run had not reached the ECO stage when this
-commit was made. Release-12 has no sign-off verdict, release 1.3 is
-therefore not made, and release 1.2 stays the current release.
+passed the floorplan (52.85%), placement and the tree stage (free-branch
+estimate 3.733 mW), but its detailed routing converged slowly on one band
+east of the bus column (226 markers after iteration 16) and the session
+ended it there. `runs/route-3.rst` reads that band: long horizontal nets
+cross it, global routing filled M2 and M4 there while M6 and M7 stayed
+nearly empty, and the router could not realize it. Commit ca1400a derates
+M2 to 0.4 and M4 to 0.3 in global routing; on release-12's tree database
+(trial R1) detailed routing then ended with no marker after 16 iterations
+in 1 h 9 min.
+
+R1 was taken on through the ECO stage and a sign-off run in its copy (a
+trial, no lock beside it): `SIGNOFF FAIL`, 24 checks passed, with clock
+power at **4.583 mW** against the goal of 4.7 mW and power at 50.86 mW
+against 54.0, but hold (-31.1 ps at FF, behind one 229 um trunk net of
+`clk_sch`), port skew (the reset synchronizer 59.3 ps from the port
+registers' mean at SS, against 55.6) and slew (9 pins over 320 ps at SS on
+one fanout net) failed. Commits c8c1dfb, 985398b, 3f1fac0, 41cc157 and
+0eafce1 change the ECO stage for them: delay-cell chains sized to each
+endpoint's miss in up to three rounds, upsizing of drivers still over the
+slew limit, moves of port registers to a leaf nearer their clock's mean
+arrival, and a setup margin of 12 ps. Trials of these on R1's routed
+database are in `runs/route-3.rst`. Release runs 13 to 16 were stopped
+by hand as each of these commits came (`runs/release-13.rst`); release-17,
+`make signoff` from a clean clone of commit 0eafce1 with the lock beside
+it, was running when this commit was made (`runs/release-17.rst`).
+Release 1.3 is therefore not made, and release 1.2 stays the current
+release.
 
 The RTL of releases 1.1 and 1.2 is that of commit 9ea7c7a (`QUEUE_DEPTH`
 96, 22 scan chains): the RTL frozen at commit 22bd719 with the pick's
