@@ -6,10 +6,17 @@ in a clean clone of commit 5cbc434 with the lock beside it), ended with
 ``SIGNOFF FAIL``: 26 checks passed, the lock check failed on the own
 ``floorplan-utilization`` row, and clock power came to 4.7004 mW against
 the goal of 4.7 mW (``runs/release-11.rst``). Commit ff5b27f brought the
-utilization at the floorplan back to 52.85% (``runs/enables-2.rst``), and
-its run, release-12, had not finished detailed routing when it was last
-recorded (``runs/release-12.rst``). Release 1.2 below stays the current
-release.
+utilization at the floorplan back to 52.85% (``runs/enables-2.rst``); its
+run, release-12, did not finish detailed routing (``runs/release-12.rst``).
+Commit ca1400a derates M2 and M4 further in global routing, after which
+detailed routing of release-12's tree database ended with no marker
+(trial R1, ``runs/route-3.rst``). A sign-off run of that trial's layout
+(no lock beside it) met both power goals, clock power at 4.583 mW and
+power at 50.86 mW, but failed hold, port skew and slew; the ECO stage was
+changed for them in commits c8c1dfb to 0eafce1, release runs 13 to 16
+were stopped as those commits came (``runs/release-13.rst``), and run
+release-17 of commit 0eafce1 had not reached sign-off when last recorded
+(``runs/release-17.rst``). Release 1.2 below stays the current release.
 
 Release 1.2 hands the routed block to chip integration with 0.86 mW less
 clock power and 2.23 mW less power in all than release 1.1, and with
