@@ -13,8 +13,10 @@ detailed routing of release-12's tree database ended with no marker
 (trial R1, ``runs/route-3.rst``). A sign-off run of that trial's layout
 (no lock beside it) met both power goals, clock power at 4.583 mW and
 power at 50.86 mW, but failed hold, port skew and slew; the ECO stage was
-changed for them in commits c8c1dfb to 0eafce1, release runs 13 to 16
-were stopped as those commits came (``runs/release-13.rst``), and run
+changed for them in commits c8c1dfb to 0eafce1, and a trial of that ECO
+stage on the same routed database passed sign-off's slack, clocks and
+electrical groups (trial R1Q). Release runs 13 to 16 were stopped as
+those commits came (``runs/release-13.rst``), and run
 release-17 of commit 0eafce1 had not reached sign-off when last recorded
 (``runs/release-17.rst``). Release 1.2 below stays the current release.
 

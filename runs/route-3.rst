@@ -236,3 +236,47 @@ its subtree later. R1P was stopped in round 2. Commit 0eafce1 therefore
 leaves an emptied leaf buffer in place as a dummy load with its output
 open, as the tree builder's own dummy loads of releases 1.1 and 1.2 were,
 so that no trunk net is routed again.
+
+``R1Q``, commit 0eafce1 (the ECO stage of release-17: setup margin
+12 ps, up to three hold rounds, slew upsizing, port register moves with
+emptied leaf buffers kept as dummy loads), run at ``nice -n 10`` beside
+release-17's tree and route stages:
+
+::
+
+    eco: routed, extracted      slow    setup WNS   -52.5 ps (35 endpoints), hold WNS  -31.0 ps
+    eco: Vt swap round 1        slow    setup WNS    12.2 ps (0 endpoints), hold WNS  -31.0 ps
+    eco: 591 cells swapped to SLVT
+    eco: 1 drivers of nets over the slew limit upsized (fanout11978), 0 pins over the limit after
+    eco: clk_sch, 623 port registers, mean arrival 371.2 ps, worst 68.1 ps from it (limit 55.6)
+    eco: clkbuf_leaf_31_clk_sch_regs drives no register after the moves and stays as a dummy load
+    eco: round 1, 170 delay cells added, 1 upsized cells placed and 5 clock nets changed, 0 router violations
+    eco: hold round 1           fast    setup WNS   243.8 ps (0 endpoints), hold WNS  -13.1 ps
+    eco: round 2, 11 delay cells added, 0 upsized cells placed and 0 clock nets changed, 0 router violations
+    eco: round 3, 0 endpoints under the hold margin of 8 ps
+    eco: after the ECO          slow    setup WNS    11.5 ps (0 endpoints), hold WNS   12.5 ps
+    eco: after the ECO          fast    setup WNS   243.8 ps (0 endpoints), hold WNS    8.1 ps
+    eco: cells 93060 (SLVT 6.8 %), cell area 12784.3 um2, utilization 61.7 %
+
+The port register step moved the same 13 registers as in R1P and kept
+three emptied leaf and split buffers as dummy loads. Its finish stage
+(``flow/finish.tcl``, run by hand) and ``signoff run signoff/dsch.toml
+--only slack,clocks,electrical --out build/signoff/trial`` (signoff
+1.6d) then gave ``SIGNOFF PARTIAL``, with the three groups that failed on
+R1 passing:
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    setup/func/SS +11.5 ps, hold/func/FF +8.1 ps (TT +9.7, SS +12.5)
+    port_skew/func/SS/clk_sch: 0.048524 ns (at most 0.05555), u_issue.hold_valid$_SDFFCE_PP0P_/CLK at 0.4008, mean 0.3523; 0 of 659 port registers over
+    slew/func/SS: 0 pins over; worst _131416_/SE 0.3036 ns (at most 0.32)
+    clock slew 45.8 ps at TT; clock skew 125.2 ps
+
+The other sign-off groups (power and goals among them) were not run on
+R1Q, so its clock power is not measured; R1, with 131 BUFx2 where R1Q has
+181 delay cells and with no register moved, read 4.583 mW. R1Q is a trial
+on a copy of R1, not a release run: release-17 runs the same commit from
+a clean clone.

@@ -99,3 +99,4 @@ release-13,2026-12-27,ca1400a,detailed route (stopped),,,,,0,,92113,61.3,clean c
 release-14,2026-12-27,985398b,tree (stopped),,,,,,,,,clean clone with the lock beside; started as c8c1dfb at 14:08 and again as 985398b at 14:21; stopped at 15:07 for the port register moves (runs/release-13.rst)
 release-15,2026-12-27,3f1fac0,global placement (stopped),,,,,,,,,clean clone with the lock beside; stopped at 15:21 for the ECO's setup margin and third hold round (runs/release-13.rst)
 release-16,2026-12-27,41cc157,tree (stopped),,,,,,,,,clean clone with the lock beside; stopped at 15:50 for the dummy-load change of the port register moves (runs/release-13.rst)
+route-3-R1Q,2026-12-27,0eafce1,signoff --only (trial),11.5,0,,8.1,,0,93060,61.7,ECO of 0eafce1 on R1's routed database (591 Vt swaps; one driver upsized; 13 port registers moved; hold rounds of 170 and 11 cells) then finish and signoff --only slack clocks electrical: all three PASS; port skew 48.5 ps against 55.6; worst data slew 303.6 ps at SS; power and goals not run (runs/route-3.rst)

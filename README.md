@@ -222,7 +222,11 @@ one fanout net) failed. Commits c8c1dfb, 985398b, 3f1fac0, 41cc157 and
 endpoint's miss in up to three rounds, upsizing of drivers still over the
 slew limit, moves of port registers to a leaf nearer their clock's mean
 arrival, and a setup margin of 12 ps. Trials of these on R1's routed
-database are in `runs/route-3.rst`. Release runs 13 to 16 were stopped
+database are in `runs/route-3.rst`: the last, R1Q (commit 0eafce1), passed
+sign-off's slack, clocks and electrical groups (`signoff run --only`, a
+trial, not a release): setup +11.5 ps at SS, hold +8.1 ps at FF, port skew
+48.5 ps against 55.6, worst data slew 303.6 ps at SS; its power was not
+measured. Release runs 13 to 16 were stopped
 by hand as each of these commits came (`runs/release-13.rst`); release-17,
 `make signoff` from a clean clone of commit 0eafce1 with the lock beside
 it, was running when this commit was made (`runs/release-17.rst`).
