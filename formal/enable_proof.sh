@@ -9,6 +9,7 @@ shift 3
 root=$(pwd)
 depth=$(sed -n 's/^ *parameter QUEUE_DEPTH = \([0-9]*\),.*/\1/p' "$rtl/dsch.v")
 failed=""
+ungated=""
 
 fail() {
     echo "enable-proof: FAIL, $*"
@@ -30,6 +31,17 @@ prepare() {
     cp "$rtl/$module.v" "$work/$unit/gate.v" || fail "$rtl/$module.v not found"
 }
 
+# Take the current module with its load enable forced high as gold
+# The arbiter's grant changed after release 1.2 (the spare and the weight-zero
+# rule), so its gated registers are proven against their own ungated copy.
+ungate() {
+    unit=$1
+    module=$2
+    enable=$3
+    sed "s/if ($enable\[/if (1'b1 || $enable[/" "$rtl/$module.v" > "$work/$unit/gold.v"
+    cmp -s "$rtl/$module.v" "$work/$unit/gold.v" && fail "no load enable $enable in $rtl/$module.v"
+}
+
 # Run one equivalence and check that every named partition was proven
 # A partition that is not proven fails the unit, whatever its cause.
 equivalence() {
@@ -37,8 +49,13 @@ equivalence() {
     module=$2
     shift 2
     prepare "$unit" "$module"
+    gold="release $release"
+    if [ -n "$ungated" ]; then
+        ungate "$unit" "$module" "$ungated"
+        gold="its ungated copy"
+    fi
     sed "s/@QUEUE_DEPTH@/$depth/g" "$root/formal/$module.eqy" > "$work/$unit/$module.eqy"
-    echo "enable-proof: $unit: $module, release $release against $rtl, QUEUE_DEPTH $depth"
+    echo "enable-proof: $unit: $module, $gold against $rtl, QUEUE_DEPTH $depth"
     start=$(date +%s)
     (cd "$work/$unit" && eqy -f -j 4 "$module.eqy" > eqy.log 2>&1)
     status=$?
@@ -47,6 +64,22 @@ equivalence() {
     proven=$(grep -l '^PASS' "$partitions"/*/next_state/status 2>/dev/null | wc -l)
     total=$(ls -d "$partitions"/*/ 2>/dev/null | wc -l)
     echo "enable-proof: $unit: $proven of $total partitions proven in $seconds s, eqy exit $status"
+
+    # Expand a name ending in * to the partitions that it matches, at least one
+    names=""
+    for partition in "$@"; do
+        case $partition in
+            *\*)
+                matched=$(cd "$partitions" 2>/dev/null && ls -d $partition 2>/dev/null)
+                [ -n "$matched" ] || matched="$partition"
+                names="$names $matched"
+                ;;
+            *)
+                names="$names $partition"
+                ;;
+        esac
+    done
+    set -- $names
 
     missing=0
     for partition in "$@"; do
@@ -112,7 +145,17 @@ for unit in "$@"; do
             equivalence victim dsch_hdr_cache dsch_hdr_cache.victim
             ;;
         headroom)
-            equivalence headroom dsch_arbiter dsch_arbiter.headroom dsch_arbiter.eligible
+            # Each master's eligible bit is a partition of its own, and the counters
+            # split into partitions by bit range, so those are counted by name
+            registers="dsch_arbiter.headroom.*"
+            account=0
+            while [ $account -lt 16 ]; do
+                registers="$registers dsch_arbiter.eligible.$account"
+                account=$((account + 1))
+            done
+            ungated=headroom_load
+            equivalence headroom dsch_arbiter $registers
+            ungated=""
             ;;
         class)
             equivalence class dsch_candidate dsch_candidate.class_aged dsch_candidate.class_hit dsch_candidate.class_other
@@ -127,4 +170,4 @@ for unit in "$@"; do
 done
 
 [ -z "$failed" ] || fail "not proven in$failed"
-echo "enable-proof: PASS, $* proven against release $release, QUEUE_DEPTH $depth"
+echo "enable-proof: PASS, $* proven against release $release (headroom against its ungated copy), QUEUE_DEPTH $depth"

@@ -44,10 +44,12 @@ enable-check:
 	echo "enable-check: PASS, every run passed with no missed update"
 
 # Apply each patch to a copy of the RTL, and expect the check to fail with a
-# missed update. The last two were surviving mutants of sign-off's mutant check.
+# missed update. Two of them were surviving mutants of sign-off's mutant check,
+# and the last one drops the spare's load at the edge after a candidate load.
 ENABLE_FAULTS = tests/cases/enable_missed_rotation.patch tests/cases/enable_rotation_late.patch \
 	tests/cases/enable_rotation_low_groups.patch tests/cases/enable_wrong_quarter.patch \
-	tests/cases/enable_two_groups_missed.patch tests/cases/enable_picked_still_queued.patch
+	tests/cases/enable_two_groups_missed.patch tests/cases/enable_picked_still_queued.patch \
+	tests/cases/enable_spare_after_load.patch
 ENABLE_COPY = build/h_enable_fault
 
 test-enable-check:

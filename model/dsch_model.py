@@ -1477,6 +1477,138 @@ def scenario_entries(run):
         run.idle(40)
 
 
+# Held requests of a bank that is not ready take positions without being candidates.
+# One master's requests sent back to back take the subsets in turn, so three held
+# requests between two others put those two in one subset, and three held in every four
+# requests fill three subsets of a queue of SWEPT_ENTRIES while the fourth drains.
+HELD_BANK = 1
+HELD_READY = 0xFFFF & ~(1 << HELD_BANK)
+READY_BANKS = [bank for bank in range(16) if bank != HELD_BANK]
+
+
+def scenario_subsets(run):
+    rng = run.rng
+    run.bus(BUS_RANDOM, 64)
+    run.cmd_ready(READY_HIGH)
+
+    # Confine a stream to the one subset with room
+    run.phase(1)
+    filler, stream = 2, 6
+    run.sync(run.bank(HELD_BANK, None, ready=HELD_READY))
+    run.idle(4)
+    for index in range(SWEPT_ENTRIES):
+        bank = READY_BANKS[index // 4 % 15] if index % 4 == 0 else HELD_BANK
+        run.plain(False, filler, bank, rng.getrandbits(18), rng.randrange(32), 1)
+    for index in range(300):
+        if index == 40:
+            run.p_mark(M_WINDOW_START, 1, 200)
+        run.plain(False, stream, READY_BANKS[index % 15], rng.getrandbits(18), rng.randrange(32), 1)
+    run.idle(20)
+    run.sync(run.bank(HELD_BANK, None))
+    run.idle(40)
+
+    # Release aged groups of one subset against younger row hits of two streams
+    # The band of the ratio leaves room for the stream groups already picked when
+    # the report arrives, and for a few edges more of pick latency.
+    run.drain()
+    run.phase(2, need_p=len(run.p))
+    aged, streams = 9, (4, 12)
+    hit_rows = {2: rng.getrandbits(18), 3: rng.getrandbits(18)}
+    for bank, row in hit_rows.items():
+        run.bank(bank, row, ready=HELD_READY)
+    run.sync(run.slack(full_slack([aged])))
+    run.idle(4)
+    for index in range(64):
+        bank = 0 if index % 4 == 0 else HELD_BANK
+        run.plain(False, aged, bank, rng.getrandbits(18), rng.randrange(32), 1)
+    run.idle(AGE_EDGES + 16)
+    for index in range(120):
+        bank = 2 + index % 2
+        run.plain(False, streams[index % 2], bank, hit_rows[bank], rng.randrange(32), 1)
+        if index == 30:
+            run.mark(M_RATIO, aged, 28 | 16 << 8 | 16 << 16)
+            run.slack(full_slack())
+    run.idle(20)
+    run.sync(run.bank(HELD_BANK, None))
+    run.idle(60)
+
+    # Offer the last two groups of a master from one subset, for every master
+    for master in range(16):
+        run.drain()
+        run.phase(10 + master, need_p=len(run.p))
+        run.sync(run.slack(full_slack(range(16))))
+        run.bank(HELD_BANK, None, ready=HELD_READY)
+        run.idle(8)
+        run.plain(False, master, 0, rng.getrandbits(18), rng.randrange(32), 1)
+        for index in range(3):
+            run.plain(False, master, HELD_BANK, rng.getrandbits(18), rng.randrange(32), 1)
+        run.plain(False, master, 0, rng.getrandbits(18), rng.randrange(32), 1)
+        run.idle(16)
+        run.mark(M_WINDOW_START, 1, 2)
+        run.slack(full_slack())
+        run.idle(30)
+        run.sync(run.bank(HELD_BANK, None))
+        run.idle(20)
+
+
+def scenario_weights(run):
+    rng = run.rng
+    run.bus(BUS_RANDOM, 64)
+    run.cmd_ready(READY_HIGH)
+    run.phase(1)
+
+    # Age two masters of weight 2 and one of weight 0, then release them together.
+    # The zero-weight master must get none of the first 32 picks, while the other two
+    # still have 8 groups each, and must drain once they are done.
+    for number, (zero, first, second) in enumerate(((9, 13, 4), (0, 5, 10), (15, 1, 8))):
+        run.drain()
+        run.phase(2 + number, need_p=len(run.p))
+        run.config(zero, weight=0)
+        run.config(first, weight=2)
+        run.config(second, weight=2)
+        run.sync(run.slack([0] * 16))
+        run.idle(4)
+        for index in range(24):
+            run.plain(False, first, index % 8, rng.getrandbits(18), rng.randrange(32), 1)
+            run.plain(False, second, 8 + index % 8, rng.getrandbits(18), rng.randrange(32), 1)
+            if index % 4 == 3:
+                run.plain(False, zero, rng.randrange(16), rng.getrandbits(18), rng.randrange(32), 1)
+        run.idle(150)
+        run.mark(M_RATIO, zero, 32)
+        run.mark(M_DEADLINE, zero, 200)
+        run.slack(full_slack())
+        run.idle(150)
+        for master in (zero, first, second):
+            run.config(master, weight=1)
+
+
+def scenario_payload(run):
+    rng = run.rng
+    run.bus(BUS_RANDOM, 64)
+    run.cmd_ready(READY_HIGH)
+    run.phase(1)
+
+    def send_groups(lengths):
+        run.drain()
+        run.idle(4)
+        banks = rng.sample(range(16), len(lengths))
+        for bank, length in zip(banks, lengths):
+            run.plain(rng.random() < 0.5, rng.randrange(16), bank, rng.getrandbits(18),
+                      rng.randrange(0, 33 - length), length)
+
+    # Follow a group of several bursts directly by another, from an empty queue
+    send_groups([4, 1])
+    for first in (2, 3, 4, 8, 16):
+        for second in (1, 2, 3, 4):
+            send_groups([first, second])
+
+    # Chain several groups back to back
+    run.phase(2, need_p=len(run.p))
+    for _ in range(12):
+        send_groups([rng.choice([1, 2, 3, 4, 6, 8]) for _ in range(rng.randint(3, 6))])
+    run.idle(20)
+
+
 SCENARIOS = {
     "workload": (scenario_workload, 11),
     "single": (scenario_single, 12),
@@ -1490,6 +1622,9 @@ SCENARIOS = {
     "resets": (scenario_resets, 19),
     "traces": (scenario_traces, 21),
     "entries": (scenario_entries, 22),
+    "subsets": (scenario_subsets, 23),
+    "weights": (scenario_weights, 24),
+    "payload": (scenario_payload, 25),
 }
 
 

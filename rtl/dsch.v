@@ -316,47 +316,62 @@ module dsch #(
     wire [63:0]    cand_row_hit;
     wire [5*64-1:0] cand_position;
     wire [4*64-1:0] cand_last_burst;
+    wire [63:0]    cand_spare_valid;
+    wire [63:0]    cand_spare_aged;
+    wire [63:0]    cand_spare_row_hit;
+    wire [5*64-1:0] cand_spare_position;
+    wire [4*64-1:0] cand_spare_last_burst;
 
     dsch_candidate #(
         .QUEUE_DEPTH (QUEUE_DEPTH)
     ) u_candidate (
-        .clk              (clk_sch),
-        .rst              (rst_sch),
-        .entry_eligible   (entry_eligible),
-        .entry_aged       (entry_aged),
-        .entry_row_hit    (entry_row_hit),
-        .entry_master     (entry_master),
-        .entry_last_burst (entry_last_burst),
-        .pick_slot        (pick_slot),
-        .pick_position    (pick_position),
-        .cand_valid       (cand_valid),
-        .cand_aged        (cand_aged),
-        .cand_row_hit     (cand_row_hit),
-        .cand_position    (cand_position),
-        .cand_last_burst  (cand_last_burst)
+        .clk                   (clk_sch),
+        .rst                   (rst_sch),
+        .entry_eligible        (entry_eligible),
+        .entry_aged            (entry_aged),
+        .entry_row_hit         (entry_row_hit),
+        .entry_master          (entry_master),
+        .entry_last_burst      (entry_last_burst),
+        .pick_slot             (pick_slot),
+        .pick_position         (pick_position),
+        .cand_valid            (cand_valid),
+        .cand_aged             (cand_aged),
+        .cand_row_hit          (cand_row_hit),
+        .cand_position         (cand_position),
+        .cand_last_burst       (cand_last_burst),
+        .cand_spare_valid      (cand_spare_valid),
+        .cand_spare_aged       (cand_spare_aged),
+        .cand_spare_row_hit    (cand_spare_row_hit),
+        .cand_spare_position   (cand_spare_position),
+        .cand_spare_last_burst (cand_spare_last_burst)
     );
 
     // Select and charge
     wire issue_ready;
 
     dsch_arbiter u_arbiter (
-        .clk             (clk_sch),
-        .rst             (rst_sch),
-        .slk_valid       (slk_valid),
-        .slk_data        (slk_data),
-        .cfg_budget      (cfg_budget),
-        .cfg_weight      (cfg_weight),
-        .cand_valid      (cand_valid),
-        .cand_aged       (cand_aged),
-        .cand_row_hit    (cand_row_hit),
-        .cand_position   (cand_position),
-        .cand_last_burst (cand_last_burst),
-        .issue_ready     (issue_ready),
-        .pick_valid      (pick_valid),
-        .pick_index      (pick_index),
-        .pick_last_burst (pick_last_burst),
-        .pick_slot       (pick_slot),
-        .pick_position   (pick_position)
+        .clk                   (clk_sch),
+        .rst                   (rst_sch),
+        .slk_valid             (slk_valid),
+        .slk_data              (slk_data),
+        .cfg_budget            (cfg_budget),
+        .cfg_weight            (cfg_weight),
+        .cand_valid            (cand_valid),
+        .cand_aged             (cand_aged),
+        .cand_row_hit          (cand_row_hit),
+        .cand_position         (cand_position),
+        .cand_last_burst       (cand_last_burst),
+        .cand_spare_valid      (cand_spare_valid),
+        .cand_spare_aged       (cand_spare_aged),
+        .cand_spare_row_hit    (cand_spare_row_hit),
+        .cand_spare_position   (cand_spare_position),
+        .cand_spare_last_burst (cand_spare_last_burst),
+        .issue_ready           (issue_ready),
+        .pick_valid            (pick_valid),
+        .pick_index            (pick_index),
+        .pick_last_burst       (pick_last_burst),
+        .pick_slot             (pick_slot),
+        .pick_position         (pick_position)
     );
 
     // Payload macros and issue

@@ -15,6 +15,11 @@ module dsch_arbiter (
     input  wire [63:0]    cand_row_hit,
     input  wire [5*64-1:0] cand_position,
     input  wire [4*64-1:0] cand_last_burst,
+    input  wire [63:0]    cand_spare_valid,
+    input  wire [63:0]    cand_spare_aged,
+    input  wire [63:0]    cand_spare_row_hit,
+    input  wire [5*64-1:0] cand_spare_position,
+    input  wire [4*64-1:0] cand_spare_last_burst,
 
     input  wire           issue_ready,
 
@@ -67,15 +72,19 @@ module dsch_arbiter (
     generate
         for (master = 0; master < 16; master = master + 1) begin : g_master
             // Offer the best remaining candidate of the master
-            // A slot picked at the last edge still shows its old candidate, so it is skipped.
-            wire [3:0] available = cand_valid[4*master +: 4] & ~recent[4*master +: 4];
-            wire [3:0] slot_aged = available & cand_aged[4*master +: 4];
-            wire [3:0] slot_hit  = available & cand_row_hit[4*master +: 4];
+            // A slot picked at the last edge still shows the picked entry as its
+            // candidate, so it offers its spare instead.
+            wire [3:0] spare     = recent[4*master +: 4];
+            wire [3:0] available = (cand_valid[4*master +: 4] & ~spare) | (cand_spare_valid[4*master +: 4] & spare);
+            wire [3:0] slot_aged = available & ((cand_aged[4*master +: 4] & ~spare) | (cand_spare_aged[4*master +: 4] & spare));
+            wire [3:0] slot_hit  = available & ((cand_row_hit[4*master +: 4] & ~spare) | (cand_spare_row_hit[4*master +: 4] & spare));
             wire [3:0] choice    = |slot_aged ? slot_aged : |slot_hit ? slot_hit : available;
 
             reg [3:0] slot_grant;
             reg [3:0] last_burst;
             reg [6:0] index;
+            reg [3:0] slot_last_burst;
+            reg [4:0] slot_position;
             integer   step;
             integer   subset;
 
@@ -89,8 +98,12 @@ module dsch_arbiter (
                 last_burst = 4'd0;
                 index      = 7'd0;
                 for (subset = 0; subset < 4; subset = subset + 1) begin
-                    last_burst = last_burst | ({4{slot_grant[subset]}} & cand_last_burst[4*(4*master + subset) +: 4]);
-                    index      = index | ({7{slot_grant[subset]}} & {cand_position[5*(4*master + subset) +: 5], subset[1:0]});
+                    slot_last_burst = spare[subset] ? cand_spare_last_burst[4*(4*master + subset) +: 4]
+                                                    : cand_last_burst[4*(4*master + subset) +: 4];
+                    slot_position   = spare[subset] ? cand_spare_position[5*(4*master + subset) +: 5]
+                                                    : cand_position[5*(4*master + subset) +: 5];
+                    last_burst = last_burst | ({4{slot_grant[subset]}} & slot_last_burst);
+                    index      = index | ({7{slot_grant[subset]}} & {slot_position, subset[1:0]});
                 end
             end
 
@@ -125,14 +138,36 @@ module dsch_arbiter (
     endgenerate
 
     // Pick aged, then row hits, then by weighted round robin
+    // A master of weight zero is left out while a master with a weight offers. Both
+    // rankings are formed side by side, so that only the final select waits for it.
+    wire [15:0] weighted;
+
+    genvar holder;
+    generate
+        for (holder = 0; holder < 16; holder = holder + 1) begin : g_weighted
+            assign weighted[holder] = |cfg_weight[4*holder +: 4];
+        end
+    endgenerate
+
+    wire [15:0] offer_weighted = offer_valid & weighted;
+    wire        any_weighted   = |offer_weighted;
+
     wire        any_aged = |(offer_valid & offer_aged);
     wire        any_hit  = |(offer_valid & offer_hit);
-    wire [15:0] request  = any_aged ? offer_valid & offer_aged
-                         : any_hit  ? offer_valid & offer_hit
-                         : offer_valid;
+    wire [15:0] request_all = any_aged ? offer_valid & offer_aged
+                            : any_hit  ? offer_valid & offer_hit
+                            : offer_valid;
+
+    wire        weighted_aged = |(offer_weighted & offer_aged);
+    wire        weighted_hit  = |(offer_weighted & offer_hit);
+    wire [15:0] request_weighted = weighted_aged ? offer_weighted & offer_aged
+                                 : weighted_hit  ? offer_weighted & offer_hit
+                                 : offer_weighted;
+
+    wire [15:0] request = any_weighted ? request_weighted : request_all;
     wire [15:0] request_onward = request & turn_onward;
     wire [15:0] ranked = |request_onward ? request_onward : request;
-    wire        fire   = |request && issue_ready;
+    wire        fire   = |offer_valid && issue_ready;
 
     reg [15:0] grant;
     reg [6:0]  winner_index;

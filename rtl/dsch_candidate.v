@@ -19,7 +19,13 @@ module dsch_candidate #(
     output reg  [63:0]              cand_aged,
     output reg  [63:0]              cand_row_hit,
     output reg  [5*64-1:0]          cand_position,
-    output reg  [4*64-1:0]          cand_last_burst
+    output reg  [4*64-1:0]          cand_last_burst,
+
+    output reg  [63:0]              cand_spare_valid,
+    output reg  [63:0]              cand_spare_aged,
+    output reg  [63:0]              cand_spare_row_hit,
+    output reg  [5*64-1:0]          cand_spare_position,
+    output reg  [4*64-1:0]          cand_spare_last_burst
 );
 
     // C1: register the class of every entry
@@ -117,18 +123,50 @@ module dsch_candidate #(
         end
     endgenerate
 
-    // C2: choose one entry for each master and subset
+    // C2: choose a candidate and a spare for each master and subset
     // Entry 4*p+s is position p of subset s. Positions form four groups of eight, and
-    // the group priority rotates while the lowest position wins inside a group.
+    // the group priority rotates while the lowest position wins inside a group. The
+    // candidate is the best entry of the slot. The spare is the best entry other than
+    // the one that the slot offers in this cycle, so that it is the right offer in the
+    // cycle after that entry is picked, when the candidate still shows it.
     genvar master;
     generate
         for (master = 0; master < 16; master = master + 1) begin : g_master
             for (subset = 0; subset < 4; subset = subset + 1) begin : g_subset
                 localparam SLOT = 4 * master + subset;
 
-                reg [31:0] drop;
-                reg [31:0] aged;
-                reg [31:0] hit;
+                // Find the entries of this master and the offered entry
+                // C1 saw the entry picked at the last edge before its pick, so it is
+                // dropped here. Only this slot can hold it: the picked slot names its
+                // master and subset, and the decoded position names the entry.
+                wire       offer_spare      = pick_slot[SLOT];
+                wire       offer_valid      = offer_spare ? cand_spare_valid[SLOT] : cand_valid[SLOT];
+                wire [4:0] offer_position   = offer_spare ? cand_spare_position[5*SLOT +: 5] : cand_position[5*SLOT +: 5];
+                wire [3:0] offer_last_burst = offer_spare ? cand_spare_last_burst[4*SLOT +: 4] : cand_last_burst[4*SLOT +: 4];
+
+                reg [31:0] mine_aged;
+                reg [31:0] mine_hit;
+                reg [31:0] mine_other;
+                reg [31:0] offered;
+                reg        mine;
+                integer    point;
+
+                always @* begin
+                    for (point = 0; point < 32; point = point + 1) begin
+                        mine              = padded_master[4*(4*point + subset) +: 4] == master
+                                          && !(pick_slot[SLOT] && pick_position[point]);
+                        mine_aged[point]  = mine && padded_aged[4*point + subset];
+                        mine_hit[point]   = mine && padded_hit[4*point + subset];
+                        mine_other[point] = mine && padded_other[4*point + subset];
+                        offered[point]    = offer_valid && offer_position == point;
+                    end
+                end
+
+                // Choose the spare from the entries other than the offered one
+                wire [31:0] aged  = mine_aged & ~offered;
+                wire [31:0] hit   = mine_hit & ~offered;
+                wire [31:0] other = mine_other & ~offered;
+
                 reg [31:0] request;
                 reg [31:0] lowest;
                 reg [3:0]  group_request;
@@ -137,38 +175,21 @@ module dsch_candidate #(
                 reg [3:0]  group_last_burst;
                 reg [4:0]  position;
                 reg [3:0]  last_burst;
-                reg        own;
                 reg        taken;
-                integer    point;
+                integer    index;
                 integer    group;
                 integer    step;
 
                 always @* begin
-                    // Drop the entry picked at the last edge
-                    // C1 saw it before the pick, so without this its slot would offer it again at
-                    // the next edge. Only this slot can hold it: the picked slot names its master
-                    // and subset, and the decoded position names the entry within the subset.
-                    for (point = 0; point < 32; point = point + 1)
-                        drop[point] = pick_slot[SLOT] & pick_position[point];
-
-                    for (point = 0; point < 32; point = point + 1) begin
-                        own          = padded_master[4*(4*point + subset) +: 4] == master && !drop[point];
-                        aged[point]  = own & padded_aged[4*point + subset];
-                        hit[point]   = own & padded_hit[4*point + subset];
-                    end
-
-                    for (point = 0; point < 32; point = point + 1) begin
-                        own            = padded_master[4*(4*point + subset) +: 4] == master && !drop[point];
-                        request[point] = own & (padded_aged[4*point + subset]
-                                       | (~|aged & (padded_hit[4*point + subset] | (~|hit & padded_other[4*point + subset]))));
-                    end
+                    for (index = 0; index < 32; index = index + 1)
+                        request[index] = aged[index] | (~|aged & (hit[index] | (~|hit & other[index])));
 
                     for (group = 0; group < 4; group = group + 1) begin
                         group_request[group] = |request[8*group +: 8];
                         taken = 1'b0;
-                        for (point = 8 * group; point < 8 * group + 8; point = point + 1) begin
-                            lowest[point] = request[point] & ~taken;
-                            taken = taken | request[point];
+                        for (index = 8 * group; index < 8 * group + 8; index = index + 1) begin
+                            lowest[index] = request[index] & ~taken;
+                            taken = taken | request[index];
                         end
                     end
 
@@ -183,17 +204,58 @@ module dsch_candidate #(
                     for (group = 0; group < 4; group = group + 1) begin
                         group_position   = 3'd0;
                         group_last_burst = 4'd0;
-                        for (point = 8 * group; point < 8 * group + 8; point = point + 1) begin
-                            group_position   = group_position | ({3{lowest[point]}} & point[2:0]);
-                            group_last_burst = group_last_burst | ({4{lowest[point]}} & padded_last_burst[4*(4*point + subset) +: 4]);
+                        for (index = 8 * group; index < 8 * group + 8; index = index + 1) begin
+                            group_position   = group_position | ({3{lowest[index]}} & index[2:0]);
+                            group_last_burst = group_last_burst | ({4{lowest[index]}} & padded_last_burst[4*(4*index + subset) +: 4]);
                         end
                         position   = position | ({5{group_grant[group]}} & {group[1:0], group_position});
                         last_burst = last_burst | ({4{group_grant[group]}} & group_last_burst);
                     end
                 end
 
-                // Load the slot only when its inputs may have changed
-                // The slot's result is a function of its entries' class registers, masters
+                // Keep the offered entry as the candidate unless the spare beats it
+                // The best entry of the slot is the offered one or the spare, so the
+                // candidate needs no second selection. The spare beats the offered entry
+                // with a higher class, or with the same class from a group earlier in the
+                // rotated order, or from the offered entry's group at a lower position.
+                wire       offer_aged  = |(mine_aged & offered);
+                wire       offer_hit   = |(mine_hit & offered);
+                wire       offer_other = |(mine_other & offered);
+                wire       offer_queued = offer_aged | offer_hit | offer_other;
+                wire [1:0] offer_class = offer_aged ? 2'd2 : offer_hit ? 2'd1 : 2'd0;
+                wire [1:0] spare_class = |aged ? 2'd2 : |hit ? 2'd1 : 2'd0;
+                wire [1:0] offer_group = offer_position[4:3];
+                wire [1:0] spare_group = {group_grant[3] | group_grant[2], group_grant[3] | group_grant[1]};
+                wire [7:0] offer_peers = request[8*offer_group +: 8] & ((8'd1 << offer_position[2:0]) - 8'd1);
+                wire [1:0] offer_rank  = offer_group - rotation;
+                wire [1:0] spare_rank  = spare_group - rotation;
+                wire       spare_ahead = group_grant[offer_group] ? |offer_peers : spare_rank < offer_rank;
+                wire       beaten      = |request && (spare_class > offer_class
+                                                      || (spare_class == offer_class && spare_ahead));
+                wire       offer_best  = offer_queued && !beaten;
+
+                // Mark the groups of the candidate's class
+                // The offered entry adds its group when its class is the highest.
+                wire [3:0] offer_groups = 4'd1 << offer_group;
+                wire [3:0] best_groups  = !offer_queued ? group_request
+                                        : !(|request) || offer_class > spare_class ? offer_groups
+                                        : offer_class == spare_class ? group_request | offer_groups
+                                        : group_request;
+
+                wire       choice_valid       = offer_best | |request;
+                wire       choice_aged        = offer_best ? offer_aged : |aged;
+                wire       choice_hit         = offer_best ? offer_hit : ~|aged & |hit;
+                wire [4:0] choice_position    = offer_best ? offer_position : position;
+                wire [3:0] choice_last_burst  = offer_best ? offer_last_burst : last_burst;
+                wire       choice_multi_group = (best_groups & (best_groups - 4'd1)) != 4'd0;
+
+                wire       spare_valid       = |request;
+                wire       spare_aged        = |aged;
+                wire       spare_hit         = ~|aged & |hit;
+                wire       spare_multi_group = (group_request & (group_request - 4'd1)) != 4'd0;
+
+                // Load the candidate only when its inputs may have changed
+                // The candidate is a function of its entries' class registers, masters
                 // and last bursts, of the drop and of the rotation. The class registers of an
                 // entry of this master change only at the edges that set its quarter's dirty
                 // flag. Masters and last bursts change only at allocation, when the entry's
@@ -205,18 +267,42 @@ module dsch_candidate #(
                 // Reset loads the slot, and sets every dirty flag, so the slot loads again at
                 // the first edge after reset, when the rotation has not stepped.
                 reg  multi_group;
+                reg  spare_grouped;
+                reg  slot_loaded;
                 wire dirty = quarter_dirty[4*subset + master/4];
                 wire rotation_moves = multi_group && cand_position[5*SLOT + 3 +: 2] == last_rotation;
                 wire slot_load = rst || dirty || pick_slot[SLOT] || rotation_moves;
 
                 always @(posedge clk) begin
                     if (slot_load) begin
-                        cand_valid[SLOT]             <= !rst && |request;
-                        cand_aged[SLOT]              <= |aged;
-                        cand_row_hit[SLOT]           <= ~|aged & |hit;
-                        cand_position[5*SLOT +: 5]   <= position;
-                        cand_last_burst[4*SLOT +: 4] <= last_burst;
-                        multi_group                  <= (group_request & (group_request - 4'd1)) != 4'd0;
+                        cand_valid[SLOT]             <= !rst && choice_valid;
+                        cand_aged[SLOT]              <= choice_aged;
+                        cand_row_hit[SLOT]           <= choice_hit;
+                        cand_position[5*SLOT +: 5]   <= choice_position;
+                        cand_last_burst[4*SLOT +: 4] <= choice_last_burst;
+                        multi_group                  <= choice_multi_group;
+                    end
+                end
+
+                // Load the spare also at the edge after a candidate load
+                // The spare leaves out the offered entry, which is the candidate unless the
+                // slot was picked at the last edge. A new candidate or the end of a pick
+                // changes the offer, and both follow an edge at which the slot loaded.
+                wire spare_rotation_moves = spare_grouped && cand_spare_position[5*SLOT + 3 +: 2] == last_rotation;
+                wire spare_load = slot_load || slot_loaded || spare_rotation_moves;
+
+                always @(posedge clk) begin
+                    slot_loaded <= slot_load;
+                end
+
+                always @(posedge clk) begin
+                    if (spare_load) begin
+                        cand_spare_valid[SLOT]             <= !rst && spare_valid;
+                        cand_spare_aged[SLOT]              <= spare_aged;
+                        cand_spare_row_hit[SLOT]           <= spare_hit;
+                        cand_spare_position[5*SLOT +: 5]   <= position;
+                        cand_spare_last_burst[4*SLOT +: 4] <= last_burst;
+                        spare_grouped                      <= spare_multi_group;
                     end
                 end
 
@@ -224,10 +310,15 @@ module dsch_candidate #(
                 // the value that the ungated register would have loaded equals the held one.
                 always @(posedge clk) begin
                     if (!rst && !slot_load)
-                        assert ({|request, |aged, ~|aged & |hit, position, last_burst}
+                        assert ({choice_valid, choice_aged, choice_hit, choice_position, choice_last_burst}
                                 == {cand_valid[SLOT], cand_aged[SLOT], cand_row_hit[SLOT],
                                     cand_position[5*SLOT +: 5], cand_last_burst[4*SLOT +: 4]})
                             else $error("dsch_candidate: slot %0d missed an update", SLOT);
+                    if (!rst && !spare_load)
+                        assert ({spare_valid, spare_aged, spare_hit, position, last_burst}
+                                == {cand_spare_valid[SLOT], cand_spare_aged[SLOT], cand_spare_row_hit[SLOT],
+                                    cand_spare_position[5*SLOT +: 5], cand_spare_last_burst[4*SLOT +: 4]})
+                            else $error("dsch_candidate: spare %0d missed an update", SLOT);
                 end
             end
         end

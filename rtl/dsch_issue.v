@@ -72,10 +72,15 @@ module dsch_issue (
     end
 
     // I1: read the payload
-    assign pl0_read_enable  = read_fire;
-    assign pl0_read_address = waiting_index;
-    assign pl1_read_enable  = read_fire;
-    assign pl1_read_address = waiting_index;
+    // Repeat the read of a group that I2 cannot take yet, because the macro
+    // output is undefined after an edge without a read.
+    wire       read_enable  = waiting || !read_free;
+    wire [6:0] read_address = read_free ? waiting_index : read_index;
+
+    assign pl0_read_enable  = read_enable;
+    assign pl0_read_address = read_address;
+    assign pl1_read_enable  = read_enable;
+    assign pl1_read_address = read_address;
 
     wire [127:0] payload = {pl1_read_data, pl0_read_data};
 

@@ -11,12 +11,16 @@ module fakeram7_256x34 (
 
   reg [33:0] mem [0:255];
 
-  // Write the word, or read it and hold it until the next read
+  // Write the word, and read the old one at every enabled edge
+  // The output is undefined after an edge without an enable, as in the kit's
+  // own models, so that a late use of the data shows up as X.
   always @(posedge clk) begin
     if (ce_in && we_in)
       mem[addr_in] <= wd_in;
-    if (ce_in && !we_in)
+    if (ce_in)
       rd_out <= mem[addr_in];
+    else
+      rd_out <= {34{1'bx}};
   end
 
 endmodule

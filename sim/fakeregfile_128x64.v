@@ -20,10 +20,14 @@ module fakeregfile_128x64 (
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
   end
 
-  // Read, and hold the word until the next read
+  // Read, or leave the output unknown
+  // The output is undefined after an edge without a read, as in the kit's
+  // own models, so that a late use of the data shows up as X.
   always @(posedge rclk) begin
     if (ren_in)
       rdata_out <= mem[raddr_in];
+    else
+      rdata_out <= {64{1'bx}};
   end
 
 endmodule
