@@ -55,26 +55,22 @@
       "tests/cases/bus.p.hex",
       "tests/cases/config.e.hex",
       "tests/cases/config.p.hex",
+      "tests/cases/corners.e.hex",
+      "tests/cases/corners.p.hex",
       "tests/cases/entries.e.hex",
       "tests/cases/entries.p.hex",
       "tests/cases/hits.e.hex",
       "tests/cases/hits.p.hex",
       "tests/cases/ordering.e.hex",
       "tests/cases/ordering.p.hex",
-      "tests/cases/payload.e.hex",
-      "tests/cases/payload.p.hex",
       "tests/cases/resets.e.hex",
       "tests/cases/resets.p.hex",
       "tests/cases/rowhits.e.hex",
       "tests/cases/rowhits.p.hex",
       "tests/cases/single.e.hex",
       "tests/cases/single.p.hex",
-      "tests/cases/subsets.e.hex",
-      "tests/cases/subsets.p.hex",
       "tests/cases/traces.e.hex",
       "tests/cases/traces.p.hex",
-      "tests/cases/weights.e.hex",
-      "tests/cases/weights.p.hex",
       "tests/cases/workload.e.hex",
       "tests/cases/workload.p.hex"
     ],
@@ -92,9 +88,7 @@
       "+test=resets +seed=10 +dp_phase_ns=0.71",
       "+test=traces +seed=11 +dp_phase_ns=0.19",
       "+test=entries +seed=12 +dp_phase_ns=0.88",
-      "+test=subsets +seed=13 +dp_phase_ns=0.33",
-      "+test=weights +seed=14 +dp_phase_ns=0.58",
-      "+test=payload +seed=15 +dp_phase_ns=0.76"
+      "+test=corners +seed=13 +dp_phase_ns=0.33"
     ],
     "timescale": "1ns/1ps"
   },

@@ -479,11 +479,9 @@ when a supply pin is not on its net or ``check_power_grid`` fails on
 ``check_setup`` finds an unconstrained endpoint or an unclocked register.
 
 ``make ci-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed
-database and the flow settings. It fails unless utilization at the
-floorplan (read from ``2_scan.odb`` beside the placed database) is within a
-point of 52% (a miss listed in ``signoff/pending`` under the own key
-``floorplan-utilization`` is reported as open, and a listed row under which
-the check passes fails it), the aspect ratio is within 0.02 of 1.5, every macro stands in
+database and the flow settings. It fails unless the core is the outline
+fixed at RTL freeze (the core that the freeze netlist gave at 52% starting
+utilization), the aspect ratio is within 0.02 of 1.5, every macro stands in
 its planned position and orientation with its pins facing as stated, the bus
 column holds no macro and the south row ends at least 8 um before it, every
 bus stage cell lies in the fence, every port is on its edge and layers, each

@@ -1486,13 +1486,13 @@ HELD_READY = 0xFFFF & ~(1 << HELD_BANK)
 READY_BANKS = [bank for bank in range(16) if bank != HELD_BANK]
 
 
-def scenario_subsets(run):
+def part_subsets(run, base):
     rng = run.rng
     run.bus(BUS_RANDOM, 64)
     run.cmd_ready(READY_HIGH)
 
     # Confine a stream to the one subset with room
-    run.phase(1)
+    run.phase(base + 1)
     filler, stream = 2, 6
     run.sync(run.bank(HELD_BANK, None, ready=HELD_READY))
     run.idle(4)
@@ -1511,7 +1511,7 @@ def scenario_subsets(run):
     # The band of the ratio leaves room for the stream groups already picked when
     # the report arrives, and for a few edges more of pick latency.
     run.drain()
-    run.phase(2, need_p=len(run.p))
+    run.phase(base + 2, need_p=len(run.p))
     aged, streams = 9, (4, 12)
     hit_rows = {2: rng.getrandbits(18), 3: rng.getrandbits(18)}
     for bank, row in hit_rows.items():
@@ -1535,7 +1535,7 @@ def scenario_subsets(run):
     # Offer the last two groups of a master from one subset, for every master
     for master in range(16):
         run.drain()
-        run.phase(10 + master, need_p=len(run.p))
+        run.phase(base + 10 + master, need_p=len(run.p))
         run.sync(run.slack(full_slack(range(16))))
         run.bank(HELD_BANK, None, ready=HELD_READY)
         run.idle(8)
@@ -1551,18 +1551,18 @@ def scenario_subsets(run):
         run.idle(20)
 
 
-def scenario_weights(run):
+def part_weights(run, base):
     rng = run.rng
     run.bus(BUS_RANDOM, 64)
     run.cmd_ready(READY_HIGH)
-    run.phase(1)
+    run.phase(base + 1)
 
     # Age two masters of weight 2 and one of weight 0, then release them together.
     # The zero-weight master must get none of the first 32 picks, while the other two
     # still have 8 groups each, and must drain once they are done.
     for number, (zero, first, second) in enumerate(((9, 13, 4), (0, 5, 10), (15, 1, 8))):
         run.drain()
-        run.phase(2 + number, need_p=len(run.p))
+        run.phase(base + 2 + number, need_p=len(run.p))
         run.config(zero, weight=0)
         run.config(first, weight=2)
         run.config(second, weight=2)
@@ -1582,11 +1582,11 @@ def scenario_weights(run):
             run.config(master, weight=1)
 
 
-def scenario_payload(run):
+def part_payload(run, base):
     rng = run.rng
     run.bus(BUS_RANDOM, 64)
     run.cmd_ready(READY_HIGH)
-    run.phase(1)
+    run.phase(base + 1)
 
     def send_groups(lengths):
         run.drain()
@@ -1603,10 +1603,22 @@ def scenario_payload(run):
             send_groups([first, second])
 
     # Chain several groups back to back
-    run.phase(2, need_p=len(run.p))
+    run.phase(base + 2, need_p=len(run.p))
     for _ in range(12):
         send_groups([rng.choice([1, 2, 3, 4, 6, 8]) for _ in range(rng.randint(3, 6))])
     run.idle(20)
+
+
+def scenario_corners(run):
+    # Payload reads behind groups of several bursts, from an empty queue
+    part_payload(run, 0)
+
+    # One master's groups in one subset
+    run.drain()
+    part_subsets(run, 10)
+
+    # Masters of weight zero against masters of weight 2
+    part_weights(run, 40)
 
 
 SCENARIOS = {
@@ -1622,9 +1634,7 @@ SCENARIOS = {
     "resets": (scenario_resets, 19),
     "traces": (scenario_traces, 21),
     "entries": (scenario_entries, 22),
-    "subsets": (scenario_subsets, 23),
-    "weights": (scenario_weights, 24),
-    "payload": (scenario_payload, 25),
+    "corners": (scenario_corners, 23),
 }
 
 

@@ -142,16 +142,19 @@ module dsch_candidate #(
                 wire       offer_spare      = pick_slot[SLOT];
                 wire       offer_valid      = offer_spare ? cand_spare_valid[SLOT] : cand_valid[SLOT];
                 wire [4:0] offer_position   = offer_spare ? cand_spare_position[5*SLOT +: 5] : cand_position[5*SLOT +: 5];
-                wire [3:0] offer_last_burst = offer_spare ? cand_spare_last_burst[4*SLOT +: 4] : cand_last_burst[4*SLOT +: 4];
 
                 reg [31:0] mine_aged;
                 reg [31:0] mine_hit;
                 reg [31:0] mine_other;
                 reg [31:0] offered;
+                reg [3:0]  offer_last_burst;
                 reg        mine;
                 integer    point;
 
+                // The offered entry's last burst is read from the entry, like every
+                // other field of the choice, and not from the slot's register.
                 always @* begin
+                    offer_last_burst = 4'd0;
                     for (point = 0; point < 32; point = point + 1) begin
                         mine              = padded_master[4*(4*point + subset) +: 4] == master
                                           && !(pick_slot[SLOT] && pick_position[point]);
@@ -159,6 +162,7 @@ module dsch_candidate #(
                         mine_hit[point]   = mine && padded_hit[4*point + subset];
                         mine_other[point] = mine && padded_other[4*point + subset];
                         offered[point]    = offer_valid && offer_position == point;
+                        offer_last_burst  = offer_last_burst | ({4{offered[point]}} & padded_last_burst[4*(4*point + subset) +: 4]);
                     end
                 end
 
@@ -288,15 +292,14 @@ module dsch_candidate #(
                 // The spare leaves out the offered entry, which is the candidate unless the
                 // slot was picked at the last edge. A new candidate or the end of a pick
                 // changes the offer, and both follow an edge at which the slot loaded.
+                // slot_loaded shares the spare's enable: once set, it forces the next
+                // load, which clears it again unless the slot loads once more.
                 wire spare_rotation_moves = spare_grouped && cand_spare_position[5*SLOT + 3 +: 2] == last_rotation;
                 wire spare_load = slot_load || slot_loaded || spare_rotation_moves;
 
                 always @(posedge clk) begin
-                    slot_loaded <= slot_load;
-                end
-
-                always @(posedge clk) begin
                     if (spare_load) begin
+                        slot_loaded                        <= slot_load;
                         cand_spare_valid[SLOT]             <= !rst && spare_valid;
                         cand_spare_aged[SLOT]              <= spare_aged;
                         cand_spare_row_hit[SLOT]           <= spare_hit;

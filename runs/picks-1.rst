@@ -1,0 +1,98 @@
+Picks-1: the spare candidate, the weight-zero rule and the payload read
+=======================================================================
+
+Three defects of release 1.3's RTL were repaired at their cause. This record
+gives the bench cases that show them, the variants of the candidate stage
+that were synthesized to repair the first, and the checks of the change.
+
+Defects and their cases
+-----------------------
+
+The cases are the run ``corners`` of the testbench (``tb/README.rst``).
+Run on the RTL of commit b0363af, with ``+max_errors=200``:
+
+::
+
+    dsch_tb: ERROR at 1694.830 ns, clk_sch cycle 1526: one_master_commands_per_cycle is 0.5013, below one command per cycle
+    dsch_tb: ERROR at 2256.996 ns, clk_sch cycle 2032: master 9 had 11 of 28 picks, the weights give 16 to 16
+    dsch_tb: ERROR at 2462.531 ns, clk_sch cycle 2217: one_master_commands_per_cycle is 0.6667, below one command per cycle
+    (the same for each of the 16 masters)
+    dsch_tb: ERROR at 4155.695 ns, clk_sch cycle 3741: master 9 had 6 of 32 picks, the weights give 0 to 0
+    dsch_tb: ERROR at 4560.099 ns, clk_sch cycle 4105: master 0 had 6 of 32 picks, the weights give 0 to 0
+    dsch_tb: ERROR at 4964.503 ns, clk_sch cycle 4469: master 15 had 6 of 32 picks, the weights give 0 to 0
+    BENCH FAIL: one_master_commands_per_cycle is 0.5013, below one command per cycle (21 errors)
+
+The payload defect shows only once the memory model leaves its output
+unknown after an edge without a read, as the kit's models do. With the new
+models and the old RTL the run stops at its first pair of groups, and 11 of
+the 12 older runs fail the same way:
+
+::
+
+    dsch_tb: ERROR at 38.329 ns, clk_sch cycle 35: command 300000000000000000000000 has tag 0, which no queued request has
+    BENCH FAIL: command 300000000000000000000000 has tag 0, which no queued request has (3 errors)
+
+Verilator turns the unknown value into zero, so the second group's commands
+carry master 0, bank 0, row 0 and tag 0. The four-state run on Icarus
+(``make xcheck``) reports ``cmd_data`` unknown while ``cmd_valid`` is high.
+
+Candidate stage variants
+------------------------
+
+A slot picked at edge k still shows the picked entry as its candidate in
+the cycle after k, and the old arbiter skipped it. Offering a second entry
+in that cycle needs a second choice per slot. Each variant was synthesized
+alone (Yosys ``synth -flatten``, then ``abc -g`` to two-input gates, at
+``QUEUE_DEPTH`` 96), and the kept one through ``make synth-report``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate stage
+     - Gates, unit alone
+     - Block, synthesized
+   * - Release 1.3 (commit b0363af)
+     - 44,031
+     - 72,761 cells (run release-12)
+   * - Second full selection for the spare
+     - 84,487
+     - 99,972 cells, 12,403.1 um2
+   * - Spare selection, candidate by a per-entry compare with the offer
+     - 79,912
+     - not synthesized
+   * - Spare selection, candidate by comparing the offer with the spare's
+       class, group and the lower positions of the offer's group (kept)
+     - 71,790
+     - 94,169 cells, 11,996.3 um2
+
+The kept variant uses that the best entry of a slot is either the offered
+entry or the best of the others, the spare. Only the spare needs the
+32-way selection. The reviewer's mapping of the first variant to ASAP7
+gave 34,589 against 69,530 cells for the unit alone (``doc/design_review.rst``,
+F1). With the kept variant the utilization at the floorplan is 62.20%
+against 52% at freeze, on the outline fixed at freeze (run release-18's
+floorplan log).
+
+The offered entry's last burst was first taken from the slot's register.
+The slot proof's induction then failed: from a state that no load leaves, a
+spare register named an entry that became queued with another last burst.
+The last burst is now read from the entry, like every other field of the
+choice.
+
+Checks
+------
+
+* ``make bench``: 13 runs, ``BENCH PASS`` each, commands per cycle 1.0, hit
+  to queue 6 cycles, bus latency 2.
+* ``make enable-check``: no missed update; ``make test-enable-check``: the
+  check refused each of the 7 copies, among them a spare without its load
+  after a candidate load.
+* ``make xcheck``: PASS.
+* Headroom proof against the arbiter's own ungated copy: 32 of 32
+  partitions; on a copy whose enable lacks the charge, 15 counter
+  partitions were not proven.
+* ``signoff run --only lock,design,bench,coverage,mutants``: bench,
+  coverage and mutants passed; design open on 13 runs against the bar of
+  12 (``signoff/pending``). Survivors in the new logic: bit 4 of the
+  offer's lower-position mask in one slot, and one input of a slot's
+  group rotation.
