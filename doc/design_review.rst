@@ -71,8 +71,12 @@ written, and each names the test or run that covers it. Bench runs are the
        the credit-based ``req_ready`` then blocked the configuration packet
        that would have raised it.
      - medium
-     - Budgets reset to 4095 and weights to 1. A zero budget or weight is
-       allowed only for a master with no request queued.
+     - Budgets reset to 4095 and weights to 1. No design can avoid the hang,
+       because a zero cap keeps the headroom at zero and configuration
+       shares the in-order request link. Requests of a master whose budget
+       is zero stay queued until the budget is raised, so the front end
+       must keep fewer than ``QUEUE_DEPTH`` of them, together with the
+       requests that wait for them.
      - ``test=config``: traffic with no configuration after reset, and
        configuration in mid-traffic.
    * - R7
@@ -363,3 +367,95 @@ not run synthesis, STA, the scan shift simulation or the EQY proofs.
      - low (timing)
      - None in the RTL unless the layout misses setup on the loop.
      - STA of the sign-off run (``runs/enables-2.rst``).
+
+Review of the spare candidate, the weight-zero rule and the payload read
+------------------------------------------------------------------------
+
+After release 1.3, three scheduler defects were repaired: each candidate
+slot registers a spare that the arbiter offers in the cycle after the slot
+was picked, a master of weight zero is left out of the grant while a
+master with a weight above zero offers, and the issue stage keeps the
+payload read enabled until I2 takes the group (plan, sections Candidate
+selection, Select and charge and Issue). One reviewer with no part in the
+change got the requirements, the plan, the interface specification and the
+change, in the version with a second full selection for the spare. The
+reviewer traced a slot picked at two to four consecutive edges, class
+changes in the cycle of a spare's pick, the spare's load terms, the cycle
+after a reset of ``clk_sch``, a charge meeting a reload, a zero-weight
+master holding the turn and the payload read against a credit return, and
+ran a scratch harness of the candidate and arbiter units outside the
+project (16 runs of 20,000 cycles, no error). No functional fault was found
+in the RTL. The findings are on size, timing and the wording of the rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A second full selection for the spare doubled the candidate unit
+       (34,589 to 69,530 cells alone at 96 entries, in the reviewer's
+       mapping) and would raise the utilization at the fixed outline by 8
+       to 9 points.
+     - high
+     - The candidate is taken as the offered entry or the spare, whichever
+       is better, so only the spare needs a selection. The utilization at
+       the floorplan is 62.2% against 52% at freeze; the outline stays.
+     - ``runs/picks-1.rst`` (synthesis of each variant), the floorplan
+       log of the sign-off run.
+   * - F2
+     - The select-and-charge loop gains the select of candidate or spare
+       and the second ranking for weight zero, 3 to 4 levels by the
+       reviewer's count, and unplaced STA put 36 to 105 ps more on the
+       loop's endpoints.
+     - high (timing)
+     - None in the RTL before the layout shows the loop's slack. Should it
+       miss, register the AND of ``eligible`` and a nonzero weight with
+       the headroom, and rank with one six-way priority select.
+     - STA of the sign-off run.
+   * - F3
+     - The spare path from ``pick_slot`` and the offered position to the
+       spare registers gains about 4 levels (offer select, position decode,
+       mask).
+     - medium (timing)
+     - None in the RTL before the layout shows it. The candidate path is
+       unchanged.
+     - STA of the sign-off run.
+   * - F4
+     - 64 new free-running ``slot_loaded`` flops on the free branch of
+       ``clk_sch``.
+     - medium (power)
+     - ``slot_loaded`` shares the spare's enable. Once set it forces the
+       next load, so the gated flop follows ``slot_load`` exactly.
+     - ``make enable-check`` (spare missed-update check),
+       ``tests/cases/enable_spare_after_load.patch``.
+   * - F5
+     - Masters 0 and 1 of weight zero, each with one group, and no other
+       request: master 0 is picked while master 1 offers, against "picked
+       only while no other master offers".
+     - medium
+     - The rule names masters with a weight above zero (interface,
+       Scheduling).
+     - ``test=corners`` (weight-zero part).
+   * - F6
+     - A zero-weight master Z has a write queued, a weighted master W1 a
+       read of the same columns that waits for it, and W2 offers in every
+       cycle. Z is never picked, so W1's group never becomes a candidate,
+       and after 128 cycles it is aged while W2's younger groups go first.
+     - medium
+     - The aged rule applies to groups that wait for no older group
+       (interface, Scheduling). The wait behind a zero-weight master's
+       group is the rule of weight zero, and the integration notes tell
+       the front end so.
+     - The interface's rules, by reading.
+   * - F7
+     - A master that holds the turn loses it when another master is picked
+       in a higher class, so "keeps the turn for weight picks" is false.
+     - low
+     - The picked master holds the turn until it has been picked
+       ``weight`` times in a row (interface, Scheduling).
+     - ``test=config`` (weight ratios).

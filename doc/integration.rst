@@ -111,7 +111,8 @@ The block's constraints use a setup uncertainty of 33 ps on ``clk_sch`` and
 38 ps on ``clk_dp``, and a hold uncertainty of 8 ps on both. The jitter of
 the chip's clock sources must fit within these. Both clocks
 must run while their resets are asserted, because every register of the
-block resets synchronously.
+block resets synchronously. Either clock may stop while its domain is out
+of reset, and the other domain carries on.
 
 Insertion delay and skew at the register and memory clock pins, measured
 by ``make clock-report`` on the extracted final database of run release-9,
@@ -166,8 +167,7 @@ Resets
      - 8 cycles of ``clk_sch``
      - Discards every queued and in-flight request and command. Budgets,
        weights and headroom return to their reset values, and the header
-       cache is cleared over the 256 cycles after release. The bus is not
-       affected.
+       cache is cleared after release. The bus is not affected.
    * - ``rst_dp_n``
      - 8 cycles of ``clk_dp``
      - Discards the words in the two bus stages. The scheduler is not
@@ -180,7 +180,7 @@ While a domain is in reset no transfer completes at its ports:
 ``req_ready``, ``cmd_valid`` and ``rbo_valid`` are low, and the valid-only
 inputs are dropped. ``req_ready`` rises at the second rising edge of
 ``clk_sch`` at which ``rst_sch_n`` is sampled high, and ``rbi_`` is sampled
-from the second such edge of ``clk_dp``. The full effects are in the Resets
+from the third such edge of ``clk_dp``. The full effects are in the Resets
 section of :doc:`interface`.
 
 The constraints bound each reset pin to 500 ps from the pin to the first
@@ -494,18 +494,22 @@ assertions flag the first two in simulation.
   request needs a lookup.
 * Keep ``column`` plus the uncompressed length of every request at or below
   32, and split longer transfers, so that no group runs past column 31.
-* Write a zero budget or a zero weight only for a master that has no request
-  queued. A master with a zero budget keeps its queued entries and their
-  credits, so the queue can fill and block the configuration packet that
-  would release them.
+* Requests of a master whose budget is zero stay queued until the budget
+  is raised. Keep fewer than ``QUEUE_DEPTH`` of them, together with the
+  requests that wait for them, so that the configuration packet that raises
+  the budget can still be accepted.
+
+A master of weight zero is picked only while no master with a weight above
+zero offers, so a group of another master that conflicts with one of its
+groups waits as long. Give weight zero only to a master whose groups others
+do not wait for.
 
 Note that configuration packets share ``req_ready`` with requests, so a
 configuration packet waits while the queue is full. Budgets and weights
 reset to full scale and to 1, so the block schedules on the reported slack
-alone until it is configured. A budget takes effect at the next slack report
-and a weight within two cycles. A lookup misses until a fill of its address
-has been written (within 12 cycles), and every lookup misses for 256 cycles
-after a header flush or a reset of ``clk_sch``.
+alone until it is configured. A lookup misses until a fill of its address
+has been written (within 12 cycles), and while the cache is cleared after a
+header flush or a reset of ``clk_sch``.
 
 Rules for the command sequencer
 -------------------------------

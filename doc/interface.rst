@@ -71,7 +71,8 @@ Request port
 
 A packet is accepted at a rising edge of ``clk_sch`` at which ``req_valid``
 and ``req_ready`` are both high. ``req_ready`` does not depend on
-``req_valid`` in the same cycle. ``req_data`` fields:
+``req_valid`` in the same cycle. The front end may withdraw or change a
+packet while ``req_ready`` is low. ``req_data`` fields:
 
 .. list-table::
    :header-rows: 1
@@ -378,8 +379,8 @@ Read-return bus
    * - ``rbo_data[271:0]``
      - out
      - Registered. Holds the last word while ``rbo_valid`` is low,
-       except that the word loaded at the edge at which a ``clk_dp`` reset
-       takes effect may appear with ``rbo_valid`` low
+       except that the word sampled at the first edge at which
+       ``rst_dp_n`` is sampled low may appear with ``rbo_valid`` low
 
 A word sampled on ``rbi_`` at a rising edge of ``clk_dp`` appears on
 ``rbo_`` after the next rising edge, so that the receiver samples it exactly
@@ -402,13 +403,17 @@ A queued group is a candidate while its master is eligible, its bank is
 ready and it waits for no older group. Among candidates the block prefers,
 in this order, groups that have waited long (aged), groups whose row is open
 in their bank (row hits), and then the others. Masters are served by
-weighted round robin, a master keeping the turn for ``weight`` picks. The
-order within these classes is otherwise free.
+weighted round robin. The picked master holds the turn until it has been
+picked ``weight`` times in a row, and then the turn passes to the next
+master in index order, wrapping from 15 to 0, that offers a candidate. A
+master of weight zero is picked only while no master with a weight above
+zero offers a candidate. The order within these classes is otherwise free.
 
 Every queued group's age advances every 16 cycles and saturates at 7, so a
 group is aged at most 128 cycles after it is queued. While its master is
-eligible and its bank is ready, an aged group is picked before any younger
-group of another master that is not aged.
+eligible and has a weight above zero, its bank is ready and it waits for no
+older group, an aged group is picked before any younger group of another
+master that is not aged.
 
 Ordering rules
 --------------
@@ -438,16 +443,24 @@ Where requests meet
      - The lookup sees the set as it was before the fill or after it. A
        fill can evict the header of another address, which then misses.
    * - Header flush and lookup
-     - Lookups accepted after the flush packet predict misses until the
-       cache is cleared, at most 260 cycles after the flush is accepted.
+     - Lookups accepted before the flush use the cache as it was. Lookups
+       accepted after the flush packet predict misses until the cache is
+       cleared, at most 260 cycles after the flush is accepted. A flush
+       during a clear restarts it.
    * - Header flush and fill
      - A fill sampled up to the edge at which the flush is accepted is
        either written and then cleared, or dropped. Fills sampled during
        the clear are dropped. After the clear no header is cached.
    * - Configuration and a pick of that master
-     - A budget takes effect at the next slack report. A weight takes
-       effect within two cycles. A zero budget or weight may be written
-       only for a master with no request queued.
+     - A budget written by a packet accepted at edge E caps the slack
+       reports sampled from edge E+2 on, and may cap one sampled at E+1. A
+       weight written by a packet accepted at edge E governs the picks from
+       edge E+3 on, and a turn in progress ends at its first pick that
+       reaches the new weight. Requests of a master whose budget is zero
+       stay queued until the budget is raised. The front end must keep
+       fewer than ``QUEUE_DEPTH`` of them, together with the requests that
+       wait for them, so that the configuration packet that raises the
+       budget can still be accepted.
    * - Slack report and a charge
      - The headroom is the reported slack capped by the budget, less the
        charge of a pick at the edge after the report is sampled.
@@ -474,8 +487,10 @@ Resets
      - Discards every queued and in-flight request and command, the fill
        buffer and the slack and bank shadows. Budgets reset to 4095,
        weights to 1, headroom to 4095, every bank to ready with no row
-       open. The header cache is cleared over the 256 cycles after
-       release, during which lookups predict misses and fills are dropped.
+       open. The header cache is cleared after release. Fills sampled up
+       to the 256th edge after the first edge at which ``rst_sch_n`` is
+       sampled high are dropped, and lookups accepted until then predict
+       misses.
        The read-return bus is not affected.
    * - ``rst_dp_n`` alone
      - 8 cycles of ``clk_dp``

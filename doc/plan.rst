@@ -335,10 +335,18 @@ and the select-and-charge loop.
   The positions form four groups of eight, the group priority rotates each
   cycle, and the lowest position wins inside a group. It registers the
   candidate's valid bit, aged bit, row-hit bit, position and last burst.
+* Beside the candidate, C2 registers a spare with the same fields, chosen
+  in the same way from the slot's entries without the entry that the slot
+  offers in that cycle. The best entry of the slot is then either the
+  offered entry or the spare, so the candidate is the offered entry while
+  no other entry beats it (a higher class, or the same class earlier in
+  the rotated order), and the spare otherwise. Only the spare needs a
+  selection over the 32 positions.
 
-Each master thus has up to four candidates, 64 in all. This costs about the
-same logic as one candidate over all entries, because the one-hot selection
-of each entry's fields is done once either way. The master and length of an
+Each master thus has up to four candidates, 64 in all, each with its spare.
+One selection per slot costs about the same logic as one candidate over all
+entries, because the one-hot selection of each entry's fields is done once
+either way. The compare with the offered entry adds a small part of that. The master and length of an
 entry do not change while it is queued, so C2 reads them from the tag flops
 directly. A bank-state update sampled at edge k reaches the shadow at k+1
 and the candidates at k+3, so picks at k+4 and later see it.
@@ -349,14 +357,17 @@ Select and charge
 The pick runs in one cycle, and the next pick must see its charge. Each
 cycle the arbiter does the following:
 
-#. Each master offers one candidate among its slots that were not picked at
-   the last edge. Aged slots come first, then row hits, then
-   the others, with a rotating slot priority. A master offers only while it
+#. Each master offers one candidate among its four slots. A slot that was
+   picked at the last edge offers its spare in place of its candidate. Aged
+   slots come first, then row hits, then the others, with a rotating slot
+   priority. A master offers only while it
    is eligible, that is, while its headroom is above zero.
 #. Among the offering masters the pick takes aged offers first, then row
    hits, then all others, and chooses among them by weighted round robin.
-   One master holds the turn and keeps it for ``weight`` picks, then the
-   turn passes to the next master. A weight of zero passes the turn at once.
+   The picked master holds the turn until it has been picked ``weight``
+   times in a row, then the turn passes to the next master in index order,
+   wrapping from 15 to 0, that offers. A master of weight zero is picked
+   only while no master with a weight above zero offers.
 #. The picked master's headroom is reduced by its candidate's length, and
    the pick is registered for the queue and the issue stage.
 
@@ -367,9 +378,9 @@ from ``cmd_ready``.
 Why the loop closes in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The loop reads the 64 candidate registers beside it, and its state is the
-16 headroom counters with their eligible bits, the two recent-pick masks and
-the round-robin turn. Three choices keep the 16-to-1 arithmetic out of it.
+The loop reads the 64 candidate and 64 spare registers beside it, and its
+state is the 16 headroom counters with their eligible bits, the recent-pick
+mask and the round-robin turn. Three choices keep the 16-to-1 arithmetic out of it.
 
 * Each master precomputes its next headroom both with and without a charge,
   from its own offered length, in parallel with the pick. The grant only
@@ -379,17 +390,22 @@ the round-robin turn. Three choices keep the 16-to-1 arithmetic out of it.
   sits in front of the offer.
 * A pick registered at edge k leaves the class registers at k+1, so the
   candidates registered at k, and the class registers that C2 reads in the
-  cycle after k, still hold the picked entry. The arbiter skips the slot
-  picked at the last edge (``pick_slot``), and C2 drops the picked entry from
-  that slot, named by ``pick_slot`` and the one-hot ``pick_position`` that
-  the arbiter registers with the pick. The candidates registered at k+1 are
-  then fresh, and the loop does not pass through candidate selection.
+  cycle after k, still hold the picked entry. In the cycle after k the
+  picked slot (``pick_slot``) therefore offers its spare, which C2 chose
+  at k without the entry that the slot offered before k, the one that was
+  picked. In the same cycle C2 drops the picked entry from that slot, named
+  by ``pick_slot`` and the one-hot ``pick_position`` that the arbiter
+  registers with the pick, and leaves out the slot's current offer from its
+  new spare. The candidates and spares registered at k+1 are then fresh,
+  and the loop does not pass through candidate selection. The spare costs
+  the loop a two-way select of each slot's fields, in place of the mask of
+  the picked slot, and its select is a register.
 
-A single master alone is picked in every cycle while it has candidates in
-three subsets, because each picked slot is skipped for one edge only and the
-per-master subset pointer spreads its entries over all four. The pick
-pipeline model checks this bound. Groups of one
-burst from one master therefore still issue one command per cycle.
+A master with a candidate therefore offers in every cycle, also in the cycle
+after its slot was picked and wherever its entries lie among the subsets.
+A single master with one-burst groups gets one command per cycle, and an
+aged group whose slot was just picked is offered again at once. The pick
+pipeline model checks this.
 
 Headroom
 ~~~~~~~~
@@ -398,10 +414,15 @@ Headroom is a signed 14-bit counter per master, reset to 4095. The slack
 report is registered at the port, and at the next edge every master's
 headroom reloads to its reported slack capped by its budget, less the charge
 of a pick at that edge. A group may be picked while its length exceeds the
-remaining headroom, so headroom falls at most 15 bursts below zero. A budget
-takes effect at the next slack report. A zero budget or weight may be
-written only for a master with no requests queued, because a zero budget
-would leave its entries holding queue credits that no pick returns.
+remaining headroom, and a pick can meet a slack report of zero, so headroom
+falls at most 16 bursts below zero.
+
+Requests of a master whose budget is zero stay queued until the budget is
+raised. The front end must keep fewer than ``QUEUE_DEPTH`` of them, together
+with the requests that wait for them, so that the configuration packet that
+raises the budget can still be accepted. The block cannot avoid this limit,
+because a zero cap keeps the headroom at zero and configuration packets
+share the in-order request link.
 
 Issue
 -----
@@ -409,7 +430,8 @@ Issue
 The issue stage emits each group's bursts on consecutive cycles.
 
 * A hold register keeps a pick that cannot enter the payload read yet.
-* I1 reads both payload macros at the entry index.
+* I1 reads both payload macros at the entry index, and keeps the read
+  enabled at that index until I2 takes the group.
 * I2 loads the burst sequencer from the payload and returns the entry to the
   free list. The sequencer sets ``first`` and ``last``, increments the
   column and the burst index, and pushes one command per cycle. The next
@@ -464,7 +486,10 @@ Memories
 Each macro sits behind a wrapper module (``dsch_sram_256x34``,
 ``dsch_sram_256x64``, ``dsch_regfile_128x64``). The project keeps its own
 simulation models of the three macro types, because the kit's models OR the
-write data or have other ports than the LEF. Every macro is a single-cycle
+write data or have other ports than the LEF. Like the kit's models, they
+leave the read output unknown after an edge without a read enable, so the
+design uses a macro's output only in the cycle after an edge at which it
+was read. Every macro is a single-cycle
 read with 218 ps clock-to-output and 50 ps input setup in its Liberty. That
 Liberty is typical only, so the constraints derate its arcs by 10% and every
 timing figure through a macro is an estimate.
@@ -769,9 +794,10 @@ Select-and-charge loop
    * - Left at nominal delays (divided by 1.05)
      - 901
 
-Counted from the RTL, the longest branch runs from the recent-pick masks
-through the offer, the class filter, the round-robin grant and the turn
-update into the turn registers, about 28 levels of two-input logic. At about
+Counted from the RTL, the longest branch runs from the recent-pick mask
+through the offer's select of candidate or spare, the class filter, the
+weight-zero select, the round-robin grant and the turn update into the turn
+registers, about 29 levels of two-input logic. At about
 25 ps per level (``NAND2x1`` at the slow corner) that is about 700 ps, which
 leaves about 200 ps for wire and fanout. The loop is placed compactly east
 of centre for that reason. The charge branch (offered length, 14-bit add,
@@ -970,8 +996,8 @@ The testbench prints ``hit_queue_cycles``, ``commands_per_cycle`` and
 
 The throughput holds while the block has a candidate, because a pick can be
 made in every cycle, the sequencer loads the next group as the last burst of
-the current one is pushed, and a single master is picked every cycle with
-candidates in three subsets. A credit returns to the ingress about 12
+the current one is pushed, and a slot picked in one cycle offers its spare
+in the next. A credit returns to the ingress about 12
 edges after its request was accepted, so every allowed depth sustains one
 request per cycle, and the rest of the queue is reorder window.
 
