@@ -8,7 +8,7 @@ life as a set of messages between units, and ``murphi/pick_pipeline.m``
 steps the candidate-to-pick pipeline one ``clk_sch`` cycle at a time with
 all of its tables. Both are kept at the smallest size at which requests
 collide. The pick pipeline model also carries the load enables of the
-candidate slots and the headroom counters.
+candidate slots, their spares and the headroom counters.
 
 Running the models
 ------------------
@@ -112,12 +112,14 @@ master without headroom, and only a slack report gives it back.
 Pick pipeline model
 -------------------
 
-The model holds four entries, one in each subset, and two masters. Every
+The model holds four entries in two subsets of two positions, and two
+masters, so two groups of one master can share a candidate slot. Every
 group goes to one bank and row, and that bank is always ready. Master 0
 sends one-burst reads and writes. Master 1 sends two-burst reads. Two
 groups conflict when one of them is a write, so the columns are left out.
-The budget is 1 burst. A slack report gives either both masters 3 bursts,
-or master 0 3 bursts and master 1 none, and the budget caps the slack.
+The budget is 2 bursts, so that master 0 can be picked in two cycles in a
+row. A slack report gives either both masters 3 bursts, or master 0 3
+bursts and master 1 none, and the budget caps the slack.
 
 One rule is one cycle. Its inputs are a request at S4 or none, a slack
 report or none, and the arbiter's choice: the master to pick, no pick when
@@ -137,17 +139,21 @@ next state as another choice.
    * - Per-master subset pointer
      - allocation, which takes the next subset from the pointer that has a
        free entry and moves the pointer past it
-   * - C1 candidate per master and subset (valid, index, length)
+   * - C1 class register per entry (ready)
      - the tags of cycle t, only when they differ from C1
    * - Dirty flag per subset
-     - whether C1 of either master changed in this subset at the end of
-       cycle t
-   * - C2 candidate
-     - C1 of cycle t less the entry picked in cycle t-1, only when the dirty
-       flag is set or the slot was picked in cycle t-1
-   * - Last pick
-     - the pick of cycle t. It is the pick register (``pick_valid``,
-       ``pick_index``).
+     - whether a class register of the subset changed at the end of cycle t
+   * - C2 candidate per master and subset (valid, index, length)
+     - the best entry of the slot in C1 of cycle t less the entry picked in
+       cycle t-1, only when the dirty flag is set or the slot was picked in
+       cycle t-1
+   * - C2 spare per master and subset (valid, index, length)
+     - the same entries less the slot's offer in cycle t, when the candidate
+       loads at the end of cycle t or cycle t-1. The offer is the spare if
+       the slot was picked in cycle t-1, and the candidate otherwise.
+   * - Last pick and picked slot
+     - the pick of cycle t. They are the pick register (``pick_valid``,
+       ``pick_index``) and the picked slot (``pick_slot``).
    * - Release register (valid, write)
      - the entry in the pick register in cycle t, that is, the pick of
        cycle t-1. The picked entry's rank is kept with it for the
@@ -159,28 +165,40 @@ next state as another choice.
      - the pick of cycle t, freed at the end of cycle t+1
 
 The pick in cycle t therefore sees candidates taken from the tags of cycle
-t-2. The entry picked in cycle t-1 can still be among them, and the arbiter
-skips its slot (``pick_slot``). The entry picked in cycle t-2 was dropped
-when C2 loaded, as the RTL drops it with ``pick_slot`` and
-``pick_position``. With one entry per subset the skip comes down to the
-index. An index freed at the end of a cycle can be allocated in the next
-cycle, because the free list has no bypass.
+t-2. The entry picked in cycle t-1 can still be the candidate of its slot,
+so that slot (``pick_slot``) offers its spare instead. The spare was chosen
+in cycle t-1 without the entry that the slot offered then, which is the
+picked one, and without the entry picked in cycle t-2, so it is the next
+entry of the slot. The entry picked in cycle t-2 was dropped when C2
+loaded, as the RTL drops it with ``pick_slot`` and ``pick_position``. An
+index freed at the end of a cycle can be allocated in the next cycle,
+because the free list has no bypass.
 
-The model's C1 stands for the class registers and its C2 for the
-candidate slot registers of the RTL. A slot can choose only the entry of
-its subset, so C1 is kept per master and subset rather than per entry, and
-the choice inside a slot is made when C1 loads. C1 loads only when its
-value changes, which is the RTL's class compare, and the change sets the
-dirty flag of the subset for the next cycle. The RTL keeps one flag for
-each subset and quarter of the masters, and both of the model's masters lie
-in one quarter, so the model keeps one for each subset. C2 loads on that
-flag or on the pick of its slot in the last cycle, and otherwise holds. The
-third term of the RTL's slot enable, the rotation, has no counterpart,
-because a slot sees one entry and the model has no rotating group
-priority. The headroom
-loads only on a slack report or a charge of its master. The second
-headroom counter below is written in every cycle, so comparing the two
-checks that enable.
+The model's C1 stands for the class registers and its C2 for the candidate
+and spare registers of the RTL. A class register loads only when the
+entry's readiness changes, which is the RTL's class compare, and the change
+sets the dirty flag of the subset for the next cycle. The RTL keeps one
+flag for each subset and quarter of the masters, and both of the model's
+masters lie in one quarter, so the model keeps one for each subset. The
+candidate loads on that flag or on the pick of its slot in the last cycle,
+and otherwise holds. As in the RTL, it stays the offered entry unless the
+spare's choice is ahead of it, and every field of the choice, the offered
+entry's length included, is read from the entry. The spare loads with the
+candidate and at the edge after each candidate load, because the slot's
+offer changes then. The lowest position of a slot wins, and with two
+positions every entry lies in one group of the rotating group priority, so
+the rotation terms of both enables have no counterpart. The headroom loads
+only on a slack report or a charge of its master. The second headroom
+counter below is written in every cycle, so comparing the two checks that
+enable.
+
+The model writes the spare at every edge. The spare's enable at the end of
+cycle t+1 is made of the load terms of cycles t and t+1, which are both
+known at the end of cycle t. The model checks there that a spare whose
+enable will be low already holds what it would load. This is the RTL's
+assertion made one edge early, and it keeps the enable out of the state.
+A spare that holds on its own enable, with a register for the load term
+of the last edge, gave 523,388 states and ran for 229 s.
 
 A pick in cycle t is in the pick register in cycle t+1, where its entry is
 no longer queued, and in the release register in cycle t+2. The release is
@@ -208,12 +226,15 @@ release is applied before the new entry is valid.
        kept from the lengths in the entry tags and written in every cycle,
        and the picked master's must be above zero.
      - error in the cycle, and an invariant that both counters agree
-   * - A candidate slot that does not load holds the value that it would
-       have loaded, as the RTL asserts.
-     - error in the cycle
-   * - A master that is eligible, not stalled, and has candidates in three
-       or more subsets in C2 is picked in that cycle.
-     - error in the cycle
+   * - A candidate slot or spare that does not load holds the value that it
+       would have loaded, as the RTL asserts.
+     - error in the cycle, for the spare at the edge before
+   * - A master that is eligible and has a group that was ready in the two
+       cycles before offers a group, whatever subsets its groups lie in.
+       The arbiter must pick whenever a master offers and nothing holds it,
+       so the block picks in every such cycle. A flag for each entry records
+       the two cycles for this check only, and adds no states.
+     - invariant
    * - A release never reaches an entry with a wait count of zero, which
        is the queue's own assertion.
      - error in the cycle
@@ -238,31 +259,23 @@ Results
    * - ``entry_life``
      - 538,296
      - 1,829,580
-     - 11 s, complete
+     - 13 s, complete
    * - ``pick_pipeline``
-     - 275,982
-     - 2,790,903
-     - 102 s, complete
+     - 359,497
+     - 3,899,226
+     - 176 s, complete
 
-The figures come from a ``make model`` run on the dirty flags for each
-subset of release 1.3 (the change after commit 083335d), with 4 threads.
-They are the last lines that the verifiers printed. Both searches completed
-with ``No error found``. The run before it, with a dirty flag for each
-master and subset, gave 287,865 states and 3,011,403 rules in 103 s, and
-the whole of ``make model``, the seven fault copies included, took 139 s. About 20 s of the pick pipeline
-run is the search. The rest is the verifier's final liveness pass, which
-runs on one thread and expands every state again until the queue is shown
-to drain from each. Each fault copy stops with its message in less than
-one second, after 107 to 315 states for the pick pipeline model and 1,126
-and 21,517 states for the entry life model. These counts change from run
-to run with the order of the threads.
-
-Before the load enables, the same run gave 287,864 states and 3,011,391
-rules for the pick pipeline model in 83 s. The one added state is the
-state after reset, in which every dirty flag is set as in the RTL, so it
-no longer equals the idle state. The 12 added rules are the cycles that
-leave it (four requests times three slack reports). The run takes about
-20 s longer, mostly in the liveness pass.
+The figures come from a ``make model`` run of the models with the
+candidate spares, on 4 threads while other jobs ran on the machine. They
+are the last lines that the verifiers printed. Both searches completed with
+``No error found``, and the whole of ``make model``, the nine fault copies
+included, took 264 s. About 35 s of the pick pipeline run is the search.
+The rest is the verifier's final liveness pass, which runs on one thread
+and expands every state again until the queue is shown to drain from each,
+so the time depends on the load of the machine. Each fault copy stops with
+its message in less than one second, after 33 to 3,532 states for the
+pick pipeline model and 632 and 4,045 states for the entry life model.
+These counts change from run to run with the order of the threads.
 
 What the models leave out
 -------------------------
@@ -294,22 +307,28 @@ What the models leave out
   headroom to minus 1 at most, a case that the report giving master 1 none
   covers with a two-burst group and minus 2. A master still runs out of
   headroom through its own picks while the other keeps some.
-* The pick pipeline model has one entry per subset, so it never holds two
-  entries of one master and subset, and candidate selection inside a
-  subset is not exercised. With four entries one index can be picked at
-  most once in five cycles, so the model cannot show one pick per cycle in
-  steady state. It checks the condition from which that rate follows.
-* Each master offers its lowest-numbered candidate that is not skipped.
-  Classes (aged, row hit), the rotating tie break and the weighted round
-  robin are left out, and the arbiter's choice between masters is free.
-  The age tick and the row-hit bit are not modelled. The rotation term of
-  the slot enable, which covers the rotating group priority, is therefore
-  left out too.
+* The pick pipeline model has two subsets of two positions, where the RTL
+  has four subsets of up to 32. Two groups of one master can share a slot,
+  so the choice inside a slot, the spare and a master whose groups all lie
+  in one subset are exercised. Positions in different groups of eight are
+  not reached, so the rotating group priority and the rotation terms of
+  the candidate and spare enables are left out.
+* Each master offers from its lowest-numbered slot that offers, in place
+  of the rotating slot priority. A free choice of the slot as well gave
+  456,261 states and ran for 236 s, too close to the time limit. Classes
+  (aged, row hit), the age tick and the row-hit bit are left out.
+* The weighted round robin is left out, and with it the rule that a master
+  of weight zero is picked only while no other master offers. The
+  arbiter's choice between offering masters is free, which covers every
+  order that the weights allow, and no weight stops a pick while a master
+  offers.
 * The entry life model follows messages, not cycles, so it carries no
   register enables. Its units change an entry only at the messages above.
 * Stages S0 to S3, the header cache, configuration packets and the burst
   columns of the issue stage are left out. A two-burst group holds the
-  arbiter for one cycle in place of the sequencer's real handshake.
+  arbiter for one cycle in place of the sequencer's real handshake. Master
+  1 is therefore never picked in two cycles in a row, and its spares are
+  loaded and checked but never offered.
 * Bank-state updates are left out with bank readiness. The specification
   allows picks to a bank that has just become busy, so the update window
   holds no ordering rule for the model to check.
@@ -336,13 +355,25 @@ Decisions that the specification must state
   one.
 * The free list takes an index back only after its payload read, and
   allocation does not bypass an index freed in the same cycle.
-* The skip of candidates picked in the last two cycles matches the two
-  candidate stages exactly. The arbiter skips the slot of the last pick,
-  and C2 drops the pick before it. Without that drop an entry is picked
-  twice.
+* A picked entry is kept from being offered again for exactly the two
+  cycles of the candidate stages. In the cycle after the pick its slot
+  offers the spare, which left out the picked entry, and at the end of
+  that cycle C2 drops the pick from the candidate and the spare. Without
+  that drop an entry is picked twice.
+* The slot picked at the last edge must offer its spare, not be skipped.
+  With the skip, a master whose remaining groups share that slot offers
+  nothing for a cycle, and a single master then gets one command every
+  second cycle (see the eighth counterexample).
 * A candidate slot must load at the edge after its pick, so that the drop
   takes effect. The dirty flag covers the pick one edge too late, because
-  the class registers lose the picked entry only at that edge.
+  the class registers lose the picked entry only at that edge. The spare
+  must load at the same edges and also at the edge after each candidate
+  load, because the slot's offer changes then.
+* A group reaches its slot two edges after it is ready in the queue, one
+  edge for its class register and one for the slot. From then on, while
+  its master is eligible, the master offers a group in every cycle until
+  that group is picked, so the block picks one group per cycle while it
+  holds a candidate.
 * Each master has its own subset pointer, which moves one subset past the
   subset that it last allocated into. When that subset has no free entry,
   allocation takes the next subset that has one.
@@ -380,10 +411,12 @@ case for the top-level testbench.
      - Fill the queue, then hold ``cmd_ready`` low so that picked groups
        wait in the issue stage, and keep requests arriving. Every command
        must carry the tag and user field of its own request.
-   * - Skip of the last cycle only (``SKIP_ONE_CYCLE``)
-     - A request is queued and reaches C2. It is picked, the next cycle
-       has no headroom, a slack report reloads it, and C2, which did not
-       drop the entry, offers it again. It is picked a second time two
+   * - Spare for the last cycle only, with no drop (``SKIP_ONE_CYCLE``)
+     - A read of master 0 is queued and reaches C2. It is picked, and the
+       output FIFO stalls the next cycle, in which the slot offers its
+       empty spare. The slot loads at the end of that cycle without the
+       drop, so the candidate keeps the read and the spare takes it too.
+       The slot offers the read again, and it is picked a second time two
        cycles after the first pick.
      - Send single requests of one master with a budget of 1 and a slack
        report in every second cycle. Each request must produce its group
@@ -412,15 +445,39 @@ case for the top-level testbench.
      - A two-burst group is picked in the cycle of a slack report of 0 for
        its master, and the headroom becomes minus 2, the whole group.
      - Pick a 16-burst group in the cycle of a slack report of 0 for its
-       master. The master must stay ineligible until a slack report of at
-       least 17 bursts.
+       master. The master must stay ineligible until the next slack report
+       of more than zero.
    * - Candidate slot loads on its dirty flag only (``SLOT_IGNORES_PICK``)
      - A read of master 0 reaches C2 and is picked. In the next cycle the
        dirty flag is clear, because C1 still holds the entry, so the slot
        does not load and keeps the entry that the drop removes. The model
-       stops there with the missed update. With that check taken out, a
-       slack report restores the headroom and the same entry is picked
-       again two cycles after the first pick.
-     - The same case as for the skip fault. The slot's missed-update
+       stops there with the missed update. With that check taken out, the
+       same entry is picked again two cycles after the first pick.
+     - The same case as for ``SKIP_ONE_CYCLE``. The slot's missed-update
        assertion must not fire, and each request must produce its group
        exactly once.
+   * - Picked slot skipped for a cycle, with no spare (``NO_SPARE``)
+     - Master 0 has two reads in one subset and nothing in the other. The
+       first read is picked, and master 0 keeps headroom for the next
+       cycle. In that cycle the picked slot is skipped, and master 0 offers
+       nothing although its second read has been ready for two cycles. A
+       master confined to one subset gets one command every second cycle.
+     - Hold one master with a slack report of 0 while it sends a one-burst
+       read A, three one-burst reads to a bank that is not ready and a
+       one-burst read B, so that A and B share a subset. With ``cmd_ready``
+       high and every other master idle, release them with a slack report.
+       B's command must follow A's in the next cycle. This is the last part
+       of ``test=corners``, for every master.
+   * - Spare loads only with its candidate (``SPARE_LOADS_WITH_SLOT``)
+     - A read of master 0 reaches C2 at an edge at which the slot loads on
+       its dirty flag. The spare loads at the same edge and also takes the
+       read, because the slot offered nothing in that cycle. In the next
+       cycle the slot offers the read, so the spare must load again and
+       drop it, but its enable is low. The model stops with the missed
+       update at the start of that cycle. With that check taken out, the
+       read is picked, and the spare offers it again in the next cycle.
+     - Send one read of an idle master with headroom for more than one
+       burst. The spare's missed-update assertion must not fire, and the
+       read must produce its group exactly once. ``make enable-check`` runs
+       every bench run with that assertion, and ``make test-enable-check``
+       sees it fire on ``tests/cases/enable_spare_after_load.patch``.

@@ -13,7 +13,9 @@ MODEL_FAULTS_pick_pipeline := \
   ALLOCATION_SKIPS_PICK:wait_counts_every_older_conflicting_entry_not_yet_released \
   RELEASE_AT_PICK:wait_counts_every_older_conflicting_entry_not_yet_released \
   CHECK_STATED_FLOOR:headroom_below_zero_by_less_than_the_longest_group \
-  SLOT_IGNORES_PICK:candidate_slot_missed_an_update
+  SLOT_IGNORES_PICK:candidate_slot_missed_an_update \
+  NO_SPARE:eligible_master_with_a_group_ready_for_two_cycles_offers \
+  SPARE_LOADS_WITH_SLOT:candidate_spare_missed_an_update
 
 MODELS := entry_life pick_pipeline
 

@@ -2,9 +2,9 @@
 
 const
   ENTRIES : 4;
-  SUBSETS : 4;
+  SUBSETS : 2;
   MASTERS : 2;
-  BUDGET : 1;
+  BUDGET : 2;
   MAX_LENGTH : 2;
   SLACK_HIGH : 3;
 
@@ -14,11 +14,14 @@ const
   RELEASE_AT_PICK : false;
   CHECK_STATED_FLOOR : false;
   SLOT_IGNORES_PICK : false;
+  NO_SPARE : false;
+  SPARE_LOADS_WITH_SLOT : false;
 
 type
   Master : 0..MASTERS-1;
   Index : 0..ENTRIES-1;
   Subset : 0..SUBSETS-1;
+  Position : 0..ENTRIES/SUBSETS-1;
   Count : 0..ENTRIES;
   Length : 1..MAX_LENGTH;
   Headroom : -MAX_LENGTH..BUDGET;
@@ -30,7 +33,8 @@ type
   -- 0 is no report, 1 full slack for both masters, 2 full slack for
   -- master 0 and none for master 1
   Report : 0..2;
-  -- 0 is no pick, then a pick of each master, then a stall from the output FIFO
+  -- 0 is no pick, then a pick of each master, then a stall from the output
+  -- FIFO. A master offers from its lowest-numbered slot that offers.
   Choice : 0..MASTERS+1;
 
   Phase : enum { FREE, QUEUED, PICKED };
@@ -67,10 +71,14 @@ type
 var
   entry : array [Index] of Tag;
   pointer : array [Master] of Subset;
-  c1 : array [Master] of array [Subset] of Candidate;
-  c2 : array [Master] of array [Subset] of Candidate;
+  class_ready : array [Index] of boolean;
+  candidate : array [Master] of array [Subset] of Candidate;
+  spare : array [Master] of array [Subset] of Candidate;
   dirty : array [Subset] of boolean;
+  -- Ready in the two cycles before, for the throughput check only
+  settled : array [Index] of boolean;
   picked1 : Recent;
+  pick_slot : array [Master] of array [Subset] of boolean;
   release : Release;
   headroom : array [Master] of Headroom;
   ledger : array [Master] of Headroom;
@@ -94,16 +102,9 @@ begin
   return entry[i].write | entry[j].write;
 end;
 
-function Skipped(i : Index) : boolean;
-begin
-  return picked1.valid & picked1.index = i;
-end;
-
--- The picked entry keeps its tags until its payload read, which comes
--- after the candidate stages in the cycle.
 function PickedSlot(m : Master; s : Subset) : boolean;
 begin
-  return picked1.valid & SubsetOf(picked1.index) = s & entry[picked1.index].master = m;
+  return pick_slot[m][s];
 end;
 
 function Same(a : Candidate; b : Candidate) : boolean;
@@ -117,9 +118,71 @@ begin
   return a.index = b.index & a.length = b.length;
 end;
 
-function Offered(m : Master; s : Subset) : boolean;
+-- A slot picked at the last edge still holds that entry as its candidate,
+-- so it offers its spare.
+function SlotOffer(m : Master; s : Subset) : Candidate;
 begin
-  return c2[m][s].valid & !Skipped(c2[m][s].index) & headroom[m] > 0;
+  if PickedSlot(m, s) then
+    return spare[m][s];
+  end;
+  return candidate[m][s];
+end;
+
+function Offered(m : Master; s : Subset) : boolean;
+var held : Candidate;
+begin
+  if headroom[m] <= 0 | (NO_SPARE & PickedSlot(m, s)) then
+    return false;
+  end;
+  held := SlotOffer(m, s);
+  return held.valid;
+end;
+
+-- An entry of the slot in the class registers, less the entry picked at
+-- the last edge
+function Mine(m : Master; s : Subset; i : Index) : boolean;
+begin
+  return SubsetOf(i) = s & class_ready[i] & entry[i].master = m
+       & !(!SKIP_ONE_CYCLE & PickedSlot(m, s) & picked1.index = i);
+end;
+
+-- Spare of the slot
+-- The lowest position wins. With at most eight positions in a subset
+-- every entry lies in one group, so the rotation never moves the choice.
+function Choose(m : Master; s : Subset; leave : Candidate) : Candidate;
+var best : Candidate;
+begin
+  undefine best;
+  best.valid := false;
+  for p : Position do
+    if !best.valid & Mine(m, s, p * SUBSETS + s)
+       & !(leave.valid & leave.index = p * SUBSETS + s) then
+      best.valid := true;
+      best.index := p * SUBSETS + s;
+      best.length := entry[p * SUBSETS + s].length;
+    end;
+  end;
+  return best;
+end;
+
+-- Candidate of the slot
+-- As in the RTL, the offered entry stays the candidate unless the spare is
+-- ahead of it, and its length is read from the entry.
+function Best(m : Master; s : Subset; offer : Candidate; rest : Candidate) : Candidate;
+var best : Candidate;
+begin
+  if offer.valid & Mine(m, s, offer.index) & !(rest.valid & rest.index < offer.index) then
+    best := offer;
+    best.length := entry[offer.index].length;
+    return best;
+  end;
+  return rest;
+end;
+
+-- Slot enable without the rotation term
+function SlotLoad(m : Master; s : Subset) : boolean;
+begin
+  return dirty[s] | PickedSlot(m, s);
 end;
 
 function Reported(report : Report; m : Master) : Slack;
@@ -184,6 +247,8 @@ begin
   for i : Index do
     undefine entry[i];
     entry[i].phase := FREE;
+    class_ready[i] := false;
+    settled[i] := false;
   end;
   for m : Master do
     offer[m] := false;
@@ -191,8 +256,9 @@ begin
     headroom[m] := BUDGET;
     ledger[m] := BUDGET;
     for s : Subset do
-      ClearCandidate(c1[m][s]);
-      ClearCandidate(c2[m][s]);
+      ClearCandidate(candidate[m][s]);
+      ClearCandidate(spare[m][s]);
+      pick_slot[m][s] := false;
     end;
   end;
   for s : Subset do
@@ -228,7 +294,9 @@ ruleset request : Request; report : Report; choice : Choice do
       charge : 0..MAX_LENGTH;
       pick_length : Length;
       stall : boolean;
+      offered : Candidate;
       next : Candidate;
+      loaded : array [Master] of array [Subset] of boolean;
       changed : array [Subset] of boolean;
   begin
     stall := choice = MASTERS + 1;
@@ -241,9 +309,10 @@ ruleset request : Request; report : Report; choice : Choice do
       for s : Subset do
         if !found & Offered(pick_master, s) then
           found := true;
+          offered := SlotOffer(pick_master, s);
           pick.valid := true;
-          pick.index := c2[pick_master][s].index;
-          pick_length := c2[pick_master][s].length;
+          pick.index := offered.index;
+          pick_length := offered.length;
         end;
       end;
       if entry[pick.index].phase != QUEUED then
@@ -267,60 +336,43 @@ ruleset request : Request; report : Report; choice : Choice do
       end;
     end;
 
-    -- check single master throughput
+    -- register the candidate slots and spares
+    -- Each slot reads the class registers of cycle t. The RTL's rotation
+    -- terms have no counterpart, because the choice never depends on the
+    -- rotation here. A slot that holds must hold what it would have loaded,
+    -- as the RTL asserts. The spare is written at every edge, and its enable
+    -- is checked one edge ahead below.
     for m : Master do
-      count := 0;
       for s : Subset do
-        if c2[m][s].valid then
-          count := count + 1;
+        -- load the spare ahead of the candidate that it may leave out
+        offered := SlotOffer(m, s);
+        next := Choose(m, s, offered);
+        loaded[m][s] := SlotLoad(m, s);
+        if loaded[m][s] | !SPARE_LOADS_WITH_SLOT then
+          spare[m][s] := next;
         end;
-      end;
-      if count >= 3 & headroom[m] > 0 & !stall & !sequencer_busy & !pick.valid then
-        error "master with entries in three subsets not picked";
+
+        -- load the candidate
+        next := Best(m, s, offered, next);
+        if dirty[s] | (PickedSlot(m, s) & !SLOT_IGNORES_PICK) then
+          candidate[m][s] := next;
+        elsif !Same(next, candidate[m][s]) then
+          error "candidate slot missed an update";
+        end;
       end;
     end;
 
-    -- register the candidate stages
-    -- C1 stands for the class registers and C2 for the candidate slots. A
-    -- slot can choose only the entry of its subset, so C1 is kept per slot,
-    -- and it changes only at edges at which the RTL sets the dirty flag of
-    -- the slot's subset and quarter of masters. Both masters of the model lie
-    -- in one quarter, so the flag is kept for each subset.
+    -- load the class registers on a change
+    -- The RTL keeps one dirty flag for each subset and quarter of masters.
+    -- Both masters lie in one quarter, so the flag is kept for each subset.
     for s : Subset do
       changed[s] := false;
     end;
-    for m : Master do
-      for s : Subset do
-        -- drop the entry picked at the last edge
-        next := c1[m][s];
-        if !SKIP_ONE_CYCLE & PickedSlot(m, s) & next.valid & next.index = picked1.index then
-          ClearCandidate(next);
-        end;
-
-        -- load the slot
-        -- The RTL's third term, the rotation, has no counterpart here, because
-        -- a slot sees one entry and the model has no rotating group priority.
-        -- A slot that holds must hold what it would have loaded, as the RTL
-        -- asserts.
-        if dirty[s] | (PickedSlot(m, s) & !SLOT_IGNORES_PICK) then
-          c2[m][s] := next;
-        elsif !Same(next, c2[m][s]) then
-          error "candidate slot missed an update";
-        end;
-
-        -- load the class on a change
-        ClearCandidate(next);
-        for i : Index do
-          if SubsetOf(i) = s & Ready(i) & entry[i].master = m then
-            next.valid := true;
-            next.index := i;
-            next.length := entry[i].length;
-          end;
-        end;
-        if !Same(next, c1[m][s]) then
-          changed[s] := true;
-          c1[m][s] := next;
-        end;
+    for i : Index do
+      settled[i] := class_ready[i] & Ready(i);
+      if class_ready[i] != Ready(i) then
+        class_ready[i] := Ready(i);
+        changed[SubsetOf(i)] := true;
       end;
     end;
     for s : Subset do
@@ -462,6 +514,25 @@ ruleset request : Request; report : Report; choice : Choice do
 
     payload_read := pick;
     picked1 := pick;
+    for m : Master do
+      for s : Subset do
+        pick_slot[m][s] := pick.valid & pick_master = m & SubsetOf(pick.index) = s;
+      end;
+    end;
+
+    -- check the spare enable of the next edge
+    -- The spare loads at a candidate load and at the edge after one. Both
+    -- terms of the next edge are known now, so a spare that will not load
+    -- must already hold what it would load. This is the RTL's assertion,
+    -- made one edge early so that the enable adds no state.
+    for m : Master do
+      for s : Subset do
+        if !SlotLoad(m, s) & (!loaded[m][s] | SPARE_LOADS_WITH_SLOT)
+           & !Same(Choose(m, s, SlotOffer(m, s)), spare[m][s]) then
+          error "candidate spare missed an update";
+        end;
+      end;
+    end;
 
     -- register the offers for the next cycle
     any_offer := false;
@@ -479,6 +550,16 @@ invariant "wait counts every older conflicting entry not yet released"
   forall i : Index do
       entry[i].phase = QUEUED ->
         entry[i].wait = Unreleased(i)
+    end;
+
+-- A group that was ready in the two cycles before has reached its class
+-- register and then its slot. The guard makes the arbiter pick whenever a
+-- master offers and neither the sequencer nor the output FIFO holds it.
+invariant "eligible master with a group ready for two cycles offers"
+  forall m : Master do
+      (headroom[m] > 0
+       & exists i : Index do settled[i] & Ready(i) & entry[i].master = m end)
+      -> exists s : Subset do Offered(m, s) end
     end;
 
 invariant "headroom below zero by less than the longest group"
