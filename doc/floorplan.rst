@@ -486,7 +486,7 @@ its planned position and orientation with its pins facing as stated, the bus
 column holds no macro and the south row ends at least 8 um before it, every
 bus stage cell lies in the fence, every port is on its edge and layers, each
 macro has its halo and channel blockage, every chain runs from
-``scan_in[i]`` to ``scan_out[i]`` (through its output buffer) within 500 flops and one clock domain
+``scan_in[i]`` to ``scan_out[i]`` (through its output buffer) within 540 flops and one clock domain
 without ending on a synchronizer's first stage, and no signal routing layer
 in the settings lies above M7. ``make test-floorplan-check`` runs it on the
 settings in ``tests/cases/floorplan_signal_m8.tcl``, which route signals on

@@ -432,12 +432,12 @@ Scan
      - Chain outputs, in the same order.
 
 Shift runs at 100 MHz on both clocks with both resets held released, and
-every chain holds at most 500 flops of one clock domain. The reset
+every chain holds at most 540 flops of one clock domain. The reset
 synchronizer flops shift as part of their chains. The chains are stitched by
 location after placement, and the placement stage writes the order of every
 chain for the tester (``build/pnr/scan_chains.txt``). ``SCAN_CHAINS`` is 22
-in the frozen RTL: 20 chains hold the 9,686 flops of ``clk_sch`` and two
-hold the 548 of ``clk_dp``. In the RTL before stitching, ``scan_out`` is
+in the frozen RTL, and stays 22: 20 chains hold the 10,624 flops of
+``clk_sch`` and two hold the 548 of ``clk_dp``. In the RTL before stitching, ``scan_out`` is
 tied low. The shift mode is timed by sign-off at 10 ns on both clocks, with
 ``scan_en`` at 1 and the port budgets of ``constraints/dsch_shift.sdc``.
 

@@ -579,7 +579,8 @@ Synthesis maps the flops to ``DFFHQN`` cells, and ``DFFHQx4`` is excluded
 because it has no scan counterpart. After the floorplan an odb script swaps
 every flop to the ``SDFH*`` cell of the same drive. After global placement the
 flops are stitched into chains by location, each chain in one clock domain
-and at most 500 flops long. The ``clk_dp`` chains take the last indices of
+and at most 540 flops long, so that the 22 scan ports serve the 10,624 flops
+of ``clk_sch`` that the candidate spares brought. The ``clk_dp`` chains take the last indices of
 ``scan_in`` and ``scan_out``. Both resets are held released during shift, and
 the synchronizer flops shift as part of their chains. A shift simulation
 runs through every chain.

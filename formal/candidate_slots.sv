@@ -14,21 +14,31 @@ module candidate_slots #(
     input wire [31:0]              pick_position
 );
 
-    // Drive release 1.2 and the gated unit alike
-    wire [63:0]    release_valid;
-    wire [63:0]    release_aged;
-    wire [63:0]    release_row_hit;
-    wire [5*64-1:0] release_position;
-    wire [4*64-1:0] release_last_burst;
+    // Drive the ungated copy and the gated unit alike
+    wire [63:0]    ungated_valid;
+    wire [63:0]    ungated_aged;
+    wire [63:0]    ungated_row_hit;
+    wire [5*64-1:0] ungated_position;
+    wire [4*64-1:0] ungated_last_burst;
+    wire [63:0]    ungated_spare_valid;
+    wire [63:0]    ungated_spare_aged;
+    wire [63:0]    ungated_spare_row_hit;
+    wire [5*64-1:0] ungated_spare_position;
+    wire [4*64-1:0] ungated_spare_last_burst;
     wire [63:0]    current_valid;
     wire [63:0]    current_aged;
     wire [63:0]    current_row_hit;
     wire [5*64-1:0] current_position;
     wire [4*64-1:0] current_last_burst;
+    wire [63:0]    current_spare_valid;
+    wire [63:0]    current_spare_aged;
+    wire [63:0]    current_spare_row_hit;
+    wire [5*64-1:0] current_spare_position;
+    wire [4*64-1:0] current_spare_last_burst;
 
-    dsch_candidate_release #(
+    dsch_candidate_ungated #(
         .QUEUE_DEPTH (QUEUE_DEPTH)
-    ) u_release (
+    ) u_ungated (
         .clk              (clk),
         .rst              (rst),
         .entry_eligible   (entry_eligible),
@@ -38,11 +48,16 @@ module candidate_slots #(
         .entry_last_burst (entry_last_burst),
         .pick_slot        (pick_slot),
         .pick_position    (pick_position),
-        .cand_valid       (release_valid),
-        .cand_aged        (release_aged),
-        .cand_row_hit     (release_row_hit),
-        .cand_position    (release_position),
-        .cand_last_burst  (release_last_burst)
+        .cand_valid       (ungated_valid),
+        .cand_aged        (ungated_aged),
+        .cand_row_hit     (ungated_row_hit),
+        .cand_position    (ungated_position),
+        .cand_last_burst  (ungated_last_burst),
+        .cand_spare_valid      (ungated_spare_valid),
+        .cand_spare_aged       (ungated_spare_aged),
+        .cand_spare_row_hit    (ungated_spare_row_hit),
+        .cand_spare_position   (ungated_spare_position),
+        .cand_spare_last_burst (ungated_spare_last_burst)
     );
 
     dsch_candidate #(
@@ -61,7 +76,12 @@ module candidate_slots #(
         .cand_aged        (current_aged),
         .cand_row_hit     (current_row_hit),
         .cand_position    (current_position),
-        .cand_last_burst  (current_last_burst)
+        .cand_last_burst  (current_last_burst),
+        .cand_spare_valid      (current_spare_valid),
+        .cand_spare_aged       (current_spare_aged),
+        .cand_spare_row_hit    (current_spare_row_hit),
+        .cand_spare_position   (current_spare_position),
+        .cand_spare_last_burst (current_spare_last_burst)
     );
 
     // Hold reset for its first two cycles
@@ -123,15 +143,20 @@ module candidate_slots #(
     // induction need not rebuild them from earlier cycles.
     always @* begin
         if (reset_done) begin
-            assert (u_current.class_aged == u_release.class_aged);
-            assert (u_current.class_hit == u_release.class_hit);
-            assert (u_current.class_other == u_release.class_other);
-            assert (u_current.rotation == u_release.rotation);
-            assert (current_valid == release_valid);
-            assert (current_aged == release_aged);
-            assert (current_row_hit == release_row_hit);
-            assert (current_position == release_position);
-            assert (current_last_burst == release_last_burst);
+            assert (u_current.class_aged == u_ungated.class_aged);
+            assert (u_current.class_hit == u_ungated.class_hit);
+            assert (u_current.class_other == u_ungated.class_other);
+            assert (u_current.rotation == u_ungated.rotation);
+            assert (current_valid == ungated_valid);
+            assert (current_aged == ungated_aged);
+            assert (current_row_hit == ungated_row_hit);
+            assert (current_position == ungated_position);
+            assert (current_last_burst == ungated_last_burst);
+            assert (current_spare_valid == ungated_spare_valid);
+            assert (current_spare_aged == ungated_spare_aged);
+            assert (current_spare_row_hit == ungated_spare_row_hit);
+            assert (current_spare_position == ungated_spare_position);
+            assert (current_spare_last_burst == ungated_spare_last_burst);
         end
     end
 

@@ -10,6 +10,8 @@ root=$(pwd)
 depth=$(sed -n 's/^ *parameter QUEUE_DEPTH = \([0-9]*\),.*/\1/p' "$rtl/dsch.v")
 failed=""
 ungated=""
+slots_ungated=""
+config_name=""
 
 fail() {
     echo "enable-proof: FAIL, $*"
@@ -31,6 +33,14 @@ prepare() {
     cp "$rtl/$module.v" "$work/$unit/gate.v" || fail "$rtl/$module.v not found"
 }
 
+# Take the candidate unit with every slot and spare load forced high
+ungate_slots() {
+    sed -e 's/^\( *wire slot_load = \).*;$/\11'"'"'b1;/' \
+        -e 's/^\( *wire spare_load = \).*;$/\11'"'"'b1;/' "$1" > "$2"
+    [ "$(grep -c "wire slot_load = 1'b1;\|wire spare_load = 1'b1;" "$2")" = 2 ] \
+        || fail "no slot_load and spare_load in $1"
+}
+
 # Take the current module with its load enable forced high as gold
 # The arbiter's grant changed after release 1.2 (the spare and the weight-zero
 # rule), so its gated registers are proven against their own ungated copy.
@@ -50,17 +60,21 @@ equivalence() {
     shift 2
     prepare "$unit" "$module"
     gold="release $release"
+    if [ -n "$slots_ungated" ]; then
+        ungate_slots "$rtl/$module.v" "$work/$unit/gate.v"
+    fi
     if [ -n "$ungated" ]; then
         ungate "$unit" "$module" "$ungated"
         gold="its ungated copy"
     fi
-    sed "s/@QUEUE_DEPTH@/$depth/g" "$root/formal/$module.eqy" > "$work/$unit/$module.eqy"
+    config=${config_name:-$module}
+    sed "s/@QUEUE_DEPTH@/$depth/g" "$root/formal/$config.eqy" > "$work/$unit/$config.eqy"
     echo "enable-proof: $unit: $module, $gold against $rtl, QUEUE_DEPTH $depth"
     start=$(date +%s)
-    (cd "$work/$unit" && eqy -f -j 4 "$module.eqy" > eqy.log 2>&1)
+    (cd "$work/$unit" && eqy -f -j 4 "$config.eqy" > eqy.log 2>&1)
     status=$?
     seconds=$(($(date +%s) - start))
-    partitions="$work/$unit/$module/strategies"
+    partitions="$work/$unit/$config/strategies"
     proven=$(grep -l '^PASS' "$partitions"/*/next_state/status 2>/dev/null | wc -l)
     total=$(ls -d "$partitions"/*/ 2>/dev/null | wc -l)
     echo "enable-proof: $unit: $proven of $total partitions proven in $seconds s, eqy exit $status"
@@ -113,11 +127,12 @@ equivalence() {
 # Run the candidate slot proof on a reduced queue
 slots() {
     prepare slots dsch_candidate
-    sed 's/^module dsch_candidate /module dsch_candidate_release /' "$work/slots/gold.v" > "$work/slots/release.v"
+    ungate_slots "$work/slots/gate.v" "$work/slots/gold.v"
+    sed 's/^module dsch_candidate /module dsch_candidate_ungated /' "$work/slots/gold.v" > "$work/slots/ungated.v"
     cp "$work/slots/gate.v" "$work/slots/current.v"
     cp "$root/formal/candidate_slots.sv" "$root/formal/candidate_slots.sby" "$work/slots/"
     slot_depth=$(sed -n 's/.*-G QUEUE_DEPTH=\([0-9]*\).*/\1/p' "$root/formal/candidate_slots.sby")
-    echo "enable-proof: slots: cand_* of release $release against $rtl by k-induction, QUEUE_DEPTH $slot_depth"
+    echo "enable-proof: slots: cand_* and cand_spare_* of the ungated unit against $rtl by k-induction, QUEUE_DEPTH $slot_depth"
     start=$(date +%s)
     (cd "$work/slots" && sby -f candidate_slots.sby > sby.log 2>&1)
     seconds=$(($(date +%s) - start))
@@ -159,6 +174,14 @@ for unit in "$@"; do
             ;;
         class)
             equivalence class dsch_candidate dsch_candidate.class_aged dsch_candidate.class_hit dsch_candidate.class_other
+            ;;
+        choice)
+            # The candidate's next value with every load forced high, against release 1.2
+            slots_ungated=1
+            config_name=dsch_candidate_choice
+            equivalence choice dsch_candidate "dsch_candidate.cand_*"
+            config_name=""
+            slots_ungated=""
             ;;
         slots)
             slots

@@ -2,11 +2,14 @@
 
 PROOF_WORK = build/formal
 PROOF_RELEASE = 145a77b
-PROOF_UNITS = queue victim headroom class slots
+PROOF_UNITS = queue victim headroom class choice slots
 
 .PHONY: enable-proof test-enable-proof
 
-# Prove every gated register against release 1.2
+# Prove every gated register
+# The queue flags, victim bits, class registers and the candidate's choice are
+# proven against release 1.2; the headroom and the candidate and spare slots
+# against their own units with the load enables forced high.
 enable-proof:
 	@formal/enable_proof.sh $(PROOF_RELEASE) rtl $(PROOF_WORK)/enable $(PROOF_UNITS)
 
@@ -62,3 +65,27 @@ test-enable-proof-survivors:
 	done; \
 	if [ -n "$$failed" ]; then echo "test-enable-proof: FAIL, not refused:$$failed"; exit 1; fi; \
 	echo "test-enable-proof: PASS, both survivors refused at row_hit"
+
+# Two survivors of sign-off's mutant check in the candidate's choice must fail
+# the choice unit's proof
+CHOICE_SURVIVORS = tests/cases/choice_offer_peers.patch tests/cases/choice_group_grant.patch
+
+test-enable-proof: test-enable-proof-choice
+.PHONY: test-enable-proof-choice
+test-enable-proof-choice:
+	@failed=""; \
+	for fault in $(CHOICE_SURVIVORS); do \
+		name=$$(basename $$fault .patch); \
+		copy=$(PROOF_WORK)/$$name; \
+		rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/rtl; \
+		if ! patch -s -d $$copy -p1 < $$fault; then failed="$$failed $$name(patch)"; continue; fi; \
+		if formal/enable_proof.sh $(PROOF_RELEASE) $$copy/rtl $$copy/work choice > $$copy/proof.log 2>&1; then \
+			echo "test-enable-proof: $$name passed the proof"; failed="$$failed $$name"; continue; \
+		fi; \
+		if ! grep -q '^enable-proof: choice: not proven: dsch_candidate\.cand_' $$copy/proof.log; then \
+			tail -5 $$copy/proof.log; echo "test-enable-proof: $$name stopped for another reason"; failed="$$failed $$name"; continue; \
+		fi; \
+		echo "test-enable-proof: $$name refused: $$(grep -c '^enable-proof: choice: not proven' $$copy/proof.log) registers not proven, first $$(grep -m1 '^enable-proof: choice: not proven' $$copy/proof.log | cut -d' ' -f5)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "test-enable-proof: FAIL, not refused:$$failed"; exit 1; fi; \
+	echo "test-enable-proof: PASS, both choice survivors refused"

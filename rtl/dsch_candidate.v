@@ -248,7 +248,7 @@ module dsch_candidate #(
 
                 wire       choice_valid       = offer_best | |request;
                 wire       choice_aged        = offer_best ? offer_aged : |aged;
-                wire       choice_hit         = offer_best ? offer_hit : ~|aged & |hit;
+                wire       choice_hit         = offer_best ? !offer_aged && offer_hit : ~|aged & |hit;
                 wire [4:0] choice_position    = offer_best ? offer_position : position;
                 wire [3:0] choice_last_burst  = offer_best ? offer_last_burst : last_burst;
                 wire       choice_multi_group = (best_groups & (best_groups - 4'd1)) != 4'd0;

@@ -74,8 +74,8 @@ puts [format "macros                     %8d" [dict get $counts macros]]
 puts [format "cell area                  %10.1f um2" [dict get $area cells]]
 puts [format "macro area                 %10.1f um2" [dict get $area macros]]
 dict for {clock flops} $domains {
-  puts [format "flops on %-17s %8d (%d chains of 500 at most)" $clock $flops \
-    [expr {($flops + 499) / 500}]]
+  puts [format "flops on %-17s %8d (%d chains of 540 at most)" $clock $flops \
+    [expr {($flops + 539) / 540}]]
 }
 set unclocked [expr {[dict get $counts flops] - [tcl::mathop::+ {*}[dict values $domains]]}]
 puts [format "flops on no clock          %8d" $unclocked]
