@@ -459,3 +459,12 @@ in the RTL. The findings are on size, timing and the wording of the rules.
      - The picked master holds the turn until it has been picked
        ``weight`` times in a row (interface, Scheduling).
      - ``test=config`` (weight ratios).
+   * - F8
+     - The spares bring ``clk_sch`` to about 10,600 flops, which chains of
+       at most 500 flops split into more chains than the 22 scan ports
+       hold.
+     - medium
+     - Chains of up to 540 flops, 20 on ``clk_sch`` and 2 on ``clk_dp``
+       (plan, section Scan and clock gating).
+     - The scan stitch of the placement stage, the floorplan check and the
+       scan shift simulation; run release-18 stopped on it before the fix.

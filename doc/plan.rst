@@ -579,9 +579,8 @@ Synthesis maps the flops to ``DFFHQN`` cells, and ``DFFHQx4`` is excluded
 because it has no scan counterpart. After the floorplan an odb script swaps
 every flop to the ``SDFH*`` cell of the same drive. After global placement the
 flops are stitched into chains by location, each chain in one clock domain
-and at most 540 flops long, so that the 22 scan ports serve the 10,624 flops
-of ``clk_sch`` that the candidate spares brought. The ``clk_dp`` chains take the last indices of
-``scan_in`` and ``scan_out``. Both resets are held released during shift, and
+and at most 540 flops long (section Scan chains). The ``clk_dp`` chains take
+the last indices of ``scan_in`` and ``scan_out``. Both resets are held released during shift, and
 the synchronizer flops shift as part of their chains. A shift simulation
 runs through every chain.
 
@@ -951,11 +950,12 @@ thirds of the vertical tracks in the column.
 Scan chains
 ~~~~~~~~~~~
 
-The chain count is ceil(flops / 500) for each domain, from the first
-synthesis. The current RTL elaborates to about 11,700 register bits on
-``clk_sch`` and 548 on ``clk_dp``, which gives 24 chains on ``clk_sch`` and 2
-on ``clk_dp``. The RTL declares ``SCAN_CHAINS`` = 24 (22 and 2), enough for
-11,000 flops on ``clk_sch``, so it must be raised if synthesis keeps more.
+The chain count is ceil(flops / 540) for each domain. Synthesis of the RTL
+with the candidate spares keeps 10,624 flops on ``clk_sch`` and 548 on
+``clk_dp``, which gives 20 and 2 chains, the ``SCAN_CHAINS`` = 22 of the
+frozen RTL. The limit was 500 flops until the spares, which would have
+needed 22 chains on ``clk_sch`` alone. 22 chains hold at most 10,800 flops
+on ``clk_sch``, so the ports must grow if synthesis keeps more.
 
 IR drop
 ~~~~~~~
