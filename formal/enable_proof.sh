@@ -193,4 +193,4 @@ for unit in "$@"; do
 done
 
 [ -z "$failed" ] || fail "not proven in$failed"
-echo "enable-proof: PASS, $* proven against release $release (headroom against its ungated copy), QUEUE_DEPTH $depth"
+echo "enable-proof: PASS, $* proven (queue, victim, class and choice against release $release, headroom and slots against their ungated copies), QUEUE_DEPTH $depth"

@@ -91,8 +91,84 @@ Checks
 * Headroom proof against the arbiter's own ungated copy: 32 of 32
   partitions; on a copy whose enable lacks the charge, 15 counter
   partitions were not proven.
+* Candidate choice (EQY, ``QUEUE_DEPTH`` 96): the candidate's next value
+  with every load forced high equals release 1.2's for any offer, 320 of
+  320 registers in 141 to 163 s. Its first run found the row-hit flag set
+  for an offered entry whose class registers held both aged and row hit, a
+  state that they never reach; commit 9ee88c8 leaves out an aged offer
+  there. Both survivors of the mutant check in the new logic fail it
+  (``make test-enable-proof-choice``: 128 registers not proven each).
+* Slot gating (SBY k-induction at depth 6, 36 entries): the gated candidate
+  and spare against the unit with every load forced high. With the entries
+  of all 16 masters the induction had not ended after 30 minutes; with the
+  entries given to masters 0 and 5 it passed in 269 s. It fails on
+  ``tests/cases/enable_spare_after_load.patch`` (basecase, step 5).
+  Against release 1.2 directly, the proof of the first kept variant did not
+  end in 35 minutes, which is why it was split.
+
 * ``signoff run --only lock,design,bench,coverage,mutants``: bench,
   coverage and mutants passed; design open on 13 runs against the bar of
   12 (``signoff/pending``). Survivors in the new logic: bit 4 of the
   offer's lower-position mask in one slot, and one input of a slot's
   group rotation.
+
+Timing of the synthesized netlist
+---------------------------------
+
+The slack of the worst path into each register group, read by OpenSTA on
+the synthesized netlist at SS with ideal clocks and no wires (``scan_en``
+at 0), shows what the repairs cost before placement. Release 1.3's RTL
+closed at sign-off with +8.0 to +11.5 ps of setup, so these losses have to
+be won back in the layout or in the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - b0363af, ps
+     - 9ee88c8, ps
+     - Variant, ps
+   * - ``u_arbiter.headroom``
+     - 334.8
+     - 290.7
+     - 238.8
+   * - ``u_arbiter.eligible``
+     - 350.6
+     - 315.1
+     - 265.4
+   * - ``u_arbiter.turn_used``
+     - 340.9
+     - 291.2
+     - 254.0
+   * - ``u_arbiter.pick_index``
+     - 366.3
+     - 311.0
+     - 260.1
+   * - ``u_arbiter.pick_position``
+     - 338.4
+     - 288.4
+     - 242.7
+   * - ``u_candidate.cand_position``
+     - 349.5
+     - 290.0
+     - 245.7
+   * - ``u_candidate.cand_valid``
+     - 431.9
+     - 311.1
+     - 281.3
+   * - ``u_candidate.cand_spare_position``
+     - none
+     - 350.7
+     - 333.9
+
+The worst path into the candidate registers now starts at ``pick_slot``,
+selects the offered position, decodes it, masks the offer out of the
+slot's entries and runs the spare's selection and the compare with the
+offer. The loop's path runs through the select of candidate or spare and
+the second ranking for weight zero. The variant decoded both positions
+from their registers before the picked slot selects one, and ranked the
+offers in one six-tier priority step. It came out worse by about 50 ps on
+every group and larger (99,429 cells, 12,612.5 um2), so it was not kept.
+The synthesis is timing-driven and its results move by tens of
+picoseconds with small changes, so the table is a guide, not a measure of
+the layout.

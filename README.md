@@ -25,13 +25,16 @@ hatched in yellow, the bus column's fence in red, the pins in green and the
 7.2 um M8 and M9 supply mesh in grey. `make final-picture` draws the same
 from any final database.
 
-This is **release 1.2** (`doc/release.rst`), built by run release-9, a
-clean-clone `make signoff` of commit eb96c7b, and rebuilt by run
-release-10, a clean-clone `make signoff` of commit 145a77b in one
+The current release is **release 1.2** (`doc/release.rst`), built by run
+release-9, a clean-clone `make signoff` of commit eb96c7b, and rebuilt by
+run release-10, a clean-clone `make signoff` of commit 145a77b in one
 invocation, which repeated every figure. Every sign-off check passes,
 but its clock power goal stays open: 5.45 mW against 4.7 mW. The verdict is
 therefore `SIGNOFF OPEN`, not `SIGNOFF PASS`. Release 1.1 (run release-7) is
-the last release that sign-off passed in full (see Status).
+the last release that sign-off passed in full. The head of `main` carries
+newer RTL that no layout has signed off yet: release 1.3's register
+enables and three scheduler repairs after them (see Status). The table
+below is release 1.2's.
 
 ## Targets and results
 
@@ -86,8 +89,8 @@ This runs the model self-test, the vector check, `signoff run
 signoff/dsch.toml --only lock,design,bench,coverage,mutants`, the four-state
 simulation and its seen failure, the bench with its assertions on and the
 load rates of the gated registers (`make enable-check`) with its seen
-failures, the proof of the gated registers against release 1.2 (`make
-enable-proof`) with its seen failures, the withdrawn-macro test, the clock power
+failures, the proofs of the gated registers and of the candidate's choice
+(`make enable-proof`) with their seen failures, the withdrawn-macro test, the clock power
 split's seen failure (`make test-clock-power`), synthesis, the
 flow through global placement with its checks, the floorplan and scan check
 and its seen failure, the scan shift simulation and SLVT check on the placed
@@ -144,7 +147,7 @@ macro (`make setup`).
 | `make xcheck` | four-state Icarus run of the RTL |
 | `make model` | Rumur models (outside CI) |
 | `make enable-check` | the bench with assertions on, wrapped by `tb/dsch_rates.sv`: no gated register misses an update, and the load rate of each group of gated registers |
-| `make enable-proof` | the gated registers against release 1.2's RTL (commit 145a77b, read with `git show`): EQY next-state proofs of the queue flags, victim bits, headroom and class registers, and an SBY induction proof of the candidate slots at a depth of 36, where a slot holds group 0 or 1 of its positions only, under assumptions on the queue and the reset that it does not prove |
+| `make enable-proof` | the gated registers: EQY next-state proofs of the queue flags, victim bits and class registers against release 1.2's RTL (commit 145a77b, read with `git show`), of the headroom against the arbiter with its load enable forced high, and of the candidate's choice (every slot load forced high) against release 1.2's candidate for any offer; and an SBY induction proof of the gated candidate and spare slots against the unit with every slot and spare load forced high, at a depth of 36, where a slot holds group 0 or 1 of its positions only, with the entries of two masters (0 and 5), under assumptions on the queue and the reset that it does not prove |
 | `make tree-estimate` | free-branch clock power of the tree stage's database, at TT on placement parasitics |
 | `make floorplan-report` | the macro table of `doc/floorplan.rst` from the database |
 | `make clock-report` | insertion delay, skew and clock-pin slew of the final tree at SS, TT and FF |
@@ -171,126 +174,71 @@ when the content of its inputs changes.
 
 ## Status
 
-The head of `main` carries release 1.3's RTL and flow, which no release
-has signed off yet. Commit ee9c569 gives the registers that release 1.2
-loaded in every cycle, or with an enable per bit, load enables shared by
-groups of at least three flops (plan, section Register enables): 665 clock
-gates against 361. The change was reviewed (`doc/design_review.rst`,
-findings E1 to E6), is checked by RTL assertions over every bench run
-(`make enable-check`) and by proofs against release 1.2's RTL (`make
-enable-proof`), and the pick pipeline model carries it (`make model`). The
-flow of commit f1766c5 bars BUFx2 from the fanout repair, fixes the
-balance targets, leaves out dummy loads, repairs hold pass by pass, and
-takes the tree builder's delay chains out above every subtree of gates
-(`runs/enables-1.rst`).
+Release 1.2 (run release-9, commit eb96c7b) is the current release, with
+every sign-off check passed and its clock power goal open. Its weak points:
+setup at SS passes by the ECO's 8 ps margin, the worst data slew at SS is
+317.1 ps against 320, and the `clk_sch` tree is later and wider than
+release 1.1's (skew 104.5 ps at SS against 77.5). Release 1.1 (run
+release-7, commit 9ea7c7a) passed sign-off in full (`SIGNOFF PASS`, and
+`signoff run --release`). The runs of release 1.3's RTL before the repairs
+below, release-11 to release-17, are summed up at the top of
+`doc/release.rst`.
 
-Release 1.3's first run, release-11 (`runs/release-11.rst`, commit
-5cbc434), ended with `SIGNOFF FAIL`: the lock check refused the own
-`floorplan-utilization` row (utilization 53.31% at the floorplan against
-52% within a point), and clock power came to 4.7004 mW against the goal
-of 4.7. CI of its records' commit failed on the same lock check. Commit
-ff5b27f answers the first and aims at the second (`runs/enables-2.rst`,
-review findings E7 and E8):
-the candidate slots keep one `dirty` flag for each subset and quarter of
-the masters instead of one for each slot, and load on the rotation only
-when it moves the held grant. That takes 120.6 um2 of synthesized area and
-48 free flops out, brings the utilization at the floorplan to 52.85%, and
-cuts the slot load rate on the sustained workload from 13.9% to 10.5%.
-`signoff/pending` is empty. CI of ff5b27f passed its 18 steps with the
-lock beside the clone.
+The head of `main` carries release 1.3's RTL, the register enables of
+commits ee9c569 and ff5b27f (design review E1 to E8), and three repairs of
+the scheduler after it:
 
-Release 1.3's second run, release-12 (`runs/release-12.rst`), is `make
-signoff` from a clean clone of commit ff5b27f with the lock beside it. It
-passed the floorplan (52.85%), placement and the tree stage (free-branch
-estimate 3.733 mW), but its detailed routing converged slowly on one band
-east of the bus column (226 markers after iteration 16) and the session
-ended it there. `runs/route-3.rst` reads that band: long horizontal nets
-cross it, global routing filled M2 and M4 there while M6 and M7 stayed
-nearly empty, and the router could not realize it. Commit ca1400a derates
-M2 to 0.4 and M4 to 0.3 in global routing; on release-12's tree database
-(trial R1) detailed routing then ended with no marker after 16 iterations
-in 1 h 9 min.
+- A slot picked at one edge still showed the picked entry in the next
+  cycle and was skipped, so a master whose groups lay in one subset got one
+  command every second cycle. Each candidate slot now registers a spare,
+  the best entry other than the one that it offers, and a slot picked at
+  the last edge offers its spare (commits c3c4cd1, d99b2f4 and 9ee88c8).
+- A master of weight zero was picked like a master of weight one. It is now
+  picked only while no master with a weight above zero offers.
+- The issue stage used the payload memories' output edges after the read.
+  The read now stays enabled until the group is taken, and the project's
+  memory models leave their output unknown after an edge without a read,
+  as the kit's do.
 
-R1 was taken on through the ECO stage and a sign-off run in its copy (a
-trial, no lock beside it): `SIGNOFF FAIL`, 24 checks passed, with clock
-power at **4.583 mW** against the goal of 4.7 mW and power at 50.86 mW
-against 54.0, but hold (-31.1 ps at FF, behind one 229 um trunk net of
-`clk_sch`), port skew (the reset synchronizer 59.3 ps from the port
-registers' mean at SS, against 55.6) and slew (9 pins over 320 ps at SS on
-one fanout net) failed. Commits c8c1dfb, 985398b, 3f1fac0, 41cc157 and
-0eafce1 change the ECO stage for them: delay-cell chains sized to each
-endpoint's miss in up to three rounds, upsizing of drivers still over the
-slew limit, moves of port registers to a leaf nearer their clock's mean
-arrival, and a setup margin of 12 ps. Trials of these on R1's routed
-database are in `runs/route-3.rst`: the last, R1Q (commit 0eafce1), passed
-sign-off's slack, clocks and electrical groups (`signoff run --only`, a
-trial, not a release): setup +11.5 ps at SS, hold +8.1 ps at FF, port skew
-48.5 ps against 55.6, worst data slew 303.6 ps at SS; its power was not
-measured. Release runs 13 to 16 were stopped
-by hand as each of these commits came (`runs/release-13.rst`); release-17,
-`make signoff` from a clean clone of commit 0eafce1 with the lock beside
-it, was running when this commit was made (`runs/release-17.rst`).
-Release 1.3 is therefore not made, and release 1.2 stays the current
-release.
+The bench run `corners` holds a case of each, and fails on the RTL before
+the repairs (`runs/picks-1.rst`). The change was reviewed
+(`doc/design_review.rst`, F1 to F8), the pick pipeline model carries the
+spare (`make model`), and `make enable-proof` proves the candidate's choice
+against release 1.2 and the gating of the candidate and spare against the
+unit's own ungated copy. The spares raise synthesis from 72,754 to 94,169
+cells and the utilization at the floorplan from 52.85% to 62.20% on the
+outline fixed at RTL freeze, and at synthesis they cost the
+select-and-charge loop and the candidate path 35 to 60 ps of slack
+(`runs/picks-1.rst`).
 
-The RTL of releases 1.1 and 1.2 is that of commit 9ea7c7a (`QUEUE_DEPTH`
-96, 22 scan chains): the RTL frozen at commit 22bd719 with the pick's
-release register, reviewed in `doc/design_review.rst` (review of the
-release register).
+The repaired RTL has not been laid out to the end yet. Runs release-18 and
+release-19 stopped in global placement, the first on a scan chain count
+that the 22 ports could not hold, which commit 9ee88c8 answers with chains
+of up to 540 flops. Run release-20 (`make signoff` from a clean clone of
+9ee88c8 with the lock beside it) was running at the landing
+(`runs/release-18.rst`).
 
-Release 1.2 recovers clock power with release 1.1's margins kept. Its flow
-gates more registers in synthesis (361 clock gates, 2,108 free flops on
-`clk_sch` against 3,393), balances the tree by branch and delays the gates'
-branches behind the gates (`runs/cts-8.rst`), upsizes the pick's loop
-registers, takes the platform's M2 and M3 capacitance for the global-route
-estimate (`runs/gap-8.rst`), raises the ECO's margins to 8 ps, centres the
-supply via stacks' M3 landings on their tracks, and keeps scan loads open
-to the hold repair (`runs/scratch-9.rst`). Run release-9
-(`runs/release-9.rst`) is `make signoff` from a clean clone of commit
-eb96c7b, in one invocation with no step by hand (2 h 42 min). Its one
-failed item was the pending row of the power goal, which it met. Commit
-3997149 removed that row, and `make signoff` ran again in the same clone,
-rebuilding nothing of the layout: `signoff` 1.6d gave `SIGNOFF OPEN` with 26
-checks passed and the goals check open on its one pending item, clock
-power; the own checks passed. Run release-10 (`runs/release-10.rst`) is
-`make signoff` from a clean clone of commit 145a77b, in one invocation with
-no step by hand (2 h 26 min): it rebuilt every stage and gave `SIGNOFF OPEN`
-with the same 26 checks passed, the same open item and the same figures,
-the router's markers by iteration, clock report and layout picture included.
-The figures of this README are release-9's unless a row names another run.
+Open:
 
-Release 1.1 (run release-7, commit 9ea7c7a, `doc/release.rst`) passed
-sign-off in full (`SIGNOFF PASS`, and `signoff run --release`).
+- Layout and sign-off of the repaired RTL, and with it release 1.3. Given
+  the loss of synthesis slack above against release 1.3's setup margin of
+  8 to 11.5 ps, setup on the loop is the first risk.
+- `signoff/pending` lists the design item `bench/runs`: the twelve runs
+  whose vectors are locked and the run `corners` make 13 against sign-off's
+  bar of twelve.
+- The starting utilization of today's netlist is 62.20% against the 52% of
+  the freeze netlist. The outline stays as fixed at freeze, and the
+  floorplan check holds the core to it; sign-off's lock refuses an own row
+  for the utilization in `signoff/pending`.
+- The clock power goal (4.7 mW): trial R1 of release 1.3's RTL met it at
+  4.583 mW (`runs/route-3.rst`); the spares add 832 gated flops and have not
+  been measured.
 
-Closed: the specification, review table, Rumur models, reference model,
-RTL, testbench, constraints, synthesis, the floorplan with the fixed
-outline, scan, placement with port buffers, the layer RC fitted to the
-extraction (`runs/rc-1.rst`), the clock tree, the 7.2 um supply mesh and
-its feed points, port buffers, routing, the ECO stage and its hold cells,
-the hand-off views (`make views`, built and checked in release-9), every
-sign-off check, and the power goal of release 1.2 (53.37 mW against 54.0).
-
-Open: release 1.3's run (above), which decides the clock power goal: 5.45
-mW against 4.7 mW in release 1.2, and 4.7004 mW in release-11. In release
-1.2, three recorded attempts took clock power from 6.31 to 5.45 mW, and
-what was left on the free branch of `clk_sch` was its trunk (1.94 mW) and
-2,108 flops, 2,075 of which change in under 10% of cycles, which the RTL of
-release 1.2 loaded in every cycle or gave an enable per bit
-(`runs/release-10.rst`). Release 1.3's RTL leaves 284 free flops on
-`clk_sch`.
-
-Weak points: setup at SS passes by the ECO's 8 ps margin; the worst data
-slew at SS is 317.1 ps against 320; the `clk_sch` tree is later and wider
-than release 1.1's (skew 104.5 ps at SS against 77.5). The route stage's
-move round (commit 18fc6b9) has not run in a release: release-10's router
-ended with no marker, as release-9's did, so no repair round ran.
-
-Weak points of release 1.3's RTL: sign-off's mutant check (CI of
-ff5b27f) passes but draws four survivors in the enable logic, each of which
-fails `make enable-check` or `make enable-proof`, as `make
-test-enable-check` and `make test-enable-proof` show with their patches in
-`tests/cases`. The candidate slots are proven against release 1.2 only at
-a depth of 36, where a slot holds group 0 or 1 of its positions, under
-assumptions on the queue and the reset; a fault that only groups 2 and 3
-show is left to the bench (design review, finding E7). Both resets must
-follow a scan shift (design review, finding E3).
+Weak points: the slot gating proof runs at a depth of 36 entries, where a
+slot holds group 0 or 1 of its positions only, and with the entries of
+masters 0 and 5 only; a fault that only groups 2 and 3 or another master
+show is left to the bench (design review, finding E7). Sign-off's mutant
+check passes but draws survivors, among them two in the new candidate
+logic, which the choice proof refuses (`make test-enable-proof`). Both
+resets must follow a scan shift (design review, finding E3). The weight-zero
+rule is not in the pick pipeline model, which has no weights.
