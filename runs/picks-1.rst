@@ -61,23 +61,34 @@ alone (Yosys ``synth -flatten``, then ``abc -g`` to two-input gates, at
      - 79,912
      - not synthesized
    * - Spare selection, candidate by comparing the offer with the spare's
-       class, group and the lower positions of the offer's group (kept)
+       class, group and the lower positions of the offer's group, the
+       offer's last burst from the slot's register (commit c3c4cd1)
      - 71,790
      - 94,169 cells, 11,996.3 um2
+   * - The same, the offer's last burst read from the entry (commits
+       d99b2f4 and 9ee88c8, kept)
+     - not synthesized alone
+     - 99,709 cells, 12,603.3 um2 (run release-20)
 
 The kept variant uses that the best entry of a slot is either the offered
 entry or the best of the others, the spare. Only the spare needs the
 32-way selection. The reviewer's mapping of the first variant to ASAP7
 gave 34,589 against 69,530 cells for the unit alone (``doc/design_review.rst``,
-F1). With the kept variant the utilization at the floorplan is 62.20%
-against 52% at freeze, on the outline fixed at freeze (run release-18's
-floorplan log).
+F1). The utilization at the floorplan after the scan swap, on the outline
+fixed at freeze, was 62.20% for commit c3c4cd1 (run release-18), 64.38% for
+d99b2f4 (release-19) and 64.47% for 9ee88c8 (release-20), against 52% for
+the freeze netlist and 52.85% for release 1.3's RTL.
 
 The offered entry's last burst was first taken from the slot's register.
 The slot proof's induction then failed: from a state that no load leaves, a
 spare register named an entry that became queued with another last burst.
 The last burst is now read from the entry, like every other field of the
-choice.
+choice. That read costs 607 um2 of synthesized area, 5% of the block's
+cells, and it is what lets the choice proof hold for any offer. Taking the
+last burst from the register again would need a proof that carries the
+spare's history, such as an induction of the unit with its loads forced
+high against release 1.2 with the entries of two masters; that was not
+tried.
 
 Checks
 ------

@@ -31,9 +31,10 @@ invocation with no step by hand.
 Release-18
 ----------
 
-The first run of the repairs (the second full selection for the spare).
-Synthesis gave 99,972 cells, the floorplan 62.20% utilization after the
-scan swap on the outline fixed at freeze::
+The first run of the repairs, with the candidate taken from the offer and
+the spare and the offer's last burst from the slot's register. Synthesis
+gave 94,169 cells, the floorplan 62.20% utilization after the scan swap on
+the outline fixed at freeze::
 
     starting utilization at freeze  0.520
     utilization after swap         62.20 %
@@ -55,13 +56,14 @@ chain, which keeps 20 chains on ``clk_sch`` and the 22 ports as they are.
 Release-19
 ----------
 
-Commit d99b2f4 takes the candidate from the offer and the spare (one
-selection per slot, 94,169 synthesized cells, ``runs/picks-1.rst``). The
-run was stopped in global placement when release-18's log showed the scan
+Commit d99b2f4 reads the offer's last burst from the entry and gates
+``slot_loaded`` with the spare. Its floorplan reached 64.38% after the
+swap. The run was stopped in global placement when release-18's log showed the scan
 chain count, since its clone carried the same limit of 500 flops.
 
 Release-20
 ----------
 
 Commit 9ee88c8: the RTL of d99b2f4 with the candidate's row-hit flag
-leaving out an aged offer, and chains of up to 540 flops.
+leaving out an aged offer, and chains of up to 540 flops. Synthesis gave
+99,709 cells and 12,603.3 um2, the floorplan 64.47% after the swap.

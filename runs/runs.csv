@@ -100,3 +100,6 @@ release-14,2026-12-27,985398b,tree (stopped),,,,,,,,,clean clone with the lock b
 release-15,2026-12-27,3f1fac0,global placement (stopped),,,,,,,,,clean clone with the lock beside; stopped at 15:21 for the ECO's setup margin and third hold round (runs/release-13.rst)
 release-16,2026-12-27,41cc157,tree (stopped),,,,,,,,,clean clone with the lock beside; stopped at 15:50 for the dummy-load change of the port register moves (runs/release-13.rst)
 route-3-R1Q,2026-12-27,0eafce1,signoff --only (trial),11.5,0,,8.1,,0,93060,61.7,ECO of 0eafce1 on R1's routed database (591 Vt swaps; one driver upsized; 13 port registers moved; hold rounds of 170 and 11 cells) then finish and signoff --only slack clocks electrical: all three PASS; port skew 48.5 ps against 55.6; worst data slew 303.6 ps at SS; power and goals not run (runs/route-3.rst)
+synth-9ee88c8,2026-12-28,9ee88c8,synthesis,,,,,,,99709,,candidate spares and the weight-zero rule; 12603.3 um2 (94169 cells and 11996.3 um2 at c3c4cd1); worst synthesized slack at SS with ideal clocks 290.7 ps into the headroom against 334.8 ps for b0363af (runs/picks-1.rst)
+release-18,2026-12-28,c3c4cd1,global placement (failed),,,,,,,94169,62.2,clean clone with the lock beside; floorplan 62.20% after the swap on the fixed outline; the scan stitch found 24 chains for 22 ports (10624 flops on clk_sch in chains of 500); stopped (runs/release-18.rst)
+release-19,2026-12-28,d99b2f4,global placement (stopped),,,,,,,,64.4,clean clone with the lock beside; floorplan 64.38% after the swap; stopped for the same chain limit (runs/release-18.rst)

@@ -205,8 +205,8 @@ the repairs (`runs/picks-1.rst`). The change was reviewed
 (`doc/design_review.rst`, F1 to F8), the pick pipeline model carries the
 spare (`make model`), and `make enable-proof` proves the candidate's choice
 against release 1.2 and the gating of the candidate and spare against the
-unit's own ungated copy. The spares raise synthesis from 72,754 to 94,169
-cells and the utilization at the floorplan from 52.85% to 62.20% on the
+unit's own ungated copy. The spares raise synthesis from 72,754 to 99,709
+cells and the utilization at the floorplan from 52.85% to 64.47% on the
 outline fixed at RTL freeze, and at synthesis they cost the
 select-and-charge loop and the candidate path 35 to 60 ps of slack
 (`runs/picks-1.rst`).
@@ -226,7 +226,7 @@ Open:
 - `signoff/pending` lists the design item `bench/runs`: the twelve runs
   whose vectors are locked and the run `corners` make 13 against sign-off's
   bar of twelve.
-- The starting utilization of today's netlist is 62.20% against the 52% of
+- The starting utilization of today's netlist is 64.47% against the 52% of
   the freeze netlist. The outline stays as fixed at freeze, and the
   floorplan check holds the core to it; sign-off's lock refuses an own row
   for the utilization in `signoff/pending`.
