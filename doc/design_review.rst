@@ -404,7 +404,7 @@ in the RTL. The findings are on size, timing and the wording of the rules.
      - high
      - The candidate is taken as the offered entry or the spare, whichever
        is better, so only the spare needs a selection. The utilization at
-       the floorplan is 62.2% against 52% at freeze; the outline stays.
+       the floorplan is 64.47% against 52% at freeze; the outline stays.
      - ``runs/picks-1.rst`` (synthesis of each variant), the floorplan
        log of the sign-off run.
    * - F2
