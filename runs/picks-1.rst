@@ -180,6 +180,11 @@ the second ranking for weight zero. The variant decoded both positions
 from their registers before the picked slot selects one, and ranked the
 offers in one six-tier priority step. It came out worse by about 50 ps on
 every group and larger (99,429 cells, 12,612.5 um2), so it was not kept.
+With the arbiter of 9ee88c8 and only the candidate's separate decodes, the
+spare's registers gained 24 ps (374.5 ps) and the others moved by 5 ps or
+less either way (headroom 295.7 ps, ``cand_position`` 285.0 ps), so the
+six-tier ranking was the loss, and the decodes alone were not worth a new
+layout run.
 The synthesis is timing-driven and its results move by tens of
 picoseconds with small changes, so the table is a guide, not a measure of
 the layout.
