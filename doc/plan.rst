@@ -598,7 +598,7 @@ held value, not as a select of the held value, because synthesis turns such
 a select into one enable per flop. The rates are the share of ``clk_sch``
 cycles out of reset in which a group loads, from ``make enable-check`` on
 the sustained workload (the ``workload`` run, 3,873 cycles) and, in
-brackets, the range over the other eleven bench runs.
+brackets, the range over the other twelve bench runs.
 
 .. list-table::
    :header-rows: 1
@@ -640,12 +640,24 @@ brackets, the range over the other eleven bench runs.
        credit return of an entry whose ``valid`` is clear, and the class
        registers follow eligibility one edge later.
      - 13 (64 gates)
-     - 10.5% (1.3 to 11.3%), of which 7.2% (0 to 9.3%) from the
+     - 10.8% (1.3 to 11.3%), of which 7.5% (0 to 9.3%) from the
        rotation and 3.3% (0.5 to 5.6%) from ``dirty``
      - Off the loop: the enable is an OR of three registers and a two-bit
        compare of the held group with ``rotation``. ``dirty`` is a free
        flop for each subset and quarter that loads the OR of the class
        compares of its entries.
+   * - One spare slot (C2): valid, aged, row hit, position, last burst,
+       its ``multi_group`` and ``slot_loaded``
+     - Every load of its candidate slot, the edge after one
+       (``slot_loaded``), and its own rotation term. The spare leaves out
+       the slot's offer, which changes only when the candidate loads or
+       ``pick_slot`` changes, and both follow an edge at which the
+       candidate slot loaded. ``slot_loaded`` shares the enable: once set
+       it forces the next load, which clears it unless the slot loads
+       again.
+     - 14 (64 gates)
+     - 17.6% (2.4 to 18.5%)
+     - Off the loop, like the candidate slot's enable.
    * - Headroom and eligible bit of one master
      - Reset, a reload (``slack_valid``), or a charge of this master.
        Otherwise the ungated registers would load the held values.

@@ -10,7 +10,7 @@ module dsch_rates;
   parameter int DEPTH = 96;
 
   longint cycles;
-  longint slot_loads, slot_dirty, slot_pick, slot_multi;
+  longint slot_loads, slot_dirty, slot_pick, slot_multi, spare_loads;
   longint class_loads, headroom_loads, flag_loads, victim_loads;
   int     slot_count [64];
   int     master_count [16];
@@ -18,7 +18,7 @@ module dsch_rates;
   wire clk = bench.dut.clk_sch;
   wire rst = bench.dut.u_candidate.rst;
 
-  wire [63:0]    slot_load, slot_dirty_now, slot_multi_now;
+  wire [63:0]    slot_load, slot_dirty_now, slot_multi_now, spare_load;
   wire [DEPTH-1:0] flag_load;
   wire [31:0]    victim_load;
 
@@ -29,6 +29,7 @@ module dsch_rates;
         assign slot_load[4*i+s]      = bench.dut.u_candidate.g_master[i].g_subset[s].slot_load;
         assign slot_dirty_now[4*i+s] = bench.dut.u_candidate.g_master[i].g_subset[s].dirty;
         assign slot_multi_now[4*i+s] = bench.dut.u_candidate.g_master[i].g_subset[s].rotation_moves;
+        assign spare_load[4*i+s]     = bench.dut.u_candidate.g_master[i].g_subset[s].spare_load;
       end
     end
     for (i = 0; i < DEPTH; i = i + 1) begin : g_e
@@ -41,7 +42,7 @@ module dsch_rates;
 
   initial begin
     cycles = 0;
-    slot_loads = 0; slot_dirty = 0; slot_pick = 0; slot_multi = 0;
+    slot_loads = 0; slot_dirty = 0; slot_pick = 0; slot_multi = 0; spare_loads = 0;
     class_loads = 0; headroom_loads = 0; flag_loads = 0; victim_loads = 0;
     foreach (slot_count[k]) slot_count[k] = 0;
     foreach (master_count[k]) master_count[k] = 0;
@@ -54,6 +55,7 @@ module dsch_rates;
       slot_dirty     <= slot_dirty + $countones(slot_dirty_now);
       slot_pick      <= slot_pick + $countones(bench.dut.u_candidate.pick_slot);
       slot_multi     <= slot_multi + $countones(slot_multi_now);
+      spare_loads    <= spare_loads + $countones(spare_load);
       class_loads    <= class_loads + $countones(bench.dut.u_candidate.class_change);
       headroom_loads <= headroom_loads + $countones(bench.dut.u_arbiter.headroom_load);
       flag_loads     <= flag_loads + $countones(flag_load);
@@ -75,8 +77,9 @@ module dsch_rates;
     foreach (slot_count[k]) if (slot_count[k] > smax) smax = slot_count[k];
     foreach (master_count[k]) if (master_count[k] > hmax) hmax = master_count[k];
     $display("RATE cycles %0d", cycles);
-    $display("RATE candidate_slot %.3f %% (dirty %.3f, picked %.3f, rotation %.3f; busiest slot %.3f %%)",
-             pct(slot_loads, 64), pct(slot_dirty, 64), pct(slot_pick, 64), pct(slot_multi, 64), pct(smax, 1));
+    $display("RATE candidate_slot %.3f %% (dirty %.3f, picked %.3f, rotation %.3f; busiest slot %.3f %%; spare %.3f %%)",
+             pct(slot_loads, 64), pct(slot_dirty, 64), pct(slot_pick, 64), pct(slot_multi, 64), pct(smax, 1),
+             pct(spare_loads, 64));
     $display("RATE candidate_class %.3f %%", pct(class_loads, DEPTH));
     $display("RATE headroom %.3f %% (busiest master %.3f %%)", pct(headroom_loads, 16), pct(hmax, 1));
     $display("RATE queue_flags %.3f %%", pct(flag_loads, DEPTH));
