@@ -681,7 +681,8 @@ brackets, the range over the other twelve bench runs.
 
 The change adds 80 flops (``multi_group`` of each slot and the 16
 ``dirty`` flags) and 304 clock gates, 665 in all, each with its test enable
-joined to ``scan_en``. Since the candidate slots now hold their value, a
+joined to ``scan_en``. The spares add 896 flops (14 for each slot) and 64
+clock gates, 729 in all. Since the candidate slots now hold their value, a
 value shifted into them stays until their inputs change, so both resets
 must follow a scan shift before functional use (design review, finding E3).
 The enable paths that the table places off the loop, and the loop's launch
