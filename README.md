@@ -107,11 +107,13 @@ step's output is printed whole with its time, and the last line counts the
 passed and failed steps. The lane script was seen to count a step that does
 not exist as failed and to end with status 1.
 
-The last run, of commit ff5b27f, passed its 18 steps on a clean clone with
-the lock beside it in 1,611 s (26.9 min), at a low priority beside
-release-12's synthesis and placement. The commits after it change records,
-documents and the fault list of `make test-enable-check`, which passed with
-the new fault case on its own.
+The last run, of commit d82660f, passed its 18 steps on a clean clone with
+the lock beside it in 3,928 s (65.5 min), at a low priority beside
+release-20's placement and tree stage. With the candidate spares,
+synthesis takes about 12 minutes and global placement about 42, against 4
+and 14 before, so CI no longer keeps to its 20-minute aim. The commits
+after it change records and documents, and the load-rate wrapper of `make
+enable-check` (one more figure on a RATE line), which passed on its own.
 Earlier runs, with their times and the jobs beside them, are in
 `runs/ci-history.rst`.
 
