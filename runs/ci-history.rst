@@ -99,7 +99,7 @@ jobs that ran beside it.
      - 1,782 s (29.7 min), 18 steps, at ``nice -n 10``
      - release-13's tree stage (four threads) and trial R1's detailed routing (eight threads)
    * - d82660f (lanes)
-     - 3,928 s (65.5 min), 18 steps, at ``nice -n 10``; with the candidate spares synthesis took 740 s and global placement about 42 minutes, the proofs 625 s and their seen failures 626 s
+     - 3,928 s (65.5 min), 18 steps, at ``nice -n 10``; with the candidate spares synthesis took 740 s and the flow through global placement 2,940 s, the proofs 625 s and their seen failures 626 s
      - release-20's global placement, placement and tree stage (one to eight threads)
 
 

@@ -110,7 +110,7 @@ not exist as failed and to end with status 1.
 The last run, of commit d82660f, passed its 18 steps on a clean clone with
 the lock beside it in 3,928 s (65.5 min), at a low priority beside
 release-20's placement and tree stage. With the candidate spares,
-synthesis takes about 12 minutes and global placement about 42, against 4
+synthesis takes about 12 minutes and the flow through global placement about 49, against 4
 and 14 before, so CI no longer keeps to its 20-minute aim. The commits
 after it change records and documents, and the load-rate wrapper of `make
 enable-check` (one more figure on a RATE line), which passed on its own.
