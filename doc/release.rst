@@ -22,8 +22,8 @@ release-17 of commit 0eafce1 had not reached sign-off when last recorded
 RTL (the candidate spares, the weight-zero rule and the held payload read,
 ``runs/picks-1.rst``), so release 1.3 will be built from a later commit.
 Its runs release-18 and release-19 stopped in global placement, and
-release-20 of commit 9ee88c8 was running when last recorded
-(``runs/release-18.rst``). Release 1.2 below stays the current release.
+release-20 of commit 9ee88c8 ended its tree stage at -194.1 ps of setup
+and was stopped in global routing (``runs/release-18.rst``). Release 1.2 below stays the current release.
 
 Release 1.2 hands the routed block to chip integration with 0.86 mW less
 clock power and 2.23 mW less power in all than release 1.1, and with

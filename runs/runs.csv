@@ -103,3 +103,4 @@ route-3-R1Q,2026-12-27,0eafce1,signoff --only (trial),11.5,0,,8.1,,0,93060,61.7,
 synth-9ee88c8,2026-12-28,9ee88c8,synthesis,,,,,,,99709,,candidate spares and the weight-zero rule; 12603.3 um2 (94169 cells and 11996.3 um2 at c3c4cd1); worst synthesized slack at SS with ideal clocks 290.7 ps into the headroom against 334.8 ps for b0363af (runs/picks-1.rst)
 release-18,2026-12-28,c3c4cd1,global placement (failed),,,,,,,94169,62.2,clean clone with the lock beside; floorplan 62.20% after the swap on the fixed outline; the scan stitch found 24 chains for 22 ports (10624 flops on clk_sch in chains of 500); stopped (runs/release-18.rst)
 release-19,2026-12-28,d99b2f4,global placement (stopped),,,,,,,,64.4,clean clone with the lock beside; floorplan 64.38% after the swap; stopped for the same chain limit (runs/release-18.rst)
+release-20,2026-12-28,9ee88c8,global route (stopped),-194.1,-18335.2,0.0,2.0,,,119302,73.1,clean clone with the lock beside; placement 0.0 ps and 66.1%; tree -120.4 ps then -37.3 ps after setup repair and -194.1 ps after a hold repair of 6109 cells; worst paths from pick_slot into the candidate registers; global route in its 11th extra iteration for overflow when stopped (runs/release-18.rst)

@@ -213,18 +213,24 @@ outline fixed at RTL freeze, and at synthesis they cost the
 select-and-charge loop and the candidate path 35 to 60 ps of slack
 (`runs/picks-1.rst`).
 
-The repaired RTL has not been laid out to the end yet. Runs release-18 and
+The repaired RTL has not been laid out to the end. Runs release-18 and
 release-19 stopped in global placement, the first on a scan chain count
 that the 22 ports could not hold, which commit 9ee88c8 answers with chains
 of up to 540 flops. Run release-20 (`make signoff` from a clean clone of
-9ee88c8 with the lock beside it) was running at the landing
-(`runs/release-18.rst`).
+9ee88c8 with the lock beside it) passed placement (0.0 ps, 66.1%), but its
+tree stage ended at -194.1 ps of setup at SS (TNS -18.3 ns, 731 endpoints)
+with 119,302 cells at 73.1%: the hold repair added 6,109 cells, and every
+worst path runs from a picked-slot register (`pick_slot`) into that slot's
+candidate registers. The run was stopped in global routing, which needed
+extra iterations to remove overflow (`runs/release-18.rst`).
 
 Open:
 
-- Layout and sign-off of the repaired RTL, and with it release 1.3. Given
-  the loss of synthesis slack above against release 1.3's setup margin of
-  8 to 11.5 ps, setup on the loop is the first risk.
+- Layout and sign-off of the repaired RTL, and with it release 1.3. The
+  candidate's path from `pick_slot` through the offer's select, the
+  spare's selection and the compare with the offer must be shortened in the
+  RTL, and the placement, at 64.47% before the tree, leaves the hold repair
+  too little room.
 - `signoff/pending` lists the design item `bench/runs`: the twelve runs
   whose vectors are locked and the run `corners` make 13 against sign-off's
   bar of twelve.
