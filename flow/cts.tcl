@@ -690,6 +690,142 @@ foreach clock {clk_sch clk_dp} {
 
 report_clock_slew cts $clock_pins
 
+# Reorder the scan chains by clock arrival
+# The stitch links registers by location, so a shift path often runs from an
+# early clock branch into a late one. In release-20, 4,400 of the tree
+# stage's 6,109 hold cells went on scan inputs, and legalizing them took the
+# candidate's paths from -37.3 to -194.1 ps (runs/release-21.rst). Inside
+# each window of $scan_window registers along a chain, the registers are
+# sorted by falling fast-corner clock arrival, which keeps the links a few
+# microns long. Each chain keeps its members and its first and last register,
+# as the stitch listed them.
+set scan_window 16
+
+proc scan_next {net} {
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[string match BUF* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+proc fast_arrival {inst} {
+  return [get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise]
+}
+
+# Take out buffers that drive nothing, up their input nets
+proc remove_idle_buffers {net} {
+  set removed 0
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$loads > 0 || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set input NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+  return $removed
+}
+
+set chain_count 0
+set relinked 0
+set late_before 0
+set late_after 0
+set idle_buffers 0
+foreach port [lsort [lmap bterm [$block getBTerms] {expr {[string match scan_in* [$bterm getName]] ? [$bterm getName] : [continue]}}]] {
+  set members {}
+  set inst [scan_next [[$block findBTerm $port] getNet]]
+  while {$inst ne "NULL"} {
+    if {[llength $members] > 2000} {
+      error "cts: the chain from $port does not end"
+    }
+    lappend members $inst
+    set inst [scan_next [[$inst findITerm QN] getNet]]
+  }
+  if {[llength $members] < 3} {
+    error "cts: the chain from $port has [llength $members] registers"
+  }
+  set order [list [lindex $members 0]]
+  set inner [lrange $members 1 end-1]
+  for {set start 0} {$start < [llength $inner]} {incr start $scan_window} {
+    set keyed {}
+    foreach inst [lrange $inner $start [expr {$start + $scan_window - 1}]] {
+      lappend keyed [list [fast_arrival $inst] $inst]
+    }
+    lappend order {*}[lmap item [lsort -real -decreasing -index 0 $keyed] {lindex $item 1}]
+  }
+  lappend order [lindex $members end]
+  for {set index 1} {$index < [llength $members]} {incr index} {
+    set arrival [fast_arrival [lindex $members $index]]
+    if {$arrival > [fast_arrival [lindex $members [expr {$index - 1}]]]} {
+      incr late_before
+    }
+    if {[fast_arrival [lindex $order $index]] > [fast_arrival [lindex $order [expr {$index - 1}]]]} {
+      incr late_after
+    }
+  }
+
+  # Link each register to its new predecessor's output
+  set old_nets {}
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set inst [lindex $order $index]
+    set source [[[lindex $order [expr {$index - 1}]] findITerm QN] getNet]
+    set scan_input [$inst findITerm SI]
+    set old [$scan_input getNet]
+    if {$old eq $source} {
+      continue
+    }
+    $scan_input disconnect
+    $scan_input connect $source
+    lappend old_nets $old
+    incr relinked
+  }
+  foreach net $old_nets {
+    incr idle_buffers [remove_idle_buffers $net]
+  }
+  if {[scan_next [[$block findBTerm $port] getNet]] ne [lindex $order 0]} {
+    error "cts: the chain from $port lost its first register"
+  }
+  incr chain_count
+}
+puts "cts: $chain_count scan chains reordered in windows of $scan_window, $relinked scan inputs relinked,\
+  $idle_buffers idle buffers taken out"
+puts "cts: shift paths into a later clock arrival, $late_before before and $late_after after"
+estimate_parasitics -placement
+
 # Repair setup, then hold with scan_en free so that shift paths get it too
 # The repair is bounded to 400 iterations. After the tree of the release
 # placement (1,286 violating endpoints), 5% of them unbounded ran for over
@@ -705,16 +841,42 @@ repair_timing -setup -setup_margin $setup_slack_margin -max_utilization $max_rep
 # Each pass visits every failing endpoint once; four passes bound the time.
 # Delay cells that land on setup-critical nets are moved further down their
 # paths (flow/hold_guard.tcl).
-unset_case_analysis [get_ports scan_en]
-unset_dont_use [get_lib_cells $hold_delay_cells]
-hold_repair_guarded $hold_slack_margin $setup_slack_margin $max_repair_utilization \
-  $hold_repair_passes $hold_guard_rounds
-set_dont_use [get_lib_cells $hold_delay_cells]
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-optimize_mirroring
+# Functional paths are repaired to the flow's hold margin with scan_en held
+# low, then shift paths to $scan_hold_margin with scan_en free. A shift path
+# is a few microns of wire from QN to SI, whose delay moves little from the
+# estimate to extraction, and the ECO stage repairs what the routed database
+# still misses. At the margin of 10 ps, 35% of the links whose clocks arrive
+# within 5 ps of each other got a delay cell in release-20.
+set scan_hold_margin 4
+proc repair_hold_by_mode {} {
+  global hold_delay_cells hold_slack_margin scan_hold_margin setup_slack_margin max_repair_utilization \
+    hold_repair_passes hold_guard_rounds
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+  set_case_analysis 0 [get_ports scan_en]
+  hold_repair_guarded $hold_slack_margin $setup_slack_margin $max_repair_utilization \
+    $hold_repair_passes $hold_guard_rounds
+  unset_case_analysis [get_ports scan_en]
+  hold_repair_guarded $scan_hold_margin $setup_slack_margin $max_repair_utilization \
+    $hold_repair_passes $hold_guard_rounds
+  set_dont_use [get_lib_cells $hold_delay_cells]
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  optimize_mirroring
+  estimate_parasitics -placement
+}
+repair_hold_by_mode
+puts "cts: after hold repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup again on the legalized placement
+# Legalizing the hold cells moved logic by up to 32 um in release-20, after
+# the setup repair had run, and its worst path lost 157 ps. Hold is then
+# repaired again for what the sizing took.
+repair_timing -setup -setup_margin $setup_slack_margin -max_utilization $max_repair_utilization \
+  -repair_tns $repair_tns_percent -max_iterations 400
+repair_hold_by_mode
 check_placement -verbose
-estimate_parasitics -placement
 puts "cts: after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
