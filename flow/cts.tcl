@@ -844,10 +844,10 @@ repair_timing -setup -setup_margin $setup_slack_margin -max_utilization $max_rep
 # Functional paths are repaired to the flow's hold margin with scan_en held
 # low, then shift paths to $scan_hold_margin with scan_en free. A shift path
 # is a few microns of wire from QN to SI, whose delay moves little from the
-# estimate to extraction, and the ECO stage repairs what the routed database
-# still misses. At the margin of 10 ps, 35% of the links whose clocks arrive
-# within 5 ps of each other got a delay cell in release-20.
-set scan_hold_margin 4
+# estimate to extraction. Release-7 lost at most 5 ps of hold from the tree
+# stage to sign-off. At the margin of 10 ps, 35% of the links whose clocks
+# arrived within 5 ps of each other got a delay cell in release-20.
+set scan_hold_margin 6
 proc repair_hold_by_mode {} {
   global hold_delay_cells hold_slack_margin scan_hold_margin setup_slack_margin max_repair_utilization \
     hold_repair_passes hold_guard_rounds
