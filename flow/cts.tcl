@@ -841,21 +841,27 @@ repair_timing -setup -setup_margin $setup_slack_margin -max_utilization $max_rep
 # Each pass visits every failing endpoint once; four passes bound the time.
 # Delay cells that land on setup-critical nets are moved further down their
 # paths (flow/hold_guard.tcl).
-# Functional paths are repaired to the flow's hold margin with scan_en held
-# low, then shift paths to $scan_hold_margin with scan_en free. A shift path
-# is a few microns of wire from QN to SI, whose delay moves little from the
-# estimate to extraction. Release-7 lost at most 5 ps of hold from the tree
-# stage to sign-off. At the margin of 10 ps, 35% of the links whose clocks
-# arrived within 5 ps of each other got a delay cell in release-20.
+# Repair hold on functional paths to the flow's margin, then on shift paths
+# to $scan_hold_margin
+# A shift path is a few microns of wire from QN to SI, whose delay moves
+# little from the estimate to extraction. Release-7 lost at most 5 ps of
+# hold from the tree stage to sign-off. At the margin of 10 ps, 35% of the
+# links whose clocks arrived within 5 ps of each other got a delay cell in
+# release-20. The kit's scan flops check SI hold with scan_en low as well,
+# so the shift paths are set apart by disabling the SI checks for the first
+# repair. A hold exception to the 11,172 SI pins had not updated timing
+# after 15 minutes.
 set scan_hold_margin 6
 proc repair_hold_by_mode {} {
   global hold_delay_cells hold_slack_margin scan_hold_margin setup_slack_margin max_repair_utilization \
     hold_repair_passes hold_guard_rounds
+  set scan_cells [get_lib_cells */SDFH*]
   unset_dont_use [get_lib_cells $hold_delay_cells]
-  set_case_analysis 0 [get_ports scan_en]
+  unset_case_analysis [get_ports scan_en]
+  set_disable_timing -from CLK -to SI $scan_cells
   hold_repair_guarded $hold_slack_margin $setup_slack_margin $max_repair_utilization \
     $hold_repair_passes $hold_guard_rounds
-  unset_case_analysis [get_ports scan_en]
+  unset_disable_timing -from CLK -to SI $scan_cells
   hold_repair_guarded $scan_hold_margin $setup_slack_margin $max_repair_utilization \
     $hold_repair_passes $hold_guard_rounds
   set_dont_use [get_lib_cells $hold_delay_cells]

@@ -124,12 +124,15 @@ repair_timing -setup -setup_margin $setup_slack_margin -max_utilization $max_rep
 # two passes bound it here.
 # Delay cells that land on setup-critical nets are moved further down their
 # paths (flow/hold_guard.tcl).
-# Functional paths take the hold margin with scan_en held low, and shift
-# paths the tree stage's smaller margin with it free (flow/cts.tcl).
+# Functional paths take the hold margin, and shift paths the tree stage's
+# smaller margin (flow/cts.tcl)
 set scan_hold_margin 6
-unset_dont_use [get_lib_cells $hold_delay_cells]
-hold_repair_guarded $hold_slack_margin $setup_slack_margin $max_repair_utilization 2 $hold_guard_rounds
+set scan_cells [get_lib_cells */SDFH*]
 unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells $hold_delay_cells]
+set_disable_timing -from CLK -to SI $scan_cells
+hold_repair_guarded $hold_slack_margin $setup_slack_margin $max_repair_utilization 2 $hold_guard_rounds
+unset_disable_timing -from CLK -to SI $scan_cells
 hold_repair_guarded $scan_hold_margin $setup_slack_margin $max_repair_utilization 2 $hold_guard_rounds
 set_dont_use [get_lib_cells $hold_delay_cells]
 set_case_analysis 0 [get_ports scan_en]
