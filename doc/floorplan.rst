@@ -395,7 +395,7 @@ each stage of a chain inverts.
 After global placement, ``flow/scan_stitch.tcl`` traces every flop's clock
 back through the clock gates to ``clk_sch`` or ``clk_dp``, orders each domain
 along horizontal bands 5.4 um tall, in alternating directions, and cuts the
-order into ``ceil(flops / 500)`` chains of equal length. The two flops of
+order into ``ceil(flops / 540)`` chains of equal length. The two flops of
 each reset synchronizer are found from the reset port and put first in the
 domain's first chain, so no chain ends on a synchronizer's first stage.
 ``scan_in[i]`` drives the first SI, each QN drives the next SI, and the last QN
@@ -414,9 +414,9 @@ first and last flop) for the shift simulation.
      - Chains
      - Length
    * - ``clk_sch``
-     - 9,695
+     - 10,624
      - 20
-     - 484 to 485
+     - 531 to 532
    * - ``clk_dp``
      - 548
      - 2
@@ -424,6 +424,17 @@ first and last flop) for the shift simulation.
 
 The design then needs 22 scan inputs and 22 scan outputs (``SCAN_CHAINS`` =
 22). The stitch stops when the port count differs from the chain count.
+
+Once the clock tree is built, ``flow/cts.tcl`` reorders each chain inside
+windows of 16 flops by falling clock arrival at the fast corner, so that a
+shift path rarely runs into a later clock branch. A chain keeps its flops and
+its first and last flop, so the chain list stays valid. Hold is then repaired
+to 10 ps on functional paths and to 6 ps on shift paths, at the tree and at
+global route. A shift path is a few microns of wire from QN to SI, and the
+scan flops' CLK to SI checks are disabled for the functional repair, since
+the kit's SDFH cells check SI hold whatever ``scan_en`` is. In run
+release-22 this took the tree stage's hold cells from 6,268 to 4,208
+(``runs/release-21.rst``).
 
 Placement
 ---------

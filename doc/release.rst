@@ -23,7 +23,13 @@ RTL (the candidate spares, the weight-zero rule and the held payload read,
 ``runs/picks-1.rst``), so release 1.3 will be built from a later commit.
 Its runs release-18 and release-19 stopped in global placement, and
 release-20 of commit 9ee88c8 ended its tree stage at -194.1 ps of setup
-and was stopped in global routing (``runs/release-18.rst``). Release 1.2 below stays the current release.
+and was stopped in global routing (``runs/release-18.rst``). Release-21
+and release-22 of commits 360a9bb and 92d84f5 changed the tree stage's hold
+repair and ended it at -45.9 and -36.5 ps, but global routing on the frozen
+outline left 197 overflows in release-21, over the flow's limit of 20. A
+trial of the same netlist on a core with 10% more area came to -3.4 ps at
+the tree stage and routed globally without overflow
+(``runs/release-21.rst``). Release 1.2 below stays the current release.
 
 Release 1.2 hands the routed block to chip integration with 0.86 mW less
 clock power and 2.23 mW less power in all than release 1.1, and with

@@ -218,19 +218,27 @@ release-19 stopped in global placement, the first on a scan chain count
 that the 22 ports could not hold, which commit 9ee88c8 answers with chains
 of up to 540 flops. Run release-20 (`make signoff` from a clean clone of
 9ee88c8 with the lock beside it) passed placement (0.0 ps, 66.1%), but its
-tree stage ended at -194.1 ps of setup at SS (TNS -18.3 ns, 731 endpoints)
-with 119,302 cells at 73.1%: the hold repair added 6,109 cells, and every
-worst path runs from a picked-slot register (`pick_slot`) into that slot's
-candidate registers. The run was stopped in global routing, which needed
-extra iterations to remove overflow (`runs/release-18.rst`).
+tree stage ended at -194.1 ps of setup at SS, after a hold repair of 6,109
+cells, 4,400 of them on scan inputs (`runs/release-18.rst`). The tree stage
+now reorders each scan chain by clock arrival and repairs shift paths to 6
+ps of hold and functional paths to 10 ps, and repairs setup again after
+legalizing the hold cells. Run release-22 (commit 92d84f5, started at the
+tree stage from release-20's placement) ended the tree stage at -36.5 ps
+(TNS -2.0 ns, 247 endpoints) with 117,267 cells at 72.3%, but global
+routing on the frozen outline left 197 overflows in release-21, over the
+flow's limit of 20, after 30 extra iterations. On a trial core with 10%
+more area (outline-1, no release candidate) the same netlist came to -3.4
+ps at the tree stage and routed globally without overflow
+(`runs/release-21.rst`).
 
 Open:
 
 - Layout and sign-off of the repaired RTL, and with it release 1.3. The
-  candidate's path from `pick_slot` through the offer's select, the
-  spare's selection and the compare with the offer must be shortened in the
-  RTL, and the placement, at 64.47% before the tree, leaves the hold repair
-  too little room.
+  spares raised the cell area by 30%, and the outline fixed at RTL freeze
+  does not hold it: the next run needs less cell area from the RTL or a
+  larger outline, whose die area (about 31,100 um2 against the goal of
+  28,245 um2 for outline-1) would stand as a miss in `signoff/pending`.
+  No detailed route, ECO or sign-off of the repaired RTL exists.
 - `signoff/pending` lists the design item `bench/runs`: the twelve runs
   whose vectors are locked and the run `corners` make 13 against sign-off's
   bar of twelve.
