@@ -26,7 +26,7 @@ release-20 of commit 9ee88c8 ended its tree stage at -194.1 ps of setup
 and was stopped in global routing (``runs/release-18.rst``). Release-21
 and release-22 of commits 360a9bb and 92d84f5 changed the tree stage's hold
 repair and ended it at -45.9 and -36.5 ps, but global routing on the frozen
-outline left 197 overflows in release-21, over the flow's limit of 20. A
+outline left 197 and 76 overflows, over the flow's limit of 20. A
 trial of the same netlist on a core with 10% more area came to -3.4 ps at
 the tree stage and routed globally without overflow
 (``runs/release-21.rst``). Release 1.2 below stays the current release.

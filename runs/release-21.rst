@@ -21,9 +21,8 @@ counts that the flow pins.
      - Tree stage -45.9 ps. Global routing failed with 197 overflows.
    * - release-22
      - 92d84f5
-     - 2026-12-28 07:24, stopped
-     - Tree stage -36.5 ps. Global routing was in extra iterations at the
-       landing (see below).
+     - 2026-12-28 07:24, 10:05
+     - Tree stage -36.5 ps. Global routing failed with 76 overflows.
    * - outline-1
      - 360a9bb, with a larger core
      - 2026-12-28 05:37, stopped
@@ -82,6 +81,12 @@ first repair took every path to 10 ps as before, and only the reorder
 acted. Commit 92d84f5 disables the scan flops' CLK to SI checks for the
 first repair instead (a hold exception to the 11,172 SI pins had not
 updated timing after 15 minutes).
+
+The shift simulation (``scripts/scan_shift.sh`` with the netlist written
+from the database) passed on release-22's tree database, whose chains the
+reorder had relinked::
+
+    scan_shift: SCAN PASS 22 chains, 11172 flops
 
 Tree stage
 ----------
@@ -155,9 +160,13 @@ stopped the stage on the flow's limit of 20 overflows::
     route: 197 overflows after global routing
     Error: route.tcl, 94 global routing left 197 overflows, more than 20
 
-Of the 197, 179 are horizontal, and 163 lie in the south-east quarter
-(x 125 to 200 um, y 0 to 50 um), between the bus column and the south-east
-payload macro, below the queue entries:
+Release-22's global routing, on its tree database with 650 fewer cells,
+also ran all 30 extra iterations (1 h 29 min) and left 76 overflows (M2 26,
+M4 24, M6 22), with 1,849 mm of wire. Of release-21's 197, 179 are
+horizontal, and 163 lie in the south-east quarter (x 125 to 200 um, y 0 to
+50 um), between the bus column and the south-east payload macro, below the
+queue entries. Release-22's 76 lie mostly at x 125 to 150 um, beside the
+bus column. Release-21's, in bins of 25 um:
 
 ::
 
@@ -187,15 +196,16 @@ utilization after the scan swap    64.47% (release-20)    58.41%
 placer's target density            0.81                   0.72
 global placement                   2,793 s                2,401 s
 placement                          0.0 ps, 66.1%          0.0 ps, 60.1%
-tree stage, after its repairs      -45.9 ps (release-21)  -3.4 ps, TNS -4.1 ps,
+tree stage, after its repairs      -36.5 ps (release-22)  -3.4 ps, TNS -4.1 ps,
                                                           2 endpoints, hold
                                                           +9.9 ps, 66.2%
-global routing                     197 overflows after    no overflow, 21 min
-                                   30 extra iterations,
-                                   1 h 29 min
-                                   (release-21)
+global routing                     197 and 76 overflows   no overflow, 21 min
+                                   after 30 extra
+                                   iterations, 89 min
+                                   (release-21, -22)
 wire length at global routing      1,894 mm               1,468 mm
-setup before the route's repair    (not reached)          -99.8 ps, hold -12.6 ps
+setup before the route's repair    (not reached)          -99.8 ps, hold
+                                                          -12.6 ps
 =================================  =====================  =====================
 
 ``release-21/outline-1-tree.png`` draws outline-1's tree database in the

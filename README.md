@@ -225,8 +225,8 @@ ps of hold and functional paths to 10 ps, and repairs setup again after
 legalizing the hold cells. Run release-22 (commit 92d84f5, started at the
 tree stage from release-20's placement) ended the tree stage at -36.5 ps
 (TNS -2.0 ns, 247 endpoints) with 117,267 cells at 72.3%, but global
-routing on the frozen outline left 197 overflows in release-21, over the
-flow's limit of 20, after 30 extra iterations. On a trial core with 10%
+routing on the frozen outline left 76 overflows after 30 extra iterations,
+over the flow's limit of 20 (197 in release-21). On a trial core with 10%
 more area (outline-1, no release candidate) the same netlist came to -3.4
 ps at the tree stage and routed globally without overflow
 (`runs/release-21.rst`).
