@@ -101,6 +101,9 @@ jobs that ran beside it.
    * - d82660f (lanes)
      - 3,928 s (65.5 min), 18 steps, at ``nice -n 10``; with the candidate spares synthesis took 740 s and the flow through global placement 2,940 s, the proofs 625 s and their seen failures 626 s
      - release-20's global placement, placement and tree stage (one to eight threads)
+   * - 7d90e45 (lanes)
+     - 3,618 s (60.3 min), 18 steps, at ``nice -n 10``
+     - release-22's global routing (one thread) and outline-1's global routing and its repair (four threads)
 
 
 In the run of 4180654, synthesis took 244 s and the flow through global

@@ -206,6 +206,9 @@ global routing                     197 and 76 overflows   no overflow, 21 min
 wire length at global routing      1,894 mm               1,468 mm
 setup before the route's repair    (not reached)          -99.8 ps, hold
                                                           -12.6 ps
+setup after the route's repair     (not reached)          -51.7 ps, TNS -7.7
+                                                          ns, hold -0.3 ps,
+                                                          no overflow
 =================================  =====================  =====================
 
 ``release-21/outline-1-tree.png`` draws outline-1's tree database in the
@@ -226,5 +229,6 @@ cells after the swap), not the hold repair alone. The next run needs either
 less cell area from the RTL or a larger outline, whose die area would stand
 as a miss of the outline goal in ``signoff/pending``.
 
-Not run: detailed routing, the ECO stage, finish and sign-off of any of
-these databases. No power figure of the repaired RTL exists.
+Outline-1 was in detailed routing at the landing, and its run stopped
+with the session. Not run: detailed routing to its end, the ECO stage,
+finish and sign-off of any of these databases. No power figure of the repaired RTL exists.

@@ -106,4 +106,5 @@ release-19,2026-12-28,d99b2f4,global placement (stopped),,,,,,,,64.4,clean clone
 release-20,2026-12-28,9ee88c8,global route (stopped),-194.1,-18335.2,0.0,2.0,,,119302,73.1,clean clone with the lock beside; placement 0.0 ps and 66.1%; tree -120.4 ps then -37.3 ps after setup repair and -194.1 ps after a hold repair of 6109 cells; worst paths from pick_slot into the candidate registers; global route in its 11th extra iteration for overflow when stopped (runs/release-18.rst)
 release-21,2026-12-28,360a9bb,global route (failed),-45.9,-2624.4,0.0,9.6,197,,117914,72.6,clean clone with the lock beside started at the tree stage from release-20's placement; chains reordered by clock arrival (5584 to 723 links into a later arrival); 4724 hold cells; -156.4 ps after the hold repair and -45.9 ps after the second setup repair; global routing left 197 overflows after 30 extra iterations (runs/release-21.rst)
 release-22,2026-12-28,92d84f5,global route (failed),-36.5,-1995.3,0.0,5.6,76,,117267,72.3,as release-21 with the SI hold checks disabled for the functional hold repair: 2103 functional and 1975 shift hold cells then 130; tree -36.5 ps at 247 endpoints; global routing left 76 overflows after 30 extra iterations (runs/release-21.rst)
-outline-1,2026-12-28,360a9bb,global route (trial),-3.4,-4.1,0.0,9.9,0,,119322,66.2,release-20's netlist on a core of 210.6 x 140.4 um (58.41% after the swap; die 31103 um2 against the goal of 28245); placement 0.0 ps at 60.1%; tree -3.4 ps; global route without overflow in 21 min; -99.8 ps before the global-route repair (runs/release-21.rst)
+outline-1,2026-12-28,360a9bb,global route (trial),-3.4,-4.1,0.0,9.9,0,,119322,66.2,release-20's netlist on a core of 210.6 x 140.4 um (58.41% after the swap; die 31103 um2 against the goal of 28245); placement 0.0 ps at 60.1%; tree -3.4 ps; global route without overflow in 21 min; -99.8 ps before the global-route repair and -51.7 ps (TNS -7.7 ns, hold -0.3 ps) after it; stopped in detailed routing at the landing (runs/release-21.rst)
+ci-7d90e45,2026-12-28,7d90e45,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 18 steps passed in 3618 s (runs/ci-history.rst)
