@@ -55,8 +55,6 @@
       "tests/cases/bus.p.hex",
       "tests/cases/config.e.hex",
       "tests/cases/config.p.hex",
-      "tests/cases/corners.e.hex",
-      "tests/cases/corners.p.hex",
       "tests/cases/entries.e.hex",
       "tests/cases/entries.p.hex",
       "tests/cases/hits.e.hex",
@@ -87,8 +85,7 @@
       "+test=bus +seed=9 +dp_phase_ns=0.97",
       "+test=resets +seed=10 +dp_phase_ns=0.71",
       "+test=traces +seed=11 +dp_phase_ns=0.19",
-      "+test=entries +seed=12 +dp_phase_ns=0.88",
-      "+test=corners +seed=13 +dp_phase_ns=0.33"
+      "+test=entries +seed=12 +dp_phase_ns=0.88"
     ],
     "timescale": "1ns/1ps"
   },

@@ -440,7 +440,7 @@ in the RTL. The findings are on size, timing and the wording of the rules.
      - medium
      - The rule names masters with a weight above zero (interface,
        Scheduling).
-     - ``test=corners`` (weight-zero part).
+     - ``test=single`` (weight-zero part).
    * - F6
      - A zero-weight master Z has a write queued, a weighted master W1 a
        read of the same columns that waits for it, and W2 offers in every

@@ -466,8 +466,8 @@ case for the top-level testbench.
        read A, three one-burst reads to a bank that is not ready and a
        one-burst read B, so that A and B share a subset. With ``cmd_ready``
        high and every other master idle, release them with a slack report.
-       B's command must follow A's in the next cycle. This is the last part
-       of ``test=corners``, for every master.
+       B's command must follow A's in the next cycle. This is a part of
+       ``test=single``, for every master.
    * - Spare loads only with its candidate (``SPARE_LOADS_WITH_SLOT``)
      - A read of master 0 reaches C2 at an edge at which the slot loads on
        its dirty flag. The spare loads at the same edge and also takes the

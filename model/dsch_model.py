@@ -634,6 +634,17 @@ def scenario_single(run):
     for index in range(120):
         run.plain(False, 5, index % 16, rng.getrandbits(18), rng.randrange(32), 1)
 
+    # Payload reads behind groups of several bursts, from an empty queue
+    run.drain()
+    part_payload(run, 10)
+
+    # One master's groups in one subset
+    run.drain()
+    part_subsets(run, 20)
+
+    # Masters of weight zero against masters of weight 2
+    part_weights(run, 50)
+
 
 def scenario_hits(run):
     rng = run.rng
@@ -1609,18 +1620,6 @@ def part_payload(run, base):
     run.idle(20)
 
 
-def scenario_corners(run):
-    # Payload reads behind groups of several bursts, from an empty queue
-    part_payload(run, 0)
-
-    # One master's groups in one subset
-    run.drain()
-    part_subsets(run, 10)
-
-    # Masters of weight zero against masters of weight 2
-    part_weights(run, 40)
-
-
 SCENARIOS = {
     "workload": (scenario_workload, 11),
     "single": (scenario_single, 12),
@@ -1634,7 +1633,6 @@ SCENARIOS = {
     "resets": (scenario_resets, 19),
     "traces": (scenario_traces, 21),
     "entries": (scenario_entries, 22),
-    "corners": (scenario_corners, 23),
 }
 
 

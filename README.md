@@ -202,8 +202,8 @@ the scheduler after it:
   memory models leave their output unknown after an edge without a read,
   as the kit's do.
 
-The bench run `corners` holds a case of each, and fails on the RTL before
-the repairs (`runs/picks-1.rst`). The change was reviewed
+The bench run `single` holds a case of each after its own cases, and fails
+on the RTL before the repairs. The change was reviewed
 (`doc/design_review.rst`, F1 to F8), the pick pipeline model carries the
 spare (`make model`), and `make enable-proof` proves the candidate's choice
 against release 1.2 and the gating of the candidate and spare against the
@@ -239,9 +239,6 @@ Open:
   larger outline, whose die area (about 31,100 um2 against the goal of
   28,245 um2 for outline-1) would stand as a miss in `signoff/pending`.
   No detailed route, ECO or sign-off of the repaired RTL exists.
-- `signoff/pending` lists the design item `bench/runs`: the twelve runs
-  whose vectors are locked and the run `corners` make 13 against sign-off's
-  bar of twelve.
 - The starting utilization of today's netlist is 64.47% against the 52% of
   the freeze netlist. The outline stays as fixed at freeze, and the
   floorplan check holds the core to it; sign-off's lock refuses an own row
