@@ -316,11 +316,11 @@ module dsch #(
     wire [63:0]    cand_row_hit;
     wire [5*64-1:0] cand_position;
     wire [4*64-1:0] cand_last_burst;
-    wire [63:0]    cand_spare_valid;
-    wire [63:0]    cand_spare_aged;
-    wire [63:0]    cand_spare_row_hit;
-    wire [5*64-1:0] cand_spare_position;
-    wire [4*64-1:0] cand_spare_last_burst;
+    wire [15:0]    cand_spare_valid;
+    wire [15:0]    cand_spare_aged;
+    wire [15:0]    cand_spare_row_hit;
+    wire [5*16-1:0] cand_spare_position;
+    wire [3:0]     cand_spare_last_burst;
 
     dsch_candidate #(
         .QUEUE_DEPTH (QUEUE_DEPTH)

@@ -15,11 +15,11 @@ module dsch_arbiter (
     input  wire [63:0]    cand_row_hit,
     input  wire [5*64-1:0] cand_position,
     input  wire [4*64-1:0] cand_last_burst,
-    input  wire [63:0]    cand_spare_valid,
-    input  wire [63:0]    cand_spare_aged,
-    input  wire [63:0]    cand_spare_row_hit,
-    input  wire [5*64-1:0] cand_spare_position,
-    input  wire [4*64-1:0] cand_spare_last_burst,
+    input  wire [15:0]    cand_spare_valid,
+    input  wire [15:0]    cand_spare_aged,
+    input  wire [15:0]    cand_spare_row_hit,
+    input  wire [5*16-1:0] cand_spare_position,
+    input  wire [3:0]     cand_spare_last_burst,
 
     input  wire           issue_ready,
 
@@ -58,8 +58,8 @@ module dsch_arbiter (
     wire [15:0]     offer_valid;
     wire [15:0]     offer_aged;
     wire [15:0]     offer_hit;
-    wire [63:0]     offer_slot;
     wire [16*4-1:0] offer_last_burst;
+    wire [63:0]     offer_slot;
     wire [16*7-1:0] offer_index;
     wire [16*14-1:0] base;
     wire [16*14-1:0] charged;
@@ -73,11 +73,12 @@ module dsch_arbiter (
         for (master = 0; master < 16; master = master + 1) begin : g_master
             // Offer the best remaining candidate of the master
             // A slot picked at the last edge still shows the picked entry as its
-            // candidate, so it offers its spare instead.
+            // candidate, so it offers the master's spare instead, which the candidate
+            // stage chose in that slot without the picked entry.
             wire [3:0] spare     = recent[4*master +: 4];
-            wire [3:0] available = (cand_valid[4*master +: 4] & ~spare) | (cand_spare_valid[4*master +: 4] & spare);
-            wire [3:0] slot_aged = available & ((cand_aged[4*master +: 4] & ~spare) | (cand_spare_aged[4*master +: 4] & spare));
-            wire [3:0] slot_hit  = available & ((cand_row_hit[4*master +: 4] & ~spare) | (cand_spare_row_hit[4*master +: 4] & spare));
+            wire [3:0] available = (cand_valid[4*master +: 4] & ~spare) | ({4{cand_spare_valid[master]}} & spare);
+            wire [3:0] slot_aged = available & ((cand_aged[4*master +: 4] & ~spare) | ({4{cand_spare_aged[master]}} & spare));
+            wire [3:0] slot_hit  = available & ((cand_row_hit[4*master +: 4] & ~spare) | ({4{cand_spare_row_hit[master]}} & spare));
             wire [3:0] choice    = |slot_aged ? slot_aged : |slot_hit ? slot_hit : available;
 
             reg [3:0] slot_grant;
@@ -98,9 +99,9 @@ module dsch_arbiter (
                 last_burst = 4'd0;
                 index      = 7'd0;
                 for (subset = 0; subset < 4; subset = subset + 1) begin
-                    slot_last_burst = spare[subset] ? cand_spare_last_burst[4*(4*master + subset) +: 4]
+                    slot_last_burst = spare[subset] ? cand_spare_last_burst
                                                     : cand_last_burst[4*(4*master + subset) +: 4];
-                    slot_position   = spare[subset] ? cand_spare_position[5*(4*master + subset) +: 5]
+                    slot_position   = spare[subset] ? cand_spare_position[5*master +: 5]
                                                     : cand_position[5*(4*master + subset) +: 5];
                     last_burst = last_burst | ({4{slot_grant[subset]}} & slot_last_burst);
                     index      = index | ({7{slot_grant[subset]}} & {slot_position, subset[1:0]});

@@ -21,11 +21,11 @@ module dsch_candidate #(
     output reg  [5*64-1:0]          cand_position,
     output reg  [4*64-1:0]          cand_last_burst,
 
-    output reg  [63:0]              cand_spare_valid,
-    output reg  [63:0]              cand_spare_aged,
-    output reg  [63:0]              cand_spare_row_hit,
-    output reg  [5*64-1:0]          cand_spare_position,
-    output reg  [4*64-1:0]          cand_spare_last_burst
+    output reg  [15:0]              cand_spare_valid,
+    output reg  [15:0]              cand_spare_aged,
+    output reg  [15:0]              cand_spare_row_hit,
+    output reg  [5*16-1:0]          cand_spare_position,
+    output reg  [3:0]               cand_spare_last_burst
 );
 
     // C1: register the class of every entry
@@ -123,54 +123,23 @@ module dsch_candidate #(
         end
     endgenerate
 
-    // C2: choose a candidate and a spare for each master and subset
+    // C2: choose one entry for each master and subset
     // Entry 4*p+s is position p of subset s. Positions form four groups of eight, and
-    // the group priority rotates while the lowest position wins inside a group. The
-    // candidate is the best entry of the slot. The spare is the best entry other than
-    // the one that the slot offers in this cycle, so that it is the right offer in the
-    // cycle after that entry is picked, when the candidate still shows it.
+    // the group priority rotates while the lowest position wins inside a group.
+    wire [64*32-1:0] slot_aged;
+    wire [64*32-1:0] slot_hit;
+    wire [64*32-1:0] slot_other;
+
     genvar master;
     generate
         for (master = 0; master < 16; master = master + 1) begin : g_master
             for (subset = 0; subset < 4; subset = subset + 1) begin : g_subset
                 localparam SLOT = 4 * master + subset;
 
-                // Find the entries of this master and the offered entry
-                // C1 saw the entry picked at the last edge before its pick, so it is
-                // dropped here. Only this slot can hold it: the picked slot names its
-                // master and subset, and the decoded position names the entry.
-                wire       offer_spare      = pick_slot[SLOT];
-                wire       offer_valid      = offer_spare ? cand_spare_valid[SLOT] : cand_valid[SLOT];
-                wire [4:0] offer_position   = offer_spare ? cand_spare_position[5*SLOT +: 5] : cand_position[5*SLOT +: 5];
-
-                reg [31:0] mine_aged;
-                reg [31:0] mine_hit;
-                reg [31:0] mine_other;
-                reg [31:0] offered;
-                reg [3:0]  offer_last_burst;
-                reg        mine;
-                integer    point;
-
-                // The offered entry's last burst is read from the entry, like every
-                // other field of the choice, and not from the slot's register.
-                always @* begin
-                    offer_last_burst = 4'd0;
-                    for (point = 0; point < 32; point = point + 1) begin
-                        mine              = padded_master[4*(4*point + subset) +: 4] == master
-                                          && !(pick_slot[SLOT] && pick_position[point]);
-                        mine_aged[point]  = mine && padded_aged[4*point + subset];
-                        mine_hit[point]   = mine && padded_hit[4*point + subset];
-                        mine_other[point] = mine && padded_other[4*point + subset];
-                        offered[point]    = offer_valid && offer_position == point;
-                        offer_last_burst  = offer_last_burst | ({4{offered[point]}} & padded_last_burst[4*(4*point + subset) +: 4]);
-                    end
-                end
-
-                // Choose the spare from the entries other than the offered one
-                wire [31:0] aged  = mine_aged & ~offered;
-                wire [31:0] hit   = mine_hit & ~offered;
-                wire [31:0] other = mine_other & ~offered;
-
+                reg [31:0] drop;
+                reg [31:0] aged;
+                reg [31:0] hit;
+                reg [31:0] other;
                 reg [31:0] request;
                 reg [31:0] lowest;
                 reg [3:0]  group_request;
@@ -179,21 +148,36 @@ module dsch_candidate #(
                 reg [3:0]  group_last_burst;
                 reg [4:0]  position;
                 reg [3:0]  last_burst;
+                reg        own;
                 reg        taken;
-                integer    index;
+                integer    point;
                 integer    group;
                 integer    step;
 
                 always @* begin
-                    for (index = 0; index < 32; index = index + 1)
-                        request[index] = aged[index] | (~|aged & (hit[index] | (~|hit & other[index])));
+                    // Drop the entry picked at the last edge
+                    // C1 saw it before the pick, so without this its slot would offer it again at
+                    // the next edge. Only this slot can hold it: the picked slot names its master
+                    // and subset, and the decoded position names the entry within the subset.
+                    for (point = 0; point < 32; point = point + 1)
+                        drop[point] = pick_slot[SLOT] & pick_position[point];
+
+                    for (point = 0; point < 32; point = point + 1) begin
+                        own          = padded_master[4*(4*point + subset) +: 4] == master && !drop[point];
+                        aged[point]  = own & padded_aged[4*point + subset];
+                        hit[point]   = own & padded_hit[4*point + subset];
+                        other[point] = own & padded_other[4*point + subset];
+                    end
+
+                    for (point = 0; point < 32; point = point + 1)
+                        request[point] = aged[point] | (~|aged & (hit[point] | (~|hit & other[point])));
 
                     for (group = 0; group < 4; group = group + 1) begin
                         group_request[group] = |request[8*group +: 8];
                         taken = 1'b0;
-                        for (index = 8 * group; index < 8 * group + 8; index = index + 1) begin
-                            lowest[index] = request[index] & ~taken;
-                            taken = taken | request[index];
+                        for (point = 8 * group; point < 8 * group + 8; point = point + 1) begin
+                            lowest[point] = request[point] & ~taken;
+                            taken = taken | request[point];
                         end
                     end
 
@@ -208,58 +192,22 @@ module dsch_candidate #(
                     for (group = 0; group < 4; group = group + 1) begin
                         group_position   = 3'd0;
                         group_last_burst = 4'd0;
-                        for (index = 8 * group; index < 8 * group + 8; index = index + 1) begin
-                            group_position   = group_position | ({3{lowest[index]}} & index[2:0]);
-                            group_last_burst = group_last_burst | ({4{lowest[index]}} & padded_last_burst[4*(4*index + subset) +: 4]);
+                        for (point = 8 * group; point < 8 * group + 8; point = point + 1) begin
+                            group_position   = group_position | ({3{lowest[point]}} & point[2:0]);
+                            group_last_burst = group_last_burst | ({4{lowest[point]}} & padded_last_burst[4*(4*point + subset) +: 4]);
                         end
                         position   = position | ({5{group_grant[group]}} & {group[1:0], group_position});
                         last_burst = last_burst | ({4{group_grant[group]}} & group_last_burst);
                     end
                 end
 
-                // Keep the offered entry as the candidate unless the spare beats it
-                // The best entry of the slot is the offered one or the spare, so the
-                // candidate needs no second selection. The spare beats the offered entry
-                // with a higher class, or with the same class from a group earlier in the
-                // rotated order, or from the offered entry's group at a lower position.
-                wire       offer_aged  = |(mine_aged & offered);
-                wire       offer_hit   = |(mine_hit & offered);
-                wire       offer_other = |(mine_other & offered);
-                wire       offer_queued = offer_aged | offer_hit | offer_other;
-                wire [1:0] offer_class = offer_aged ? 2'd2 : offer_hit ? 2'd1 : 2'd0;
-                wire [1:0] spare_class = |aged ? 2'd2 : |hit ? 2'd1 : 2'd0;
-                wire [1:0] offer_group = offer_position[4:3];
-                wire [1:0] spare_group = {group_grant[3] | group_grant[2], group_grant[3] | group_grant[1]};
-                wire [7:0] offer_peers = request[8*offer_group +: 8] & ((8'd1 << offer_position[2:0]) - 8'd1);
-                wire [1:0] offer_rank  = offer_group - rotation;
-                wire [1:0] spare_rank  = spare_group - rotation;
-                wire       spare_ahead = group_grant[offer_group] ? |offer_peers : spare_rank < offer_rank;
-                wire       beaten      = |request && (spare_class > offer_class
-                                                      || (spare_class == offer_class && spare_ahead));
-                wire       offer_best  = offer_queued && !beaten;
+                // The slot's entries, for the spare of its master
+                assign slot_aged[32*SLOT +: 32]  = aged;
+                assign slot_hit[32*SLOT +: 32]   = hit;
+                assign slot_other[32*SLOT +: 32] = other;
 
-                // Mark the groups of the candidate's class
-                // The offered entry adds its group when its class is the highest.
-                wire [3:0] offer_groups = 4'd1 << offer_group;
-                wire [3:0] best_groups  = !offer_queued ? group_request
-                                        : !(|request) || offer_class > spare_class ? offer_groups
-                                        : offer_class == spare_class ? group_request | offer_groups
-                                        : group_request;
-
-                wire       choice_valid       = offer_best | |request;
-                wire       choice_aged        = offer_best ? offer_aged : |aged;
-                wire       choice_hit         = offer_best ? !offer_aged && offer_hit : ~|aged & |hit;
-                wire [4:0] choice_position    = offer_best ? offer_position : position;
-                wire [3:0] choice_last_burst  = offer_best ? offer_last_burst : last_burst;
-                wire       choice_multi_group = (best_groups & (best_groups - 4'd1)) != 4'd0;
-
-                wire       spare_valid       = |request;
-                wire       spare_aged        = |aged;
-                wire       spare_hit         = ~|aged & |hit;
-                wire       spare_multi_group = (group_request & (group_request - 4'd1)) != 4'd0;
-
-                // Load the candidate only when its inputs may have changed
-                // The candidate is a function of its entries' class registers, masters
+                // Load the slot only when its inputs may have changed
+                // The slot's result is a function of its entries' class registers, masters
                 // and last bursts, of the drop and of the rotation. The class registers of an
                 // entry of this master change only at the edges that set its quarter's dirty
                 // flag. Masters and last bursts change only at allocation, when the entry's
@@ -271,41 +219,18 @@ module dsch_candidate #(
                 // Reset loads the slot, and sets every dirty flag, so the slot loads again at
                 // the first edge after reset, when the rotation has not stepped.
                 reg  multi_group;
-                reg  spare_grouped;
-                reg  slot_loaded;
                 wire dirty = quarter_dirty[4*subset + master/4];
                 wire rotation_moves = multi_group && cand_position[5*SLOT + 3 +: 2] == last_rotation;
                 wire slot_load = rst || dirty || pick_slot[SLOT] || rotation_moves;
 
                 always @(posedge clk) begin
                     if (slot_load) begin
-                        cand_valid[SLOT]             <= !rst && choice_valid;
-                        cand_aged[SLOT]              <= choice_aged;
-                        cand_row_hit[SLOT]           <= choice_hit;
-                        cand_position[5*SLOT +: 5]   <= choice_position;
-                        cand_last_burst[4*SLOT +: 4] <= choice_last_burst;
-                        multi_group                  <= choice_multi_group;
-                    end
-                end
-
-                // Load the spare also at the edge after a candidate load
-                // The spare leaves out the offered entry, which is the candidate unless the
-                // slot was picked at the last edge. A new candidate or the end of a pick
-                // changes the offer, and both follow an edge at which the slot loaded.
-                // slot_loaded shares the spare's enable: once set, it forces the next
-                // load, which clears it again unless the slot loads once more.
-                wire spare_rotation_moves = spare_grouped && cand_spare_position[5*SLOT + 3 +: 2] == last_rotation;
-                wire spare_load = slot_load || slot_loaded || spare_rotation_moves;
-
-                always @(posedge clk) begin
-                    if (spare_load) begin
-                        slot_loaded                        <= slot_load;
-                        cand_spare_valid[SLOT]             <= !rst && spare_valid;
-                        cand_spare_aged[SLOT]              <= spare_aged;
-                        cand_spare_row_hit[SLOT]           <= spare_hit;
-                        cand_spare_position[5*SLOT +: 5]   <= position;
-                        cand_spare_last_burst[4*SLOT +: 4] <= last_burst;
-                        spare_grouped                      <= spare_multi_group;
+                        cand_valid[SLOT]             <= !rst && |request;
+                        cand_aged[SLOT]              <= |aged;
+                        cand_row_hit[SLOT]           <= ~|aged & |hit;
+                        cand_position[5*SLOT +: 5]   <= position;
+                        cand_last_burst[4*SLOT +: 4] <= last_burst;
+                        multi_group                  <= (group_request & (group_request - 4'd1)) != 4'd0;
                     end
                 end
 
@@ -313,18 +238,172 @@ module dsch_candidate #(
                 // the value that the ungated register would have loaded equals the held one.
                 always @(posedge clk) begin
                     if (!rst && !slot_load)
-                        assert ({choice_valid, choice_aged, choice_hit, choice_position, choice_last_burst}
+                        assert ({|request, |aged, ~|aged & |hit, position, last_burst}
                                 == {cand_valid[SLOT], cand_aged[SLOT], cand_row_hit[SLOT],
                                     cand_position[5*SLOT +: 5], cand_last_burst[4*SLOT +: 4]})
                             else $error("dsch_candidate: slot %0d missed an update", SLOT);
-                    if (!rst && !spare_load)
-                        assert ({spare_valid, spare_aged, spare_hit, position, last_burst}
-                                == {cand_spare_valid[SLOT], cand_spare_aged[SLOT], cand_spare_row_hit[SLOT],
-                                    cand_spare_position[5*SLOT +: 5], cand_spare_last_burst[4*SLOT +: 4]})
-                            else $error("dsch_candidate: spare %0d missed an update", SLOT);
                 end
             end
         end
     endgenerate
+
+    // Rank the slots of a master as the arbiter does
+    function automatic [3:0] slot_grant(input [3:0] valid, input [3:0] aged, input [3:0] hit,
+                                        input [1:0] turn);
+        reg [3:0] choice;
+        integer   step;
+        begin
+            choice = |(valid & aged) ? valid & aged : |(valid & hit) ? valid & hit : valid;
+            slot_grant = 4'd0;
+            for (step = 3; step >= 0; step = step - 1)
+                if (choice[turn + step[1:0]])
+                    slot_grant = 4'd1 << (turn + step[1:0]);
+        end
+    endfunction
+
+    // C3: choose a spare for each master, in the slot that the master offers
+    // The spare is the best entry of that slot other than the offered one and the one
+    // picked at the last edge, chosen as C2 chooses. If the master is picked, its slot
+    // still shows the picked entry in the next cycle, and the arbiter offers the spare
+    // in its place. Only the offered slot of a master can be picked, so one spare for
+    // each master serves all four of its slots.
+    generate
+        for (master = 0; master < 16; master = master + 1) begin : g_spare
+            // Find the offered slot and entry
+            // The arbiter ranks the slots with the spare in place of the slot picked at
+            // the last edge. The ranking is repeated here for each slot that may have
+            // been picked, so that the late pick registers only select the result, and
+            // the arbiter's loop does not drive the spare's selection.
+            wire [3:0] recent    = pick_slot[4*master +: 4];
+            wire [3:0] valid     = cand_valid[4*master +: 4];
+            wire [3:0] aged_slot = cand_aged[4*master +: 4];
+            wire [3:0] hit_slot  = cand_row_hit[4*master +: 4];
+
+            reg [3:0] slot;
+            reg [4:0] offer_at;
+            reg [3:0] in_place;
+            integer   picked;
+            integer   subset_index;
+
+            always @* begin
+                slot = |recent ? 4'd0 : slot_grant(valid, aged_slot, hit_slot, rotation);
+                for (picked = 0; picked < 4; picked = picked + 1) begin
+                    in_place = 4'd1 << picked;
+                    slot = slot | ({4{recent[picked]}}
+                                   & slot_grant((valid & ~in_place) | ({4{cand_spare_valid[master]}} & in_place),
+                                                (aged_slot & ~in_place) | ({4{cand_spare_aged[master]}} & in_place),
+                                                (hit_slot & ~in_place) | ({4{cand_spare_row_hit[master]}} & in_place),
+                                                rotation));
+                end
+                offer_at = 5'd0;
+                for (subset_index = 0; subset_index < 4; subset_index = subset_index + 1)
+                    offer_at = offer_at | ({5{slot[subset_index]}}
+                                           & (recent[subset_index] ? cand_spare_position[5*master +: 5]
+                                                                   : cand_position[5*(4*master + subset_index) +: 5]));
+            end
+
+            reg [31:0]  aged;
+            reg [31:0]  hit;
+            reg [31:0]  other;
+            reg [31:0]  request;
+            reg [31:0]  lowest;
+            reg [3:0]   group_request;
+            reg [3:0]   group_grant;
+            reg [2:0]   group_position;
+            reg [4:0]   position;
+            reg         offered;
+            reg         taken;
+            integer     point;
+            integer     group;
+            integer     step;
+
+            always @* begin
+                // Take the offered slot's entries, without the offered one
+                for (point = 0; point < 32; point = point + 1) begin
+                    offered     = offer_at == point;
+                    aged[point]  = 1'b0;
+                    hit[point]   = 1'b0;
+                    other[point] = 1'b0;
+                    for (subset_index = 0; subset_index < 4; subset_index = subset_index + 1) begin
+                        aged[point]  = aged[point]  | (slot[subset_index] & slot_aged[32*(4*master + subset_index) + point]);
+                        hit[point]   = hit[point]   | (slot[subset_index] & slot_hit[32*(4*master + subset_index) + point]);
+                        other[point] = other[point] | (slot[subset_index] & slot_other[32*(4*master + subset_index) + point]);
+                    end
+                    aged[point]  = aged[point] & ~offered;
+                    hit[point]   = hit[point] & ~offered;
+                    other[point] = other[point] & ~offered;
+                end
+
+                for (point = 0; point < 32; point = point + 1)
+                    request[point] = aged[point] | (~|aged & (hit[point] | (~|hit & other[point])));
+
+                for (group = 0; group < 4; group = group + 1) begin
+                    group_request[group] = |request[8*group +: 8];
+                    taken = 1'b0;
+                    for (point = 8 * group; point < 8 * group + 8; point = point + 1) begin
+                        lowest[point] = request[point] & ~taken;
+                        taken = taken | request[point];
+                    end
+                end
+
+                group_grant = 4'd0;
+                for (step = 3; step >= 0; step = step - 1) begin
+                    if (group_request[rotation + step[1:0]])
+                        group_grant = 4'd1 << (rotation + step[1:0]);
+                end
+
+                position   = 5'd0;
+                for (group = 0; group < 4; group = group + 1) begin
+                    group_position   = 3'd0;
+                    for (point = 8 * group; point < 8 * group + 8; point = point + 1)
+                        group_position   = group_position | ({3{lowest[point]}} & point[2:0]);
+                    position   = position | ({5{group_grant[group]}} & {group[1:0], group_position});
+                end
+
+            end
+
+            // Load the spare while the master has a candidate
+            // The arbiter reads the spare only in the cycle after the master was picked,
+            // and a master with no candidate offers nothing and cannot be picked.
+            wire spare_load = rst || |cand_valid[4*master +: 4] || cand_spare_valid[master];
+
+            always @(posedge clk) begin
+                if (spare_load) begin
+                    cand_spare_valid[master]             <= !rst && |request;
+                    cand_spare_aged[master]              <= |aged;
+                    cand_spare_row_hit[master]           <= ~|aged & |hit;
+                    cand_spare_position[5*master +: 5]   <= position;
+                end
+            end
+
+            // Check that the spare loaded at every edge at which its master was picked
+            reg spare_loaded;
+
+            always @(posedge clk) begin
+                spare_loaded <= spare_load;
+                if (!rst && |pick_slot[4*master +: 4])
+                    assert (spare_loaded)
+                        else $error("dsch_candidate: spare of master %0d missed the edge of its pick", master);
+            end
+        end
+    endgenerate
+
+    // Read the last burst of the spare of the master picked at the last edge
+    // Only that master's spare can be offered in this cycle, so one read serves all.
+    // The picked slot names the master and the subset, and the master's spare
+    // register the position.
+    reg [4:0] recent_position;
+    reg [1:0] recent_subset;
+
+    always @* begin : spare_last_burst
+        integer slot_index;
+        recent_position = 5'd0;
+        recent_subset   = 2'd0;
+        for (slot_index = 0; slot_index < 64; slot_index = slot_index + 1) begin
+            recent_position = recent_position | ({5{pick_slot[slot_index]}} & cand_spare_position[5*(slot_index / 4) +: 5]);
+            recent_subset   = recent_subset | ({2{pick_slot[slot_index]}} & slot_index[1:0]);
+        end
+        cand_spare_last_burst = padded_last_burst[4*{recent_position, recent_subset} +: 4];
+    end
 
 endmodule
