@@ -269,6 +269,7 @@ module dsch #(
     wire [6:0]               pick_index;
     wire [3:0]               pick_last_burst;
     wire [63:0]              pick_slot;
+    wire [15:0]              pick_master;
     wire [31:0]              pick_position;
     wire [QUEUE_DEPTH-1:0]   entry_eligible;
     wire [QUEUE_DEPTH-1:0]   entry_aged;
@@ -334,6 +335,8 @@ module dsch #(
         .entry_last_burst      (entry_last_burst),
         .pick_slot             (pick_slot),
         .pick_position         (pick_position),
+        .pick_master           (pick_master),
+        .pick_subset           (pick_index[1:0]),
         .cand_valid            (cand_valid),
         .cand_aged             (cand_aged),
         .cand_row_hit          (cand_row_hit),
@@ -371,6 +374,7 @@ module dsch #(
         .pick_index            (pick_index),
         .pick_last_burst       (pick_last_burst),
         .pick_slot             (pick_slot),
+        .pick_master           (pick_master),
         .pick_position         (pick_position)
     );
 

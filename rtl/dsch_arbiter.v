@@ -27,6 +27,7 @@ module dsch_arbiter (
     output reg  [6:0]     pick_index,
     output reg  [3:0]     pick_last_burst,
     output wire [63:0]    pick_slot,
+    output reg  [15:0]    pick_master,
     output reg  [31:0]    pick_position
 );
 
@@ -266,10 +267,13 @@ module dsch_arbiter (
 
     // Register the pick
     always @(posedge clk) begin
-        if (rst)
-            pick_valid <= 1'b0;
-        else
-            pick_valid <= fire;
+        if (rst) begin
+            pick_valid  <= 1'b0;
+            pick_master <= 16'd0;
+        end else begin
+            pick_valid  <= fire;
+            pick_master <= charge;
+        end
     end
 
     // The index and length load at every edge, because every user qualifies them with

@@ -14,6 +14,8 @@ module dsch_candidate #(
 
     input  wire [63:0]              pick_slot,
     input  wire [31:0]              pick_position,
+    input  wire [15:0]              pick_master,
+    input  wire [1:0]               pick_subset,
 
     output reg  [63:0]              cand_valid,
     output reg  [63:0]              cand_aged,
@@ -390,20 +392,20 @@ module dsch_candidate #(
 
     // Read the last burst of the spare of the master picked at the last edge
     // Only that master's spare can be offered in this cycle, so one read serves all.
-    // The picked slot names the master and the subset, and the master's spare
-    // register the position.
-    reg [4:0] recent_position;
-    reg [1:0] recent_subset;
+    // The picked master and subset come from registers of their own, and the
+    // subset selects first, so that the read is ready before the arbiter's slot
+    // ranking and stays off the charge path.
+    reg [4:0]   recent_position;
+    reg [127:0] subset_last_burst;
 
     always @* begin : spare_last_burst
-        integer slot_index;
+        integer index;
         recent_position = 5'd0;
-        recent_subset   = 2'd0;
-        for (slot_index = 0; slot_index < 64; slot_index = slot_index + 1) begin
-            recent_position = recent_position | ({5{pick_slot[slot_index]}} & cand_spare_position[5*(slot_index / 4) +: 5]);
-            recent_subset   = recent_subset | ({2{pick_slot[slot_index]}} & slot_index[1:0]);
-        end
-        cand_spare_last_burst = padded_last_burst[4*{recent_position, recent_subset} +: 4];
+        for (index = 0; index < 16; index = index + 1)
+            recent_position = recent_position | ({5{pick_master[index]}} & cand_spare_position[5*index +: 5]);
+        for (index = 0; index < 32; index = index + 1)
+            subset_last_burst[4*index +: 4] = padded_last_burst[4*(4*index + pick_subset) +: 4];
+        cand_spare_last_burst = subset_last_burst[4*recent_position +: 4];
     end
 
 endmodule
