@@ -170,6 +170,34 @@ foreach domain $domains {
   dict set synchronizer $domain [concat $first $second]
 }
 
+# Share the scan ports among the domains
+# Each domain needs at least one chain for every scan_chain_limit flops. Ports
+# left over go to the domain with the longest chains, so that every port
+# carries a chain and the chains stay short.
+set ports_in [llength [get_ports scan_in*]]
+set ports_out [llength [get_ports scan_out*]]
+set counts {}
+foreach domain $domains {
+  set total [llength [dict get $domain_flops $domain]]
+  dict set counts $domain [expr {($total + $scan_chain_limit - 1) / $scan_chain_limit}]
+}
+set needed [tcl::mathop::+ {*}[dict values $counts]]
+if {$needed > $ports_in || $ports_in != $ports_out} {
+  error "the design has $ports_in scan inputs and $ports_out scan outputs for $needed chains of at most $scan_chain_limit flops"
+}
+for {set extra [expr {$ports_in - $needed}]} {$extra > 0} {incr extra -1} {
+  set longest ""
+  set longest_length 0
+  foreach domain $domains {
+    set length [expr {double([llength [dict get $domain_flops $domain]]) / [dict get $counts $domain]}]
+    if {$length > $longest_length} {
+      set longest $domain
+      set longest_length $length
+    }
+  }
+  dict incr counts $longest
+}
+
 # Order each domain along serpentine bands and cut it into chains
 set band [um $scan_band_height]
 set chains {}
@@ -184,7 +212,7 @@ foreach domain $domains {
   set sorted [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
   set ordered [concat $sync [lmap item $sorted {lindex $item 2}]]
   set total [llength $ordered]
-  set count [expr {($total + $scan_chain_limit - 1) / $scan_chain_limit}]
+  set count [dict get $counts $domain]
   set start 0
   for {set index 0} {$index < $count} {incr index} {
     set length [expr {$total / $count + ($index < $total % $count ? 1 : 0)}]
@@ -195,8 +223,6 @@ foreach domain $domains {
 }
 
 # Check the scan ports against the chain count
-set ports_in [llength [get_ports scan_in*]]
-set ports_out [llength [get_ports scan_out*]]
 if {$ports_in != [llength $chains] || $ports_out != [llength $chains]} {
   error "the design has $ports_in scan inputs and $ports_out scan outputs for [llength $chains] chains, so SCAN_CHAINS must be [llength $chains]"
 }

@@ -76,8 +76,8 @@ set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
 # scan
-# 540 flops keep the 22 chains of the ports for the 10,624 flops of clk_sch
-# that the candidate spares brought; 500 would need 22 chains on clk_sch alone.
+# A chain holds at most 540 flops, so the 22 scan ports hold 11,880.
+# Ports left over after each domain's minimum go to clk_sch.
 set scan_chain_limit 540
 set scan_band_height 5.4
 
