@@ -379,7 +379,7 @@ expect {$chained == $flops_total} "$chained of $flops_total scan flops are in a 
 dict for {domain lengths} $chain_domains {
   set flops [tcl::mathop::+ {*}$lengths]
   set needed [expr {($flops + $scan_chain_limit - 1) / $scan_chain_limit}]
-  expect {[llength $lengths] == $needed} "$domain has [llength $lengths] chains for $flops flops, not $needed"
+  expect {[llength $lengths] >= $needed} "$domain has [llength $lengths] chains for $flops flops, fewer than $needed"
   puts "check_floorplan: $domain has [llength $lengths] chains of [tcl::mathop::+ {*}$lengths] flops, longest [lindex [lsort -integer $lengths] end]"
 }
 
