@@ -8,7 +8,7 @@ life as a set of messages between units, and ``murphi/pick_pipeline.m``
 steps the candidate-to-pick pipeline one ``clk_sch`` cycle at a time with
 all of its tables. Both are kept at the smallest size at which requests
 collide. The pick pipeline model also carries the load enables of the
-candidate slots, their spares and the headroom counters.
+candidate slots, the spares of the masters and the headroom counters.
 
 Running the models
 ------------------
@@ -147,10 +147,10 @@ next state as another choice.
      - the best entry of the slot in C1 of cycle t less the entry picked in
        cycle t-1, only when the dirty flag is set or the slot was picked in
        cycle t-1
-   * - C2 spare per master and subset (valid, index, length)
-     - the same entries less the slot's offer in cycle t, when the candidate
-       loads at the end of cycle t or cycle t-1. The offer is the spare if
-       the slot was picked in cycle t-1, and the candidate otherwise.
+   * - C3 spare per master (valid, position)
+     - the best entry of the slot that the master offers in cycle t, less
+       the offered entry and the entry picked in cycle t-1, whenever the
+       master holds a valid candidate or spare in cycle t
    * - Last pick and picked slot
      - the pick of cycle t. They are the pick register (``pick_valid``,
        ``pick_index``) and the picked slot (``pick_slot``).
@@ -166,39 +166,42 @@ next state as another choice.
 
 The pick in cycle t therefore sees candidates taken from the tags of cycle
 t-2. The entry picked in cycle t-1 can still be the candidate of its slot,
-so that slot (``pick_slot``) offers its spare instead. The spare was chosen
-in cycle t-1 without the entry that the slot offered then, which is the
-picked one, and without the entry picked in cycle t-2, so it is the next
-entry of the slot. The entry picked in cycle t-2 was dropped when C2
-loaded, as the RTL drops it with ``pick_slot`` and ``pick_position``. An
-index freed at the end of a cycle can be allocated in the next cycle,
+so that slot (``pick_slot``) offers its master's spare instead. A master
+offers from one slot, and the spare was chosen in cycle t-1 in the slot
+that the master offered then, which is the picked slot. It left out the
+entry offered then, which is the picked one, and the entry picked in
+cycle t-2, so it is the next entry of the slot. The spare register holds
+the position only. The subset is that of the picked slot, and the length
+is read from the entry in cycle t, as the RTL reads
+``cand_spare_last_burst``. The entry picked in cycle t-2 was dropped when
+C2 loaded, as the RTL drops it with ``pick_slot`` and ``pick_position``.
+An index freed at the end of a cycle can be allocated in the next cycle,
 because the free list has no bypass.
 
-The model's C1 stands for the class registers and its C2 for the candidate
-and spare registers of the RTL. A class register loads only when the
-entry's readiness changes, which is the RTL's class compare, and the change
-sets the dirty flag of the subset for the next cycle. The RTL keeps one
-flag for each subset and quarter of the masters, and both of the model's
-masters lie in one quarter, so the model keeps one for each subset. The
-candidate loads on that flag or on the pick of its slot in the last cycle,
-and otherwise holds. As in the RTL, it stays the offered entry unless the
-spare's choice is ahead of it, and every field of the choice, the offered
-entry's length included, is read from the entry. The spare loads with the
-candidate and at the edge after each candidate load, because the slot's
-offer changes then. The lowest position of a slot wins, and with two
+The model's C1 stands for the class registers, its C2 for the candidate
+registers and its C3 for the spare registers of the RTL. A class register
+loads only when the entry's readiness changes, which is the RTL's class
+compare, and the change sets the dirty flag of the subset for the next
+cycle. The RTL keeps one flag for each subset and quarter of the masters,
+and both of the model's masters lie in one quarter, so the model keeps one
+for each subset. The candidate loads on that flag or on the pick of its
+slot in the last cycle, and otherwise holds. Every field of the choice is
+read from the entry. The lowest position of a slot wins, and with two
 positions every entry lies in one group of the rotating group priority, so
-the rotation terms of both enables have no counterpart. The headroom loads
-only on a slack report or a charge of its master. The second headroom
-counter below is written in every cycle, so comparing the two checks that
-enable.
+the rotation term of the slot enable has no counterpart.
 
-The model writes the spare at every edge. The spare's enable at the end of
-cycle t+1 is made of the load terms of cycles t and t+1, which are both
-known at the end of cycle t. The model checks there that a spare whose
-enable will be low already holds what it would load. This is the RTL's
-assertion made one edge early, and it keeps the enable out of the state.
-A spare that holds on its own enable, with a register for the load term
-of the last edge, gave 523,388 states and ran for 229 s.
+C3 ranks the master's slots by the arbiter's rule, with the spare in place
+of the slot picked in the last cycle, and chooses the spare in the slot
+that wins by the rule of C2. It does so whether or not the master is
+eligible. The spare loads at every edge at which its master holds a valid
+candidate in any slot or a valid spare, which is the RTL's
+``spare_load``. The spare is read only in the cycle after its master was
+picked, and a master with neither offers nothing, so it cannot be picked.
+The model checks at the edge of each pick that the picked master's spare
+loads, which is the RTL's assertion. The enable is a function of registers
+that the model holds anyway, so it adds no state. The headroom loads only
+on a slack report or a charge of its master. The second headroom counter
+below is written in every cycle, so comparing the two checks that enable.
 
 A pick in cycle t is in the pick register in cycle t+1, where its entry is
 no longer queued, and in the release register in cycle t+2. The release is
@@ -226,13 +229,17 @@ release is applied before the new entry is valid.
        kept from the lengths in the entry tags and written in every cycle,
        and the picked master's must be above zero.
      - error in the cycle, and an invariant that both counters agree
-   * - A candidate slot or spare that does not load holds the value that it
-       would have loaded, as the RTL asserts.
-     - error in the cycle, for the spare at the edge before
+   * - A candidate slot that does not load holds the value that it would
+       have loaded, as the RTL asserts.
+     - error in the cycle
+   * - The spare of the picked master loads at the edge of the pick, as the
+       RTL asserts.
+     - error in the cycle
    * - A master that is eligible and has a group that was ready in the two
-       cycles before offers a group, whatever subsets its groups lie in.
-       The arbiter must pick whenever a master offers and nothing holds it,
-       so the block picks in every such cycle. A flag for each entry records
+       cycles before offers a group in every cycle, the cycle after the
+       pick of its slot included, whatever subsets its groups lie in. The
+       arbiter must pick whenever a master offers and nothing holds it, so
+       the block picks in every such cycle. A flag for each entry records
        the two cycles for this check only, and adds no states.
      - invariant
    * - A release never reaches an entry with a wait count of zero, which
@@ -259,22 +266,22 @@ Results
    * - ``entry_life``
      - 538,296
      - 1,829,580
-     - 13 s, complete
+     - 14 s, complete
    * - ``pick_pipeline``
-     - 359,497
-     - 3,899,226
-     - 176 s, complete
+     - 265,213
+     - 2,770,182
+     - 88 s, complete
 
-The figures come from a ``make model`` run of the models with the
-candidate spares, on 4 threads while other jobs ran on the machine. They
+The figures come from a ``make model`` run of the models with one spare
+for each master, on 4 threads while other jobs ran on the machine. They
 are the last lines that the verifiers printed. Both searches completed with
-``No error found``, and the whole of ``make model``, the nine fault copies
-included, took 264 s. About 35 s of the pick pipeline run is the search.
-The rest is the verifier's final liveness pass, which runs on one thread
-and expands every state again until the queue is shown to drain from each,
-so the time depends on the load of the machine. Each fault copy stops with
-its message in less than one second, after 33 to 3,532 states for the
-pick pipeline model and 632 and 4,045 states for the entry life model.
+``No error found``, and the whole of ``make model``, the eleven fault
+copies included, took 166 s. About 20 s of the pick pipeline run is the
+search. The rest is the verifier's final liveness pass, which runs on one
+thread and expands every state again until the queue is shown to drain
+from each, so the time depends on the load of the machine. Each fault copy
+stops with its message within one second, after 49 to 8,535 states for the
+pick pipeline model and 440 and 2,431 states for the entry life model.
 These counts change from run to run with the order of the threads.
 
 What the models leave out
@@ -311,10 +318,12 @@ What the models leave out
   has four subsets of up to 32. Two groups of one master can share a slot,
   so the choice inside a slot, the spare and a master whose groups all lie
   in one subset are exercised. Positions in different groups of eight are
-  not reached, so the rotating group priority and the rotation terms of
-  the candidate and spare enables are left out.
+  not reached, so the rotating group priority and the rotation term of
+  the slot enable are left out.
 * Each master offers from its lowest-numbered slot that offers, in place
-  of the rotating slot priority. A free choice of the slot as well gave
+  of the rotating slot priority, and C3 ranks the slots by the same rule.
+  A spare chosen with a rotation other than the arbiter's is therefore not
+  modelled. With a spare in each slot, a free choice of the slot gave
   456,261 states and ran for 236 s, too close to the time limit. Classes
   (aged, row hit), the age tick and the row-hit bit are left out.
 * The weighted round robin is left out, and with it the rule that a master
@@ -327,8 +336,8 @@ What the models leave out
 * Stages S0 to S3, the header cache, configuration packets and the burst
   columns of the issue stage are left out. A two-burst group holds the
   arbiter for one cycle in place of the sequencer's real handshake. Master
-  1 is therefore never picked in two cycles in a row, and its spares are
-  loaded and checked but never offered.
+  1 is therefore never picked in two cycles in a row, and its spare is
+  loaded but never offered.
 * Bank-state updates are left out with bank readiness. The specification
   allows picks to a bank that has just become busy, so the update window
   holds no ordering rule for the model to check.
@@ -357,18 +366,25 @@ Decisions that the specification must state
   allocation does not bypass an index freed in the same cycle.
 * A picked entry is kept from being offered again for exactly the two
   cycles of the candidate stages. In the cycle after the pick its slot
-  offers the spare, which left out the picked entry, and at the end of
-  that cycle C2 drops the pick from the candidate and the spare. Without
-  that drop an entry is picked twice.
-* The slot picked at the last edge must offer its spare, not be skipped.
-  With the skip, a master whose remaining groups share that slot offers
-  nothing for a cycle, and a single master then gets one command every
-  second cycle (see the eighth counterexample).
+  offers the master's spare, which left out the picked entry, and at the
+  end of that cycle C2 drops the pick from the slot's entries, for the
+  candidate and for C3. Without that drop an entry is picked twice.
+* The slot picked at the last edge must offer the master's spare, not be
+  skipped. With the skip, a master whose remaining groups share that slot
+  offers nothing for a cycle, and a single master then gets one command
+  every second cycle (see the eighth counterexample).
 * A candidate slot must load at the edge after its pick, so that the drop
   takes effect. The dirty flag covers the pick one edge too late, because
-  the class registers lose the picked entry only at that edge. The spare
-  must load at the same edges and also at the edge after each candidate
-  load, because the slot's offer changes then.
+  the class registers lose the picked entry only at that edge.
+* One spare for each master is enough, because only the slot that a
+  master offers can be picked. C3 must choose it in that slot, ranked
+  with the spare in place of the slot picked at the last edge (see the
+  ninth counterexample), and it must leave out the entry that this slot
+  offers (see the tenth). The spare must load at every edge at which its
+  master is picked (see the eleventh). Loading it whenever the master
+  holds a valid candidate or spare covers every pick. Its length can be
+  read in the cycle of use, because the entry stays queued until then and
+  its length changes only at allocation.
 * A group reaches its slot two edges after it is ready in the queue, one
   edge for its class register and one for the slot. From then on, while
   its master is eligible, the master offers a group in every cycle until
@@ -413,11 +429,11 @@ case for the top-level testbench.
        must carry the tag and user field of its own request.
    * - Spare for the last cycle only, with no drop (``SKIP_ONE_CYCLE``)
      - A read of master 0 is queued and reaches C2. It is picked, and the
-       output FIFO stalls the next cycle, in which the slot offers its
-       empty spare. The slot loads at the end of that cycle without the
-       drop, so the candidate keeps the read and the spare takes it too.
-       The slot offers the read again, and it is picked a second time two
-       cycles after the first pick.
+       output FIFO stalls the next cycle, in which the master offers
+       another slot. The picked slot loads at the end of that cycle without
+       the drop, so the candidate keeps the read. The slot offers the read
+       again, and it is picked a second time two cycles after the first
+       pick.
      - Send single requests of one master with a budget of 1 and a slack
        report in every second cycle. Each request must produce its group
        exactly once.
@@ -468,16 +484,32 @@ case for the top-level testbench.
        high and every other master idle, release them with a slack report.
        B's command must follow A's in the next cycle. This is a part of
        ``test=single``, for every master.
-   * - Spare loads only with its candidate (``SPARE_LOADS_WITH_SLOT``)
-     - A read of master 0 reaches C2 at an edge at which the slot loads on
-       its dirty flag. The spare loads at the same edge and also takes the
-       read, because the slot offered nothing in that cycle. In the next
-       cycle the slot offers the read, so the spare must load again and
-       drop it, but its enable is low. The model stops with the missed
-       update at the start of that cycle. With that check taken out, the
-       read is picked, and the spare offers it again in the next cycle.
+   * - Spare ranked with the picked slot's candidate
+       (``SPARE_RANKS_HELD_SLOT``)
+     - Master 0 has read A alone in subset 0, and reads B and C in subset
+       1. A is picked and its slot has no spare, so in the next cycle the
+       master offers B. C3 ranks the slots with A still in slot 0 and
+       chooses the spare there, where it finds nothing. B is picked, and in
+       the next cycle master 0 offers nothing although C has been ready for
+       two cycles.
+     - Give one master a read alone in one subset and two reads in
+       another, and hold it with a slack report of 0 until all three are
+       queued. With ``cmd_ready`` high and every other master idle, release
+       them with a slack report. The three commands must follow in
+       consecutive cycles, whatever the slot rotation.
+   * - Spare leaves out the offer of another slot
+       (``SPARE_KEEPS_OFFER_OF_NEXT_SLOT``)
+     - A read of master 0 is the offer of slot 0, and slot 1 offers nothing.
+       The spare leaves out slot 1's offer in place of the read, so it is
+       the read itself. The read is picked, the master offers the spare in
+       the next cycle, and the read is picked again.
      - Send one read of an idle master with headroom for more than one
-       burst. The spare's missed-update assertion must not fire, and the
-       read must produce its group exactly once. ``make enable-check`` runs
-       every bench run with that assertion, and ``make test-enable-check``
-       sees it fire on ``tests/cases/enable_spare_after_load.patch``.
+       burst. It must produce its group exactly once.
+   * - Spare loads with the slots' enables (``SPARE_LOADS_WITH_SLOTS``)
+     - A read of master 0 reaches its slot at an edge at which the dirty
+       flag is set. At the next edge no flag is set and the master was not
+       picked before, so the spare does not load, and the read is picked at
+       that edge. The model stops with the missed load at the pick.
+     - The same case as for ``SPARE_KEEPS_OFFER_OF_NEXT_SLOT``. The spare's
+       assertion (missed the edge of its pick) must not fire. ``make
+       enable-check`` runs every bench run with that assertion on.

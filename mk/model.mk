@@ -15,7 +15,9 @@ MODEL_FAULTS_pick_pipeline := \
   CHECK_STATED_FLOOR:headroom_below_zero_by_less_than_the_longest_group \
   SLOT_IGNORES_PICK:candidate_slot_missed_an_update \
   NO_SPARE:eligible_master_with_a_group_ready_for_two_cycles_offers \
-  SPARE_LOADS_WITH_SLOT:candidate_spare_missed_an_update
+  SPARE_RANKS_HELD_SLOT:eligible_master_with_a_group_ready_for_two_cycles_offers \
+  SPARE_KEEPS_OFFER_OF_NEXT_SLOT:entry_picked_twice \
+  SPARE_LOADS_WITH_SLOTS:spare_missed_the_edge_of_its_pick
 
 MODELS := entry_life pick_pipeline
 

@@ -15,13 +15,17 @@ const
   CHECK_STATED_FLOOR : false;
   SLOT_IGNORES_PICK : false;
   NO_SPARE : false;
-  SPARE_LOADS_WITH_SLOT : false;
+  SPARE_RANKS_HELD_SLOT : false;
+  SPARE_KEEPS_OFFER_OF_NEXT_SLOT : false;
+  SPARE_LOADS_WITH_SLOTS : false;
 
 type
   Master : 0..MASTERS-1;
   Index : 0..ENTRIES-1;
   Subset : 0..SUBSETS-1;
   Position : 0..ENTRIES/SUBSETS-1;
+  -- SUBSETS is no slot
+  SlotChoice : 0..SUBSETS;
   Count : 0..ENTRIES;
   Length : 1..MAX_LENGTH;
   Headroom : -MAX_LENGTH..BUDGET;
@@ -54,6 +58,12 @@ type
     length : Length;
   end;
 
+  -- The spare's last burst is read from the entry in the cycle of use
+  Spare : record
+    valid : boolean;
+    position : Position;
+  end;
+
   Recent : record
     valid : boolean;
     index : Index;
@@ -73,7 +83,7 @@ var
   pointer : array [Master] of Subset;
   class_ready : array [Index] of boolean;
   candidate : array [Master] of array [Subset] of Candidate;
-  spare : array [Master] of array [Subset] of Candidate;
+  spare : array [Master] of Spare;
   dirty : array [Subset] of boolean;
   -- Ready in the two cycles before, for the throughput check only
   settled : array [Index] of boolean;
@@ -119,23 +129,43 @@ begin
 end;
 
 -- A slot picked at the last edge still holds that entry as its candidate,
--- so it offers its spare.
+-- so the master's spare is offered in its place. A faulty spare can name a
+-- free entry, whose length is left undefined for the pick check to report.
 function SlotOffer(m : Master; s : Subset) : Candidate;
-begin
-  if PickedSlot(m, s) then
-    return spare[m][s];
-  end;
-  return candidate[m][s];
-end;
-
-function Offered(m : Master; s : Subset) : boolean;
 var held : Candidate;
 begin
-  if headroom[m] <= 0 | (NO_SPARE & PickedSlot(m, s)) then
-    return false;
+  if !PickedSlot(m, s) then
+    return candidate[m][s];
   end;
-  held := SlotOffer(m, s);
-  return held.valid;
+  undefine held;
+  held.valid := spare[m].valid & !NO_SPARE;
+  if held.valid then
+    held.index := spare[m].position * SUBSETS + s;
+    if entry[held.index].phase != FREE then
+      held.length := entry[held.index].length;
+    end;
+  end;
+  return held;
+end;
+
+-- Slot that the master offers
+-- The lowest-numbered slot with a valid offer wins, whether or not the
+-- master is eligible.
+function OfferSlot(m : Master) : SlotChoice;
+var held : Candidate;
+begin
+  for s : Subset do
+    held := SlotOffer(m, s);
+    if held.valid then
+      return s;
+    end;
+  end;
+  return SUBSETS;
+end;
+
+function Offered(m : Master) : boolean;
+begin
+  return headroom[m] > 0 & OfferSlot(m) != SUBSETS;
 end;
 
 -- An entry of the slot in the class registers, less the entry picked at
@@ -146,17 +176,16 @@ begin
        & !(!SKIP_ONE_CYCLE & PickedSlot(m, s) & picked1.index = i);
 end;
 
--- Spare of the slot
+-- Candidate of the slot
 -- The lowest position wins. With at most eight positions in a subset
 -- every entry lies in one group, so the rotation never moves the choice.
-function Choose(m : Master; s : Subset; leave : Candidate) : Candidate;
+function Choose(m : Master; s : Subset) : Candidate;
 var best : Candidate;
 begin
   undefine best;
   best.valid := false;
   for p : Position do
-    if !best.valid & Mine(m, s, p * SUBSETS + s)
-       & !(leave.valid & leave.index = p * SUBSETS + s) then
+    if !best.valid & Mine(m, s, p * SUBSETS + s) then
       best.valid := true;
       best.index := p * SUBSETS + s;
       best.length := entry[p * SUBSETS + s].length;
@@ -165,24 +194,58 @@ begin
   return best;
 end;
 
--- Candidate of the slot
--- As in the RTL, the offered entry stays the candidate unless the spare is
--- ahead of it, and its length is read from the entry.
-function Best(m : Master; s : Subset; offer : Candidate; rest : Candidate) : Candidate;
-var best : Candidate;
+-- Spare of the master
+-- C3 ranks the slots as the arbiter does and takes the best entry of the
+-- offered slot other than the offered one and the one picked at the last
+-- edge, by the rule of C2.
+function ChooseSpare(m : Master) : Spare;
+var best : Spare;
+    slot : SlotChoice;
+    source : Subset;
+    leave : Candidate;
 begin
-  if offer.valid & Mine(m, s, offer.index) & !(rest.valid & rest.index < offer.index) then
-    best := offer;
-    best.length := entry[offer.index].length;
+  undefine best;
+  best.valid := false;
+  slot := OfferSlot(m);
+  if SPARE_RANKS_HELD_SLOT then
+    slot := SUBSETS;
+    for s : Subset do
+      if slot = SUBSETS & candidate[m][s].valid then
+        slot := s;
+      end;
+    end;
+  end;
+  if slot = SUBSETS then
     return best;
   end;
-  return rest;
+  source := slot;
+  if SPARE_KEEPS_OFFER_OF_NEXT_SLOT then
+    source := (slot + 1) % SUBSETS;
+  end;
+  leave := SlotOffer(m, source);
+  for p : Position do
+    if !best.valid & Mine(m, slot, p * SUBSETS + slot)
+       & !(leave.valid & leave.index / SUBSETS = p) then
+      best.valid := true;
+      best.position := p;
+    end;
+  end;
+  return best;
 end;
 
 -- Slot enable without the rotation term
 function SlotLoad(m : Master; s : Subset) : boolean;
 begin
   return dirty[s] | PickedSlot(m, s);
+end;
+
+-- Spare enable, high while the master has a candidate or a spare
+function SpareLoad(m : Master) : boolean;
+begin
+  if SPARE_LOADS_WITH_SLOTS then
+    return exists s : Subset do SlotLoad(m, s) end;
+  end;
+  return spare[m].valid | exists s : Subset do candidate[m][s].valid end;
 end;
 
 function Reported(report : Report; m : Master) : Slack;
@@ -222,6 +285,12 @@ begin
   c.valid := false;
 end;
 
+procedure ClearSpare(var c : Spare);
+begin
+  undefine c;
+  c.valid := false;
+end;
+
 procedure ClearRecent(var r : Recent);
 begin
   undefine r;
@@ -255,9 +324,9 @@ begin
     pointer[m] := 0;
     headroom[m] := BUDGET;
     ledger[m] := BUDGET;
+    ClearSpare(spare[m]);
     for s : Subset do
       ClearCandidate(candidate[m][s]);
-      ClearCandidate(spare[m][s]);
       pick_slot[m][s] := false;
     end;
   end;
@@ -293,10 +362,11 @@ ruleset request : Request; report : Report; choice : Choice do
       owner : Master;
       charge : 0..MAX_LENGTH;
       pick_length : Length;
+      pick_subset : Subset;
       stall : boolean;
       offered : Candidate;
       next : Candidate;
-      loaded : array [Master] of array [Subset] of boolean;
+      next_spare : array [Master] of Spare;
       changed : array [Subset] of boolean;
   begin
     stall := choice = MASTERS + 1;
@@ -305,19 +375,14 @@ ruleset request : Request; report : Report; choice : Choice do
     ClearRecent(pick);
     if choice > 0 & !stall then
       pick_master := choice - 1;
-      found := false;
-      for s : Subset do
-        if !found & Offered(pick_master, s) then
-          found := true;
-          offered := SlotOffer(pick_master, s);
-          pick.valid := true;
-          pick.index := offered.index;
-          pick_length := offered.length;
-        end;
-      end;
+      pick_subset := OfferSlot(pick_master);
+      offered := SlotOffer(pick_master, pick_subset);
+      pick.valid := true;
+      pick.index := offered.index;
       if entry[pick.index].phase != QUEUED then
         error "entry picked twice";
       end;
+      pick_length := offered.length;
       if entry[pick.index].master != pick_master
          | entry[pick.index].length != pick_length then
         error "candidate does not match its entry";
@@ -336,24 +401,31 @@ ruleset request : Request; report : Report; choice : Choice do
       end;
     end;
 
-    -- register the candidate slots and spares
+    -- register the spares
+    -- C3 reads the candidate slots and spares of cycle t, so every spare is
+    -- chosen before a slot loads. The spare of a master that was picked at
+    -- this edge is offered in the next cycle, so it must load now, as the
+    -- RTL asserts.
+    for m : Master do
+      next_spare[m] := ChooseSpare(m);
+    end;
+    if pick.valid & !SpareLoad(pick_master) then
+      error "spare missed the edge of its pick";
+    end;
+    for m : Master do
+      if SpareLoad(m) then
+        spare[m] := next_spare[m];
+      end;
+    end;
+
+    -- register the candidate slots
     -- Each slot reads the class registers of cycle t. The RTL's rotation
-    -- terms have no counterpart, because the choice never depends on the
+    -- term has no counterpart, because the choice never depends on the
     -- rotation here. A slot that holds must hold what it would have loaded,
-    -- as the RTL asserts. The spare is written at every edge, and its enable
-    -- is checked one edge ahead below.
+    -- as the RTL asserts.
     for m : Master do
       for s : Subset do
-        -- load the spare ahead of the candidate that it may leave out
-        offered := SlotOffer(m, s);
-        next := Choose(m, s, offered);
-        loaded[m][s] := SlotLoad(m, s);
-        if loaded[m][s] | !SPARE_LOADS_WITH_SLOT then
-          spare[m][s] := next;
-        end;
-
-        -- load the candidate
-        next := Best(m, s, offered, next);
+        next := Choose(m, s);
         if dirty[s] | (PickedSlot(m, s) & !SLOT_IGNORES_PICK) then
           candidate[m][s] := next;
         elsif !Same(next, candidate[m][s]) then
@@ -516,28 +588,14 @@ ruleset request : Request; report : Report; choice : Choice do
     picked1 := pick;
     for m : Master do
       for s : Subset do
-        pick_slot[m][s] := pick.valid & pick_master = m & SubsetOf(pick.index) = s;
-      end;
-    end;
-
-    -- check the spare enable of the next edge
-    -- The spare loads at a candidate load and at the edge after one. Both
-    -- terms of the next edge are known now, so a spare that will not load
-    -- must already hold what it would load. This is the RTL's assertion,
-    -- made one edge early so that the enable adds no state.
-    for m : Master do
-      for s : Subset do
-        if !SlotLoad(m, s) & (!loaded[m][s] | SPARE_LOADS_WITH_SLOT)
-           & !Same(Choose(m, s, SlotOffer(m, s)), spare[m][s]) then
-          error "candidate spare missed an update";
-        end;
+        pick_slot[m][s] := pick.valid & pick_master = m & pick_subset = s;
       end;
     end;
 
     -- register the offers for the next cycle
     any_offer := false;
     for m : Master do
-      offer[m] := exists s : Subset do Offered(m, s) end;
+      offer[m] := Offered(m);
       any_offer := any_offer | offer[m];
     end;
   end;
@@ -559,7 +617,7 @@ invariant "eligible master with a group ready for two cycles offers"
   forall m : Master do
       (headroom[m] > 0
        & exists i : Index do settled[i] & Ready(i) & entry[i].master = m end)
-      -> exists s : Subset do Offered(m, s) end
+      -> Offered(m)
     end;
 
 invariant "headroom below zero by less than the longest group"
