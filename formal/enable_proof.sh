@@ -124,25 +124,68 @@ equivalence() {
     fi
 }
 
-# Run the candidate slot proof on a reduced queue
+# Copy the candidate unit and its ungated copy for the slot or spare proof
+candidate_copy() {
+    folder=$1
+    prepare "$folder" dsch_candidate
+    ungate_slots "$work/$folder/gate.v" "$work/$folder/gold.v"
+    sed 's/^module dsch_candidate /module dsch_candidate_ungated /' "$work/$folder/gold.v" > "$work/$folder/ungated.v"
+    cp "$work/$folder/gate.v" "$work/$folder/current.v"
+    cp "$root/formal/candidate_slots.sv" "$work/$folder/"
+}
+
+# Run one SBY task and print its summary and status
+sby_task() {
+    folder=$1
+    task=$2
+    label=$3
+    (cd "$folder" && sby -f candidate_slots.sby "$task" > sby.log 2>&1)
+    result=$(awk '{ print $1 }' "$folder/candidate_slots_$task/status" 2>/dev/null)
+    grep -E 'summary: (engine|counterexample|  failed)' "$folder/sby.log" | sed "s/^.*summary: /enable-proof: $label:   /"
+    echo "${result:-none}" > "$folder/result"
+}
+
+# Prove the gated unit against its ungated copy by k-induction
 slots() {
-    prepare slots dsch_candidate
-    ungate_slots "$work/slots/gate.v" "$work/slots/gold.v"
-    sed 's/^module dsch_candidate /module dsch_candidate_ungated /' "$work/slots/gold.v" > "$work/slots/ungated.v"
-    cp "$work/slots/gate.v" "$work/slots/current.v"
-    cp "$root/formal/candidate_slots.sv" "$root/formal/candidate_slots.sby" "$work/slots/"
-    slot_depth=$(sed -n 's/.*-G QUEUE_DEPTH=\([0-9]*\).*/\1/p' "$root/formal/candidate_slots.sby")
-    echo "enable-proof: slots: cand_* and cand_spare_* of the ungated unit against $rtl by k-induction, QUEUE_DEPTH $slot_depth"
+    candidate_copy slots
+    sed "s/@QUEUE_DEPTH@/$depth/g" "$root/formal/candidate_slots.sby" > "$work/slots/candidate_slots.sby"
+    slot_depth=$(sed -n 's/^slots: .*-G QUEUE_DEPTH=\([0-9]*\).*/\1/p' "$work/slots/candidate_slots.sby")
+    echo "enable-proof: slots: cand_* and cand_spare_* of the ungated copy against $rtl by k-induction, QUEUE_DEPTH $slot_depth"
     start=$(date +%s)
-    (cd "$work/slots" && sby -f candidate_slots.sby > sby.log 2>&1)
-    seconds=$(($(date +%s) - start))
-    result=$(awk '{ print $1 }' "$work/slots/candidate_slots/status" 2>/dev/null)
-    grep -E 'summary: (engine|counterexample|  failed)' "$work/slots/sby.log" | sed 's/^.*summary: /enable-proof: slots:   /'
-    echo "enable-proof: slots: $result in $seconds s"
+    sby_task "$work/slots" slots slots
+    result=$(cat "$work/slots/result")
+    echo "enable-proof: slots: $result in $(($(date +%s) - start)) s"
     case $result in
         PASS*) ;;
         *) failed="$failed slots" ;;
     esac
+}
+
+# Prove each master's spare in the ungated copy against the reference
+# Two masters run at a time, each with a base case and an induction process.
+spare() {
+    candidate_copy spare
+    echo "enable-proof: spare: cand_spare_* of the ungated copy of $rtl against a reference of the spare's choice, QUEUE_DEPTH $depth"
+    start=$(date +%s)
+    master=0
+    while [ $master -lt 16 ]; do
+        for one in $master $((master + 1)); do
+            mkdir -p "$work/spare/master_$one"
+            cp "$work/spare/candidate_slots.sv" "$work/spare/ungated.v" "$work/spare/current.v" "$work/spare/master_$one/"
+            sed -e "s/@QUEUE_DEPTH@/$depth/g" -e "s/@MASTER@/$one/g" "$root/formal/candidate_slots.sby" \
+                > "$work/spare/master_$one/candidate_slots.sby"
+            sby_task "$work/spare/master_$one" spare "spare: master $one" > "$work/spare/master_$one/summary" &
+        done
+        wait
+        for one in $master $((master + 1)); do
+            grep -q '^PASS' "$work/spare/master_$one/result" || cat "$work/spare/master_$one/summary"
+            echo "enable-proof: spare: master $one $(cat "$work/spare/master_$one/result")"
+        done
+        master=$((master + 2))
+    done
+    proven=$(cat "$work"/spare/master_*/result | grep -c '^PASS')
+    echo "enable-proof: spare: $proven of 16 masters proven in $(($(date +%s) - start)) s"
+    [ "$proven" = 16 ] || failed="$failed spare"
 }
 
 for unit in "$@"; do
@@ -176,7 +219,7 @@ for unit in "$@"; do
             equivalence class dsch_candidate dsch_candidate.class_aged dsch_candidate.class_hit dsch_candidate.class_other
             ;;
         choice)
-            # The candidate's next value with every load forced high, against release 1.2
+            # The slots' next value with every load forced high, against release 1.2
             slots_ungated=1
             config_name=dsch_candidate_choice
             equivalence choice dsch_candidate "dsch_candidate.cand_*"
@@ -186,6 +229,9 @@ for unit in "$@"; do
         slots)
             slots
             ;;
+        spare)
+            spare
+            ;;
         *)
             fail "unknown unit $unit"
             ;;
@@ -193,4 +239,4 @@ for unit in "$@"; do
 done
 
 [ -z "$failed" ] || fail "not proven in$failed"
-echo "enable-proof: PASS, $* proven (queue, victim, class and choice against release $release, headroom and slots against their ungated copies), QUEUE_DEPTH $depth"
+echo "enable-proof: PASS, $* proven (queue, victim, class and choice against release $release, headroom and slots against their ungated copies, spare against its reference), QUEUE_DEPTH $depth"

@@ -4,11 +4,14 @@
 # tb/dsch_rates.sv, which leaves the locked bench unchanged and counts how
 # often each group of gated registers loads. Every run of design.json must
 # end in BENCH PASS with no assertion message, and each run's RATE lines are
-# printed. The RTL asserts, for each gated group, that whenever its enable is
-# low the value that the ungated register would have loaded equals the held
-# one ("missed an update").
+# printed. The RTL asserts, for each gated group of the candidate slots, queue
+# flags, headroom and victim bits, that whenever its enable is low the value
+# that the ungated register would have loaded equals the held one ("missed an
+# update"), and for each master's spare, that it loaded at every edge at which
+# its master was picked ("missed the edge of its pick").
 
 ENABLE_WORK ?= build/h_enable
+ENABLE_MISS = missed an update\|missed the edge of its pick
 ENABLE_RTL ?= $(BENCH_RTL)
 ENABLE_JOBS = 4
 ENABLE_DEPTH = $(shell sed -n 's/^ *parameter QUEUE_DEPTH = \([0-9]*\),.*/\1/p' rtl/dsch.v)
@@ -32,11 +35,11 @@ enable-check:
 	for run in $$(cat $(ENABLE_WORK)/runs); do \
 		log=$(ENABLE_WORK)/$$run.log; \
 		verdict=$$(grep -v '^- \|^RATE' $$log | tail -1); \
-		misses=$$(grep -c 'missed an update' $$log); \
+		misses=$$(grep -c '$(ENABLE_MISS)' $$log); \
 		errors=$$(grep -c '%Error\|Assertion failed' $$log); \
 		printf 'enable-check: %-13s exit %s, %s, %s missed updates, %s errors\n' $$run "$$(cat $(ENABLE_WORK)/$$run.rc)" "$$verdict" $$misses $$errors; \
 		grep '^RATE' $$log | sed 's/^/enable-check:   /'; \
-		grep -m3 'missed an update' $$log | sed 's/^/enable-check:   /'; \
+		grep -m3 '$(ENABLE_MISS)' $$log | sed 's/^/enable-check:   /'; \
 		if [ "$$(cat $(ENABLE_WORK)/$$run.rc)" != 0 ] || [ "$$verdict" != "BENCH PASS" ] || [ $$misses != 0 ] || [ $$errors != 0 ] \
 			|| [ $$(grep -c '^RATE' $$log) != 6 ]; then failed="$$failed $$run"; fi; \
 	done; \
@@ -45,12 +48,13 @@ enable-check:
 
 # Apply each patch to a copy of the RTL, and expect the check to fail with a
 # missed update. Two of them were surviving mutants of sign-off's mutant check,
-# and the last one drops the spare's load at the edge after a candidate load.
+# and the last one leaves subset 3 out of the spare's load enable, so a spare
+# misses the edge of its master's pick.
 ENABLE_FAULTS = tests/cases/enable_missed_rotation.patch tests/cases/enable_rotation_late.patch \
 	tests/cases/enable_rotation_low_groups.patch tests/cases/enable_wrong_quarter.patch \
 	tests/cases/enable_two_groups_missed.patch tests/cases/enable_picked_still_queued.patch \
-	tests/cases/enable_spare_after_load.patch
-ENABLE_COPY = build/h_enable_fault
+	tests/cases/enable_spare_three_slots.patch
+ENABLE_COPY ?= build/h_enable_fault
 
 test-enable-check:
 	@failed=""; \
@@ -64,10 +68,10 @@ test-enable-check:
 			ENABLE_WORK=$$copy/work > $$copy/make.log 2>&1; then \
 			echo "test-enable-check: $$name passed the check"; failed="$$failed $$name"; continue; \
 		fi; \
-		if ! grep -q 'missed an update' $$copy/work/*.log 2>/dev/null; then \
+		if ! grep -q '$(ENABLE_MISS)' $$copy/work/*.log 2>/dev/null; then \
 			tail -5 $$copy/make.log; echo "test-enable-check: $$name stopped for another reason"; failed="$$failed $$name"; continue; \
 		fi; \
-		grep -h -m1 'missed an update' $$copy/work/*.log | head -1; \
+		grep -h -m1 '$(ENABLE_MISS)' $$copy/work/*.log | head -1; \
 	done; \
 	if [ -n "$$failed" ]; then echo "test-enable-check: FAIL, not refused:$$failed"; exit 1; fi; \
 	echo "test-enable-check: PASS, the check refused each of the $(words $(ENABLE_FAULTS)) copies"

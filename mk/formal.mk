@@ -1,22 +1,26 @@
 # Register enable proof
 
-PROOF_WORK = build/formal
+PROOF_WORK ?= build/formal
 PROOF_RELEASE = 145a77b
-PROOF_UNITS = queue victim headroom class choice slots
+PROOF_UNITS = queue victim headroom class choice slots spare
 
 .PHONY: enable-proof test-enable-proof
 
 # Prove every gated register
-# The queue flags, victim bits, class registers and the candidate's choice are
-# proven against release 1.2; the headroom and the candidate and spare slots
-# against their own units with the load enables forced high.
+# Against release 1.2: the queue flags, the victim bits, and the candidate's
+# class registers and slots (C2) with every load forced high. Against their own
+# ungated copies: the headroom, and the candidate's slots and spares (k-induction
+# at 36 entries with the entries of masters 0 and 5). Against a reference of the
+# spare's choice: each master's spare (C3) and the spare's last burst, at the
+# queue depth of rtl/dsch.v from any state.
 enable-proof:
 	@formal/enable_proof.sh $(PROOF_RELEASE) rtl $(PROOF_WORK)/enable $(PROOF_UNITS)
+	@echo "enable-proof: not proven here: the slot gating with other masters or groups 2 and 3, that the candidate's rotation equals the arbiter's, and the arbiter's use of the spare"
 
 # Drop the bank-state update from the queue flags' enable in a copy
 # Only the row_hit proofs may fail, and each with a counterexample.
 PROOF_FAULT = tests/cases/enable_proof_lost_refresh.patch
-PROOF_COPY = $(PROOF_WORK)/fault
+PROOF_COPY ?= $(PROOF_WORK)/fault
 
 test-enable-proof:
 	rm -rf $(PROOF_COPY)
@@ -66,26 +70,34 @@ test-enable-proof-survivors:
 	if [ -n "$$failed" ]; then echo "test-enable-proof: FAIL, not refused:$$failed"; exit 1; fi; \
 	echo "test-enable-proof: PASS, both survivors refused at row_hit"
 
-# Two survivors of sign-off's mutant check in the candidate's choice must fail
-# the choice unit's proof
-CHOICE_SURVIVORS = tests/cases/choice_offer_peers.patch tests/cases/choice_group_grant.patch
+# Two faults of the candidate's choice that the bench's twelve runs pass must
+# fail a proof: one in the slot choice (C2), refused by the unit choice against
+# release 1.2, and one in the spare's choice (C3), refused by the unit spare
+# against its reference. Each patch is named with the unit that must refuse it.
+CHOICE_FAULTS = tests/cases/choice_slot_group.patch:choice tests/cases/choice_spare_offer.patch:spare
 
 test-enable-proof: test-enable-proof-choice
 .PHONY: test-enable-proof-choice
 test-enable-proof-choice:
 	@failed=""; \
-	for fault in $(CHOICE_SURVIVORS); do \
+	for case in $(CHOICE_FAULTS); do \
+		fault=$${case%:*}; unit=$${case##*:}; \
 		name=$$(basename $$fault .patch); \
 		copy=$(PROOF_WORK)/$$name; \
 		rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/rtl; \
 		if ! patch -s -d $$copy -p1 < $$fault; then failed="$$failed $$name(patch)"; continue; fi; \
-		if formal/enable_proof.sh $(PROOF_RELEASE) $$copy/rtl $$copy/work choice > $$copy/proof.log 2>&1; then \
+		echo "test-enable-proof: $$name, unit $$unit"; \
+		if formal/enable_proof.sh $(PROOF_RELEASE) $$copy/rtl $$copy/work $$unit > $$copy/proof.log 2>&1; then \
 			echo "test-enable-proof: $$name passed the proof"; failed="$$failed $$name"; continue; \
 		fi; \
-		if ! grep -q '^enable-proof: choice: not proven: dsch_candidate\.cand_' $$copy/proof.log; then \
+		case $$unit in \
+			choice) refusal='^enable-proof: choice: not proven: dsch_candidate\.cand_' ;; \
+			spare) refusal='^enable-proof: spare: master [0-9]* FAIL' ;; \
+		esac; \
+		if ! grep -q "$$refusal" $$copy/proof.log; then \
 			tail -5 $$copy/proof.log; echo "test-enable-proof: $$name stopped for another reason"; failed="$$failed $$name"; continue; \
 		fi; \
-		echo "test-enable-proof: $$name refused: $$(grep -c '^enable-proof: choice: not proven' $$copy/proof.log) registers not proven, first $$(grep -m1 '^enable-proof: choice: not proven' $$copy/proof.log | cut -d' ' -f5)"; \
+		echo "test-enable-proof: $$name refused: $$(grep -c "$$refusal" $$copy/proof.log) $$([ $$unit = choice ] && echo registers || echo masters) not proven, first $$(grep -m1 "$$refusal" $$copy/proof.log | cut -d' ' -f3-5)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "test-enable-proof: FAIL, not refused:$$failed"; exit 1; fi; \
-	echo "test-enable-proof: PASS, both choice survivors refused"
+	echo "test-enable-proof: PASS, both choice faults refused"

@@ -18,7 +18,8 @@ module dsch_rates;
   wire clk = bench.dut.clk_sch;
   wire rst = bench.dut.u_candidate.rst;
 
-  wire [63:0]    slot_load, slot_dirty_now, slot_multi_now, spare_load;
+  wire [63:0]    slot_load, slot_dirty_now, slot_multi_now;
+  wire [15:0]    spare_load;
   wire [DEPTH-1:0] flag_load;
   wire [31:0]    victim_load;
 
@@ -29,8 +30,8 @@ module dsch_rates;
         assign slot_load[4*i+s]      = bench.dut.u_candidate.g_master[i].g_subset[s].slot_load;
         assign slot_dirty_now[4*i+s] = bench.dut.u_candidate.g_master[i].g_subset[s].dirty;
         assign slot_multi_now[4*i+s] = bench.dut.u_candidate.g_master[i].g_subset[s].rotation_moves;
-        assign spare_load[4*i+s]     = bench.dut.u_candidate.g_master[i].g_subset[s].spare_load;
       end
+      assign spare_load[i] = bench.dut.u_candidate.g_spare[i].spare_load;
     end
     for (i = 0; i < DEPTH; i = i + 1) begin : g_e
       assign flag_load[i] = bench.dut.u_queue.g_entry[i].flag_load;
@@ -79,7 +80,7 @@ module dsch_rates;
     $display("RATE cycles %0d", cycles);
     $display("RATE candidate_slot %.3f %% (dirty %.3f, picked %.3f, rotation %.3f; busiest slot %.3f %%; spare %.3f %%)",
              pct(slot_loads, 64), pct(slot_dirty, 64), pct(slot_pick, 64), pct(slot_multi, 64), pct(smax, 1),
-             pct(spare_loads, 64));
+             pct(spare_loads, 16));
     $display("RATE candidate_class %.3f %%", pct(class_loads, DEPTH));
     $display("RATE headroom %.3f %% (busiest master %.3f %%)", pct(headroom_loads, 16), pct(hmax, 1));
     $display("RATE queue_flags %.3f %%", pct(flag_loads, DEPTH));
