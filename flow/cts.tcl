@@ -654,8 +654,11 @@ trim_register_chains
 
 balance_clock_branches [lindex $clock_buffer_sizes 0]_ASAP7_75t_[vt_tag [lindex $vt_names 0]] $clock_balance_rounds
 
+# Legalize the tree and balance buffers
+# The default reach of 500 sites left three issue-stage flops unplaced in
+# run release-23, where the balance buffers had filled the rows around them.
 estimate_parasitics -placement
-detailed_placement
+detailed_placement -max_displacement {2000 200}
 estimate_parasitics -placement
 puts "cts: after the tree"
 report_worst_slack -max -digits 1
@@ -866,7 +869,7 @@ proc repair_hold_by_mode {} {
     $hold_repair_passes $hold_guard_rounds
   set_dont_use [get_lib_cells $hold_delay_cells]
   set_case_analysis 0 [get_ports scan_en]
-  detailed_placement
+  detailed_placement -max_displacement {2000 200}
   optimize_mirroring
   estimate_parasitics -placement
 }
