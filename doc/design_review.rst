@@ -468,3 +468,159 @@ in the RTL. The findings are on size, timing and the wording of the rules.
        (plan, section Scan and clock gating).
      - The scan stitch of the placement stage, the floorplan check and the
        scan shift simulation; run release-18 stopped on it before the fix.
+
+Review of the master spare
+--------------------------
+
+The spare of each of the 64 candidate slots made the block too large to
+route, so commit 46ae767 keeps one spare for each master. C2 is again one
+selection per slot without the entry picked at the last edge. A new step C3
+ranks each master's slots as the arbiter does and chooses the spare in the
+slot that the master offers. The spare's last burst is read from the entry
+in the cycle that uses it. One reviewer with no part in the change got the
+requirements, the plan, the interface specification and the change. The
+reviewer traced by hand one master picked at two, three and four
+consecutive edges from one slot and across slots, a pick of a spare whose
+entry is also the candidate of its slot, class changes in the cycle of a
+spare's pick, the spare's load enable, the cycle after a reset of
+``clk_sch``, the life of the entry that the last-burst read names,
+``pick_slot`` with no bit set, C3's ranking against the arbiter's, a master
+of weight zero and the rotation of groups. The reviewer then ran the block
+of the change and that of commit 67261f8 in lockstep in a scratch harness
+outside the project, on random port traffic with resets of both clocks in
+mid-traffic and the RTL assertions on. Every cycle the harness compared the
+ports, the pick registers, the 64 candidate slots and the spare of the
+master picked at the last edge with the old spare of the picked slot. It
+also compared C3's slot and offered position with the arbiter's grant and
+the two rotation counters. 128 runs of 200,000 cycles (64 each at
+``QUEUE_DEPTH`` 96 and 128) gave no mismatch and no assertion message over
+7.56 million picks. Among them were 300,597 picks of a spare, 8,000 at an
+edge at which the spare's class registers changed, 105,216 whose spare
+entry was also the candidate of its slot, 60,839 runs of four consecutive
+picks of one master and 99,912 longer runs, 332,188 picks of a master of
+weight zero and 7,703 resets of ``clk_sch``. The harness failed within
+7,831 cycles on each of four altered copies of C3 (ranking at the next
+rotation value, the last burst read from subset 0, no offer left out, the
+ranking without the spare in place of the picked slot). ``make bench`` passed its twelve runs
+(commands per cycle 1.0, ``hit_queue_cycles`` 6) and ``make xcheck``
+passed. Both commits were synthesized with the project's synthesis flow
+and timed with OpenSTA at SS with ideal clocks and no wires. The run of
+67261f8 reproduced the figures that ``runs/picks-1.rst`` gives for the
+kept variant (99,709 cells, 12,603.3 um2, 290.7 ps into ``headroom``). The change gives 90,017 cells,
+11,370.9 um2 and 9,856 flops on ``clk_sch``. No functional fault was found.
+The reviewer did not run a layout, ``make enable-check``, the proofs, the
+pick pipeline model, the scan shift simulation or a netlist simulation.
+
+The master spare supersedes rows F1, F3, F4 and F8 of the previous section.
+The unit no longer has 64 spare selections, ``slot_loaded`` or a spare
+rotation term. Its 896 spare flops become 128, so ``clk_sch`` keeps 9,856
+flops (19 chains of 540, within the 20 that the ports give), and the
+utilization at the floorplan falls from 64.47% to about 59.6% by the
+reviewer's estimate from synthesized area, still above the 52% of freeze.
+The spare's path is now the one of F10. The fault copy that F4 names was removed
+with the slot spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F9
+     - The spare's last burst is no longer a register. In the cycle after
+       a pick, ``pick_slot`` selects the picked master's spare position out
+       of 16, which reads the last burst of one of the queue's 96 entries
+       (384 flops). That length then passes the offer's select and the
+       14-bit charge into ``headroom`` and ``eligible``. In synthesis the worst path into
+       ``headroom`` now starts at ``pick_slot`` and runs through this read
+       and the adder (239.4 ps through the read, 237.2 ps worst), where
+       67261f8's ran through the grant (290.7 ps). ``eligible`` fell from
+       315.1 to 250.0 ps and ``pick_last_burst`` from 307.9 to 263.1 ps.
+       The plan's rules that the loop reads only the registers beside it
+       and that the charge settles before the grant no longer hold, and
+       the read reaches flops that are placed with the queue.
+     - high (timing)
+     - Commit 660dd5d registers the picked master (``pick_master``, 16
+       flops) and takes the subset from ``pick_index``, and the read
+       selects the subset first, so it starts at registers. Its synthesis
+       gave 234.1 ps into ``headroom``, with the path from
+       ``pick_index[1]`` through a chain of four buffers that synthesis
+       put on its 384 loads. The plan's section Candidate selection states
+       the read.
+     - Synthesis of 660dd5d; STA of run release-23.
+   * - F10
+     - The path into the spare registers lost 113.6 ps (350.7 to 237.1 ps)
+       and is now as tight as the loop. It starts at the candidate
+       registers and runs through C3's ranking, the select of the offered
+       position, its compare with 32 positions, the select of the offered
+       slot's class vectors and the spare's selection.
+     - medium (timing)
+     - None in the RTL before the layout shows it. Should it miss, compare
+       each slot's own offered position with the 32 positions beside the
+       ranking, so that the ranking only selects the result. The separate
+       decodes of ``runs/picks-1.rst`` gained 24 ps on the spare.
+     - The reviewer's synthesis; STA of the next layout run.
+   * - F11
+     - Nothing in the project checks the spare's content, C3's slot or the
+       last-burst read. The one new assertion checks that the spare loaded
+       at the edge of its master's pick, which holds by construction. A
+       copy of C3 that ranks at the next rotation value passed all twelve
+       bench runs. In the harness it chose another slot than the arbiter
+       in 2,354 of 20,000 cycles and changed 94 picks. Each of them still
+       took a valid entry of the picked master, but with the class bits of
+       an entry of another slot, so the interface's class order can break
+       unseen.
+     - medium
+     - ``tb/dsch_rates.sv`` checks in every cycle out of reset that C3's
+       slot of each master equals the arbiter's and that the two rotation
+       counters are equal. ``make enable-proof`` proves each master's spare
+       and the last-burst read against a reference written from the rule
+       (unit ``spare``).
+     - ``make enable-check``; ``make test-enable-check`` with
+       ``tests/cases/enable_spare_rank_turn.patch`` (the copy that ranks at
+       the next rotation value); ``make enable-proof``, unit ``spare``, and
+       ``make test-enable-proof`` with
+       ``tests/cases/choice_spare_offer.patch`` and two survivors of
+       sign-off's mutant check in C3.
+   * - F12
+     - The spare's load enable ORs in ``cand_spare_valid``, which is never
+       needed. A valid spare was chosen from the offered slot without the
+       offered entry, so that slot's candidate register is valid whenever
+       the spare is. With the term removed, 16 runs of 200,000 cycles gave
+       the same picks and no assertion message. Sign-off's mutant check
+       will report this removal as a survivor that no test can kill.
+     - low
+     - The term stays. Its removal is an equivalent mutant, and a
+       survivor of it in sign-off's mutant check is listed as such.
+     - The reviewer's lockstep harness.
+   * - F13
+     - C3 must rank with the arbiter's rotation value, but the two
+       ``rotation`` counters are separate and equal only because one reset
+       clears both. After a scan shift without the resets they can differ
+       for good. C3 then chooses the spare in another slot than the one
+       that the arbiter picked, and the next offer names an entry by one
+       slot's position and another slot's subset. In 67261f8 unequal
+       counters changed only the order.
+     - low
+     - The rule of E3 that both resets follow every scan shift stays,
+       with this as a second reason in the integration notes. The counters
+       are compared in every cycle by the check of F11.
+     - Integration notes; ``make enable-check``.
+   * - F14
+     - At the commit, the load-rate wrapper ``tb/dsch_rates.sv`` still
+       names the slot spares' enables, so Verilator stops on
+       ``g_subset[s].spare_load`` and ``make enable-check`` cannot build.
+       ``tests/cases/enable_spare_after_load.patch`` no longer applies (1
+       of 1 hunk failed), so ``make test-enable-check`` fails, and the
+       slot proof's harness still connects 64 spare slots. The plan
+       (sections Candidate selection, Select and charge, Register enables
+       and Scan chains) still describes 64 spares.
+     - low
+     - Commit 8fc9b40 updates the wrapper, the proofs and the fault
+       copies (``tests/cases/enable_spare_three_slots.patch`` drops a
+       slot from the spare's load), and the plan follows.
+     - ``make enable-check``, ``make test-enable-check``, ``make
+       enable-proof``, ``make test-enable-proof``.

@@ -191,6 +191,9 @@ Apply both resets for their minimum length after every scan shift and
 before functional use. From release 1.3 the candidate registers load only
 when their inputs change, so a value shifted into them is not replaced at
 the first functional edge as it was before (design review, finding E3).
+The candidate stage and the arbiter also keep separate copies of the slot
+rotation, which must be equal, and only the reset makes them so (finding
+F13).
 
 Port timing
 -----------

@@ -167,9 +167,12 @@ spare() {
     candidate_copy spare
     echo "enable-proof: spare: cand_spare_* of the ungated copy of $rtl against a reference of the spare's choice, QUEUE_DEPTH $depth"
     start=$(date +%s)
-    master=0
-    while [ $master -lt 16 ]; do
-        for one in $master $((master + 1)); do
+    set -- ${SPARE_MASTERS:-0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+    count=$#
+    while [ $# -gt 0 ]; do
+        pair="$1 ${2:-}"
+        shift $(($# > 1 ? 2 : 1))
+        for one in $pair; do
             mkdir -p "$work/spare/master_$one"
             cp "$work/spare/candidate_slots.sv" "$work/spare/ungated.v" "$work/spare/current.v" "$work/spare/master_$one/"
             sed -e "s/@QUEUE_DEPTH@/$depth/g" -e "s/@MASTER@/$one/g" "$root/formal/candidate_slots.sby" \
@@ -177,15 +180,14 @@ spare() {
             sby_task "$work/spare/master_$one" spare "spare: master $one" > "$work/spare/master_$one/summary" &
         done
         wait
-        for one in $master $((master + 1)); do
+        for one in $pair; do
             grep -q '^PASS' "$work/spare/master_$one/result" || cat "$work/spare/master_$one/summary"
             echo "enable-proof: spare: master $one $(cat "$work/spare/master_$one/result")"
         done
-        master=$((master + 2))
     done
     proven=$(cat "$work"/spare/master_*/result | grep -c '^PASS')
-    echo "enable-proof: spare: $proven of 16 masters proven in $(($(date +%s) - start)) s"
-    [ "$proven" = 16 ] || failed="$failed spare"
+    echo "enable-proof: spare: $proven of $count masters proven in $(($(date +%s) - start)) s"
+    [ "$proven" = "$count" ] || failed="$failed spare"
 }
 
 for unit in "$@"; do

@@ -11,7 +11,7 @@
 # its master was picked ("missed the edge of its pick").
 
 ENABLE_WORK ?= build/h_enable
-ENABLE_MISS = missed an update\|missed the edge of its pick
+ENABLE_MISS = missed an update\|missed the edge of its pick\|ranked a slot other than the arbiter
 ENABLE_RTL ?= $(BENCH_RTL)
 ENABLE_JOBS = 4
 ENABLE_DEPTH = $(shell sed -n 's/^ *parameter QUEUE_DEPTH = \([0-9]*\),.*/\1/p' rtl/dsch.v)
@@ -53,7 +53,7 @@ enable-check:
 ENABLE_FAULTS = tests/cases/enable_missed_rotation.patch tests/cases/enable_rotation_late.patch \
 	tests/cases/enable_rotation_low_groups.patch tests/cases/enable_wrong_quarter.patch \
 	tests/cases/enable_two_groups_missed.patch tests/cases/enable_picked_still_queued.patch \
-	tests/cases/enable_spare_three_slots.patch
+	tests/cases/enable_spare_three_slots.patch tests/cases/enable_spare_rank_turn.patch
 ENABLE_COPY ?= build/h_enable_fault
 
 test-enable-check:

@@ -70,24 +70,28 @@ test-enable-proof-survivors:
 	if [ -n "$$failed" ]; then echo "test-enable-proof: FAIL, not refused:$$failed"; exit 1; fi; \
 	echo "test-enable-proof: PASS, both survivors refused at row_hit"
 
-# Two faults of the candidate's choice that the bench's twelve runs pass must
-# fail a proof: one in the slot choice (C2), refused by the unit choice against
-# release 1.2, and one in the spare's choice (C3), refused by the unit spare
-# against its reference. Each patch is named with the unit that must refuse it.
-CHOICE_FAULTS = tests/cases/choice_slot_group.patch:choice tests/cases/choice_spare_offer.patch:spare
+# Faults of the candidate's choice that the bench's twelve runs pass must fail
+# a proof: one in the slot choice (C2), refused by the unit choice against
+# release 1.2, and three in the spare's choice (C3), refused by the unit spare
+# against its reference; two of those are survivors of sign-off's mutant check,
+# each in one master's spare, whose proof alone is run. Each patch is named with
+# the unit that must refuse it and, for the unit spare, the masters to prove.
+CHOICE_FAULTS = tests/cases/choice_slot_group.patch:choice tests/cases/choice_spare_offer.patch:spare \
+	tests/cases/choice_spare_other_stuck.patch:spare:11 tests/cases/choice_spare_hit_stuck.patch:spare:2
 
 test-enable-proof: test-enable-proof-choice
 .PHONY: test-enable-proof-choice
 test-enable-proof-choice:
 	@failed=""; \
 	for case in $(CHOICE_FAULTS); do \
-		fault=$${case%:*}; unit=$${case##*:}; \
+		fault=$${case%%:*}; rest=$${case#*:}; unit=$${rest%%:*}; \
+		masters=$$(echo "$$rest" | sed -n 's/^[a-z]*://p' | tr ',' ' '); \
 		name=$$(basename $$fault .patch); \
 		copy=$(PROOF_WORK)/$$name; \
 		rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/rtl; \
 		if ! patch -s -d $$copy -p1 < $$fault; then failed="$$failed $$name(patch)"; continue; fi; \
 		echo "test-enable-proof: $$name, unit $$unit"; \
-		if formal/enable_proof.sh $(PROOF_RELEASE) $$copy/rtl $$copy/work $$unit > $$copy/proof.log 2>&1; then \
+		if SPARE_MASTERS="$$masters" formal/enable_proof.sh $(PROOF_RELEASE) $$copy/rtl $$copy/work $$unit > $$copy/proof.log 2>&1; then \
 			echo "test-enable-proof: $$name passed the proof"; failed="$$failed $$name"; continue; \
 		fi; \
 		case $$unit in \
@@ -100,4 +104,4 @@ test-enable-proof-choice:
 		echo "test-enable-proof: $$name refused: $$(grep -c "$$refusal" $$copy/proof.log) $$([ $$unit = choice ] && echo registers || echo masters) not proven, first $$(grep -m1 "$$refusal" $$copy/proof.log | cut -d' ' -f3-5)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "test-enable-proof: FAIL, not refused:$$failed"; exit 1; fi; \
-	echo "test-enable-proof: PASS, both choice faults refused"
+	echo "test-enable-proof: PASS, the $(words $(CHOICE_FAULTS)) choice faults refused"

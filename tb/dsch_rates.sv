@@ -20,6 +20,7 @@ module dsch_rates;
 
   wire [63:0]    slot_load, slot_dirty_now, slot_multi_now;
   wire [15:0]    spare_load;
+  wire [63:0]    spare_slot;
   wire [DEPTH-1:0] flag_load;
   wire [31:0]    victim_load;
 
@@ -32,6 +33,7 @@ module dsch_rates;
         assign slot_multi_now[4*i+s] = bench.dut.u_candidate.g_master[i].g_subset[s].rotation_moves;
       end
       assign spare_load[i] = bench.dut.u_candidate.g_spare[i].spare_load;
+      assign spare_slot[4*i +: 4] = bench.dut.u_candidate.g_spare[i].slot;
     end
     for (i = 0; i < DEPTH; i = i + 1) begin : g_e
       assign flag_load[i] = bench.dut.u_queue.g_entry[i].flag_load;
@@ -65,6 +67,19 @@ module dsch_rates;
         slot_count[k] <= slot_count[k] + slot_load[k];
       for (int k = 0; k < 16; k++)
         master_count[k] <= master_count[k] + bench.dut.u_arbiter.headroom_load[k];
+    end
+  end
+
+  // Check the spare's slot ranking against the arbiter's in every cycle
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (bench.dut.u_candidate.rotation != bench.dut.u_arbiter.rotation)
+        $error("dsch_rates: the candidate's rotation %0d differs from the arbiter's %0d, so a spare ranked a slot other than the arbiter's",
+               bench.dut.u_candidate.rotation, bench.dut.u_arbiter.rotation);
+      for (int k = 0; k < 16; k++)
+        if (spare_slot[4*k +: 4] != bench.dut.u_arbiter.offer_slot[4*k +: 4])
+          $error("dsch_rates: master %0d's spare ranked a slot other than the arbiter's (%b against %b)",
+                 k, spare_slot[4*k +: 4], bench.dut.u_arbiter.offer_slot[4*k +: 4]);
     end
   end
 
