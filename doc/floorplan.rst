@@ -395,7 +395,9 @@ each stage of a chain inverts.
 After global placement, ``flow/scan_stitch.tcl`` traces every flop's clock
 back through the clock gates to ``clk_sch`` or ``clk_dp``, orders each domain
 along horizontal bands 5.4 um tall, in alternating directions, and cuts the
-order into ``ceil(flops / 540)`` chains of equal length. The two flops of
+order into chains of equal length. Each domain gets at least ``ceil(flops /
+540)`` chains, every one of the 22 scan ports carries a chain, and the ports
+left over go to the domain with the longest chains. The two flops of
 each reset synchronizer are found from the reset port and put first in the
 domain's first chain, so no chain ends on a synchronizer's first stage.
 ``scan_in[i]`` drives the first SI, each QN drives the next SI, and the last QN
@@ -414,16 +416,17 @@ first and last flop) for the shift simulation.
      - Chains
      - Length
    * - ``clk_sch``
-     - 10,624
+     - 9,872
      - 20
-     - 531 to 532
+     - 493 to 494
    * - ``clk_dp``
      - 548
      - 2
      - 274
 
-The design then needs 22 scan inputs and 22 scan outputs (``SCAN_CHAINS`` =
-22). The stitch stops when the port count differs from the chain count.
+The flop counts are those of synthesis at commit 660dd5d. The stitch stops
+when the two domains need more chains than the 22 scan inputs and outputs
+(``SCAN_CHAINS`` = 22) hold.
 
 Once the clock tree is built, ``flow/cts.tcl`` reorders each chain inside
 windows of 16 flops by falling clock arrival at the fast corner, so that a

@@ -335,20 +335,23 @@ and the select-and-charge loop.
   The positions form four groups of eight, the group priority rotates each
   cycle, and the lowest position wins inside a group. It registers the
   candidate's valid bit, aged bit, row-hit bit, position and last burst.
-* Beside the candidate, C2 registers a spare with the same fields, chosen
-  in the same way from the slot's entries without the entry that the slot
-  offers in that cycle. The best entry of the slot is then either the
-  offered entry or the spare, so the candidate is the offered entry while
-  no other entry beats it (a higher class, or the same class earlier in
-  the rotated order), and the spare otherwise. Only the spare needs a
-  selection over the 32 positions.
+* C3 registers one spare for each master: valid, aged, row-hit and
+  position. It ranks the master's four slots as the arbiter does, and in
+  the slot that the master offers in that cycle it chooses, by C2's rule,
+  the best entry other than the offered one and the one picked at the last
+  edge. The ranking is computed once for each slot that may have been
+  picked at the last edge, so that ``pick_slot`` only selects the result.
 
-Each master thus has up to four candidates, 64 in all, each with its spare.
-One selection per slot costs about the same logic as one candidate over all
+Each master thus has up to four candidates, 64 in all, and one spare. One
+selection per slot costs about the same logic as one candidate over all
 entries, because the one-hot selection of each entry's fields is done once
-either way. The compare with the offered entry adds a small part of that. The master and length of an
-entry do not change while it is queued, so C2 reads them from the tag flops
-directly. A bank-state update sampled at edge k reaches the shadow at k+1
+either way. A spare for each slot would double that, and a master can be
+picked only in the slot that it offers, so one spare for each master is
+enough. The master and length of an entry do not change while it is
+queued, so C2 reads them from the tag flops directly. The spare's length is
+read in the cycle in which it can be offered, once for the block, at the
+spare position of the master picked at the last edge (``pick_master``) and
+the subset of that pick. A bank-state update sampled at edge k reaches the shadow at k+1
 and the candidates at k+3, so picks at k+4 and later see it.
 
 Select and charge
@@ -358,7 +361,8 @@ The pick runs in one cycle, and the next pick must see its charge. Each
 cycle the arbiter does the following:
 
 #. Each master offers one candidate among its four slots. A slot that was
-   picked at the last edge offers its spare in place of its candidate. Aged
+   picked at the last edge offers its master's spare in place of its
+   candidate. Aged
    slots come first, then row hits, then the others, with a rotating slot
    priority. A master offers only while it
    is eligible, that is, while its headroom is above zero.
@@ -378,7 +382,7 @@ from ``cmd_ready``.
 Why the loop closes in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The loop reads the 64 candidate and 64 spare registers beside it, and its
+The loop reads the 64 candidate and 16 spare registers beside it, and its
 state is the 16 headroom counters with their eligible bits, the recent-pick
 mask and the round-robin turn. Three choices keep the 16-to-1 arithmetic out of it.
 
@@ -391,15 +395,16 @@ mask and the round-robin turn. Three choices keep the 16-to-1 arithmetic out of 
 * A pick registered at edge k leaves the class registers at k+1, so the
   candidates registered at k, and the class registers that C2 reads in the
   cycle after k, still hold the picked entry. In the cycle after k the
-  picked slot (``pick_slot``) therefore offers its spare, which C2 chose
-  at k without the entry that the slot offered before k, the one that was
-  picked. In the same cycle C2 drops the picked entry from that slot, named
-  by ``pick_slot`` and the one-hot ``pick_position`` that the arbiter
-  registers with the pick, and leaves out the slot's current offer from its
-  new spare. The candidates and spares registered at k+1 are then fresh,
-  and the loop does not pass through candidate selection. The spare costs
-  the loop a two-way select of each slot's fields, in place of the mask of
-  the picked slot, and its select is a register.
+  picked slot (``pick_slot``) therefore offers its master's spare, which
+  C3 chose at k in that slot without the entry that the slot offered
+  before k, the one that was picked. In the same cycle C2 drops the picked
+  entry from that slot, named by ``pick_slot`` and the one-hot
+  ``pick_position`` that the arbiter registers with the pick, and C3
+  leaves out the slot's current offer from the new spare. The candidates
+  and spares registered at k+1 are then fresh, and the loop does not pass
+  through candidate selection. The spare costs the loop a two-way select of
+  each slot's fields, in place of the mask of the picked slot, and its
+  select is a register.
 
 A master with a candidate therefore offers in every cycle, also in the cycle
 after its slot was picked and wherever its entries lie among the subsets.
@@ -597,8 +602,8 @@ different events, each flop is written as logic of its own event and its
 held value, not as a select of the held value, because synthesis turns such
 a select into one enable per flop. The rates are the share of ``clk_sch``
 cycles out of reset in which a group loads, from ``make enable-check`` on
-the sustained workload (the ``workload`` run, 3,873 cycles) and, in
-brackets, the range over the other twelve bench runs.
+the sustained workload (the ``workload`` run, 3,861 cycles) and, in
+brackets, the range over the other eleven bench runs, at commit 5da25e5.
 
 .. list-table::
    :header-rows: 1
@@ -616,7 +621,7 @@ brackets, the range over the other twelve bench runs.
        this one enable is the compare of the three next class bits with the
        held ones, which rises only when this entry's class changes.
      - 3 (96 gates)
-     - 0.57% (0.09 to 1.06%)
+     - 0.58% (0.09 to 0.80%)
      - Off the loop. The compare sits after ``entry_eligible``, which the
        pick reaches through the queue's registered pick; release 1.2's
        class registers had 67.1 ps of setup slack at SS.
@@ -641,23 +646,18 @@ brackets, the range over the other twelve bench runs.
        registers follow eligibility one edge later.
      - 13 (64 gates)
      - 10.8% (1.3 to 11.3%), of which 7.5% (0 to 9.3%) from the
-       rotation and 3.3% (0.5 to 5.6%) from ``dirty``
+       rotation and 3.3% (0.5 to 4.6%) from ``dirty``
      - Off the loop: the enable is an OR of three registers and a two-bit
        compare of the held group with ``rotation``. ``dirty`` is a free
        flop for each subset and quarter that loads the OR of the class
        compares of its entries.
-   * - One spare slot (C2): valid, aged, row hit, position, last burst,
-       its ``multi_group`` and ``slot_loaded``
-     - Every load of its candidate slot, the edge after one
-       (``slot_loaded``), and its own rotation term. The spare leaves out
-       the slot's offer, which changes only when the candidate loads or
-       ``pick_slot`` changes, and both follow an edge at which the
-       candidate slot loaded. ``slot_loaded`` shares the enable: once set
-       it forces the next load, which clears it unless the slot loads
-       again.
-     - 14 (64 gates)
-     - 17.6% (2.4 to 18.5%)
-     - Off the loop, like the candidate slot's enable.
+   * - One master's spare (C3): valid, aged, row hit and position
+     - Reset, or the master has a candidate in one of its slots or a valid
+       spare. The spare is read only in the cycle after its master was
+       picked, and a master without a candidate is never picked.
+     - 8 (16 gates)
+     - 84.6% (4.1 to 85.6%)
+     - Off the loop: the enable is an OR of registers.
    * - Headroom and eligible bit of one master
      - Reset, a reload (``slack_valid``), or a charge of this master.
        Otherwise the ungated registers would load the held values.
@@ -670,7 +670,7 @@ brackets, the range over the other twelve bench runs.
      - Reset, allocation, pick, a bank-state update of its bank, or its
        credit return. Each flag loads its held value on the other events.
      - 3 (96 gates)
-     - 1.25% (0.11 to 1.25%)
+     - 1.26% (0.11 to 1.14%)
      - The pick decode of the registered ``pick_index`` feeds it, as it
        fed ``valid`` before.
    * - Eight victim bits of the header cache
@@ -681,8 +681,8 @@ brackets, the range over the other twelve bench runs.
 
 The change adds 80 flops (``multi_group`` of each slot and the 16
 ``dirty`` flags) and 304 clock gates, 665 in all, each with its test enable
-joined to ``scan_en``. The spares add 896 flops (14 for each slot) and 64
-clock gates, 729 in all. Since the candidate slots now hold their value, a
+joined to ``scan_en``. The spares add 128 flops (8 for each master) and 16
+clock gates, 681 in all, and ``pick_master`` 16 flops. Since the candidate slots now hold their value, a
 value shifted into them stays until their inputs change, so both resets
 must follow a scan shift before functional use (design review, finding E3).
 The enable paths that the table places off the loop, and the loop's launch
@@ -814,7 +814,10 @@ registers, about 29 levels of two-input logic. At about
 25 ps per level (``NAND2x1`` at the slow corner) that is about 700 ps, which
 leaves about 200 ps for wire and fanout. The loop is placed compactly east
 of centre for that reason. The charge branch (offered length, 14-bit add,
-sign and zero test) is shorter and settles before the grant.
+sign and zero test) is shorter and settles before the grant. For the master
+picked at the last edge, the offered length can be the spare's, which is
+read from the entries at the registered ``pick_master`` and subset, in
+parallel with the ranking of the slots.
 
 S1 and S2 macro paths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -963,12 +966,13 @@ thirds of the vertical tracks in the column.
 Scan chains
 ~~~~~~~~~~~
 
-The chain count is ceil(flops / 540) for each domain. Synthesis of the RTL
-with the candidate spares keeps 10,624 flops on ``clk_sch`` and 548 on
-``clk_dp``, which gives 20 and 2 chains, the ``SCAN_CHAINS`` = 22 of the
-frozen RTL. The limit was 500 flops until the spares, which would have
-needed 22 chains on ``clk_sch`` alone. 22 chains hold at most 10,800 flops
-on ``clk_sch``, so the ports must grow if synthesis keeps more.
+A chain holds at most 540 flops and never spans the two clocks. Each of
+the ``SCAN_CHAINS`` = 22 ports of the frozen RTL carries one chain. Each
+domain gets at least ceil(flops / 540) chains, and the ports left over go
+to the domain with the longest chains. Synthesis keeps 9,872 flops on
+``clk_sch`` and 548 on ``clk_dp``, so ``clk_sch`` has 20 chains of 493 or
+494 flops and ``clk_dp`` 2 of 274. The 22 ports hold at most 11,880 flops,
+so they must grow if synthesis keeps more.
 
 IR drop
 ~~~~~~~
@@ -1010,8 +1014,8 @@ The testbench prints ``hit_queue_cycles``, ``commands_per_cycle`` and
 
 The throughput holds while the block has a candidate, because a pick can be
 made in every cycle, the sequencer loads the next group as the last burst of
-the current one is pushed, and a slot picked in one cycle offers its spare
-in the next. A credit returns to the ingress about 12
+the current one is pushed, and a slot picked in one cycle offers its
+master's spare in the next. A credit returns to the ingress about 12
 edges after its request was accepted, so every allowed depth sustains one
 request per cycle, and the rest of the queue is reorder window.
 
