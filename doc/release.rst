@@ -29,7 +29,12 @@ repair and ended it at -45.9 and -36.5 ps, but global routing on the frozen
 outline left 197 and 76 overflows, over the flow's limit of 20. A
 trial of the same netlist on a core with 10% more area came to -3.4 ps at
 the tree stage and routed globally without overflow
-(``runs/release-21.rst``). Release 1.2 below stays the current release.
+(``runs/release-21.rst``). The outline fixed at freeze stays, so commits
+46ae767 and 660dd5d keep one spare for each master in place of one for
+each slot, with the same picks, for 90,208 synthesized cells and 59.59%
+at the floorplan. Run release-23 of that RTL ended its tree stage at
+-163.4 ps with 117,808 cells at 71.2% and was stopped there
+(``runs/release-23.rst``). Release 1.2 below stays the current release.
 
 Release 1.2 hands the routed block to chip integration with 0.86 mW less
 clock power and 2.23 mW less power in all than release 1.1, and with

@@ -104,6 +104,9 @@ jobs that ran beside it.
    * - 7d90e45 (lanes)
      - 3,618 s (60.3 min), 18 steps, at ``nice -n 10``
      - release-22's global routing (one thread) and outline-1's global routing and its repair (four threads)
+   * - 4772f99 (lanes)
+     - 2,875 s (47.9 min), 18 steps, at ``nice -n 10``
+     - release-23's tree stage (four threads)
 
 
 In the run of 4180654, synthesis took 244 s and the flow through global

@@ -26,7 +26,7 @@ cts-2-hold,2026-12-25,d4567c8,hold repair (scratch),,,,-34.8,,,,,release-1 tree;
 release-2-place,2026-12-25,5124172,detailed placement,0.0,0,0.0,10.9,,,83347,55.6,make signoff in a clean clone; global placement 867 s at 8 threads; placement 206 s (runs/release-2.rst)
 release-2-cts,2026-12-25,5124172,clock tree and repair,-30.1,-4751,0.0,-6.7,,,99139,62.5,2307 balance buffers; clk_sch skew 83.4 ps; hold with delay cells; stage 3700 s (runs/release-2.rst)
 release-2-grt,2026-12-25,5124172,global route,-86.7,-26387,,-6.6,0,,,,no overflow; repair_design -157.7 ps (fanout buffers); setup repair -30.4 ps; after legalization and incremental route -51.6 ps and hold +11.7 ps (runs/release-2.rst)
-release-2-drt,2026-12-25,5124172,detailed route (stopped),,,,,,16273,,,router violations 69089 35290 34458 19545 17788 16735 16273 after iterations 0 to 6; 11 to 17 min each; 21.6 GB peak; stopped by hand in iteration 7, not converging (runs/release-2.rst)
+release-2-drt,2026-12-25,5124172,detailed route (stopped),,,,,,16273,,,"router violations 69089 35290 34458 19545 17788 16735 16273 after iterations 0 to 6; 11 to 17 min each; 21.6 GB peak; stopped by hand in iteration 7, not converging (runs/release-2.rst)"
 ci-lanes,2026-12-25,5de66f1,CI,,,,,,,,,make ci in two lanes on a clean clone: 13 steps passed in 1194 s beside release-2 detailed routing (README)
 drt-trial-b,2026-12-25,5124172,detailed route (scratch),,,,,0,61355,,,release-1 clock-tree database; flow adjustments; no repair at global route; 61355 30381 29810 router violations after iterations 0 to 2 (runs/release-2.rst)
 drt-trial-a,2026-12-25,5124172,detailed route (scratch),-58.9,-20441,,15.3,0,54533,,,release-2 clock-tree database; release-1 adjustments M2 0.4 M3 0.3 M4 0.2 M5-M7 0.1; global route -105.7 ps before repair; 54533 and 24205 router violations after iterations 0 and 1 (runs/release-2.rst)
@@ -56,10 +56,10 @@ ci-ea0a4fb,2026-12-25,ea0a4fb,CI,,,,,,,,,make ci on a clean clone: 13 steps pass
 eco-5-signoff,2026-12-25,2a91c6c,sign-off,-106.1,-20960,,5.1,,0,94556,61.0,make signoff from the finish stage on eco-5's 7_eco.odb in release-4b's clone: SIGNOFF FAIL; routing DRC LVS hold IR pass; setup 686 endpoints; slew 9 pins; clock slew 1 pin (runs/eco-5.rst)
 ci-7c9b280,2026-12-25,7c9b280,CI,,,,,,,,,make ci on a clean clone with an empty HOME: 13 steps passed in 1389 s beside release-6's detailed routing (README)
 release-6,2026-12-26,c4bee48,make signoff (clean clone),-75.0,-15230,,5.1,0,0,94542,61.0,first make signoff from a clean clone in one invocation (4 h 03 min): SIGNOFF FAIL; the layout misses setup only (587 endpoints); route clean after 28 router iterations with no repair; other failed items are pending rows to remove (runs/release-6.rst)
-ci-4180654,2026-12-26,4180654,CI,,,,,,,,,make ci on a clean clone with an empty HOME: 13 steps passed in 1131 s, release 1.0 commit (README)
+ci-4180654,2026-12-26,4180654,CI,,,,,,,,,"make ci on a clean clone with an empty HOME: 13 steps passed in 1131 s, release 1.0 commit (README)"
 ci-f7f0e96,2026-12-26,f7f0e96,CI,,,,,,,,,make ci on a clean clone with an empty HOME: 13 steps passed in 1197 s beside release-7's routing (README)
 release-7,2026-12-26,9ea7c7a,make signoff (clean clone),5.8,0,,5.1,0,0,89885,59.3,make signoff from a clean clone of the release-register RTL (2 h 38 min): only the stale setup pending row failed; after its removal (373df63) make signoff in the same clone rebuilt nothing and gave SIGNOFF PASS (27 passed); router 0 markers after 15 iterations (runs/release-7.rst)
-ci-5e8a890,2026-12-26,5e8a890,CI,,,,,,,,,make ci on a clean clone with an empty HOME: 13 steps passed in 1257 s, release 1.1 records (README)
+ci-5e8a890,2026-12-26,5e8a890,CI,,,,,,,,,"make ci on a clean clone with an empty HOME: 13 steps passed in 1257 s, release 1.1 records (README)"
 cts-9,2026-12-26,f8db11d,clock tree (scratch),3.5,0,,-1.4,,,87735,58.4,release-7 placement; branch balance: 1182 balance buffers against 2641 at the same skew (95.2 ps); free-branch clock estimate 5.06 mW against 5.24 (runs/cts-8.rst)
 att-1,2026-12-26,f8db11d,clock tree (scratch),-1.3,-1.3,,4.3,,,88515,59.4,synthesis gates resets and groups of 3 or more: 361 gates; tree builder's chains in front of gates 176; free-branch estimate 5.87 mW (runs/cts-8.rst)
 att-2,2026-12-26,f8db11d,clock tree (scratch),0.0,0,,0.7,,,87001,58.6,as att-1 with the wait counts' enables in logic: 265 gates; free-branch estimate 5.34 mW (runs/cts-8.rst)
@@ -106,5 +106,8 @@ release-19,2026-12-28,d99b2f4,global placement (stopped),,,,,,,,64.4,clean clone
 release-20,2026-12-28,9ee88c8,global route (stopped),-194.1,-18335.2,0.0,2.0,,,119302,73.1,clean clone with the lock beside; placement 0.0 ps and 66.1%; tree -120.4 ps then -37.3 ps after setup repair and -194.1 ps after a hold repair of 6109 cells; worst paths from pick_slot into the candidate registers; global route in its 11th extra iteration for overflow when stopped (runs/release-18.rst)
 release-21,2026-12-28,360a9bb,global route (failed),-45.9,-2624.4,0.0,9.6,197,,117914,72.6,clean clone with the lock beside started at the tree stage from release-20's placement; chains reordered by clock arrival (5584 to 723 links into a later arrival); 4724 hold cells; -156.4 ps after the hold repair and -45.9 ps after the second setup repair; global routing left 197 overflows after 30 extra iterations (runs/release-21.rst)
 release-22,2026-12-28,92d84f5,global route (failed),-36.5,-1995.3,0.0,5.6,76,,117267,72.3,as release-21 with the SI hold checks disabled for the functional hold repair: 2103 functional and 1975 shift hold cells then 130; tree -36.5 ps at 247 endpoints; global routing left 76 overflows after 30 extra iterations (runs/release-21.rst)
-outline-1,2026-12-28,360a9bb,global route (trial),-3.4,-4.1,0.0,9.9,0,,119322,66.2,release-20's netlist on a core of 210.6 x 140.4 um (58.41% after the swap; die 31103 um2 against the goal of 28245); placement 0.0 ps at 60.1%; tree -3.4 ps; global route without overflow in 21 min; -99.8 ps before the global-route repair and -51.7 ps (TNS -7.7 ns, hold -0.3 ps) after it; stopped in detailed routing at the landing (runs/release-21.rst)
+outline-1,2026-12-28,360a9bb,global route (trial),-3.4,-4.1,0.0,9.9,0,,119322,66.2,"release-20's netlist on a core of 210.6 x 140.4 um (58.41% after the swap; die 31103 um2 against the goal of 28245); placement 0.0 ps at 60.1%; tree -3.4 ps; global route without overflow in 21 min; -99.8 ps before the global-route repair and -51.7 ps (TNS -7.7 ns, hold -0.3 ps) after it; stopped in detailed routing at the landing (runs/release-21.rst)"
 ci-7d90e45,2026-12-28,7d90e45,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 18 steps passed in 3618 s (runs/ci-history.rst)
+synth-master-spare,2026-12-28,660dd5d,synthesis,,,,,,,90208,59.59,master spare: 90208 cells and 11352.5 um2 (slot spares 99709 and 12603.3; before the repairs 72761); worst slack at SS with ideal clocks 214.6 ps into the spare's position; utilization is release-23's floorplan (runs/release-23.rst)
+release-23,2026-12-28,96da311,tree (stopped),-163.4,-95656.8,0.0,5.4,,,117808,71.2,clean clone with the lock beside; master spare; floorplan 59.59%; placement 0.0 ps with 106105 cells at 64.8%; tree stopped once on DPL-0036 (fixed by 96da311); tree -163.4 ps at 1492 endpoints from pick_index[1] through the spare's last-burst read into headroom; stopped before global route (runs/release-23.rst)
+ci-4772f99,2026-12-28,4772f99,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 18 steps passed in 2875 s (runs/ci-history.rst)

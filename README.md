@@ -60,7 +60,7 @@ brackets where they differ.
 | Sustained issue rate | 1 command per cycle | `bench_commands_per_cycle` 1.0 | release-9 (bench) |
 | Header hit to its queue | at most 6 cycles | `bench_hit_queue_cycles` 6 | release-9 (bench) |
 | Read-return bus latency | exactly 2 `clk_dp` cycles | `bench_bus_latency_cycles` 2 | release-9 (bench) |
-| Cells | about 50,000 planned | 86,522 placed by sign-off's count (without taps and macros), 64,490 logic cells, at `QUEUE_DEPTH` 96 (70,545 synthesized) | release-9 |
+| Cells | about 50,000 planned | 86,522 placed by sign-off's count (without taps and macros), 64,490 logic cells, at `QUEUE_DEPTH` 96 (70,545 synthesized). Head of `main` (RTL of 660dd5d): 90,208 synthesized, 106,105 placed by the placement stage's count (without macros) | release-9; release-23 (placement stage) |
 | SLVT share | at most 35% of cells | 6.52% of 86,522 cells on the final database (own check), after the ECO swapped 92 cells (release 1.1: 7.80%) | release-9 |
 | Utilization | 52% at the floorplan, outline about 3:2 | 60.0% routed without fill, core 200.394 x 133.650 um | release-9 |
 | Static IR drop | 2.5% per rail | passed: 1.34% on `VDD`, 1.83% on `VSS` | release-9 |
@@ -107,15 +107,12 @@ step's output is printed whole with its time, and the last line counts the
 passed and failed steps. The lane script was seen to count a step that does
 not exist as failed and to end with status 1.
 
-The last run, of commit d82660f, passed its 18 steps on a clean clone with
-the lock beside it in 3,928 s (65.5 min), at a low priority beside
-release-20's placement and tree stage. With the candidate spares,
-synthesis takes about 12 minutes and the flow through global placement about 49, against 4
-and 14 before, so CI no longer keeps to its 20-minute aim. The commits
-after it change records and documents, and the load-rate wrapper of `make
-enable-check` (one more figure on a RATE line), which passed on its own.
-Earlier runs, with their times and the jobs beside them, are in
-`runs/ci-history.rst`.
+The last run, of commit 4772f99, passed its 18 steps on a clean clone with
+an empty `HOME` and the lock beside it in 2,875 s (47.9 min), at a low
+priority beside release-23's tree stage. Synthesis took 510 s and the flow
+through global placement 2,160 s, so CI does not keep to its 20-minute aim.
+The commits after it change records and documents only. Earlier runs,
+with their times and the jobs beside them, are in `runs/ci-history.rst`.
 
 Routing and the full sign-off run are outside CI. `make signoff` rebuilds
 every result and runs both, which took 2 h 26 min from a clean clone in run
@@ -148,8 +145,8 @@ macro (`make setup`).
 | `make bench` | the testbench runs with Verilator outside `signoff` |
 | `make xcheck` | four-state Icarus run of the RTL |
 | `make model` | Rumur models (outside CI) |
-| `make enable-check` | the bench with assertions on, wrapped by `tb/dsch_rates.sv`: no gated register misses an update, and the load rate of each group of gated registers |
-| `make enable-proof` | the gated registers: EQY next-state proofs of the queue flags, victim bits and class registers against release 1.2's RTL (commit 145a77b, read with `git show`), of the headroom against the arbiter with its load enable forced high, and of the candidate's choice (every slot load forced high) against release 1.2's candidate for any offer; and an SBY induction proof of the gated candidate and spare slots against the unit with every slot and spare load forced high, at a depth of 36, where a slot holds group 0 or 1 of its positions only, with the entries of two masters (0 and 5), under assumptions on the queue and the reset that it does not prove |
+| `make enable-check` | the bench with assertions on, wrapped by `tb/dsch_rates.sv`: no gated register misses an update, each master's spare is ranked in the slot that the arbiter offers, and the load rate of each group of gated registers |
+| `make enable-proof` | the gated registers: EQY next-state proofs of the queue flags, victim bits and class registers against release 1.2's RTL (commit 145a77b, read with `git show`), of the headroom against the arbiter with its load enable forced high, and of the candidate's choice (every slot load forced high) against release 1.2's candidate for any offer; an SBY induction proof of the gated candidate slots and spares against the unit with every slot and spare load forced high, at a depth of 36, where a slot holds group 0 or 1 of its positions only, with the entries of two masters (0 and 5), under assumptions on the queue and the reset that it does not prove; and an SBY proof of each master's spare and the spare's last-burst read against a reference of the spare's choice, at 96 entries |
 | `make tree-estimate` | free-branch clock power of the tree stage's database, at TT on placement parasitics |
 | `make floorplan-report` | the macro table of `doc/floorplan.rst` from the database |
 | `make clock-report` | insertion delay, skew and clock-pin slew of the final tree at SS, TT and FF |
@@ -192,9 +189,13 @@ the scheduler after it:
 
 - A slot picked at one edge still showed the picked entry in the next
   cycle and was skipped, so a master whose groups lay in one subset got one
-  command every second cycle. Each candidate slot now registers a spare,
-  the best entry other than the one that it offers, and a slot picked at
-  the last edge offers its spare (commits c3c4cd1, d99b2f4 and 9ee88c8).
+  command every second cycle. The candidate stage now keeps one spare for
+  each master (step C3): in the slot that the master offers, the best
+  entry other than the offered one and the one picked at the last edge.
+  A slot picked at the last edge offers its master's spare (commits
+  46ae767 and 660dd5d). A first repair with a spare in each of the 64
+  slots (commits c3c4cd1 to 9ee88c8) made the same picks but did not route
+  on the outline fixed at RTL freeze.
 - A master of weight zero was picked like a master of weight one. It is now
   picked only while no master with a weight above zero offers.
 - The issue stage used the payload memories' output edges after the read.
@@ -203,55 +204,64 @@ the scheduler after it:
   as the kit's do.
 
 The bench run `single` holds a case of each after its own cases, and fails
-on the RTL before the repairs. The change was reviewed
-(`doc/design_review.rst`, F1 to F8), the pick pipeline model carries the
-spare (`make model`), and `make enable-proof` proves the candidate's choice
-against release 1.2 and the gating of the candidate and spare against the
-unit's own ungated copy. The spares raise synthesis from 72,754 to 99,709
-cells and the utilization at the floorplan from 52.85% to 64.47% on the
-outline fixed at RTL freeze, and at synthesis they cost the
-select-and-charge loop and the candidate path 35 to 60 ps of slack
-(`runs/picks-1.rst`).
+on the RTL before the repairs. With `+trace_groups`, the twelve bench runs
+start the same groups at the same cycles with the master spare as with the
+slot spares, and a lockstep harness outside the project compared the two
+over 25.6 million cycles without a mismatch (design review, F9 to F14). The
+pick pipeline model carries the master spare (`make model`), `make
+enable-check` compares the spare's slot ranking with the arbiter's in every
+cycle, and `make enable-proof` proves each master's spare against a
+reference of its choice, besides the candidate's choice against release
+1.2 and the gating against the unit's ungated copy.
 
-The repaired RTL has not been laid out to the end. Runs release-18 and
-release-19 stopped in global placement, the first on a scan chain count
-that the 22 ports could not hold, which commit 9ee88c8 answers with chains
-of up to 540 flops. Run release-20 (`make signoff` from a clean clone of
-9ee88c8 with the lock beside it) passed placement (0.0 ps, 66.1%), but its
-tree stage ended at -194.1 ps of setup at SS, after a hold repair of 6,109
-cells, 4,400 of them on scan inputs (`runs/release-18.rst`). The tree stage
-now reorders each scan chain by clock arrival and repairs shift paths to 6
-ps of hold and functional paths to 10 ps, and repairs setup again after
-legalizing the hold cells. Run release-22 (commit 92d84f5, started at the
-tree stage from release-20's placement) ended the tree stage at -36.5 ps
-(TNS -2.0 ns, 247 endpoints) with 117,267 cells at 72.3%, but global
-routing on the frozen outline left 76 overflows after 30 extra iterations,
-over the flow's limit of 20 (197 in release-21). On a trial core with 10%
-more area (outline-1, no release candidate) the same netlist came to -3.4
-ps at the tree stage and routed globally without overflow
-(`runs/release-21.rst`).
+| Synthesis (ASAP7, `QUEUE_DEPTH` 96) | Cells | Cell area | Utilization at the floorplan |
+|---|---|---|---|
+| Release 1.3 before the repairs (commit ff5b27f) | 72,761 | not recorded | 52.85% |
+| Slot spares (commit 9ee88c8) | 99,709 | 12,603.3 um2 | 64.47% |
+| Master spare (commit 660dd5d) | 90,208 | 11,352.5 um2 | 59.59% |
+
+The master spare has not been laid out to the end either. Run release-23
+(`make signoff` from a clean clone of the head with the lock beside it,
+`runs/release-23.rst`) placed it at 59.59% after the scan swap and met
+setup at placement (106,105 cells, 64.8%), but its tree stage ended at
+-163.4 ps of setup at SS (TNS -95.7 ns, 1,492 endpoints) with 117,808
+cells at 71.2%, as full as release-22's layout of the slot spares, whose
+global routing overflowed. The run was stopped there. The worst path runs
+from the picked subset in `pick_index` through the read of the spare's
+last burst among the queue's entries, across the block and back, into the
+headroom charge. Runs release-18 to release-22 of the slot spares are
+recorded in `runs/release-18.rst` and `runs/release-21.rst`.
 
 Open:
 
-- Layout and sign-off of the repaired RTL, and with it release 1.3. The
-  spares raised the cell area by 30%, and the outline fixed at RTL freeze
-  does not hold it: the next run needs less cell area from the RTL or a
-  larger outline, whose die area (about 31,100 um2 against the goal of
-  28,245 um2 for outline-1) would stand as a miss in `signoff/pending`.
-  No detailed route, ECO or sign-off of the repaired RTL exists.
-- The starting utilization of today's netlist is 64.47% against the 52% of
-  the freeze netlist. The outline stays as fixed at freeze, and the
-  floorplan check holds the core to it; sign-off's lock refuses an own row
-  for the utilization in `signoff/pending`.
+- Layout and sign-off of the repaired RTL, and with it release 1.3:
+  no detailed route, ECO or sign-off of the repaired RTL exists. The
+  outline fixed at freeze stays, and the repair is not yet at a cost that
+  routes and closes on it. The next change registers the spare's last
+  burst with the spare in C3 (about 370 um2 more by a quick synthesis of
+  the candidate unit), shortens the spare's path from the candidate's
+  `rotation`, and looks at the headroom's clock gate, whose branch was
+  clocked 150 ps early in release-23 (`runs/release-23.rst`, What
+  follows).
+- The starting utilization of today's netlist is 59.59% against the 52% of
+  the freeze netlist, on the outline fixed at freeze, which the floorplan
+  check holds the core to; sign-off's lock refuses an own row for the
+  utilization in `signoff/pending`.
 - The clock power goal (4.7 mW): trial R1 of release 1.3's RTL met it at
-  4.583 mW (`runs/route-3.rst`); the spares add 832 gated flops and have not
-  been measured.
+  4.583 mW (`runs/route-3.rst`). The master spares' 128 flops load in 84.6%
+  of the cycles of the sustained workload, and no clock power of the
+  repaired RTL has been measured.
 
 Weak points: the slot gating proof runs at a depth of 36 entries, where a
 slot holds group 0 or 1 of its positions only, and with the entries of
 masters 0 and 5 only; a fault that only groups 2 and 3 or another master
-show is left to the bench (design review, finding E7). Sign-off's mutant
-check passes but draws survivors, among them two in the new candidate
-logic, which the choice proof refuses (`make test-enable-proof`). Both
-resets must follow a scan shift (design review, finding E3). The weight-zero
-rule is not in the pick pipeline model, which has no weights.
+show is left to the bench (design review, finding E7); the slot proof also
+assumes resets of at least two cycles. That the candidate's rotation equals
+the arbiter's, and the arbiter's use of the spare, are checked in
+simulation only. Sign-off's mutant check passes but draws survivors; the
+two in the master spare's choice are refused by its proof (`make
+test-enable-proof`), and a redundant term of the spare's load enable is an
+equivalent mutant (design review, F12). Both resets must follow a scan
+shift (design review, findings E3 and F13). The weight-zero rule is not in
+the pick pipeline model, which has no weights, and that model ranks slots
+with a fixed priority in place of the rotating one.
