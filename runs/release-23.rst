@@ -132,7 +132,16 @@ What follows
   register it with the spare in C3, so that the charge path starts at a
   register beside the arbiter as it did with the slot spares. The quick
   synthesis of that variant (``dsch_candidate`` alone) cost about 370 um2
-  more than the shared read.
+  more than the shared read. The trial patch
+  ``release-23/spare-last-burst.patch`` does this, and its bench runs start
+  the same groups at the same cycles, and ``make enable-check`` and the
+  slot, spare, choice and class proofs passed on it. But the project's
+  synthesis of it gave 98,393 cells, 12,273.7 um2 and 112.1 ps of worst
+  slack at SS with ideal clocks (``cand_spare_last_burst``, with
+  ``headroom`` at 115.8 ps and ``pick_position`` at 135.3 ps), against
+  90,208 cells, 11,352.5 um2 and 214.6 ps without it, so it is not in the
+  design. A placement and tree stage of it was started in a copy of the
+  working tree and had not ended when this record was written.
 * Shorten the spare's path from ``rotation``, for example with a registered
   one-hot copy of the next rotation value for C3.
 * Find why the gated branch of ``headroom`` is clocked 150 ps early, and
