@@ -107,6 +107,9 @@ jobs that ran beside it.
    * - 4772f99 (lanes)
      - 2,875 s (47.9 min), 18 steps, at ``nice -n 10``
      - release-23's tree stage (four threads)
+   * - c9fdef2 (lanes)
+     - 3,124 s (52.1 min), 18 steps, at ``nice -n 10``
+     - the placement of a trial copy of the working tree (eight threads)
 
 
 In the run of 4180654, synthesis took 244 s and the flow through global

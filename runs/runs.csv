@@ -112,3 +112,4 @@ synth-master-spare,2026-12-28,660dd5d,synthesis,,,,,,,90208,59.59,master spare: 
 release-23,2026-12-28,96da311,tree (stopped),-163.4,-95656.8,0.0,5.4,,,117808,71.2,clean clone with the lock beside; master spare; floorplan 59.59%; placement 0.0 ps with 106105 cells at 64.8%; tree stopped once on DPL-0036 (fixed by 96da311); tree -163.4 ps at 1492 endpoints from pick_index[1] through the spare's last-burst read into headroom; stopped before global route (runs/release-23.rst)
 ci-4772f99,2026-12-28,4772f99,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 18 steps passed in 2875 s (runs/ci-history.rst)
 synth-spare-last-burst,2026-12-28,f061d32 with runs/release-23/spare-last-burst.patch,synthesis,,,,,,,98393,,trial: the spare's last burst registered in C3; 12273.7 um2; worst slack at SS with ideal clocks 112.1 ps (cand_spare_last_burst; headroom 115.8 ps); not in the design (runs/release-23.rst)
+ci-c9fdef2,2026-12-28,c9fdef2,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 18 steps passed in 3124 s (runs/ci-history.rst)
