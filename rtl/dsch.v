@@ -270,6 +270,7 @@ module dsch #(
     wire [3:0]               pick_last_burst;
     wire [63:0]              pick_slot;
     wire [15:0]              pick_master;
+    wire [1:0]               pick_subset;
     wire [31:0]              pick_position;
     wire [QUEUE_DEPTH-1:0]   entry_eligible;
     wire [QUEUE_DEPTH-1:0]   entry_aged;
@@ -336,7 +337,7 @@ module dsch #(
         .pick_slot             (pick_slot),
         .pick_position         (pick_position),
         .pick_master           (pick_master),
-        .pick_subset           (pick_index[1:0]),
+        .pick_subset           (pick_subset),
         .cand_valid            (cand_valid),
         .cand_aged             (cand_aged),
         .cand_row_hit          (cand_row_hit),
@@ -375,6 +376,7 @@ module dsch #(
         .pick_last_burst       (pick_last_burst),
         .pick_slot             (pick_slot),
         .pick_master           (pick_master),
+        .pick_subset           (pick_subset),
         .pick_position         (pick_position)
     );
 

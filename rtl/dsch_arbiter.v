@@ -28,6 +28,7 @@ module dsch_arbiter (
     output reg  [3:0]     pick_last_burst,
     output wire [63:0]    pick_slot,
     output reg  [15:0]    pick_master,
+    output reg  [1:0]     pick_subset,
     output reg  [31:0]    pick_position
 );
 
@@ -266,13 +267,19 @@ module dsch_arbiter (
     end
 
     // Register the pick
+    // pick_subset repeats pick_index[1:0] for the candidate stage's read of the
+    // spare's last burst alone, so that the read starts at two flops placed beside
+    // it and not at the picked index, which drives the queue and the issue stage.
+    // Its reset keeps synthesis from merging it with pick_index, which has none.
     always @(posedge clk) begin
         if (rst) begin
             pick_valid  <= 1'b0;
             pick_master <= 16'd0;
+            pick_subset <= 2'd0;
         end else begin
             pick_valid  <= fire;
             pick_master <= charge;
+            pick_subset <= winner_index[1:0];
         end
     end
 

@@ -58,6 +58,8 @@ module dsch_candidate #(
     endgenerate
 
     // Rotate the group priority
+    // This register steps with the arbiter's rotation. The slots and spares read
+    // the copies below, which must equal it; it is kept for those checks.
     reg [1:0] rotation;
 
     always @(posedge clk) begin
@@ -67,7 +69,30 @@ module dsch_candidate #(
             rotation <= rotation + 2'd1;
     end
 
-    wire [1:0] last_rotation = rotation - 2'd1;
+    // Repeat the rotation for each master
+    // The rotation drives the group priority of every slot and the ranking of
+    // every spare, several hundred loads across the stage. Each master's slots
+    // and spare read a copy of their own, which counts from its own value, so
+    // that synthesis keeps the copies apart.
+    reg [2*16-1:0] master_rotation;
+
+    genvar copy;
+    generate
+        for (copy = 0; copy < 16; copy = copy + 1) begin : g_rotation
+            always @(posedge clk) begin
+                if (rst)
+                    master_rotation[2*copy +: 2] <= 2'd0;
+                else
+                    master_rotation[2*copy +: 2] <= master_rotation[2*copy +: 2] + 2'd1;
+            end
+
+            always @(posedge clk) begin
+                if (!rst)
+                    assert (master_rotation[2*copy +: 2] == rotation)
+                        else $error("dsch_candidate: rotation copy %0d differs", copy);
+            end
+        end
+    endgenerate
 
     // Pad the entry vectors to 128
     wire [127:0] padded_aged;
@@ -137,6 +162,8 @@ module dsch_candidate #(
         for (master = 0; master < 16; master = master + 1) begin : g_master
             for (subset = 0; subset < 4; subset = subset + 1) begin : g_subset
                 localparam SLOT = 4 * master + subset;
+                wire [1:0] rotation      = master_rotation[2*master +: 2];
+                wire [1:0] last_rotation = rotation - 2'd1;
 
                 reg [31:0] drop;
                 reg [31:0] aged;
@@ -276,6 +303,7 @@ module dsch_candidate #(
             // the last edge. The ranking is repeated here for each slot that may have
             // been picked, so that the late pick registers only select the result, and
             // the arbiter's loop does not drive the spare's selection.
+            wire [1:0] rotation  = master_rotation[2*master +: 2];
             wire [3:0] recent    = pick_slot[4*master +: 4];
             wire [3:0] valid     = cand_valid[4*master +: 4];
             wire [3:0] aged_slot = cand_aged[4*master +: 4];
