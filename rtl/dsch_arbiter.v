@@ -124,12 +124,23 @@ module dsch_arbiter (
             wire [13:0] start    = slack_valid ? {2'b00, reload} : headroom[14*master +: 14];
 
             // Charge the burst count, which is one more than the last burst index
-            wire [13:0] after = start + {10'h3ff, ~last_burst};
+            // after = start - last_burst - 1, as a 4-bit sum with its carry selecting
+            // between the upper bits and the upper bits less one, both formed before
+            // the last burst arrives from the slot ranking and the spare's read.
+            wire [4:0]  low_sum    = {1'b0, start[3:0]} + {1'b0, ~last_burst};
+            wire [9:0]  upper_less = start[13:4] - 10'd1;
+            wire [13:0] after      = {low_sum[4] ? start[13:4] : upper_less, low_sum[3:0]};
 
             assign base[14*master +: 14]    = start;
             assign charged[14*master +: 14] = after;
             assign base_eligible[master]    = slack_valid ? |reload : eligible[master];
-            assign charged_eligible[master] = ~after[13] & |after[12:0];
+            // The eligible bit after the charge, with the upper bits' terms formed early
+            wire upper_keep_eligible = ~start[13] & |start[12:4];
+            wire upper_less_eligible = ~upper_less[9] & |upper_less[8:0];
+            wire upper_keep_positive = ~start[13];
+            wire upper_less_positive = ~upper_less[9];
+            assign charged_eligible[master] = low_sum[4] ? upper_keep_eligible | (upper_keep_positive & |low_sum[3:0])
+                                                         : upper_less_eligible | (upper_less_positive & |low_sum[3:0]);
 
             // Count the picks of the turn holder
             // A weight of zero passes the turn at once, so that master never holds it.

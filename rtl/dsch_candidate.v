@@ -37,6 +37,7 @@ module dsch_candidate #(
     reg [QUEUE_DEPTH-1:0] class_aged;
     reg [QUEUE_DEPTH-1:0] class_hit;
     reg [QUEUE_DEPTH-1:0] class_other;
+    reg [4*QUEUE_DEPTH-1:0] class_last_burst;
 
     wire [QUEUE_DEPTH-1:0] next_aged  = entry_eligible & entry_aged;
     wire [QUEUE_DEPTH-1:0] next_hit   = entry_eligible & ~entry_aged & entry_row_hit;
@@ -47,12 +48,24 @@ module dsch_candidate #(
     genvar entry;
     generate
         for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : g_class
+            // The last burst is copied with the class, for the spare's read at the
+            // arbiter (below). An entry's last burst is written at its allocation and
+            // holds while the entry is queued, and the entry gains a class only after
+            // that write, so the copy equals it whenever the entry has a class. The
+            // copy shares the class registers' load enable and so their clock gate.
             always @(posedge clk) begin
                 if (rst || class_change[entry]) begin
-                    class_aged[entry]  <= !rst && next_aged[entry];
-                    class_hit[entry]   <= !rst && next_hit[entry];
-                    class_other[entry] <= !rst && next_other[entry];
+                    class_aged[entry]             <= !rst && next_aged[entry];
+                    class_hit[entry]              <= !rst && next_hit[entry];
+                    class_other[entry]            <= !rst && next_other[entry];
+                    class_last_burst[4*entry +: 4] <= entry_last_burst[4*entry +: 4];
                 end
+            end
+
+            always @(posedge clk) begin
+                if (!rst && (class_aged[entry] || class_hit[entry] || class_other[entry]))
+                    assert (class_last_burst[4*entry +: 4] == entry_last_burst[4*entry +: 4])
+                        else $error("dsch_candidate: last-burst copy of entry %0d differs", entry);
             end
         end
     endgenerate
@@ -101,6 +114,7 @@ module dsch_candidate #(
     wire [511:0] padded_master;
     wire [511:0] padded_last_burst;
     wire [127:0] padded_change;
+    wire [511:0] padded_class_last_burst;
 
     generate
         for (entry = 0; entry < 128; entry = entry + 1) begin : g_pad
@@ -111,6 +125,7 @@ module dsch_candidate #(
                 assign padded_master[4*entry +: 4]       = entry_master[4*entry +: 4];
                 assign padded_last_burst[4*entry +: 4]   = entry_last_burst[4*entry +: 4];
                 assign padded_change[entry]              = class_change[entry];
+                assign padded_class_last_burst[4*entry +: 4] = class_last_burst[4*entry +: 4];
             end else begin : g_unused
                 assign padded_aged[entry]                = 1'b0;
                 assign padded_hit[entry]                 = 1'b0;
@@ -118,6 +133,7 @@ module dsch_candidate #(
                 assign padded_master[4*entry +: 4]       = 4'd0;
                 assign padded_last_burst[4*entry +: 4]   = 4'd0;
                 assign padded_change[entry]              = 1'b0;
+                assign padded_class_last_burst[4*entry +: 4] = 4'd0;
             end
         end
     endgenerate
@@ -422,7 +438,9 @@ module dsch_candidate #(
     // Only that master's spare can be offered in this cycle, so one read serves all.
     // The picked master and subset come from registers of their own, and the
     // subset selects first, so that the read is ready before the arbiter's slot
-    // ranking and stays off the charge path.
+    // ranking. The read takes the copies registered with the class (C1), which
+    // drive nothing else, so that it can be placed by the arbiter and not by the
+    // queue's registers.
     reg [4:0]   recent_position;
     reg [127:0] subset_last_burst;
 
@@ -432,7 +450,7 @@ module dsch_candidate #(
         for (index = 0; index < 16; index = index + 1)
             recent_position = recent_position | ({5{pick_master[index]}} & cand_spare_position[5*index +: 5]);
         for (index = 0; index < 32; index = index + 1)
-            subset_last_burst[4*index +: 4] = padded_last_burst[4*(4*index + pick_subset) +: 4];
+            subset_last_burst[4*index +: 4] = padded_class_last_burst[4*(4*index + pick_subset) +: 4];
         cand_spare_last_burst = subset_last_burst[4*recent_position +: 4];
     end
 
