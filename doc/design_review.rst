@@ -543,13 +543,14 @@ with the slot spares.
        and that the charge settles before the grant no longer hold, and
        the read reaches flops that are placed with the queue.
      - high (timing)
-     - Commit 660dd5d registers the picked master (``pick_master``, 16
-       flops) and takes the subset from ``pick_index``, and the read
-       selects the subset first, so it starts at registers. Its synthesis
-       gave 234.1 ps into ``headroom``, with the path from
-       ``pick_index[1]`` through a chain of four buffers that synthesis
-       put on its 384 loads. The plan's section Candidate selection states
-       the read.
+     - The arbiter registers the picked master (``pick_master``, 16
+       flops) and the picked subset (``pick_subset``, 2 flops) for the
+       read alone, and the read selects the subset first, so it starts at
+       registers. It reads copies of the entries' last bursts that C1
+       registers with the class bits, so that it need not reach the
+       queue's tag flops, and the charge selects its upper bits by the
+       carry of a 4-bit sum. The plan's sections Candidate selection and
+       Why the loop closes in one cycle state the read and the charge.
      - Synthesis of 660dd5d; STA of run release-23.
    * - F10
      - The path into the spare registers lost 113.6 ps (350.7 to 237.1 ps)

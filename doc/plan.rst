@@ -329,12 +329,14 @@ and the select-and-charge loop.
 
 * C1 registers three class bits per entry from its eligibility (valid, not
   being picked, a wait count of zero, its bank ready): aged, row hit, and
-  other.
+  other, and with them a copy of the entry's last burst.
 * C2, for each of the 16 masters and each of the 4 subsets, takes the
   highest non-empty class among that master's 32 positions and picks one.
   The positions form four groups of eight, the group priority rotates each
   cycle, and the lowest position wins inside a group. It registers the
   candidate's valid bit, aged bit, row-hit bit, position and last burst.
+  Each master's four slots and its spare read a copy of the rotation of
+  their own, which splits the rotation's fanout.
 * C3 registers one spare for each master: valid, aged, row-hit and
   position. It ranks the master's four slots as the arbiter does, and in
   the slot that the master offers in that cycle it chooses, by C2's rule,
@@ -351,7 +353,12 @@ enough. The master and length of an entry do not change while it is
 queued, so C2 reads them from the tag flops directly. The spare's length is
 read in the cycle in which it can be offered, once for the block, at the
 spare position of the master picked at the last edge (``pick_master``) and
-the subset of that pick. A bank-state update sampled at edge k reaches the shadow at k+1
+the subset of that pick (``pick_subset``, registered for this read alone).
+It reads C1's copies of the last bursts, which drive nothing else, so that
+the read can lie beside the arbiter and not by the queue's tag flops. An
+entry gains a class only after its last burst is written, and the copy
+loads with the class, so it equals the last burst whenever the entry has a
+class. A bank-state update sampled at edge k reaches the shadow at k+1
 and the candidates at k+3, so picks at k+4 and later see it.
 
 Select and charge
@@ -682,7 +689,10 @@ brackets, the range over the other eleven bench runs, at commit 5da25e5.
 The change adds 80 flops (``multi_group`` of each slot and the 16
 ``dirty`` flags) and 304 clock gates, 665 in all, each with its test enable
 joined to ``scan_en``. The spares add 128 flops (8 for each master) and 16
-clock gates, 681 in all, and ``pick_master`` 16 flops. Since the candidate slots now hold their value, a
+clock gates, 681 in all, and ``pick_master`` 16 flops. ``pick_subset``
+adds 2 flops, the rotation copies 32, and the last-burst copies 4 for each
+entry (384 at ``QUEUE_DEPTH`` 96), which share the class bits' clock
+gates. Since the candidate slots now hold their value, a
 value shifted into them stays until their inputs change, so both resets
 must follow a scan shift before functional use (design review, finding E3).
 The enable paths that the table places off the loop, and the loop's launch
@@ -816,8 +826,10 @@ leaves about 200 ps for wire and fanout. The loop is placed compactly east
 of centre for that reason. The charge branch (offered length, 14-bit add,
 sign and zero test) is shorter and settles before the grant. For the master
 picked at the last edge, the offered length can be the spare's, which is
-read from the entries at the registered ``pick_master`` and subset, in
-parallel with the ranking of the slots.
+read from C1's copies at the registered ``pick_master`` and ``pick_subset``,
+in parallel with the ranking of the slots. The add is a 4-bit sum of the
+low headroom bits and the length, whose carry selects between the upper
+bits and the upper bits less one, both formed before the length arrives.
 
 S1 and S2 macro paths
 ~~~~~~~~~~~~~~~~~~~~~

@@ -183,6 +183,8 @@ module candidate_slots #(
             assert (u_current.class_hit == u_ungated.class_hit);
             assert (u_current.class_other == u_ungated.class_other);
             assert (u_current.rotation == u_ungated.rotation);
+            assert (u_current.master_rotation == u_ungated.master_rotation);
+            assert (u_current.class_last_burst == u_ungated.class_last_burst);
             assert (current_valid == ungated_valid);
             assert (current_aged == ungated_aged);
             assert (current_row_hit == ungated_row_hit);
@@ -410,6 +412,20 @@ module candidate_spare #(
 
     wire [3:0] expect_last_burst = padded_last_burst[4*{spare_position[5*MASTER +: 5], picked_subset} +: 4];
 
+    // Take the read entry's copy of its last burst as equal to the entry's
+    // The unit reads the copy registered with the entry's class. The RTL asserts
+    // that the copy equals the last burst while the entry has a class, which the
+    // slot proof proves at its depth and masters, and the enable check compares
+    // the copy at every read of the bench; this proof shows only that the read
+    // names the right entry. The arbiter takes the spare's last burst only while
+    // the spare is valid, so it is compared only then.
+    wire [6:0] read_entry = {spare_position[5*MASTER +: 5], picked_subset};
+
+    always @* begin
+        if (|recent && spare_valid[MASTER] && read_entry < QUEUE_DEPTH)
+            assume (u_ungated.class_last_burst[4*read_entry +: 4] == entry_last_burst[4*read_entry +: 4]);
+    end
+
     // Compare the spare with the reference after the first edge
     always @* begin
         if (started) begin
@@ -418,7 +434,7 @@ module candidate_spare #(
             assert (spare_row_hit[MASTER] == expect_row_hit);
             assert (spare_position[5*MASTER +: 5] == expect_position);
         end
-        if (|recent)
+        if (|recent && spare_valid[MASTER])
             assert (spare_last_burst == expect_last_burst);
     end
 

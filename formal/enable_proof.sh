@@ -41,6 +41,19 @@ ungate_slots() {
         || fail "no slot_load and spare_load in $1"
 }
 
+# Tie each master's rotation copy to the stage's rotation
+# The copies are registers that count from their own values, so that synthesis
+# keeps them apart, and the RTL asserts that each equals the rotation, which the
+# slot proof proves by induction (at its depth and masters) and the bench checks
+# in every cycle. The choice and spare proofs read the rotation through the
+# copies, so they take a copy of the unit in which each copy is the rotation.
+tie_rotation() {
+    perl -0pe 's/always \@\(posedge clk\) begin\n *if \(rst\)\n *master_rotation\[2\*copy \+: 2\] <= 2.d0;\n *else\n *master_rotation\[2\*copy \+: 2\] <= master_rotation\[2\*copy \+: 2\] \+ 2.d1;\n *end/always \@* master_rotation[2*copy +: 2] = rotation;/' "$1" > "$1.tied"
+    [ "$(grep -c 'always @\* master_rotation\[2\*copy +: 2\] = rotation;' "$1.tied")" = 1 ] \
+        || fail "no rotation copy register in $1"
+    mv "$1.tied" "$1"
+}
+
 # Take the current module with its load enable forced high as gold
 # The arbiter's grant changed after release 1.2 (the spare and the weight-zero
 # rule), so its gated registers are proven against their own ungated copy.
@@ -62,6 +75,7 @@ equivalence() {
     gold="release $release"
     if [ -n "$slots_ungated" ]; then
         ungate_slots "$rtl/$module.v" "$work/$unit/gate.v"
+        tie_rotation "$work/$unit/gate.v"
     fi
     if [ -n "$ungated" ]; then
         ungate "$unit" "$module" "$ungated"
@@ -165,6 +179,8 @@ slots() {
 # Two masters run at a time, each with a base case and an induction process.
 spare() {
     candidate_copy spare
+    tie_rotation "$work/spare/ungated.v"
+    tie_rotation "$work/spare/current.v"
     echo "enable-proof: spare: cand_spare_* of the ungated copy of $rtl against a reference of the spare's choice, QUEUE_DEPTH $depth"
     start=$(date +%s)
     set -- ${SPARE_MASTERS:-0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}

@@ -83,6 +83,21 @@ module dsch_rates;
     end
   end
 
+  // Check the copy of the last burst at every read of the spare's last burst
+  // The read takes the copy registered with the entry's class; while the picked
+  // master's spare is valid, it must equal the queue's last burst of the entry
+  // that the read names.
+  always @(posedge clk) begin
+    if (!rst && |(bench.dut.u_candidate.pick_master & bench.dut.u_candidate.cand_spare_valid)) begin
+      automatic int read_entry = 4 * bench.dut.u_candidate.recent_position + bench.dut.u_candidate.pick_subset;
+      if (read_entry < DEPTH
+          && bench.dut.u_candidate.class_last_burst[4*read_entry +: 4] != bench.dut.u_queue.entry_last_burst[4*read_entry +: 4])
+        $error("dsch_rates: the last-burst copy of entry %0d differs at the spare's read (%0d against %0d)",
+               read_entry, bench.dut.u_candidate.class_last_burst[4*read_entry +: 4],
+               bench.dut.u_queue.entry_last_burst[4*read_entry +: 4]);
+    end
+  end
+
   function automatic real pct(longint count, longint groups);
     return cycles == 0 ? 0.0 : 100.0 * count / (cycles * groups);
   endfunction
