@@ -645,6 +645,10 @@ def scenario_single(run):
     # Masters of weight zero against masters of weight 2
     part_weights(run, 50)
 
+    # Charges that borrow from the upper headroom bits, for every master
+    run.drain()
+    part_ledger(run, 70)
+
 
 def scenario_hits(run):
     rng = run.rng
@@ -1303,6 +1307,10 @@ def scenario_resets(run):
     run.idle(100)
 
 
+LEDGER_HEADROOM = 20
+LEDGER_GROUPS = 24
+
+
 def full_slack(closed=(), value=0):
     report = [BUDGET_FULL] * 16
     for master in closed:
@@ -1591,6 +1599,36 @@ def part_weights(run, base):
         run.idle(150)
         for master in (zero, first, second):
             run.config(master, weight=1)
+
+
+def part_ledger(run, base):
+    rng = run.rng
+    run.bus(BUS_RANDOM, 64)
+    run.cmd_ready(READY_HIGH)
+
+    # Hold two masters at a time, give each a headroom of 20 bursts and more
+    # one-burst groups than that, and count the bursts that each takes. The
+    # charge from 16 borrows from the upper headroom bits, once, so a wrong
+    # upper value there shows as extra or missing bursts; a second borrow, as
+    # from 40 down, can undo the error. Two masters' groups fit in the queue,
+    # so the report behind them is taken.
+    for batch in range(8):
+        masters = range(2 * batch, 2 * batch + 2)
+        run.drain()
+        run.phase(base + 1 + batch, need_p=len(run.p))
+        run.sync(run.slack(full_slack(masters)))
+        run.idle(4)
+        for index in range(LEDGER_GROUPS):
+            for master in masters:
+                run.plain(False, master, rng.randrange(16), rng.getrandbits(18), rng.randrange(32), 1)
+        run.idle(20)
+        for master in masters:
+            run.mark(M_COUNT, master)
+        run.slack(full_slack(masters, LEDGER_HEADROOM))
+        for number, master in enumerate(masters):
+            run.mark(M_EXPECT, master, LEDGER_HEADROOM, gap=300 if number == 0 else 0)
+        run.slack(full_slack())
+        run.idle(60)
 
 
 def part_payload(run, base):
