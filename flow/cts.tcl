@@ -99,69 +99,16 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $buffer_list \
   -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none -dont_use_dummy_load
 repair_clock_nets
 
-# Take out the tree builder's delay buffers in front of the clock gates
+# Keep the tree builder's delay buffers in front of the clock gates
 # The tree builder balances the gates' branches by chains of its root buffer
-# in front of the gates, on the free clock. In release-7 they drew 0.5 mW,
-# and twice that once the flow gated more registers (runs/cts-8.rst). The
-# balance below delays those branches behind their gates instead, where they
-# are clocked only while the gate is enabled. A chain is taken out wherever
-# every sink below it, through the tree's own buffers, is a clock gate: with
-# the enables of release 1.3 most of the tree serves gates alone, and the
-# chains left in its upper levels drew 0.81 mW on the free clock
-# (runs/enables-1.rst).
-proc gates_only_below {net} {
-  set gates 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      incr gates
-    } elseif {[regexp {^(BUF|INV|CKINV)} $master] && [string match clkload* [$inst getName]]} {
-      continue
-    } elseif {[regexp {^(BUF|INV|CKINV)} $master] && [regexp {^(delaybuf|clkbuf)_} [$inst getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} {
-          set below [gates_only_below [$output getNet]]
-          if {$below == 0} {
-            return 0
-          }
-          incr gates $below
-        }
-      }
-    } else {
-      return 0
-    }
-  }
-  return $gates
-}
-set removed 0
-foreach inst [$block getInsts] {
-  if {![string match delaybuf_* [$inst getName]]} {
-    continue
-  }
-  set input NULL
-  set output NULL
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} { set input [$iterm getNet] }
-    if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
-  }
-  if {$input eq "NULL" || $output eq "NULL" || [gates_only_below $output] == 0} {
-    continue
-  }
-  foreach load [$output getITerms] {
-    if {[$load isInputSignal]} {
-      $load disconnect
-      $load connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  incr removed
-}
-puts "cts: $removed delay buffers in front of clock gates taken out"
+# in front of the gates, on the free clock. Releases 1.2 and 1.3 took them
+# out for clock power and delayed each gate's branch behind the gate
+# instead, which added 3,353 balance buffers to the placement of the master
+# spare; legalizing them moved 9,174 cells by more than 5 um, and the worst
+# setup slack before repair fell to -247.0 ps. With the chains kept and no
+# such balance, the same placement stood at -133.8 ps, and the gates are
+# clocked later, so their enables have more time (runs/tree-24.rst). The
+# chains draw clock power on the free clock.
 
 # Join each macro clock pin to the nearest leaf of its register tree
 set leaves {}
@@ -347,219 +294,132 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
-# Delay the clock branches that arrive early
-# The split buffers add a level to the leaves that needed them, and the
-# gates' branches lost the tree builder's delay chains above (runs/cts-2.rst,
-# runs/cts-8.rst). Each round, every clock cell whose registers all arrive
-# more than $clock_balance_step ps before the ${clock_balance_percentile}th
-# percentile of the leaves of its clock gets one buffer, at the highest cell
-# of the tree where that holds, so that one buffer delays a whole early
-# branch. Release-7 delayed each leaf on its own and added 2,641 buffers, 529
-# of them on the free clock, where they drew 1.3 mW (runs/power-8.rst). A
-# branch that holds only clock gates is delayed behind each gate instead, and
-# a gate's branch behind the gate. A cell that also clocks a macro keeps the
-# macro where it is, and its registers alone move behind the new buffer,
-# placed at their centre: the memories keep their early clock and so their
-# 50 ps of hold from the registers that feed them (runs/release-4.rst). Ten
-# rounds cover the longest chain that the tree builder had put in front of a
-# gate, five BUFx12f.
-set clock_balance_percentile 90
-set clock_balance_step 15
-set clock_balance_rounds 10
+# Bring the select-and-charge loop's registers to one clock arrival
+# The loop's registers lie in the arbiter and the candidate stage, and its
+# paths run between them, so the loop loses whatever their clock arrivals
+# differ by. The target is the ${loop_balance_percentile}th percentile of
+# their arrivals once the tree is built. First the clock gates whose enables
+# miss setup are delayed in front of the gate (below), which delays their
+# registers with them. Then, each round, the loop registers of each clock net
+# whose latest one arrives more than $loop_balance_step ps before the target
+# get one buffer, at their centre, driven by the old net.
+set loop_balance_pattern {^u_(arbiter|candidate)\.}
+set loop_balance_percentile 98
+set loop_balance_step 12
+set loop_balance_rounds 6
 
-# Walk a clock net down to its clock cells, registers and macros
-proc clock_cells_below {net parent} {
-  global node_regs node_macros node_input node_children
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set name [$master getName]
-    if {[$master isBlock]} {
-      lappend node_macros($parent) $iterm
-    } elseif {[string match SDFH* $name] || [string match DFF* $name]} {
-      lappend node_regs($parent) "[$inst getName]/[[$iterm getMTerm] getName]"
-    } elseif {[regexp {^(BUF|HB|ICG)} $name] && [[$iterm getMTerm] getName] in {A CLK}} {
-      set node_regs($inst) {}
-      set node_macros($inst) {}
-      set node_children($inst) {}
-      set node_input($inst) $iterm
-      lappend node_children($parent) $inst
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          clock_cells_below [$output getNet] $inst
-        }
-      }
+proc loop_registers {} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $::loop_balance_pattern [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+      lappend registers $inst
     }
   }
+  return $registers
 }
 
-# Find the least margin to the target below each clock cell
-# A branch with a macro below it is never delayed as a whole.
-proc branch_margin {node} {
-  global node_margin node_children node_macros node_regs branch_margin branch_macro branch_free
-  set margin [expr {[info exists node_margin($node)] ? $node_margin($node) : Inf}]
-  set macro [expr {[llength $node_macros($node)] > 0}]
-  set gate [expr {![string match port:* $node] && [string match ICG* [[$node getMaster] getName]]}]
-  set free [expr {!$gate && [llength $node_regs($node)] > 0}]
-  foreach child $node_children($node) {
-    set margin [expr {min($margin, [branch_margin $child])}]
-    set macro [expr {$macro || $branch_macro($child)}]
-    set free [expr {$free || (!$gate && $branch_free($child))}]
-  }
-  set branch_margin($node) $margin
-  set branch_macro($node) $macro
-  set branch_free($node) $free
-  return $margin
+proc loop_balance_target {} {
+  estimate_parasitics -placement
+  set arrivals [lsort -real [lmap inst [loop_registers] {get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise}]]
+  set target [lindex $arrivals [expr {int([llength $arrivals] * $::loop_balance_percentile / 100)}]]
+  puts [format "cts: loop balance over %d registers, arrivals %.1f to %.1f ps, target %.1f ps" \
+    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $target]
+  return $target
 }
 
-proc balance_clock_branches {buffer rounds} {
-  global node_regs node_macros node_input node_children node_margin branch_margin branch_macro branch_free \
-    clock_ports
+proc balance_loop_registers {buffer target} {
   set block [ord::get_db_block]
   set added 0
-  for {set round 1} {$round <= $rounds} {incr round} {
+  for {set round 1} {$round <= $::loop_balance_rounds} {incr round} {
     estimate_parasitics -placement
-    foreach table {node_regs node_macros node_input node_children node_margin branch_margin branch_macro \
-      branch_free} {
-      array unset $table
+    set by_net [dict create]
+    foreach inst [loop_registers] {
+      set iterm [$inst findITerm CLK]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { continue }
+      set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+      dict lappend by_net [$net getName] [list $iterm $arrival]
     }
-    set roots {}
-    foreach port $clock_ports {
-      set root "port:$port"
-      set node_regs($root) {}
-      set node_macros($root) {}
-      set node_children($root) {}
-      lappend roots $root
-      clock_cells_below [[$block findBTerm $port] getNet] $root
-    }
-
-    # Take the latest register arrival of each cell
-    set arrivals [dict create]
-    set latest_of [dict create]
-    foreach node [array names node_regs] {
-      set latest ""
-      foreach name $node_regs($node) {
-        set clocks [get_property [get_pins $name] clocks]
-        if {[llength $clocks] != 1} {
-          continue
-        }
-        set clock [get_name [lindex $clocks 0]]
-        set arrival [get_property [get_pins $name] arrival_max_rise]
-        if {$latest eq "" || $arrival > $latest} {
-          set latest $arrival
-        }
-      }
-      if {$latest ne ""} {
-        dict set latest_of $node [list $clock $latest]
-        dict lappend arrivals $clock $latest
-      }
-    }
-    # Fix the targets in the first round. Each round's buffers raise the
-    # percentile, and in release-10 the targets rose from 436.6 to 449.3 ps
-    # while round 10 still delayed 76 branches.
-    if {$round == 1} {
-      set targets [dict create]
-      dict for {clock values} $arrivals {
-        set values [lsort -real $values]
-        dict set targets $clock [lindex $values [expr {int([llength $values] * $::clock_balance_percentile / 100)}]]
-      }
-    }
-    dict for {node entry} $latest_of {
-      lassign $entry clock latest
-      set node_margin($node) [expr {[dict get $targets $clock] - $latest}]
-    }
-    foreach root $roots {
-      branch_margin $root
-    }
-
-    # Delay the highest early branches, top down
     set inserted 0
-    set regs_delayed 0
-    set gates_delayed 0
-    set queue {}
-    foreach root $roots {
-      lappend queue {*}$node_children($root)
-    }
-    while {[llength $queue] > 0} {
-      set node [lindex $queue 0]
-      set queue [lrange $queue 1 end]
-      if {$branch_margin($node) == Inf} {
+    dict for {net_name members} $by_net {
+      set latest [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
+      if {$target - $latest < $::loop_balance_step} {
         continue
       }
-      set gate [string match ICG* [[$node getMaster] getName]]
-      if {!$branch_macro($node) && $branch_margin($node) >= $::clock_balance_step && !$gate \
-        && !$branch_free($node)} {
-        # Delay a branch of clock gates behind each gate, where it is clocked
-        # only while the gate is enabled
-        lappend queue {*}$node_children($node)
-        continue
-      } elseif {!$branch_macro($node) && $branch_margin($node) >= $::clock_balance_step && $gate} {
-        lassign [$node getLocation] x y
-        set pins {}
-        foreach output [$node getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            foreach load [[$output getNet] getITerms] {
-              if {[$load isInputSignal]} {
-                lappend pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-              }
-            }
-          }
-        }
-        incr gates_delayed
-      } elseif {!$branch_macro($node) && $branch_margin($node) >= $::clock_balance_step} {
-        lassign [$node getLocation] x y
-        set pins [get_pins "[$node getName]/[[$node_input($node) getMTerm] getName]"]
-      } else {
-        lappend queue {*}$node_children($node)
-        # Move only the registers of this cell behind the new buffer
-        if {![info exists node_margin($node)] || $node_margin($node) < $::clock_balance_step} {
-          continue
-        }
-        set sum_x 0
-        set sum_y 0
-        set pins {}
-        foreach name $node_regs($node) {
-          lassign [[$block findInst [file dirname $name]] getLocation] reg_x reg_y
-          incr sum_x $reg_x
-          incr sum_y $reg_y
-          # get_pins takes the escaped names one at a time: given the whole
-          # list it matched none, and insert_buffer then added nothing
-          lappend pins [get_pins $name]
-        }
-        set x [expr {$sum_x / [llength $node_regs($node)]}]
-        set y [expr {$sum_y / [llength $node_regs($node)]}]
-        incr regs_delayed
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        set iterm [lindex $member 0]
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
       }
-      insert_buffer -buffer_cell $buffer -load_pins $pins -location [list [to_um $x] [to_um $y]] \
-        -buffer_name clkbuf_balance_$added -net_name clknet_balance_$added
+      set x [to_um [expr {$sum_x / [llength $members]}]]
+      set y [to_um [expr {$sum_y / [llength $members]}]]
+      insert_buffer -buffer_cell $buffer -net $net_name -load_pins $pins -location [list $x $y] \
+        -buffer_name clkbuf_loop_$added -net_name clknet_loop_$added
       incr added
       incr inserted
     }
-    set text {}
-    dict for {clock target} $targets {
-      lappend text [format "%s %.1f ps" $clock $target]
-    }
-    puts "cts: balance round $round, targets [join $text {, }], $inserted branches delayed,\
-      $gates_delayed of them behind their clock gates, $regs_delayed by their registers alone"
+    puts "cts: loop balance round $round, $inserted clock nets delayed"
     if {$inserted == 0} {
       break
     }
   }
-  puts "cts: $added balance buffers added"
+  puts "cts: $added loop balance buffers added"
 }
 
-# Trim the delay chains left in front of free registers
-# With the chains in front of the gates taken out, the gates' branches come
-# earlier, and the chain that the tree builder put in front of its tree of
-# free registers and memories then leaves them late: in trial C of
-# runs/enables-1.rst their median arrival was 441 ps against 385 ps for the
-# gated registers, and setup from them failed by 28 ps. A chain buffer is
-# taken out while the median register below it would still arrive no
-# earlier than the balance target. The balance below then delays the
-# branches that come out early.
+# Delay the clock gates whose enables miss setup
+# A gate's clock pin sits above its registers in the tree, so an enable
+# path has less time than a data path into the same registers: in the tree
+# of trial c3 (runs/tree-24.rst) the spares' gates were clocked at 330 to
+# 367 ps against 479 ps at the candidate registers that drive their
+# enables. Each round, a gate whose enable misses setup and whose latest
+# register arrives more than $loop_balance_step ps before the loop target
+# gets one buffer in front of its clock pin, at the gate.
+set gate_balance_rounds 6
+
+proc balance_late_gates {buffer target} {
+  set block [ord::get_db_block]
+  set added 0
+  for {set round 1} {$round <= $::gate_balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set inserted 0
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set name [$inst getName]
+      set slack [get_property [get_pins $name/ENA] slack_max]
+      if {$slack eq "" || $slack >= 0} {
+        continue
+      }
+      set output [$inst findITerm GCLK]
+      if {[$output getNet] eq "NULL"} { continue }
+      set below [registers_below [$output getNet]]
+      if {[llength $below] == 0} { continue }
+      set latest [tcl::mathfunc::max {*}[lmap pin $below {pin_arrival $pin}]]
+      if {$target - $latest < $::loop_balance_step} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set net [[$inst findITerm CLK] getNet]
+      insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins [get_pins $name/CLK] \
+        -location [list [to_um $x] [to_um $y]] -buffer_name clkbuf_gate_$added -net_name clknet_gate_$added
+      incr added
+      incr inserted
+    }
+    puts "cts: gate balance round $round, $inserted clock gates delayed"
+    if {$inserted == 0} {
+      break
+    }
+  }
+  puts "cts: $added gate balance buffers added"
+}
+
+# Collect the register clock pins below a clock net, through buffers and gates
 proc registers_below {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -585,74 +445,10 @@ proc pin_arrival {name} {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
-proc trim_register_chains {} {
-  set block [ord::get_db_block]
-  set trimmed 0
-  for {set step 0} {$step < 20} {incr step} {
-    estimate_parasitics -placement
-    set arrivals {}
-    foreach inst [$block getInsts] {
-      if {[string match SDFH* [[$inst getMaster] getName]]} {
-        set pin [get_pins "[$inst getName]/CLK"]
-        set clocks [get_property $pin clocks]
-        if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "clk_sch"} {
-          lappend arrivals [get_property $pin arrival_max_rise]
-        }
-      }
-    }
-    set arrivals [lsort -real $arrivals]
-    set target [lindex $arrivals [expr {int([llength $arrivals] * $::clock_balance_percentile / 100)}]]
-    set removed ""
-    foreach inst [$block getInsts] {
-      if {![string match delaybuf_* [$inst getName]]} {
-        continue
-      }
-      set input NULL
-      set output NULL
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} { set input $iterm }
-        if {[$iterm isOutputSignal]} { set output $iterm }
-      }
-      if {$input eq "NULL" || $output eq "NULL" || [$output getNet] eq "NULL"} {
-        continue
-      }
-      set pins [registers_below [$output getNet]]
-      if {[llength $pins] == 0} {
-        continue
-      }
-      set name [$inst getName]
-      set delay [expr {[pin_arrival $name/[[$output getMTerm] getName]] - [pin_arrival $name/[[$input getMTerm] getName]]}]
-      set below [lsort -real [lmap pin $pins {pin_arrival $pin}]]
-      set median [lindex $below [expr {[llength $below] / 2}]]
-      if {$median - $delay < $target} {
-        continue
-      }
-      set net [$input getNet]
-      set old [$output getNet]
-      foreach load [$old getITerms] {
-        if {[$load isInputSignal]} {
-          $load disconnect
-          $load connect $net
-        }
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $old
-      set removed $name
-      puts [format "cts: %s taken out, %.1f ps, median register below at %.1f ps, target %.1f ps" \
-        $name $delay $median $target]
-      incr trimmed
-      break
-    }
-    if {$removed eq ""} {
-      break
-    }
-  }
-  puts "cts: $trimmed delay buffers in front of free registers taken out"
-}
 
-trim_register_chains
-
-balance_clock_branches [lindex $clock_buffer_sizes 0]_ASAP7_75t_[vt_tag [lindex $vt_names 0]] $clock_balance_rounds
+set loop_target [loop_balance_target]
+balance_late_gates [lindex $clock_buffer_sizes 0]_ASAP7_75t_[vt_tag [lindex $vt_names 0]] $loop_target
+balance_loop_registers [lindex $clock_buffer_sizes 0]_ASAP7_75t_[vt_tag [lindex $vt_names 0]] $loop_target
 
 # Legalize the tree and balance buffers
 # The default reach of 500 sites left three issue-stage flops unplaced in
