@@ -551,7 +551,8 @@ with the slot spares.
        queue's tag flops, and the charge selects its upper bits by the
        carry of a 4-bit sum. The plan's sections Candidate selection and
        Why the loop closes in one cycle state the read and the charge.
-     - Synthesis of 660dd5d; STA of run release-23.
+     - Synthesis of 660dd5d; STA of run release-23; the tree-stage trials
+       of ``runs/tree-24.rst``.
    * - F10
      - The path into the spare registers lost 113.6 ps (350.7 to 237.1 ps)
        and is now as tight as the loop. It starts at the candidate
@@ -559,10 +560,13 @@ with the slot spares.
        position, its compare with 32 positions, the select of the offered
        slot's class vectors and the spare's selection.
      - medium (timing)
-     - None in the RTL before the layout shows it. Should it miss, compare
-       each slot's own offered position with the 32 positions beside the
-       ranking, so that the ranking only selects the result. The separate
-       decodes of ``runs/picks-1.rst`` gained 24 ps on the spare.
+     - Each master's slots and spare read a rotation copy of their own. The
+       layout shows the path missing: after the tree stage of trial c4 in
+       ``runs/tree-24.rst`` it stood at -43.9 ps from ``cand_valid``. Not
+       yet done: compare each slot's own offered position with the 32
+       positions beside the ranking, so that the ranking only selects the
+       result; the separate decodes of ``runs/picks-1.rst`` gained 24 ps
+       on the spare.
      - The reviewer's synthesis; STA of the next layout run.
    * - F11
      - Nothing in the project checks the spare's content, C3's slot or the

@@ -110,6 +110,12 @@ jobs that ran beside it.
    * - c9fdef2 (lanes)
      - 3,124 s (52.1 min), 18 steps, at ``nice -n 10``
      - the placement of a trial copy of the working tree (eight threads)
+   * - 3b978cf (lanes)
+     - 18 steps, one failed (its total time was not kept: the next run wrote over its log): sign-off's mutant check caught 25 of 30 (a survivor in the new charge); the other 17 passed
+     - the tree-stage trials c3 and c4 of ``runs/tree-24.rst`` (four threads each)
+   * - a9dfc9b (lanes)
+     - 2,056 s (34.3 min), 18 steps, at ``nice -n 10``
+     - the tree-stage trials c3, c4 and c5 and a global route of ``runs/tree-24.rst`` (four threads each)
 
 
 In the run of 4180654, synthesis took 244 s and the flow through global

@@ -113,3 +113,8 @@ release-23,2026-12-28,96da311,tree (stopped),-163.4,-95656.8,0.0,5.4,,,117808,71
 ci-4772f99,2026-12-28,4772f99,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 18 steps passed in 2875 s (runs/ci-history.rst)
 synth-spare-last-burst,2026-12-28,f061d32 with runs/release-23/spare-last-burst.patch,synthesis,,,,,,,98393,,trial: the spare's last burst registered in C3; 12273.7 um2; worst slack at SS with ideal clocks 112.1 ps (cand_spare_last_burst; headroom 115.8 ps); not in the design (runs/release-23.rst)
 ci-c9fdef2,2026-12-28,c9fdef2,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 18 steps passed in 3124 s (runs/ci-history.rst)
+synth-e71d6c8,2026-12-29,e71d6c8,synthesis,,,,,,,90351,60.12,last-burst copies and carry-selected charge on top of pick_subset and the rotation copies (8322ab8: 90165 cells); 11463.3 um2; 10836 flops; worst slack at SS with ideal clocks 217.6 ps; utilization is run C's floorplan after the swap (runs/tree-24.rst)
+tree-24-c4,2026-12-29,e71d6c8 with the tree stage of db5f36c less the gate delays,tree (trial),-59.4,-13373.2,0.0,5.9,,,111885,69.3,run C's placement (102390 cells at 63.7%); chains in front of gates kept; 627 loop balance buffers; -114.2 ps before repair (runs/tree-24.rst)
+tree-24-c5,2026-12-29,e71d6c8 with the tree stage of db5f36c,tree (trial),-50.4,-12278.9,0.0,5.9,,,111856,69.3,run C's placement; 33 gate and 562 loop balance buffers; -84.5 ps before repair; worst path pick_master into eligible and headroom (runs/tree-24.rst)
+ci-a9dfc9b,2026-12-29,a9dfc9b,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 18 steps passed in 2056 s (runs/ci-history.rst)
+tree-24-c3-grt,2026-12-29,e71d6c8 with trial c3 of the tree stage,global route (trial),-668.2,-429356.1,,-355.8,4321,,112424,69.5,first part of flow/route.tcl on c3's tree database: 4321 overflows after 30 extra iterations on M2 M4 and M6 in the east half; timing before any repair (runs/tree-24.rst)

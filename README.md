@@ -60,7 +60,7 @@ brackets where they differ.
 | Sustained issue rate | 1 command per cycle | `bench_commands_per_cycle` 1.0 | release-9 (bench) |
 | Header hit to its queue | at most 6 cycles | `bench_hit_queue_cycles` 6 | release-9 (bench) |
 | Read-return bus latency | exactly 2 `clk_dp` cycles | `bench_bus_latency_cycles` 2 | release-9 (bench) |
-| Cells | about 50,000 planned | 86,522 placed by sign-off's count (without taps and macros), 64,490 logic cells, at `QUEUE_DEPTH` 96 (70,545 synthesized). Head of `main` (RTL of 660dd5d): 90,208 synthesized, 106,105 placed by the placement stage's count (without macros) | release-9; release-23 (placement stage) |
+| Cells | about 50,000 planned | 86,522 placed by sign-off's count (without taps and macros), 64,490 logic cells, at `QUEUE_DEPTH` 96 (70,545 synthesized). Head of `main` (RTL of e71d6c8): 90,351 synthesized, 102,390 placed and 111,856 after the tree stage by the flow's counts (without macros) | release-9; run C and trial c5 of `runs/tree-24.rst` (flow stages) |
 | SLVT share | at most 35% of cells | 6.52% of 86,522 cells on the final database (own check), after the ECO swapped 92 cells (release 1.1: 7.80%) | release-9 |
 | Utilization | 52% at the floorplan, outline about 3:2 | 60.0% routed without fill, core 200.394 x 133.650 um | release-9 |
 | Static IR drop | 2.5% per rail | passed: 1.34% on `VDD`, 1.83% on `VSS` | release-9 |
@@ -219,30 +219,42 @@ reference of its choice, besides the candidate's choice against release
 | Release 1.3 before the repairs (commit ff5b27f) | 72,761 | not recorded | 52.85% |
 | Slot spares (commit 9ee88c8) | 99,709 | 12,603.3 um2 | 64.47% |
 | Master spare (commit 660dd5d) | 90,208 | 11,352.5 um2 | 59.59% |
+| Master spare with the last-burst copies (commit e71d6c8, head's RTL) | 90,351 | 11,463.3 um2 | 60.12% |
 
-The master spare has not been laid out to the end either. Run release-23
-(`make signoff` from a clean clone of the head with the lock beside it,
-`runs/release-23.rst`) placed it at 59.59% after the scan swap and met
-setup at placement (106,105 cells, 64.8%), but its tree stage ended at
--163.4 ps of setup at SS (TNS -95.7 ns, 1,492 endpoints) with 117,808
-cells at 71.2%, as full as release-22's layout of the slot spares, whose
-global routing overflowed. The run was stopped there. The worst path runs
-from the picked subset in `pick_index` through the read of the spare's
-last burst among the queue's entries, across the block and back, into the
-headroom charge. Runs release-18 to release-22 of the slot spares are
-recorded in `runs/release-18.rst` and `runs/release-21.rst`.
+The master spare has not been laid out to the end. Run release-23
+(`runs/release-23.rst`) ended its tree stage at -163.4 ps of setup at SS
+with 117,808 cells at 71.2%. The runs of `runs/tree-24.rst` found three
+causes and changed the RTL and the tree stage:
+
+- The spare's last-burst read ran from the queue's last-burst flops to the
+  arbiter. It now takes copies registered with the entries' class bits,
+  and its subset from a register of its own (`pick_subset`); the charge
+  selects its upper bits by the carry of its low four bits, and each
+  master's slots and spare read their own rotation copy (commits 8322ab8
+  and e71d6c8, the same picks in all twelve bench runs).
+- The tree stage's balance behind the clock gates added 3,353 buffers,
+  whose legalization moved 9,174 cells by more than 5 um, and left the
+  gates early. It now keeps the tree builder's chains in front of the
+  gates, delays late gates in front of the gate, and brings the arbiter's
+  and the candidate's registers to one arrival (commit db5f36c).
+
+On the placement of e71d6c8 (102,390 cells at 63.7%), that tree stage
+(trial c5) ended at -50.4 ps of setup at SS (583 endpoints) and +5.9 ps of
+hold, with 111,856 cells at 69.3%. The worst paths are the loop's: from
+`pick_master` through the spare's read into `eligible` and `headroom`,
+from `cand_valid` through C3 into the spare, and from `pick_slot` and
+`pick_position` into the candidate slots. Global routing of the similar trial c3 (69.5%) left 4,321 overflows on M2, M4 and M6 in the east half of the core, so the netlist does not yet route on the outline fixed at freeze. No detailed route,
+ECO or sign-off of the repaired RTL exists.
 
 Open:
 
-- Layout and sign-off of the repaired RTL, and with it release 1.3:
-  no detailed route, ECO or sign-off of the repaired RTL exists. The
-  outline fixed at freeze stays, and the repair is not yet at a cost that
-  routes and closes on it. The next change registers the spare's last
-  burst with the spare in C3 (about 370 um2 more by a quick synthesis of
-  the candidate unit), shortens the spare's path from the candidate's
-  `rotation`, and looks at the headroom's clock gate, whose branch was
-  clocked 150 ps early in release-23 (`runs/release-23.rst`, What
-  follows).
+- Layout and sign-off of the repaired RTL, and with it release 1.3. The
+  tree stage misses setup by 50.4 ps, and global routing overflows, on the
+  outline fixed at freeze. Next: find the nets of the congestion and cut
+  the repair's wiring and cells, the offered-position compare of design
+  review F10 beside C3's ranking, and a shorter spare read for the charge
+  (`runs/tree-24.rst`, What follows); then detailed routing, the ECO and
+  sign-off.
 - The starting utilization of today's netlist is 59.59% against the 52% of
   the freeze netlist, on the outline fixed at freeze, which the floorplan
   check holds the core to; sign-off's lock refuses an own row for the
@@ -258,10 +270,19 @@ masters 0 and 5 only; a fault that only groups 2 and 3 or another master
 show is left to the bench (design review, finding E7); the slot proof also
 assumes resets of at least two cycles. That the candidate's rotation equals
 the arbiter's, and the arbiter's use of the spare, are checked in
-simulation only. Sign-off's mutant check passes but draws survivors; the
+simulation only. The rotation copies and the last-burst copies are
+asserted in the RTL and proven by the slot proof only at its depth and
+masters; the choice and spare proofs take them as equal (a tied copy of
+the rotation, an assumption on the read copy), and `make enable-check`
+compares the read copy at every read of the bench. The clock power of the
+new tree stage, whose chains in front of the gates run on the free clock,
+is not measured. Sign-off's mutant check passes but draws survivors; the
 two in the master spare's choice are refused by its proof (`make
 test-enable-proof`), and a redundant term of the spare's load enable is an
-equivalent mutant (design review, F12). Both resets must follow a scan
+equivalent mutant (design review, F12). Three more survive without a
+better test yet: an entry's row-hit term (`!allocate` stuck at 1) and its
+flag load stuck at 0 in the queue, and a bit of a slot's `multi_group`
+term. Both resets must follow a scan
 shift (design review, findings E3 and F13). The weight-zero rule is not in
 the pick pipeline model, which has no weights, and that model ranks slots
 with a fixed priority in place of the rotating one.
