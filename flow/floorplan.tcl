@@ -6,6 +6,12 @@ read_slow_libs
 read_verilog $::env(SYNTH_NETLIST)
 link_design dsch
 
+# Take out the mapper's buffers
+# ABC buffers its fanout trees without positions, 7,872 buffers in the netlist
+# of e71d6c8. Placement's own repair buffers the nets again where the placed
+# loads need it.
+remove_buffers
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 foreach lib [$db getLibs] {
