@@ -11,7 +11,7 @@
 # its master was picked ("missed the edge of its pick").
 
 ENABLE_WORK ?= build/h_enable
-ENABLE_MISS = missed an update\|missed the edge of its pick\|ranked a slot other than the arbiter
+ENABLE_MISS = missed an update\|holds an entry of another master\|ranked a slot other than the arbiter
 ENABLE_RTL ?= $(BENCH_RTL)
 ENABLE_JOBS = 4
 ENABLE_DEPTH = $(shell sed -n 's/^ *parameter QUEUE_DEPTH = \([0-9]*\),.*/\1/p' rtl/dsch.v)

@@ -269,8 +269,7 @@ module dsch #(
     wire [6:0]               pick_index;
     wire [3:0]               pick_last_burst;
     wire [63:0]              pick_slot;
-    wire [15:0]              pick_master;
-    wire [1:0]               pick_subset;
+    wire [15:0]              pick_now;
     wire [31:0]              pick_position;
     wire [QUEUE_DEPTH-1:0]   entry_eligible;
     wire [QUEUE_DEPTH-1:0]   entry_aged;
@@ -318,11 +317,6 @@ module dsch #(
     wire [63:0]    cand_row_hit;
     wire [5*64-1:0] cand_position;
     wire [4*64-1:0] cand_last_burst;
-    wire [15:0]    cand_spare_valid;
-    wire [15:0]    cand_spare_aged;
-    wire [15:0]    cand_spare_row_hit;
-    wire [5*16-1:0] cand_spare_position;
-    wire [3:0]     cand_spare_last_burst;
 
     dsch_candidate #(
         .QUEUE_DEPTH (QUEUE_DEPTH)
@@ -336,18 +330,12 @@ module dsch #(
         .entry_last_burst      (entry_last_burst),
         .pick_slot             (pick_slot),
         .pick_position         (pick_position),
-        .pick_master           (pick_master),
-        .pick_subset           (pick_subset),
+        .pick_now              (pick_now),
         .cand_valid            (cand_valid),
         .cand_aged             (cand_aged),
         .cand_row_hit          (cand_row_hit),
         .cand_position         (cand_position),
-        .cand_last_burst       (cand_last_burst),
-        .cand_spare_valid      (cand_spare_valid),
-        .cand_spare_aged       (cand_spare_aged),
-        .cand_spare_row_hit    (cand_spare_row_hit),
-        .cand_spare_position   (cand_spare_position),
-        .cand_spare_last_burst (cand_spare_last_burst)
+        .cand_last_burst       (cand_last_burst)
     );
 
     // Select and charge
@@ -365,18 +353,12 @@ module dsch #(
         .cand_row_hit          (cand_row_hit),
         .cand_position         (cand_position),
         .cand_last_burst       (cand_last_burst),
-        .cand_spare_valid      (cand_spare_valid),
-        .cand_spare_aged       (cand_spare_aged),
-        .cand_spare_row_hit    (cand_spare_row_hit),
-        .cand_spare_position   (cand_spare_position),
-        .cand_spare_last_burst (cand_spare_last_burst),
         .issue_ready           (issue_ready),
         .pick_valid            (pick_valid),
         .pick_index            (pick_index),
         .pick_last_burst       (pick_last_burst),
         .pick_slot             (pick_slot),
-        .pick_master           (pick_master),
-        .pick_subset           (pick_subset),
+        .pick_now              (pick_now),
         .pick_position         (pick_position)
     );
 

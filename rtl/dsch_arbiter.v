@@ -15,11 +15,6 @@ module dsch_arbiter (
     input  wire [63:0]    cand_row_hit,
     input  wire [5*64-1:0] cand_position,
     input  wire [4*64-1:0] cand_last_burst,
-    input  wire [15:0]    cand_spare_valid,
-    input  wire [15:0]    cand_spare_aged,
-    input  wire [15:0]    cand_spare_row_hit,
-    input  wire [5*16-1:0] cand_spare_position,
-    input  wire [3:0]     cand_spare_last_burst,
 
     input  wire           issue_ready,
 
@@ -27,8 +22,7 @@ module dsch_arbiter (
     output reg  [6:0]     pick_index,
     output reg  [3:0]     pick_last_burst,
     output wire [63:0]    pick_slot,
-    output reg  [15:0]    pick_master,
-    output reg  [1:0]     pick_subset,
+    output wire [15:0]    pick_now,
     output reg  [31:0]    pick_position
 );
 
@@ -73,14 +67,12 @@ module dsch_arbiter (
     genvar master;
     generate
         for (master = 0; master < 16; master = master + 1) begin : g_master
-            // Offer the best remaining candidate of the master
-            // A slot picked at the last edge still shows the picked entry as its
-            // candidate, so it offers the master's spare instead, which the candidate
-            // stage chose in that slot without the picked entry.
-            wire [3:0] spare     = recent[4*master +: 4];
-            wire [3:0] available = (cand_valid[4*master +: 4] & ~spare) | ({4{cand_spare_valid[master]}} & spare);
-            wire [3:0] slot_aged = available & ((cand_aged[4*master +: 4] & ~spare) | ({4{cand_spare_aged[master]}} & spare));
-            wire [3:0] slot_hit  = available & ((cand_row_hit[4*master +: 4] & ~spare) | ({4{cand_spare_row_hit[master]}} & spare));
+            // Offer the best candidate of the master
+            // A slot picked at the last edge already holds its next entry, because the
+            // candidate stage loads it at the pick (pick_now).
+            wire [3:0] available = cand_valid[4*master +: 4];
+            wire [3:0] slot_aged = available & cand_aged[4*master +: 4];
+            wire [3:0] slot_hit  = available & cand_row_hit[4*master +: 4];
             wire [3:0] choice    = |slot_aged ? slot_aged : |slot_hit ? slot_hit : available;
 
             reg [3:0] slot_grant;
@@ -101,10 +93,8 @@ module dsch_arbiter (
                 last_burst = 4'd0;
                 index      = 7'd0;
                 for (subset = 0; subset < 4; subset = subset + 1) begin
-                    slot_last_burst = spare[subset] ? cand_spare_last_burst
-                                                    : cand_last_burst[4*(4*master + subset) +: 4];
-                    slot_position   = spare[subset] ? cand_spare_position[5*master +: 5]
-                                                    : cand_position[5*(4*master + subset) +: 5];
+                    slot_last_burst = cand_last_burst[4*(4*master + subset) +: 4];
+                    slot_position   = cand_position[5*(4*master + subset) +: 5];
                     last_burst = last_burst | ({4{slot_grant[subset]}} & slot_last_burst);
                     index      = index | ({7{slot_grant[subset]}} & {slot_position, subset[1:0]});
                 end
@@ -126,7 +116,7 @@ module dsch_arbiter (
             // Charge the burst count, which is one more than the last burst index
             // after = start - last_burst - 1, as a 4-bit sum with its carry selecting
             // between the upper bits and the upper bits less one, both formed before
-            // the last burst arrives from the slot ranking and the spare's read.
+            // the last burst arrives from the slot ranking.
             wire [4:0]  low_sum    = {1'b0, start[3:0]} + {1'b0, ~last_burst};
             wire [9:0]  upper_less = start[13:4] - 10'd1;
             wire [13:0] after      = {low_sum[4] ? start[13:4] : upper_less, low_sum[3:0]};
@@ -278,21 +268,14 @@ module dsch_arbiter (
     end
 
     // Register the pick
-    // pick_subset repeats pick_index[1:0] for the candidate stage's read of the
-    // spare's last burst alone, so that the read starts at two flops placed beside
-    // it and not at the picked index, which drives the queue and the issue stage.
-    // Its reset keeps synthesis from merging it with pick_index, which has none.
     always @(posedge clk) begin
-        if (rst) begin
-            pick_valid  <= 1'b0;
-            pick_master <= 16'd0;
-            pick_subset <= 2'd0;
-        end else begin
-            pick_valid  <= fire;
-            pick_master <= charge;
-            pick_subset <= winner_index[1:0];
-        end
+        if (rst)
+            pick_valid <= 1'b0;
+        else
+            pick_valid <= fire;
     end
+
+    assign pick_now = charge;
 
     // The index and length load at every edge, because every user qualifies them with
     // pick_valid. A load enable here would put them behind a clock gate, whose branch

@@ -10,7 +10,7 @@ module dsch_rates;
   parameter int DEPTH = 96;
 
   longint cycles;
-  longint slot_loads, slot_dirty, slot_pick, slot_multi, spare_loads;
+  longint slot_loads, slot_dirty, slot_pick, slot_offer;
   longint class_loads, headroom_loads, flag_loads, victim_loads;
   int     slot_count [64];
   int     master_count [16];
@@ -18,9 +18,7 @@ module dsch_rates;
   wire clk = bench.dut.clk_sch;
   wire rst = bench.dut.u_candidate.rst;
 
-  wire [63:0]    slot_load, slot_dirty_now, slot_multi_now;
-  wire [15:0]    spare_load;
-  wire [63:0]    spare_slot;
+  wire [63:0]    slot_load, slot_dirty_now;
   wire [DEPTH-1:0] flag_load;
   wire [31:0]    victim_load;
 
@@ -30,10 +28,7 @@ module dsch_rates;
       for (s = 0; s < 4; s = s + 1) begin : g_s
         assign slot_load[4*i+s]      = bench.dut.u_candidate.g_master[i].g_subset[s].slot_load;
         assign slot_dirty_now[4*i+s] = bench.dut.u_candidate.g_master[i].g_subset[s].dirty;
-        assign slot_multi_now[4*i+s] = bench.dut.u_candidate.g_master[i].g_subset[s].rotation_moves;
       end
-      assign spare_load[i] = bench.dut.u_candidate.g_spare[i].spare_load;
-      assign spare_slot[4*i +: 4] = bench.dut.u_candidate.g_spare[i].slot;
     end
     for (i = 0; i < DEPTH; i = i + 1) begin : g_e
       assign flag_load[i] = bench.dut.u_queue.g_entry[i].flag_load;
@@ -45,7 +40,7 @@ module dsch_rates;
 
   initial begin
     cycles = 0;
-    slot_loads = 0; slot_dirty = 0; slot_pick = 0; slot_multi = 0; spare_loads = 0;
+    slot_loads = 0; slot_dirty = 0; slot_pick = 0; slot_offer = 0;
     class_loads = 0; headroom_loads = 0; flag_loads = 0; victim_loads = 0;
     foreach (slot_count[k]) slot_count[k] = 0;
     foreach (master_count[k]) master_count[k] = 0;
@@ -57,8 +52,7 @@ module dsch_rates;
       slot_loads     <= slot_loads + $countones(slot_load);
       slot_dirty     <= slot_dirty + $countones(slot_dirty_now);
       slot_pick      <= slot_pick + $countones(bench.dut.u_candidate.pick_slot);
-      slot_multi     <= slot_multi + $countones(slot_multi_now);
-      spare_loads    <= spare_loads + $countones(spare_load);
+      slot_offer     <= slot_offer + $countones(bench.dut.u_candidate.offer_slot);
       class_loads    <= class_loads + $countones(bench.dut.u_candidate.class_change);
       headroom_loads <= headroom_loads + $countones(bench.dut.u_arbiter.headroom_load);
       flag_loads     <= flag_loads + $countones(flag_load);
@@ -70,31 +64,18 @@ module dsch_rates;
     end
   end
 
-  // Check the spare's slot ranking against the arbiter's in every cycle
+  // Check the candidate's offered slot against the arbiter's ranking in every cycle
+  // The candidate loads a slot's next entry at its pick only in the slot that it
+  // ranks as offered, so the arbiter must pick from that slot.
   always @(posedge clk) begin
     if (!rst) begin
       if (bench.dut.u_candidate.rotation != bench.dut.u_arbiter.rotation)
-        $error("dsch_rates: the candidate's rotation %0d differs from the arbiter's %0d, so a spare ranked a slot other than the arbiter's",
+        $error("dsch_rates: the candidate's rotation %0d differs from the arbiter's %0d, so an offer ranked a slot other than the arbiter's",
                bench.dut.u_candidate.rotation, bench.dut.u_arbiter.rotation);
       for (int k = 0; k < 16; k++)
-        if (spare_slot[4*k +: 4] != bench.dut.u_arbiter.offer_slot[4*k +: 4])
-          $error("dsch_rates: master %0d's spare ranked a slot other than the arbiter's (%b against %b)",
-                 k, spare_slot[4*k +: 4], bench.dut.u_arbiter.offer_slot[4*k +: 4]);
-    end
-  end
-
-  // Check the copy of the last burst at every read of the spare's last burst
-  // The read takes the copy registered with the entry's class; while the picked
-  // master's spare is valid, it must equal the queue's last burst of the entry
-  // that the read names.
-  always @(posedge clk) begin
-    if (!rst && |(bench.dut.u_candidate.pick_master & bench.dut.u_candidate.cand_spare_valid)) begin
-      automatic int read_entry = 4 * bench.dut.u_candidate.recent_position + bench.dut.u_candidate.pick_subset;
-      if (read_entry < DEPTH
-          && bench.dut.u_candidate.class_last_burst[4*read_entry +: 4] != bench.dut.u_queue.entry_last_burst[4*read_entry +: 4])
-        $error("dsch_rates: the last-burst copy of entry %0d differs at the spare's read (%0d against %0d)",
-               read_entry, bench.dut.u_candidate.class_last_burst[4*read_entry +: 4],
-               bench.dut.u_queue.entry_last_burst[4*read_entry +: 4]);
+        if (bench.dut.u_candidate.offer_slot[4*k +: 4] != bench.dut.u_arbiter.offer_slot[4*k +: 4])
+          $error("dsch_rates: master %0d's offer ranked a slot other than the arbiter's (%b against %b)",
+                 k, bench.dut.u_candidate.offer_slot[4*k +: 4], bench.dut.u_arbiter.offer_slot[4*k +: 4]);
     end
   end
 
@@ -108,9 +89,8 @@ module dsch_rates;
     foreach (slot_count[k]) if (slot_count[k] > smax) smax = slot_count[k];
     foreach (master_count[k]) if (master_count[k] > hmax) hmax = master_count[k];
     $display("RATE cycles %0d", cycles);
-    $display("RATE candidate_slot %.3f %% (dirty %.3f, picked %.3f, rotation %.3f; busiest slot %.3f %%; spare %.3f %%)",
-             pct(slot_loads, 64), pct(slot_dirty, 64), pct(slot_pick, 64), pct(slot_multi, 64), pct(smax, 1),
-             pct(spare_loads, 16));
+    $display("RATE candidate_slot %.3f %% (dirty %.3f, picked %.3f, offered %.3f; busiest slot %.3f %%)",
+             pct(slot_loads, 64), pct(slot_dirty, 64), pct(slot_pick, 64), pct(slot_offer, 64), pct(smax, 1));
     $display("RATE candidate_class %.3f %%", pct(class_loads, DEPTH));
     $display("RATE headroom %.3f %% (busiest master %.3f %%)", pct(headroom_loads, 16), pct(hmax, 1));
     $display("RATE queue_flags %.3f %%", pct(flag_loads, DEPTH));
