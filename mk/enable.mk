@@ -7,8 +7,10 @@
 # printed. The RTL asserts, for each gated group of the candidate slots, queue
 # flags, headroom and victim bits, that whenever its enable is low the value
 # that the ungated register would have loaded equals the held one ("missed an
-# update"), and for each master's spare, that it loaded at every edge at which
-# its master was picked ("missed the edge of its pick").
+# update"), and for each candidate slot, that its held entry belongs to its
+# own master ("holds an entry of another master"). The wrapper checks in every
+# cycle that the slot that the candidate stage ranks as offered, which loads
+# its next entry at the pick, is the slot that the arbiter offers.
 
 ENABLE_WORK ?= build/h_enable
 ENABLE_MISS = missed an update\|holds an entry of another master\|ranked a slot other than the arbiter
@@ -46,14 +48,19 @@ enable-check:
 	if [ -n "$$failed" ]; then echo "enable-check: FAIL in$$failed"; exit 1; fi; \
 	echo "enable-check: PASS, every run passed with no missed update"
 
-# Apply each patch to a copy of the RTL, and expect the check to fail with a
-# missed update. Two of them were surviving mutants of sign-off's mutant check,
-# and the last one leaves subset 3 out of the spare's load enable, so a spare
-# misses the edge of its master's pick.
-ENABLE_FAULTS = tests/cases/enable_missed_rotation.patch tests/cases/enable_rotation_late.patch \
-	tests/cases/enable_rotation_low_groups.patch tests/cases/enable_wrong_quarter.patch \
-	tests/cases/enable_two_groups_missed.patch tests/cases/enable_picked_still_queued.patch \
-	tests/cases/enable_spare_three_slots.patch tests/cases/enable_spare_rank_turn.patch
+# Apply each patch to a copy of the RTL, and expect the check to refuse it
+# The first two leave a term out of the candidate slot's load enable: the
+# offered slot, and the right quarter's dirty flag. The others drop no
+# entry at the pick, rank the offered slot at the next rotation value, keep
+# the held entry at the pick, and keep an entry queued in the cycle of its
+# pick (a surviving mutant of sign-off's mutant check). A slot that offers the
+# picked entry again misses no update, so the queue's assertion that an entry
+# is picked only while it is a candidate, or the bench, refuses it.
+ENABLE_FAULTS = tests/cases/enable_offer_term_missed.patch tests/cases/enable_wrong_quarter.patch \
+	tests/cases/enable_drop_missed.patch \
+	tests/cases/enable_offer_rank_turn.patch tests/cases/enable_keep_after_pick.patch \
+	tests/cases/enable_picked_still_queued.patch
+ENABLE_REFUSED = $(ENABLE_MISS)\|picked while not a candidate\|^BENCH FAIL
 ENABLE_COPY ?= build/h_enable_fault
 
 test-enable-check:
@@ -68,10 +75,11 @@ test-enable-check:
 			ENABLE_WORK=$$copy/work > $$copy/make.log 2>&1; then \
 			echo "test-enable-check: $$name passed the check"; failed="$$failed $$name"; continue; \
 		fi; \
-		if ! grep -q '$(ENABLE_MISS)' $$copy/work/*.log 2>/dev/null; then \
+		logs=$$(sed "s|.*|$$copy/work/&.log|" $$copy/work/runs 2>/dev/null); \
+		if [ -z "$$logs" ] || ! grep -q '$(ENABLE_REFUSED)' $$logs 2>/dev/null; then \
 			tail -5 $$copy/make.log; echo "test-enable-check: $$name stopped for another reason"; failed="$$failed $$name"; continue; \
 		fi; \
-		grep -h -m1 '$(ENABLE_MISS)' $$copy/work/*.log | head -1; \
+		grep -h -m1 '$(ENABLE_REFUSED)' $$logs | head -1; \
 	done; \
 	if [ -n "$$failed" ]; then echo "test-enable-check: FAIL, not refused:$$failed"; exit 1; fi; \
 	echo "test-enable-check: PASS, the check refused each of the $(words $(ENABLE_FAULTS)) copies"

@@ -281,13 +281,14 @@ module dsch_candidate #(
                 // Load the slot only when its inputs may have changed
                 // The class registers of an entry of this master change only at the edges
                 // that set its quarter's dirty flag. Masters and last bursts change only at
-                // allocation, when the entry's class registers are zero. The drop is the
-                // picked slot itself. While nothing changes, the held entry keeps the best
-                // class and is kept, so the rotation needs no term. Only the offered slot
-                // can be picked, so it loads in every cycle. Reset loads the slot, and sets
+                // allocation, when the entry's class registers are zero. While nothing
+                // changes, the held entry keeps the best class and is kept, so the rotation
+                // needs no term. Only the offered slot can be picked, so it loads in every
+                // cycle, and at its pick it has already left the picked entry out, so the
+                // drop of the next cycle needs no term either. Reset loads the slot, and sets
                 // every dirty flag, so the slot loads again at the first edge after reset.
                 wire dirty     = quarter_dirty[4*subset + master/4];
-                wire slot_load = rst || dirty || pick_slot[SLOT] || offer_slot[SLOT];
+                wire slot_load = rst || dirty || offer_slot[SLOT];
 
                 always @(posedge clk) begin
                     if (slot_load) begin
