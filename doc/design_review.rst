@@ -629,3 +629,81 @@ with the slot spares.
        slot from the spare's load), and the plan follows.
      - ``make enable-check``, ``make test-enable-check``, ``make
        enable-proof``, ``make test-enable-proof``.
+
+Review of the held slot
+-----------------------
+
+The master spare was still too large to route on the outline fixed at
+freeze, and its last-burst read lay on the loop, so commit ec2df72 removes
+the spares. Each slot keeps its held entry, leaves it out of its own
+choice, and at the edge of its pick loads that choice, which the arbiter's
+grant in the same cycle (``pick_now``) selects into the offered slot. One
+reviewer with no part in the change got the requirements and the changed
+plan only, and worked by hand, edge by edge, a single master with all its
+entries in one subset, the tail of one master, aged entries and row hits of
+several masters, class changes of the held or chosen entry at the edge of a
+pick, reset and the first edges after it, weighted round robin and the
+weight-zero rule, an offered slot that is not picked while the rotation
+moves the offer, conflicting groups, the slot's load enable and the loop's
+timing. The reviewer read no RTL and ran nothing. The cases of one
+command per cycle, the tail of a master, no double pick in normal
+operation, class changes at a pick, the aged rule, reset, the offer's
+rotation and the load enable held once the plan stated H1 and H2. The
+change supersedes rows F9 to F12 of the previous section: the spare, its
+last-burst read and copies, C3's ranking and the spare's load enable are
+gone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The plan did not say that a kept slot rewrites its class bits. A
+       held entry whose bank becomes not ready would stay valid and
+       could be picked, and one that ages would never be offered as aged.
+     - high
+     - The RTL loads valid, aged and row hit from the held entry's present
+       class when it keeps it, and a class of none ends the keep. The plan
+       (Candidate selection) now states it.
+     - ``make enable-proof``, unit ``choice`` (a valid slot's class bits
+       equal its entry's class); the bench runs ``rowhits`` and ``aged``.
+   * - H2
+     - An empty slot still names a position. Left out of the choice as a
+       held entry, a newly allocated entry at that position would never be
+       offered, or would be offered by a slot of another master of the
+       same quarter and picked twice. After reset the position flops hold
+       unknown values.
+     - high
+     - The held entry is defined only while the slot is valid: the RTL
+       qualifies the decode and the class read with ``cand_valid``, and
+       the plan states it.
+     - RTL assertion that a valid slot holds an entry of its own master
+       (``make enable-check``); ``make xcheck``; ``make enable-proof``,
+       unit ``choice``.
+   * - H3
+     - The plan's timing section ordered the class filter before the
+       weight-zero select, against the rule that a master of weight zero
+       is picked only while no master with a weight above zero offers.
+     - medium
+     - The RTL applies the weight-zero select first. The plan's timing
+       section now gives that order.
+     - The bench run ``single``, part six.
+   * - H4
+     - The queue section still said that the loop needs a master's entries
+       spread over all four subsets.
+     - low
+     - Removed. The spread only gives a master up to four candidates.
+     - Text only.
+   * - H5
+     - At ``QUEUE_DEPTH`` 96 a subset has 24 positions, three groups of
+       eight, not the 32 and four groups that the plan gave, so the 2-bit
+       rotation steps over an absent group.
+     - low
+     - The plan gives ``QUEUE_DEPTH``/4 positions and says that the absent
+       group takes a turn with no effect. The order inside a class is free.
+     - Text only.

@@ -7,8 +7,9 @@ RTL settles. ``murphi/entry_life.m`` follows one queue entry through its
 life as a set of messages between units, and ``murphi/pick_pipeline.m``
 steps the candidate-to-pick pipeline one ``clk_sch`` cycle at a time with
 all of its tables. Both are kept at the smallest size at which requests
-collide. The pick pipeline model also carries the load enables of the
-candidate slots, the spares of the masters and the headroom counters.
+collide. The pick pipeline model also carries the keep rule of the
+candidate slots and the load enables of the slots and the headroom
+counters.
 
 Running the models
 ------------------
@@ -17,8 +18,10 @@ You run both models with ``make model``. It needs the ``rumur`` package
 (``apt-get install rumur``) and a C compiler, and it does not run in CI.
 For each model it generates the verifier, compiles it with
 ``cc -std=c11 -O2 -mcx16 -lpthread``, runs it under a time limit and fails
-unless the search completes with ``No error found``. It then sets each
-known fault constant of the model to true in a copy and fails unless the
+unless the search completes with ``No error found``. The pick pipeline
+model then runs a second time with ``BANK_READINESS`` set to true, in which
+its bank can turn busy, and that run must pass too. Last, it sets each
+known fault constant of each model to true in a copy and fails unless the
 verifier stops with exit code 1 and the message given for that fault, so
 every property that guards a fault is seen to fail on every run.
 
@@ -114,7 +117,8 @@ Pick pipeline model
 
 The model holds four entries in two subsets of two positions, and two
 masters, so two groups of one master can share a candidate slot. Every
-group goes to one bank and row, and that bank is always ready. Master 0
+group goes to one bank and row. The bank is always ready in the first run,
+and in the second run it can turn busy or ready in any cycle. Master 0
 sends one-burst reads and writes. Master 1 sends two-burst reads. Two
 groups conflict when one of them is a write, so the columns are left out.
 The budget is 2 bursts, so that master 0 can be picked in two cycles in a
@@ -122,7 +126,8 @@ row. A slack report gives either both masters 3 bursts, or master 0 3
 bursts and master 1 none, and the budget caps the slack.
 
 One rule is one cycle. Its inputs are a request at S4 or none, a slack
-report or none, and the arbiter's choice: the master to pick, no pick when
+report or none, the arbiter's choice and, in the second run, the bank's
+readiness in the next cycle. The choice is the master to pick, no pick when
 nothing is offered or the sequencer still emits a two-burst group, or a
 stall from the output FIFO. The arbiter must pick when something is offered
 and nothing stalls it. The guard leaves out a request while no entry is
@@ -140,17 +145,16 @@ next state as another choice.
      - allocation, which takes the next subset from the pointer that has a
        free entry and moves the pointer past it
    * - C1 class register per entry (ready)
-     - the tags of cycle t, only when they differ from C1
+     - the tags and the bank state of cycle t, only when they differ from
+       C1
    * - Dirty flag per subset
      - whether a class register of the subset changed at the end of cycle t
    * - C2 candidate per master and subset (valid, index, length)
-     - the best entry of the slot in C1 of cycle t less the entry picked in
-       cycle t-1, only when the dirty flag is set or the slot was picked in
-       cycle t-1
-   * - C3 spare per master (valid, position)
-     - the best entry of the slot that the master offers in cycle t, less
-       the offered entry and the entry picked in cycle t-1, whenever the
-       master holds a valid candidate or spare in cycle t
+     - the held entry while C1 of cycle t still holds it and the arbiter
+       does not pick it in cycle t, else the best entry of the slot in C1 of
+       cycle t less the held entry and the entry picked in cycle t-1. The
+       slot loads only when the dirty flag is set, the slot was picked in
+       cycle t-1 or the master offers the slot in cycle t.
    * - Last pick and picked slot
      - the pick of cycle t. They are the pick register (``pick_valid``,
        ``pick_index``) and the picked slot (``pick_slot``).
@@ -161,47 +165,48 @@ next state as another choice.
    * - Headroom per master
      - the charge of the pick in cycle t and the slack report of cycle t,
        only when there is one of them
+   * - Bank state
+     - the rule's input, in the second run only
    * - Payload read stage
      - the pick of cycle t, freed at the end of cycle t+1
 
 The pick in cycle t therefore sees candidates taken from the tags of cycle
-t-2. The entry picked in cycle t-1 can still be the candidate of its slot,
-so that slot (``pick_slot``) offers its master's spare instead. A master
-offers from one slot, and the spare was chosen in cycle t-1 in the slot
-that the master offered then, which is the picked slot. It left out the
-entry offered then, which is the picked one, and the entry picked in
-cycle t-2, so it is the next entry of the slot. The spare register holds
-the position only. The subset is that of the picked slot, and the length
-is read from the entry in cycle t, as the RTL reads
-``cand_spare_last_burst``. The entry picked in cycle t-2 was dropped when
-C2 loaded, as the RTL drops it with ``pick_slot`` and ``pick_position``.
-An index freed at the end of a cycle can be allocated in the next cycle,
-because the free list has no bypass.
+t-2. Each master offers the candidate of one slot, and the candidate stage
+ranks the slots by the same rule (``offer_slot``), so it knows in cycle t
+which slot of each master can be picked. When the arbiter picks that master
+(``pick_now``, in the same cycle), the slot loads its choice at the edge of
+the pick. The choice leaves out the held entry, which is the one being
+picked, and the entry picked in cycle t-1, which C1 still holds. The slot
+therefore offers the master's next entry in cycle t+1, and the arbiter
+offers it like any other slot. In cycle t+1 C1 still holds the entry
+picked in cycle t, and the drop (``pick_slot`` and ``pick_position``)
+leaves it out of the choice. At the end of cycle t+1 C1 loses it. An index
+freed at the end of a cycle can be allocated in the next cycle, because the
+free list has no bypass.
 
-The model's C1 stands for the class registers, its C2 for the candidate
-registers and its C3 for the spare registers of the RTL. A class register
-loads only when the entry's readiness changes, which is the RTL's class
-compare, and the change sets the dirty flag of the subset for the next
-cycle. The RTL keeps one flag for each subset and quarter of the masters,
-and both of the model's masters lie in one quarter, so the model keeps one
-for each subset. The candidate loads on that flag or on the pick of its
-slot in the last cycle, and otherwise holds. Every field of the choice is
-read from the entry. The lowest position of a slot wins, and with two
-positions every entry lies in one group of the rotating group priority, so
-the rotation term of the slot enable has no counterpart.
+The model's C1 stands for the class registers and its C2 for the candidate
+registers of the RTL. A class register loads only when the entry's
+readiness changes, which is the RTL's class compare, and the change sets
+the dirty flag of the subset for the next cycle. The RTL keeps one flag for
+each subset and quarter of the masters, and both of the model's masters lie
+in one quarter, so the model keeps one for each subset. Every field of a
+loaded choice is read from the entry. The lowest position of a slot wins,
+and with two positions every entry lies in one group of the rotating group
+priority.
 
-C3 ranks the master's slots by the arbiter's rule, with the spare in place
-of the slot picked in the last cycle, and chooses the spare in the slot
-that wins by the rule of C2. It does so whether or not the master is
-eligible. The spare loads at every edge at which its master holds a valid
-candidate in any slot or a valid spare, which is the RTL's
-``spare_load``. The spare is read only in the cycle after its master was
-picked, and a master with neither offers nothing, so it cannot be picked.
-The model checks at the edge of each pick that the picked master's spare
-loads, which is the RTL's assertion. The enable is a function of registers
-that the model holds anyway, so it adds no state. The headroom loads only
-on a slack report or a charge of its master. The second headroom counter
-below is written in every cycle, so comparing the two checks that enable.
+A slot that is not picked keeps its held entry while the entry's present
+class, read from C1, is not below the class of the choice, and otherwise
+loads the choice. The model has one class, so the slot keeps the entry
+while C1 holds it. In the first run an entry leaves C1 only after its pick,
+so the read of the present class is exercised only in the second run,
+where a busy bank takes every entry out of C1. The slot loads on its dirty
+flag and whenever its master offers it (``offer_slot``), which is the
+RTL's ``slot_load``. The offer
+term covers the pick, because only the offered slot can be picked, and
+``pick_now`` selects only the slot's next value. The enable is a function of registers that the model holds anyway,
+so it adds no state. The headroom loads only on a slack report or a charge
+of its master. The second headroom counter below is written in every
+cycle, so comparing the two checks that enable.
 
 A pick in cycle t is in the pick register in cycle t+1, where its entry is
 no longer queued, and in the release register in cycle t+2. The release is
@@ -232,9 +237,11 @@ release is applied before the new entry is valid.
    * - A candidate slot that does not load holds the value that it would
        have loaded, as the RTL asserts.
      - error in the cycle
-   * - The spare of the picked master loads at the edge of the pick, as the
-       RTL asserts.
-     - error in the cycle
+   * - A valid candidate slot holds an entry of C1, or one whose class
+       changed at the last edge, so that the slot reads it again at the
+       next edge. A slot therefore stops offering a group one edge after
+       C1 loses it.
+     - invariant
    * - A master that is eligible and has a group that was ready in the two
        cycles before offers a group in every cycle, the cycle after the
        pick of its slot included, whatever subsets its groups lie in. The
@@ -250,7 +257,8 @@ release is applied before the new entry is valid.
        entries still queued, the entry in the pick register and the entry
        in the release register.
      - invariant
-   * - From every state the queue can drain.
+   * - From every state the queue can drain. This is checked in the first
+       run only.
      - liveness
 
 Results
@@ -266,23 +274,29 @@ Results
    * - ``entry_life``
      - 538,296
      - 1,829,580
-     - 14 s, complete
+     - 10 s, complete
    * - ``pick_pipeline``
-     - 265,213
-     - 2,770,182
-     - 88 s, complete
+     - 263,582
+     - 2,768,892
+     - 75 s, complete
+   * - ``pick_pipeline`` with ``BANK_READINESS``
+     - 1,185,169
+     - 24,663,144
+     - 136 s, complete
 
-The figures come from a ``make model`` run of the models with one spare
-for each master, on 4 threads while other jobs ran on the machine. They
-are the last lines that the verifiers printed. Both searches completed with
-``No error found``, and the whole of ``make model``, the eleven fault
-copies included, took 166 s. About 20 s of the pick pipeline run is the
-search. The rest is the verifier's final liveness pass, which runs on one
-thread and expands every state again until the queue is shown to drain
-from each, so the time depends on the load of the machine. Each fault copy
-stops with its message within one second, after 49 to 8,535 states for the
-pick pipeline model and 440 and 2,431 states for the entry life model.
-These counts change from run to run with the order of the threads.
+The figures come from a ``make model`` run of the models with the keep
+rule and the load at the pick, on 4 threads while other jobs ran on the
+machine (load average about 12). They are the last lines that the
+verifiers printed. All three searches completed with ``No error found``,
+and the whole of ``make model``, the eleven fault copies included, took
+255 s. About 15 s of the first pick pipeline run is the search. The rest
+is the verifier's final liveness pass, which runs on one thread and
+expands every state again until the queue is shown to drain from each, so
+the time depends on the load of the machine. The second run is almost all
+search, because the drain is left out of it. Each fault copy stops with
+its message within one second, after 55 to 3,331 states for the pick
+pipeline model and 648 and 3,441 states for the entry life model. These
+counts change from run to run with the order of the threads.
 
 What the models leave out
 -------------------------
@@ -295,20 +309,25 @@ What the models leave out
   payload read. The queue can read the payload first, but the payload read
   changes no wait count, and the index returns to the free list only after
   the release.
-* The pick pipeline model has one bank, which is always ready, and sends
-  only the three request kinds above. A group whose bank is not ready is
-  only kept out of C1, as a group that waits is, and conflicting groups
-  share their bank and its readiness, so readiness cannot change their
-  order. Groups of another bank conflict with nothing, and reads of master
-  0 already give groups that do not conflict with those of master 1.
-  Larger versions were run and dropped. Both masters sending reads and
-  writes of two banks at both lengths ran for more than five minutes, and
-  so did the version with master 1's one-burst reads of a second bank, that
-  bank's readiness as an input of every cycle and four slack reports. With
-  the guard above, three slack reports and the second bank's readiness
-  still an input, the search had passed 800,000 states at 56 s and was
-  stopped unfinished. With the second bank always ready, the model had
-  about 770,000 states and was stopped in its liveness pass at 87 s.
+* The pick pipeline model has one bank and sends only the three request
+  kinds above. The first run keeps the bank ready. The second run takes
+  its readiness as an input of every cycle, so that a held entry can leave
+  C1 without a pick, and leaves out the drain. With the drain, the same
+  1,185,169 states were searched in 134 s and the run was stopped
+  unfinished in its liveness pass at 600 s. A group whose bank is not
+  ready is only kept out of C1, as a group that waits is, and conflicting
+  groups share their bank and its readiness, so readiness cannot change
+  their order. Groups of another bank conflict with nothing, and the reads
+  of master 0 already give groups that conflict with none of master 1's.
+  Larger versions of the model with the master spares were run and
+  dropped. Both masters sending reads and writes of two banks at both
+  lengths ran for more than five minutes, and so did the version with
+  master 1's one-burst reads of a second bank, that bank's readiness as an
+  input of every cycle and four slack reports. With the guard above, three
+  slack reports and the second bank's readiness still an input, the search
+  had passed 800,000 states at 56 s and was stopped unfinished. With the
+  second bank always ready, the model had about 770,000 states and was
+  stopped in its liveness pass at 87 s.
 * A slack report that gives master 1 full slack and master 0 none is left
   out. Master 0 sends one-burst groups only, so such a report can take its
   headroom to minus 1 at most, a case that the report giving master 1 none
@@ -316,16 +335,20 @@ What the models leave out
   headroom through its own picks while the other keeps some.
 * The pick pipeline model has two subsets of two positions, where the RTL
   has four subsets of up to 32. Two groups of one master can share a slot,
-  so the choice inside a slot, the spare and a master whose groups all lie
-  in one subset are exercised. Positions in different groups of eight are
-  not reached, so the rotating group priority and the rotation term of
-  the slot enable are left out.
-* Each master offers from its lowest-numbered slot that offers, in place
-  of the rotating slot priority, and C3 ranks the slots by the same rule.
-  A spare chosen with a rotation other than the arbiter's is therefore not
-  modelled. With a spare in each slot, a free choice of the slot gave
-  456,261 states and ran for 236 s, too close to the time limit. Classes
-  (aged, row hit), the age tick and the row-hit bit are left out.
+  so the choice inside a slot, the keep rule, the load at the pick and a
+  master whose groups all lie in one subset are exercised. Positions in
+  different groups of eight are not reached, so the rotating group
+  priority is left out. The RTL's slot enable has no rotation term,
+  because a slot that keeps its entry does not read the rotation.
+* Each master offers from its lowest-numbered valid slot, in place of the
+  rotating slot priority, and ``offer_slot`` ranks the slots by the same
+  rule. A candidate stage that ranks the slots other than the arbiter is
+  therefore not modelled. The testbench reports one (an offer that
+  ranked a slot other than the arbiter's). Classes (aged, row hit), the
+  age tick and the row-hit bit are left out, so the class compare of the
+  keep rule reduces to whether C1 still holds the held entry. A held
+  entry that keeps its slot while another entry of the slot rises to a
+  better class is not reached.
 * The weighted round robin is left out, and with it the rule that a master
   of weight zero is picked only while no other master offers. The
   arbiter's choice between offering masters is free, which covers every
@@ -336,11 +359,14 @@ What the models leave out
 * Stages S0 to S3, the header cache, configuration packets and the burst
   columns of the issue stage are left out. A two-burst group holds the
   arbiter for one cycle in place of the sequencer's real handshake. Master
-  1 is therefore never picked in two cycles in a row, and its spare is
-  loaded but never offered.
-* Bank-state updates are left out with bank readiness. The specification
-  allows picks to a bank that has just become busy, so the update window
-  holds no ordering rule for the model to check.
+  1 is therefore never picked in two cycles in a row, but its slot still
+  loads its next entry at the pick and must offer it in the next cycle.
+* A bank-state update reaches the model only as the bank's readiness in
+  the next cycle, in the second run, and the open row is left out. The
+  update window of four edges is not modelled. The specification allows
+  picks to a bank that has just become busy, so the window holds no
+  ordering rule, and the model checks instead that a slot stops offering
+  a group one edge after C1 loses it.
 
 Decisions that the specification must state
 -------------------------------------------
@@ -365,26 +391,30 @@ Decisions that the specification must state
 * The free list takes an index back only after its payload read, and
   allocation does not bypass an index freed in the same cycle.
 * A picked entry is kept from being offered again for exactly the two
-  cycles of the candidate stages. In the cycle after the pick its slot
-  offers the master's spare, which left out the picked entry, and at the
-  end of that cycle C2 drops the pick from the slot's entries, for the
-  candidate and for C3. Without that drop an entry is picked twice.
-* The slot picked at the last edge must offer the master's spare, not be
-  skipped. With the skip, a master whose remaining groups share that slot
-  offers nothing for a cycle, and a single master then gets one command
-  every second cycle (see the eighth counterexample).
-* A candidate slot must load at the edge after its pick, so that the drop
-  takes effect. The dirty flag covers the pick one edge too late, because
-  the class registers lose the picked entry only at that edge.
-* One spare for each master is enough, because only the slot that a
-  master offers can be picked. C3 must choose it in that slot, ranked
-  with the spare in place of the slot picked at the last edge (see the
-  ninth counterexample), and it must leave out the entry that this slot
-  offers (see the tenth). The spare must load at every edge at which its
-  master is picked (see the eleventh). Loading it whenever the master
-  holds a valid candidate or spare covers every pick. Its length can be
-  read in the cycle of use, because the entry stays queued until then and
-  its length changes only at allocation.
+  cycles in which C1 still holds it. At the edge of the pick its slot
+  loads a choice that leaves out the held entry, which is the picked one
+  (see the seventh and eighth counterexamples). In the next cycle the
+  drop leaves it out, because C1 loses it only at the end of that cycle
+  (see the third).
+* The offered slot of every master loads at every edge, because only
+  that slot can be picked, and ``pick_now``, which comes from the arbiter
+  in the same cycle, selects only the slot's next value. Without the
+  offer term the slot misses its update at the pick (see the ninth
+  counterexample), and it would then offer the picked entry again.
+* The slot picked at the last edge is offered like any other, and the
+  arbiter does not skip it. With the skip, a master whose remaining groups
+  share that slot offers nothing for a cycle, and a single master then
+  gets one command every second cycle (see the tenth counterexample).
+* A slot that is not picked keeps its held entry while the entry's present
+  class is not below the choice's, and it reads that class from C1, not
+  from its own registers. A slot that kept its entry on its own valid bit
+  would go on offering a group whose bank has turned busy (see the
+  eleventh counterexample).
+* The slot picked at the last edge needs no enable term of its own
+  (``pick_slot``), because it has loaded its next entry at the pick, and
+  C1 changes, which sets the dirty flag, wherever the drop would change the
+  choice. An earlier build of the RTL had the term, and both runs found no
+  error with it left out.
 * A group reaches its slot two edges after it is ready in the queue, one
   edge for its class register and one for the slot. From then on, while
   its master is eligible, the master offers a group in every cycle until
@@ -427,13 +457,12 @@ case for the top-level testbench.
      - Fill the queue, then hold ``cmd_ready`` low so that picked groups
        wait in the issue stage, and keep requests arriving. Every command
        must carry the tag and user field of its own request.
-   * - Spare for the last cycle only, with no drop (``SKIP_ONE_CYCLE``)
-     - A read of master 0 is queued and reaches C2. It is picked, and the
-       output FIFO stalls the next cycle, in which the master offers
-       another slot. The picked slot loads at the end of that cycle without
-       the drop, so the candidate keeps the read. The slot offers the read
-       again, and it is picked a second time two cycles after the first
-       pick.
+   * - No drop of the entry picked at the last edge (``SKIP_ONE_CYCLE``)
+     - A group of master 0 is alone in its slot and is picked, and the slot
+       loads nothing at the edge of the pick. In the next cycle C1 still
+       holds the group, and without the drop the slot's next value would be
+       that group again while no term of its enable is set, so the model
+       stops on the check that a slot never misses an update.
      - Send single requests of one master with a budget of 1 and a slack
        report in every second cycle. Each request must produce its group
        exactly once.
@@ -463,53 +492,50 @@ case for the top-level testbench.
      - Pick a 16-burst group in the cycle of a slack report of 0 for its
        master. The master must stay ineligible until the next slack report
        of more than zero.
-   * - Candidate slot loads on its dirty flag only (``SLOT_IGNORES_PICK``)
-     - A read of master 0 reaches C2 and is picked. In the next cycle the
-       dirty flag is clear, because C1 still holds the entry, so the slot
-       does not load and keeps the entry that the drop removes. The model
-       stops there with the missed update. With that check taken out, the
-       same entry is picked again two cycles after the first pick.
-     - The same case as for ``SKIP_ONE_CYCLE``. The slot's missed-update
-       assertion must not fire, and each request must produce its group
-       exactly once.
-   * - Picked slot skipped for a cycle, with no spare (``NO_SPARE``)
-     - Master 0 has two reads in one subset and nothing in the other. The
-       first read is picked, and master 0 keeps headroom for the next
-       cycle. In that cycle the picked slot is skipped, and master 0 offers
-       nothing although its second read has been ready for two cycles. A
-       master confined to one subset gets one command every second cycle.
+   * - Slot keeps its entry at its pick (``SLOT_HOLDS_AT_PICK``)
+     - A group of master 0 is held in its slot and is picked. The slot
+       keeps it, because C1 still holds it in the cycle after the pick, so
+       master 0 offers the group again and it is picked in the next cycle.
+     - Send one read of an idle master with headroom for more than one
+       burst. It must produce its group exactly once.
+   * - Held entry left in the choice (``HELD_IN_CHOICE``)
+     - A read of master 0 is held in its slot and is picked. The choice at
+       the edge of the pick still includes the read, which C1 holds and
+       which is not yet the entry picked at the last edge, so the slot
+       loads the read again. It is picked a second time in the next cycle.
+     - The same case as for ``SLOT_HOLDS_AT_PICK``.
+   * - Slot enable without the offer term (``SLOT_LOAD_IGNORES_OFFER``)
+     - A read of master 0 reaches its slot, and master 0 is picked at an
+       edge at which no dirty flag is set and the slot was not picked at
+       the last edge. The slot does not load, and keeps the read that its
+       choice leaves out. The model stops there with the missed update.
+       With that check taken out, the read is picked again in the next
+       cycle.
+     - The same case as for ``SLOT_HOLDS_AT_PICK``. The slot's
+       missed-update assertion must not fire. ``make enable-check`` runs
+       every bench run with that assertion on.
+   * - Picked slot skipped for a cycle (``PICKED_SLOT_SKIPPED``)
+     - Master 0 has two reads in subset 1. The first is picked, and master
+       0 keeps headroom for the next cycle. Its slot loaded the second read
+       at the pick, but the arbiter skips the slot picked at the last edge,
+       so master 0 offers nothing although the second read has been ready
+       for two cycles. A master confined to one subset gets one command
+       every second cycle.
      - Hold one master with a slack report of 0 while it sends a one-burst
        read A, three one-burst reads to a bank that is not ready and a
        one-burst read B, so that A and B share a subset. With ``cmd_ready``
        high and every other master idle, release them with a slack report.
        B's command must follow A's in the next cycle. This is a part of
        ``test=single``, for every master.
-   * - Spare ranked with the picked slot's candidate
-       (``SPARE_RANKS_HELD_SLOT``)
-     - Master 0 has read A alone in subset 0, and reads B and C in subset
-       1. A is picked and its slot has no spare, so in the next cycle the
-       master offers B. C3 ranks the slots with A still in slot 0 and
-       chooses the spare there, where it finds nothing. B is picked, and in
-       the next cycle master 0 offers nothing although C has been ready for
-       two cycles.
-     - Give one master a read alone in one subset and two reads in
-       another, and hold it with a slack report of 0 until all three are
-       queued. With ``cmd_ready`` high and every other master idle, release
-       them with a slack report. The three commands must follow in
-       consecutive cycles, whatever the slot rotation.
-   * - Spare leaves out the offer of another slot
-       (``SPARE_KEEPS_OFFER_OF_NEXT_SLOT``)
-     - A read of master 0 is the offer of slot 0, and slot 1 offers nothing.
-       The spare leaves out slot 1's offer in place of the read, so it is
-       the read itself. The read is picked, the master offers the spare in
-       the next cycle, and the read is picked again.
-     - Send one read of an idle master with headroom for more than one
-       burst. It must produce its group exactly once.
-   * - Spare loads with the slots' enables (``SPARE_LOADS_WITH_SLOTS``)
-     - A read of master 0 reaches its slot at an edge at which the dirty
-       flag is set. At the next edge no flag is set and the master was not
-       picked before, so the spare does not load, and the read is picked at
-       that edge. The model stops with the missed load at the pick.
-     - The same case as for ``SPARE_KEEPS_OFFER_OF_NEXT_SLOT``. The spare's
-       assertion (missed the edge of its pick) must not fire. ``make
-       enable-check`` runs every bench run with that assertion on.
+   * - Held entry kept on its slot's valid bit (``HELD_CLASS_IGNORED``)
+     - A read of master 0 reaches C1, and the bank turns busy. The read
+       reaches its slot at the edge at which C1 loses it. At the next edge
+       the slot loads on its dirty flag but keeps the read without reading
+       its class, and it goes on offering the read while the bank stays
+       busy. This fault is run with the bank's readiness as an input.
+     - Hold one master with a slack report of 0 while it sends one read,
+       and wait until the read has reached its slot. Mark the read's bank
+       not ready with a bank-state update, release the master with a slack
+       report and keep the bank busy for 20 cycles. No command may reach
+       the bank more than four edges after the update is sampled, and the
+       read must issue exactly once after the bank is ready again.

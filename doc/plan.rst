@@ -282,8 +282,8 @@ The queue is split into four interleaved subsets by entry index (entry
 ``4*p + s`` is position ``p`` of subset ``s``). Each master has its own
 two-bit subset pointer. A new request takes the lowest free position of the
 subset that its master's pointer names, skipping full subsets, and the
-pointer then moves past that subset. A master's entries therefore spread
-over all four subsets, which the select-and-charge loop needs (see below).
+pointer then moves past that subset, so a master's entries spread over the
+subsets and the master has up to four candidates.
 
 An entry's valid bit clears at the pick, but its index returns to the free
 list only after its payload has been read for issue, so a new allocation
@@ -329,37 +329,36 @@ and the select-and-charge loop.
 
 * C1 registers three class bits per entry from its eligibility (valid, not
   being picked, a wait count of zero, its bank ready): aged, row hit, and
-  other, and with them a copy of the entry's last burst.
-* C2, for each of the 16 masters and each of the 4 subsets, takes the
-  highest non-empty class among that master's 32 positions and picks one.
-  The positions form four groups of eight, the group priority rotates each
-  cycle, and the lowest position wins inside a group. It registers the
-  candidate's valid bit, aged bit, row-hit bit, position and last burst.
-  Each master's four slots and its spare read a copy of the rotation of
-  their own, which splits the rotation's fanout.
-* C3 registers one spare for each master: valid, aged, row-hit and
-  position. It ranks the master's four slots as the arbiter does, and in
-  the slot that the master offers in that cycle it chooses, by C2's rule,
-  the best entry other than the offered one and the one picked at the last
-  edge. The ranking is computed once for each slot that may have been
-  picked at the last edge, so that ``pick_slot`` only selects the result.
+  other.
+* C2, for each of the 16 masters and each of the 4 subsets, holds one entry
+  in a slot: its valid bit, aged bit, row-hit bit, position and last burst.
+  In every cycle the slot chooses, among that master's ``QUEUE_DEPTH``/4
+  positions, the highest non-empty class and one entry in it. The positions
+  form groups of eight (three groups at ``QUEUE_DEPTH`` 96, four at 128),
+  the priority of four groups rotates each cycle, so an absent fourth group
+  takes a turn with no effect, and the lowest position wins inside a group.
+  The choice leaves out the entry picked at the last edge and, while the
+  slot is valid, its own held entry, whose present class the slot reads
+  from the class registers. Each master's four slots read a copy of the
+  rotation of their own, which splits the rotation's fanout.
+* A valid slot keeps its held entry while the held entry's present class
+  is not none and not below the choice's, and then loads its valid, aged
+  and row-hit bits from that present class. Otherwise it loads the choice,
+  or clears its valid bit when the choice is empty. At the edge at which the
+  arbiter picks the slot, it loads the choice whatever the held entry's
+  class, so it holds the next entry at once. The candidate stage ranks each
+  master's slots as the arbiter does, so only that offered slot can be
+  picked, and the arbiter's grant of the master in the same cycle
+  (``pick_now``) selects the slot's register inputs.
 
-Each master thus has up to four candidates, 64 in all, and one spare. One
-selection per slot costs about the same logic as one candidate over all
-entries, because the one-hot selection of each entry's fields is done once
-either way. A spare for each slot would double that, and a master can be
-picked only in the slot that it offers, so one spare for each master is
-enough. The master and length of an entry do not change while it is
-queued, so C2 reads them from the tag flops directly. The spare's length is
-read in the cycle in which it can be offered, once for the block, at the
-spare position of the master picked at the last edge (``pick_master``) and
-the subset of that pick (``pick_subset``, registered for this read alone).
-It reads C1's copies of the last bursts, which drive nothing else, so that
-the read can lie beside the arbiter and not by the queue's tag flops. An
-entry gains a class only after its last burst is written, and the copy
-loads with the class, so it equals the last burst whenever the entry has a
-class. A bank-state update sampled at edge k reaches the shadow at k+1
-and the candidates at k+3, so picks at k+4 and later see it.
+Each master thus has up to four candidates, 64 in all. One selection per
+slot costs about the same logic as one candidate over all entries, because
+the one-hot selection of each entry's fields is done once either way. The
+master and length of an entry do not change while it is queued, so C2 reads
+them from the tag flops directly. The order inside a class is free, so a
+held entry may stay while the rotation moves. A bank-state update sampled
+at edge k reaches the shadow at k+1 and the candidates at k+3, so picks at
+k+4 and later see it.
 
 Select and charge
 -----------------
@@ -367,12 +366,10 @@ Select and charge
 The pick runs in one cycle, and the next pick must see its charge. Each
 cycle the arbiter does the following:
 
-#. Each master offers one candidate among its four slots. A slot that was
-   picked at the last edge offers its master's spare in place of its
-   candidate. Aged
-   slots come first, then row hits, then the others, with a rotating slot
-   priority. A master offers only while it
-   is eligible, that is, while its headroom is above zero.
+#. Each master offers one candidate among its four slots. Aged slots come
+   first, then row hits, then the others, with a rotating slot priority. A
+   master offers only while it is eligible, that is, while its headroom is
+   above zero.
 #. Among the offering masters the pick takes aged offers first, then row
    hits, then all others, and chooses among them by weighted round robin.
    The picked master holds the turn until it has been picked ``weight``
@@ -389,9 +386,9 @@ from ``cmd_ready``.
 Why the loop closes in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The loop reads the 64 candidate and 16 spare registers beside it, and its
-state is the 16 headroom counters with their eligible bits, the recent-pick
-mask and the round-robin turn. Three choices keep the 16-to-1 arithmetic out of it.
+The loop reads the 64 candidate registers beside it, and its state is the
+16 headroom counters with their eligible bits and the round-robin turn.
+Three choices keep the 16-to-1 arithmetic out of it.
 
 * Each master precomputes its next headroom both with and without a charge,
   from its own offered length, in parallel with the pick. The grant only
@@ -399,19 +396,16 @@ mask and the round-robin turn. Three choices keep the 16-to-1 arithmetic out of 
   length multiplexer and no subtraction after the grant.
 * Eligibility is a registered bit written with the headroom, so no compare
   sits in front of the offer.
-* A pick registered at edge k leaves the class registers at k+1, so the
-  candidates registered at k, and the class registers that C2 reads in the
-  cycle after k, still hold the picked entry. In the cycle after k the
-  picked slot (``pick_slot``) therefore offers its master's spare, which
-  C3 chose at k in that slot without the entry that the slot offered
-  before k, the one that was picked. In the same cycle C2 drops the picked
-  entry from that slot, named by ``pick_slot`` and the one-hot
-  ``pick_position`` that the arbiter registers with the pick, and C3
-  leaves out the slot's current offer from the new spare. The candidates
-  and spares registered at k+1 are then fresh, and the loop does not pass
-  through candidate selection. The spare costs the loop a two-way select of
-  each slot's fields, in place of the mask of the picked slot, and its
-  select is a register.
+* The picked slot's next entry is chosen before the pick. A pick at edge k
+  leaves the class registers at k+1, so the class registers that C2 reads
+  in the cycle before k still hold the picked entry, and in the cycle after
+  k as well. Each slot leaves its held entry out of its choice, so in the
+  cycle before k the offered slot has already chosen its next entry, and
+  the grant only selects that choice into the slot at k. In the cycle after
+  k, C2 drops the picked entry from that slot, named by ``pick_slot`` and
+  the one-hot ``pick_position`` that the arbiter registers with the pick.
+  The loop does not pass through candidate selection. It ends at the slot
+  registers' input select as it ends at the headroom's.
 
 A master with a candidate therefore offers in every cycle, also in the cycle
 after its slot was picked and wherever its entries lie among the subsets.
@@ -609,8 +603,9 @@ different events, each flop is written as logic of its own event and its
 held value, not as a select of the held value, because synthesis turns such
 a select into one enable per flop. The rates are the share of ``clk_sch``
 cycles out of reset in which a group loads, from ``make enable-check`` on
-the sustained workload (the ``workload`` run, 3,861 cycles) and, in
-brackets, the range over the other eleven bench runs, at commit 5da25e5.
+the sustained workload (the ``workload`` run) and, in brackets, the range
+over the other eleven bench runs, at commit 5da25e5, and for the candidate
+slots at commit ec2df72.
 
 .. list-table::
    :header-rows: 1
@@ -632,39 +627,29 @@ brackets, the range over the other eleven bench runs, at commit 5da25e5.
      - Off the loop. The compare sits after ``entry_eligible``, which the
        pick reaches through the queue's registered pick; release 1.2's
        class registers had 67.1 ps of setup slack at SS.
-   * - One candidate slot (C2): valid, aged, row hit, position, last burst
-       and ``multi_group``
+   * - One candidate slot (C2): valid, aged, row hit, position and last
+       burst
      - Reset; ``dirty``, one of 16 flops, one for each subset and quarter
        of the masters (``master[3:2]``), set at the edge at which the class
        registers of an entry of this subset and of a master of this quarter
-       load (or by reset); the slot was picked at the last edge
-       (``pick_slot``, the drop); or the rotation moves the slot's grant.
-       The rotating group priority changes a slot's choice only while the
-       slot has requests in more than one group of positions
-       (``multi_group``, held with the slot), and then only when the
-       rotation steps past the group that the slot holds: the held group
-       is the grant at the last rotation value, so the term is
-       ``multi_group`` and the held group equal to ``rotation - 1``.
-       Masters and last bursts change only at allocation, when the entry's
+       load (or by reset); or the slot is its master's offered slot,
+       which alone can be picked at the coming edge. While neither holds,
+       the held entry keeps the best class of the slot and is kept, so the
+       rotation needs no term, and a slot picked at the last edge has
+       already left the picked entry out, so the drop needs none. Masters and last bursts change only at allocation, when the entry's
        class registers are zero, so they need no term. That rests on three
        rules, each asserted in the queue: an entry is allocated only while
        ``entry_free`` is set, ``entry_free`` is set only by reset or by the
        credit return of an entry whose ``valid`` is clear, and the class
        registers follow eligibility one edge later.
-     - 13 (64 gates)
-     - 10.8% (1.3 to 11.3%), of which 7.5% (0 to 9.3%) from the
-       rotation and 3.3% (0.5 to 4.6%) from ``dirty``
-     - Off the loop: the enable is an OR of three registers and a two-bit
-       compare of the held group with ``rotation``. ``dirty`` is a free
-       flop for each subset and quarter that loads the OR of the class
-       compares of its entries.
-   * - One master's spare (C3): valid, aged, row hit and position
-     - Reset, or the master has a candidate in one of its slots or a valid
-       spare. The spare is read only in the cycle after its master was
-       picked, and a master without a candidate is never picked.
-     - 8 (16 gates)
-     - 84.6% (4.1 to 85.6%)
-     - Off the loop: the enable is an OR of registers.
+     - 12 (64 gates)
+     - 24.6% (3.2 to 25.4%), of which 21.7% (1.0 to 21.3%) as the offered
+       slot and 3.3% (0.5 to 4.7%) from ``dirty``
+     - Off the loop: the enable is an OR of registers and of the offered
+       slot's ranking, which reads registers only. The grant
+       (``pick_now``) selects the register inputs, not the enable.
+       ``dirty`` is a free flop for each subset and quarter that loads
+       the OR of the class compares of its entries.
    * - Headroom and eligible bit of one master
      - Reset, a reload (``slack_valid``), or a charge of this master.
        Otherwise the ungated registers would load the held values.
@@ -686,13 +671,9 @@ brackets, the range over the other eleven bench runs, at commit 5da25e5.
      - 0.11% (0 to 0.38%)
      - Off the loop; registers only.
 
-The change adds 80 flops (``multi_group`` of each slot and the 16
-``dirty`` flags) and 304 clock gates, 665 in all, each with its test enable
-joined to ``scan_en``. The spares add 128 flops (8 for each master) and 16
-clock gates, 681 in all, and ``pick_master`` 16 flops. ``pick_subset``
-adds 2 flops, the rotation copies 32, and the last-burst copies 4 for each
-entry (384 at ``QUEUE_DEPTH`` 96), which share the class bits' clock
-gates. Since the candidate slots now hold their value, a
+The change adds 16 ``dirty`` flags, and the rotation copies add 32 flops.
+Synthesis of commit ec2df72 maps 729 clock gates, each with its test enable
+joined to ``scan_en``. Since the candidate slots now hold their value, a
 value shifted into them stays until their inputs change, so both resets
 must follow a scan shift before functional use (design review, finding E3).
 The enable paths that the table places off the loop, and the loop's launch
@@ -817,19 +798,19 @@ Select-and-charge loop
    * - Left at nominal delays (divided by 1.05)
      - 901
 
-Counted from the RTL, the longest branch runs from the recent-pick mask
-through the offer's select of candidate or spare, the class filter, the
-weight-zero select, the round-robin grant and the turn update into the turn
+Counted from the RTL, the longest branch runs from the candidate registers
+through the slot ranking, the weight-zero select, the class filter, the
+round-robin grant and the turn update into the turn
 registers, about 29 levels of two-input logic. At about
 25 ps per level (``NAND2x1`` at the slow corner) that is about 700 ps, which
 leaves about 200 ps for wire and fanout. The loop is placed compactly east
 of centre for that reason. The charge branch (offered length, 14-bit add,
-sign and zero test) is shorter and settles before the grant. For the master
-picked at the last edge, the offered length can be the spare's, which is
-read from C1's copies at the registered ``pick_master`` and ``pick_subset``,
-in parallel with the ranking of the slots. The add is a 4-bit sum of the
+sign and zero test) is shorter and settles before the grant. The add is a 4-bit sum of the
 low headroom bits and the length, whose carry selects between the upper
 bits and the upper bits less one, both formed before the length arrives.
+The grant of each master also selects the register inputs of its offered
+slot (``pick_now``, 12 flops), against the 15 of the headroom's select, so
+the slot registers end the loop as the headroom does.
 
 S1 and S2 macro paths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1026,8 +1007,8 @@ The testbench prints ``hit_queue_cycles``, ``commands_per_cycle`` and
 
 The throughput holds while the block has a candidate, because a pick can be
 made in every cycle, the sequencer loads the next group as the last burst of
-the current one is pushed, and a slot picked in one cycle offers its
-master's spare in the next. A credit returns to the ingress about 12
+the current one is pushed, and a slot picked at one edge holds its next
+entry from that edge. A credit returns to the ingress about 12
 edges after its request was accepted, so every allowed depth sustains one
 request per cycle, and the rest of the queue is reorder window.
 

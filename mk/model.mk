@@ -9,35 +9,53 @@ MODEL_FAULTS_entry_life := \
   SINGLE_WAIT_INDEX:conflicting_group_picked_ahead_of_an_older_one \
   FREE_AT_PICK:free_index_is_not_in_use
 MODEL_FAULTS_pick_pipeline := \
-  SKIP_ONE_CYCLE:entry_picked_twice \
+  SKIP_ONE_CYCLE:candidate_slot_missed_an_update \
   ALLOCATION_SKIPS_PICK:wait_counts_every_older_conflicting_entry_not_yet_released \
   RELEASE_AT_PICK:wait_counts_every_older_conflicting_entry_not_yet_released \
   CHECK_STATED_FLOOR:headroom_below_zero_by_less_than_the_longest_group \
-  SLOT_IGNORES_PICK:candidate_slot_missed_an_update \
-  NO_SPARE:eligible_master_with_a_group_ready_for_two_cycles_offers \
-  SPARE_RANKS_HELD_SLOT:eligible_master_with_a_group_ready_for_two_cycles_offers \
-  SPARE_KEEPS_OFFER_OF_NEXT_SLOT:entry_picked_twice \
-  SPARE_LOADS_WITH_SLOTS:spare_missed_the_edge_of_its_pick
+  SLOT_HOLDS_AT_PICK:entry_picked_twice \
+  HELD_IN_CHOICE:entry_picked_twice \
+  SLOT_LOAD_IGNORES_OFFER:candidate_slot_missed_an_update \
+  PICKED_SLOT_SKIPPED:eligible_master_with_a_group_ready_for_two_cycles_offers \
+  HELD_CLASS_IGNORED:candidate_slot_holds_an_entry_of_C1
 
 MODELS := entry_life pick_pipeline
+
+# Runs that must pass, each a model or a model:CONSTANT set to true
+MODEL_RUNS := $(MODELS) pick_pipeline:BANK_READINESS
 
 .PHONY: model
 model:
 	@set -e; \
 	mkdir -p $(MODEL_BUILD); \
-	for name in $(MODELS); do \
-	  echo "model: $$name"; \
+	for run in $(MODEL_RUNS); do \
+	  name=$${run%%:*}; \
+	  constant=$${run#$$name}; \
+	  constant=$${constant#:}; \
+	  if [ -n "$$constant" ]; then \
+	    label="$$name with $$constant"; \
+	    verifier=$(MODEL_BUILD)/$$name-$$constant; \
+	    sed "s/^  $$constant : false;/  $$constant : true;/" murphi/$$name.m > $$verifier.m; \
+	    if ! grep -q "^  $$constant : true;" $$verifier.m; then \
+	      echo "model: $$constant not found in murphi/$$name.m"; \
+	      exit 1; \
+	    fi; \
+	  else \
+	    label=$$name; \
+	    verifier=$(MODEL_BUILD)/$$name; \
+	    cp murphi/$$name.m $$verifier.m; \
+	  fi; \
+	  echo "model: $$label"; \
 	  rumur --quiet --colour off --threads $(MODEL_THREADS) --pack-state off \
-	    murphi/$$name.m --output $(MODEL_BUILD)/$$name.c; \
-	  cc -std=c11 -O2 -mcx16 -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread; \
+	    $$verifier.m --output $$verifier.c; \
+	  cc -std=c11 -O2 -mcx16 -o $$verifier $$verifier.c -lpthread; \
 	  status=0; \
-	  timeout $(MODEL_SECONDS) $(MODEL_BUILD)/$$name \
-	    > $(MODEL_BUILD)/$$name.log 2>&1 || status=$$?; \
-	  if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/$$name.log; then \
-	    echo "model: $$name FAILED (exit $$status), see $(MODEL_BUILD)/$$name.log"; \
+	  timeout $(MODEL_SECONDS) $$verifier > $$verifier.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q "No error found" $$verifier.log; then \
+	    echo "model: $$label FAILED (exit $$status), see $$verifier.log"; \
 	    exit 1; \
 	  fi; \
-	  echo "model: $$name passed: $$(grep 'states, .* rules fired' $(MODEL_BUILD)/$$name.log | tail -n 1 | sed 's/^[[:space:]]*//')"; \
+	  echo "model: $$label passed: $$(grep 'states, .* rules fired' $$verifier.log | tail -n 1 | sed 's/^[[:space:]]*//')"; \
 	done; \
 	$(MAKE) --no-print-directory model-faults
 

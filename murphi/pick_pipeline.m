@@ -8,16 +8,23 @@ const
   MAX_LENGTH : 2;
   SLACK_HIGH : 3;
 
+  -- Set by make model for its second run
+  BANK_READINESS : false;
+
   -- Set by make model to run the known faults
   SKIP_ONE_CYCLE : false;
   ALLOCATION_SKIPS_PICK : false;
   RELEASE_AT_PICK : false;
   CHECK_STATED_FLOOR : false;
-  SLOT_IGNORES_PICK : false;
-  NO_SPARE : false;
-  SPARE_RANKS_HELD_SLOT : false;
-  SPARE_KEEPS_OFFER_OF_NEXT_SLOT : false;
-  SPARE_LOADS_WITH_SLOTS : false;
+  SLOT_HOLDS_AT_PICK : false;
+  HELD_IN_CHOICE : false;
+  SLOT_LOAD_IGNORES_OFFER : false;
+  PICKED_SLOT_SKIPPED : false;
+  HELD_CLASS_IGNORED : false;
+
+  -- A held entry leaves C1 without a pick only while its bank is busy, so
+  -- the class fault is run with the bank input too.
+  BANK_TURNS_BUSY : BANK_READINESS | HELD_CLASS_IGNORED;
 
 type
   Master : 0..MASTERS-1;
@@ -32,7 +39,8 @@ type
   Slack : 0..SLACK_HIGH;
 
   -- 0 is no request, 1 a read and 2 a write of master 0, 3 a two-burst
-  -- read of master 1. All go to one bank and row.
+  -- read of master 1. All go to one bank and row, which stays ready unless
+  -- BANK_TURNS_BUSY is set.
   Request : 0..3;
   -- 0 is no report, 1 full slack for both masters, 2 full slack for
   -- master 0 and none for master 1
@@ -58,12 +66,6 @@ type
     length : Length;
   end;
 
-  -- The spare's last burst is read from the entry in the cycle of use
-  Spare : record
-    valid : boolean;
-    position : Position;
-  end;
-
   Recent : record
     valid : boolean;
     index : Index;
@@ -83,7 +85,6 @@ var
   pointer : array [Master] of Subset;
   class_ready : array [Index] of boolean;
   candidate : array [Master] of array [Subset] of Candidate;
-  spare : array [Master] of Spare;
   dirty : array [Subset] of boolean;
   -- Ready in the two cycles before, for the throughput check only
   settled : array [Index] of boolean;
@@ -94,6 +95,7 @@ var
   ledger : array [Master] of Headroom;
   payload_read : Recent;
   sequencer_busy : boolean;
+  bank_ready : boolean;
   offer : array [Master] of boolean;
   any_offer : boolean;
 
@@ -104,7 +106,7 @@ end;
 
 function Ready(i : Index) : boolean;
 begin
-  return entry[i].phase = QUEUED & entry[i].wait = 0;
+  return entry[i].phase = QUEUED & entry[i].wait = 0 & bank_ready;
 end;
 
 function Conflict(i : Index; j : Index) : boolean;
@@ -128,35 +130,14 @@ begin
   return a.index = b.index & a.length = b.length;
 end;
 
--- A slot picked at the last edge still holds that entry as its candidate,
--- so the master's spare is offered in its place. A faulty spare can name a
--- free entry, whose length is left undefined for the pick check to report.
-function SlotOffer(m : Master; s : Subset) : Candidate;
-var held : Candidate;
-begin
-  if !PickedSlot(m, s) then
-    return candidate[m][s];
-  end;
-  undefine held;
-  held.valid := spare[m].valid & !NO_SPARE;
-  if held.valid then
-    held.index := spare[m].position * SUBSETS + s;
-    if entry[held.index].phase != FREE then
-      held.length := entry[held.index].length;
-    end;
-  end;
-  return held;
-end;
-
 -- Slot that the master offers
--- The lowest-numbered slot with a valid offer wins, whether or not the
--- master is eligible.
+-- The lowest-numbered valid slot wins, whether or not the master is
+-- eligible. The candidate stage ranks the slots by the same rule
+-- (offer_slot), so only this slot can be picked.
 function OfferSlot(m : Master) : SlotChoice;
-var held : Candidate;
 begin
   for s : Subset do
-    held := SlotOffer(m, s);
-    if held.valid then
+    if candidate[m][s].valid & !(PICKED_SLOT_SKIPPED & PickedSlot(m, s)) then
       return s;
     end;
   end;
@@ -169,11 +150,12 @@ begin
 end;
 
 -- An entry of the slot in the class registers, less the entry picked at
--- the last edge
+-- the last edge and the slot's own held entry
 function Mine(m : Master; s : Subset; i : Index) : boolean;
 begin
   return SubsetOf(i) = s & class_ready[i] & entry[i].master = m
-       & !(!SKIP_ONE_CYCLE & PickedSlot(m, s) & picked1.index = i);
+       & !(!SKIP_ONE_CYCLE & PickedSlot(m, s) & picked1.index = i)
+       & !(!HELD_IN_CHOICE & candidate[m][s].valid & candidate[m][s].index = i);
 end;
 
 -- Candidate of the slot
@@ -194,58 +176,25 @@ begin
   return best;
 end;
 
--- Spare of the master
--- C3 ranks the slots as the arbiter does and takes the best entry of the
--- offered slot other than the offered one and the one picked at the last
--- edge, by the rule of C2.
-function ChooseSpare(m : Master) : Spare;
-var best : Spare;
-    slot : SlotChoice;
-    source : Subset;
-    leave : Candidate;
+-- Next value of the slot
+-- The slot keeps its held entry while the entry's present class is not
+-- below the choice's, unless the entry is picked in this cycle. With one
+-- class, that is while the entry is still in C1.
+function NextSlot(m : Master; s : Subset; picked : boolean) : Candidate;
+var held : Candidate;
 begin
-  undefine best;
-  best.valid := false;
-  slot := OfferSlot(m);
-  if SPARE_RANKS_HELD_SLOT then
-    slot := SUBSETS;
-    for s : Subset do
-      if slot = SUBSETS & candidate[m][s].valid then
-        slot := s;
-      end;
-    end;
+  held := candidate[m][s];
+  if held.valid & (!picked | SLOT_HOLDS_AT_PICK)
+     & (class_ready[held.index] | HELD_CLASS_IGNORED) then
+    return held;
   end;
-  if slot = SUBSETS then
-    return best;
-  end;
-  source := slot;
-  if SPARE_KEEPS_OFFER_OF_NEXT_SLOT then
-    source := (slot + 1) % SUBSETS;
-  end;
-  leave := SlotOffer(m, source);
-  for p : Position do
-    if !best.valid & Mine(m, slot, p * SUBSETS + slot)
-       & !(leave.valid & leave.index / SUBSETS = p) then
-      best.valid := true;
-      best.position := p;
-    end;
-  end;
-  return best;
+  return Choose(m, s);
 end;
 
--- Slot enable without the rotation term
+-- Slot enable
 function SlotLoad(m : Master; s : Subset) : boolean;
 begin
-  return dirty[s] | PickedSlot(m, s);
-end;
-
--- Spare enable, high while the master has a candidate or a spare
-function SpareLoad(m : Master) : boolean;
-begin
-  if SPARE_LOADS_WITH_SLOTS then
-    return exists s : Subset do SlotLoad(m, s) end;
-  end;
-  return spare[m].valid | exists s : Subset do candidate[m][s].valid end;
+  return dirty[s] | (!SLOT_LOAD_IGNORES_OFFER & OfferSlot(m) = s);
 end;
 
 function Reported(report : Report; m : Master) : Slack;
@@ -285,12 +234,6 @@ begin
   c.valid := false;
 end;
 
-procedure ClearSpare(var c : Spare);
-begin
-  undefine c;
-  c.valid := false;
-end;
-
 procedure ClearRecent(var r : Recent);
 begin
   undefine r;
@@ -324,7 +267,6 @@ begin
     pointer[m] := 0;
     headroom[m] := BUDGET;
     ledger[m] := BUDGET;
-    ClearSpare(spare[m]);
     for s : Subset do
       ClearCandidate(candidate[m][s]);
       pick_slot[m][s] := false;
@@ -337,6 +279,7 @@ begin
   ClearRelease(release);
   ClearRecent(payload_read);
   sequencer_busy := false;
+  bank_ready := true;
   any_offer := false;
 end;
 
@@ -346,9 +289,10 @@ end;
 -- drops a request while no entry is free and a stall while nothing could
 -- be picked, because each gives the same next state as another choice and
 -- only slows the final liveness pass.
-ruleset request : Request; report : Report; choice : Choice do
+ruleset request : Request; report : Report; choice : Choice; bank : boolean do
   rule "cycle"
-    (request = 0 | exists i : Index do entry[i].phase = FREE end)
+    (bank | BANK_TURNS_BUSY)
+    & (request = 0 | exists i : Index do entry[i].phase = FREE end)
     & ((choice = MASTERS + 1 & !sequencer_busy & any_offer)
        | (choice = 0 & (sequencer_busy | !any_offer))
        | (choice > 0 & choice <= MASTERS & !sequencer_busy & offer[choice - 1]))
@@ -365,8 +309,8 @@ ruleset request : Request; report : Report; choice : Choice do
       pick_subset : Subset;
       stall : boolean;
       offered : Candidate;
-      next : Candidate;
-      next_spare : array [Master] of Spare;
+      next : array [Master] of array [Subset] of Candidate;
+      load : array [Master] of array [Subset] of boolean;
       changed : array [Subset] of boolean;
   begin
     stall := choice = MASTERS + 1;
@@ -376,7 +320,7 @@ ruleset request : Request; report : Report; choice : Choice do
     if choice > 0 & !stall then
       pick_master := choice - 1;
       pick_subset := OfferSlot(pick_master);
-      offered := SlotOffer(pick_master, pick_subset);
+      offered := candidate[pick_master][pick_subset];
       pick.valid := true;
       pick.index := offered.index;
       if entry[pick.index].phase != QUEUED then
@@ -401,34 +345,23 @@ ruleset request : Request; report : Report; choice : Choice do
       end;
     end;
 
-    -- register the spares
-    -- C3 reads the candidate slots and spares of cycle t, so every spare is
-    -- chosen before a slot loads. The spare of a master that was picked at
-    -- this edge is offered in the next cycle, so it must load now, as the
-    -- RTL asserts.
-    for m : Master do
-      next_spare[m] := ChooseSpare(m);
-    end;
-    if pick.valid & !SpareLoad(pick_master) then
-      error "spare missed the edge of its pick";
-    end;
-    for m : Master do
-      if SpareLoad(m) then
-        spare[m] := next_spare[m];
-      end;
-    end;
-
     -- register the candidate slots
-    -- Each slot reads the class registers of cycle t. The RTL's rotation
-    -- term has no counterpart, because the choice never depends on the
-    -- rotation here. A slot that holds must hold what it would have loaded,
-    -- as the RTL asserts.
+    -- Each slot reads the class registers and the slots of cycle t, so every
+    -- enable and next value is formed before a slot loads. The picked slot
+    -- (offer_slot and pick_now) takes its choice at the edge of the pick. A
+    -- slot that holds must hold what it would have loaded, as the RTL
+    -- asserts.
     for m : Master do
       for s : Subset do
-        next := Choose(m, s);
-        if dirty[s] | (PickedSlot(m, s) & !SLOT_IGNORES_PICK) then
-          candidate[m][s] := next;
-        elsif !Same(next, candidate[m][s]) then
+        next[m][s] := NextSlot(m, s, pick.valid & pick_master = m & pick_subset = s);
+        load[m][s] := SlotLoad(m, s);
+      end;
+    end;
+    for m : Master do
+      for s : Subset do
+        if load[m][s] then
+          candidate[m][s] := next[m][s];
+        elsif !Same(next[m][s], candidate[m][s]) then
           error "candidate slot missed an update";
         end;
       end;
@@ -584,6 +517,9 @@ ruleset request : Request; report : Report; choice : Choice do
       entry[k].phase := QUEUED;
     end;
 
+    -- take the bank state of the next cycle
+    bank_ready := bank;
+
     payload_read := pick;
     picked1 := pick;
     for m : Master do
@@ -620,9 +556,22 @@ invariant "eligible master with a group ready for two cycles offers"
       -> Offered(m)
     end;
 
+-- A held entry whose class changed at the last edge is read again at the
+-- next edge, because the change sets the dirty flag.
+invariant "candidate slot holds an entry of C1"
+  forall m : Master do
+    forall s : Subset do
+      candidate[m][s].valid
+      -> class_ready[candidate[m][s].index] | dirty[s]
+    end
+  end;
+
 invariant "headroom below zero by less than the longest group"
   !CHECK_STATED_FLOOR
   | forall m : Master do headroom[m] > -MAX_LENGTH end;
 
+-- The drain is left out while the bank can turn busy, because its pass
+-- then runs past the time limit.
 liveness "queue drains"
-  forall i : Index do entry[i].phase = FREE end;
+  BANK_TURNS_BUSY
+  | forall i : Index do entry[i].phase = FREE end;
