@@ -12,31 +12,20 @@ module candidate_slots #(
     input wire [4*QUEUE_DEPTH-1:0] entry_last_burst,
     input wire [63:0]              pick_slot,
     input wire [31:0]              pick_position,
-    input wire [15:0]              pick_master,
-    input wire [1:0]               pick_subset
+    input wire [15:0]              pick_now
 );
 
     // Drive the ungated copy and the gated unit alike
-    wire [63:0]    ungated_valid;
-    wire [63:0]    ungated_aged;
-    wire [63:0]    ungated_row_hit;
+    wire [63:0]     ungated_valid;
+    wire [63:0]     ungated_aged;
+    wire [63:0]     ungated_row_hit;
     wire [5*64-1:0] ungated_position;
     wire [4*64-1:0] ungated_last_burst;
-    wire [15:0]    ungated_spare_valid;
-    wire [15:0]    ungated_spare_aged;
-    wire [15:0]    ungated_spare_row_hit;
-    wire [5*16-1:0] ungated_spare_position;
-    wire [3:0]     ungated_spare_last_burst;
-    wire [63:0]    current_valid;
-    wire [63:0]    current_aged;
-    wire [63:0]    current_row_hit;
+    wire [63:0]     current_valid;
+    wire [63:0]     current_aged;
+    wire [63:0]     current_row_hit;
     wire [5*64-1:0] current_position;
     wire [4*64-1:0] current_last_burst;
-    wire [15:0]    current_spare_valid;
-    wire [15:0]    current_spare_aged;
-    wire [15:0]    current_spare_row_hit;
-    wire [5*16-1:0] current_spare_position;
-    wire [3:0]     current_spare_last_burst;
 
     dsch_candidate_ungated #(
         .QUEUE_DEPTH (QUEUE_DEPTH)
@@ -50,18 +39,12 @@ module candidate_slots #(
         .entry_last_burst (entry_last_burst),
         .pick_slot        (pick_slot),
         .pick_position    (pick_position),
-        .pick_master      (pick_master),
-        .pick_subset      (pick_subset),
+        .pick_now         (pick_now),
         .cand_valid       (ungated_valid),
         .cand_aged        (ungated_aged),
         .cand_row_hit     (ungated_row_hit),
         .cand_position    (ungated_position),
-        .cand_last_burst  (ungated_last_burst),
-        .cand_spare_valid      (ungated_spare_valid),
-        .cand_spare_aged       (ungated_spare_aged),
-        .cand_spare_row_hit    (ungated_spare_row_hit),
-        .cand_spare_position   (ungated_spare_position),
-        .cand_spare_last_burst (ungated_spare_last_burst)
+        .cand_last_burst  (ungated_last_burst)
     );
 
     dsch_candidate #(
@@ -76,18 +59,12 @@ module candidate_slots #(
         .entry_last_burst (entry_last_burst),
         .pick_slot        (pick_slot),
         .pick_position    (pick_position),
-        .pick_master      (pick_master),
-        .pick_subset      (pick_subset),
+        .pick_now         (pick_now),
         .cand_valid       (current_valid),
         .cand_aged        (current_aged),
         .cand_row_hit     (current_row_hit),
         .cand_position    (current_position),
-        .cand_last_burst  (current_last_burst),
-        .cand_spare_valid      (current_spare_valid),
-        .cand_spare_aged       (current_spare_aged),
-        .cand_spare_row_hit    (current_spare_row_hit),
-        .cand_spare_position   (current_spare_position),
-        .cand_spare_last_burst (current_spare_last_burst)
+        .cand_last_burst  (current_last_burst)
     );
 
     // Hold reset for its first two cycles
@@ -107,42 +84,90 @@ module candidate_slots #(
             assume (rst);
     end
 
-    // Keep the last cycle's inputs
+    // Keep the last two cycles' inputs
     reg                     past_rst;
+    reg                     before_rst;
     reg [QUEUE_DEPTH-1:0]   past_eligible;
+    reg [QUEUE_DEPTH-1:0]   before_eligible;
     reg [4*QUEUE_DEPTH-1:0] past_master;
     reg [4*QUEUE_DEPTH-1:0] past_last_burst;
 
     always @(posedge clk) begin
         past_rst        <= rst;
+        before_rst      <= past_rst;
         past_eligible   <= entry_eligible;
+        before_eligible <= past_eligible;
         past_master     <= entry_master;
         past_last_burst <= entry_last_burst;
     end
 
-    // Hold every later reset for two cycles at least
-    // A spare that loads at a reset edge takes its aged, row-hit and position
-    // fields from the state before the reset, with valid low. The gated spare
-    // keeps them until its master has a candidate, while the ungated copy
-    // clears them at the next edge, so after a one-cycle reset the two differ
-    // in fields that no reader takes without valid. The second reset edge
-    // clears them in both.
-    reg before_rst;
+    // Rank each master's slots as the arbiter does
+    reg [63:0]     offer;
+    reg [63:0]     picked_slot;
+    reg [4:0]      picked_position;
+    reg [15:0]     offering;
+    reg [3:0]      ranked;
+    reg            offered;
+    reg [1:0]      turn;
+    integer        owner;
+    integer        step;
+
+    always @* begin
+        picked_position = 5'd0;
+        for (owner = 0; owner < 16; owner = owner + 1) begin
+            ranked = current_valid[4*owner +: 4];
+            if (|(ranked & current_aged[4*owner +: 4]))
+                ranked = ranked & current_aged[4*owner +: 4];
+            else if (|(ranked & current_row_hit[4*owner +: 4]))
+                ranked = ranked & current_row_hit[4*owner +: 4];
+            offer[4*owner +: 4] = 4'd0;
+            offered             = 1'b0;
+            for (step = 0; step < 4; step = step + 1) begin
+                turn = u_current.rotation + step[1:0];
+                if (!offered && ranked[turn]) begin
+                    offered               = 1'b1;
+                    offer[4*owner + turn] = 1'b1;
+                    if (pick_now[owner])
+                        picked_position = current_position[5*(4*owner + turn) +: 5];
+                end
+            end
+            offering[owner]           = |current_valid[4*owner +: 4];
+            picked_slot[4*owner +: 4] = {4{pick_now[owner]}} & offer[4*owner +: 4];
+        end
+    end
+
+    // Pick one offering master at most
+    always @* begin
+        assume ((pick_now & (pick_now - 16'd1)) == 16'd0);
+        assume ((pick_now & ~offering) == 16'd0);
+    end
+
+    // Name the entry picked at the last edge
+    // The arbiter registers the picked slot (pick_slot), cleared by reset, and
+    // the decoded position of the picked index (pick_position).
+    reg [63:0] past_pick;
+    reg [4:0]  past_position;
 
     always @(posedge clk) begin
-        before_rst <= past_rst;
+        past_pick     <= rst ? 64'd0 : picked_slot;
+        past_position <= picked_position;
     end
 
     always @* begin
-        if (reset_done && past_rst && !before_rst)
-            assume (rst);
+        if (reset_done) begin
+            assume (pick_slot == past_pick);
+            if (|pick_slot)
+                assume (pick_position == 32'd1 << past_position);
+        end
     end
 
     // Constrain the queue side
-    // A master or last burst changes only at allocation, and an entry that is
-    // allocated was not eligible in the cycle before, so its class registers are
-    // zero in the first cycle with the new fields. A picked entry is not eligible
-    // in the cycle of its pick, since the queue's pick select clears queued.
+    // A master or last burst changes only at allocation, which takes a free
+    // entry. A free entry was not valid in the cycle before, and a valid entry
+    // that was eligible one cycle earlier is still valid, so the entry was not
+    // eligible in either of the two cycles before, or a reset cleared its class
+    // registers. A picked entry is not eligible in the cycle of its pick, since
+    // the queue's pick select clears queued.
     genvar entry;
     genvar master;
     generate
@@ -150,7 +175,7 @@ module candidate_slots #(
             always @* begin
                 if (reset_done && (entry_master[4*entry +: 4] != past_master[4*entry +: 4]
                                    || entry_last_burst[4*entry +: 4] != past_last_burst[4*entry +: 4]))
-                    assume (past_rst || !past_eligible[entry]);
+                    assume (past_rst || (!past_eligible[entry] && (before_rst || !before_eligible[entry])));
             end
 
             for (master = 0; master < 16; master = master + 1) begin : g_master
@@ -175,34 +200,31 @@ module candidate_slots #(
     endgenerate
 
     // Compare the slots in every cycle after reset
-    // The class registers and the rotation are compared too, so that the
-    // induction need not rebuild them from earlier cycles.
+    // The class registers and the rotation are compared too, and the class
+    // registers are checked against the last cycle's eligible entries, so that
+    // the induction need not rebuild them from earlier cycles.
     always @* begin
         if (reset_done) begin
+            assert ((u_ungated.class_aged | u_ungated.class_hit | u_ungated.class_other)
+                    == (past_rst ? {QUEUE_DEPTH{1'b0}} : past_eligible));
             assert (u_current.class_aged == u_ungated.class_aged);
             assert (u_current.class_hit == u_ungated.class_hit);
             assert (u_current.class_other == u_ungated.class_other);
             assert (u_current.rotation == u_ungated.rotation);
             assert (u_current.master_rotation == u_ungated.master_rotation);
-            assert (u_current.class_last_burst == u_ungated.class_last_burst);
             assert (current_valid == ungated_valid);
             assert (current_aged == ungated_aged);
             assert (current_row_hit == ungated_row_hit);
             assert (current_position == ungated_position);
             assert (current_last_burst == ungated_last_burst);
-            assert (current_spare_valid == ungated_spare_valid);
-            assert (current_spare_aged == ungated_spare_aged);
-            assert (current_spare_row_hit == ungated_spare_row_hit);
-            assert (current_spare_position == ungated_spare_position);
-            assert (current_spare_last_burst == ungated_spare_last_burst);
         end
     end
 
 endmodule
 
-// Candidate spare reference
+// Candidate choice rule
 
-module candidate_spare #(
+module candidate_choice #(
     parameter QUEUE_DEPTH = 96,
     parameter MASTER = 0
 ) (
@@ -215,8 +237,7 @@ module candidate_spare #(
     input wire [4*QUEUE_DEPTH-1:0] entry_last_burst,
     input wire [63:0]              pick_slot,
     input wire [31:0]              pick_position,
-    input wire [15:0]              pick_master,
-    input wire [1:0]               pick_subset
+    input wire [15:0]              pick_now
 );
 
     // Drive the ungated copy
@@ -225,59 +246,41 @@ module candidate_spare #(
     wire [63:0]     cand_row_hit;
     wire [5*64-1:0] cand_position;
     wire [4*64-1:0] cand_last_burst;
-    wire [15:0]     spare_valid;
-    wire [15:0]     spare_aged;
-    wire [15:0]     spare_row_hit;
-    wire [5*16-1:0] spare_position;
-    wire [3:0]      spare_last_burst;
 
     dsch_candidate_ungated #(
         .QUEUE_DEPTH (QUEUE_DEPTH)
     ) u_ungated (
-        .clk                   (clk),
-        .rst                   (rst),
-        .entry_eligible        (entry_eligible),
-        .entry_aged            (entry_aged),
-        .entry_row_hit         (entry_row_hit),
-        .entry_master          (entry_master),
-        .entry_last_burst      (entry_last_burst),
-        .pick_slot             (pick_slot),
-        .pick_position         (pick_position),
-        .pick_master           (pick_master),
-        .pick_subset           (pick_subset),
-        .cand_valid            (cand_valid),
-        .cand_aged             (cand_aged),
-        .cand_row_hit          (cand_row_hit),
-        .cand_position         (cand_position),
-        .cand_last_burst       (cand_last_burst),
-        .cand_spare_valid      (spare_valid),
-        .cand_spare_aged       (spare_aged),
-        .cand_spare_row_hit    (spare_row_hit),
-        .cand_spare_position   (spare_position),
-        .cand_spare_last_burst (spare_last_burst)
+        .clk              (clk),
+        .rst              (rst),
+        .entry_eligible   (entry_eligible),
+        .entry_aged       (entry_aged),
+        .entry_row_hit    (entry_row_hit),
+        .entry_master     (entry_master),
+        .entry_last_burst (entry_last_burst),
+        .pick_slot        (pick_slot),
+        .pick_position    (pick_position),
+        .pick_now         (pick_now),
+        .cand_valid       (cand_valid),
+        .cand_aged        (cand_aged),
+        .cand_row_hit     (cand_row_hit),
+        .cand_position    (cand_position),
+        .cand_last_burst  (cand_last_burst)
     );
 
-    // Pick one slot at most
-    // The arbiter registers the slot of its one pick, or none, and beside it the
-    // picked master and the picked index, whose low bits name the subset.
-    always @* begin : one_pick
-        integer slot;
-        reg     seen;
-        seen = 1'b0;
-        for (slot = 0; slot < 64; slot = slot + 1) begin
-            if (pick_slot[slot]) begin
-                assume (!seen);
-                assume (pick_subset == slot[1:0]);
-            end
-            seen = seen | pick_slot[slot];
-        end
-        for (slot = 0; slot < 16; slot = slot + 1)
-            assume (pick_master[slot] == |pick_slot[4*slot +: 4]);
+    // Start from a reset
+    // The class registers are unknown until the first reset edge.
+    reg started = 1'b0;
+
+    always @(posedge clk) begin
+        started <= 1'b1;
     end
 
-    // Read the state that the spare is chosen from
-    // Every register of the unit is free in the first cycle, so the check
-    // below holds for any state, reachable or not.
+    always @* begin
+        if (!started)
+            assume (rst);
+    end
+
+    // Read the class registers and the rotation
     wire [QUEUE_DEPTH-1:0] class_aged  = u_ungated.class_aged;
     wire [QUEUE_DEPTH-1:0] class_hit   = u_ungated.class_hit;
     wire [QUEUE_DEPTH-1:0] class_other = u_ungated.class_other;
@@ -310,132 +313,182 @@ module candidate_spare #(
     endgenerate
 
     // Rank the master's four slots as the arbiter does
-    // The spare stands in place of the slot picked at the last edge.
-    wire [3:0] recent = pick_slot[4*MASTER +: 4];
-    reg  [3:0] available;
-    reg  [3:0] aged_slot;
-    reg  [3:0] hit_slot;
-    reg  [3:0] choice;
-    reg        offered;
-    reg  [1:0] offer_subset;
-    reg  [4:0] offer_position;
-    reg  [1:0] subset;
-    integer    step;
+    wire [3:0] slot_valid = cand_valid[4*MASTER +: 4];
+    wire [3:0] slot_aged  = slot_valid & cand_aged[4*MASTER +: 4];
+    wire [3:0] slot_hit   = slot_valid & cand_row_hit[4*MASTER +: 4];
+    wire [3:0] ranked     = |slot_aged ? slot_aged : |slot_hit ? slot_hit : slot_valid;
+
+    reg [3:0] offer;
+    reg [4:0] offer_position;
+    reg       offered;
+    reg [1:0] turn;
+    integer   step;
 
     always @* begin
+        offer          = 4'd0;
+        offer_position = 5'd0;
+        offered        = 1'b0;
         for (step = 0; step < 4; step = step + 1) begin
-            if (recent[step]) begin
-                available[step] = spare_valid[MASTER];
-                aged_slot[step] = spare_valid[MASTER] && spare_aged[MASTER];
-                hit_slot[step]  = spare_valid[MASTER] && spare_row_hit[MASTER];
-            end else begin
-                available[step] = cand_valid[4*MASTER + step];
-                aged_slot[step] = cand_valid[4*MASTER + step] && cand_aged[4*MASTER + step];
-                hit_slot[step]  = cand_valid[4*MASTER + step] && cand_row_hit[4*MASTER + step];
-            end
-        end
-        choice = |aged_slot ? aged_slot : |hit_slot ? hit_slot : available;
-
-        offered      = 1'b0;
-        offer_subset = 2'd0;
-        for (step = 0; step < 4; step = step + 1) begin
-            subset = rotation + step[1:0];
-            if (!offered && choice[subset]) begin
-                offered      = 1'b1;
-                offer_subset = subset;
-            end
-        end
-        offer_position = recent[offer_subset] ? spare_position[5*MASTER +: 5]
-                                              : cand_position[5*(4*MASTER + offer_subset) +: 5];
-    end
-
-    // Take the least key of the offered slot's other entries
-    // The key is {class, group after the rotation, position in the group}. The
-    // offered entry and the one picked at the last edge are left out.
-    reg       found;
-    reg [1:0] best_class;
-    reg [4:0] best_point;
-    reg [6:0] best_key;
-    reg [1:0] class_rank;
-    reg [1:0] group_rank;
-    reg [6:0] key;
-    integer   point;
-    integer   place;
-
-    always @* begin
-        found      = 1'b0;
-        best_class = 2'd0;
-        best_point = 5'd0;
-        best_key   = 7'h7f;
-        for (point = 0; point < 32; point = point + 1) begin
-            place      = 4*point + offer_subset;
-            class_rank = padded_aged[place] ? 2'd0 : padded_hit[place] ? 2'd1
-                       : padded_other[place] ? 2'd2 : 2'd3;
-            group_rank = point[4:3] - rotation;
-            key        = {class_rank, group_rank, point[2:0]};
-            if (offered && class_rank != 2'd3 && padded_master[4*place +: 4] == MASTER
-                && point != offer_position && !(recent[offer_subset] && pick_position[point])
-                && (!found || key < best_key)) begin
-                found      = 1'b1;
-                best_class = class_rank;
-                best_point = point[4:0];
-                best_key   = key;
+            turn = rotation + step[1:0];
+            if (!offered && ranked[turn]) begin
+                offered        = 1'b1;
+                offer[turn]    = 1'b1;
+                offer_position = cand_position[5*(4*MASTER + turn) +: 5];
             end
         end
     end
 
-    // Hold the reference for the next cycle
-    reg       started = 1'b0;
-    reg       expect_valid;
-    reg       expect_aged;
-    reg       expect_row_hit;
-    reg [4:0] expect_position;
+    // Keep the last cycle's inputs and offer
+    reg                     past_rst;
+    reg                     before_rst;
+    reg [QUEUE_DEPTH-1:0]   past_eligible;
+    reg [QUEUE_DEPTH-1:0]   before_eligible;
+    reg [4*QUEUE_DEPTH-1:0] past_master;
+    reg [4*QUEUE_DEPTH-1:0] past_last_burst;
+    reg [3:0]               past_pick;
+    reg [4:0]               past_offer_position;
 
     always @(posedge clk) begin
-        started         <= 1'b1;
-        expect_valid    <= !rst && found;
-        expect_aged     <= found && best_class == 2'd0;
-        expect_row_hit  <= found && best_class == 2'd1;
-        expect_position <= best_point;
+        past_rst            <= rst;
+        before_rst          <= past_rst;
+        past_eligible       <= entry_eligible;
+        before_eligible     <= past_eligible;
+        past_master         <= entry_master;
+        past_last_burst     <= entry_last_burst;
+        past_pick           <= {4{pick_now[MASTER]}} & offer;
+        past_offer_position <= offer_position;
     end
 
-    // Read the last burst of the spare when the master was picked
-    reg [1:0] picked_subset;
-    integer   picked;
-
+    // Pick one master at most, and this master only while it offers
+    // The arbiter grants one offering master in a cycle (pick_now). The other
+    // masters' picks are left free, since only this master's slots are proven.
     always @* begin
-        picked_subset = 2'd0;
-        for (picked = 0; picked < 4; picked = picked + 1)
-            if (recent[picked])
-                picked_subset = picked[1:0];
+        assume ((pick_now & (pick_now - 16'd1)) == 16'd0);
+        if (pick_now[MASTER])
+            assume (|slot_valid);
     end
 
-    wire [3:0] expect_last_burst = padded_last_burst[4*{spare_position[5*MASTER +: 5], picked_subset} +: 4];
-
-    // Take the read entry's copy of its last burst as equal to the entry's
-    // The unit reads the copy registered with the entry's class. The RTL asserts
-    // that the copy equals the last burst while the entry has a class, which the
-    // slot proof proves at its depth and masters, and the enable check compares
-    // the copy at every read of the bench; this proof shows only that the read
-    // names the right entry. The arbiter takes the spare's last burst only while
-    // the spare is valid, so it is compared only then.
-    wire [6:0] read_entry = {spare_position[5*MASTER +: 5], picked_subset};
-
-    always @* begin
-        if (|recent && spare_valid[MASTER] && read_entry < QUEUE_DEPTH)
-            assume (u_ungated.class_last_burst[4*read_entry +: 4] == entry_last_burst[4*read_entry +: 4]);
-    end
-
-    // Compare the spare with the reference after the first edge
+    // Name the entry picked at the last edge
+    // The arbiter registers the picked slot (pick_slot), cleared by reset, and
+    // the decoded position of the picked index (pick_position).
     always @* begin
         if (started) begin
-            assert (spare_valid[MASTER] == expect_valid);
-            assert (spare_aged[MASTER] == expect_aged);
-            assert (spare_row_hit[MASTER] == expect_row_hit);
-            assert (spare_position[5*MASTER +: 5] == expect_position);
+            assume (pick_slot[4*MASTER +: 4] == (past_rst ? 4'd0 : past_pick));
+            if (|pick_slot[4*MASTER +: 4])
+                assume (pick_position == 32'd1 << past_offer_position);
         end
-        if (|recent && spare_valid[MASTER])
-            assert (spare_last_burst == expect_last_burst);
     end
+
+    // Constrain the queue side
+    // A master or last burst changes only at allocation, which takes a free
+    // entry. A free entry was not valid in the cycle before, and a valid entry
+    // that was eligible one cycle earlier is still valid, so the entry was not
+    // eligible in either of the two cycles before, or a reset cleared its class
+    // registers. A picked entry is not eligible in the cycle of its pick, since
+    // the queue's pick select clears queued.
+    generate
+        for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : g_entry
+            always @* begin
+                if (started && (entry_master[4*entry +: 4] != past_master[4*entry +: 4]
+                                || entry_last_burst[4*entry +: 4] != past_last_burst[4*entry +: 4]))
+                    assume (past_rst || (!past_eligible[entry] && (before_rst || !before_eligible[entry])));
+                if (pick_slot[4*MASTER + entry % 4] && pick_position[entry / 4])
+                    assume (!entry_eligible[entry]);
+            end
+        end
+    endgenerate
+
+    // Form the expected result of each slot
+    // An entry takes part when it is of this master and subset and has a class,
+    // unless it was picked at the last edge or the slot's held entry is picked now.
+    // The class code is 3 for aged, 2 for a row hit, 1 for the others.
+    wire [255:0] padded_class;
+
+    generate
+        for (entry = 0; entry < 128; entry = entry + 1) begin : g_class
+            assign padded_class[2*entry +: 2] = padded_aged[entry] ? 2'd3 : padded_hit[entry] ? 2'd2
+                                              : padded_other[entry] ? 2'd1 : 2'd0;
+        end
+    endgenerate
+
+    reg [127:0] member;
+    reg [127:0] best_member;
+    reg [7:0]   best_class;
+    reg [1:0]   code;
+    integer     subset;
+    integer     point;
+
+    always @* begin
+        for (subset = 0; subset < 4; subset = subset + 1) begin
+            best_class[2*subset +: 2] = 2'd0;
+            for (point = 0; point < 32; point = point + 1) begin
+                code = padded_class[2*(4*point + subset) +: 2];
+                member[32*subset + point] = padded_master[4*(4*point + subset) +: 4] == MASTER && code != 2'd0
+                    && !(pick_slot[4*MASTER + subset] && pick_position[point])
+                    && !(pick_now[MASTER] && offer[subset] && cand_valid[4*MASTER + subset]
+                         && cand_position[5*(4*MASTER + subset) +: 5] == point);
+                if (member[32*subset + point] && code > best_class[2*subset +: 2])
+                    best_class[2*subset +: 2] = code;
+            end
+            for (point = 0; point < 32; point = point + 1)
+                best_member[32*subset + point] = member[32*subset + point]
+                                               && padded_class[2*(4*point + subset) +: 2] == best_class[2*subset +: 2];
+        end
+    end
+
+    // Hold the expected result for the next cycle
+    reg [127:0] expect_member;
+    reg [127:0] expect_best;
+    reg [7:0]   expect_class;
+    reg [19:0]  picked_position;
+
+    always @(posedge clk) begin
+        expect_member   <= member;
+        expect_best     <= best_member;
+        expect_class    <= best_class;
+        picked_position <= cand_position[5*4*MASTER +: 20];
+    end
+
+    // Check each slot of the master after every edge
+    // The unit's own ranking must offer the arbiter's slot, since only that slot
+    // sees the pick.
+    genvar slot;
+    generate
+        for (slot = 0; slot < 4; slot = slot + 1) begin : g_slot
+            localparam SLOT = 4 * MASTER + slot;
+            wire       valid      = cand_valid[SLOT];
+            wire [4:0] position   = cand_position[5*SLOT +: 5];
+            wire [6:0] index      = {position, slot[1:0]};
+            wire [1:0] best       = expect_class[2*slot +: 2];
+            wire [31:0] members   = expect_member[32*slot +: 32];
+            wire [31:0] best_ones = expect_best[32*slot +: 32];
+
+            always @* begin
+                assert (u_ungated.offer_slot[SLOT] == offer[slot]);
+
+                if (started && past_rst)
+                    assert (!valid);
+
+                if (started && !past_rst) begin
+                    assert (valid == (best != 2'd0));
+                    assert (cand_aged[SLOT] == (best == 2'd3));
+                    assert (cand_row_hit[SLOT] == (best == 2'd2));
+                    if (valid) begin
+                        assert (members[position]);
+                        assert (best_ones[position]);
+                        if (past_pick[slot])
+                            assert (position != picked_position[5*slot +: 5]);
+                    end
+                end
+
+                if (started && valid) begin
+                    assert (index < QUEUE_DEPTH);
+                    assert (padded_master[4*index +: 4] == MASTER);
+                    assert (cand_last_burst[4*SLOT +: 4] == padded_last_burst[4*index +: 4]);
+                    assert (!(pick_slot[SLOT] && pick_position[position]));
+                end
+            end
+        end
+    endgenerate
 
 endmodule

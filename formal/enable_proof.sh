@@ -10,8 +10,6 @@ root=$(pwd)
 depth=$(sed -n 's/^ *parameter QUEUE_DEPTH = \([0-9]*\),.*/\1/p' "$rtl/dsch.v")
 failed=""
 ungated=""
-slots_ungated=""
-config_name=""
 
 fail() {
     echo "enable-proof: FAIL, $*"
@@ -33,20 +31,19 @@ prepare() {
     cp "$rtl/$module.v" "$work/$unit/gate.v" || fail "$rtl/$module.v not found"
 }
 
-# Take the candidate unit with every slot and spare load forced high
+# Take the candidate unit with its slot load forced high
 ungate_slots() {
-    sed -e 's/^\( *wire slot_load = \).*;$/\11'"'"'b1;/' \
-        -e 's/^\( *wire spare_load = \).*;$/\11'"'"'b1;/' "$1" > "$2"
-    [ "$(grep -c "wire slot_load = 1'b1;\|wire spare_load = 1'b1;" "$2")" = 2 ] \
-        || fail "no slot_load and spare_load in $1"
+    sed -e 's/^\( *wire slot_load = \).*;$/\11'"'"'b1;/' "$1" > "$2"
+    [ "$(grep -c "wire slot_load = 1'b1;" "$2")" = 1 ] \
+        || fail "not exactly one slot_load in $1"
 }
 
 # Tie each master's rotation copy to the stage's rotation
 # The copies are registers that count from their own values, so that synthesis
 # keeps them apart, and the RTL asserts that each equals the rotation, which the
 # slot proof proves by induction (at its depth and masters) and the bench checks
-# in every cycle. The choice and spare proofs read the rotation through the
-# copies, so they take a copy of the unit in which each copy is the rotation.
+# in every cycle. The choice proof reads the rotation through the copies, so
+# it takes a copy of the unit in which each copy is the rotation.
 tie_rotation() {
     perl -0pe 's/always \@\(posedge clk\) begin\n *if \(rst\)\n *master_rotation\[2\*copy \+: 2\] <= 2.d0;\n *else\n *master_rotation\[2\*copy \+: 2\] <= master_rotation\[2\*copy \+: 2\] \+ 2.d1;\n *end/always \@* master_rotation[2*copy +: 2] = rotation;/' "$1" > "$1.tied"
     [ "$(grep -c 'always @\* master_rotation\[2\*copy +: 2\] = rotation;' "$1.tied")" = 1 ] \
@@ -55,8 +52,8 @@ tie_rotation() {
 }
 
 # Take the current module with its load enable forced high as gold
-# The arbiter's grant changed after release 1.2 (the spare and the weight-zero
-# rule), so its gated registers are proven against their own ungated copy.
+# The arbiter changed after release 1.2 (the weight-zero rule and the pick
+# outputs), so its gated registers are proven against their own ungated copy.
 ungate() {
     unit=$1
     module=$2
@@ -73,22 +70,17 @@ equivalence() {
     shift 2
     prepare "$unit" "$module"
     gold="release $release"
-    if [ -n "$slots_ungated" ]; then
-        ungate_slots "$rtl/$module.v" "$work/$unit/gate.v"
-        tie_rotation "$work/$unit/gate.v"
-    fi
     if [ -n "$ungated" ]; then
         ungate "$unit" "$module" "$ungated"
         gold="its ungated copy"
     fi
-    config=${config_name:-$module}
-    sed "s/@QUEUE_DEPTH@/$depth/g" "$root/formal/$config.eqy" > "$work/$unit/$config.eqy"
+    sed "s/@QUEUE_DEPTH@/$depth/g" "$root/formal/$module.eqy" > "$work/$unit/$module.eqy"
     echo "enable-proof: $unit: $module, $gold against $rtl, QUEUE_DEPTH $depth"
     start=$(date +%s)
-    (cd "$work/$unit" && eqy -f -j 4 "$config.eqy" > eqy.log 2>&1)
+    (cd "$work/$unit" && eqy -f -j 4 "$module.eqy" > eqy.log 2>&1)
     status=$?
     seconds=$(($(date +%s) - start))
-    partitions="$work/$unit/$config/strategies"
+    partitions="$work/$unit/$module/strategies"
     proven=$(grep -l '^PASS' "$partitions"/*/next_state/status 2>/dev/null | wc -l)
     total=$(ls -d "$partitions"/*/ 2>/dev/null | wc -l)
     echo "enable-proof: $unit: $proven of $total partitions proven in $seconds s, eqy exit $status"
@@ -138,7 +130,7 @@ equivalence() {
     fi
 }
 
-# Copy the candidate unit and its ungated copy for the slot or spare proof
+# Copy the candidate unit and its ungated copy for the slot or choice proof
 candidate_copy() {
     folder=$1
     prepare "$folder" dsch_candidate
@@ -164,7 +156,7 @@ slots() {
     candidate_copy slots
     sed "s/@QUEUE_DEPTH@/$depth/g" "$root/formal/candidate_slots.sby" > "$work/slots/candidate_slots.sby"
     slot_depth=$(sed -n 's/^slots: .*-G QUEUE_DEPTH=\([0-9]*\).*/\1/p' "$work/slots/candidate_slots.sby")
-    echo "enable-proof: slots: cand_* and cand_spare_* of the ungated copy against $rtl by k-induction, QUEUE_DEPTH $slot_depth"
+    echo "enable-proof: slots: cand_* of the ungated copy against $rtl by k-induction, QUEUE_DEPTH $slot_depth"
     start=$(date +%s)
     sby_task "$work/slots" slots slots
     result=$(cat "$work/slots/result")
@@ -175,35 +167,36 @@ slots() {
     esac
 }
 
-# Prove each master's spare in the ungated copy against the reference
-# Two masters run at a time, each with a base case and an induction process.
-spare() {
-    candidate_copy spare
-    tie_rotation "$work/spare/ungated.v"
-    tie_rotation "$work/spare/current.v"
-    echo "enable-proof: spare: cand_spare_* of the ungated copy of $rtl against a reference of the spare's choice, QUEUE_DEPTH $depth"
+# Prove the choice rule of each master's slots in the ungated copy
+# Four masters run at a time, each with a base case and an induction process.
+# The induction ends within seconds, so the four base cases fill four cores.
+choice() {
+    candidate_copy choice
+    tie_rotation "$work/choice/ungated.v"
+    tie_rotation "$work/choice/current.v"
+    echo "enable-proof: choice: cand_* of the ungated copy of $rtl against the choice rule, QUEUE_DEPTH $depth"
     start=$(date +%s)
-    set -- ${SPARE_MASTERS:-0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+    set -- ${CHOICE_MASTERS:-0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
     count=$#
     while [ $# -gt 0 ]; do
-        pair="$1 ${2:-}"
-        shift $(($# > 1 ? 2 : 1))
-        for one in $pair; do
-            mkdir -p "$work/spare/master_$one"
-            cp "$work/spare/candidate_slots.sv" "$work/spare/ungated.v" "$work/spare/current.v" "$work/spare/master_$one/"
+        group="$1 ${2:-} ${3:-} ${4:-}"
+        shift $(($# > 4 ? 4 : $#))
+        for one in $group; do
+            mkdir -p "$work/choice/master_$one"
+            cp "$work/choice/candidate_slots.sv" "$work/choice/ungated.v" "$work/choice/current.v" "$work/choice/master_$one/"
             sed -e "s/@QUEUE_DEPTH@/$depth/g" -e "s/@MASTER@/$one/g" "$root/formal/candidate_slots.sby" \
-                > "$work/spare/master_$one/candidate_slots.sby"
-            sby_task "$work/spare/master_$one" spare "spare: master $one" > "$work/spare/master_$one/summary" &
+                > "$work/choice/master_$one/candidate_slots.sby"
+            sby_task "$work/choice/master_$one" choice "choice: master $one" > "$work/choice/master_$one/summary" &
         done
         wait
-        for one in $pair; do
-            grep -q '^PASS' "$work/spare/master_$one/result" || cat "$work/spare/master_$one/summary"
-            echo "enable-proof: spare: master $one $(cat "$work/spare/master_$one/result")"
+        for one in $group; do
+            grep -q '^PASS' "$work/choice/master_$one/result" || cat "$work/choice/master_$one/summary"
+            echo "enable-proof: choice: master $one $(cat "$work/choice/master_$one/result")"
         done
     done
-    proven=$(cat "$work"/spare/master_*/result | grep -c '^PASS')
-    echo "enable-proof: spare: $proven of $count masters proven in $(($(date +%s) - start)) s"
-    [ "$proven" = "$count" ] || failed="$failed spare"
+    proven=$(cat "$work"/choice/master_*/result | grep -c '^PASS')
+    echo "enable-proof: choice: $proven of $count masters proven in $(($(date +%s) - start)) s"
+    [ "$proven" = "$count" ] || failed="$failed choice"
 }
 
 for unit in "$@"; do
@@ -236,19 +229,11 @@ for unit in "$@"; do
         class)
             equivalence class dsch_candidate dsch_candidate.class_aged dsch_candidate.class_hit dsch_candidate.class_other
             ;;
-        choice)
-            # The slots' next value with every load forced high, against release 1.2
-            slots_ungated=1
-            config_name=dsch_candidate_choice
-            equivalence choice dsch_candidate "dsch_candidate.cand_*"
-            config_name=""
-            slots_ungated=""
-            ;;
         slots)
             slots
             ;;
-        spare)
-            spare
+        choice)
+            choice
             ;;
         *)
             fail "unknown unit $unit"
@@ -257,4 +242,4 @@ for unit in "$@"; do
 done
 
 [ -z "$failed" ] || fail "not proven in$failed"
-echo "enable-proof: PASS, $* proven (queue, victim, class and choice against release $release, headroom and slots against their ungated copies, spare against its reference), QUEUE_DEPTH $depth"
+echo "enable-proof: PASS, $* proven (queue, victim and class against release $release, headroom and slots against their ungated copies, choice against its rule), QUEUE_DEPTH $depth"

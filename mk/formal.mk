@@ -2,20 +2,20 @@
 
 PROOF_WORK ?= build/formal
 PROOF_RELEASE = 145a77b
-PROOF_UNITS = queue victim headroom class choice slots spare
+PROOF_UNITS = queue victim headroom class slots choice
 
 .PHONY: enable-proof test-enable-proof
 
-# Prove every gated register
-# Against release 1.2: the queue flags, the victim bits, and the candidate's
-# class registers and slots (C2) with every load forced high. Against their own
-# ungated copies: the headroom, and the candidate's slots and spares (k-induction
-# at 36 entries with the entries of masters 0 and 5). Against a reference of the
-# spare's choice: each master's spare (C3) and the spare's last burst, at the
-# queue depth of rtl/dsch.v from any state.
+# Prove every gated register and the candidate's choice
+# Against release 1.2: the queue flags, the victim bits and the candidate's class
+# registers. Against their own ungated copies: the headroom, and the candidate's
+# slots (k-induction at 36 entries with the entries of masters 0 and 5). Against
+# the choice rule: each master's slots in the ungated candidate after every edge,
+# at the queue depth of rtl/dsch.v from reset, by k-induction under assumptions
+# on the queue and the arbiter that the proof states.
 enable-proof:
 	@formal/enable_proof.sh $(PROOF_RELEASE) rtl $(PROOF_WORK)/enable $(PROOF_UNITS)
-	@echo "enable-proof: not proven here: the slot gating with other masters or groups 2 and 3, that the candidate's rotation equals the arbiter's, and the arbiter's use of the spare"
+	@echo "enable-proof: not proven here: the slot gating with other masters or groups 2 and 3, that the candidate's rotation equals the arbiter's, the choice rule in the gated candidate beyond the slot proof's depth and masters, the choice's assumptions on the queue and the arbiter (one offering master picked, pick_slot and pick_position naming the last pick, a picked entry not eligible, masters and last bursts changing only at allocation), and the order inside a class, which is free"
 
 # Drop the bank-state update from the queue flags' enable in a copy
 # Only the row_hit proofs may fail, and each with a counterexample.
@@ -70,14 +70,13 @@ test-enable-proof-survivors:
 	if [ -n "$$failed" ]; then echo "test-enable-proof: FAIL, not refused:$$failed"; exit 1; fi; \
 	echo "test-enable-proof: PASS, both survivors refused at row_hit"
 
-# Faults of the candidate's choice that the bench's twelve runs pass must fail
-# a proof: one in the slot choice (C2), refused by the unit choice against
-# release 1.2, and three in the spare's choice (C3), refused by the unit spare
-# against its reference; two of those are survivors of sign-off's mutant check,
-# each in one master's spare, whose proof alone is run. Each patch is named with
-# the unit that must refuse it and, for the unit spare, the masters to prove.
-CHOICE_FAULTS = tests/cases/choice_slot_group.patch:choice tests/cases/choice_spare_offer.patch:spare \
-	tests/cases/choice_spare_other_stuck.patch:spare:11 tests/cases/choice_spare_hit_stuck.patch:spare:2
+# Faults of the candidate's slots must fail a proof: four in the choice, each
+# refused by the unit choice for one master, and one in the slot load enable,
+# refused by the unit slots. Each patch is named with the unit that must refuse
+# it and, for the unit choice, the masters to prove.
+CHOICE_FAULTS = tests/cases/choice_keep_picked.patch:choice:3 tests/cases/choice_held_chosen.patch:choice:6 \
+	tests/cases/choice_held_class_register.patch:choice:9 tests/cases/choice_hit_over_aged.patch:choice:12 \
+	tests/cases/choice_slot_load_offer.patch:slots
 
 test-enable-proof: test-enable-proof-choice
 .PHONY: test-enable-proof-choice
@@ -91,17 +90,20 @@ test-enable-proof-choice:
 		rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/rtl; \
 		if ! patch -s -d $$copy -p1 < $$fault; then failed="$$failed $$name(patch)"; continue; fi; \
 		echo "test-enable-proof: $$name, unit $$unit"; \
-		if SPARE_MASTERS="$$masters" formal/enable_proof.sh $(PROOF_RELEASE) $$copy/rtl $$copy/work $$unit > $$copy/proof.log 2>&1; then \
+		if CHOICE_MASTERS="$$masters" formal/enable_proof.sh $(PROOF_RELEASE) $$copy/rtl $$copy/work $$unit > $$copy/proof.log 2>&1; then \
 			echo "test-enable-proof: $$name passed the proof"; failed="$$failed $$name"; continue; \
 		fi; \
 		case $$unit in \
-			choice) refusal='^enable-proof: choice: not proven: dsch_candidate\.cand_' ;; \
-			spare) refusal='^enable-proof: spare: master [0-9]* FAIL' ;; \
+			choice) refusal='^enable-proof: choice: master [0-9]* FAIL'; traces="$$copy/work/choice/master_*/candidate_slots_choice/engine_0/trace.vcd" ;; \
+			slots) refusal='^enable-proof: slots: FAIL'; traces="$$copy/work/slots/candidate_slots_slots/engine_0/trace.vcd" ;; \
 		esac; \
 		if ! grep -q "$$refusal" $$copy/proof.log; then \
 			tail -5 $$copy/proof.log; echo "test-enable-proof: $$name stopped for another reason"; failed="$$failed $$name"; continue; \
 		fi; \
-		echo "test-enable-proof: $$name refused: $$(grep -c "$$refusal" $$copy/proof.log) $$([ $$unit = choice ] && echo registers || echo masters) not proven, first $$(grep -m1 "$$refusal" $$copy/proof.log | cut -d' ' -f3-5)"; \
+		if ! ls $$traces > /dev/null 2>&1; then \
+			echo "test-enable-proof: $$name failed without a counterexample"; failed="$$failed $$name"; continue; \
+		fi; \
+		echo "test-enable-proof: $$name refused with a counterexample: $$(grep -m1 'failed assertion' $$copy/proof.log | sed 's/.* at //')"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "test-enable-proof: FAIL, not refused:$$failed"; exit 1; fi; \
-	echo "test-enable-proof: PASS, the $(words $(CHOICE_FAULTS)) choice faults refused"
+	echo "test-enable-proof: PASS, the $(words $(CHOICE_FAULTS)) slot faults refused"
