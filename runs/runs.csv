@@ -118,3 +118,9 @@ tree-24-c4,2026-12-29,e71d6c8 with the tree stage of db5f36c less the gate delay
 tree-24-c5,2026-12-29,e71d6c8 with the tree stage of db5f36c,tree (trial),-50.4,-12278.9,0.0,5.9,,,111856,69.3,run C's placement; 33 gate and 562 loop balance buffers; -84.5 ps before repair; worst path pick_master into eligible and headroom (runs/tree-24.rst)
 ci-a9dfc9b,2026-12-29,a9dfc9b,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 18 steps passed in 2056 s (runs/ci-history.rst)
 tree-24-c3-grt,2026-12-29,e71d6c8 with trial c3 of the tree stage,global route (trial),-668.2,-429356.1,,-355.8,4321,,112424,69.5,first part of flow/route.tcl on c3's tree database: 4321 overflows after 30 extra iterations on M2 M4 and M6 in the east half; timing before any repair (runs/tree-24.rst)
+c5-grt-probe,2026-12-29,e71d6c8 with the tree stage of db5f36c,global route (probe),,,,,54692,,111856,69.3,global routing of trial c5's tree database before extra iterations: all overflow horizontal (M2 30457 M4 15084 M6 9123); the spare's own nets 10.7% of placed wire; layer trials a b c 21007 8734 29685 (runs/release-24.rst)
+c5-grt-b,2026-12-29,e71d6c8 with the tree stage of db5f36c,global route (trial),-145.1,-63641.3,,-27.8,0,,,,trial b layer adjustments (M2 0.25 M3 0.3 M4 0.1 M5 0.1): no overflow after 10 extra iterations; stopped in the repair; not taken into the flow (runs/release-24.rst)
+release-d-671dda9,2026-12-29,671dda9,global placement (stopped),,,,,,,,57.96,mapper's buffers taken out at the floorplan on e71d6c8's netlist; stopped for the held slot (runs/release-24.rst)
+synth-ec2df72,2026-12-29,ec2df72,synthesis,,,,,,,79389,53.52,held slot: 10241.0 um2; 10242 flops; worst slack at SS with ideal clocks 300.45 ps; utilization at the floorplan with the mapper's buffers out (runs/release-24.rst)
+synth-ef4b652,2026-12-29,ef4b652,synthesis,,,,,,,80031,53.62,held slot without the redundant pick_slot term: 10256.0 um2; worst slack at SS with ideal clocks 300.95 ps (runs/release-24.rst)
+release-24,2026-12-29,ec2df72,tree,0.0,0.0,0.0,6.0,,,93701,62.0,clean clone with the lock beside; placement 84570 cells at 56.6% and 0.0 ps; tree -104.0 ps before repair; clk_sch skew 147.6 ps; routing started (runs/release-24.rst)

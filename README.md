@@ -60,7 +60,7 @@ brackets where they differ.
 | Sustained issue rate | 1 command per cycle | `bench_commands_per_cycle` 1.0 | release-9 (bench) |
 | Header hit to its queue | at most 6 cycles | `bench_hit_queue_cycles` 6 | release-9 (bench) |
 | Read-return bus latency | exactly 2 `clk_dp` cycles | `bench_bus_latency_cycles` 2 | release-9 (bench) |
-| Cells | about 50,000 planned | 86,522 placed by sign-off's count (without taps and macros), 64,490 logic cells, at `QUEUE_DEPTH` 96 (70,545 synthesized). Head of `main` (RTL of e71d6c8): 90,351 synthesized, 102,390 placed and 111,856 after the tree stage by the flow's counts (without macros) | release-9; run C and trial c5 of `runs/tree-24.rst` (flow stages) |
+| Cells | about 50,000 planned | 86,522 placed by sign-off's count (without taps and macros), 64,490 logic cells, at `QUEUE_DEPTH` 96 (70,545 synthesized). Head of `main` (RTL of ef4b652): 80,031 synthesized; RTL of ec2df72: 79,389 synthesized, 84,570 placed and 93,701 after the tree stage by the flow's counts (without macros) | release-9; release-24 (flow stages) |
 | SLVT share | at most 35% of cells | 6.52% of 86,522 cells on the final database (own check), after the ECO swapped 92 cells (release 1.1: 7.80%) | release-9 |
 | Utilization | 52% at the floorplan, outline about 3:2 | 60.0% routed without fill, core 200.394 x 133.650 um | release-9 |
 | Static IR drop | 2.5% per rail | passed: 1.34% on `VDD`, 1.83% on `VSS` | release-9 |
@@ -145,8 +145,8 @@ macro (`make setup`).
 | `make bench` | the testbench runs with Verilator outside `signoff` |
 | `make xcheck` | four-state Icarus run of the RTL |
 | `make model` | Rumur models (outside CI) |
-| `make enable-check` | the bench with assertions on, wrapped by `tb/dsch_rates.sv`: no gated register misses an update, each master's spare is ranked in the slot that the arbiter offers, and the load rate of each group of gated registers |
-| `make enable-proof` | the gated registers: EQY next-state proofs of the queue flags, victim bits and class registers against release 1.2's RTL (commit 145a77b, read with `git show`), of the headroom against the arbiter with its load enable forced high, and of the candidate's choice (every slot load forced high) against release 1.2's candidate for any offer; an SBY induction proof of the gated candidate slots and spares against the unit with every slot and spare load forced high, at a depth of 36, where a slot holds group 0 or 1 of its positions only, with the entries of two masters (0 and 5), under assumptions on the queue and the reset that it does not prove; and an SBY proof of each master's spare and the spare's last-burst read against a reference of the spare's choice, at 96 entries |
+| `make enable-check` | the bench with assertions on, wrapped by `tb/dsch_rates.sv`: no gated register misses an update, no candidate slot holds an entry of another master, the candidate stage ranks the same offered slot as the arbiter in every cycle, and the load rate of each group of gated registers |
+| `make enable-proof` | the gated registers: EQY next-state proofs of the queue flags, victim bits and class registers against release 1.2's RTL (commit 145a77b, read with `git show`), and of the headroom against the arbiter with its load enable forced high; an SBY induction proof of the gated candidate slots against the unit with every slot load forced high, at a depth of 36, where a slot holds group 0 or 1 of its positions only, with the entries of two masters (0 and 5), under assumptions on the queue and the reset that it does not prove; and an SBY proof of the slots' choice rule for every master at 96 entries, under stated assumptions on the queue and the arbiter |
 | `make tree-estimate` | free-branch clock power of the tree stage's database, at TT on placement parasitics |
 | `make floorplan-report` | the macro table of `doc/floorplan.rst` from the database |
 | `make clock-report` | insertion delay, skew and clock-pin slew of the final tree at SS, TT and FF |
@@ -189,13 +189,13 @@ the scheduler after it:
 
 - A slot picked at one edge still showed the picked entry in the next
   cycle and was skipped, so a master whose groups lay in one subset got one
-  command every second cycle. The candidate stage now keeps one spare for
-  each master (step C3): in the slot that the master offers, the best
-  entry other than the offered one and the one picked at the last edge.
-  A slot picked at the last edge offers its master's spare (commits
-  46ae767 and 660dd5d). A first repair with a spare in each of the 64
-  slots (commits c3c4cd1 to 9ee88c8) made the same picks but did not route
-  on the outline fixed at RTL freeze.
+  command every second cycle. Each candidate slot now keeps its held entry,
+  leaves it out of its own choice, and at the edge of its own pick loads
+  that choice, so the master offers its next entry at once (commit
+  ec2df72, design review H1 to H5). Two earlier repairs, a spare for each
+  of the 64 slots (commits c3c4cd1 to 9ee88c8) and one for each master
+  (commits 46ae767 to e71d6c8), made the block too large to route on the
+  outline fixed at RTL freeze.
 - A master of weight zero was picked like a master of weight one. It is now
   picked only while no master with a weight above zero offers.
 - The issue stage used the payload memories' output edges after the read.
@@ -204,85 +204,59 @@ the scheduler after it:
   as the kit's do.
 
 The bench run `single` holds a case of each after its own cases, and fails
-on the RTL before the repairs. With `+trace_groups`, the twelve bench runs
-start the same groups at the same cycles with the master spare as with the
-slot spares, and a lockstep harness outside the project compared the two
-over 25.6 million cycles without a mismatch (design review, F9 to F14). The
-pick pipeline model carries the master spare (`make model`), `make
-enable-check` compares the spare's slot ranking with the arbiter's in every
-cycle, and `make enable-proof` proves each master's spare against a
-reference of its choice, besides the candidate's choice against release
-1.2 and the gating against the unit's ungated copy.
+on the RTL before the repairs. The pick pipeline model follows the held
+slot (`make model`), `make enable-check` compares the candidate's offered
+slot with the arbiter's in every cycle, and `make enable-proof` proves the
+slots' choice rule and the gating against the unit's ungated copy.
 
 | Synthesis (ASAP7, `QUEUE_DEPTH` 96) | Cells | Cell area | Utilization at the floorplan |
 |---|---|---|---|
+| Release 1.2 (commit 9ea7c7a, run release-9) | 70,545 | not recorded | not recorded |
 | Release 1.3 before the repairs (commit ff5b27f) | 72,761 | not recorded | 52.85% |
 | Slot spares (commit 9ee88c8) | 99,709 | 12,603.3 um2 | 64.47% |
-| Master spare (commit 660dd5d) | 90,208 | 11,352.5 um2 | 59.59% |
-| Master spare with the last-burst copies (commit e71d6c8, head's RTL) | 90,351 | 11,463.3 um2 | 60.12% |
+| Master spare (commit e71d6c8) | 90,351 | 11,463.3 um2 | 60.12% |
+| Held slot (commit ec2df72, run release-24) | 79,389 | 10,241.0 um2 | 53.52% |
+| Held slot without the redundant `pick_slot` term (commit ef4b652, head's RTL) | 80,031 | 10,256.0 um2 | 53.62% |
 
-The master spare has not been laid out to the end. Run release-23
-(`runs/release-23.rst`) ended its tree stage at -163.4 ps of setup at SS
-with 117,808 cells at 71.2%. The runs of `runs/tree-24.rst` found three
-causes and changed the RTL and the tree stage:
-
-- The spare's last-burst read ran from the queue's last-burst flops to the
-  arbiter. It now takes copies registered with the entries' class bits,
-  and its subset from a register of its own (`pick_subset`); the charge
-  selects its upper bits by the carry of its low four bits, and each
-  master's slots and spare read their own rotation copy (commits 8322ab8
-  and e71d6c8, the same picks in all twelve bench runs).
-- The tree stage's balance behind the clock gates added 3,353 buffers,
-  whose legalization moved 9,174 cells by more than 5 um, and left the
-  gates early. It now keeps the tree builder's chains in front of the
-  gates, delays late gates in front of the gate, and brings the arbiter's
-  and the candidate's registers to one arrival (commit db5f36c).
-
-On the placement of e71d6c8 (102,390 cells at 63.7%), that tree stage
-(trial c5) ended at -50.4 ps of setup at SS (583 endpoints) and +5.9 ps of
-hold, with 111,856 cells at 69.3%. The worst paths are the loop's: from
-`pick_master` through the spare's read into `eligible` and `headroom`,
-from `cand_valid` through C3 into the spare, and from `pick_slot` and
-`pick_position` into the candidate slots. Global routing of the similar trial c3 (69.5%) left 4,321 overflows on M2, M4 and M6 in the east half of the core, so the netlist does not yet route on the outline fixed at freeze. No detailed route,
-ECO or sign-off of the repaired RTL exists.
+The synthesized counts include the mapper's fanout buffers, which the
+floorplan stage takes out since commit 671dda9 (7,872 in e71d6c8's
+netlist), so the utilization at the floorplan of the held slot is without
+them. Release 1.2 placed 86,522 cells by sign-off's count. The held slot
+placed 84,570 cells at 56.6% with setup and hold met, and its tree stage
+ended with setup and hold met, 93,701 cells at 62.0% (run release-24,
+`runs/release-24.rst`). The worst synthesized path at SS with ideal clocks
+is no longer the loop's: 300.95 ps into the size predictor at ef4b652,
+against 217.6 ps into the headroom at e71d6c8.
 
 Open:
 
-- Layout and sign-off of the repaired RTL, and with it release 1.3. The
-  tree stage misses setup by 50.4 ps, and global routing overflows, on the
-  outline fixed at freeze. Next: find the nets of the congestion and cut
-  the repair's wiring and cells, the offered-position compare of design
-  review F10 beside C3's ranking, and a shorter spare read for the charge
-  (`runs/tree-24.rst`, What follows); then detailed routing, the ECO and
-  sign-off.
-- The starting utilization of today's netlist is 59.59% against the 52% of
-  the freeze netlist, on the outline fixed at freeze, which the floorplan
-  check holds the core to; sign-off's lock refuses an own row for the
-  utilization in `signoff/pending`.
+- Layout and sign-off of the repaired RTL, and with it release 1.3. Run
+  release-24 (commit ec2df72) met setup and hold after its tree stage on
+  the outline fixed at freeze (0.0 ps, +6.0 ps, 93,701 cells at 62.0%);
+  its routing, the ECO, finish and sign-off have not run to the end
+  (`runs/release-24.rst`).
 - The clock power goal (4.7 mW): trial R1 of release 1.3's RTL met it at
-  4.583 mW (`runs/route-3.rst`). The master spares' 128 flops load in 84.6%
-  of the cycles of the sustained workload, and no clock power of the
-  repaired RTL has been measured.
+  4.583 mW (`runs/route-3.rst`). The offered slots now load in every cycle
+  (21.7% of slot loads on the sustained workload), and no clock power of
+  the repaired RTL has been measured.
 
 Weak points: the slot gating proof runs at a depth of 36 entries, where a
 slot holds group 0 or 1 of its positions only, and with the entries of
 masters 0 and 5 only; a fault that only groups 2 and 3 or another master
 show is left to the bench (design review, finding E7); the slot proof also
-assumes resets of at least two cycles. That the candidate's rotation equals
-the arbiter's, and the arbiter's use of the spare, are checked in
-simulation only. The rotation copies and the last-burst copies are
-asserted in the RTL and proven by the slot proof only at its depth and
-masters; the choice and spare proofs take them as equal (a tied copy of
-the rotation, an assumption on the read copy), and `make enable-check`
-compares the read copy at every read of the bench. The clock power of the
-new tree stage, whose chains in front of the gates run on the free clock,
-is not measured. Sign-off's mutant check passes but draws survivors; the
-two in the master spare's choice are refused by its proof (`make
-test-enable-proof`), and a redundant term of the spare's load enable is an
-equivalent mutant (design review, F12). Three more survive without a
-better test yet: an entry's row-hit term (`!allocate` stuck at 1) and its
-flag load stuck at 0 in the queue, and a bit of a slot's `multi_group`
-term. Both resets must follow a scan
-shift (design review, findings E3 and F13). The weight-zero rule is not in
-the pick pipeline model, which has no weights, and that model ranks slots
-with a fixed priority in place of the rotating one.
+assumes resets of at least two cycles. The choice proof rests on stated
+assumptions on the queue and the arbiter (one offering master picked, the
+last pick named by `pick_slot` and `pick_position`, a picked entry not
+eligible, masters and last bursts changing only at allocation), which the
+RTL asserts and the bench exercises but no proof covers. That the
+candidate's rotation equals the arbiter's, and that the arbiter picks the
+candidate's offered slot, are checked in simulation only (`make
+enable-check`). The tree stage's clock skew is 147.6 ps at SS in run
+release-24, from the loop balance built for the master spare's loop, and
+the hold repair that it needs adds about 4,100 delay cells. Sign-off's
+mutant check passes with two survivors in the queue: an entry's row-hit
+term (`!allocate` stuck at 1) and its flag load stuck at 0, both refused
+by the queue's proof (`make test-enable-proof`). Both resets must follow a
+scan shift (design review, findings E3 and F13). The weight-zero rule is
+not in the pick pipeline model, which has no weights, and that model ranks
+slots with a fixed priority in place of the rotating one.
