@@ -34,7 +34,13 @@ the tree stage and routed globally without overflow
 each slot, with the same picks, for 90,208 synthesized cells and 59.59%
 at the floorplan. Run release-23 of that RTL ended its tree stage at
 -163.4 ps with 117,808 cells at 71.2% and was stopped there
-(``runs/release-23.rst``). Release 1.2 below stays the current release.
+(``runs/release-23.rst``), and its netlist still overflowed global routing
+on the frozen outline (``runs/tree-24.rst``). Commit ec2df72 replaces the
+spares by slots that keep their entry and load the next one at their own
+pick, for 79,389 synthesized cells and 53.52% at the floorplan. Its run
+release-24 met setup and hold after the tree stage with 93,701 cells at
+62.0% (``runs/release-24.rst``). Release 1.2 below stays the current
+release.
 
 Release 1.2 hands the routed block to chip integration with 0.86 mW less
 clock power and 2.23 mW less power in all than release 1.1, and with
