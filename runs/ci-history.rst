@@ -116,6 +116,9 @@ jobs that ran beside it.
    * - a9dfc9b (lanes)
      - 2,056 s (34.3 min), 18 steps, at ``nice -n 10``
      - the tree-stage trials c3, c4 and c5 and a global route of ``runs/tree-24.rst`` (four threads each)
+   * - 94a8e89 (lanes)
+     - 1,863 s (31.1 min), 18 steps, at ``nice -n 10``; synthesis 363 s, the flow through global placement 1,352 s, the proofs 468 s and their seen failures 457 s
+     - release-24's global routing and release-25's tree stage (four threads each)
 
 
 In the run of 4180654, synthesis took 244 s and the flow through global

@@ -143,11 +143,50 @@ With the loop no longer the worst synthesized path, it is the first thing
 to judge in the next tree run. The worst clock-pin slew, 59.1 ps, is under
 the 60 ps limit and over the tree's 40 ps target at 146 pins.
 
+Global routing of release-24 with the flow's layer adjustments cleared its
+overflow in 9 extra iterations (11 min 27 s), with 22% less wire than c5's
+first pass::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              481301        285545           59.33%             0 /  0 /  0
+    M3              864510        430216           49.76%             0 /  0 /  0
+    M4              579166        314122           54.24%             0 /  0 /  0
+    M5              896727        207069           23.09%             0 /  0 /  0
+    M6              680416        297671           43.75%             0 /  0 /  0
+    M7              687847         78488           11.41%             0 /  0 /  0
+    Total          4189967       1613111           38.50%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1121546 um
+    route: 0 overflows after global routing
+    route: at global route
+    worst slack max -80.4
+    worst slack min -14.3
+    tns max -6415.0
+
+Timing on the global routes before their repair reads -80.4 ps of setup
+(TNS -6.4 ns) and -14.3 ps of hold at SS.
+
 ``release-24/tree.png`` draws release-24's tree database with the
 registers of ``u_queue`` in red, ``u_candidate`` in green, ``u_arbiter``
 in orange and ``u_issue`` in purple (``scripts/layout_picture.py``).
 
 .. image:: release-24/tree.png
+
+Run release-25
+--------------
+
+Release-25 is the same in a clean clone of ef4b652, whose slots leave out
+the redundant ``pick_slot`` term of their enable. It placed 85,771 cells at
+56.9% (0.0 ps, hold +9.1 ps) and ended its tree stage at
+0.0 ps of setup and +6.0 ps of hold with 94,641 cells at 62.2%::
+
+    cts: loop balance over 1674 registers, arrivals 370.2 to 480.0 ps, target 459.0 ps
+    cts: 61 gate balance buffers added
+    cts: 594 loop balance buffers added
+    cts: clk_sch    9703 register pins, insertion 368.5 to 521.5 ps (mean 437.9), skew 153.0 ps
+    cts: clock pin slew worst 49.5 ps at u_arbiter.pick_slot[35]$_SDFF_PN0_/CLK, 164 of 10251 pins over the target of 40 ps
+
+Its tree stage read -144.7 ps before repair, against release-24's
+-104.0 ps, and took 2,713 s.
 
 Not run here: the routing of release-24 to its end, the ECO, finish,
 sign-off, the clock power of the new tree, and a layout of ef4b652.

@@ -107,12 +107,12 @@ step's output is printed whole with its time, and the last line counts the
 passed and failed steps. The lane script was seen to count a step that does
 not exist as failed and to end with status 1.
 
-The last run, of commit 4772f99, passed its 18 steps on a clean clone with
-an empty `HOME` and the lock beside it in 2,875 s (47.9 min), at a low
-priority beside release-23's tree stage. Synthesis took 510 s and the flow
-through global placement 2,160 s, so CI does not keep to its 20-minute aim.
-The commits after it change records and documents only. Earlier runs,
-with their times and the jobs beside them, are in `runs/ci-history.rst`.
+The last run, of commit 94a8e89, passed its 18 steps on a clean clone with
+an empty `HOME` and the lock beside it in 1,863 s (31.1 min), at a low
+priority beside release-24's and release-25's layout stages. Synthesis took
+363 s and the flow through global placement 1,352 s, so CI does not keep to
+its 20-minute aim. The commits after it change records and documents only.
+Earlier runs, with their times and the jobs beside them, are in `runs/ci-history.rst`.
 
 Routing and the full sign-off run are outside CI. `make signoff` rebuilds
 every result and runs both, which took 2 h 26 min from a clean clone in run
