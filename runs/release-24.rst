@@ -163,7 +163,16 @@ first pass::
     tns max -6415.0
 
 Timing on the global routes before their repair reads -80.4 ps of setup
-(TNS -6.4 ns) and -14.3 ps of hold at SS.
+(TNS -6.4 ns) and -14.3 ps of hold at SS. After the route stage's repair,
+legalization and incremental routing::
+
+    route: after repair at global route
+    worst slack max -25.5
+    worst slack min 5.4
+    tns max -174.2
+    route: 1207 port buffers, 0 signal ports without one
+
+Detailed routing then started on eight threads.
 
 ``release-24/tree.png`` draws release-24's tree database with the
 registers of ``u_queue`` in red, ``u_candidate`` in green, ``u_arbiter``
