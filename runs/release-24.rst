@@ -172,7 +172,18 @@ legalization and incremental routing::
     tns max -174.2
     route: 1207 port buffers, 0 signal ports without one
 
-Detailed routing then started on eight threads.
+Detailed routing then started on eight threads. Its markers by
+iteration, at about 8 minutes each::
+
+    iteration   0      1      2      3     4     5     6     7    8    9    10   11   12   13
+    markers     51092  14487  14129  2225  1225  1043  1000  986  973  944  595  391  308  171
+
+All 595 markers of iteration 10 lie at y 0 to 25 um and x 75 to 125 um,
+around the south bus stage and its fence behind the ``rbi_`` pins, mostly
+on M4 (240), M3 (122) and M5 (92): end-of-line keep-outs (295), shorts
+(132), end-of-line spacing (62), cut spacing (50) and metal spacing (42).
+Routing was still converging at iteration 13 when the session's landing
+came, and its end, the marker repair, the ECO and sign-off did not run.
 
 ``release-24/tree.png`` draws release-24's tree database with the
 registers of ``u_queue`` in red, ``u_candidate`` in green, ``u_arbiter``
@@ -198,4 +209,5 @@ Its tree stage read -144.7 ps before repair, against release-24's
 -104.0 ps, and took 2,713 s.
 
 Not run here: the routing of release-24 to its end, the ECO, finish,
-sign-off, the clock power of the new tree, and a layout of ef4b652.
+sign-off, the clock power of the new tree, and release-25's routing past
+global routing (it was in its extra iterations at the landing).

@@ -123,6 +123,6 @@ c5-grt-b,2026-12-29,e71d6c8 with the tree stage of db5f36c,global route (trial),
 release-d-671dda9,2026-12-29,671dda9,global placement (stopped),,,,,,,,57.96,mapper's buffers taken out at the floorplan on e71d6c8's netlist; stopped for the held slot (runs/release-24.rst)
 synth-ec2df72,2026-12-29,ec2df72,synthesis,,,,,,,79389,53.52,held slot: 10241.0 um2; 10242 flops; worst slack at SS with ideal clocks 300.45 ps; utilization at the floorplan with the mapper's buffers out (runs/release-24.rst)
 synth-ef4b652,2026-12-29,ef4b652,synthesis,,,,,,,80031,53.62,held slot without the redundant pick_slot term: 10256.0 um2; worst slack at SS with ideal clocks 300.95 ps (runs/release-24.rst)
-release-24,2026-12-29,ec2df72,tree,0.0,0.0,0.0,6.0,,,93701,62.0,clean clone with the lock beside; placement 84570 cells at 56.6% and 0.0 ps; tree -104.0 ps before repair; clk_sch skew 147.6 ps; routing started (runs/release-24.rst)
+release-24,2026-12-29,ec2df72,detailed route (running),-25.5,-174.2,0.0,5.4,0,171,93701,62.0,clean clone with the lock beside; placement 84570 cells at 56.6% and 0.0 ps; tree 0.0 ps and +6.0 ps (skew 147.6 ps); global route without overflow after 9 extra iterations; figures after the route repair at global route; router markers 171 after iteration 13 around the south bus stage; not finished at the landing (runs/release-24.rst)
 release-25,2026-12-29,ef4b652,tree,0.0,0.0,0.0,6.0,,,94641,62.2,clean clone with the lock beside; placement 85771 cells at 56.9% and 0.0 ps; tree -144.7 ps before repair; clk_sch skew 153.0 ps; routing started (runs/release-24.rst)
 ci-94a8e89,2026-12-29,94a8e89,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 18 steps passed in 1863 s (runs/ci-history.rst)

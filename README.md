@@ -232,8 +232,11 @@ Open:
 
 - Layout and sign-off of the repaired RTL, and with it release 1.3. Run
   release-24 (commit ec2df72) met setup and hold after its tree stage on
-  the outline fixed at freeze (0.0 ps, +6.0 ps, 93,701 cells at 62.0%);
-  its routing, the ECO, finish and sign-off have not run to the end
+  the outline fixed at freeze (0.0 ps, +6.0 ps, 93,701 cells at 62.0%),
+  routed globally without overflow (-25.5 ps after the route stage's
+  repair), and its detailed routing was at 171 markers after 13
+  iterations, around the south bus stage, when it was last read; its
+  routing to the end, the ECO, finish and sign-off have not run
   (`runs/release-24.rst`).
 - The clock power goal (4.7 mW): trial R1 of release 1.3's RTL met it at
   4.583 mW (`runs/route-3.rst`). The offered slots now load in every cycle
