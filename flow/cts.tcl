@@ -446,9 +446,8 @@ proc pin_arrival {name} {
 }
 
 
-set loop_target [loop_balance_target]
-balance_late_gates [lindex $clock_buffer_sizes 0]_ASAP7_75t_[vt_tag [lindex $vt_names 0]] $loop_target
-balance_loop_registers [lindex $clock_buffer_sizes 0]_ASAP7_75t_[vt_tag [lindex $vt_names 0]] $loop_target
+# Trial: no loop or gate balance (the loop of the master spare is gone)
+loop_balance_target
 
 # Legalize the tree and balance buffers
 # The default reach of 500 sites left three issue-stage flops unplaced in
