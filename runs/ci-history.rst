@@ -119,6 +119,9 @@ jobs that ran beside it.
    * - 94a8e89 (lanes)
      - 1,863 s (31.1 min), 18 steps, at ``nice -n 10``; synthesis 363 s, the flow through global placement 1,352 s, the proofs 468 s and their seen failures 457 s
      - release-24's global routing and release-25's tree stage (four threads each)
+   * - a6aa36e (lanes)
+     - 2,353 s (39.2 min), 18 steps, at ``nice -n 10``; synthesis 435 s, the flow through global placement 1,716 s, the proofs 555 s and their seen failures 650 s
+     - the tree stages of release-26 and trial release-26b and the start of their route stages (four threads each)
 
 
 In the run of 4180654, synthesis took 244 s and the flow through global

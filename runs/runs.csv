@@ -126,3 +126,7 @@ synth-ef4b652,2026-12-29,ef4b652,synthesis,,,,,,,80031,53.62,held slot without t
 release-24,2026-12-29,ec2df72,detailed route (running),-25.5,-174.2,0.0,5.4,0,171,93701,62.0,clean clone with the lock beside; placement 84570 cells at 56.6% and 0.0 ps; tree 0.0 ps and +6.0 ps (skew 147.6 ps); global route without overflow after 9 extra iterations; figures after the route repair at global route; router markers 171 after iteration 13 around the south bus stage; not finished at the landing (runs/release-24.rst)
 release-25,2026-12-29,ef4b652,tree,0.0,0.0,0.0,6.0,,,94641,62.2,clean clone with the lock beside; placement 85771 cells at 56.9% and 0.0 ps; tree -144.7 ps before repair; clk_sch skew 153.0 ps; routing started (runs/release-24.rst)
 ci-94a8e89,2026-12-29,94a8e89,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 18 steps passed in 1863 s (runs/ci-history.rst)
+release-26,2026-12-30,2d5b52f,global route (stopped),-40.9,-279.4,,1.0,0,,94637,62.2,clean clone with the lock beside; placement 85771 cells at 56.9% and 0.0 ps; tree with loop and gate balance -144.7 ps before repair and +0.6 ps +6.0 ps after; global route -84.6 ps before repair; stopped at detailed routing (runs/release-26.rst)
+release-26b,2026-12-30,a6aa36e (release-26's placement),detailed route (running),-19.6,-140.0,,1.4,0,177,93751,61.8,tree without the balance -137.3 ps before repair and +1.5 ps +6.0 ps after in 2681 s; global route -83.9 ps before repair; router markers 177 after iteration 12 (1100 of 1133 after iteration 5 at the bus column's south end); not finished at the landing (runs/release-26.rst)
+route-26p,2026-12-30,a6aa36e with a bus column padding in flow/route.tcl,global route (trial),-69.4,-810.4,,-20.1,0,,,,two-site padding on the bus column's cells after the tree: -77.0 ps before and -69.4 ps after the route repair; stopped; not taken into the flow (runs/release-26.rst)
+ci-a6aa36e,2026-12-30,a6aa36e,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 18 steps passed in 2353 s (runs/ci-history.rst)

@@ -107,11 +107,12 @@ step's output is printed whole with its time, and the last line counts the
 passed and failed steps. The lane script was seen to count a step that does
 not exist as failed and to end with status 1.
 
-The last run, of commit 94a8e89, passed its 18 steps on a clean clone with
-an empty `HOME` and the lock beside it in 1,863 s (31.1 min), at a low
-priority beside release-24's and release-25's layout stages. Synthesis took
-363 s and the flow through global placement 1,352 s, so CI does not keep to
-its 20-minute aim. The commits after it change records and documents only.
+The last run, of commit a6aa36e, passed its 18 steps on a clean clone with
+an empty `HOME` and the lock beside it in 2,353 s (39.2 min), at a low
+priority beside the tree and route stages of runs release-26 and
+release-26b. Synthesis took 435 s and the flow through global placement
+1,716 s, so CI does not keep to its 20-minute aim. The commits after it
+change records and documents only.
 Earlier runs, with their times and the jobs beside them, are in `runs/ci-history.rst`.
 
 Routing and the full sign-off run are outside CI. `make signoff` rebuilds
@@ -230,14 +231,18 @@ against 217.6 ps into the headroom at e71d6c8.
 
 Open:
 
-- Layout and sign-off of the repaired RTL, and with it release 1.3. Run
-  release-24 (commit ec2df72) met setup and hold after its tree stage on
-  the outline fixed at freeze (0.0 ps, +6.0 ps, 93,701 cells at 62.0%),
-  routed globally without overflow (-25.5 ps after the route stage's
-  repair), and its detailed routing was at 171 markers after 13
-  iterations, around the south bus stage, when it was last read; its
-  routing to the end, the ECO, finish and sign-off have not run
-  (`runs/release-24.rst`).
+- Layout and sign-off of the repaired RTL, and with it release 1.3. Trial
+  release-26b (the tree stage of commit a6aa36e, which leaves out the loop
+  balance built for the master spare) met setup and hold after its tree
+  stage (+1.5 ps, +6.0 ps, 93,751 cells at 61.8%), routed globally without
+  overflow (-19.6 ps after the route stage's repair), and its detailed
+  routing was still converging at the landing; routing to the end, the
+  ECO, finish and sign-off have not run (`runs/release-26.rst`). Detailed
+  routing of this RTL is slow: about 40 minutes for the router's first
+  iteration and 25 for each of the next, against 51 minutes for all of
+  release 1.2's. The bus stage's cells crowd the bus column's south end
+  (up to 99% of a 5 um bin), where release-24's last markers lay; trial
+  route-26p spread them with a padding, which cost 50 ps of setup at global route and was not taken (`runs/release-26.rst`).
 - The clock power goal (4.7 mW): trial R1 of release 1.3's RTL met it at
   4.583 mW (`runs/route-3.rst`). The offered slots now load in every cycle
   (21.7% of slot loads on the sustained workload), and no clock power of
@@ -254,9 +259,9 @@ eligible, masters and last bursts changing only at allocation), which the
 RTL asserts and the bench exercises but no proof covers. That the
 candidate's rotation equals the arbiter's, and that the arbiter picks the
 candidate's offered slot, are checked in simulation only (`make
-enable-check`). The tree stage's clock skew is 147.6 ps at SS in run
-release-24, from the loop balance built for the master spare's loop, and
-the hold repair that it needs adds about 4,100 delay cells. Sign-off's
+enable-check`). The tree stage's `clk_sch` skew is 153.0 ps at SS in
+trial release-26b, with or without the loop balance that commit a6aa36e
+took out (`runs/release-26.rst`), against 104.5 ps in release 1.2. Sign-off's
 mutant check passes with two survivors in the queue: an entry's row-hit
 term (`!allocate` stuck at 1) and its flag load stuck at 0, both refused
 by the queue's proof (`make test-enable-proof`). Both resets must follow a
