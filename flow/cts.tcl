@@ -90,8 +90,7 @@ configure_cts_characterization -max_slew $clock_slew_target
 # Build the tree
 # Non-default rules are left off, because repair_timing on a tree that has
 # them stops with ODB-0445. The tree builder's dummy loads are left off too:
-# release-10's tree had 724 of them on the free clock, and the balance below
-# evens the branches.
+# release-10's tree had 724 of them on the free clock.
 set clock_buffer [lindex $clock_buffers 0]_ASAP7_75t_[vt_tag [lindex $vt_names 0]]
 set buffer_list [lmap buffer $clock_buffers {string cat $buffer _ASAP7_75t_ [vt_tag [lindex $vt_names 0]]}]
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $buffer_list \
@@ -99,16 +98,11 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $buffer_list \
   -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none -dont_use_dummy_load
 repair_clock_nets
 
-# Keep the tree builder's delay buffers in front of the clock gates
+# Delay buffers in front of the clock gates
 # The tree builder balances the gates' branches by chains of its root buffer
-# in front of the gates, on the free clock. Releases 1.2 and 1.3 took them
-# out for clock power and delayed each gate's branch behind the gate
-# instead, which added 3,353 balance buffers to the placement of the master
-# spare; legalizing them moved 9,174 cells by more than 5 um, and the worst
-# setup slack before repair fell to -247.0 ps. With the chains kept and no
-# such balance, the same placement stood at -133.8 ps, and the gates are
-# clocked later, so their enables have more time (runs/tree-24.rst). The
-# chains draw clock power on the free clock.
+# in front of the gates, on the free clock. The gates are clocked later, so
+# their enables have more time (runs/tree-24.rst); the chains draw clock
+# power on the free clock. No further balance buffers are added.
 
 # Join each macro clock pin to the nearest leaf of its register tree
 set leaves {}
@@ -294,164 +288,10 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
-# Bring the select-and-charge loop's registers to one clock arrival
-# The loop's registers lie in the arbiter and the candidate stage, and its
-# paths run between them, so the loop loses whatever their clock arrivals
-# differ by. The target is the ${loop_balance_percentile}th percentile of
-# their arrivals once the tree is built. First the clock gates whose enables
-# miss setup are delayed in front of the gate (below), which delays their
-# registers with them. Then, each round, the loop registers of each clock net
-# whose latest one arrives more than $loop_balance_step ps before the target
-# get one buffer, at their centre, driven by the old net.
-set loop_balance_pattern {^u_(arbiter|candidate)\.}
-set loop_balance_percentile 98
-set loop_balance_step 12
-set loop_balance_rounds 6
 
-proc loop_registers {} {
-  set registers {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp $::loop_balance_pattern [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
-      lappend registers $inst
-    }
-  }
-  return $registers
-}
-
-proc loop_balance_target {} {
-  estimate_parasitics -placement
-  set arrivals [lsort -real [lmap inst [loop_registers] {get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise}]]
-  set target [lindex $arrivals [expr {int([llength $arrivals] * $::loop_balance_percentile / 100)}]]
-  puts [format "cts: loop balance over %d registers, arrivals %.1f to %.1f ps, target %.1f ps" \
-    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $target]
-  return $target
-}
-
-proc balance_loop_registers {buffer target} {
-  set block [ord::get_db_block]
-  set added 0
-  for {set round 1} {$round <= $::loop_balance_rounds} {incr round} {
-    estimate_parasitics -placement
-    set by_net [dict create]
-    foreach inst [loop_registers] {
-      set iterm [$inst findITerm CLK]
-      set net [$iterm getNet]
-      if {$net eq "NULL"} { continue }
-      set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
-      dict lappend by_net [$net getName] [list $iterm $arrival]
-    }
-    set inserted 0
-    dict for {net_name members} $by_net {
-      set latest [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
-      if {$target - $latest < $::loop_balance_step} {
-        continue
-      }
-      set pins {}
-      set sum_x 0
-      set sum_y 0
-      foreach member $members {
-        set iterm [lindex $member 0]
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-        lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
-      }
-      set x [to_um [expr {$sum_x / [llength $members]}]]
-      set y [to_um [expr {$sum_y / [llength $members]}]]
-      insert_buffer -buffer_cell $buffer -net $net_name -load_pins $pins -location [list $x $y] \
-        -buffer_name clkbuf_loop_$added -net_name clknet_loop_$added
-      incr added
-      incr inserted
-    }
-    puts "cts: loop balance round $round, $inserted clock nets delayed"
-    if {$inserted == 0} {
-      break
-    }
-  }
-  puts "cts: $added loop balance buffers added"
-}
-
-# Delay the clock gates whose enables miss setup
-# A gate's clock pin sits above its registers in the tree, so an enable
-# path has less time than a data path into the same registers: in the tree
-# of trial c3 (runs/tree-24.rst) the spares' gates were clocked at 330 to
-# 367 ps against 479 ps at the candidate registers that drive their
-# enables. Each round, a gate whose enable misses setup and whose latest
-# register arrives more than $loop_balance_step ps before the loop target
-# gets one buffer in front of its clock pin, at the gate.
-set gate_balance_rounds 6
-
-proc balance_late_gates {buffer target} {
-  set block [ord::get_db_block]
-  set added 0
-  for {set round 1} {$round <= $::gate_balance_rounds} {incr round} {
-    estimate_parasitics -placement
-    set inserted 0
-    foreach inst [$block getInsts] {
-      if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set name [$inst getName]
-      set slack [get_property [get_pins $name/ENA] slack_max]
-      if {$slack eq "" || $slack >= 0} {
-        continue
-      }
-      set output [$inst findITerm GCLK]
-      if {[$output getNet] eq "NULL"} { continue }
-      set below [registers_below [$output getNet]]
-      if {[llength $below] == 0} { continue }
-      set latest [tcl::mathfunc::max {*}[lmap pin $below {pin_arrival $pin}]]
-      if {$target - $latest < $::loop_balance_step} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      set net [[$inst findITerm CLK] getNet]
-      insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins [get_pins $name/CLK] \
-        -location [list [to_um $x] [to_um $y]] -buffer_name clkbuf_gate_$added -net_name clknet_gate_$added
-      incr added
-      incr inserted
-    }
-    puts "cts: gate balance round $round, $inserted clock gates delayed"
-    if {$inserted == 0} {
-      break
-    }
-  }
-  puts "cts: $added gate balance buffers added"
-}
-
-# Collect the register clock pins below a clock net, through buffers and gates
-proc registers_below {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend pins "[$inst getName]/CLK"
-    } elseif {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pins {*}[registers_below [$output getNet]]
-        }
-      }
-    }
-  }
-  return $pins
-}
-
-proc pin_arrival {name} {
-  return [get_property [get_pins $name] arrival_max_rise]
-}
-
-
-# Trial: no loop or gate balance (the loop of the master spare is gone)
-loop_balance_target
-
-# Legalize the tree and balance buffers
-# The default reach of 500 sites left three issue-stage flops unplaced in
-# run release-23, where the balance buffers had filled the rows around them.
+# Legalize the tree
+# The reach is wider than the default of 500 sites, which left three
+# issue-stage flops unplaced in run release-23.
 estimate_parasitics -placement
 detailed_placement -max_displacement {2000 200}
 estimate_parasitics -placement
