@@ -122,6 +122,9 @@ jobs that ran beside it.
    * - a6aa36e (lanes)
      - 2,353 s (39.2 min), 18 steps, at ``nice -n 10``; synthesis 435 s, the flow through global placement 1,716 s, the proofs 555 s and their seen failures 650 s
      - the tree stages of release-26 and trial release-26b and the start of their route stages (four threads each)
+   * - 0c3e13c (lanes)
+     - 1,625 s (27.1 min), 19 steps with ``test-repairs`` (110 s), at ``nice -n 10``; synthesis 260 s, the flow through global placement 1,079 s, the proofs 411 s and their seen failures 390 s
+     - the tree stage and global routing of run release-27 (four threads)
 
 
 In the run of 4180654, synthesis took 244 s and the flow through global

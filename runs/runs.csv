@@ -130,3 +130,4 @@ release-26,2026-12-30,2d5b52f,global route (stopped),-40.9,-279.4,,1.0,0,,94637,
 release-26b,2026-12-30,a6aa36e (release-26's placement),detailed route (running),-19.6,-140.0,,1.4,0,177,93751,61.8,tree without the balance -137.3 ps before repair and +1.5 ps +6.0 ps after in 2681 s; global route -83.9 ps before repair; router markers 177 after iteration 12 (1100 of 1133 after iteration 5 at the bus column's south end); not finished at the landing (runs/release-26.rst)
 route-26p,2026-12-30,a6aa36e with a bus column padding in flow/route.tcl,global route (trial),-69.4,-810.4,,-20.1,0,,,,two-site padding on the bus column's cells after the tree: -77.0 ps before and -69.4 ps after the route repair; stopped; not taken into the flow (runs/release-26.rst)
 ci-a6aa36e,2026-12-30,a6aa36e,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 18 steps passed in 2353 s (runs/ci-history.rst)
+ci-0c3e13c,2026-12-31,0c3e13c,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 19 steps passed in 1625 s (runs/ci-history.rst)
