@@ -168,7 +168,8 @@ Bus column
 A column 12.096 um wide (95.904 um to 108.000 um) at the centre of the core
 holds no macro. Both read-bus stages, their clock gates, the valid logic of
 ``dsch_readbus`` and the inverters and buffers that connect only bus cells and
-bus ports are fenced in it by an exclusive region (820 cells at depth 96).
+bus ports are fenced in it by an exclusive region (1,092 cells at depth 96
+in run release-28b).
 The ``rbi_`` pins are placed on the south edge under the column and the
 ``rbo_`` pins on the north edge over it, on M5 and M7, so the bus routes
 vertically on those layers.
@@ -184,7 +185,11 @@ placed by ``flow/gplace.tcl`` before global placement. Flops are sorted into
 the south and north stage by register name, a clock gate goes with the flops
 that it clocks, and any other fenced cell with the cell that drives it. Each
 stage is ordered by the position of its bit's pin and laid out in columns
-from its own end of the fence, filling 70% of the row width:
+from its own end of the fence, filling 45% of the row width in the south
+stage and 70% in the north one (``bus_south_stage_density`` and
+``bus_stage_density`` in ``flow/settings.tcl``), so that the route stage's
+hold buffers on the ``rbi_`` inputs find room at the column's south end.
+In run release-28b:
 
 .. list-table::
    :header-rows: 1
@@ -195,12 +200,12 @@ from its own end of the fence, filling 70% of the row width:
      - Height (um)
    * - South, next to the ``rbi_`` pins
      - 546 (flops and the inverters after them)
+     - 3 x 91
+     - 24.57
+   * - North, next to the ``rbo_`` pins
+     - 546
      - 5 x 55
      - 14.85
-   * - North, next to the ``rbo_`` pins
-     - 274
-     - 6 x 46
-     - 12.42
 
 The bus cells are fixed during global placement, the fence is detached, and
 a hard placement blockage over the column keeps every other cell out. After

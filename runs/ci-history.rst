@@ -125,6 +125,9 @@ jobs that ran beside it.
    * - 0c3e13c (lanes)
      - 1,625 s (27.1 min), 19 steps with ``test-repairs`` (110 s), at ``nice -n 10``; synthesis 260 s, the flow through global placement 1,079 s, the proofs 411 s and their seen failures 390 s
      - the tree stage and global routing of run release-27 (four threads)
+   * - c41a17d (lanes)
+     - 2,801 s (46.7 min), 19 steps, at ``nice -n 10``; synthesis 492 s, the flow through global placement 1,934 s, the proofs 631 s and their seen failures 728 s, ``test-repairs`` 219 s
+     - the detailed routing of run release-28b (seven threads)
 
 
 In the run of 4180654, synthesis took 244 s and the flow through global

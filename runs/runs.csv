@@ -131,3 +131,5 @@ release-26b,2026-12-30,a6aa36e (release-26's placement),detailed route (running)
 route-26p,2026-12-30,a6aa36e with a bus column padding in flow/route.tcl,global route (trial),-69.4,-810.4,,-20.1,0,,,,two-site padding on the bus column's cells after the tree: -77.0 ps before and -69.4 ps after the route repair; stopped; not taken into the flow (runs/release-26.rst)
 ci-a6aa36e,2026-12-30,a6aa36e,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 18 steps passed in 2353 s (runs/ci-history.rst)
 ci-0c3e13c,2026-12-31,0c3e13c,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 19 steps passed in 1625 s (runs/ci-history.rst)
+release-27,2026-12-31,6193b7f,detailed route (lost),-62.4,-677.1,,5.0,0,1117,93747,61.8,tree -0.3 ps +5.9 ps; global route -81.4 ps before repair and -62.4 ps after; router markers 1117 after iteration 9 at 14 threads (1409 of 1479 after iteration 5 at the bus column's south end); the session ended in detailed routing and its build folder was lost (runs/release-27.rst)
+ci-c41a17d,2026-12-31,c41a17d,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 19 steps passed in 2801 s beside release-28b's detailed routing (runs/ci-history.rst)
