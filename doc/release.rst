@@ -1,46 +1,13 @@
 Cochineal-DSCH release 1.2
 ==========================
 
-Release 1.3 is not made yet. Its first run, release-11 (``make signoff``
-in a clean clone of commit 5cbc434 with the lock beside it), ended with
-``SIGNOFF FAIL``: 26 checks passed, the lock check failed on the own
-``floorplan-utilization`` row, and clock power came to 4.7004 mW against
-the goal of 4.7 mW (``runs/release-11.rst``). Commit ff5b27f brought the
-utilization at the floorplan back to 52.85% (``runs/enables-2.rst``); its
-run, release-12, did not finish detailed routing (``runs/release-12.rst``).
-Commit ca1400a derates M2 and M4 further in global routing, after which
-detailed routing of release-12's tree database ended with no marker
-(trial R1, ``runs/route-3.rst``). A sign-off run of that trial's layout
-(no lock beside it) met both power goals, clock power at 4.583 mW and
-power at 50.86 mW, but failed hold, port skew and slew; the ECO stage was
-changed for them in commits c8c1dfb to 0eafce1, and a trial of that ECO
-stage on the same routed database passed sign-off's slack, clocks and
-electrical groups (trial R1Q). Release runs 13 to 16 were stopped as
-those commits came (``runs/release-13.rst``), and run
-release-17 of commit 0eafce1 had not reached sign-off when last recorded
-(``runs/release-17.rst``). Three repairs of the scheduler followed in the
-RTL (the candidate spares, the weight-zero rule and the held payload read,
-``runs/picks-1.rst``), so release 1.3 will be built from a later commit.
-Its runs release-18 and release-19 stopped in global placement, and
-release-20 of commit 9ee88c8 ended its tree stage at -194.1 ps of setup
-and was stopped in global routing (``runs/release-18.rst``). Release-21
-and release-22 of commits 360a9bb and 92d84f5 changed the tree stage's hold
-repair and ended it at -45.9 and -36.5 ps, but global routing on the frozen
-outline left 197 and 76 overflows, over the flow's limit of 20. A
-trial of the same netlist on a core with 10% more area came to -3.4 ps at
-the tree stage and routed globally without overflow
-(``runs/release-21.rst``). The outline fixed at freeze stays, so commits
-46ae767 and 660dd5d keep one spare for each master in place of one for
-each slot, with the same picks, for 90,208 synthesized cells and 59.59%
-at the floorplan. Run release-23 of that RTL ended its tree stage at
--163.4 ps with 117,808 cells at 71.2% and was stopped there
-(``runs/release-23.rst``), and its netlist still overflowed global routing
-on the frozen outline (``runs/tree-24.rst``). Commit ec2df72 replaces the
-spares by slots that keep their entry and load the next one at their own
-pick, for 79,389 synthesized cells and 53.52% at the floorplan. Its run
-release-24 met setup and hold after the tree stage with 93,701 cells at
-62.0% (``runs/release-24.rst``). Release 1.2 below stays the current
-release.
+Release 1.3, the layout of the head's RTL with its register enables and
+three scheduler repairs, is not made yet: no layout of the head's RTL has
+been routed to the end and signed off. Its runs, release-11 to
+release-28b, are recorded in the run table and in the run
+records that it names. Release 1.2 below is the current release and the
+last finished layout, and its RTL carries the three scheduler defects that
+the README's Status lists.
 
 Release 1.2 hands the routed block to chip integration with 0.86 mW less
 clock power and 2.23 mW less power in all than release 1.1, and with

@@ -1,12 +1,12 @@
 Release-27: the head's flow at commit 6193b7f, stopped in detailed routing
-=========================================================================
+==========================================================================
 
 Run release-27 was ``make signoff ROUTE_THREADS=14`` in a clean clone of
 commit 6193b7f (the head's RTL, the tree stage without the balance
 procedures) with the lock beside it, on a machine of the usual kind (15
 cores, 47 GB), alone on it until detailed routing. Detailed routing took
 14 threads; the other stages take the counts that the flow pins. The
-session that ran it ended at detailed-routing iteration 9, and its build
+machine was shut down during detailed-routing iteration 9, and the build
 folder did not survive it, so no database or report of the run is kept.
 The figures below were read from its logs while it ran.
 

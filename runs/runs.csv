@@ -133,3 +133,5 @@ ci-a6aa36e,2026-12-30,a6aa36e,CI,,,,,,,,,make ci on a clean clone with an empty 
 ci-0c3e13c,2026-12-31,0c3e13c,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 19 steps passed in 1625 s (runs/ci-history.rst)
 release-27,2026-12-31,6193b7f,detailed route (lost),-62.4,-677.1,,5.0,0,1117,93747,61.8,tree -0.3 ps +5.9 ps; global route -81.4 ps before repair and -62.4 ps after; router markers 1117 after iteration 9 at 14 threads (1409 of 1479 after iteration 5 at the bus column's south end); the session ended in detailed routing and its build folder was lost (runs/release-27.rst)
 ci-c41a17d,2026-12-31,c41a17d,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 19 steps passed in 2801 s beside release-28b's detailed routing (runs/ci-history.rst)
+release-28,2026-12-31,0c3e13c,detailed route (stopped),-62.4,-677.1,,5.0,0,,93747,61.8,repeats release-27 through the route repair (-81.4 ps before and -62.4 ps after); loss after the repair read on clock gate enables behind u_ingress.skid_valid (+65 ps in the incremental routing); stopped in router iteration 0 to give release-28b the machine (runs/release-28.rst)
+release-28b,2026-12-31,c41a17d,detailed route (running),-28.4,-226.2,,0.3,0,1,93624,61.7,south bus stage at density 0.45; tree 0.0 ps +6.0 ps skew 139.3 ps; global route -86.7 ps before repair; router markers 830 after iteration 5 (all at x 95-105 um y 0-20 um) and 1 after iteration 20; not finished at the landing (runs/release-28.rst)

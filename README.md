@@ -60,7 +60,7 @@ brackets where they differ.
 | Sustained issue rate | 1 command per cycle | `bench_commands_per_cycle` 1.0 | release-9 (bench) |
 | Header hit to its queue | at most 6 cycles | `bench_hit_queue_cycles` 6 | release-9 (bench) |
 | Read-return bus latency | exactly 2 `clk_dp` cycles | `bench_bus_latency_cycles` 2 | release-9 (bench) |
-| Cells | about 50,000 planned | 86,522 placed by sign-off's count (without taps and macros), 64,490 logic cells, at `QUEUE_DEPTH` 96 (70,545 synthesized). Head of `main` (RTL of ef4b652): 80,031 synthesized; RTL of ec2df72: 79,389 synthesized, 84,570 placed and 93,701 after the tree stage by the flow's counts (without macros) | release-9; release-24 (flow stages) |
+| Cells | about 50,000 planned | 86,522 placed by sign-off's count (without taps and macros), 64,490 logic cells, at `QUEUE_DEPTH` 96 (70,545 synthesized). Head of `main`: 80,031 synthesized, 85,690 placed and 93,624 after the tree stage by the flow's counts (without macros), not yet routed | release-9; release-28b (head's flow stages) |
 | SLVT share | at most 35% of cells | 6.52% of 86,522 cells on the final database (own check), after the ECO swapped 92 cells (release 1.1: 7.80%) | release-9 |
 | Utilization | 52% at the floorplan, outline about 3:2 | 60.0% routed without fill, core 200.394 x 133.650 um | release-9 |
 | Static IR drop | 2.5% per rail | passed: 1.34% on `VDD`, 1.83% on `VSS` | release-9 |
@@ -108,12 +108,12 @@ step's output is printed whole with its time, and the last line counts the
 passed and failed steps. The lane script was seen to count a step that does
 not exist as failed and to end with status 1.
 
-The last run, of commit a6aa36e, passed its 18 steps on a clean clone with
-an empty `HOME` and the lock beside it in 2,353 s (39.2 min), at a low
-priority beside the tree and route stages of runs release-26 and
-release-26b. Synthesis took 435 s and the flow through global placement
-1,716 s, so CI does not keep to its 20-minute aim. The commits after it
-change records and documents only.
+The last run, of commit c41a17d (the head's flow and RTL), passed its 19
+steps on a clean clone with an empty `HOME` and the lock beside it in
+2,801 s (46.7 min), at a low priority beside the detailed routing of run
+release-28b. Synthesis took 492 s and the flow through global placement
+1,934 s, so CI does not keep to its 20-minute aim; alone on the machine,
+the run of 0c3e13c took 1,625 s.
 Earlier runs, with their times and the jobs beside them, are in `runs/ci-history.rst`.
 
 Routing and the full sign-off run are outside CI. `make signoff` rebuilds
@@ -176,79 +176,74 @@ when the content of its inputs changes.
 
 ## Status
 
-Release 1.2 (run release-9, commit eb96c7b) is the current release, with
-every sign-off check passed and its clock power goal open. Its weak points:
-setup at SS passes by the ECO's 8 ps margin, the worst data slew at SS is
-317.1 ps against 320, and the `clk_sch` tree is later and wider than
-release 1.1's (skew 104.5 ps at SS against 77.5). Release 1.1 (run
-release-7, commit 9ea7c7a) passed sign-off in full (`SIGNOFF PASS`, and
-`signoff run --release`). The runs of release 1.3's RTL before the repairs
-below, release-11 to release-17, are summed up at the top of
-`doc/release.rst`.
+Release 1.2 (commit eb96c7b, rebuilt at 145a77b) is the last finished
+layout, and its RTL carries three scheduler defects that the head's RTL
+(commit ef4b652, carried unchanged) repairs:
 
-The head of `main` carries release 1.3's RTL, the register enables of
-commits ee9c569 and ff5b27f (design review E1 to E8), and three repairs of
-the scheduler after it:
+- Behind a multi-burst group, commands carry the master, bank, row, column,
+  tag and user of no accepted request. Release 1.2's issue stage enables
+  the payload reads only at the read edge and loads the burst sequencer
+  from the memory output when the group is taken, after edges without a
+  read, where the kit's memory models give an unknown output. The read now
+  stays enabled at the waiting index until the group is taken.
+- A master whose candidates lie in one queue subset is picked only every
+  other cycle, and its second aged group in that subset loses a pick to a
+  younger group of another master. Each candidate slot now keeps its held
+  entry, leaves it out of its own choice and loads that choice at the edge
+  of its own pick (design review, findings H1 to H5).
+- A master of weight zero is picked like a master of weight one. Masters
+  of weight zero are now left out of the grant while a master with a
+  weight above zero offers.
 
-- A slot picked at one edge still showed the picked entry in the next
-  cycle and was skipped, so a master whose groups lay in one subset got one
-  command every second cycle. Each candidate slot now keeps its held entry,
-  leaves it out of its own choice, and at the edge of its own pick loads
-  that choice, so the master offers its next entry at once (commit
-  ec2df72, design review H1 to H5). Two earlier repairs, a spare for each
-  of the 64 slots (commits c3c4cd1 to 9ee88c8) and one for each master
-  (commits 46ae767 to e71d6c8), made the block too large to route on the
-  outline fixed at RTL freeze.
-- A master of weight zero was picked like a master of weight one. It is now
-  picked only while no master with a weight above zero offers.
-- The issue stage used the payload memories' output edges after the read.
-  The read now stays enabled until the group is taken, and the project's
-  memory models leave their output unknown after an edge without a read,
-  as the kit's do.
+The bench run `single` holds a case of each (its parts four to six, see
+the testbench guide), and `make test-repairs` shows each case failing on
+release 1.2's RTL and passing on the head's.
 
-The bench run `single` holds a case of each after its own cases, and fails
-on the RTL before the repairs. The pick pipeline model follows the held
-slot (`make model`), `make enable-check` compares the candidate's offered
-slot with the arbiter's in every cycle, and `make enable-proof` proves the
-slots' choice rule and the gating against the unit's ungated copy.
-
-| Synthesis (ASAP7, `QUEUE_DEPTH` 96) | Cells | Cell area | Utilization at the floorplan |
-|---|---|---|---|
-| Release 1.2 (commit 9ea7c7a, run release-9) | 70,545 | not recorded | not recorded |
-| Release 1.3 before the repairs (commit ff5b27f) | 72,761 | not recorded | 52.85% |
-| Slot spares (commit 9ee88c8) | 99,709 | 12,603.3 um2 | 64.47% |
-| Master spare (commit e71d6c8) | 90,351 | 11,463.3 um2 | 60.12% |
-| Held slot (commit ec2df72, run release-24) | 79,389 | 10,241.0 um2 | 53.52% |
-| Held slot without the redundant `pick_slot` term (commit ef4b652, head's RTL) | 80,031 | 10,256.0 um2 | 53.62% |
+| Cells (ASAP7, `QUEUE_DEPTH` 96) | Release 1.2 (run release-9) | Head's RTL and flow (run release-28b) |
+|---|---|---|
+| Synthesized | 70,545 | 80,031 (10,256.0 um2, 53.62% at the floorplan) |
+| Placed, flow's count without macros | 76,742 at 53.5% | 85,690 at 56.8% |
+| After the tree stage, flow's count | 89,260 at 59.7% | 93,624 at 61.7% |
+| Final, flow's count | 90,017 at 60.0% | not routed to the end |
+| Final, sign-off's count without taps and macros | 86,522 | no sign-off run |
 
 The synthesized counts include the mapper's fanout buffers, which the
-floorplan stage takes out since commit 671dda9 (7,872 in e71d6c8's
-netlist), so the utilization at the floorplan of the held slot is without
-them. Release 1.2 placed 86,522 cells by sign-off's count. The held slot
-placed 84,570 cells at 56.6% with setup and hold met, and its tree stage
-ended with setup and hold met, 93,701 cells at 62.0% (run release-24,
-`runs/release-24.rst`). The worst synthesized path at SS with ideal clocks
-is no longer the loop's: 300.95 ps into the size predictor at ef4b652,
-against 217.6 ps into the headroom at e71d6c8.
+floorplan stage takes out.
+
+The head's RTL is not laid out to the end yet, so none of it is signed
+off and the targets table above gives release 1.2's figures. Run
+release-28b, a clean clone of commit c41a17d, whose flow and RTL the head
+carries, reached detailed routing with no global-routing overflow, and
+with -28.4 ps of setup (TNS -226.2 ps) and +0.3 ps of hold after the route
+stage's repair, the flow's estimates at SS. Its router came down to one
+marker after iteration 20 (a short on M4 in the bus column's south end)
+and was still running when these figures were read; the end of routing,
+the marker repair, the ECO, finish and sign-off had not run
+(`runs/release-28.rst`).
+The outline is the one fixed at RTL freeze: die 204.714 x 137.970 um,
+28,244.4 um2, within the die-area goal of 28,245 um2.
+
+Scripts and patches of earlier runs stay in `runs/` as records. They are
+outside the build and CI, and each runs at its own commit:
+`runs/release-4/move_fix.tcl` (a marker repair by a moved cell, commit
+2a91c6c), `runs/scratch-9/pads.tcl` (a count of the supply via landings on
+release-8's databases, commit f8db11d) and
+`runs/release-23/spare-last-burst.patch` (a trial of the master spare's
+RTL, applied to commit f061d32). The current flow needs none of them.
 
 Open:
 
-- Layout and sign-off of the repaired RTL, and with it release 1.3. Trial
-  release-26b (the tree stage of commit a6aa36e, which leaves out the loop
-  balance built for the master spare) met setup and hold after its tree
-  stage (+1.5 ps, +6.0 ps, 93,751 cells at 61.8%), routed globally without
-  overflow (-19.6 ps after the route stage's repair), and its detailed
-  routing was still converging at the landing; routing to the end, the
-  ECO, finish and sign-off have not run (`runs/release-26.rst`). Detailed
-  routing of this RTL is slow: about 40 minutes for the router's first
-  iteration and 25 for each of the next, against 51 minutes for all of
-  release 1.2's. The bus stage's cells crowd the bus column's south end
-  (up to 99% of a 5 um bin), where release-24's last markers lay; trial
-  route-26p spread them with a padding, which cost 50 ps of setup at global route and was not taken (`runs/release-26.rst`).
-- The clock power goal (4.7 mW): trial R1 of release 1.3's RTL met it at
-  4.583 mW (`runs/route-3.rst`). The offered slots now load in every cycle
-  (21.7% of slot loads on the sustained workload), and no clock power of
-  the repaired RTL has been measured.
+- The layout of the head's RTL: detailed routing to no marker, the ECO,
+  finish and `make signoff` on the outline above. Until it is signed off,
+  the delivered layout is release 1.2's, with the three defects above.
+- Setup after the route stage's repair: -28.4 ps in run release-28b, left
+  to the ECO on the routed database. In run release-28 (the flow before the
+  south stage's density), the legalization and incremental routing behind
+  the repair cost 65 ps on clock gate enables behind
+  `u_ingress.skid_valid`, near the west edge; why those nets grew was not
+  read.
+- The clock power goal of 4.7 mW, open in release 1.2 at 5.45 mW; not yet
+  measured on the head's RTL.
 
 Weak points: the slot gating proof runs at a depth of 36 entries, where a
 slot holds group 0 or 1 of its positions only, and with the entries of
@@ -261,9 +256,8 @@ eligible, masters and last bursts changing only at allocation), which the
 RTL asserts and the bench exercises but no proof covers. That the
 candidate's rotation equals the arbiter's, and that the arbiter picks the
 candidate's offered slot, are checked in simulation only (`make
-enable-check`). The tree stage's `clk_sch` skew is 153.0 ps at SS in
-trial release-26b, with or without the loop balance that commit a6aa36e
-took out (`runs/release-26.rst`), against 104.5 ps in release 1.2. Sign-off's
+enable-check`). The `clk_sch` skew after the tree stage is 139.3 ps at SS
+(run release-28b), against 78.3 ps in release 1.2 (run release-9). Sign-off's
 mutant check passes with two survivors in the queue: an entry's row-hit
 term (`!allocate` stuck at 1) and its flag load stuck at 0, both refused
 by the queue's proof (`make test-enable-proof`). Both resets must follow a
