@@ -180,7 +180,7 @@ proc pin_x {name} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
-# Lay each stage out in columns from its end of the fence, at the stage density
+# Lay each stage out in columns from its end of the fence, at its stage density
 set fence_width [$fence getDX]
 set centre_x [expr {([$fence xMin] + [$fence xMax]) / 2}]
 foreach side {south north} {
@@ -201,7 +201,8 @@ foreach side {south north} {
   }
   set keys [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $slots]]]
   set slot_width [expr {double($area) / [llength $keys]}]
-  set columns [expr {max(1, int($fence_width * $bus_stage_density / $slot_width))}]
+  set density [expr {$side eq "south" ? $bus_south_stage_density : $bus_stage_density}]
+  set columns [expr {max(1, int($fence_width * $density / $slot_width))}]
   set per_column [expr {([llength $keys] + $columns - 1) / $columns}]
   set column_pitch [expr {($fence_width / $columns / $site_width) * $site_width}]
   set index 0

@@ -44,6 +44,10 @@ set readbus_pattern {^u_readbus[./]}
 set bus_south_pattern {[./]south_}
 set bus_north_pattern {[./](north_|rbo_)}
 set bus_stage_density 0.7
+# The south stage stands at a lower density, so that the route stage's hold
+# buffers on the rbi_ inputs and the via stacks from the south pins find room
+# at the column's south end.
+set bus_south_stage_density 0.45
 
 # pins by edge
 set pin_layers_horizontal {M4 M6}
