@@ -81,3 +81,37 @@ xcheck-fault:
 	fi
 	@grep -m3 'ERROR\|^XCHECK' $(XCHECK_COPY)/xcheck.log
 	@echo "xcheck-fault: PASS, the run failed on the copy with a reset removed"
+
+# Exact weighted shares, outside sign-off's bench
+# Sign-off's bench takes the twelve runs of design.json, its limit, so the run
+# weights runs here on the same bench, on the checkout's RTL and on a copy with
+# a turn-count fault, where the first error must be a share off its weights.
+WEIGHTS_PLUSARGS = +test=weights +seed=13 +dp_phase_ns=0.41
+WEIGHTS_FAULT = tests/cases/arbiter_turn_count.patch
+WEIGHTS_COPY = $(BENCH_WORK)/weights_fault
+WEIGHTS_ERROR = ^dsch_tb: ERROR at .*: master [0-9]* had [0-9]* of [0-9]* picks, the weights give
+
+.PHONY: bench-weights test-weights
+
+bench-weights: $(BENCH_WORK)/verilator/Vdsch_tb
+	$(BENCH_WORK)/verilator/Vdsch_tb +verilator+quiet $(WEIGHTS_PLUSARGS) +period_ns=$(BENCH_PERIOD) \
+		> $(BENCH_WORK)/weights.log 2>&1 || true
+	@grep 'picks' $(BENCH_WORK)/weights.log | sed 's/^dsch_tb: /bench-weights: /'
+	@verdict=$$(grep '^BENCH ' $(BENCH_WORK)/weights.log | tail -1); \
+	if [ "$$verdict" != "BENCH PASS" ]; then echo "bench-weights: FAIL, $${verdict:-no verdict} (log $(BENCH_WORK)/weights.log)"; exit 1; fi; \
+	echo "bench-weights: PASS"
+
+test-weights:
+	rm -rf $(WEIGHTS_COPY)
+	mkdir -p $(WEIGHTS_COPY)
+	cp -r rtl $(WEIGHTS_COPY)/rtl
+	patch -s -d $(WEIGHTS_COPY) -p1 < $(WEIGHTS_FAULT)
+	@if $(MAKE) --no-print-directory bench-weights BENCH_RTL="$$(echo $(WEIGHTS_COPY)/rtl/*.v)" \
+		BENCH_WORK=$(WEIGHTS_COPY) > $(WEIGHTS_COPY)/make.log 2>&1; then \
+		echo "test-weights: FAIL, the run passed with the turn-count fault"; exit 1; \
+	fi
+	@if ! grep -m1 '^dsch_tb: ERROR' $(WEIGHTS_COPY)/weights.log | grep -q '$(WEIGHTS_ERROR)'; then \
+		echo "test-weights: FAIL, the run stopped for another reason:"; tail -5 $(WEIGHTS_COPY)/make.log; exit 1; \
+	fi
+	@grep '^dsch_tb: ERROR\|^BENCH' $(WEIGHTS_COPY)/weights.log
+	@echo "test-weights: PASS, the run failed on the copy with the turn-count fault"

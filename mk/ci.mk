@@ -8,7 +8,7 @@
 # the end if any failed (scripts/ci_lanes.sh).
 
 CI_FIRST = setup
-CI_LANE_A = model-test vectors-check ci-function xcheck xcheck-fault enable-check test-enable-check enable-proof test-enable-proof test-withdrawn-macro test-clock-power test-repairs
+CI_LANE_A = model-test vectors-check ci-function bench-weights test-weights xcheck xcheck-fault enable-check test-enable-check enable-proof test-enable-proof test-withdrawn-macro test-clock-power test-repairs
 CI_LANE_B = synth ci-flow ci-floorplan test-floorplan-check
 CI_AFTER_B = ci-scan ci-early
 CI_STEPS = $(CI_FIRST) $(CI_LANE_A) $(CI_LANE_B) $(CI_AFTER_B)

@@ -1601,6 +1601,51 @@ def part_weights(run, base):
             run.config(master, weight=1)
 
 
+# Weighted turns: heavy master, light master, their weights, turns counted, and an
+# idle master with a weight of 2 or None. Every master that does not pass the turn
+# must leave the turn holder's count alone, so the counts are exact over whole turns.
+WEIGHT_CASES = [
+    (3, 6, 8, 2, 3, None),
+    (11, 10, 4, 2, 4, None),
+    (0, 15, 6, 3, 3, None),
+    (15, 0, 6, 3, 3, None),
+    (12, 4, 15, 1, 3, 7),
+]
+
+
+def scenario_weights(run):
+    rng = run.rng
+    run.bus(BUS_RANDOM, 64)
+    run.cmd_ready(READY_HIGH)
+    run.phase(1)
+
+    # Queue both masters' groups held, age them all, then release them together
+    # Aged groups of both masters leave the weighted turn as the only rule, and one
+    # burst each issues one group per cycle, so every pick is counted.
+    for number, (heavy, light, heavy_weight, light_weight, turns, idle) in enumerate(WEIGHT_CASES):
+        run.drain()
+        run.phase(2 + number, need_p=len(run.p))
+        run.config(heavy, weight=heavy_weight)
+        run.config(light, weight=light_weight)
+        if idle is not None:
+            run.config(idle, weight=2)
+        run.sync(run.slack([0] * 16))
+        run.idle(4)
+        picks = turns * (heavy_weight + light_weight)
+        expected = turns * heavy_weight
+        for index in range(max(expected, picks - expected) + 4):
+            if index < expected + 4:
+                run.plain(False, heavy, index % 8, rng.getrandbits(18), rng.randrange(32), 1)
+            if index < picks - expected + 4:
+                run.plain(False, light, 8 + index % 8, rng.getrandbits(18), rng.randrange(32), 1)
+        run.idle(AGE_EDGES + 22)
+        run.mark(M_RATIO, heavy, picks | expected << 8 | expected << 16)
+        run.slack(full_slack())
+        run.idle(120)
+        for master in (heavy, light) if idle is None else (heavy, light, idle):
+            run.config(master, weight=1)
+
+
 def part_ledger(run, base):
     rng = run.rng
     run.bus(BUS_RANDOM, 64)
@@ -1671,6 +1716,7 @@ SCENARIOS = {
     "resets": (scenario_resets, 19),
     "traces": (scenario_traces, 21),
     "entries": (scenario_entries, 22),
+    "weights": (scenario_weights, 23),
 }
 
 

@@ -92,7 +92,9 @@ load rates of the gated registers (`make enable-check`) with its seen
 failures, the proofs of the gated registers and of the candidate's choice
 (`make enable-proof`) with their seen failures, the withdrawn-macro test, the clock power
 split's seen failure (`make test-clock-power`), the repair cases on release
-1.2's RTL and the head's (`make test-repairs`), synthesis, the
+1.2's RTL and the head's (`make test-repairs`), the run of exact weighted
+shares and its seen failure on a turn-count fault (`make bench-weights`,
+`make test-weights`), synthesis, the
 flow through global placement with its checks, the floorplan and scan check
 and its seen failure, the scan shift simulation and SLVT check on the placed
 database with their seen failures, and `signoff run --early` on the placed
@@ -147,6 +149,7 @@ macro (`make setup`).
 | `make bench` | the testbench runs with Verilator outside `signoff` |
 | `make xcheck` | four-state Icarus run of the RTL |
 | `make test-repairs` | the cases of run `single` that cover the repairs since release 1.2 (payload reads behind multi-burst groups, one master's groups in one subset, masters of weight zero), each run alone through `tests/cases/bench_select_phases.patch` on a copy of the bench: each must fail with its own check's message on release 1.2's RTL (commit eb96c7b, read with `git show`) and pass on the checkout's RTL, in `build/repairs` |
+| `make bench-weights`, `make test-weights` | the bench run `weights`, which is not one of sign-off's twelve bench runs, on the checkout's RTL, and on a copy with `tests/cases/arbiter_turn_count.patch`, where it must fail on a weighted share |
 | `make model` | Rumur models (outside CI) |
 | `make enable-check` | the bench with assertions on, wrapped by `tb/dsch_rates.sv`: no gated register misses an update, no candidate slot holds an entry of another master, the candidate stage ranks the same offered slot as the arbiter in every cycle, and the load rate of each group of gated registers |
 | `make enable-proof` | the gated registers: EQY next-state proofs of the queue flags, victim bits and class registers against release 1.2's RTL (commit 145a77b, read with `git show`), and of the headroom against the arbiter with its load enable forced high; an SBY induction proof of the gated candidate slots against the unit with every slot load forced high, at a depth of 36, where a slot holds group 0 or 1 of its positions only, with the entries of two masters (0 and 5), under assumptions on the queue and the reset that it does not prove; and an SBY proof of the slots' choice rule for every master at 96 entries, under stated assumptions on the queue and the arbiter |
