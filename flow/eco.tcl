@@ -667,14 +667,12 @@ proc eco_hold_round {round} {
     exit 0
   }
 
-  set markers 0
-  set report [open $pnr_dir/eco_drc.rpt]
-  foreach line [split [read $report] \n] {
-    if {[string match "violation type:*" $line]} {
-      incr markers
-    }
+  # Reroute the nets of any markers left, as the route stage does
+  set markers [count_markers $pnr_dir/eco_drc.rpt]
+  if {$markers > 0} {
+    puts "eco: round $round, $markers router violations before the marker repair"
+    set markers [count_markers [reroute_marker_nets $pnr_dir/eco_drc.rpt 3 $route_threads 40 1 4 eco_$round]]
   }
-  close $report
   puts "eco: round $round, [expr {[llength $added] - [llength $resized]}] delay cells added,\
     [llength $resized] upsized cells placed and [llength $clock_nets] clock nets changed, $markers router violations"
   if {$markers > 0} {

@@ -30,10 +30,13 @@ if {$off_track > 0} {
 puts "route: every macro pin lies on its routing tracks"
 
 # Move the clock-tree stage's hold buffers of the bus into the bus column
-if {[fence_bus_repeaters route] > 0} {
-  detailed_placement
-  check_placement -verbose
-}
+# The repeaters up to y 25 um, the height of the south bus stage, are padded
+# (flow/bus_fence.tcl).
+set bus_pad_top 25.0
+centre_bus_repeaters route [fence_bus_repeaters route]
+pad_bus_repeaters route $bus_pad_top
+detailed_placement
+check_placement -verbose
 
 # Sum the overflows of a congestion report of the global router. The router
 # writes no report when it leaves no congestion.
@@ -139,7 +142,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Legalize the repair and route the nets that it changed
 global_route -start_incremental
-fence_bus_repeaters route
+centre_bus_repeaters route [fence_bus_repeaters route]
+pad_bus_repeaters route $bus_pad_top
 detailed_placement
 file delete -force $pnr_dir/route_congestion_repair.rpt
 global_route -end_incremental {*}$route_options -congestion_report_file $pnr_dir/route_congestion_repair.rpt \
@@ -191,10 +195,10 @@ set_thread_count 4
 write_db $pnr_dir/6_route_unrepaired.odb
 
 # Reroute the nets of any markers left: three rounds that reroute the nets
-# around them, then two that also move the cell nearest to each, each
+# around them, then four that also move the cell nearest to each, each
 # router run taking up DRT-1231 (flow/route_repair.tcl)
 source [file join [file dirname [info script]] route_repair.tcl]
-set drc_report [reroute_marker_nets $pnr_dir/route_drc.rpt 3 $route_threads $route_end_iteration]
+set drc_report [reroute_marker_nets $pnr_dir/route_drc.rpt 3 $route_threads $route_end_iteration 1 4]
 
 # Check antennas and connectivity on the routed wires
 set antenna_violations [check_antennas -report_file $pnr_dir/route_antennas.rpt]

@@ -257,16 +257,17 @@ proc detailed_route_retry {report threads end_iteration log {tries 3}} {
 # _043459_ to a VDD via stack on M3 between its two pins, came back when the
 # net alone was rerouted (runs/release-4.rst), and went with the second
 # round's 179 nets in scratch run rr-1. Each move round moves, for each
-# marker, the cell with the pin of its nets nearest to it by 8 sites, east
-# in the first such round and west in the second, and reroutes that cell's
-# nets with the rest: moving the short's driver 0.432 um (8 sites) east
-# cleared release-4's marker (runs/release-4/move_fix.tcl). A repair taken
+# marker, the cell with the pin of its nets nearest to it, by 8 sites east
+# in the first such round, 8 west in the second, then 16 east and 16 west,
+# and reroutes that cell's nets with the rest: moving the short's driver
+# 0.432 um (8 sites) east cleared release-4's marker
+# (runs/release-4/move_fix.tcl). A repair taken
 # up by hand may start at a later round. A reroute round that leaves the
 # same markers at the same places goes straight on to the move rounds: in
 # run release-8 the first round laid net8679 again beside the same VSS via
 # stack on M3, and the second round's 193 nets took 28 minutes without
 # ending (runs/release-8.rst).
-proc reroute_marker_nets {report rounds threads end_iteration {first_round 1} {move_rounds 2}} {
+proc reroute_marker_nets {report rounds threads end_iteration {first_round 1} {move_rounds 2} {prefix route}} {
   global pnr_dir
   set markers [count_markers $report]
   set last [expr {$rounds + $move_rounds}]
@@ -295,7 +296,8 @@ proc reroute_marker_nets {report rounds threads end_iteration {first_round 1} {m
       if {[llength $insts] == 0} {
         error "route repair: no movable cell next to the $markers markers"
       }
-      set sites [expr {($round - $rounds) % 2 ? 8 : -8}]
+      set step [expr {$round - $rounds}]
+      set sites [expr {($step + 1) / 2 * ($step % 2 ? 8 : -8)}]
       foreach name [move_marker_instances $insts $sites] {
         if {$name ni $names} {
           lappend names $name
@@ -305,8 +307,8 @@ proc reroute_marker_nets {report rounds threads end_iteration {first_round 1} {m
     destroy_net_wires $names
     puts "route: repair round $round, $markers markers, rerouting [llength $names] nets within\
       $reach um: [join [lrange $names 0 9] {, }][expr {[llength $names] > 10 ? " ..." : ""}]"
-    set report $pnr_dir/route_drc_repair$round.rpt
-    detailed_route_retry $report $threads $end_iteration $pnr_dir/route_repair$round.log
+    set report $pnr_dir/${prefix}_drc_repair$round.rpt
+    detailed_route_retry $report $threads $end_iteration $pnr_dir/${prefix}_repair$round.log
     set markers [count_markers $report]
     puts "route: repair round $round left $markers markers"
     if {$round < $rounds && $markers > 0 && [lsort -unique [marker_boxes $report]] eq [lsort -unique $boxes]} {
