@@ -215,6 +215,17 @@ Repair buffers join no group, so before each legalization the placement
 stage adds to the fence every buffer or inverter that connects only fenced
 cells and bus ports.
 
+The route stage does the same for the tree stage's hold buffers on the
+``rbi_`` inputs (274 in run release-29). Left to the legalizer, they would
+stand at the column's edge nearest to where they were placed outside it, so
+each is first moved to the mean of the fenced pins and bus ports that it
+connects. Every fenced buffer, inverter and delay cell below y 25 um is then
+padded by two sites on each side, because the 273 ``rbi_`` pins bring their
+nets down from M5 and M7 into this part of the column, where the supply via
+stacks also stand. On release-29's tree database, the fullest 5 um bin of
+the column's south end holds 84% cell area after these steps, against 97%
+without them.
+
 Pins
 ----
 

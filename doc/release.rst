@@ -4,7 +4,7 @@ Cochineal-DSCH release 1.2
 Release 1.3, the layout of the head's RTL with its register enables and
 three scheduler repairs, is not made yet: no layout of the head's RTL has
 been routed to the end and signed off. Its runs, release-11 to
-release-28b, are recorded in the run table and in the run
+release-29, are recorded in the run table and in the run
 records that it names. Release 1.2 below is the current release and the
 last finished layout, and its RTL carries the three scheduler defects that
 the README's Status lists.

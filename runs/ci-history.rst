@@ -128,6 +128,9 @@ jobs that ran beside it.
    * - c41a17d (lanes)
      - 2,801 s (46.7 min), 19 steps, at ``nice -n 10``; synthesis 492 s, the flow through global placement 1,934 s, the proofs 631 s and their seen failures 728 s, ``test-repairs`` 219 s
      - the detailed routing of run release-28b (seven threads)
+   * - 5414851 (lanes)
+     - 1,926 s (32.1 min), 21 steps with ``bench-weights`` (66 s) and ``test-weights`` (67 s), at ``nice -n 10``; synthesis 306 s, the flow through global placement 1,176 s, the proofs 423 s and their seen failures 853 s, ``test-repairs`` 123 s
+     - global placement, placement and the tree stage of run release-29 (four to eight threads)
 
 
 In the run of 4180654, synthesis took 244 s and the flow through global

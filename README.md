@@ -60,7 +60,7 @@ brackets where they differ.
 | Sustained issue rate | 1 command per cycle | `bench_commands_per_cycle` 1.0 | release-9 (bench) |
 | Header hit to its queue | at most 6 cycles | `bench_hit_queue_cycles` 6 | release-9 (bench) |
 | Read-return bus latency | exactly 2 `clk_dp` cycles | `bench_bus_latency_cycles` 2 | release-9 (bench) |
-| Cells | about 50,000 planned | 86,522 placed by sign-off's count (without taps and macros), 64,490 logic cells, at `QUEUE_DEPTH` 96 (70,545 synthesized). Head of `main`: 80,031 synthesized, 85,690 placed and 93,624 after the tree stage by the flow's counts (without macros), not yet routed | release-9; release-28b (head's flow stages) |
+| Cells | about 50,000 planned | 86,522 placed by sign-off's count (without taps and macros), 64,490 logic cells, at `QUEUE_DEPTH` 96 (70,545 synthesized). Head of `main`: 80,031 synthesized, 85,690 placed and 93,624 after the tree stage by the flow's counts (without macros), not yet finished | release-9; release-29 (head's flow stages) |
 | SLVT share | at most 35% of cells | 6.52% of 86,522 cells on the final database (own check), after the ECO swapped 92 cells (release 1.1: 7.80%) | release-9 |
 | Utilization | 52% at the floorplan, outline about 3:2 | 60.0% routed without fill, core 200.394 x 133.650 um | release-9 |
 | Static IR drop | 2.5% per rail | passed: 1.34% on `VDD`, 1.83% on `VSS` | release-9 |
@@ -110,12 +110,12 @@ step's output is printed whole with its time, and the last line counts the
 passed and failed steps. The lane script was seen to count a step that does
 not exist as failed and to end with status 1.
 
-The last run, of commit c41a17d (the head's flow and RTL), passed its 19
-steps on a clean clone with an empty `HOME` and the lock beside it in
-2,801 s (46.7 min), at a low priority beside the detailed routing of run
-release-28b. Synthesis took 492 s and the flow through global placement
-1,934 s, so CI does not keep to its 20-minute aim; alone on the machine,
-the run of 0c3e13c took 1,625 s.
+The last run, of commit 5414851, passed its 21 steps on a clean clone
+with an empty `HOME` and the lock beside it in 1,926 s (32.1 min), at a
+low priority beside the placement and tree stages of run release-29.
+Synthesis took 306 s and the flow through global placement 1,176 s, so CI
+does not keep to its 20-minute aim; alone on the machine, the run of
+0c3e13c took 1,625 s.
 Earlier runs, with their times and the jobs beside them, are in `runs/ci-history.rst`.
 
 Routing and the full sign-off run are outside CI. `make signoff` rebuilds
@@ -202,27 +202,28 @@ The bench run `single` holds a case of each (its parts four to six, see
 the testbench guide), and `make test-repairs` shows each case failing on
 release 1.2's RTL and passing on the head's.
 
-| Cells (ASAP7, `QUEUE_DEPTH` 96) | Release 1.2 (run release-9) | Head's RTL and flow (run release-28b) |
+| Cells (ASAP7, `QUEUE_DEPTH` 96) | Release 1.2 (run release-9) | Head's RTL and flow (run release-29) |
 |---|---|---|
 | Synthesized | 70,545 | 80,031 (10,256.0 um2, 53.62% at the floorplan) |
 | Placed, flow's count without macros | 76,742 at 53.5% | 85,690 at 56.8% |
 | After the tree stage, flow's count | 89,260 at 59.7% | 93,624 at 61.7% |
-| Final, flow's count | 90,017 at 60.0% | not routed to the end |
+| Final, flow's count | 90,017 at 60.0% | the ECO stage not finished |
 | Final, sign-off's count without taps and macros | 86,522 | no sign-off run |
 
 The synthesized counts include the mapper's fanout buffers, which the
 floorplan stage takes out.
 
 The head's RTL is not laid out to the end yet, so none of it is signed
-off and the targets table above gives release 1.2's figures. Run
-release-28b, a clean clone of commit c41a17d, whose flow and RTL the head
-carries, reached detailed routing with no global-routing overflow, and
-with -28.4 ps of setup (TNS -226.2 ps) and +0.3 ps of hold after the route
-stage's repair, the flow's estimates at SS. Its router came down to one
-marker after iteration 20 (a short on M4 in the bus column's south end)
-and was still running when these figures were read; the end of routing,
-the marker repair, the ECO, finish and sign-off had not run
-(`runs/release-28.rst`).
+off and the targets table above gives release 1.2's figures. In run
+release-29, `make signoff` at the default eight router threads in a clean
+clone (through the tree stage at commit 5ab7c1a, from the route stage on at
+e891aa0), the route stage ended with no router marker after iteration 29,
+with -20.1 ps of setup (TNS -105.8 ps) and +0.3 ps of hold after its
+repair, the flow's estimates at SS. The ECO stage met setup at SS with
++3.5 ps by Vt swaps, but its router left 89 markers around its 190 hold
+delay cells. The marker repair that the ECO stage now runs had not cleared
+them when the run was last read, and finish and sign-off had not run
+(`runs/release-29.rst`).
 The outline is the one fixed at RTL freeze: die 204.714 x 137.970 um,
 28,244.4 um2, within the die-area goal of 28,245 um2.
 
@@ -236,15 +237,20 @@ RTL, applied to commit f061d32). The current flow needs none of them.
 
 Open:
 
-- The layout of the head's RTL: detailed routing to no marker, the ECO,
+- The layout of the head's RTL: the ECO stage's routing to no marker,
   finish and `make signoff` on the outline above. Until it is signed off,
   the delivered layout is release 1.2's, with the three defects above.
-- Setup after the route stage's repair: -28.4 ps in run release-28b, left
-  to the ECO on the routed database. In run release-28 (the flow before the
-  south stage's density), the legalization and incremental routing behind
-  the repair cost 65 ps on clock gate enables behind
-  `u_ingress.skid_valid`, near the west edge; why those nets grew was not
-  read.
+  `make signoff` of the head does not end yet.
+- The bus column's south end, where the 273 `rbi_` pins enter 12 um of
+  the column, still holds most of the router's markers in the route stage
+  (559 of 578 after iteration 5 in run release-29) and 49 of the ECO
+  router's 89. Fencing the ECO's delay cells of the bus as the route stage
+  does took in 3 of them and left 84 markers in a scratch trial, and was
+  not kept.
+- In run release-28 (the flow before the south stage's density), the
+  legalization and incremental routing behind the route stage's repair
+  cost 65 ps on clock gate enables behind `u_ingress.skid_valid`, near the
+  west edge; why those nets grew was not read.
 - The clock power goal of 4.7 mW, open in release 1.2 at 5.45 mW; not yet
   measured on the head's RTL.
 
@@ -260,7 +266,7 @@ RTL asserts and the bench exercises but no proof covers. That the
 candidate's rotation equals the arbiter's, and that the arbiter picks the
 candidate's offered slot, are checked in simulation only (`make
 enable-check`). The `clk_sch` skew after the tree stage is 139.3 ps at SS
-(run release-28b), against 78.3 ps in release 1.2 (run release-9). Sign-off's
+(runs release-28b and release-29), against 78.3 ps in release 1.2 (run release-9). Sign-off's
 mutant check passes with two survivors in the queue: an entry's row-hit
 term (`!allocate` stuck at 1) and its flag load stuck at 0, both refused
 by the queue's proof (`make test-enable-proof`). Both resets must follow a
