@@ -224,6 +224,10 @@ repair, the flow's estimates at SS. The ECO stage met setup at SS with
 delay cells. The marker repair that the ECO stage now runs had not cleared
 them when the run was last read, and finish and sign-off had not run
 (`runs/release-29.rst`).
+The figures in `runs/signoff.csv` are those that the sign-off command
+recorded in run release-11 (commit 5cbc434, release 1.3's register enables
+without the three repairs, `SIGNOFF FAIL`); no sign-off run of the head's
+RTL has recorded any.
 The outline is the one fixed at RTL freeze: die 204.714 x 137.970 um,
 28,244.4 um2, within the die-area goal of 28,245 um2.
 
