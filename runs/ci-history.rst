@@ -131,6 +131,9 @@ jobs that ran beside it.
    * - 5414851 (lanes)
      - 1,926 s (32.1 min), 21 steps with ``bench-weights`` (66 s) and ``test-weights`` (67 s), at ``nice -n 10``; synthesis 306 s, the flow through global placement 1,176 s, the proofs 423 s and their seen failures 853 s, ``test-repairs`` 123 s
      - global placement, placement and the tree stage of run release-29 (four to eight threads)
+   * - 7e8d5dd (lanes)
+     - 1,785 s (29.8 min), 21 steps, at ``nice -n 10``; synthesis 309 s, the flow through global placement 1,208 s, the proofs 428 s and their seen failures 725 s, ``test-repairs`` 94 s
+     - the ECO stage's marker repair of run release-29 (eight threads)
 
 
 In the run of 4180654, synthesis took 244 s and the flow through global

@@ -137,3 +137,4 @@ release-28,2026-12-31,0c3e13c,detailed route (stopped),-62.4,-677.1,,5.0,0,,9374
 release-28b,2026-12-31,c41a17d,detailed route (running),-28.4,-226.2,,0.3,0,1,93624,61.7,south bus stage at density 0.45; tree 0.0 ps +6.0 ps skew 139.3 ps; global route -86.7 ps before repair; router markers 830 after iteration 5 (all at x 95-105 um y 0-20 um) and 1 after iteration 20; not finished at the landing (runs/release-28.rst)
 ci-5414851,2026-12-31,5414851,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 21 steps passed in 1926 s with bench-weights and test-weights (runs/ci-history.rst)
 release-29-route,2027-01-01,e891aa0,route,-20.1,-105.8,,0.3,0,0,,,make signoff at 8 router threads; tree stage at 5ab7c1a (= release-28b); bus column south end fenced centred and padded; global route -86.2 ps before repair; router 578 markers after iteration 5 and none after iteration 29 (1 h 22 min) (runs/release-29.rst)
+ci-7e8d5dd,2027-01-01,7e8d5dd,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 21 steps passed in 1785 s beside release-29's ECO marker repair (runs/ci-history.rst)

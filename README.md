@@ -110,10 +110,10 @@ step's output is printed whole with its time, and the last line counts the
 passed and failed steps. The lane script was seen to count a step that does
 not exist as failed and to end with status 1.
 
-The last run, of commit 5414851, passed its 21 steps on a clean clone
-with an empty `HOME` and the lock beside it in 1,926 s (32.1 min), at a
-low priority beside the placement and tree stages of run release-29.
-Synthesis took 306 s and the flow through global placement 1,176 s, so CI
+The last run, of commit 7e8d5dd, passed its 21 steps on a clean clone
+with an empty `HOME` and the lock beside it in 1,785 s (29.8 min), at a
+low priority beside the ECO stage of run release-29. Synthesis took
+309 s and the flow through global placement 1,208 s, so CI
 does not keep to its 20-minute aim; alone on the machine, the run of
 0c3e13c took 1,625 s.
 Earlier runs, with their times and the jobs beside them, are in `runs/ci-history.rst`.
