@@ -498,6 +498,15 @@ set eco_hold_cells {
   HB4xp67_ASAP7_75t_L 31.6 56.1
 }
 set eco_hold_chain_max 4
+# Shift paths (the SI pins of the scan flops) take the smaller margin of the
+# tree and route stages (flow/cts.tcl, flow/route.tcl), functional paths the
+# ECO's margin. At the ECO's margin for both, run release-29 found 190
+# endpoints under it on the extracted routed database, 170 of them SI pins
+# between 0 and 8 ps that the route stage had left above its 6 ps; their
+# 190 delay cells left 89 router markers. At 6 ps, 40 SI pins and 15
+# functional pins stood under their margins on the same database
+# (runs/release-30.rst).
+set eco_scan_hold_margin 6
 # In trial R1, a second round of 10 cells left one endpoint at +4.0 ps at FF
 # under the 8 ps margin, so a third round may run.
 set eco_hold_rounds 3
@@ -517,14 +526,26 @@ proc endpoint_slack {name delay} {
   return $worst
 }
 
-proc hold_pins_under {margin} {
+# The hold margin of an endpoint: the shift margin on a scan flop's SI pin
+proc hold_margin_of {name} {
+  if {[string match */SI $name]} {
+    return $::eco_scan_hold_margin
+  }
+  return $::eco_hold_margin
+}
+
+# The endpoints under their hold margins at any corner
+proc hold_pins_under {} {
+  set margin [expr {max($::eco_hold_margin, $::eco_scan_hold_margin)}]
   set pins {}
   foreach corner $::timing_corners {
     foreach path [find_timing_paths -scenes $corner -path_delay min -group_path_count 1000 \
         -endpoint_path_count 1 -slack_max $margin] {
       set pin [get_property $path endpoint]
-      if {![get_property $pin is_port] && [get_full_name $pin] ni $pins} {
-        lappend pins [get_full_name $pin]
+      set name [get_full_name $pin]
+      if {![get_property $pin is_port] && $name ni $pins &&
+          [get_property $path slack] < [hold_margin_of $name]} {
+        lappend pins $name
       }
     }
   }
@@ -550,8 +571,10 @@ proc next_hold_cell {need setup_room} {
 proc eco_hold_round {round} {
   global block eco_hold_margin eco_setup_margin eco_hold_chain_max pnr_dir flow_dir
   global min_routing_layer max_routing_layer routing_layer_adjustments
-  set hold_pins [hold_pins_under $eco_hold_margin]
-  puts "eco: round $round, [llength $hold_pins] endpoints under the hold margin of $eco_hold_margin ps"
+  set hold_pins [hold_pins_under]
+  set scan_pins [llength [lsearch -all $hold_pins */SI]]
+  puts "eco: round $round, [llength $hold_pins] endpoints under their hold margins\
+    ([expr {[llength $hold_pins] - $scan_pins}] under $eco_hold_margin ps, $scan_pins SI pins under $::eco_scan_hold_margin ps)"
   # The cells that the slew step upsized are placed and routed with the
   # first round
   set resized $::eco_resized
@@ -585,14 +608,15 @@ proc eco_hold_round {round} {
     while {1} {
       set hold [endpoint_slack $name min]
       set setup [endpoint_slack $name max]
-      if {$hold eq "" || $hold >= $eco_hold_margin} {
+      set margin [hold_margin_of $name]
+      if {$hold eq "" || $hold >= $margin} {
         break
       }
       if {$cells >= $eco_hold_chain_max} {
         incr short
         break
       }
-      set cell [next_hold_cell [expr {$eco_hold_margin - $hold}] [expr {$setup - $eco_setup_margin}]]
+      set cell [next_hold_cell [expr {$margin - $hold}] [expr {$setup - $eco_setup_margin}]]
       if {$cell eq ""} {
         incr stopped
         break
@@ -635,6 +659,14 @@ proc eco_hold_round {round} {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
       $inst setPlacementStatus LOCKED
     }
+  }
+  # The new delay cells are legalized with two free sites on each side, so
+  # that their pins have room for the router's access among the locked
+  # cells. In run release-29, the 40 of the router's 89 markers that lay
+  # outside the bus column stood around the new delay cells.
+  set delay_cells [lsearch -all -inline [lmap inst $added {$inst getName}] eco_hold_*]
+  if {[llength $delay_cells] > 0} {
+    set_placement_padding -instances [get_cells $delay_cells] -left 2 -right 2
   }
   remove_fillers
   detailed_placement
@@ -692,8 +724,8 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
     break
   }
 }
-set left [llength [hold_pins_under $eco_hold_margin]]
-puts "eco: $left endpoints under the hold margin of $eco_hold_margin ps after the hold rounds"
+set left [llength [hold_pins_under]]
+puts "eco: $left endpoints under their hold margins after the hold rounds"
 set_dont_use [get_lib_cells $eco_hold_masters]
 set_case_analysis 0 [get_ports scan_en]
 
