@@ -1,6 +1,52 @@
 # Timing ECO on the routed database
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir route_repair.tcl]
+
+# The marker repair's move rounds (flow/route_repair.tcl) move, for each
+# marker, the cell with a pin of its nets nearest to it, and reroute that
+# cell's signal nets. Run release-29's ECO, and run release-30's again,
+# moved the clock-tree buffer delaybuf_181_clk_sch in their first move
+# round; its clock input net, delaynet_180_clk_sch, kept its wire to the
+# old place, and the router stopped with DRT-0206 ("1 pin not visited").
+# In this stage the move rounds leave the cells of the clock tree, those
+# with a pin on a clock net, where they are.
+proc nearest_marker_instance {box names} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  lassign $box layer x0 y0 x1 y1
+  set cx [expr {($x0 + $x1) / 2.0 * $units}]
+  set cy [expr {($y0 + $y1) / 2.0 * $units}]
+  set best NULL
+  set best_distance 0
+  foreach name $names {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+        continue
+      }
+      set clock 0
+      foreach pin [$inst getITerms] {
+        if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+          set clock 1
+        }
+      }
+      if {$clock} {
+        continue
+      }
+      set bbox [$iterm getBBox]
+      set dx [expr {max([$bbox xMin] - $cx, $cx - [$bbox xMax], 0)}]
+      set dy [expr {max([$bbox yMin] - $cy, $cy - [$bbox yMax], 0)}]
+      set distance [expr {hypot($dx, $dy)}]
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
 read_corner_libs
 read_db $pnr_dir/6_route.odb
 set ::clock_tree_built 1
@@ -692,18 +738,24 @@ proc eco_hold_round {round} {
   set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
   # Bounded to 40 iterations like the route stage, whose run release-3 hung
   # in its 53rd.
-  source [file join $flow_dir route_repair.tcl]
   if {[catch {detailed_route_retry $pnr_dir/eco_drc.rpt $route_threads 40 $pnr_dir/eco_route.log} message]} {
     puts "eco: WARNING the route of round $round's [llength $added] delay cells stopped ($message);\
       7_eco.odb keeps the database before them"
     exit 0
   }
 
-  # Reroute the nets of any markers left, as the route stage does
+  # Reroute the nets around any markers left, then move cells next to them
+  # (flow/route_repair.tcl). The repair's first round, which reroutes only
+  # the nets that the markers name, is left out here: the router has just
+  # rerouted those nets in every iteration, and in runs release-29 and
+  # release-30 that round left the same markers at the same places. Its
+  # rounds 2 to 4 reroute every signal net of the cells within 2, 4 and
+  # 6 um of the markers, and four move rounds follow.
   set markers [count_markers $pnr_dir/eco_drc.rpt]
   if {$markers > 0} {
     puts "eco: round $round, $markers router violations before the marker repair"
-    set markers [count_markers [reroute_marker_nets $pnr_dir/eco_drc.rpt 3 $route_threads 40 1 4 eco_$round]]
+    write_db $pnr_dir/7_eco_markers.odb
+    set markers [count_markers [reroute_marker_nets $pnr_dir/eco_drc.rpt 4 $route_threads 40 2 4 eco_$round]]
   }
   puts "eco: round $round, [expr {[llength $added] - [llength $resized]}] delay cells added,\
     [llength $resized] upsized cells placed and [llength $clock_nets] clock nets changed, $markers router violations"
