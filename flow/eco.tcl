@@ -744,18 +744,22 @@ proc eco_hold_round {round} {
     exit 0
   }
 
-  # Reroute the nets around any markers left, then move cells next to them
-  # (flow/route_repair.tcl). The repair's first round, which reroutes only
-  # the nets that the markers name, is left out here: the router has just
-  # rerouted those nets in every iteration, and in runs release-29 and
-  # release-30 that round left the same markers at the same places. Its
-  # rounds 2 to 4 reroute every signal net of the cells within 2, 4 and
-  # 6 um of the markers, and four move rounds follow.
+  # Move a cell next to each marker left and reroute the nets that the
+  # markers name with those of the moved cells (flow/route_repair.tcl), in
+  # up to four move rounds, by 8 sites east, 8 west, 16 east and 16 west.
+  # The repair's rounds that only reroute nets are left out here. In run
+  # release-30 the router left 26 markers at the same places from its
+  # iteration 3 to 40, and rerouting the 18 nets that they name, or every
+  # signal net of the cells within 2 um of them (1,328 nets), left the same
+  # 26. Its move round with every net within 6 um (6,685 nets) stood at 105
+  # markers after 12 iterations, while the same move with the markers' and
+  # the moved cells' nets alone, in a scratch session on the same database,
+  # ended with none after 5 iterations (runs/release-30.rst).
   set markers [count_markers $pnr_dir/eco_drc.rpt]
   if {$markers > 0} {
     puts "eco: round $round, $markers router violations before the marker repair"
     write_db $pnr_dir/7_eco_markers.odb
-    set markers [count_markers [reroute_marker_nets $pnr_dir/eco_drc.rpt 4 $route_threads 40 2 4 eco_$round]]
+    set markers [count_markers [reroute_marker_nets $pnr_dir/eco_drc.rpt 1 $route_threads 40 2 4 eco_$round]]
   }
   puts "eco: round $round, [expr {[llength $added] - [llength $resized]}] delay cells added,\
     [llength $resized] upsized cells placed and [llength $clock_nets] clock nets changed, $markers router violations"
