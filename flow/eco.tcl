@@ -47,8 +47,110 @@ proc nearest_marker_instance {box names} {
   }
   return $best
 }
+# Router sessions
+# Every detailed router run of this stage runs in an OpenROAD session of
+# its own on a written database. A second router run in one session kept
+# the cells where the first had seen them: in run release-30, a move round
+# of the marker repair in the stage's session moved nine cells by 8 sites,
+# and its router left the same 26 markers at the same places, while the
+# same move in a new session on the written database ended with none.
+# This stage therefore writes its database once a hold round's delay cells
+# are placed and globally routed, and runs the router, and each move round
+# of the marker repair, in a session of its own (ECO_ROUTE_STEP 0 routes,
+# 1 to 4 move), each on the database that the one before wrote. The next
+# hold round, or the rest of the stage, then goes on in a new session on
+# the routed database (ECO_RESUME_DB, ECO_RESUME_ROUND).
+set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+if {[info exists ::env(ECO_ROUTE_STEP)]} {
+  read_db $::env(ECO_ROUTE_IN)
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  set step $::env(ECO_ROUTE_STEP)
+  set round $::env(ECO_ROUTE_ROUND)
+  if {$step == 0} {
+    # Bounded to 40 iterations like the route stage, whose run release-3
+    # hung in its 53rd. The router can stop with DRT-1231 on a pin without
+    # an access point; the nets of the pins that it names are then rerouted
+    # too, up to three times (flow/route_repair.tcl).
+    set report $pnr_dir/eco_drc.rpt
+    detailed_route_retry $report $route_threads 40 $pnr_dir/eco_route.log
+  } else {
+    # One move round of the marker repair (flow/route_repair.tcl): the
+    # cell next to each marker moves by 8 sites east in step 1, 8 west in
+    # step 2, 16 east in step 3 and 16 west in step 4, and only the nets
+    # that the markers name and those of the moved cells are rerouted. In
+    # run release-30 the router left 26 markers at the same places from its
+    # iteration 3 to 40, and rerouting the 18 nets that they name, or every
+    # signal net of the cells within 2 um of them (1,328 nets), left the
+    # same 26. A move round that also rerouted every net within 6 um
+    # (6,685 nets) stood at 105 markers after 12 iterations.
+    set report [reroute_marker_nets $::env(ECO_ROUTE_REPORT) 1 $route_threads 40 [expr {$step + 1}] $step eco_$round]
+  }
+  write_db $::env(ECO_ROUTE_OUT)
+  puts "eco_route: [count_markers $report] markers in $report"
+  exit 0
+}
+
+# Run this script in a new session with the given environment. The lines
+# of the stage's own report in its log are copied to this one, and its log
+# is returned.
+proc eco_session {name settings} {
+  set log $::pnr_dir/eco_session_$name.log
+  dict for {key value} $settings {
+    set ::env($key) $value
+  }
+  set status [catch {exec openroad -no_init -exit -threads 4 [file join $::flow_dir eco.tcl] > $log 2>@1} message]
+  dict for {key value} $settings {
+    unset ::env($key)
+  }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  foreach line [split $text \n] {
+    if {[regexp {^(eco|route|eco_route): } $line]} {
+      puts $line
+    }
+  }
+  if {$status} {
+    error "the session $name stopped ($message), see $log"
+  }
+  return $text
+}
+
+# Route the placed database of a hold round in a new session, repair the
+# markers left in up to four move rounds, each in a new session, and
+# return the routed database
+proc eco_route_sessions {round placed} {
+  set db $::pnr_dir/7_eco_routed_$round.odb
+  set text [eco_session route_$round [dict create ECO_ROUTE_STEP 0 ECO_ROUTE_ROUND $round \
+    ECO_ROUTE_IN $placed ECO_ROUTE_OUT $db]]
+  if {![regexp {eco_route: (\d+) markers in (\S+)} $text -> markers report]} {
+    error "the router session of round $round reported no marker count"
+  }
+  if {$markers > 0} {
+    puts "eco: round $round, $markers router violations before the marker repair"
+  }
+  for {set step 1} {$step <= 4 && $markers > 0} {incr step} {
+    set out $::pnr_dir/7_eco_repair_${round}_$step.odb
+    set text [eco_session repair_${round}_$step [dict create ECO_ROUTE_STEP $step ECO_ROUTE_ROUND $round \
+      ECO_ROUTE_IN $db ECO_ROUTE_OUT $out ECO_ROUTE_REPORT $report]]
+    if {![regexp {eco_route: (\d+) markers in (\S+)} $text -> markers report]} {
+      error "the repair session $step of round $round reported no marker count"
+    }
+    set db $out
+  }
+  if {$markers > 0} {
+    error "the ECO route of round $round left $markers violations after the marker repair"
+  }
+  return $db
+}
+
 read_corner_libs
-read_db $pnr_dir/6_route.odb
+set resume [info exists ::env(ECO_RESUME_DB)]
+if {$resume} {
+  read_db $::env(ECO_RESUME_DB)
+} else {
+  read_db $pnr_dir/6_route.odb
+}
 set ::clock_tree_built 1
 read_constraints
 set_case_analysis 0 [get_ports scan_en]
@@ -84,8 +186,10 @@ proc report_eco {label} {
   }
 }
 
-extract_and_read $pnr_dir/6_route.odb $pnr_dir/eco_routed.spef
-report_eco "routed, extracted"
+if {!$resume} {
+  extract_and_read $pnr_dir/6_route.odb $pnr_dir/eco_routed.spef
+  report_eco "routed, extracted"
+}
 
 # Swap the cells of failing setup paths to SLVT
 # A Vt swap keeps the footprint and the pins, so no wire changes and the
@@ -112,36 +216,38 @@ proc clock_cell {inst} {
   return 0
 }
 
-set swapped 0
-for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
-  set candidates [dict create]
-  foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count $eco_vt_paths \
-      -endpoint_path_count 1 -slack_max $eco_setup_margin] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
-        continue
-      }
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL" || [$inst isDoNotTouch] || [clock_cell $inst]} {
-        continue
-      }
-      set twin [slvt_twin [[$inst getMaster] getName]]
-      if {$twin ne ""} {
-        dict set candidates [$inst getName] $twin
+if {!$resume} {
+  set swapped 0
+  for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
+    set candidates [dict create]
+    foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count $eco_vt_paths \
+        -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [clock_cell $inst]} {
+          continue
+        }
+        set twin [slvt_twin [[$inst getMaster] getName]]
+        if {$twin ne ""} {
+          dict set candidates [$inst getName] $twin
+        }
       }
     }
+    if {[dict size $candidates] == 0} {
+      break
+    }
+    dict for {name twin} $candidates {
+      replace_cell [get_cells $name] $twin
+    }
+    incr swapped [dict size $candidates]
+    report_eco "Vt swap round $round"
   }
-  if {[dict size $candidates] == 0} {
-    break
-  }
-  dict for {name twin} $candidates {
-    replace_cell [get_cells $name] $twin
-  }
-  incr swapped [dict size $candidates]
-  report_eco "Vt swap round $round"
+  puts "eco: $swapped cells swapped to SLVT"
 }
-puts "eco: $swapped cells swapped to SLVT"
 
 # Swap the drivers of nets over the slew limit to SLVT
 # In run eco-5 the 9 pins over the 320 ps limit at SS were the sinks of one
@@ -193,15 +299,17 @@ proc swap_slew_drivers {corners} {
   return $swapped
 }
 
-set slew_swapped [swap_slew_drivers $timing_corners]
-set slew_left 0
-foreach corner $timing_corners {
-  incr slew_left [llength [slew_violators $corner]]
-}
-puts "eco: [llength $slew_swapped] drivers of nets over the slew limit swapped to SLVT\
-  ([join [lrange $slew_swapped 0 9] {, }]), $slew_left pins over the limit after"
-if {[llength $slew_swapped] > 0} {
-  report_eco "slew swap"
+if {!$resume} {
+  set slew_swapped [swap_slew_drivers $timing_corners]
+  set slew_left 0
+  foreach corner $timing_corners {
+    incr slew_left [llength [slew_violators $corner]]
+  }
+  puts "eco: [llength $slew_swapped] drivers of nets over the slew limit swapped to SLVT\
+    ([join [lrange $slew_swapped 0 9] {, }]), $slew_left pins over the limit after"
+  if {[llength $slew_swapped] > 0} {
+    report_eco "slew swap"
+  }
 }
 
 # Upsize the drivers of nets still over the slew limit
@@ -233,7 +341,7 @@ proc larger_master {master} {
 }
 
 set eco_resized {}
-for {set step 1} {$step <= 3} {incr step} {
+for {set step 1} {$step <= 3 && !$resume} {incr step} {
   set changed {}
   foreach corner $timing_corners {
     foreach name [slew_violators $corner] {
@@ -257,18 +365,22 @@ for {set step 1} {$step <= 3} {incr step} {
     break
   }
 }
-set slew_left 0
-foreach corner $timing_corners {
-  incr slew_left [llength [slew_violators $corner]]
-}
-puts "eco: [llength $eco_resized] drivers of nets over the slew limit upsized\
-  ([join [lrange $eco_resized 0 9] {, }]), $slew_left pins over the limit after"
-if {[llength $eco_resized] > 0} {
-  report_eco "slew upsizing"
+if {!$resume} {
+  set slew_left 0
+  foreach corner $timing_corners {
+    incr slew_left [llength [slew_violators $corner]]
+  }
+  puts "eco: [llength $eco_resized] drivers of nets over the slew limit upsized\
+    ([join [lrange $eco_resized 0 9] {, }]), $slew_left pins over the limit after"
+  if {[llength $eco_resized] > 0} {
+    report_eco "slew upsizing"
+  }
 }
 
-# Keep the swapped database in case the hold route below fails
-write_db $pnr_dir/7_eco.odb
+# Keep the swapped database
+if {!$resume} {
+  write_db $pnr_dir/7_eco.odb
+}
 
 # Move late or early port registers to a leaf nearer the ports' mean
 # Sign-off holds every register on a port path within 5% of the period of
@@ -730,52 +842,35 @@ proc eco_hold_round {round} {
       odb::dbWire_destroy $wire
     }
   }
-  # The router can stop with DRT-1231 on a pin without an access point; the
-  # nets of the pins that it names are then rerouted too, up to three times
-  # (flow/route_repair.tcl). Should it still stop, the database of the
-  # round before stands, and the stage says so.
+  # Route the round in sessions of its own, then go on in a new session on
+  # the routed database (see Router sessions above)
   global_route -end_incremental -congestion_report_file $pnr_dir/eco_congestion.rpt
-  set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
-  # Bounded to 40 iterations like the route stage, whose run release-3 hung
-  # in its 53rd.
-  if {[catch {detailed_route_retry $pnr_dir/eco_drc.rpt $route_threads 40 $pnr_dir/eco_route.log} message]} {
-    puts "eco: WARNING the route of round $round's [llength $added] delay cells stopped ($message);\
-      7_eco.odb keeps the database before them"
-    exit 0
-  }
-
-  # Move a cell next to each marker left and reroute the nets that the
-  # markers name with those of the moved cells (flow/route_repair.tcl), in
-  # up to four move rounds, by 8 sites east, 8 west, 16 east and 16 west.
-  # The repair's rounds that only reroute nets are left out here. In run
-  # release-30 the router left 26 markers at the same places from its
-  # iteration 3 to 40, and rerouting the 18 nets that they name, or every
-  # signal net of the cells within 2 um of them (1,328 nets), left the same
-  # 26. Its move round with every net within 6 um (6,685 nets) stood at 105
-  # markers after 12 iterations, while the same move with the markers' and
-  # the moved cells' nets alone, in a scratch session on the same database,
-  # ended with none after 5 iterations (runs/release-30.rst).
-  set markers [count_markers $pnr_dir/eco_drc.rpt]
-  if {$markers > 0} {
-    puts "eco: round $round, $markers router violations before the marker repair"
-    write_db $pnr_dir/7_eco_markers.odb
-    set markers [count_markers [reroute_marker_nets $pnr_dir/eco_drc.rpt 1 $route_threads 40 2 4 eco_$round]]
-  }
+  write_db $pnr_dir/7_eco_placed_$round.odb
   puts "eco: round $round, [expr {[llength $added] - [llength $resized]}] delay cells added,\
-    [llength $resized] upsized cells placed and [llength $clock_nets] clock nets changed, $markers router violations"
-  if {$markers > 0} {
-    error "the ECO route left $markers violations"
-  }
+    [llength $resized] upsized cells placed and [llength $clock_nets] clock nets changed"
+  set routed [eco_route_sessions $round $pnr_dir/7_eco_placed_$round.odb]
+  puts "eco: round $round routed with no router violation; the stage goes on in a new session"
+  eco_session resume_$round [dict create ECO_RESUME_DB $routed ECO_RESUME_ROUND $round]
+  exit 0
+}
+
+# The end of a hold round, on its routed database
+proc eco_round_end {round} {
+  global pnr_dir
   write_db $pnr_dir/7_eco.odb
   extract_and_read $pnr_dir/7_eco.odb $pnr_dir/eco_final.spef
   report_eco "hold round $round"
-  return [expr {[llength $added] + [llength $clock_nets]}]
 }
 
 unset_case_analysis [get_ports scan_en]
 set eco_hold_masters [lmap {cell fast slow} $eco_hold_cells {set cell}]
 unset_dont_use [get_lib_cells $eco_hold_masters]
-for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
+set first_round 1
+if {$resume} {
+  eco_round_end $::env(ECO_RESUME_ROUND)
+  set first_round [expr {$::env(ECO_RESUME_ROUND) + 1}]
+}
+for {set round $first_round} {$round <= $eco_hold_rounds} {incr round} {
   if {[eco_hold_round $round] == 0} {
     break
   }
