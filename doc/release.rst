@@ -2,12 +2,14 @@ Cochineal-DSCH release 1.2
 ==========================
 
 Release 1.3, the layout of the head's RTL with its register enables and
-three scheduler repairs, is not made yet: no layout of the head's RTL has
-been routed to the end and signed off. Its runs, release-11 to
-release-29, are recorded in the run table and in the run
-records that it names. Release 1.2 below is the current release and the
-last finished layout, and its RTL carries the three scheduler defects that
-the README's Status lists.
+three scheduler repairs, is not made yet. Run release-30 routed the head's
+RTL to the end, and its sign-off is ``SIGNOFF OPEN``, not ``SIGNOFF PASS``:
+the port skew of ``clk_sch`` at SS (61.1 ps against 55.6 ps) fails and the
+clock power goal (6.21 mW against 4.7 mW) is missed, both on the pending
+list. Its runs, release-11 to release-30, are recorded in the run table
+and in the run records that it names. Release 1.2 below is the current
+release and the last layout handed over, and its RTL carries the three
+scheduler defects that the README's Status lists.
 
 Release 1.2 hands the routed block to chip integration with 0.86 mW less
 clock power and 2.23 mW less power in all than release 1.1, and with

@@ -138,3 +138,8 @@ release-28b,2026-12-31,c41a17d,detailed route (running),-28.4,-226.2,,0.3,0,1,93
 ci-5414851,2026-12-31,5414851,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 21 steps passed in 1926 s with bench-weights and test-weights (runs/ci-history.rst)
 release-29-route,2027-01-01,e891aa0,route,-20.1,-105.8,,0.3,0,0,,,make signoff at 8 router threads; tree stage at 5ab7c1a (= release-28b); bus column south end fenced centred and padded; global route -86.2 ps before repair; router 578 markers after iteration 5 and none after iteration 29 (1 h 22 min) (runs/release-29.rst)
 ci-7e8d5dd,2027-01-01,7e8d5dd,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 21 steps passed in 1785 s beside release-29's ECO marker repair (runs/ci-history.rst)
+release-30-eco-A,2027-01-01,79e6480,ECO (failed),3.5,,,-3.7,0,26,,,on release-29's 6_route.odb: SI pins at the 6 ps shift margin: 58 delay cells (190 in release-29); router 26 markers from iteration 3; repair round 1 kept them; move round stopped with DRT-0206 on delaynet_180_clk_sch after a clock buffer moved (runs/release-30.rst)
+release-30-eco-B,2027-01-01,192a813,ECO (stopped),3.5,,,-3.7,0,26,,,clock cells left in place; reroute within 2 um (1328 nets) kept the same 26 markers; move round with 6 um reach stood at 105 markers; stopped by hand (runs/release-30.rst)
+release-30-eco-C,2027-01-01,622fc24,ECO (stopped),3.5,,,-3.7,0,26,,,move round of 29 nets in the stage's session left the same 26 markers box for box; the same move in a new session ended with none; stopped by hand (runs/release-30.rst)
+release-30-eco,2027-01-01,0f8f013,ECO,3.4,0,,6.1,0,0,94176,62.0,router and move rounds in sessions of their own: 26 markers after the router and none after the first move round (9 cells by 8 sites); 58 delay cells; SLVT 7.7%; 50 min (runs/release-30.rst)
+release-30,2027-01-01,4dc16ca,make signoff (sign-off),3.4,0,,2.3,0,0,94176,62.0,layout of the head's RTL to the end (release-29's stages through route; ECO on at 0f8f013): first sign-off SIGNOFF FAIL (port skew clk_sch SS 61.1 ps against 55.6; clock power 6.21 mW against 4.7); with both on signoff/pending SIGNOFF OPEN 26 passed and make signoff status 0; power 52.76 mW; own checks passed (runs/release-30.rst)

@@ -32,9 +32,11 @@ invocation, which repeated every figure. Every sign-off check passes,
 but its clock power goal stays open: 5.45 mW against 4.7 mW. The verdict is
 therefore `SIGNOFF OPEN`, not `SIGNOFF PASS`. Release 1.1 (run release-7) is
 the last release that sign-off passed in full. The head of `main` carries
-newer RTL that no layout has signed off yet: release 1.3's register
-enables and three scheduler repairs after them (see Status). The table
-below is release 1.2's.
+newer RTL, release 1.3's register enables and three scheduler repairs
+after them. Run release-30 laid it out to the end, and its sign-off is
+`SIGNOFF OPEN` with one failed check and one goal missed, both on the
+pending list, so it is not signed off (see Status). The table below is
+release 1.2's.
 
 ## Targets and results
 
@@ -179,9 +181,9 @@ when the content of its inputs changes.
 
 ## Status
 
-Release 1.2 (commit eb96c7b, rebuilt at 145a77b) is the last finished
-layout, and its RTL carries three scheduler defects that the head's RTL
-(commit ef4b652, carried unchanged) repairs:
+Release 1.2 (commit eb96c7b, rebuilt at 145a77b) is the current release
+and the last layout handed over, and its RTL carries three scheduler
+defects that the head's RTL (commit ef4b652, carried unchanged) repairs:
 
 - Behind a multi-burst group, commands carry the master, bank, row, column,
   tag and user of no accepted request. Release 1.2's issue stage enables
@@ -202,32 +204,39 @@ The bench run `single` holds a case of each (its parts four to six, see
 the testbench guide), and `make test-repairs` shows each case failing on
 release 1.2's RTL and passing on the head's.
 
-| Cells (ASAP7, `QUEUE_DEPTH` 96) | Release 1.2 (run release-9) | Head's RTL and flow (run release-29) |
+| Cells (ASAP7, `QUEUE_DEPTH` 96) | Release 1.2 (run release-9) | Head's RTL and flow (run release-30) |
 |---|---|---|
 | Synthesized | 70,545 | 80,031 (10,256.0 um2, 53.62% at the floorplan) |
 | Placed, flow's count without macros | 76,742 at 53.5% | 85,690 at 56.8% |
 | After the tree stage, flow's count | 89,260 at 59.7% | 93,624 at 61.7% |
-| Final, flow's count | 90,017 at 60.0% | the ECO stage not finished |
-| Final, sign-off's count without taps and macros | 86,522 | no sign-off run |
+| Final, flow's count | 90,017 at 60.0% | 94,176 at 62.0% |
+| Final, sign-off's count without taps and macros | 86,522 | not read in run release-30; sign-off's size check counts 73,317 cells, buffers and ties aside |
 
 The synthesized counts include the mapper's fanout buffers, which the
 floorplan stage takes out.
 
-The head's RTL is not laid out to the end yet, so none of it is signed
-off and the targets table above gives release 1.2's figures. In run
-release-29, `make signoff` at the default eight router threads in a clean
-clone (through the tree stage at commit 5ab7c1a, from the route stage on at
-e891aa0), the route stage ended with no router marker after iteration 29,
-with -20.1 ps of setup (TNS -105.8 ps) and +0.3 ps of hold after its
-repair, the flow's estimates at SS. The ECO stage met setup at SS with
-+3.5 ps by Vt swaps, but its router left 89 markers around its 190 hold
-delay cells. The marker repair that the ECO stage now runs had not cleared
-them when the run was last read, and finish and sign-off had not run
-(`runs/release-29.rst`).
-The figures in `runs/signoff.csv` are those that the sign-off command
-recorded in run release-11 (commit 5cbc434, release 1.3's register enables
-without the three repairs, `SIGNOFF FAIL`); no sign-off run of the head's
-RTL has recorded any.
+Run release-30 laid out the head's RTL to the end and ran sign-off on it
+(`runs/release-30.rst`): `make signoff` in a clean clone whose stages up
+to the route stage were those of run release-29 (same inputs, so make kept
+them; release-29 was a clean-clone `make signoff` at the default eight
+router threads), from the ECO stage on at commit 0f8f013, and sign-off
+again at commit 4dc16ca with the two misses below on the pending list.
+The route stage had ended with no router marker after iteration 29. The
+ECO stage met setup at SS by Vt swaps (718 cells to SLVT), added 58 hold
+delay cells, and ended its routing with no marker after one move round of
+its marker repair. Sign-off, with both misses on the pending list:
+`SIGNOFF OPEN dsch (not signed off): 26 passed; open: clocks, goals`,
+and `make signoff` ended with status 0. Every check passed but the
+port skew of `clk_sch` in the functional mode at SS: 61.1 ps against at
+most 55.6 ps, with `u_size_pred.stage3_data[115]` clocked 61.1 ps before
+the mean of the 660 port registers (TT and FF pass). The clock power goal
+is missed: 6.21 mW against 4.7 mW (release 1.2: 5.45 mW). Setup at SS
+passes by 3.4 ps (`u_candidate.cand_valid[59]` to a clock gate
+enable) and hold at FF by 2.3 ps (the input `bst_data[29]`); power is 52.76 mW against the goal
+of 54.0 mW; the die area, 28,244 um2, meets its goal. The own checks
+passed (22 chains and 10,242 flops shifted, four-state run clean, SLVT
+7.7%, 13,687 floorplan checks). The figures in `runs/signoff.csv` are
+those that the sign-off command recorded in this run.
 The outline is the one fixed at RTL freeze: die 204.714 x 137.970 um,
 28,244.4 um2, within the die-area goal of 28,245 um2.
 
@@ -241,22 +250,37 @@ RTL, applied to commit f061d32). The current flow needs none of them.
 
 Open:
 
-- The layout of the head's RTL: the ECO stage's routing to no marker,
-  finish and `make signoff` on the outline above. Until it is signed off,
-  the delivered layout is release 1.2's, with the three defects above.
-  `make signoff` of the head does not end yet.
+- The sign-off of the head's layout: the port skew of `clk_sch` at SS
+  (61.1 ps against 55.6 ps) and the clock power goal (6.21 mW against
+  4.7 mW) stand on the pending list (`signoff/pending`). Until the layout
+  signs off, the delivered layout is release 1.2's, with the three defects
+  above. The ECO stage's port-register moves work on its own count of port
+  registers (623 of `clk_sch`, the worst 55.8 ps from their mean), where
+  sign-off counts 660; how the two sets differ has not been read.
 - The bus column's south end, where the 273 `rbi_` pins enter 12 um of
-  the column, still holds most of the router's markers in the route stage
-  (559 of 578 after iteration 5 in run release-29) and 49 of the ECO
-  router's 89. Fencing the ECO's delay cells of the bus as the route stage
-  does took in 3 of them and left 84 markers in a scratch trial, and was
-  not kept.
+  the column, still holds most of the route stage's router markers (559
+  of 578 after iteration 5 in run release-29). The ECO's router left none
+  there in run release-30, with 58 delay cells; with release-29's 190 it
+  left 49 of its 89.
+- The route stage's marker repair runs its reroute and move rounds in the
+  stage's own session, after its router. In the ECO stage of run
+  release-30, a router run in such a session did not see the cells that a
+  move round had moved, and the ECO stage now runs each router run in a
+  new session. Whether the route stage's repair has the same weakness has
+  not been run: it needed no repair round in runs release-29 and
+  release-30.
 - In run release-28 (the flow before the south stage's density), the
   legalization and incremental routing behind the route stage's repair
   cost 65 ps on clock gate enables behind `u_ingress.skid_valid`, near the
   west edge; why those nets grew was not read.
-- The clock power goal of 4.7 mW, open in release 1.2 at 5.45 mW; not yet
-  measured on the head's RTL.
+- The clock power goal of 4.7 mW: 6.21 mW on the head's layout (run
+  release-30), 5.45 mW in release 1.2; the split by branch and cell kind
+  (`make clock-power`) has not been run on release-30.
+- Setup at SS (+3.4 ps) and hold at FF (+2.3 ps) of the head's layout are
+  under the margins that release 1.2 kept (+8.0 ps and +5.8 ps).
+- No `make signoff` of the head has run from an empty `build/` in one
+  invocation: run release-30 took the stages through the route stage from
+  run release-29's clean clone, whose inputs are the same.
 
 Weak points: the slot gating proof runs at a depth of 36 entries, where a
 slot holds group 0 or 1 of its positions only, and with the entries of
