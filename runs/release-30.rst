@@ -155,8 +155,12 @@ The port skew of ``clk_sch`` at TT (43.9 ps) and FF (34.6 ps) passes, and
 in the shift mode its limit is 500 ps. The ECO stage's own port-register
 step read 623 port registers of ``clk_sch``, mean 432.2 ps, the worst
 55.8 ps from it, and moved twelve of them to other leaves; sign-off counts
-660. Why the two sets differ, and whether
-``u_size_pred.stage3_data[115]`` is among the ECO's, has not been read.
+660. ``u_size_pred.stage3_data[115]`` is the last flop of scan chain 5
+(``scan_chains.txt``) and drives ``scan_out[5]``, which sign-off times in
+the functional mode; its timing paths through D and QN, read in a scratch
+session on the final database with ``scan_en`` at 0, run from and to
+other registers. The ECO's walk from the ports leaves the scan ports out,
+so it does not see the chain ends among the port registers.
 
 Commit 4dc16ca lists the two misses in ``signoff/pending`` with their
 figures, and ``make signoff`` ran again in the same clone, with the lock

@@ -254,9 +254,12 @@ Open:
   (61.1 ps against 55.6 ps) and the clock power goal (6.21 mW against
   4.7 mW) stand on the pending list (`signoff/pending`). Until the layout
   signs off, the delivered layout is release 1.2's, with the three defects
-  above. The ECO stage's port-register moves work on its own count of port
-  registers (623 of `clk_sch`, the worst 55.8 ps from their mean), where
-  sign-off counts 660; how the two sets differ has not been read.
+  above. The early register, `u_size_pred.stage3_data[115]`, is the last
+  flop of scan chain 5 and drives `scan_out[5]`, which sign-off times in
+  the functional mode. The ECO stage's port-register moves leave the scan
+  ports out of their walk, so they count 623 port registers of `clk_sch`
+  (the worst 55.8 ps from their mean) where sign-off counts 660, and they
+  do not see the chain ends.
 - The bus column's south end, where the 273 `rbi_` pins enter 12 um of
   the column, still holds most of the route stage's router markers (559
   of 578 after iteration 5 in run release-29). The ECO's router left none
