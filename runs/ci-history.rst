@@ -134,6 +134,9 @@ jobs that ran beside it.
    * - 7e8d5dd (lanes)
      - 1,785 s (29.8 min), 21 steps, at ``nice -n 10``; synthesis 309 s, the flow through global placement 1,208 s, the proofs 428 s and their seen failures 725 s, ``test-repairs`` 94 s
      - the ECO stage's marker repair of run release-29 (eight threads)
+   * - 458f55d (lanes)
+     - 1,538 s (25.6 min), 21 steps; synthesis 237 s, the flow through global placement 926 s, the proofs 331 s and their seen failures 357 s, ``test-repairs`` 92 s
+     - none (a scratch timing session of a few minutes)
 
 
 In the run of 4180654, synthesis took 244 s and the flow through global

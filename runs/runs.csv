@@ -143,3 +143,4 @@ release-30-eco-B,2027-01-01,192a813,ECO (stopped),3.5,,,-3.7,0,26,,,clock cells 
 release-30-eco-C,2027-01-01,622fc24,ECO (stopped),3.5,,,-3.7,0,26,,,move round of 29 nets in the stage's session left the same 26 markers box for box; the same move in a new session ended with none; stopped by hand (runs/release-30.rst)
 release-30-eco,2027-01-01,0f8f013,ECO,3.4,0,,6.1,0,0,94176,62.0,router and move rounds in sessions of their own: 26 markers after the router and none after the first move round (9 cells by 8 sites); 58 delay cells; SLVT 7.7%; 50 min (runs/release-30.rst)
 release-30,2027-01-01,4dc16ca,make signoff (sign-off),3.4,0,,2.3,0,0,94176,62.0,layout of the head's RTL to the end (release-29's stages through route; ECO on at 0f8f013): first sign-off SIGNOFF FAIL (port skew clk_sch SS 61.1 ps against 55.6; clock power 6.21 mW against 4.7); with both on signoff/pending SIGNOFF OPEN 26 passed and make signoff status 0; power 52.76 mW; own checks passed (runs/release-30.rst)
+ci-458f55d,2027-01-01,458f55d,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 21 steps passed in 1538 s (runs/ci-history.rst)

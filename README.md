@@ -112,12 +112,11 @@ step's output is printed whole with its time, and the last line counts the
 passed and failed steps. The lane script was seen to count a step that does
 not exist as failed and to end with status 1.
 
-The last run, of commit 7e8d5dd, passed its 21 steps on a clean clone
-with an empty `HOME` and the lock beside it in 1,785 s (29.8 min), at a
-low priority beside the ECO stage of run release-29. Synthesis took
-309 s and the flow through global placement 1,208 s, so CI
-does not keep to its 20-minute aim; alone on the machine, the run of
-0c3e13c took 1,625 s.
+The last run, of commit 458f55d, passed its 21 steps on a clean clone
+with an empty `HOME` and the lock beside it in 1,538 s (25.6 min), with
+only a scratch timing session of a few minutes beside it. Synthesis took
+237 s and the flow through global placement
+926 s, so CI does not keep to its 20-minute aim.
 Earlier runs, with their times and the jobs beside them, are in `runs/ci-history.rst`.
 
 Routing and the full sign-off run are outside CI. `make signoff` rebuilds
