@@ -448,16 +448,19 @@ proc move_port_registers {} {
     }
   }
   # Registers on port paths: through logic from an input to a register's
-  # D pin, or from a register to an output, walked on the netlist. Ports
-  # under case analysis (scan_en) and the scan pins are left out, as the
-  # functional mode leaves them.
+  # D or SI pin, or from a register to an output, walked on the netlist.
+  # The port under case analysis (scan_en) is left out, as the functional
+  # mode leaves it; the scan data ports stay in, since the functional mode
+  # still times scan_in to the first SI pin of each chain and the last
+  # register of each chain to scan_out, and so counts those registers
+  # among the port registers whose clock arrivals are held to the mean.
   set registers [dict create]
   set seen [dict create]
   set queue {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports ||
-        [$bterm getName] eq "scan_en" || [string match scan_* [$bterm getName]]} {
+        [$bterm getName] eq "scan_en"} {
       continue
     }
     if {[$bterm getIoType] eq "INPUT"} {
@@ -482,7 +485,7 @@ proc move_port_registers {} {
       set sequential [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]
       if {$way eq "forward" && [$iterm isInputSignal]} {
         if {$sequential} {
-          if {[[$iterm getMTerm] getName] eq "D"} {
+          if {[[$iterm getMTerm] getName] in {D SI}} {
             dict set registers [$inst getName] 1
           }
           continue
