@@ -384,7 +384,7 @@ if {!$resume} {
 
 # Move late or early port registers to a leaf nearer the ports' mean
 # Sign-off holds every register on a port path within 5% of the period of
-# the mean clock arrival of such registers, at every corner. In trial R1 of
+# the mean clock arrival of all the clock's registers, at every corner. In trial R1 of
 # runs/route-3.rst the reset synchronizer of clk_sch stood 59.3 ps after
 # that mean at SS (limit 55.6): its leaf buffer hangs at the far end of a
 # 229 um trunk net, and the tree stage's estimate already had it there
@@ -435,6 +435,18 @@ proc register_clock_pin {inst} {
     }
   }
   return ""
+}
+
+# The signed distance of latencies {corner ps} from the means {corner ps},
+# at the corner where it is largest
+proc offset_from_mean {times means} {
+  set offset 0.0
+  dict for {corner time} $times {
+    if {[dict exists $means $corner] && abs($time - [dict get $means $corner]) > abs($offset)} {
+      set offset [expr {$time - [dict get $means $corner]}]
+    }
+  }
+  return $offset
 }
 
 proc move_port_registers {} {
@@ -508,9 +520,39 @@ proc move_port_registers {} {
       }
     }
   }
+  # Clock arrivals as sign-off counts them for its port skew ('signoff
+  # help timing'; the helpers of the file that the SDC sources for its port
+  # budgets): each register's latency is midway between its early and late
+  # arrival at each corner, and the mean is that of every register of the
+  # clock, macros aside, not of the port registers alone. In run release-30
+  # the late arrivals of the port registers alone put the mean at 432.2 ps
+  # at SS where sign-off's was 419.9 ps, and read the early chain end
+  # u_size_pred.stage3_data[115] 26 ps later than sign-off did.
+  set macros [::clock_arrival::macros]
+  set all [::clock_arrival::latencies $macros]
   foreach clock [get_clocks *] {
     set name [get_name $clock]
     set limit [expr {$port_skew_share * [get_property $clock period]}]
+    if {![dict exists $all $name]} {
+      continue
+    }
+    # {register clock pin name {corner ps}} and {corner ps}
+    set latency [dict create]
+    set sums [dict create]
+    set counts [dict create]
+    dict for {pin corners} [dict get $all $name] {
+      set ps [dict map {corner time} $corners {sta::time_sta_ui $time}]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      dict set latency [[$iterm getInst] getName] $ps
+      dict for {corner time} $ps {
+        dict incr counts $corner
+        dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+      }
+    }
+    set means [dict map {corner sum} $sums {expr {$sum / [dict get $counts $corner]}}]
     set rows {}
     foreach reg [dict keys $registers] {
       set inst [$block findInst $reg]
@@ -518,29 +560,24 @@ proc move_port_registers {} {
         continue
       }
       set ck [register_clock_pin $inst]
-      if {$ck eq ""} {
+      if {$ck eq "" || ![dict exists $latency [$inst getName]]} {
         continue
       }
-      set pin [get_pins [$inst getName]/CLK]
-      set clocks [get_property $pin clocks]
-      if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $name} {
-        continue
-      }
-      lappend rows [list $inst $ck [get_property $pin arrival_max_rise]]
+      lappend rows [list $inst $ck [offset_from_mean [dict get $latency [$inst getName]] $means]]
     }
     if {[llength $rows] == 0} {
       continue
     }
-    set mean [expr {[tcl::mathop::+ {*}[lmap row $rows {lindex $row 2}]] / [llength $rows]}]
     set worst 0.0
     foreach row $rows {
-      set worst [expr {max($worst, abs([lindex $row 2] - $mean))}]
+      set worst [expr {max($worst, abs([lindex $row 2]))}]
     }
-    puts [format "eco: %s, %d port registers, mean arrival %.1f ps, worst %.1f ps from it (limit %.1f)" \
-      $name [llength $rows] $mean $worst $limit]
+    puts [format "eco: %s, %d port registers, mean arrival of its %d registers %s, worst port register %.1f ps from it (limit %.1f)" \
+      $name [llength $rows] [dict size $latency] \
+      [join [lmap {corner time} $means {format "%.1f ps at %s" $time $corner}] ", "] $worst $limit]
     foreach row $rows {
-      lassign $row inst ck arrival
-      if {abs($arrival - $mean) <= $limit - $port_skew_margin} {
+      lassign $row inst ck offset
+      if {abs($offset) <= $limit - $port_skew_margin} {
         continue
       }
       # Candidate leaves: clock nets that drive register clock pins of the
@@ -548,7 +585,7 @@ proc move_port_registers {} {
       set key [clock_gate_key $ck]
       lassign [$ck getAvgXY] ok x y
       set best ""
-      set best_gap [expr {abs($arrival - $mean)}]
+      set best_gap [expr {abs($offset)}]
       # The reach widens in steps until a leaf qualifies
       foreach reach $port_leaf_reach {
       if {$best ne "" && $best_gap <= $limit - $port_skew_margin} {
@@ -566,7 +603,8 @@ proc move_port_registers {} {
             set driver $iterm
             continue
           }
-          if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]] ||
+              ![dict exists $latency [[$iterm getInst] getName]]} {
             set sinks {}
             break
           }
@@ -579,11 +617,14 @@ proc move_port_registers {} {
         if {$driver eq "" || [llength $sinks] == 0 || !$near || [clock_gate_key [lindex $sinks 0]] ne $key} {
           continue
         }
-        set sum 0.0
+        # The leaf's registers' mean latency at each corner
+        set leaf [dict create]
         foreach sink $sinks {
-          set sum [expr {$sum + [get_property [get_pins [[$sink getInst] getName]/CLK] arrival_max_rise]}]
+          dict for {corner time} [dict get $latency [[$sink getInst] getName]] {
+            dict set leaf $corner [expr {([dict exists $leaf $corner] ? [dict get $leaf $corner] : 0.0) + $time / [llength $sinks]}]
+          }
         }
-        set gap [expr {abs($sum / [llength $sinks] - $mean)}]
+        set gap [expr {abs([offset_from_mean $leaf $means])}]
         if {$gap < $best_gap} {
           set best $net
           set best_gap $gap
@@ -592,7 +633,7 @@ proc move_port_registers {} {
       }
       if {$best eq "" || $best_gap > $limit - $port_skew_margin} {
         puts [format "eco: %s stays %.1f ps from the mean: no leaf of its gate within %d um arrives nearer" \
-          [$inst getName] [expr {$arrival - $mean}] [lindex $port_leaf_reach end]]
+          [$inst getName] $offset [lindex $port_leaf_reach end]]
         continue
       }
       set old [$ck getNet]
@@ -604,7 +645,7 @@ proc move_port_registers {} {
         }
       }
       puts [format "eco: %s moved from %s to %s, %.1f ps from the mean before, its new leaf's registers %.1f, within %d um" \
-        [$inst getName] [$old getName] [$best getName] [expr {$arrival - $mean}] $best_gap $reach]
+        [$inst getName] [$old getName] [$best getName] $offset $best_gap $reach]
     }
   }
   # A leaf buffer left without a register stays where it is, as a dummy
