@@ -392,10 +392,16 @@ if {!$resume} {
 # the limit less a margin from the mean is moved to another leaf clock net
 # of the same gate (the nearest clock gate up its tree, or none) whose
 # registers arrive nearest the mean, within a reach of the register; the
-# two leaf nets are routed again with the first hold round.
+# two leaf nets are routed again with the first hold round. The reach
+# stops at 60 um: the estimate is the new leaf's registers' arrival, without
+# the wire to the moved register, and in run release-31 a late register
+# moved within 90 um, u_queue.g_entry[71].bank[2] (50.6 ps after the mean
+# at SS, its new leaf's registers 40.0 ps), ended 70.2 ps after it at
+# sign-off with a clock slew of 61.1 ps at TT, over both limits. The two
+# early registers moved within 60 um ended nearer the mean than estimated.
 set port_skew_share 0.05
 set port_skew_margin 15
-set port_leaf_reach {30 60 90}
+set port_leaf_reach {30 60}
 
 proc clock_gate_key {pin} {
   # The nearest clock gate up the tree from a register's clock pin
