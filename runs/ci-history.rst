@@ -137,6 +137,9 @@ jobs that ran beside it.
    * - 458f55d (lanes)
      - 1,538 s (25.6 min), 21 steps; synthesis 237 s, the flow through global placement 926 s, the proofs 331 s and their seen failures 357 s, ``test-repairs`` 92 s
      - none (a scratch timing session of a few minutes)
+   * - 25a0b51 (lanes)
+     - 1,745 s (29.1 min), 21 steps; synthesis 286 s, the flow through global placement 1,047 s, the proofs 338 s and their seen failures 471 s, ``test-repairs`` 150 s
+     - the ECO stage of run release-31 and the route stage of run release-32 (eight router threads each)
 
 
 In the run of 4180654, synthesis took 244 s and the flow through global

@@ -144,3 +144,6 @@ release-30-eco-C,2027-01-01,622fc24,ECO (stopped),3.5,,,-3.7,0,26,,,move round o
 release-30-eco,2027-01-01,0f8f013,ECO,3.4,0,,6.1,0,0,94176,62.0,router and move rounds in sessions of their own: 26 markers after the router and none after the first move round (9 cells by 8 sites); 58 delay cells; SLVT 7.7%; 50 min (runs/release-30.rst)
 release-30,2027-01-01,4dc16ca,make signoff (sign-off),3.4,0,,2.3,0,0,94176,62.0,layout of the head's RTL to the end (release-29's stages through route; ECO on at 0f8f013): first sign-off SIGNOFF FAIL (port skew clk_sch SS 61.1 ps against 55.6; clock power 6.21 mW against 4.7); with both on signoff/pending SIGNOFF OPEN 26 passed and make signoff status 0; power 52.76 mW; own checks passed (runs/release-30.rst)
 ci-458f55d,2027-01-01,458f55d,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 21 steps passed in 1538 s (runs/ci-history.rst)
+release-31-eco-A,2027-01-01,3feae5c,ECO and sign-off (failed),3.4,0,,2.2,0,0,94184,62.0,on release-29's 6_route.odb: port registers measured as sign-off measures them (660; mean 419.9 ps at SS); 3 moved; g_entry[71].bank[2] moved within 90 um ended 70.2 ps late with 61.1 ps clock slew at TT: SIGNOFF FAIL on port skew and clock slew (runs/release-31.rst)
+release-31,2027-01-01,a106d47,ECO and sign-off,3.4,0,,2.2,0,0,94183,62.0,on release-29's 6_route.odb: reach 60 um (25a0b51): 2 chain ends moved; 26 markers cleared by one move round; 65 delay cells in two rounds; port skew clk_sch SS 50.5 ps; first sign-off failed only the stale port-skew pending row (runs/release-31.rst)
+ci-25a0b51,2027-01-01,25a0b51,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 21 steps passed in 1745 s beside release-31's ECO and release-32's route stage (runs/ci-history.rst)
