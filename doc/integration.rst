@@ -115,10 +115,11 @@ block resets synchronously. Either clock may stop while its domain is out
 of reset, and the other domain carries on.
 
 Insertion delay and skew at the register and memory clock pins, measured
-by ``make clock-report`` on the extracted final database of run release-9,
-the clean-checkout run of release 1.2, after its ``make signoff``
-(``runs/release-9/clock-report.txt``). Release 1.2's sign-off verdict is
-``SIGNOFF OPEN``, with only its clock power goal open (``doc/release.rst``).
+by ``make clock-report`` on the extracted final database of release 1.3
+(run release-31's try B; run release-32, from a clean checkout, rebuilt
+that database bit for bit). Release 1.3's
+sign-off verdict is ``SIGNOFF OPEN``, with only its clock power goal open
+(``doc/release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -128,30 +129,30 @@ the clean-checkout run of release 1.2, after its ``make signoff``
      - ``clk_dp`` insertion (mean), skew
      - Worst clock-pin slew, ``clk_sch``
    * - SS
-     - 392.8 to 497.3 ps (438.0), 104.5 ps
-     - 233.7 to 275.0 ps (238.4), 41.4 ps
-     - 72.7 ps
+     - 376.5 to 510.9 ps (450.7), 134.3 ps
+     - 239.4 to 276.7 ps (248.7), 37.3 ps
+     - 51.5 ps
    * - TT
-     - 297.0 to 363.1 ps (322.2), 66.1 ps
-     - 169.5 to 204.4 ps (173.7), 34.8 ps
-     - 51.4 ps
+     - 277.6 to 378.6 ps (331.5), 101.0 ps
+     - 173.4 to 205.7 ps (180.8), 32.2 ps
+     - 43.7 ps
    * - FF
-     - 239.2 to 289.9 ps (257.0), 50.7 ps
-     - 134.1 to 164.3 ps (138.2), 30.2 ps
-     - 40.9 ps
+     - 221.3 to 305.2 ps (264.2), 84.0 ps
+     - 136.4 to 165.2 ps (142.9), 28.8 ps
+     - 40.4 ps
 
-The worst clock-pin slew of the table counts the memories' clock pins; the
-tree stage of the same run named ``u_hd3.u_macro/clk`` as its worst pin.
-Sign-off's clock-slew check, over the 10,196 register clock pins, reads
-32.1 ps at TT (limit 60 ps). Release 1.1 (run release-7) had ``clk_sch`` at
-363.3 to 440.8 ps (mean 411.7) with 77.5 ps of skew at SS: release 1.2's
-tree is later and wider, because most registers now sit behind a clock
-gate and the gates' branches are delayed behind the gates.
+The insertion of this table is each pin's late arrival. Sign-off's
+clock-slew check, over the 10,242 register clock pins, reads 43.7 ps at TT
+(limit 60 ps). Release 1.2 (run release-9) had ``clk_sch`` at 392.8 to
+497.3 ps (mean 438.0) with 104.5 ps of skew at SS: release 1.3's tree is
+wider.
 
-Sign-off's port skew on release-9's layout, at the registers that meet the
-ports, is 28.4 ps for ``clk_sch`` (limit 55.6 ps) and 37.9 ps for
+Sign-off's port skew on release 1.3's layout, at the registers that meet
+the ports, is 50.5 ps for ``clk_sch`` (limit 55.6 ps) and 29.3 ps for
 ``clk_dp`` (limit 62.5 ps) at SS. The port budgets count from the mean
-arrival.
+arrival of all the clock's registers, each taken midway between its early
+and late arrival: 419.9 ps for ``clk_sch`` and 230.8 ps for ``clk_dp`` at
+SS.
 
 Resets
 ------
@@ -400,6 +401,10 @@ bump feed above, on the routed database of run full-1 (route-2 layout,
      - 9.4 mV, 1.34%, at ``u_pl0``
      - 12.8 mV, 1.83%, at ``u_pl0``
      - release-9
+   * - the same, release 1.3's layout (52.8 mW at TT)
+     - 9.4 mV, 1.34%, at ``u_pl0``
+     - 12.8 mV, 1.83%, at ``u_pl0``
+     - release-31
 
 The worst point of each row is a payload memory in an east corner, which
 lies 50 to 62 um from the nearest ``VSS`` bump, because the checkerboard
@@ -479,10 +484,11 @@ SS and FF. ``bst_data[8:0]`` has no timing arcs, because
 the block ignores those bits. The view check of ``make views`` holds the LEF
 and both models to the block's 1,220 terminals, checks the arcs of all three models, and holds
 the fast model's clock-to-output below the slow one's. The views of release
-1.2 were written and checked by the ``make views`` step of run release-9's
-``make signoff``, from its final database; there the slow model's
-clock-to-output of ``cmd_data[0]`` at the smallest load is 516.3 ps and the
-fast one's 298.6 ps (``runs/release-9/route.txt``).
+1.3 were written and checked by the ``make views`` step of run release-31's
+``make signoff`` at commit 25a0b51, from its final database; there the slow
+model's clock-to-output of ``cmd_data[0]`` at the smallest load is 479.1 ps
+and the fast one's 277.2 ps (``runs/release-31.rst``; release 1.2: 516.3
+and 298.6 ps).
 
 Rules for the front end
 -----------------------

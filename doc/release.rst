@@ -1,15 +1,154 @@
-Cochineal-DSCH release 1.2
+Cochineal-DSCH release 1.3
 ==========================
 
-Release 1.3, the layout of the head's RTL with its register enables and
-three scheduler repairs, is not made yet. Run release-30 routed the head's
-RTL to the end, and its sign-off is ``SIGNOFF OPEN``, not ``SIGNOFF PASS``:
-the port skew of ``clk_sch`` at SS (61.1 ps against 55.6 ps) fails and the
-clock power goal (6.21 mW against 4.7 mW) is missed, both on the pending
-list. Its runs, release-11 to release-30, are recorded in the run table
-and in the run records that it names. Release 1.2 below is the current
-release and the last layout handed over, and its RTL carries the three
-scheduler defects that the README's Status lists.
+Release 1.3 hands the routed block to chip integration with the head's RTL:
+the register enables that follow release 1.2 and three scheduler repairs
+after them
+(commands with the fields of their own request behind a multi-burst group,
+one command per cycle for a master whose candidates lie in one queue
+subset, and no pick of a master of weight zero while another offers; the
+README's Status gives each). It is laid out on the outline fixed at RTL
+freeze. Every sign-off check passes but one goal: clock power is 6.21 mW
+against the goal of 4.7 mW, on the pending list, so the sign-off verdict is
+``SIGNOFF OPEN``, not ``SIGNOFF PASS``, and ``signoff run --release`` was
+not run. Release 1.1 stays the release that the sign-off command signed
+off in full.
+
+The release
+-----------
+
+.. list-table::
+   :widths: 30 70
+
+   * - Release commit
+     - the commit on branch ``main`` that adds this section; the RTL, flow
+       and constraints that built the layout are those of commit 25a0b51,
+       and the commits after it change the pending list, records and
+       documents only
+   * - RTL
+     - commit ef4b652's RTL, carried unchanged (``QUEUE_DEPTH`` 96, 22 scan
+       chains)
+   * - Run
+     - release-32: ``make signoff`` in a clean clone of commit 3feae5c,
+       with no ``build/`` at the start and the lock beside it, in one
+       invocation at the flow's own thread counts, from 10:49 to 16:01 on
+       2027-01-01 (5 h 12 min), on this machine (15 cores, 47 GB). Its
+       checkout was pulled to commit 25a0b51 during its route stage, before
+       the ECO stage (whose script that commit changes) started, and to
+       commit a106d47, which changes the pending list only, at 14:12. Its
+       route database is bit for bit run release-29's; its views step ran
+       the ECO stage a second time, since its stamp had changed with the
+       pull, and both ECO stages gave the same final database bit for bit.
+       Record: ``runs/release-32.rst``. Run release-31
+       (``runs/release-31.rst``) had built the same final database on
+       release-29's route stage and signed it off with the same figures
+   * - Sign-off tool
+     - ``signoff`` 1.6d, ``signoff run signoff/dsch.toml --record``
+   * - Verdict
+     - ``SIGNOFF OPEN dsch (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record``; the one open item is ``clock_power_mw`` 6.2109 mW (at most 4.7), on the pending list
+   * - Own checks
+     - passed: scan shift (22 chains, 10,242 flops on the final netlist),
+       SLVT share (8.01 % of 90,688 cells), four-state simulation,
+       floorplan (13,687 checks), in release-32 and release-31
+   * - ``signoff run --release``
+     - not run, because the clock power goal is open
+   * - Lock
+     - passed (3 items), with the locked limits beside the clone
+
+Release 1.3 beside release 1.2
+------------------------------
+
+Power is sign-off's, at TT on the sustained workload; insertion and skew
+are ``make clock-report``'s on the extracted final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3 (release-32)
+     - Release 1.2 (release-9)
+   * - Power
+     - 52.76 mW (goal 54.0: met)
+     - 53.37 mW
+   * - of it memories
+     - 40.24 mW
+     - 40.23 mW
+   * - Clock power
+     - 6.21 mW (goal 4.7: open)
+     - 5.45 mW
+   * - ``clk_sch`` insertion at SS
+     - 376.5 to 510.9 ps (mean 450.7)
+     - 392.8 to 497.3 ps (mean 438.0)
+   * - ``clk_sch`` skew at SS, TT
+     - 134.3 ps, 101.0 ps
+     - 104.5 ps, 66.1 ps
+   * - Port skew at SS, ``clk_sch`` and ``clk_dp``
+     - 50.5 ps and 29.3 ps (limits 55.6 and 62.5)
+     - 28.4 ps and 37.9 ps
+   * - ``clk_sch`` setup at SS
+     - +3.4 ps (718 cells swapped to SLVT by the ECO)
+     - +8.0 ps (92 cells swapped)
+   * - Hold at FF
+     - +2.2 ps
+     - +5.8 ps
+   * - Worst data slew at SS
+     - 287.6 ps (limit 320)
+     - 317.1 ps
+   * - Cells, synthesized and placed (sign-off's count)
+     - 80,031 and 90,688
+     - 70,545 and 86,522
+   * - SLVT share
+     - 8.01 % of 90,688 cells
+     - 6.52 % of 86,522 cells
+   * - Die area
+     - 28,244 um2 (goal 28,245)
+     - 28,244 um2
+
+Margins and weak points of release 1.3
+--------------------------------------
+
+Setup of ``clk_sch`` at SS passes by 3.4 ps after the ECO swapped 718 cells
+to SLVT; the routed extraction read -20.3 ps before the swaps. The worst
+path runs from ``u_candidate.cand_valid[59]`` to the enable of a clock
+gate. Hold at FF passes by 2.2 ps, on the input ``bst_data[29]``. Both are
+under the margins that release 1.2 kept. The port skew of ``clk_sch`` at
+SS is 50.5 ps against 55.6 ps: the ECO stage moved the last registers of
+scan chains 5 and 10, 61.1 and 58.1 ps early, to later leaves, and left
+``u_queue.g_entry[71].bank[2]``, the first register of chain 5, 50.5 ps
+late, since no leaf of its gate within 60 um arrives nearer. The tree is
+later and wider than release 1.2's (skew 134.3 ps at SS against 104.5).
+
+The clock power goal was not worked on in this release, and clock power
+rose from 5.45 to 6.21 mW. By ``make clock-power`` on run release-31's
+sign-off run of the same layout (``runs/release-31.rst``), the tree
+builder's delay buffers draw 1.94 mW in 240 cells, where release 1.2's 55
+drew 0.52 mW: more than the whole rise. Why the tree stage put in four
+times as many was not read. Release 1.3 has 314 free flops of ``clk_sch``
+(release 1.2: 2,108), and its free branch draws 4.94 mW.
+
+What chip integration takes
+---------------------------
+
+``make views`` in a clean checkout rebuilds the views from the final
+database, as release-32 did: the LEF abstract, Liberty and SPEF at SS, TT
+and FF (each corner written in an OpenROAD session of its own, without
+the SDC's driving cells), the SDC of each mode, the routed netlist with
+scan, and the routed database and GDS in ``build/pnr``; the views check
+passed. ``doc/integration.rst`` gives release 1.3's insertion, skew and IR
+drop.
+
+Rebuilding the releases
+-----------------------
+
+You rebuild release 1.3 by ``make signoff`` in a clean checkout of its
+release commit, with the locked limit files in place; a checkout of any
+commit from 25a0b51 on runs the same stages on the same inputs.
+Release 1.2 is rebuilt from a clean checkout of commit 145a77b, and
+release 1.1 from one of commit b8dd7fb (below).
+
+Release 1.2
+===========
 
 Release 1.2 hands the routed block to chip integration with 0.86 mW less
 clock power and 2.23 mW less power in all than release 1.1, and with
@@ -202,8 +341,8 @@ scan, and the routed database and GDS in ``build/pnr``; the views check
 passed. ``doc/integration.rst`` gives release-9's insertion and skew,
 which are later and wider than release 1.1's, and its IR drop.
 
-Rebuilding the releases
------------------------
+Rebuilding releases 1.2 and 1.1
+-------------------------------
 
 You rebuild release 1.2 by ``make signoff`` in a clean checkout of commit
 145a77b, with the locked limit files in place, as release-10 did: it

@@ -165,6 +165,16 @@ release-3's placement, and its global route, and went no further.
 Run times of make signoff
 -------------------------
 
+From a clean clone of commit 3feae5c, run release-32 (release 1.3) took
+3 h 45 min to its GDS: about 5 minutes to synthesis and the floorplan,
+20 for global placement, 1.5 for placement, 28.5 for the clock tree, 99
+for routing (the router ended after iteration 29 at eight threads), 68
+for the ECO (its routing in sessions of their own, 26 markers cleared by
+one move round, and a second hold round) and 3 for fill and GDS. Its
+checkout was pulled forward during the run, so its views step ran the ECO
+stage (57 minutes) and finish again before the views (about 8 minutes),
+the sign-off run (about 23) and the own checks (``runs/release-32.rst``).
+
 From a clean clone of commit 145a77b, run release-10 (release 1.2 rebuilt)
 took 2 h 26 min: about 3 minutes to synthesis, 12.5 for global placement,
 1 for placement, 21 for the clock tree, 65 for routing, 18.5 for the ECO,

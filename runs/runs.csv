@@ -147,3 +147,4 @@ ci-458f55d,2027-01-01,458f55d,CI,,,,,,,,,make ci on a clean clone with an empty 
 release-31-eco-A,2027-01-01,3feae5c,ECO and sign-off (failed),3.4,0,,2.2,0,0,94184,62.0,on release-29's 6_route.odb: port registers measured as sign-off measures them (660; mean 419.9 ps at SS); 3 moved; g_entry[71].bank[2] moved within 90 um ended 70.2 ps late with 61.1 ps clock slew at TT: SIGNOFF FAIL on port skew and clock slew (runs/release-31.rst)
 release-31,2027-01-01,a106d47,ECO and sign-off,3.4,0,,2.2,0,0,94183,62.0,on release-29's 6_route.odb: reach 60 um (25a0b51): 2 chain ends moved; 26 markers cleared by one move round; 65 delay cells in two rounds; port skew clk_sch SS 50.5 ps; first sign-off failed only the stale port-skew pending row (runs/release-31.rst)
 ci-25a0b51,2027-01-01,25a0b51,CI,,,,,,,,,make ci on a clean clone with an empty HOME and the lock beside: 21 steps passed in 1745 s beside release-31's ECO and release-32's route stage (runs/ci-history.rst)
+release-32,2027-01-01,a106d47,make signoff (clean clone),3.4,0,,2.2,0,0,94183,62.0,clean clone of 3feae5c from an empty build at 8 router threads; checkout pulled to 25a0b51 during route and to a106d47 at 14:12; 6_route.odb bit for bit release-29's; final.odb bit for bit release-31's; ECO ran twice (views step saw its stamp changed); SIGNOFF OPEN 27 passed (clock power 6.21 mW open); own checks passed; status 0; 10:49 to 16:01 (runs/release-32.rst)

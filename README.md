@@ -16,63 +16,65 @@ across levels, and sign-off times the flat routed block directly. The chip
 instantiates the block once per channel, four times, from the hand-off views
 (`doc/integration.rst`).
 
-![Layout of run release-9, routed](doc/layout.png)
+![Layout of release 1.3, routed](doc/layout.png)
 
 The picture is drawn by `scripts/layout_picture.py` from the final database
-of run release-9 (routed, after the ECO stage and the fill): standard cells
-in light blue, the seven memories in dark grey with their pin channels
-hatched in yellow, the bus column's fence in red, the pins in green and the
-7.2 um M8 and M9 supply mesh in grey. `make final-picture` draws the same
-from any final database.
+of run release-31's try B (routed, after the ECO stage and the fill), which
+run release-32 rebuilt bit for bit from a clean clone and signed off:
+standard cells in light blue, the seven memories in dark grey with their
+pin channels hatched in yellow, the bus column's fence in red, the pins in
+green and the 7.2 um M8 and M9 supply mesh in grey. `make final-picture`
+draws the same from any final database.
 
-The current release is **release 1.2** (`doc/release.rst`), built by run
-release-9, a clean-clone `make signoff` of commit eb96c7b, and rebuilt by
-run release-10, a clean-clone `make signoff` of commit 145a77b in one
-invocation, which repeated every figure. Every sign-off check passes,
-but its clock power goal stays open: 5.45 mW against 4.7 mW. The verdict is
-therefore `SIGNOFF OPEN`, not `SIGNOFF PASS`. Release 1.1 (run release-7) is
-the last release that sign-off passed in full. The head of `main` carries
-newer RTL, release 1.3's register enables and three scheduler repairs
-after them. Run release-30 laid it out to the end, and its sign-off is
-`SIGNOFF OPEN` with one failed check and one goal missed, both on the
-pending list, so it is not signed off (see Status). The table below is
-release 1.2's.
+The current release is **release 1.3** (`doc/release.rst`): the head's RTL
+with its register enables and three scheduler repairs, laid out on the
+outline fixed at RTL freeze. Run release-32, `make signoff` in a clean
+clone with an empty `build/` in one invocation, built and signed it off,
+with its checkout pulled forward twice while it ran (see Status); run
+release-31 had built the same final database, bit for bit, on run
+release-29's route stage. Every sign-off check passes, but its clock
+power goal stays open: 6.21 mW
+against 4.7 mW. The verdict is therefore `SIGNOFF OPEN`, not `SIGNOFF
+PASS`. Release 1.2 (commit eb96c7b, run release-9) is the layout before
+it, with the same verdict, and release 1.1 (run release-7) is the last
+release that sign-off passed in full.
 
 ## Targets and results
 
-Figures are from run release-9 (`make signoff` from a clean clone of commit
-eb96c7b, signoff 1.6d; `runs/release-9.rst`), unless the row names another
-run; run release-10 (`make signoff` from a clean clone of commit 145a77b;
-`runs/release-10.rst`) gave the same sign-off figures, clock report and
-layout picture. Release 1.1's figures (run release-7, `runs/release-7.rst`) stand in
-brackets where they differ.
+Figures are from run release-32 (`make signoff` from a clean clone,
+`signoff` 1.6d at commit a106d47, `runs/release-32.rst`), unless the row
+names another run; run release-31's sign-off of the same final database
+(`runs/release-31.rst`) gave the same figures. Release 1.2's
+figures (run release-9, `runs/release-9.rst`) stand in brackets where
+they differ.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_sch` setup | 900 MHz (1.111 ns), setup uncertainty 33 ps; release 1.2 keeps at least +5.8 ps | passed: **+8.0 ps** at SS, none failing; +173.8 ps at TT, +249.1 ps at FF (release 1.1: +5.8 ps at SS) | release-9 |
-| `clk_dp` setup | 800 MHz (1.25 ns), setup uncertainty 38 ps | passed in every mode and corner | release-9 |
-| Hold, 8 ps uncertainty | not negative at any corner; release 1.2 keeps at least +5.1 ps at FF | passed: **+5.8 ps** at FF, +9.7 ps at TT, +12.6 ps at SS (release 1.1: +5.1 ps at FF) | release-9 |
-| Slew and capacitance | Liberty's limits | passed: worst slew 317.1 ps at SS against 320 ps, worst load 16.3 fF against 23.0 fF (release 1.1: 310.8 ps) | release-9 |
-| Clock slew | at most 60 ps at every clock pin (sign-off's clocks check) | passed: 32.1 ps at TT (release 1.1: 40.5 ps) | release-9 |
-| Port skew | sign-off's clocks check | passed: 28.4 ps at SS against 55.6 ps for `clk_sch`, 37.9 ps against 62.5 ps for `clk_dp` (release 1.1: 22.8 and 20.6 ps) | release-9 |
-| Port buffers | a buffer between every port and the logic | passed: no port meets logic without one | release-9 |
-| Power | at most 54.0 mW at TT on the sustained workload (release 1.2 goal) | passed: **53.37 mW**: macros 40.23 mW, clock 5.45 mW, flops 3.86 mW, logic 3.83 mW, leakage 1.09 mW (release 1.1: 55.60 mW) | release-9 |
-| Clock power | at most 4.7 mW at TT, 25% below release 1.1 (release 1.2 goal) | **open**: 5.45 mW, 13.6% below release 1.1's 6.31 mW, after three recorded attempts; the free branch of `clk_sch` draws 4.39 mW of it (`runs/release-9.rst`), 2.16 mW of which are leaf buffers of free flops, 1.05 mW the candidate's (`runs/release-10.rst`) | release-9, release-10 |
-| Clock tree | insertion and skew at the register pins | `clk_sch` 392.8 to 497.3 ps at SS (skew 104.5 ps), 297.0 to 363.1 ps at TT (66.1 ps); `clk_dp` 233.7 to 275.0 ps at SS (41.4 ps); 6,592 clock cells, 361 clock gates (`make clock-report`, `make clock-power`; release 1.1: `clk_sch` 363.3 to 440.8 ps, skew 77.5 ps, 5,610 clock cells) | release-9 |
-| Sustained issue rate | 1 command per cycle | `bench_commands_per_cycle` 1.0 | release-9 (bench) |
-| Header hit to its queue | at most 6 cycles | `bench_hit_queue_cycles` 6 | release-9 (bench) |
-| Read-return bus latency | exactly 2 `clk_dp` cycles | `bench_bus_latency_cycles` 2 | release-9 (bench) |
-| Cells | about 50,000 planned | 86,522 placed by sign-off's count (without taps and macros), 64,490 logic cells, at `QUEUE_DEPTH` 96 (70,545 synthesized). Head of `main`: 80,031 synthesized, 85,690 placed and 93,624 after the tree stage by the flow's counts (without macros), not yet finished | release-9; release-29 (head's flow stages) |
-| SLVT share | at most 35% of cells | 6.52% of 86,522 cells on the final database (own check), after the ECO swapped 92 cells (release 1.1: 7.80%) | release-9 |
-| Utilization | 52% at the floorplan, outline about 3:2 | 60.0% routed without fill, core 200.394 x 133.650 um | release-9 |
-| Static IR drop | 2.5% per rail | passed: 1.34% on `VDD`, 1.83% on `VSS` | release-9 |
-| Routing | no marker, no open or short | passed: 0 rule markers, 0 shorts, 0 of 87,041 signal nets open; the router ended with no marker after 15 iterations (51 min), no repair round needed | release-9 |
-| DRC | no class beyond a stock block's | passed: 258 rules, no class beyond a stock block's; no database wire missing from the GDS | release-9 |
-| LVS | layout equals netlist | passed: 0 shorts, 0 of 87,043 nets open | release-9 |
-| Equivalence, RTL, gate-level bench, structure, crossings, grid, macros, corners | sign-off's checks | passed; the RTL check (RTL against the netlist, with `scan_en` at 0) passed on release 1.2's netlist, whose synchronous resets are folded into the register enables | release-9 |
-| Coverage | 90% of lines and branches | passed (100% and 100%) | release-9 |
-| Mutants | 85% of 30, 70% of 20 in control | passed (100% and 100%, no survivor) | release-9 |
-| Scan, four-state, SLVT, floorplan (own checks) | every chain shifts, no unknown control output after reset, SLVT at most 35%, outline | passed: 22 chains and 10,196 flops shifted on the final netlist, four-state run (RTL) clean, SLVT 6.52%, 13,641 floorplan checks | release-9 (`make own-checks`) |
+| `clk_sch` setup | 900 MHz (1.111 ns), setup uncertainty 33 ps | passed: **+3.4 ps** at SS, none failing, after the ECO swapped 718 cells to SLVT; +181.6 ps at TT, +254.6 ps at FF (release 1.2: +8.0 ps at SS) | release-32 |
+| `clk_dp` setup | 800 MHz (1.25 ns), setup uncertainty 38 ps | passed in every mode and corner | release-32 |
+| Hold, 8 ps uncertainty | not negative at any corner | passed: **+2.2 ps** at FF, +7.3 ps at TT, +11.1 ps at SS (release 1.2: +5.8 ps at FF) | release-32 |
+| Slew and capacitance | Liberty's limits | passed: worst slew 287.6 ps at SS against 320 ps, worst load 17.7 fF at FF against 23.0 fF (release 1.2: 317.1 ps) | release-32 |
+| Clock slew | at most 60 ps at every clock pin (sign-off's clocks check) | passed: 43.7 ps at TT (release 1.2: 32.1 ps) | release-32 |
+| Port skew | sign-off's clocks check | passed: 50.5 ps at SS against 55.6 ps for `clk_sch`, 29.3 ps against 62.5 ps for `clk_dp` (release 1.2: 28.4 and 37.9 ps) | release-32 |
+| Port buffers | a buffer between every port and the logic | passed: no port meets logic without one | release-32 |
+| Power | at most 54.0 mW at TT on the sustained workload (release 1.2 goal) | passed: **52.76 mW**, of it memories 40.24 mW and clock 6.21 mW (release 1.2: 53.37 mW) | release-32 |
+| Clock power | at most 4.7 mW at TT, 25% below release 1.1 (release 1.2 goal) | **open**: 6.21 mW (release 1.2: 5.45 mW, release 1.1: 6.31 mW); the tree builder's delay buffers draw 1.94 mW of it, 1.42 mW more than release 1.2's (`make clock-power`, `runs/release-31.rst`) | release-31 |
+| Clock tree | insertion and skew at the register pins | `clk_sch` 376.5 to 510.9 ps at SS (skew 134.3 ps), 277.6 to 378.6 ps at TT (101.0 ps); `clk_dp` 239.4 to 276.7 ps at SS (37.3 ps) (`make clock-report`; release 1.2: `clk_sch` 392.8 to 497.3 ps, skew 104.5 ps) | release-31 |
+| Sustained issue rate | 1 command per cycle | `bench_commands_per_cycle` 1.0 | release-32 (bench) |
+| Header hit to its queue | at most 6 cycles | `bench_hit_queue_cycles` 6 | release-32 (bench) |
+| Read-return bus latency | exactly 2 `clk_dp` cycles | `bench_bus_latency_cycles` 2 | release-32 (bench) |
+| Cells | about 50,000 planned | 90,688 placed by sign-off's count (without taps and macros), 73,317 logic cells, at `QUEUE_DEPTH` 96 (80,031 synthesized) (release 1.2: 86,522, 64,490 and 70,545) | release-32 |
+| SLVT share | at most 35% of cells | 8.01% of 90,688 cells on the final database (own check) (release 1.2: 6.52%) | release-32 |
+| Utilization | 52% at the floorplan, outline about 3:2 | 62.0% routed without fill, core 200.394 x 133.650 um (release 1.2: 60.0%) | release-32 |
+| Die area | at most 28,245 um2 (goal) | passed: 28,244 um2, 204.714 x 137.970 um, the outline fixed at RTL freeze | release-32 |
+| Static IR drop | 2.5% per rail | passed: 1.34% on `VDD`, 1.83% on `VSS` | release-32 |
+| Routing | no marker, no open or short | passed: 0 rule markers, 0 shorts, 0 of 91,931 signal nets open; the route stage's router ended with no marker after iteration 29, and the ECO's router left 26 markers that one move round of its repair cleared | release-32 |
+| DRC | no class beyond a stock block's | passed: 258 rules, no class beyond a stock block's; no database wire missing from the GDS | release-32 |
+| LVS | layout equals netlist | passed: 0 shorts, 0 of 91,933 nets open | release-32 |
+| Equivalence, RTL, gate-level bench, structure, crossings, grid, macros, corners | sign-off's checks | passed | release-32 |
+| Coverage | 90% of lines and branches | passed (100% and 100%) | release-32 |
+| Mutants | 85% of 30, 70% of 20 in control | passed (96.7% and 95.0%), with two survivors, both listed under Weak points below | release-32 |
+| Scan, four-state, SLVT, floorplan (own checks) | every chain shifts, no unknown control output after reset, SLVT at most 35%, outline | passed: 22 chains and 10,242 flops shifted on the final netlist, four-state run (RTL) clean, SLVT 8.01%, 13,687 floorplan checks | release-32 (`make own-checks`) |
 
 No depth between 96 and 128 comes near the planned 50,000 placed cells (see
 `runs/synth-first.rst`), so `QUEUE_DEPTH` is 96, the nearest, and the plan
@@ -112,17 +114,20 @@ step's output is printed whole with its time, and the last line counts the
 passed and failed steps. The lane script was seen to count a step that does
 not exist as failed and to end with status 1.
 
-The last run, of commit 458f55d, passed its 21 steps on a clean clone
-with an empty `HOME` and the lock beside it in 1,538 s (25.6 min), with
-only a scratch timing session of a few minutes beside it. Synthesis took
-237 s and the flow through global placement
-926 s, so CI does not keep to its 20-minute aim.
+The last run, of commit 25a0b51, passed its 21 steps on a clean clone
+with an empty `HOME` and the lock beside it in 1,745 s (29.1 min), beside
+the ECO stage of run release-31 and the route stage of run release-32.
+Synthesis took 286 s and the flow through global placement 1,047 s, so CI
+does not keep to its 20-minute aim.
 Earlier runs, with their times and the jobs beside them, are in `runs/ci-history.rst`.
 
 Routing and the full sign-off run are outside CI. `make signoff` rebuilds
-every result and runs both, which took 2 h 26 min from a clean clone in run
-release-10 (2 h 42 min in run release-9). The stage times of that run and of earlier ones are in
-`runs/flow-history.rst`.
+every result and runs both. From a clean clone of release 1.3's flow, run
+release-32 took 3 h 45 min to its GDS, 99 minutes of it in routing and 68
+in the ECO stage, then ran the ECO stage a second time (its checkout had
+been pulled forward) before the views, the sign-off run (about 23 minutes)
+and the own checks. Release 1.2's flow took 2 h 26 min in run release-10.
+The stage times of these runs are in `runs/flow-history.rst`.
 
 ## Tools
 
@@ -173,29 +178,29 @@ when the content of its inputs changes.
 - `doc/floorplan.rst`: outline, macro positions and reasons, pins, grid
 - `doc/integration.rst`: notes for chip integration
 - `doc/design_review.rst`: review findings and the tests that cover them
-- `doc/release.rst`: releases 1.2, 1.1 (signed off) and 1.0, their runs, verdicts and margins, and how each is rebuilt
+- `doc/release.rst`: releases 1.3, 1.2, 1.1 (signed off) and 1.0, their runs, verdicts and margins, and how each is rebuilt
 - `doc/model_check.rst`: the Rumur models and what they found
 - `runs/`: the run table (`runs/runs.csv`) and the records of deciding runs
 - `runs/flow-history.rst`, `runs/ci-history.rst`: the flow's figures by stage of the release runs, and the CI runs with their times
 
 ## Status
 
-Release 1.2 (commit eb96c7b, rebuilt at 145a77b) is the current release
-and the last layout handed over, and its RTL carries three scheduler
-defects that the head's RTL (commit ef4b652, carried unchanged) repairs:
+Release 1.3 is the current release and the layout handed over. Its RTL is
+the head's (commit ef4b652's RTL, carried unchanged), which repairs three
+scheduler defects of release 1.2 (commit eb96c7b, rebuilt at 145a77b):
 
-- Behind a multi-burst group, commands carry the master, bank, row, column,
-  tag and user of no accepted request. Release 1.2's issue stage enables
-  the payload reads only at the read edge and loads the burst sequencer
-  from the memory output when the group is taken, after edges without a
-  read, where the kit's memory models give an unknown output. The read now
-  stays enabled at the waiting index until the group is taken.
-- A master whose candidates lie in one queue subset is picked only every
-  other cycle, and its second aged group in that subset loses a pick to a
+- Behind a multi-burst group, commands carried the master, bank, row,
+  column, tag and user of no accepted request. Release 1.2's issue stage
+  enabled the payload reads only at the read edge and loaded the burst
+  sequencer from the memory output when the group was taken, after edges
+  without a read, where the kit's memory models give an unknown output.
+  The read now stays enabled at the waiting index until the group is taken.
+- A master whose candidates lie in one queue subset was picked only every
+  other cycle, and its second aged group in that subset lost a pick to a
   younger group of another master. Each candidate slot now keeps its held
   entry, leaves it out of its own choice and loads that choice at the edge
   of its own pick (design review, findings H1 to H5).
-- A master of weight zero is picked like a master of weight one. Masters
+- A master of weight zero was picked like a master of weight one. Masters
   of weight zero are now left out of the grant while a master with a
   weight above zero offers.
 
@@ -203,41 +208,56 @@ The bench run `single` holds a case of each (its parts four to six, see
 the testbench guide), and `make test-repairs` shows each case failing on
 release 1.2's RTL and passing on the head's.
 
-| Cells (ASAP7, `QUEUE_DEPTH` 96) | Release 1.2 (run release-9) | Head's RTL and flow (run release-30) |
+| Cells (ASAP7, `QUEUE_DEPTH` 96) | Release 1.2 (run release-9) | Release 1.3 (run release-32) |
 |---|---|---|
 | Synthesized | 70,545 | 80,031 (10,256.0 um2, 53.62% at the floorplan) |
 | Placed, flow's count without macros | 76,742 at 53.5% | 85,690 at 56.8% |
 | After the tree stage, flow's count | 89,260 at 59.7% | 93,624 at 61.7% |
-| Final, flow's count | 90,017 at 60.0% | 94,176 at 62.0% |
-| Final, sign-off's count without taps and macros | 86,522 | not read in run release-30; sign-off's size check counts 73,317 cells, buffers and ties aside |
+| Final, flow's count | 90,017 at 60.0% | 94,183 at 62.0% |
+| Final, sign-off's count without taps and macros | 86,522 | 90,688 |
+| Logic cells, sign-off's count without buffers and ties | 64,490 | 73,317 |
 
 The synthesized counts include the mapper's fanout buffers, which the
 floorplan stage takes out.
 
-Run release-30 laid out the head's RTL to the end and ran sign-off on it
-(`runs/release-30.rst`): `make signoff` in a clean clone whose stages up
-to the route stage were those of run release-29 (same inputs, so make kept
-them; release-29 was a clean-clone `make signoff` at the default eight
-router threads), from the ECO stage on at commit 0f8f013, and sign-off
-again at commit 4dc16ca with the two misses below on the pending list.
-The route stage had ended with no router marker after iteration 29. The
-ECO stage met setup at SS by Vt swaps (718 cells to SLVT), added 58 hold
-delay cells, and ended its routing with no marker after one move round of
-its marker repair. Sign-off, with both misses on the pending list:
-`SIGNOFF OPEN dsch (not signed off): 26 passed; open: clocks, goals`,
-and `make signoff` ended with status 0. Every check passed but the
-port skew of `clk_sch` in the functional mode at SS: 61.1 ps against at
-most 55.6 ps, with `u_size_pred.stage3_data[115]` clocked 61.1 ps before
-the mean of the 660 port registers (TT and FF pass). The clock power goal
-is missed: 6.21 mW against 4.7 mW (release 1.2: 5.45 mW). Setup at SS
-passes by 3.4 ps (`u_candidate.cand_valid[59]` to a clock gate
-enable) and hold at FF by 2.3 ps (the input `bst_data[29]`); power is 52.76 mW against the goal
-of 54.0 mW; the die area, 28,244 um2, meets its goal. The own checks
-passed (22 chains and 10,242 flops shifted, four-state run clean, SLVT
-7.7%, 13,687 floorplan checks). The figures in `runs/signoff.csv` are
-those that the sign-off command recorded in this run.
-The outline is the one fixed at RTL freeze: die 204.714 x 137.970 um,
-28,244.4 um2, within the die-area goal of 28,245 um2.
+Run release-31 (`runs/release-31.rst`) ran `make signoff` in the clone of
+run release-30, whose stages through the route stage are those of run
+release-29's clean clone, at commits 3feae5c, 25a0b51 and a106d47: the ECO
+stage and the stages after it ran again. The route stage had ended with
+no router marker after iteration 29. The ECO stage met setup at SS by Vt
+swaps (718 cells to SLVT), added 65 hold delay cells in two rounds, moved
+the last registers of scan chains 5 and 10, 61.1 and 58.1 ps early, to
+later clock leaves, and ended its routing with no marker after one move
+round of its marker repair. Sign-off at a106d47, with the lock beside the
+clone: `SIGNOFF OPEN dsch (not signed off): 27 passed; open: goals`, and
+`make signoff` ended with status 0. The clock power goal is missed:
+6.21 mW against 4.7 mW (release 1.2: 5.45 mW), and stands on the pending
+list (`signoff/pending`). Setup at SS passes by 3.4 ps
+(`u_candidate.cand_valid[59]` to a clock gate enable) and hold at FF by
+2.2 ps (the input `bst_data[29]`); power is 52.76 mW against the goal of
+54.0 mW; the die area, 28,244 um2 on the outline fixed at RTL freeze
+(204.714 x 137.970 um), meets its goal of 28,245 um2. The own checks
+passed.
+
+Run release-32 (`runs/release-32.rst`) is `make signoff` in a clean clone
+of commit 3feae5c with an empty `build/`, at the flow's own thread counts
+(eight router threads), in one invocation started at 10:49. Its checkout
+was pulled forward twice while it ran, with no other step by hand: to
+commit 25a0b51 while the route stage ran (the change is in the ECO stage's
+script, and that stage had not started) and to commit a106d47 (the
+pending list only) at 14:12. Its route stage's database is bit for bit
+that of run release-29, and its first ECO stage, finish and GDS gave the
+final database, DEF and netlist of run release-31 bit for bit, by 14:34.
+The make of its views step then read the ECO stage's script anew, found
+it changed since the make of the GDS step had read it at 10:49, and ran
+the ECO stage again; its finish wrote the same final database, DEF and
+netlist bit for bit once more. Sign-off at a106d47, with the lock beside
+the clone (15:40 to 15:58): `SIGNOFF OPEN dsch (not signed off): 27
+passed; open: goals`, every figure as in run release-31 and the same
+`runs/signoff.csv`. The own checks passed, and `make signoff` ended with
+status 0 at 16:01, 5 h 12 min after it started. The figures in
+`runs/signoff.csv` are those that the sign-off command recorded in this
+run.
 
 Scripts and patches of earlier runs stay in `runs/` as records. They are
 outside the build and CI, and each runs at its own commit:
@@ -249,40 +269,41 @@ RTL, applied to commit f061d32). The current flow needs none of them.
 
 Open:
 
-- The sign-off of the head's layout: the port skew of `clk_sch` at SS
-  (61.1 ps against 55.6 ps) and the clock power goal (6.21 mW against
-  4.7 mW) stand on the pending list (`signoff/pending`). Until the layout
-  signs off, the delivered layout is release 1.2's, with the three defects
-  above. The early register, `u_size_pred.stage3_data[115]`, is the last
-  flop of scan chain 5 and drives `scan_out[5]`, which sign-off times in
-  the functional mode. The ECO stage's port-register moves leave the scan
-  ports out of their walk, so they count 623 port registers of `clk_sch`
-  (the worst 55.8 ps from their mean) where sign-off counts 660, and they
-  do not see the chain ends.
+- The clock power goal of 4.7 mW: 6.21 mW in release 1.3, 5.45 mW in
+  release 1.2. It stands on the pending list, so the verdict is `SIGNOFF
+  OPEN`, not `SIGNOFF PASS`. The tree builder's delay buffers draw
+  1.94 mW in 240 cells (release 1.2: 0.52 mW in 55), more than the whole
+  rise (`make clock-power`, `runs/release-31.rst`); why the tree stage
+  put in so many more was not read.
+- No `make signoff` of the handed-over commit has run from an empty
+  `build/` to its verdict with its checkout left as cloned: run
+  release-32's checkout was pulled forward twice while it ran, which made
+  it run the ECO stage twice (above). The stages that it ran used the
+  inputs of the handed-over commit, whose later commits change records
+  and documents only, and rebuilt the final database of the signed-off
+  layout bit for bit.
+- Setup at SS (+3.4 ps) and hold at FF (+2.2 ps) are under the margins
+  that release 1.2 kept (+8.0 ps and +5.8 ps), and the port skew of
+  `clk_sch` at SS (50.5 ps against 55.6 ps, `u_queue.g_entry[71].bank[2]`,
+  late) is 5.1 ps from its limit. The ECO stage moves a port register
+  only to a leaf within 60 um and estimates its new arrival without the
+  wire to it; a late register moved within 90 um ended 20 ps later than
+  estimated (run release-31, try A).
 - The bus column's south end, where the 273 `rbi_` pins enter 12 um of
   the column, still holds most of the route stage's router markers (559
-  of 578 after iteration 5 in run release-29). The ECO's router left none
-  there in run release-30, with 58 delay cells; with release-29's 190 it
-  left 49 of its 89.
+  of 578 after iteration 5 in run release-29).
 - The route stage's marker repair runs its reroute and move rounds in the
   stage's own session, after its router. In the ECO stage of run
   release-30, a router run in such a session did not see the cells that a
   move round had moved, and the ECO stage now runs each router run in a
   new session. Whether the route stage's repair has the same weakness has
-  not been run: it needed no repair round in runs release-29 and
-  release-30.
+  not been run: it needed no repair round in runs release-29 to release-32.
 - In run release-28 (the flow before the south stage's density), the
   legalization and incremental routing behind the route stage's repair
   cost 65 ps on clock gate enables behind `u_ingress.skid_valid`, near the
   west edge; why those nets grew was not read.
-- The clock power goal of 4.7 mW: 6.21 mW on the head's layout (run
-  release-30), 5.45 mW in release 1.2; the split by branch and cell kind
-  (`make clock-power`) has not been run on release-30.
-- Setup at SS (+3.4 ps) and hold at FF (+2.3 ps) of the head's layout are
-  under the margins that release 1.2 kept (+8.0 ps and +5.8 ps).
-- No `make signoff` of the head has run from an empty `build/` in one
-  invocation: run release-30 took the stages through the route stage from
-  run release-29's clean clone, whose inputs are the same.
+- The plan's timing count of loop levels was not derived again for the
+  new loop end (the grant's select of the offered slot's inputs).
 
 Weak points: the slot gating proof runs at a depth of 36 entries, where a
 slot holds group 0 or 1 of its positions only, and with the entries of
